@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design
+work, by reviewers who had no part in it and worked concrete cases through
+it. Each fault below was fixed in the plan before the specification was
+written. The last column names the bench run (``+test=NAME``) or flow run
+that covers it. The status of each run is in ``runs/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A Doppler neighbour at 0.41 of the peak power is inserted first and
+       the true peak, adjacent to it, is dropped. In code, cell 99 at 0.09 P
+       blocks cell 100 at 0.49 P.
+     - high
+     - Three-cell local-maximum filter along code phase ahead of the list. A
+       candidate is dropped only by an adjacent entry at least as strong,
+       otherwise it is inserted and clears weaker adjacent entries. A
+       repeated cell updates its entry.
+     - ``peak_spread``, hand-off records against the model's list
+   * - DR-2
+     - A peak at code phase 255 spreads to 254 and 0, and the insertion of
+       255 would have to remove two entries in the one-cycle update.
+     - medium
+     - The local-maximum filter is circular (cell 0 waits for cell 255), so
+       only Doppler neighbours reach the list. The specification fixes which
+       entries are cleared and which slot is taken.
+     - ``peak_spread`` (wrap and diagonal neighbours); placed timing of the
+       peak-list loop
+   * - DR-3
+     - One emitter is found again on every sweep and takes every free
+       channel.
+     - medium
+     - Handed entries are marked and never handed again. A candidate is
+       compared with the origin cell of every busy channel, one channel a
+       cycle, before a hand-off.
+     - ``one_emitter`` (several sweeps, exactly one channel assigned)
+   * - DR-4
+     - A loop update takes effect one or two batches after its dump,
+       depending on the queue, and the tracking is no longer bit-exact.
+     - medium
+     - Every mailbox entry carries the batch at which it is applied. An
+       update from batch b is applied at the visit in batch b + 2. Dumps
+       carry their batch number.
+     - ``tracking`` and ``workload``, symbols and stamps word for word
+   * - DR-5
+     - A hand-off written to the state memory while the channel's words are
+       in flight is overwritten by the write-back.
+     - medium
+     - Every write to channel state goes through the mailbox and is applied
+       at the channel's visit. Host commands name their batch from the
+       sample count at decode.
+     - ``tracking`` (host start, stop and read at several sample phases)
+   * - DR-6
+     - The state memory powers up unknown, so dump strobes and
+       ``res_valid`` go unknown and every channel may start enabled.
+     - medium
+     - One reset enable flop per channel gates dumps and write-backs. A start
+       writes all four words before it sets the flop. The first block of a
+       dwell writes the surface without reading it. A disabled channel reads
+       back as 0.
+     - four-state simulation (``xcheck``); gate simulation from all ones
+   * - DR-7
+     - A registered ``res_ready`` offers a word twice or loses it.
+     - medium
+     - ``res_ready`` drives the output register's load enable and the
+       result FIFO read. ``cmd_ready`` stays registered with two words of
+       FIFO margin.
+     - ``backpressure`` (random ``res_ready`` and ``cmd_valid``)
+   * - DR-8
+     - A fabric reset in the middle of a spectrum load leaves the decoder
+       expecting data words and writes later packets into the spectrum
+       memory. A flush cuts a record and leaves a tail that reads as a
+       header.
+     - medium
+     - Either reset empties both FIFOs, returns the decoder to expecting a
+       header and ``result_mux`` to a record boundary. Records are written
+       whole or not at all. The first result after a reset is a reset event.
+     - ``reset_core`` and ``reset_fabric`` (in mid-packet, then an access in
+       the first cycle after the reset ends)
+   * - DR-9
+     - The core reset clears ``cmd_ready`` between ``clk_fabric`` edges, so
+       a word can be accepted after the core is in reset, and the port
+       outputs change outside their budget.
+     - medium
+     - The core reset reaches the fabric port registers through a
+       ``clk_fabric`` synchronizer. Words accepted in the window are counted
+       in the reset event.
+     - ``reset_core`` (reset asserted at several phases of ``clk_fabric``)
+   * - DR-10
+     - ``res_ready`` held low for milliseconds stalls the loop filter and
+       the lanes, and the capture overwrites unread ring words.
+     - low
+     - Records that do not fit are dropped and counted. No record ever
+       stalls the loop filter, a lane or the engine.
+     - ``backpressure`` (``res_ready`` low until the FIFO fills, drop count
+       checked, tracking continues)
+   * - DR-11
+     - A spectrum load during a search waits on the single-port spectrum
+       memory, and a stop command behind it waits too.
+     - low
+     - A command that needs the spectrum memory during a search is rejected
+       with an error event.
+     - ``regs_errors`` (load during a search, then a stop)
+   * - DR-12
+     - A dwell of four blocks needs four blocks 17,500 cycles apart, so a
+       figure per Doppler bin reads at least 52,500 cycles against the limit
+       of 3,000.
+     - low
+     - ``doppler_step_cycles`` counts one block from the first ring read of
+       its load to the end of its power pass, waits for samples excluded.
+       A dwell of N blocks takes N block periods per bin.
+     - ``workload`` prints ``FIGURE doppler_step_cycles``
+   * - DR-13
+     - At the planned die the second macro band leaves a 25 um gap below the
+       keep-out, through which every net between the butterfly channel and
+       the south must pass.
+     - high
+     - The butterfly channel is at least H/4 - 77 um deep, so the band lies
+       60 um below the keep-out, and the band is set in at least 120 um from
+       the west edge with a similar gap at the east.
+     - floorplan check; global route overflow; clock insertion against
+       2.7 ns
+   * - DR-14
+     - The bank pair fits west of the keep-out only over a narrow range of
+       die size.
+     - medium
+     - Utilization is defined on the scan-inserted netlist. The floorplan
+       script derives the outline from the measured area, checks the fit
+       condition, and otherwise places the bank pair in a full-width band
+       below the keep-out.
+     - floorplan stage log and floorplan check

@@ -1,0 +1,390 @@
+Riser-PRX interface
+===================
+
+This is what Riser-PRX shows at its ports: the signals, the command packets,
+the registers, the result records, and what happens where requests meet on
+one resource or a reset cuts into traffic. The units behind them are
+described in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - clk_core
+     - in
+     - 1
+     -
+     - west
+     - core clock, 140 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - fe_sample_valid
+     - in
+     - 1
+     - clk_core
+     - west
+     - sample strobe, one cycle a sample
+   * - fe_sample_data
+     - in
+     - 16
+     - clk_core
+     - west
+     - I in bits 15:8, Q in bits 7:0
+   * - fe_agc_gain
+     - out
+     - 6
+     - clk_core
+     - west
+     - AGC gain word
+   * - clk_fabric
+     - in
+     - 1
+     -
+     - south
+     - processor fabric clock, 50 MHz, asynchronous to clk_core
+   * - rst_fabric_n
+     - in
+     - 1
+     - async
+     - south
+     - fabric reset, active low
+   * - cmd_valid, cmd_data, cmd_ready
+     - in, in, out
+     - 1, 32, 1
+     - clk_fabric
+     - south
+     - command stream
+   * - res_valid, res_data, res_ready
+     - out, out, in
+     - 1, 32, 1
+     - clk_fabric
+     - south
+     - result stream
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     -
+     - south
+     - scan shift enable, test mode (reset synchronizer bypass)
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     -
+     - south
+     - scan chains 0 to 6 on clk_core, 7 on clk_fabric
+
+In functional operation ``scan_en`` and ``test_mode`` are 0. ``scan_out`` is
+driven only by the inserted scan chains and is 0 in the RTL.
+
+Both streams use valid/ready: a word is transferred at a rising
+``clk_fabric`` edge at which valid and ready are both 1. ``cmd_ready`` comes
+from a register. ``res_valid`` and ``res_data`` come from a register that
+loads at an edge when ``res_ready`` is 1 or ``res_valid`` is 0, so a word
+offered is held until it is taken.
+
+The front end presents one sample per ``fe_sample_valid`` strobe, at most one
+strobe every two core cycles.
+
+Command packets
+---------------
+
+A packet is a header word followed by its data words. The header holds the
+opcode in bits 31:24, an address in bits 23:16 and a count in bits 15:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - address
+     - count
+     - data words
+     - action
+   * - 0x01
+     - REG_WRITE
+     - first register
+     - n, 1 to 32
+     - n
+     - writes registers address to address + n - 1
+   * - 0x02
+     - REG_READ
+     - first register
+     - n, 1 to 15
+     - 0
+     - sends one register read-back record of n words
+   * - 0x03
+     - SPECTRUM_LOAD
+     - first spectrum word
+     - n, 1 to 256
+     - 2n
+     - writes n spectrum words (low word first), addresses wrap at 256
+   * - 0x04
+     - SEARCH_START
+     - 0
+     - 0
+     - 0
+     - clears the peak list and starts a search
+   * - 0x05
+     - SEARCH_STOP
+     - 0
+     - 0
+     - 0
+     - ends the search at the end of the running step
+   * - 0x06
+     - CHANNEL_START
+     - channel
+     - 2
+     - 2
+     - word 0: bin in bits 29:24, frequency in 23:0; word 1: code delay in bits 7:0
+   * - 0x07
+     - CHANNEL_STOP
+     - channel
+     - 0
+     - 0
+     - stops the channel
+   * - 0x08
+     - CHANNEL_READ
+     - channel
+     - 0
+     - 0
+     - sends a channel read-back record
+
+A header whose opcode is not listed, whose count is out of range for its
+opcode, or whose channel does not exist is answered with an error event
+(code 3), and the count's data words that follow it are read and discarded.
+A SPECTRUM_LOAD while a search runs is answered with an error event (code 2)
+and its data words are discarded. A SEARCH_START while a search runs restarts
+it. A SEARCH_STOP with no search running does nothing.
+
+The spectrum memory's low word at address ``k`` holds the code spectrum
+``G[k]`` and its high word at addresses 0 to 127 the twiddle
+``W^k = exp(-2 pi j k / 256)`` times 32,767, rounded. The high words at
+addresses 128 to 255 are not used.
+
+Registers
+---------
+
+Registers are 32 bits, reset to the values given, and read back as written
+with unused bits 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - function
+   * - 0x00
+     - ID
+     - 31:0
+     - 0x52505801
+     - read only
+   * - 0x01
+     - CTRL
+     - 0 agc_enable, 1 auto_handoff, 2 continuous
+     - 0
+     -
+   * - 0x02
+     - AGC
+     - 5:0 gain, 15:8 threshold, 23:16 high_count, 31:24 low_count
+     - 0x10406020
+     - see the specification, AGC
+   * - 0x03
+     - DOPPLER_START
+     - 23:0
+     - 0
+     - frequency word of bin 0
+   * - 0x04
+     - DOPPLER_STEP
+     - 23:0
+     - 0
+     - frequency step between bins
+   * - 0x05
+     - SEARCH
+     - 5:0 bins - 1, 11:8 dwell - 1, 19:16 mul_shift, 23:20 pow_shift
+     - 0x00470000
+     -
+   * - 0x06
+     - THRESHOLD
+     - 23:0
+     - 0x000100
+     - least power of a candidate
+   * - 0x07
+     - LOOP
+     - 3:0 k_phase, 7:4 k_freq, 11:8 k_fll, 15:12 k_code
+     - 0x00008A86
+     - shifts of the loop filter
+   * - 0x08
+     - TRACK
+     - 5:0 length - 1 (3 to 63), 31:8 lock_threshold
+     - 0x0004000F
+     - integration length in batches, lock threshold
+   * - 0x10 to 0x17
+     - CODE0 to CODE7
+     - 31:0
+     - 0
+     - code chips, chip j in CODE(j / 32) bit j % 32
+   * - 0x18
+     - STATUS
+     - 0 search running, 13:8 bin of the running step
+     - 0
+     - read only
+
+A write to a read-only or unused address is ignored, and a read of an unused
+address gives 0. A TRACK length field below 3 is taken as 3. Register writes
+take effect in the cycle after decoding. A search reads DOPPLER_START,
+DOPPLER_STEP, SEARCH and THRESHOLD at the start of each step, and the lanes
+read CODE and TRACK at each visit, so a change reaches a running search or
+channel at its next step or visit.
+
+Result records
+--------------
+
+A record is a header word followed by up to 15 words. The header holds the
+type in bits 31:28 and the number of following words in bits 27:24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - record
+     - header bits 23:0
+     - following words
+   * - 0x1
+     - symbol
+     - channel in 21:16, dump count in 8:0
+     - ``{PI[23:8], PQ[23:8]}``
+   * - 0x2
+     - stamp
+     - channel in 21:16, sample count bits 47:32 in 15:0
+     - sample count bits 31:0; carrier frequency in 23:0
+   * - 0x3
+     - hand-off
+     - channel in 21:16, bin in 13:8, code phase in 7:0
+     - power in 23:0
+   * - 0x5
+     - register read-back
+     - first address in 7:0
+     - the n registers in order
+   * - 0x6
+     - channel read-back
+     - channel in 21:16
+     - frequency in 23:0 with enable in bit 31; code phase in 23:0 with status bits 6:0 in 30:24
+   * - 0x7
+     - event
+     - code in 23:20, detail in 19:16, drop count in 15:0
+     - none
+
+The dump count of a symbol record is the number of the channel's dumps
+before this one since its start, modulo 512. Event codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - event
+     - detail
+   * - 0
+     - reset
+     - bit 0 core reset seen, bit 1 fabric reset seen, bits 3:2 command words lost in the window
+   * - 1
+     - sweep done
+     - bit 0 the search was stopped; the drop count field holds the sweep's longest step in cycles, and drops are reported by the next other event
+   * - 2
+     - spectrum busy
+     - 0
+   * - 3
+     - bad command
+     - 0
+
+Except for the reset and sweep-done events, the drop count is the number of
+records dropped since the previous event record that carried a count,
+saturating at 65,535, and it is cleared once sent. The reset event carries
+0.
+
+Records of one channel leave in the order of its dumps. The order between
+records of different channels, and between records of the loop filter, the
+engine and the decoder, follows the order in which they reach
+``result_mux`` and is not otherwise specified.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - ring port A
+     - capture write and a lane read in one cycle
+     - the write wins and the lane reads in its next cycle; results are unchanged
+   * - spectrum memory
+     - SPECTRUM_LOAD and a running search
+     - the load is rejected with event code 2
+   * - channel mailbox
+     - an update and a start or stop applied at the same visit
+     - the start or stop is applied and the update discarded
+   * - lane command entry
+     - host CHANNEL_START or CHANNEL_STOP while the lane's entry is pending
+     - the command waits, holding the command stream, until the entry is applied
+   * - lane command entry
+     - hand-off and a pending host command of the same lane
+     - the hand-off waits for the entry and keeps its own batch
+   * - channel start
+     - hand-off and a host CHANNEL_START of the same channel
+     - both are applied in the order of their batches; the later one defines the channel
+   * - result FIFO
+     - several records in one cycle
+     - taken one at a time in the order loop filter, engine, decoder; a record that does not fit is dropped, except read-backs and errors, which wait
+   * - channel read-back
+     - read-back and a mailbox entry applied at the same visit
+     - the read-back reports the words as fetched, before the entry
+
+A CHANNEL_START or CHANNEL_STOP decoded when the sample count is n takes
+effect at the channel's visit in batch n / 16 + 2 (see the specification,
+Mailbox), and marks the channel busy or free for the hand-off at once. A host
+start gives the channel the origin cell of its bin and code delay.
+
+A CHANNEL_READ decoded when the sample count is n reports the channel's
+words as fetched for its visit in batch n / 16 + 2, before any mailbox entry
+is applied there. The decoder holds the command stream until the record has
+been written to the result FIFO. A channel that is not enabled reads as 0 in every field, so the unknown
+contents of a memory never started since power-up never reach the port.
+
+Resets
+------
+
+Either reset empties both FIFOs, returns the decoder to expecting a header
+and ``result_mux`` to a record boundary, and holds ``cmd_ready`` and
+``res_valid`` low until both halves are out of reset. The core reset reaches
+the fabric port registers through a ``clk_fabric`` synchronizer, so
+``cmd_ready`` falls at the second or third ``clk_fabric`` edge after
+``rst_core_n`` falls. Words accepted between the fall of ``rst_core_n`` and
+that edge (at most two, since ``cmd_ready`` is registered) are lost, and their
+number is reported in the reset event. Words in the command FIFO when a reset
+takes effect are lost without being counted.
+
+When both halves are out of reset, the fabric side raises ``res_valid`` with
+the reset event as the first result, at the latest four ``clk_fabric`` edges
+after the later of the two releases is seen, and raises ``cmd_ready`` in the
+same cycle. The first word accepted after that is decoded as a header. A
+word offered in the first cycle after a reset ends is not accepted, because
+``cmd_ready`` is still low, and is accepted once ``cmd_ready`` rises.
+
+A core reset alone stops every channel, ends a search and clears the peak
+list and registers. A fabric reset alone leaves the core running, and records
+made while it lasts are dropped and counted.

@@ -1,0 +1,587 @@
+Riser-PRX specification
+=======================
+
+Riser-PRX is the acquisition and tracking core of an Argos-4 platform
+receiver. It takes complex baseband from the front end at 2.048 Msample/s,
+searches code phase and Doppler with a 256-point FFT correlator, hands the
+strongest cells to correlator channels, tracks them, and sends symbols and
+timestamps to the payload processor. It is one flat macro, ``riser_prx``, in
+IHP SG13G2, closed at 140 MHz at the slow corner (1.08 V, 125 C).
+
+What is seen at the ports, the packet and record formats and the registers
+are given in the interface specification (``doc/interface.rst``). This
+document gives the units, their arithmetic and schedules, the memories, the
+clocking and the floorplan.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+   fe_sample ──► capture ──► u_ring (2P 256x32) ──port B──► acq_engine ──► u_bank_a / u_bank_b
+                    │             │ port A                     │  ▲              (ping-pong)
+                    ▼             ▼                            ▼  │
+               fe_agc_gain    corr_lane x LANES ◄── mailbox    u_spectrum (1P 256x64)
+                              (u_state 1P 64x64)     ▲          u_surface (2P 256x32)
+                                   │ dumps           │                │ candidates
+                                   ▼                 │                ▼
+                              loop_filter ───────────┘           peak_list ──► hand-off
+                                   │ symbols, stamps                  │
+                                   ▼                                  ▼
+   cmd stream ──► async_fifo ──► cmd_decoder ──► config_regs     result_mux ──► async_fifo ──► res stream
+   (clk_fabric)                                                  (clk_core)                  (clk_fabric)
+
+Parameters and sizes
+--------------------
+
+``LANES`` on ``riser_prx`` sets the number of correlator lanes (1 to 3,
+default 2). Each lane serves 16 channels, so the block has ``16 * LANES``
+channels, numbered from 0. Channel ``c`` belongs to lane ``c / 16`` and slot
+``c % 16`` of that lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core clock
+     - 140 MHz (7.142 ns)
+   * - sample rate
+     - 2.048 Msample/s, one sample every 68.36 core cycles on average
+   * - block
+     - 256 samples (17,500 core cycles)
+   * - batch
+     - 16 samples (1,094 core cycles)
+   * - Doppler bins in one sweep
+     - 1 to 64
+   * - dwell
+     - 1 to 16 blocks for each bin
+   * - Doppler step
+     - 2,916 cycles (at most 3,000 by requirement)
+
+Number formats
+--------------
+
+Every value is two's complement unless called unsigned. ``sat16(v)`` limits
+``v`` to [-32768, 32767], ``sat24(v)`` to [-2^23, 2^23 - 1] and ``usat24(v)``
+to [0, 2^24 - 1]. ``rsh(v, n)`` is the rounded arithmetic shift
+``(v + 2^(n-1)) >>> n`` for ``n > 0`` and ``v`` itself for ``n = 0``, so a
+value exactly halfway is rounded up (towards plus infinity). Phases and
+frequencies are 24-bit words that wrap modulo 2^24.
+
+A complex value held in one 32-bit memory word has its real part in bits
+31:16 and its imaginary part in bits 15:0.
+
+Carrier table
+~~~~~~~~~~~~~
+
+Carrier wipe-off in the acquisition load and in the lanes uses one 16-entry
+table, indexed by the top four bits of a 24-bit phase (``k = phase[23:20]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - C[k]
+     - 127
+     - 117
+     - 90
+     - 49
+     - 0
+     - -49
+     - -90
+     - -117
+     - -127
+     - -117
+     - -90
+     - -49
+     - 0
+     - 49
+     - 90
+     - 117
+   * - S[k]
+     - 0
+     - 49
+     - 90
+     - 117
+     - 127
+     - 117
+     - 90
+     - 49
+     - 0
+     - -49
+     - -90
+     - -117
+     - -127
+     - -117
+     - -90
+     - -49
+
+A sample ``I + jQ`` (8-bit each) is wiped off as
+
+``re = I*C[k] + Q*S[k]``, ``im = Q*C[k] - I*S[k]``
+
+which always fits 16 bits (at most 32,512 in magnitude).
+
+Capture and sample ring
+-----------------------
+
+``capture`` registers ``fe_sample_valid`` and ``fe_sample_data`` at the port.
+Each registered strobe is one sample. Samples are numbered from 0 after the
+core reset, and the 48-bit ``timestamp`` counter holds the number of samples
+captured so far. Sample ``n`` lies in ring word ``(n >> 1) % 256``: an even
+sample in bits 15:0 and an odd one in bits 31:16, each as ``{I[7:0], Q[7:0]}``.
+The word is written on port A once its odd sample has been registered, so the
+ring holds the last 512 samples.
+
+Block ``m`` is samples ``256m`` to ``256m + 255`` (ring words ``128 * (m % 2)``
+onward). Batch ``b`` is samples ``16b`` to ``16b + 15``. A block or batch is
+complete once the word holding its last sample has been written.
+
+Port A serves the capture writes and the lanes' reads. A capture write has
+priority. The lanes read in alternate cycles (lane ``l`` in cycles whose
+count modulo ``LANES`` equals ``l``), and a lane that loses its cycle to a
+capture write waits for its next one. Port B serves the acquisition load
+only.
+
+AGC
+~~~
+
+The AGC loop counts, over each block, the samples in which ``|I|`` or ``|Q|``
+is at least ``AGC.threshold``. At the end of the block, when ``CTRL.agc_enable``
+is set, the gain word is lowered by one if the count is above
+``AGC.high_count`` (not below 0), raised by one if it is below
+``AGC.low_count`` (not above 63), and otherwise kept. While
+``CTRL.agc_enable`` is clear, the gain equals ``AGC.gain``, which is also
+the value from which the loop starts. ``fe_agc_gain`` comes straight from the
+gain register. The count restarts at each block boundary whatever the
+enable, and after reset the gain is 32.
+
+Acquisition engine
+------------------
+
+A search sweeps ``SEARCH.bins`` Doppler bins. Bin ``d`` has the carrier
+frequency word ``f_d = (DOPPLER_START + d * DOPPLER_STEP) mod 2^24`` (cycles
+per sample times 2^24). Each bin takes ``SEARCH.dwell`` consecutive blocks,
+and each block is one Doppler step. Step ``k`` of a sweep therefore uses
+bin ``k / dwell`` and block ``m0 + k``, where ``m0`` is the first block whose
+first sample is captured after the start command has been decoded. A step
+starts once its block is complete. In continuous mode (``CTRL.continuous``)
+a new sweep follows at once with the next block, without clearing the peak
+list.
+
+One step has five passes, each a fixed number of issue cycles followed by a
+drain of exactly 12 cycles before the next pass issues. So each pass's read
+to write latency must not exceed 12 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - reads
+     - writes
+     - cycles
+   * - load with wipe-off
+     - ring port B, one word (two samples) a cycle
+     - bank A, both ports
+     - 128 + 12
+   * - forward FFT, stages 0 to 7
+     - source bank, both ports
+     - other bank, both ports
+     - 8 x (128 + 12)
+   * - spectrum multiply
+     - bank A, spectrum memory
+     - bank B, one word a cycle
+     - 256 + 12
+   * - second FFT, stages 0 to 7
+     - source bank
+     - other bank
+     - 8 x (128 + 12)
+   * - power
+     - bank B, surface port A
+     - surface port B
+     - 256 + 12
+
+A step is 2,916 cycles from the first ring read of its load to the end of the
+power pass's drain. The engine counts this for every step and reports the
+longest of a sweep in the sweep-done event (``steps_cycles``); the bench prints
+it as ``FIGURE doppler_step_cycles``. The next step may not start its load
+before the previous one has ended, and a wait for an incomplete block is not
+counted.
+
+Load
+~~~~
+
+For block sample ``n`` (0 to 255) the wipe-off phase is ``(n * f_d) mod
+2^24``. The wiped-off value (see Carrier table) is written to bank A address
+``n`` without scaling. Ring word ``w`` supplies samples ``2w`` and ``2w + 1``,
+written on bank ports A and B in the same cycle.
+
+FFT stage
+~~~~~~~~~
+
+Both FFTs use the same constant-geometry decimation-in-frequency stage. For
+stage ``s`` (0 to 7) and butterfly ``i`` (0 to 127), issued in order of
+``i``, the stage reads ``a = x[i]`` on port A and ``b = x[i + 128]`` on port
+B of the source bank, and writes
+
+``y[2i]     = ( rsh(a.re + b.re, 1), rsh(a.im + b.im, 1) )``
+
+``y[2i + 1] = ( sat16(rsh(d.re*W.re - d.im*W.im, 16)), sat16(rsh(d.re*W.im + d.im*W.re, 16)) )``
+
+with ``d = a - b`` (17 bits a part) and ``W`` the twiddle at spectrum address
+``e = (i >> s) << s``. Stage 0 reads bank A and writes bank B, and the banks
+alternate from there, so each FFT ends in the bank it started from. After
+eight stages, address ``j`` holds bin ``bitrev8(j)`` of the transform, scaled
+by 1/256.
+
+Spectrum multiply
+~~~~~~~~~~~~~~~~~
+
+For ``k`` from 0 to 255 the pass reads ``X = bankA[bitrev8(k)]`` and the
+low word ``G`` of spectrum address ``k``, and writes bank B address ``k``:
+
+``re = sat16(rsh(X.re*G.re - X.im*G.im, SEARCH.mul_shift))``
+
+``im = sat16(-rsh(X.re*G.im + X.im*G.re, SEARCH.mul_shift))``
+
+The negated imaginary part makes the second FFT, which is the forward stage
+again, produce the conjugate of the circular correlation scaled by 1/256. Its
+power is that of the correlation, so no inverse stage is needed. The host
+stores ``G[k]`` as the conjugate of bin ``k`` of the code's DFT, scaled to 16
+bits (for the model's default, by 2^7 of a ±1 code).
+
+Power and surface
+~~~~~~~~~~~~~~~~~
+
+For code phase ``p`` from 0 to 255 the pass reads ``Y = bankB[bitrev8(p)]``
+and, unless the block is the first of its dwell, the surface word ``p`` on
+port A. It writes surface word ``p`` on port B:
+
+``power = usat24((Y.re^2 + Y.im^2) >> SEARCH.pow_shift)``
+
+``surface[p] = power`` on the first block of a dwell, else
+``usat24(surface[p] + power)``, in bits 23:0 (bits 31:24 written as 0).
+
+Because the first block of a dwell writes without reading, the surface needs
+no clearing pass and never holds an unknown value. Code phase ``p`` is the
+delay of the received code: a signal whose code chip at sample ``n`` is
+``code[(n - p) mod 256]`` peaks at ``p``.
+
+Candidates
+~~~~~~~~~~
+
+On the last block of a dwell each new value ``v[p]`` is offered to a
+three-cell local-maximum filter along code phase. Cell ``p`` is a candidate
+when
+
+``v[p] >= THRESHOLD`` and ``v[p] > v[p-1]`` and ``v[p] >= v[p+1]``
+
+with indices modulo 256, so of a flat top only its first cell qualifies.
+Candidates reach the peak list in the order ``p = 1, 2, ..., 255, 0``,
+because cell 0 waits for cell 255. Each carries its bin ``d``, its code phase
+``p`` and its power ``v[p]``.
+
+Peak list
+---------
+
+The list holds eight entries, each with a valid flag, a handed flag, a 24-bit
+power, a 6-bit bin and an 8-bit code phase (40 bits, 320 flops). It is
+cleared by the search start command and by reset. Two cells are adjacent
+when their bins differ by at most one and their code phases by at most one
+modulo 256, and they are not the same cell. Each candidate is handled in one
+cycle, in this order:
+
+1. If a valid entry holds the same cell, its power is replaced by the
+   candidate's, and nothing else changes.
+2. Otherwise, if a valid entry adjacent to the candidate has equal or greater
+   power, the candidate is dropped.
+3. Otherwise the candidate is inserted, with its handed flag clear. Let K be
+   the valid entries adjacent to it (all weaker). The target is the lowest
+   entry of K if K is not empty, else the lowest invalid entry, else the
+   lowest of the entries with the least power if the candidate is stronger
+   than that power. If there is no target the candidate is dropped. Every
+   entry of K other than the target is cleared in the same cycle.
+
+Hand-off
+~~~~~~~~
+
+When ``CTRL.auto_handoff`` is set, the end of each step's power pass starts
+one hand-off attempt. It takes the strongest valid entry whose handed flag is
+clear (the lowest entry among equals) and compares its cell, one channel a
+cycle, with the origin cell of every busy channel. A channel's origin cell is
+the cell it was started from (by hand-off or by the host), with no
+projection, because the code drifts by far less than one cell over a sweep.
+If any busy channel's origin cell is the same as or adjacent to the entry's,
+the entry is marked handed and no channel is started. Otherwise, if a
+channel is free, the lowest free channel is started from the entry, the
+entry is marked handed, and a hand-off record is sent. With no free channel
+the entry is left as it is. So at most one channel is started a step, and an
+entry is never handed twice. The attempt ends well before the next power
+pass, so it never meets a candidate.
+
+Correlator lanes
+----------------
+
+A lane visits its 16 channel slots in order in every batch, once the batch is
+complete, and processes the batch's 16 samples for each enabled channel at one
+sample a cycle. Each visit reads the batch's eight ring words again. The
+channel's four state words are fetched from ``u_state`` during the previous
+visit and written back during the next, so a visit takes about 20 cycles and
+a batch about 320 of its 1,094.
+
+Channel state
+~~~~~~~~~~~~~
+
+Slot ``s`` owns ``u_state`` words ``4s`` to ``4s + 3``. The six 24-bit
+integrators form one 144-bit vector ``{EI, EQ, PI, PQ, LI, LQ}`` (EI in bits
+143:120), spread over words 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 63:40
+     - bits 39:16
+     - bits 15:0
+   * - 0
+     - carrier phase
+     - carrier frequency
+     - status
+   * - 1
+     - code phase (8.16 samples)
+     - code rate (2^-16 sample a sample, signed)
+     - integrators 143:128
+   * - 2
+     - integrators 127:104
+     - integrators 103:80
+     - integrators 79:64
+   * - 3
+     - integrators 63:40
+     - integrators 39:16
+     - integrators 15:0
+
+Status bits 5:0 hold the batch count of the running integration, bit 6 is
+set until the channel's first dump, and bits 15:7 count the channel's dumps
+since its start, modulo 512.
+
+Each slot also has one enable flop in the lane. The flop is cleared by reset.
+While it is clear the slot's words are neither used nor written, which keeps
+the unknown contents of the memory after power-up away from every output.
+
+Per sample
+~~~~~~~~~~
+
+For each of the batch's 16 samples, in order:
+
+1. Wipe off with ``k = carrier_phase[23:20]`` (see Carrier table).
+2. Chips: prompt ``c_p = code[code_phase[23:16]]``, early
+   ``c_e = code[(code_phase + 0x008000)[23:16]]``, late
+   ``c_l = code[(code_phase - 0x008000)[23:16]]``, where ``code`` is the
+   256-chip code of registers ``CODE0`` to ``CODE7`` (chip ``j`` is bit
+   ``j % 32`` of ``CODE(j / 32)``) and a chip of 1 negates.
+3. Each of the six integrators adds its product with ``sat24``.
+4. ``carrier_phase += carrier_frequency`` and ``code_phase += 0x010000 +
+   code_rate``, both modulo 2^24.
+
+Dumps
+~~~~~
+
+After the 16 samples, ``batch_count`` is incremented. When it reaches
+``TRACK.length`` (integration length in batches, 4 to 64) the channel dumps:
+its integrators, carrier frequency, ``first`` flag, dump count and batch
+number go to the loop filter, the integrators, ``batch_count`` and ``first``
+are cleared, and the dump count is incremented. A dump never waits: the loop-filter queue holds one entry per
+channel.
+
+Mailbox
+~~~~~~~
+
+Every write to a channel's state goes through a mailbox and is applied at
+the channel's visit, before its samples are processed, because the copy in
+flight would overwrite a direct write. Each entry names the batch at whose
+visit it is applied, as a 4-bit tag (the batch number modulo 16), so the
+moment it takes effect never depends on the cycle in which it was written.
+
+Each channel has one update entry, written by the loop filter. Each lane has
+one command entry, for a start or stop of one of its slots, written by the
+hand-off or by the decoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - written by
+     - applied at the visit in batch
+     - effect
+   * - update
+     - loop filter, for a dump of batch b
+     - b + 2
+     - carrier phase += ``dphase << 8``, frequency += ``dfreq``, code phase
+       += ``dcode``, code rate += ``dcode >>> 3`` (each term sign-extended
+       to 24 bits)
+   * - start
+     - hand-off at the end of the step on block m
+     - 16 (m + 1) + 4
+     - sets the enable flop and writes all four words: phase 0, the given
+       frequency, code phase ``((16 * B - delay) mod 256) << 16`` for the
+       batch ``B`` of the visit and the given code delay, rate 0,
+       integrators 0, ``batch_count`` 0, ``first`` 1
+   * - start
+     - decoder, CHANNEL_START decoded when the sample count is n
+     - n / 16 + 2
+     - as above
+   * - stop
+     - decoder, CHANNEL_STOP decoded when the sample count is n
+     - n / 16 + 2
+     - clears the enable flop
+
+Applying a start or stop also discards the channel's update entry. A
+command entry that is still pending holds a new CHANNEL_START or
+CHANNEL_STOP for the same lane in the decoder, and a hand-off waits for it,
+which cannot delay the hand-off past its batch because commands are applied
+within three batches. The loop filter finishes every dump of batch b before
+the channel's visit in batch b + 2, so an update is applied exactly then,
+whatever its queue holds.
+
+Loop filter
+-----------
+
+The loop filter takes dumps in arrival order (lane 0 before lane 1 in the
+same cycle) and, for each, computes with ``PI, PQ, EI, EQ, LI, LQ`` the
+dumped integrators:
+
+``e_p = PI >= 0 ? PQ : -PQ`` (carrier phase error, Costas)
+
+``e_f = sgn_i * PQ - sgn_q * PI`` (frequency error), where ``sgn_i`` and
+``sgn_q`` are the signs (-1, 0 or +1) of the channel's previous ``PI`` and
+``PQ``, both 0 on a first dump
+
+``e_c = (|EI| + |EQ|) - (|LI| + |LQ|)`` (code error)
+
+``dphase = sat16(e_p >>> LOOP.k_phase)``
+
+``dfreq = sat16((e_p >>> LOOP.k_freq) + (e_f >>> LOOP.k_fll))``
+
+``dcode = sat16(e_c >>> LOOP.k_code)``
+
+and sends an update to the channel's mailbox. It keeps for each channel the
+two signs and a lock flag (three flops). The channel is locked on this dump
+when ``|PI| >= TRACK.lock_threshold``. On a dump that is locked after one that
+was not (or after the first dump), a stamp record goes out, and on every
+locked dump a symbol record. The flag is then updated.
+
+Timestamp
+---------
+
+``timestamp`` counts samples in 48 bits from the core reset. A dump of batch
+``b`` is stamped with the sample count ``16b + 15``, its last sample, and
+the stamp record carries that count and the carrier frequency of the dump.
+
+Host interface
+--------------
+
+Commands arrive as packets on the 32-bit command stream (``clk_fabric``),
+cross into the core domain through an eight-word asynchronous FIFO, and are
+decoded by ``cmd_decoder``. Results are written by ``result_mux`` into a
+16-word asynchronous FIFO and leave on the result stream. The formats are
+in the interface specification.
+
+``result_mux`` takes whole records only. A symbol, stamp, hand-off or event
+record that does not fit the free space of the result FIFO is dropped and
+counted (16 bits, saturating), and the count goes out in the next event
+record. No record ever stalls the loop filter, a lane or the engine.
+Read-back and error records from the decoder wait for room, holding the
+command stream.
+
+A command that needs the spectrum memory while a search runs is rejected
+with an error event, so the command stream never waits on the engine.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are asserted asynchronously and released
+through a two-flop ``reset_sync`` in their own domain. In test mode the
+synchronizers are bypassed. The core reset clears every core register,
+stops every channel, clears the peak list and the timestamp, and ends a
+search. The memories keep their contents, which are not used until written
+again. The fabric reset clears the fabric side of both FIFOs and the port
+registers.
+
+Each domain learns of the other's reset through a ``sync_bit``. While either
+reset is in effect both FIFOs are held empty, ``cmd_decoder`` returns to
+expecting a header, ``result_mux`` drops every record (and counts it), and
+``cmd_ready`` and ``res_valid`` are low. The port registers of the fabric
+side see the core reset only through a ``clk_fabric`` synchronizer, so they
+change only on clock edges. When both halves are out of reset, the first
+result is a reset event that names the resets seen and the command words
+lost in the window (see the interface specification).
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - scan_shift
+     - setup uncertainty
+   * - clk_core
+     - 7.142 ns
+     - 40 ns
+     - 3% of the period
+   * - clk_fabric
+     - 20 ns
+     - 40 ns
+     - 3% of the period
+
+Hold uncertainty is 50 ps and on-chip variation 5% early and late. The
+clocks are asynchronous. Every crossing is a Gray-coded FIFO pointer or a
+level through ``sync_bit`` or ``reset_sync``, bounded by a maximum delay of
+one period of the receiving clock with the hold check removed. No other
+exception is used. Port budgets count from the mean clock arrival at the
+port registers: samples in 2.9 ns, gain out 3.2 ns, command and result
+streams 10 ns each way.
+
+Every input is registered at the port and every output comes from a
+register, except that ``res_ready`` drives the load enable of the result
+output register and the result FIFO read directly, because a registered
+ready would repeat or lose words.
+
+Every SRAM read is captured in a register at the macro's pins with no logic
+before it, a second register carries it to its user, and ``MEN``, ``WEN`` and
+``REN`` come straight from registers. The SRAM read takes 5.32 ns of the
+7.142 ns period at the slow corner.
+
+The peak-list update is one cycle by requirement. The candidate is
+registered, everything that depends only on the candidate is computed a
+cycle earlier, and the eight compares, adjacency tests and selects drive
+the 320 entry flops through a buffer tree. The butterfly multiplier has two
+pipeline stages.
+
+Scan
+----
+
+Both modes are full scan. Every flop is a scan flop, clock gates have
+``scan_en`` on their test enable, and no chain ends on a synchronizer's first
+stage. Eight chains: 0 to 6 on ``clk_core``, balanced in length, and 7 on
+``clk_fabric``. In ``scan_shift``, ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 25 MHz. The SRAMs are not in the chains, and their
+contents are undefined after a scan test.
