@@ -1,0 +1,647 @@
+#!/usr/bin/env python3
+"""Generate the testbench cases in tests/cases from the model."""
+
+import argparse
+import math
+import os
+import random
+import sys
+from collections import defaultdict
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import riser_model as rm
+
+FULL = 1 << 24
+STEP = 32768
+LANES = 2
+DRAIN_CYCLES = 20000
+JITTER_RUNS = 3
+
+FLAG_FIGURE = 1
+FLAG_AGC = 2
+
+
+# code and spectrum
+
+def make_code(seed):
+    rng = np.random.RandomState(seed)
+    while True:
+        bits = rng.randint(0, 2, 256)
+        chips = 1 - 2 * bits
+        spectrum = np.fft.fft(chips)
+        if abs(int(chips.sum())) <= 2 and np.max(np.abs(spectrum)) < 45:
+            return [int(bit) for bit in bits], chips
+
+
+def code_registers(bits):
+    values = []
+    for word in range(8):
+        value = 0
+        for index in range(32):
+            value |= bits[32 * word + index] << index
+        values.append(value)
+    return values
+
+
+def round_half_up(value):
+    return int(math.floor(value + 0.5))
+
+
+def spectrum_words(chips):
+    spectrum = np.fft.fft(chips)
+    words = []
+    for k in range(256):
+        g = np.conj(spectrum[k]) * 128
+        low = rm.pack_complex(round_half_up(g.real), round_half_up(g.imag))
+        if k < 128:
+            angle = 2 * math.pi * k / 256
+            high = rm.pack_complex(round_half_up(32767 * math.cos(angle)),
+                                   round_half_up(-32767 * math.sin(angle)))
+        else:
+            high = 0
+        words += [low, high]
+    return words
+
+
+# synthetic signal
+
+def emitter_signal(count, chips, emitter, rng):
+    n = np.arange(count)
+    taps = emitter.get("taps", {emitter["delay"]: 1.0})
+    wave = np.zeros(count, complex)
+    for delay, amplitude in taps.items():
+        wave += amplitude * chips[(n - delay) % 256]
+    period = emitter.get("bit_period")
+    if period:
+        symbols = 1 - 2 * rng.randint(0, 2, count // period + 2)
+        wave = wave * symbols[(n - emitter["delay"]) // period + 1]
+    phase = 2 * math.pi * emitter["freq"] * n + emitter.get("phase", 0.0)
+    return emitter["amp"] * wave * np.exp(1j * phase)
+
+
+def quantize(wave):
+    i_part = np.clip(np.floor(wave.real + 0.5), -128, 127).astype(int)
+    q_part = np.clip(np.floor(wave.imag + 0.5), -128, 127).astype(int)
+    return [((int(i) & 0xFF) << 8) | (int(q) & 0xFF) for i, q in zip(i_part, q_part)]
+
+
+def make_samples(count, chips, emitters, noise, seed):
+    rng = np.random.RandomState(seed)
+    wave = noise * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    for emitter in emitters:
+        wave = wave + emitter_signal(count, chips, emitter, rng)
+    return quantize(wave)
+
+
+def step_frequency(steps):
+    return steps * STEP / FULL
+
+
+def frequency_word(cycles_per_sample):
+    return round_half_up(cycles_per_sample * FULL) & rm.MASK24
+
+
+# command schedule
+
+class Schedule:
+    def __init__(self):
+        self.packets = []
+
+    def add(self, index, words):
+        if self.packets:
+            last_index, last_words = self.packets[-1]
+            earliest = last_index + len(last_words) // 20 + 1
+            if index < earliest:
+                raise rm.ScheduleError("packet at %d follows a %d-word packet at %d too closely"
+                                       % (index, len(last_words), last_index))
+        self.packets.append((index, [word & 0xFFFFFFFF for word in words]))
+        return index
+
+    def end(self):
+        index, words = self.packets[-1]
+        return index + len(words) // 20 + 1
+
+    def reg_write(self, index, address, values):
+        return self.add(index, [(rm.OP_REG_WRITE << 24) | (address << 16) | len(values)]
+                        + list(values))
+
+    def reg_read(self, index, address, count):
+        return self.add(index, [(rm.OP_REG_READ << 24) | (address << 16) | count])
+
+    def spectrum_load(self, index, address, words):
+        return self.add(index, [(rm.OP_SPECTRUM_LOAD << 24) | (address << 16) | (len(words) // 2)]
+                        + list(words))
+
+    def search_start(self, index):
+        return self.add(index, [rm.OP_SEARCH_START << 24])
+
+    def search_stop(self, index):
+        return self.add(index, [rm.OP_SEARCH_STOP << 24])
+
+    def channel_start(self, index, channel, bin_index, freq, delay):
+        return self.add(index, [(rm.OP_CHANNEL_START << 24) | (channel << 16) | 2,
+                                ((bin_index & 0x3F) << 24) | (freq & rm.MASK24), delay & 0xFF])
+
+    def channel_stop(self, index, channel):
+        return self.add(index, [(rm.OP_CHANNEL_STOP << 24) | (channel << 16)])
+
+    def channel_read(self, index, channel):
+        return self.add(index, [(rm.OP_CHANNEL_READ << 24) | (channel << 16)])
+
+    def entries(self):
+        return [(index, word) for index, words in self.packets for word in words]
+
+
+def next_index(earliest, phase, window=None):
+    index = earliest
+    while True:
+        if index % 16 == phase and (window is None or window[0] <= index % 256 <= window[1]):
+            return index
+        index += 1
+
+
+SEARCH_WINDOW = (96, 200)
+
+
+def track_value(length, lock_threshold):
+    return ((lock_threshold & rm.MASK24) << 8) | ((length - 1) & 0x3F)
+
+
+def loop_value(k_phase, k_freq, k_fll, k_code):
+    return k_phase | (k_freq << 4) | (k_fll << 8) | (k_code << 12)
+
+
+def search_value(bins, dwell, mul_shift, pow_shift):
+    return (bins - 1) | ((dwell - 1) << 8) | (mul_shift << 16) | (pow_shift << 20)
+
+
+def agc_value(gain, threshold, high, low):
+    return gain | (threshold << 8) | (high << 16) | (low << 24)
+
+
+# cases
+
+def case_workload():
+    bits, chips = make_code(11)
+    count = 256 * 78 + 128
+    start_steps = -3
+    emitters = [
+        dict(amp=26, delay=37, freq=step_frequency(-2), bit_period=1024, phase=0.4),
+        dict(amp=22, delay=150, freq=step_frequency(1.25), bit_period=2048, phase=1.9),
+        dict(amp=19, delay=221, freq=step_frequency(2.0) + 400 / FULL, bit_period=1024, phase=4.0),
+    ]
+    samples = make_samples(count, chips, emitters, 16, 101)
+
+    schedule = Schedule()
+    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+        (start_steps * STEP) & rm.MASK24, STEP, search_value(6, 2, 7, 4), 0x030000,
+        loop_value(4, 6, 10, 13), track_value(8, 0x020000)])
+    schedule.reg_write(96, rm.REG_AGC, [agc_value(36, 48, 72, 40)])
+    schedule.spectrum_load(112, 0, spectrum_words(chips))
+    schedule.reg_write(160, rm.REG_CTRL, [0x5])
+    schedule.search_start(176)
+    # hand-off from the second sweep on, once the list holds the true peaks
+    schedule.reg_write(256 * 13 + 104, rm.REG_CTRL, [0x7])
+
+    # host channels on the emitters, two lanes interleaved, spread over batch phases
+    targets = [(emitter, (round_half_up((emitter["freq"] * FULL - start_steps * STEP) / STEP)))
+               for emitter in emitters]
+    channel_list = []
+    for number in range(16):
+        channel_list.append(16 + number)
+        if number < 13:
+            channel_list.append(3 + number)
+    index = 256 * 17
+    lane_next = {0: 0, 1: 0}
+    phase_cycle = [2, 5, 8, 10, 3, 6, 9, 4, 7]
+    for number, channel in enumerate(channel_list):
+        emitter, bin_index = targets[number % 3]
+        lane = channel // 16
+        phase = phase_cycle[number % len(phase_cycle)]
+        index = next_index(max(index, lane_next[lane]), phase, SEARCH_WINDOW)
+        offset = (number * 7) % 13 - 6
+        freq = frequency_word(emitter["freq"]) + offset * 600
+        schedule.channel_start(index, channel, bin_index, freq, emitter["delay"])
+        lane_next[lane] = (index // 16 + 5) * 16
+        index += 1
+
+    # a few read-backs late in the run
+    index = next_index(schedule.end() + 256, 4, SEARCH_WINDOW)
+    for channel in (0, 5, 17, 31):
+        index = next_index(index, 4 + channel % 5, SEARCH_WINDOW)
+        schedule.channel_read(index, channel)
+        index = (index // 16 + 4) * 16
+    schedule.reg_read(next_index(index, 8, SEARCH_WINDOW), rm.REG_CTRL, 8)
+    return dict(samples=samples, schedule=schedule, flags=FLAG_FIGURE | FLAG_AGC,
+                handoffs_first=[(1, 37), (4, 150), (5, 221)], handoff_count=3,
+                handoffs_never=[(0, 37), (2, 37), (3, 150), (5, 150), (4, 221), (6, 221)],
+                channels_dumping=32)
+
+
+def case_peak_spread():
+    bits, chips = make_code(23)
+    count = 256 * 29 + 128
+    bin_step = 2 * STEP
+
+    def on_bin(bins):
+        return bins * bin_step / FULL
+
+    emitters = [
+        # true peak at the wrap, spread to codes 254 and 0
+        dict(amp=32, delay=255, taps={254: 0.3, 255: 1.0, 0: 0.3}, freq=on_bin(4)),
+        # diagonal neighbours one bin lower, on both sides of the wrap
+        dict(amp=25, delay=254, freq=on_bin(3), phase=1.0),
+        dict(amp=25, delay=0, freq=on_bin(3), phase=2.5),
+        # between bins 1 and 2, nearer to 2
+        dict(amp=30, delay=100, freq=on_bin(1.6), phase=0.3),
+        # spread along code: 0.09 P at 120 and 0.49 P at 121
+        dict(amp=34, delay=121, taps={120: 0.3, 121: 0.7}, freq=on_bin(6), phase=5.0),
+        # weaker cells that fill the list and force replacements
+        dict(amp=16, delay=30, freq=on_bin(0), phase=0.7),
+        dict(amp=15, delay=60, freq=on_bin(2), phase=1.7),
+        dict(amp=17, delay=200, freq=on_bin(5), phase=2.7),
+        dict(amp=15, delay=170, freq=on_bin(7), phase=3.7),
+        dict(amp=18, delay=80, freq=on_bin(6), phase=4.7),
+        dict(amp=16, delay=140, freq=on_bin(1), phase=5.7),
+        dict(amp=19, delay=20, freq=on_bin(7), phase=0.1),
+        dict(amp=14, delay=90, freq=on_bin(5), phase=1.1),
+    ]
+    samples = make_samples(count, chips, emitters, 8, 202)
+
+    schedule = Schedule()
+    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+        0, bin_step, search_value(8, 1, 7, 4), 0x028000, loop_value(4, 6, 10, 13),
+        track_value(8, 0x020000)])
+    schedule.spectrum_load(96, 0, spectrum_words(chips))
+    schedule.reg_write(144, rm.REG_CTRL, [0x4])
+    schedule.search_start(160)
+    # hand-off only once the first sweep has filled the list
+    schedule.reg_write(256 * 9 + 100, rm.REG_CTRL, [0x6])
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC,
+                handoffs_first=[(4, 255), (2, 100), (6, 121)],
+                outcomes=["replaced 2 weaker neighbours", "replaced 1 weaker neighbours",
+                          "replaced the weakest", "dropped next to a stronger entry",
+                          "same cell"],
+                handoffs_never=[(3, 254), (3, 0), (1, 100), (6, 120), (4, 254), (4, 0)])
+
+
+def case_one_emitter():
+    bits, chips = make_code(37)
+    count = 256 * 27 + 128
+    emitters = [dict(amp=30, delay=77, freq=step_frequency(3), phase=0.9)]
+    samples = make_samples(count, chips, emitters, 18, 303)
+
+    schedule = Schedule()
+    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+        0, STEP, search_value(6, 1, 7, 4), 0x040000, loop_value(4, 6, 10, 13),
+        track_value(4, 0x020000)])
+    schedule.spectrum_load(96, 0, spectrum_words(chips))
+    schedule.reg_write(144, rm.REG_CTRL, [0x6])
+    schedule.search_start(160)
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, handoff_count=1)
+
+
+def case_tracking():
+    bits, chips = make_code(41)
+    count = 256 * 24
+    emitters = [
+        dict(amp=28, delay=90, freq=1.6 * STEP / FULL, bit_period=1024, phase=0.2),
+        dict(amp=24, delay=201, freq=-2.3 * STEP / FULL, bit_period=512, phase=2.2),
+    ]
+    samples = make_samples(count, chips, emitters, 18, 404)
+    first = emitters[0]
+    second = emitters[1]
+    f_first = frequency_word(first["freq"])
+    f_second = frequency_word(second["freq"])
+
+    schedule = Schedule()
+    schedule.reg_write(40, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(56, rm.REG_LOOP, [loop_value(4, 6, 10, 13),
+                                         track_value(4, 0x020000)])
+
+    # three channels a lane, started four batches apart, so all six dump together
+    plan = [
+        (0, first, 0, 2), (16, second, 300, 6),
+        (5, second, -500, 5), (21, first, 800, 9),
+        (10, first, -1200, 3), (26, second, 150, 10),
+    ]
+    start_batch = {}
+    for number, (channel, emitter, offset, phase) in enumerate(plan):
+        index = next_index((4 + 4 * (number // 2)) * 16, phase)
+        schedule.channel_start(index, channel, 0, frequency_word(emitter["freq"]) + offset,
+                               emitter["delay"])
+        start_batch[channel] = index // 16 + 2
+
+    def dump_batch_at_or_after(channel, batch):
+        first_dump = start_batch[channel] + 3
+        while (batch - first_dump) % 4:
+            batch += 1
+        return batch
+
+    # read-backs at several batch phases, one as a loop update is applied there
+    batch = dump_batch_at_or_after(0, 40)
+    index = next_index(batch * 16, 7)
+    schedule.channel_read(index, 0)
+    index = next_index((index // 16 + 4) * 16, 3)
+    schedule.channel_read(index, 21)
+    index = next_index((index // 16 + 4) * 16, 10)
+    schedule.channel_read(index, 30)
+
+    # stop a channel in the batch of its dump, so the stop meets its update
+    batch = dump_batch_at_or_after(10, index // 16 + 4)
+    index = next_index(batch * 16, 5)
+    schedule.channel_stop(index, 10)
+    index = next_index((index // 16 + 4) * 16, 2)
+    schedule.channel_read(index, 10)
+
+    # restart it elsewhere, and start channel 31 with a read that meets its start
+    index = next_index((index // 16 + 4) * 16, 8)
+    schedule.channel_start(index, 10, 0, f_second - 900, second["delay"] + 1)
+    index = next_index(index + 16, 2)
+    schedule.channel_start(index, 31, 0, f_first + 2000, first["delay"])
+    schedule.channel_read(next_index(index + 1, 9), 31)
+    index = next_index((index // 16 + 4) * 16, 4)
+    schedule.channel_read(index, 31)
+
+    # restart a running channel on the other emitter
+    index = next_index((index // 16 + 4) * 16, 6)
+    schedule.channel_start(index, 5, 0, f_first - 300, first["delay"])
+    index = next_index((index // 16 + 5) * 16, 9)
+    schedule.channel_read(index, 5)
+
+    # stop two channels of different lanes in one batch
+    index = next_index((index // 16 + 4) * 16, 2)
+    schedule.channel_stop(index, 16)
+    schedule.channel_stop(next_index(index + 1, 10), 0)
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, same_batch=6)
+
+
+def case_regs_errors():
+    bits, chips = make_code(53)
+    count = 256 * 18
+    samples = make_samples(count, chips, [], 10, 505)
+    schedule = Schedule()
+
+    # reset values, unused addresses
+    schedule.reg_read(64, 0x00, 9)
+    schedule.reg_read(72, 0x10, 9)
+    schedule.reg_read(80, 0x09, 7)
+
+    # every writable bit, then the masks read back
+    schedule.reg_write(88, 0x02, [0xFFFFFFFF] * 7)
+    schedule.reg_write(96, 0x10, [0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A,
+                                  0x12345678, 0x9ABCDEF0, 0x0F0F0F0F, 0xF0F0F0F0])
+    schedule.reg_write(104, 0x00, [0x11111111])
+    schedule.reg_write(112, 0x18, [0x22222222, 0x33333333])
+    schedule.reg_write(120, 0x09, [0x44444444, 0x55555555])
+    schedule.reg_write(144, rm.REG_CTRL, [0xFFFFFFFF])
+    schedule.reg_read(160, 0x00, 15)
+    schedule.reg_read(168, 0x10, 10)
+    schedule.reg_read(176, 0x16, 4)
+
+    # bad headers, each followed by a good command
+    bad = [
+        [0x00000000],
+        [0x09000002, 0x01020304, 0x05060708],
+        [0xFF000001, 0x0000FFFF],
+        [0x01010000],
+        [0x01020021] + [0x7 + index for index in range(33)],
+        [0x02000000],
+        [0x03000000],
+        [0x06410002, 0x00001234, 0x00000011],
+        [0x07300000],
+        [0x08FF0000],
+    ]
+    index = 320
+    for words in bad:
+        schedule.add(index, words)
+        index = schedule.end() + 4
+        schedule.reg_read(index, 0x01, 2)
+        index += 12
+
+    # working values for a search
+    index = 256 * 3 + 80
+    schedule.reg_write(index, rm.REG_CTRL, [0])
+    schedule.reg_write(index + 16, rm.REG_AGC, [0x10406020])
+    schedule.reg_write(index + 32, rm.REG_DOPPLER_START, [
+        0x123456, STEP, search_value(1, 1, 7, 4), 0x400000, 0x8A86, 0x0004000F])
+    schedule.reg_write(index + 48, rm.REG_CODE0, code_registers(bits))
+    schedule.spectrum_load(index + 64, 0, spectrum_words(chips))
+    schedule.reg_read(schedule.end(), 0x00, 9)
+
+    # one-bin single sweep: status while it runs and after
+    schedule.search_start(256 * 5 + 100)
+    schedule.reg_read(256 * 5 + 180, rm.REG_STATUS, 1)
+    schedule.reg_read(256 * 7 + 100, rm.REG_STATUS, 1)
+    schedule.search_stop(256 * 7 + 120)
+
+    # continuous two-bin search, a spectrum load meets it, then a stop
+    schedule.reg_write(256 * 8 + 72, rm.REG_SEARCH, [search_value(2, 1, 7, 4)])
+    schedule.reg_write(256 * 8 + 88, rm.REG_CTRL, [0x4])
+    schedule.search_start(256 * 8 + 104)
+    schedule.spectrum_load(256 * 10 + 100, 7, spectrum_words(chips)[14:16])
+    schedule.search_stop(256 * 12 + 150)
+    schedule.reg_read(256 * 13 + 100, rm.REG_STATUS, 1)
+    schedule.spectrum_load(256 * 13 + 120, 250, spectrum_words(chips)[500:512]
+                           + spectrum_words(chips)[0:4])
+    schedule.search_stop(256 * 13 + 160)
+
+    # channel read-back of a channel that never ran, and of one that runs
+    schedule.channel_read(256 * 14 + 100, 3)
+    schedule.channel_start(256 * 14 + 168, 8, 5, 0x000100, 9)
+    schedule.channel_read(256 * 15 + 106, 8)
+    schedule.reg_read(256 * 16 + 100, 0x00, 9)
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC)
+
+
+def case_agc():
+    count = 256 * 24
+    rng = np.random.RandomState(606)
+    threshold, high, low = 64, 100, 20
+
+    # samples over the threshold in each block, the rest well below it
+    loud = [0, 0, 30, 120, 101, 100, 150, 200, 180, 21, 20, 19, 0, 5, 60, 60, 2, 0, 0, 0,
+            101, 60, 0, 0]
+    samples = []
+    for block, over in enumerate(loud):
+        positions = set(rng.choice(256, over, replace=False).tolist())
+        for index in range(256):
+            if index in positions:
+                kind = index % 4
+                big = int(rng.randint(threshold, 129))
+                if kind == 0:
+                    i_value, q_value = min(big, 127), int(rng.randint(-40, 40))
+                elif kind == 1:
+                    i_value, q_value = int(rng.randint(-40, 40)), -big
+                elif kind == 2:
+                    i_value, q_value = -threshold, int(rng.randint(-63, 64))
+                else:
+                    i_value, q_value = -128, threshold
+            else:
+                i_value = int(rng.randint(-63, 64))
+                q_value = int(rng.randint(-63, 64))
+            samples.append(((i_value & 0xFF) << 8) | (q_value & 0xFF))
+
+    schedule = Schedule()
+    schedule.reg_write(100, rm.REG_AGC, [agc_value(3, threshold, high, low)])
+    schedule.reg_write(256 * 2 + 150, rm.REG_CTRL, [0x1])
+    # switch off, move the start value, switch on again
+    schedule.reg_write(256 * 9 + 120, rm.REG_CTRL, [0x0])
+    schedule.reg_write(256 * 10 + 70, rm.REG_AGC, [agc_value(61, threshold, high, low)])
+    schedule.reg_write(256 * 10 + 200, rm.REG_CTRL, [0x1])
+    # off again, a new start value, on again
+    schedule.reg_write(256 * 17 + 128, rm.REG_CTRL, [0x0])
+    schedule.reg_write(256 * 17 + 160, rm.REG_AGC, [agc_value(62, threshold, high, low)])
+    schedule.reg_write(256 * 18 + 200, rm.REG_CTRL, [0x1])
+    schedule.reg_read(256 * 22 + 100, rm.REG_CTRL, 2)
+    return dict(samples=samples[:count], schedule=schedule, flags=FLAG_AGC)
+
+
+CASES = [
+    ("workload", case_workload),
+    ("peak_spread", case_peak_spread),
+    ("one_emitter", case_one_emitter),
+    ("tracking", case_tracking),
+    ("regs_errors", case_regs_errors),
+    ("agc", case_agc),
+]
+
+
+# checks
+
+def keyed(records):
+    groups = defaultdict(list)
+    for record in records:
+        header = record[0]
+        kind = header >> 28
+        if kind in (rm.REC_SYMBOL, rm.REC_STAMP, rm.REC_HANDOFF, rm.REC_CHANNEL_READ):
+            key = (kind, (header >> 16) & 0x3F)
+        elif kind == rm.REC_EVENT:
+            key = (kind, (header >> 20) & 0xF)
+        else:
+            key = (kind, 0)
+        groups[key].append(record)
+    return groups
+
+
+def run_model(samples, packets, strict):
+    model = rm.RiserModel(samples, lanes=LANES, strict=strict)
+    model.run(packets)
+    return model
+
+
+def jitter_packets(packets, seed):
+    generator = random.Random(seed)
+    result = []
+    last = -1
+    for index, words in packets:
+        decode = max(index + generator.randint(-rm.EARLY, rm.LATENCY), last)
+        result.append((decode, words))
+        last = decode
+    return result
+
+
+def check_fifo(model):
+    """rough result FIFO occupancy for records made by the lanes in one batch"""
+    worst = 0
+    by_batch = defaultdict(list)
+    for batch, channel, locked, *_ in model.dump_log:
+        if locked:
+            by_batch[batch].append(channel)
+    for batch, channels in by_batch.items():
+        times = sorted(30 + 21 * (channel % 16) for channel in channels)
+        level = 0
+        last = 0
+        for time in times:
+            level = max(0, level - (time - last) // 3)
+            level += 5
+            last = time
+            worst = max(worst, level)
+    return worst
+
+
+def build(name, case, out_dir):
+    samples = case["samples"]
+    schedule = case["schedule"]
+    packets = [(index, words) for index, words in schedule.packets]
+    model = run_model(samples, packets, strict=True)
+
+    for seed in range(JITTER_RUNS):
+        other = run_model(samples, jitter_packets(packets, 1000 * seed + len(name)), strict=False)
+        if keyed(other.records) != keyed(model.records) or other.agc_checks != model.agc_checks:
+            raise rm.ScheduleError("%s: result depends on command latency (seed %d)" % (name, seed))
+
+    handoffs = [((record[0] >> 8) & 0x3F, record[0] & 0xFF) for record in model.records
+                 if record[0] >> 28 == rm.REC_HANDOFF]
+    if "handoff_count" in case and len(handoffs) != case["handoff_count"]:
+        raise rm.ScheduleError("%s: %d hand-offs %s" % (name, len(handoffs), handoffs))
+    if "handoffs_first" in case:
+        first = handoffs[:len(case["handoffs_first"]) + 1]
+        if set(case["handoffs_first"]) - set(first):
+            raise rm.ScheduleError("%s: first hand-offs %s" % (name, handoffs))
+        if set(handoffs) & set(case["handoffs_never"]):
+            raise rm.ScheduleError("%s: side cell handed %s" % (name, handoffs))
+
+    for outcome in case.get("outcomes", []):
+        if outcome not in model.peaks.outcomes:
+            raise rm.ScheduleError("%s: peak list never %s (%s)"
+                                   % (name, outcome, model.peaks.outcomes))
+
+    channels = set(channel for _, channel, *_ in model.dump_log)
+    if len(channels) < case.get("channels_dumping", 0):
+        raise rm.ScheduleError("%s: only %d channels dump" % (name, len(channels)))
+    per_batch = defaultdict(int)
+    for batch, *_ in model.dump_log:
+        per_batch[batch] += 1
+    if max(per_batch.values(), default=0) < case.get("same_batch", 0):
+        raise rm.ScheduleError("%s: too few channels dump in one batch" % name)
+
+    fifo = check_fifo(model)
+    if fifo > 14:
+        raise rm.ScheduleError("%s: lane records may overflow the result FIFO (%d words)"
+                               % (name, fifo))
+
+    folder = os.path.join(out_dir, name)
+    os.makedirs(folder, exist_ok=True)
+    commands = [(index << 32) | word for index, word in schedule.entries()]
+    expect = rm.flatten(model.records)
+    rm.write_hex(os.path.join(folder, "samples.hex"), samples, 4)
+    rm.write_hex(os.path.join(folder, "cmds.hex"), commands, 16)
+    rm.write_hex(os.path.join(folder, "expect.hex"), expect, 8)
+    rm.write_hex(os.path.join(folder, "agc.hex"), model.agc_checks, 2)
+    rm.write_hex(os.path.join(folder, "info.hex"), [LANES, case["flags"], DRAIN_CYCLES], 8)
+
+    counts = defaultdict(int)
+    for record in model.records:
+        counts[record[0] >> 28] += 1
+    return dict(name=name, samples=len(samples), commands=len(commands),
+                words=len(expect), records=len(model.records), counts=dict(counts),
+                fifo=fifo, model=model)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="generate tests/cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("--only", action="append", help="generate only this case")
+    args = parser.parse_args()
+    names = {rm.REC_SYMBOL: "symbol", rm.REC_STAMP: "stamp", rm.REC_HANDOFF: "hand-off",
+             rm.REC_REG_READ: "register", rm.REC_CHANNEL_READ: "channel", rm.REC_EVENT: "event"}
+    for name, maker in CASES:
+        if args.only and name not in args.only:
+            continue
+        summary = build(name, maker(), args.out)
+        text = ", ".join("%s %d" % (names[kind], number)
+                         for kind, number in sorted(summary["counts"].items()))
+        print("%-12s %6d samples %5d command words %6d result words (%s)"
+              % (name, summary["samples"], summary["commands"], summary["words"], text))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
