@@ -1,0 +1,43 @@
+include = "signoff/riser_prx.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/riser_prx/synth/riser_prx.v"
+def = "build/riser_prx/final/riser_prx.def"
+gds = "build/riser_prx/final/riser_prx.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses the reset synchronizers so that the reset pins reach the flops in shift"
