@@ -138,3 +138,54 @@ that covers it. The status of each run is in ``runs/README.rst``.
        condition, and otherwise places the bank pair in a full-width band
        below the keep-out.
      - floorplan stage log and floorplan check
+
+Later findings
+--------------
+
+These were found while the reference model was written, by running the
+model on the bench cases, and were reviewed as changes to the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - With auto hand-off on from the first step, an emitter at bin 4 is
+       handed off at bin 3, half a step away, before bin 4 is searched. The
+       true peak is then adjacent to a busy channel's origin and is skipped.
+     - medium
+     - None in logic. An entry is final only once the next bin has been
+       searched, so the specification says that auto hand-off is switched on
+       after the first sweep. The workload and ``peak_spread`` cases do so.
+     - ``workload``, ``peak_spread``
+   * - DR-16
+     - A host CHANNEL_START for a lane, decoded 32 to 47 samples after a
+       block boundary, holds the lane's single command entry while a
+       hand-off waits for it. The hand-off entry is then written after its
+       own visit and its tag matches only 16 batches later.
+     - medium
+     - Each lane has two command entries, one for the hand-off and one for
+       the host. At a shared visit the hand-off entry is applied first.
+     - ``tracking``
+   * - DR-17
+     - One emitter with BPSK data: a data transition weakens the true bin's
+       block, and the side cells two bins apart, which are not adjacent,
+       both get channels.
+     - low
+     - None. Adjacency stays one bin, as the requirements define it. The
+       ``one_emitter`` case has no data modulation, and the weakness is
+       listed in the README.
+     - not covered; listed as open
+   * - DR-18
+     - Both lanes send first-lock stamps and symbols in one burst, about 10
+       words in 20 cycles, while the fabric side drains about 7, so the
+       16-word result FIFO can overflow.
+     - low
+     - The records that do not fit are dropped and counted (DR-10). The bench
+       cases keep their bursts below the FIFO's depth.
+     - ``backpressure``

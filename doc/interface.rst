@@ -338,15 +338,12 @@ Shared resources
    * - channel mailbox
      - an update and a start or stop applied at the same visit
      - the start or stop is applied and the update discarded
-   * - lane command entry
-     - host CHANNEL_START or CHANNEL_STOP while the lane's entry is pending
+   * - lane host entry
+     - host CHANNEL_START or CHANNEL_STOP while the lane's host entry is pending
      - the command waits, holding the command stream, until the entry is applied
-   * - lane command entry
-     - hand-off and a pending host command of the same lane
-     - the hand-off waits for the entry and keeps its own batch
-   * - channel start
-     - hand-off and a host CHANNEL_START of the same channel
-     - both are applied in the order of their batches; the later one defines the channel
+   * - lane entries
+     - hand-off and host command for the same slot at the same visit
+     - the hand-off entry is applied first and the host entry after it
    * - result FIFO
      - several records in one cycle
      - taken one at a time in the order loop filter, engine, decoder; a record that does not fit is dropped, except read-backs and errors, which wait

@@ -329,7 +329,11 @@ cycle, with the origin cell of every busy channel. A channel's origin cell is
 the cell it was started from (by hand-off or by the host), with no
 projection, because the code drifts by far less than one cell over a sweep.
 If any busy channel's origin cell is the same as or adjacent to the entry's,
-the entry is marked handed and no channel is started. Otherwise, if a
+the entry is marked handed and no channel is started. An entry of bin
+``d`` is final only once bin ``d + 1`` has been searched, so auto hand-off is
+meant to be switched on after the first sweep of a search. Switched on
+earlier, it can hand off a Doppler side cell and then skip the true peak next
+to it. Otherwise, if a
 channel is free, the lowest free channel is started from the entry, the
 entry is marked handed, and a hand-off record is sent. With no free channel
 the entry is left as it is. So at most one channel is started a step, and an
@@ -420,8 +424,8 @@ visit it is applied, as a 4-bit tag (the batch number modulo 16), so the
 moment it takes effect never depends on the cycle in which it was written.
 
 Each channel has one update entry, written by the loop filter. Each lane has
-one command entry, for a start or stop of one of its slots, written by the
-hand-off or by the decoder.
+two command entries, each for a start or stop of one of its slots: one
+written by the hand-off and one by the decoder.
 
 .. list-table::
    :header-rows: 1
@@ -452,11 +456,13 @@ hand-off or by the decoder.
      - n / 16 + 2
      - clears the enable flop
 
-Applying a start or stop also discards the channel's update entry. A
-command entry that is still pending holds a new CHANNEL_START or
-CHANNEL_STOP for the same lane in the decoder, and a hand-off waits for it,
-which cannot delay the hand-off past its batch because commands are applied
-within three batches. The loop filter finishes every dump of batch b before
+Applying a start or stop also discards the channel's update entry. When
+both command entries name the same slot at the same visit, the hand-off entry
+is applied first and the host entry after it, so the host command defines the
+channel. A host command entry that is still pending holds a new
+CHANNEL_START or CHANNEL_STOP for the same lane in the decoder. The hand-off
+entry is free again long before the next hand-off, which comes at least one
+block later. The loop filter finishes every dump of batch b before
 the channel's visit in batch b + 2, so an update is applied exactly then,
 whatever its queue holds.
 
