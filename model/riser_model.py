@@ -377,7 +377,8 @@ class RiserModel:
         self.loops = [LoopState() for _ in range(self.channels_total)]
         self.busy = [False] * self.channels_total
         self.origin = [None] * self.channels_total
-        self.lane_entry = [None] * lanes
+        self.handoff_entry = [None] * lanes
+        self.host_entry = [None] * lanes
         self.lane_free_at = [0] * lanes
         self.update_entry = [None] * self.channels_total
         self.read_requests = []
@@ -603,13 +604,13 @@ class RiserModel:
         channel = free[0]
         lane = channel // 16
         apply_batch = 16 * (block + 1) + 4
-        if self.lane_entry[lane] is not None or self.count < self.lane_free_at[lane]:
-            self.violation("block %d: hand-off to channel %d meets a pending entry of lane %d"
+        if self.handoff_entry[lane] is not None:
+            self.violation("block %d: hand-off to channel %d meets a pending hand-off of lane %d"
                            % (block, channel, lane))
         entry.handed = True
         self.busy[channel] = True
         self.origin[channel] = (entry.bin, entry.code)
-        self.lane_entry[lane] = {
+        self.handoff_entry[lane] = {
             "batch": apply_batch, "slot": channel % 16, "stop": False,
             "freq": self.bin_frequency(entry.bin), "delay": entry.code,
             "source": "handoff"}
@@ -667,11 +668,14 @@ class RiserModel:
                            word_freq, word_code])
                 self.read_requests.remove(request)
 
-        # lane command entry
-        entry = self.lane_entry[lane]
-        if entry is not None and entry["batch"] == batch and entry["slot"] == slot:
-            self.lane_entry[lane] = None
-            self.lane_free_at[lane] = (batch + 1) * BATCH + 10
+        # lane command entries, hand-off first
+        for entries in (self.handoff_entry, self.host_entry):
+            entry = entries[lane]
+            if entry is None or entry["batch"] % 16 != batch % 16 or entry["slot"] != slot:
+                continue
+            entries[lane] = None
+            if entries is self.host_entry:
+                self.lane_free_at[lane] = (batch + 1) * BATCH + 10
             self.update_entry[channel_index] = None
             if entry["stop"]:
                 channel.enabled = False
@@ -853,20 +857,20 @@ class RiserModel:
         phase = self.count % BATCH
         if not 2 <= phase <= 10:
             self.violation("count %d: channel command at batch phase %d" % (self.count, phase))
-        if self.lane_entry[lane] is not None or self.count < self.lane_free_at[lane]:
-            self.violation("count %d: lane %d command entry still pending" % (self.count, lane))
+        if self.host_entry[lane] is not None or self.count < self.lane_free_at[lane]:
+            self.violation("count %d: lane %d host entry still pending" % (self.count, lane))
         if opcode == OP_CHANNEL_START:
             bin_index = (data[0] >> 24) & 0x3F
             freq = data[0] & MASK24
             delay = data[1] & 0xFF
             self.busy[channel_index] = True
             self.origin[channel_index] = (bin_index, delay)
-            self.lane_entry[lane] = {"batch": batch, "slot": channel_index % 16, "stop": False,
+            self.host_entry[lane] = {"batch": batch, "slot": channel_index % 16, "stop": False,
                                      "freq": freq, "delay": delay, "source": "host"}
         else:
             self.busy[channel_index] = False
             self.origin[channel_index] = None
-            self.lane_entry[lane] = {"batch": batch, "slot": channel_index % 16, "stop": True,
+            self.host_entry[lane] = {"batch": batch, "slot": channel_index % 16, "stop": True,
                                      "source": "host"}
 
     def channel_read(self, channel_index):
