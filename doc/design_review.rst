@@ -189,3 +189,13 @@ model on the bench cases, and were reviewed as changes to the plan.
      - The records that do not fit are dropped and counted (DR-10). The bench
        cases keep their bursts below the FIFO's depth.
      - ``backpressure``
+   * - DR-19
+     - One tagged update entry per channel (53 bits) costs 848 flops a lane,
+       about 107,000 um2 for two lanes with scan flops, for a value that is
+       needed only between a dump and the visit two batches later.
+     - low
+     - The update is written into word 2 of the channel's state, which holds
+       only the cleared integrators after a dump, and is added to the NCO
+       fields at the write-back of the visit in batch b + 1, so the words
+       fetched for batch b + 2 carry it.
+     - ``tracking`` and ``workload``, symbols and stamps word for word

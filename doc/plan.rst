@@ -411,28 +411,36 @@ After the 16 samples, ``batch_count`` is incremented. When it reaches
 ``TRACK.length`` (integration length in batches, 4 to 64) the channel dumps:
 its integrators, carrier frequency, ``first`` flag, dump count and batch
 number go to the loop filter, the integrators, ``batch_count`` and ``first``
-are cleared, and the dump count is incremented. A dump never waits: the loop-filter queue holds one entry per
-channel.
+are cleared, and the dump count is incremented. A dump never waits.
 
 Mailbox
 ~~~~~~~
 
-Every write to a channel's state goes through a mailbox and is applied at
-the channel's visit, before its samples are processed, because the copy in
-flight would overwrite a direct write. Each entry names the batch at whose
-visit it is applied, as a 4-bit tag (the batch number modulo 16), so the
-moment it takes effect never depends on the cycle in which it was written.
+Every write to a channel's state is applied at the channel's visit, before
+its samples are processed, because the copy in flight would overwrite a
+direct write. Each write names the batch at whose visit it takes effect, so
+the moment never depends on the cycle in which it was written.
 
-Each channel has one update entry, written by the loop filter. Each lane has
-two command entries, each for a start or stop of one of its slots: one
-written by the hand-off and one by the decoder.
+A loop update needs no register of its own. When a channel dumps in batch
+``b``, its integrators are cleared, so word 2 of its state holds only zeros
+until the channel's next visit. The loop filter returns the update within a
+few cycles, and the lane writes it into that word in a free memory cycle.
+At the visit in batch ``b + 1`` the lane sees ``batch_count`` 0, starts the
+integrators from zero, and reads word 2 again at the end of the visit. It adds
+the update to the NCO fields as it writes the words back, so the words fetched
+for batch ``b + 2`` carry it. The effect is exactly that of an entry applied
+at the visit in batch ``b + 2``.
+
+Starts and stops go through command entries, each with a 4-bit batch tag
+(the batch number modulo 16). Each lane has two: one written by the hand-off
+and one by the decoder.
 
 .. list-table::
    :header-rows: 1
 
-   * - entry
-     - written by
-     - applied at the visit in batch
+   * - write
+     - from
+     - takes effect at the visit in batch
      - effect
    * - update
      - loop filter, for a dump of batch b
@@ -456,15 +464,15 @@ written by the hand-off and one by the decoder.
      - n / 16 + 2
      - clears the enable flop
 
-Applying a start or stop also discards the channel's update entry. When
-both command entries name the same slot at the same visit, the hand-off entry
-is applied first and the host entry after it, so the host command defines the
-channel. A host command entry that is still pending holds a new
-CHANNEL_START or CHANNEL_STOP for the same lane in the decoder. The hand-off
-entry is free again long before the next hand-off, which comes at least one
-block later. The loop filter finishes every dump of batch b before
-the channel's visit in batch b + 2, so an update is applied exactly then,
-whatever its queue holds.
+A start writes all four words, so it discards an update that has not yet
+taken effect. When both command entries name the same slot at the same
+visit, the hand-off entry is applied first and the host entry after it, so
+the host command defines the channel. A host command entry that is still
+pending holds a new CHANNEL_START or CHANNEL_STOP for the same lane in the
+decoder. The hand-off entry is free again long before the next hand-off,
+which comes at least one block later. The loop filter takes at most 7 cycles
+from dump to update, and each lane holds one dump in flight, which always
+drains before the lane's next dump.
 
 Loop filter
 -----------
@@ -487,8 +495,8 @@ dumped integrators:
 
 ``dcode = sat16(e_c >>> LOOP.k_code)``
 
-and sends an update to the channel's mailbox. It keeps for each channel the
-two signs and a lock flag (three flops). The channel is locked on this dump
+and returns the update to the channel's lane. It keeps for each channel the
+two signs and a lock flag (five flops). The channel is locked on this dump
 when ``|PI| >= TRACK.lock_threshold``. On a dump that is locked after one that
 was not (or after the first dump), a stamp record goes out, and on every
 locked dump a symbol record. The flag is then updated.
