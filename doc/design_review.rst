@@ -171,7 +171,8 @@ model on the bench cases, and were reviewed as changes to the plan.
      - medium
      - Each lane has two command entries, one for the hand-off and one for
        the host. At a shared visit the hand-off entry is applied first.
-     - ``tracking``
+     - ``workload`` (a host start decoded while a hand-off waits in the
+       lane, twice)
    * - DR-17
      - One emitter with BPSK data: a data transition weakens the true bin's
        block, and the side cells two bins apart, which are not adjacent,
@@ -182,9 +183,10 @@ model on the bench cases, and were reviewed as changes to the plan.
        listed in the README.
      - not covered; listed as open
    * - DR-18
-     - Both lanes send first-lock stamps and symbols in one burst, about 10
-       words in 20 cycles, while the fabric side drains about 7, so the
-       16-word result FIFO can overflow.
+     - Channels that lock in the same batch send their first-lock stamps
+       and symbols in one burst, faster than the fabric side drains them, so
+       the 16-word result FIFO can overflow (about 10 words in 20 cycles
+       against 7 drained with two lanes).
      - low
      - The records that do not fit are dropped and counted (DR-10). The bench
        cases keep their bursts below the FIFO's depth.

@@ -299,7 +299,7 @@ before this one since its start, modulo 512. Event codes:
      - detail
    * - 0
      - reset
-     - bit 0 core reset seen, bit 1 fabric reset seen, bits 3:2 command words lost in the window
+     - bit 0 core reset seen, bit 1 fabric reset seen, bits 3:2 command words lost in the window (0 to 3)
    * - 1
      - sweep done
      - bit 0 the search was stopped; the drop count field holds the sweep's longest step in cycles, and drops are reported by the next other event
@@ -357,8 +357,8 @@ Mailbox), and marks the channel busy or free for the hand-off at once. A host
 start gives the channel the origin cell of its bin and code delay.
 
 A CHANNEL_READ decoded when the sample count is n reports the channel's
-words as fetched for its visit in batch n / 16 + 2, before any mailbox entry
-is applied there. The decoder holds the command stream until the record has
+state at the start of its visit in batch n / 16 + 2, before a start, stop or
+loop update due at that visit takes effect. The decoder holds the command stream until the record has
 been written to the result FIFO. A channel that is not enabled reads as 0 in every field, so the unknown
 contents of a memory never started since power-up never reach the port.
 
@@ -369,10 +369,10 @@ Either reset empties both FIFOs, returns the decoder to expecting a header
 and ``result_mux`` to a record boundary, and holds ``cmd_ready`` and
 ``res_valid`` low until both halves are out of reset. The core reset reaches
 the fabric port registers through a ``clk_fabric`` synchronizer, so
-``cmd_ready`` falls at the second or third ``clk_fabric`` edge after
-``rst_core_n`` falls. Words accepted between the fall of ``rst_core_n`` and
-that edge (at most two, since ``cmd_ready`` is registered) are lost, and their
-number is reported in the reset event. Words in the command FIFO when a reset
+``cmd_ready`` falls at the third or fourth ``clk_fabric`` edge after
+``rst_core_n`` falls (two synchronizer stages, then the port register).
+Words accepted between the fall of ``rst_core_n`` and that edge (at most
+three) are lost, and their number is reported in the reset event. Words in the command FIFO when a reset
 takes effect are lost without being counted.
 
 When both halves are out of reset, the fabric side raises ``res_valid`` with

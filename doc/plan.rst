@@ -34,9 +34,12 @@ Block diagram
 Parameters and sizes
 --------------------
 
-``LANES`` on ``riser_prx`` sets the number of correlator lanes (1 to 3,
-default 2). Each lane serves 16 channels, so the block has ``16 * LANES``
-channels, numbered from 0. Channel ``c`` belongs to lane ``c / 16`` and slot
+``LANES`` on ``riser_prx`` sets the number of correlator lanes (1 to 3).
+Each lane serves 16 channels, so the block has ``16 * LANES`` channels,
+numbered from 0. The default and built value is 1, chosen from the first
+synthesis as the lane count whose cell count comes nearest the planned
+31,000 cells (29,452 cells at one lane, 36,161 at two and 42,880 at three,
+before scan). The block therefore has six SRAMs and 16 channels. Channel ``c`` belongs to lane ``c / 16`` and slot
 ``c % 16`` of that lane.
 
 .. list-table::

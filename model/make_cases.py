@@ -15,8 +15,9 @@ import riser_model as rm
 
 FULL = 1 << 24
 STEP = 32768
-LANES = 2
+LANES = 1
 DRAIN_CYCLES = 20000
+SAMPLE_CYCLES = (4375, 64)
 JITTER_RUNS = 3
 
 FLAG_FIGURE = 1
@@ -162,7 +163,41 @@ def next_index(earliest, phase, window=None):
         index += 1
 
 
-SEARCH_WINDOW = (96, 200)
+SEARCH_WINDOW = (64, 200)
+
+
+class HostCommands:
+    """Channel commands placed after the lane's host entry and the stream are free again."""
+
+    def __init__(self, schedule, window=None):
+        self.schedule = schedule
+        self.window = window
+        self.lane_next = defaultdict(int)
+        self.stream_next = 0
+
+    def place(self, earliest, phase, channel=None):
+        floor = max(earliest, self.stream_next, self.schedule.end() if self.schedule.packets else 0)
+        if channel is not None:
+            floor = max(floor, self.lane_next[channel // 16])
+        return next_index(floor, phase, self.window)
+
+    def start(self, earliest, phase, channel, bin_index, freq, delay):
+        index = self.place(earliest, phase, channel)
+        self.schedule.channel_start(index, channel, bin_index, freq, delay)
+        self.lane_next[channel // 16] = (index // 16 + 4) * 16
+        return index
+
+    def stop(self, earliest, phase, channel):
+        index = self.place(earliest, phase, channel)
+        self.schedule.channel_stop(index, channel)
+        self.lane_next[channel // 16] = (index // 16 + 4) * 16
+        return index
+
+    def read(self, earliest, phase, channel):
+        index = self.place(earliest, phase)
+        self.schedule.channel_read(index, channel)
+        self.stream_next = (index // 16 + 4) * 16
+        return index
 
 
 def track_value(length, lock_threshold):
@@ -183,9 +218,9 @@ def agc_value(gain, threshold, high, low):
 
 # cases
 
-def case_workload():
+def case_workload(lanes):
     bits, chips = make_code(11)
-    count = 256 * 78 + 128
+    count = 256 * 64 + 128
     start_steps = -3
     emitters = [
         dict(amp=26, delay=37, freq=step_frequency(-2), bit_period=1024, phase=0.4),
@@ -206,42 +241,38 @@ def case_workload():
     # hand-off from the second sweep on, once the list holds the true peaks
     schedule.reg_write(256 * 13 + 104, rm.REG_CTRL, [0x7])
 
-    # host channels on the emitters, two lanes interleaved, spread over batch phases
+    # The hand-offs of blocks 13 to 15 take channels 0 to 2 and the host starts
+    # the rest. The first host start is decoded while the hand-off of block 13
+    # still waits in lane 0, so both command entries are pending at once. The
+    # others follow the last hand-off, so none takes an emitter's cell first.
     targets = [(emitter, (round_half_up((emitter["freq"] * FULL - start_steps * STEP) / STEP)))
                for emitter in emitters]
-    channel_list = []
-    for number in range(16):
-        channel_list.append(16 + number)
-        if number < 13:
-            channel_list.append(3 + number)
-    index = 256 * 17
-    lane_next = {0: 0, 1: 0}
+    slots = [list(range(3 if lane == 0 else 0, 16)) for lane in range(lanes)]
+    channel_list = [16 * lane + slots[lane][number]
+                    for number in range(16) for lane in range(lanes) if number < len(slots[lane])]
+    host = HostCommands(schedule, SEARCH_WINDOW)
     phase_cycle = [2, 5, 8, 10, 3, 6, 9, 4, 7]
+    index = 256 * 14 + 64
     for number, channel in enumerate(channel_list):
         emitter, bin_index = targets[number % 3]
-        lane = channel // 16
-        phase = phase_cycle[number % len(phase_cycle)]
-        index = next_index(max(index, lane_next[lane]), phase, SEARCH_WINDOW)
         offset = (number * 7) % 13 - 6
         freq = frequency_word(emitter["freq"]) + offset * 600
-        schedule.channel_start(index, channel, bin_index, freq, emitter["delay"])
-        lane_next[lane] = (index // 16 + 5) * 16
-        index += 1
+        index = host.start(index, phase_cycle[number % len(phase_cycle)], channel, bin_index,
+                           freq, emitter["delay"])
+        index = max(index + 1, 256 * 16 + 64)
 
     # a few read-backs late in the run
-    index = next_index(schedule.end() + 256, 4, SEARCH_WINDOW)
-    for channel in (0, 5, 17, 31):
-        index = next_index(index, 4 + channel % 5, SEARCH_WINDOW)
-        schedule.channel_read(index, channel)
-        index = (index // 16 + 4) * 16
-    schedule.reg_read(next_index(index, 8, SEARCH_WINDOW), rm.REG_CTRL, 8)
+    index = schedule.end() + 256
+    for channel in (0, 5, 16 * lanes - 7, 16 * lanes - 1):
+        index = host.read(index, 4 + channel % 5, channel)
+    schedule.reg_read(host.place(index, 8), rm.REG_CTRL, 8)
     return dict(samples=samples, schedule=schedule, flags=FLAG_FIGURE | FLAG_AGC,
                 handoffs_first=[(1, 37), (4, 150), (5, 221)], handoff_count=3,
                 handoffs_never=[(0, 37), (2, 37), (3, 150), (5, 150), (4, 221), (6, 221)],
-                channels_dumping=32)
+                channels_dumping=16 * lanes, channels_locked=16 * lanes, entries_meet=True)
 
 
-def case_peak_spread():
+def case_peak_spread(lanes):
     bits, chips = make_code(23)
     count = 256 * 29 + 128
     bin_step = 2 * STEP
@@ -289,7 +320,7 @@ def case_peak_spread():
                 handoffs_never=[(3, 254), (3, 0), (1, 100), (6, 120), (4, 254), (4, 0)])
 
 
-def case_one_emitter():
+def case_one_emitter(lanes):
     bits, chips = make_code(37)
     count = 256 * 27 + 128
     emitters = [dict(amp=30, delay=77, freq=step_frequency(3), phase=0.9)]
@@ -306,7 +337,7 @@ def case_one_emitter():
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, handoff_count=1)
 
 
-def case_tracking():
+def case_tracking(lanes):
     bits, chips = make_code(41)
     count = 256 * 24
     emitters = [
@@ -324,18 +355,27 @@ def case_tracking():
     schedule.reg_write(56, rm.REG_LOOP, [loop_value(4, 6, 10, 13),
                                          track_value(4, 0x020000)])
 
-    # three channels a lane, started four batches apart, so all six dump together
+    # six channels, started a multiple of four batches apart so all of them
+    # dump in the same batch, spread over the lanes
     plan = [
-        (0, first, 0, 2), (16, second, 300, 6),
-        (5, second, -500, 5), (21, first, 800, 9),
-        (10, first, -1200, 3), (26, second, 150, 10),
+        (0, first, 0, 2), (3, second, 300, 6),
+        (5, second, -500, 5), (8, first, 800, 9),
+        (10, first, -1200, 3), (13, second, 150, 10),
     ]
+    host = HostCommands(schedule)
     start_batch = {}
-    for number, (channel, emitter, offset, phase) in enumerate(plan):
-        index = next_index((4 + 4 * (number // 2)) * 16, phase)
-        schedule.channel_start(index, channel, 0, frequency_word(emitter["freq"]) + offset,
-                               emitter["delay"])
+    channels = []
+    for number, (slot, emitter, offset, phase) in enumerate(plan):
+        channel = 16 * (number % lanes) + slot
+        index = host.start((4 + 4 * (number // lanes)) * 16, phase, channel, 0,
+                           frequency_word(emitter["freq"]) + offset, emitter["delay"])
+        if index // 16 % 4:
+            raise rm.ScheduleError("tracking: channel %d starts out of step" % channel)
         start_batch[channel] = index // 16 + 2
+        channels.append(channel)
+    channel_a, channel_b, channel_c, channel_d, channel_e, _ = channels
+    never_started = 16 * lanes - 2
+    late = 16 * lanes - 1
 
     def dump_batch_at_or_after(channel, batch):
         first_dump = start_batch[channel] + 3
@@ -344,44 +384,35 @@ def case_tracking():
         return batch
 
     # read-backs at several batch phases, one as a loop update is applied there
-    batch = dump_batch_at_or_after(0, 40)
-    index = next_index(batch * 16, 7)
-    schedule.channel_read(index, 0)
-    index = next_index((index // 16 + 4) * 16, 3)
-    schedule.channel_read(index, 21)
-    index = next_index((index // 16 + 4) * 16, 10)
-    schedule.channel_read(index, 30)
+    index = host.read(dump_batch_at_or_after(channel_a, 40) * 16, 7, channel_a)
+    index = host.read(index, 3, channel_d)
+    index = host.read(index, 10, never_started)
 
     # stop a channel in the batch of its dump, so the stop meets its update
-    batch = dump_batch_at_or_after(10, index // 16 + 4)
-    index = next_index(batch * 16, 5)
-    schedule.channel_stop(index, 10)
-    index = next_index((index // 16 + 4) * 16, 2)
-    schedule.channel_read(index, 10)
+    index = host.stop(dump_batch_at_or_after(channel_e, index // 16 + 4) * 16, 5, channel_e)
+    if index // 16 != dump_batch_at_or_after(channel_e, index // 16):
+        raise rm.ScheduleError("tracking: the stop misses the dump batch")
+    index = host.read(index, 2, channel_e)
 
-    # restart it elsewhere, and start channel 31 with a read that meets its start
-    index = next_index((index // 16 + 4) * 16, 8)
-    schedule.channel_start(index, 10, 0, f_second - 900, second["delay"] + 1)
-    index = next_index(index + 16, 2)
-    schedule.channel_start(index, 31, 0, f_first + 2000, first["delay"])
-    schedule.channel_read(next_index(index + 1, 9), 31)
-    index = next_index((index // 16 + 4) * 16, 4)
-    schedule.channel_read(index, 31)
+    # restart it elsewhere, and start the last channel with a read that meets its start
+    index = host.start(index, 8, channel_e, 0, f_second - 900, second["delay"] + 1)
+    index = host.start(index + 16, 2, late, 0, f_first + 2000, first["delay"])
+    meet = host.read(index + 1, 9, late)
+    if meet // 16 != index // 16:
+        raise rm.ScheduleError("tracking: the read misses the start's batch")
+    index = host.read(index, 4, late)
 
     # restart a running channel on the other emitter
-    index = next_index((index // 16 + 4) * 16, 6)
-    schedule.channel_start(index, 5, 0, f_first - 300, first["delay"])
-    index = next_index((index // 16 + 5) * 16, 9)
-    schedule.channel_read(index, 5)
+    index = host.start(index, 6, channel_c, 0, f_first - 300, first["delay"])
+    index = host.read((index // 16 + 5) * 16, 9, channel_c)
 
-    # stop two channels of different lanes in one batch
-    index = next_index((index // 16 + 4) * 16, 2)
-    schedule.channel_stop(index, 16)
-    schedule.channel_stop(next_index(index + 1, 10), 0)
+    # stop two channels, in one batch where they sit in different lanes
+    index = host.stop(index, 2, channel_b)
+    host.stop(index + 1, 10, channel_a)
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, same_batch=6)
 
 
-def case_regs_errors():
+def case_regs_errors(lanes):
     bits, chips = make_code(53)
     count = 256 * 18
     samples = make_samples(count, chips, [], 10, 505)
@@ -413,8 +444,10 @@ def case_regs_errors():
         [0x01020021] + [0x7 + index for index in range(33)],
         [0x02000000],
         [0x03000000],
-        [0x06410002, 0x00001234, 0x00000011],
-        [0x07300000],
+        # channels past the last one, within six bits and beyond
+        [0x06000002 | (16 * lanes) << 16, 0x00001234, 0x00000011],
+        [0x07000000 | (16 * lanes + 15) << 16],
+        [0x08400000],
         [0x08FF0000],
     ]
     index = 320
@@ -459,7 +492,7 @@ def case_regs_errors():
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC)
 
 
-def case_agc():
+def case_agc(lanes):
     count = 256 * 24
     rng = np.random.RandomState(606)
     threshold, high, low = 64, 100, 20
@@ -529,8 +562,8 @@ def keyed(records):
     return groups
 
 
-def run_model(samples, packets, strict):
-    model = rm.RiserModel(samples, lanes=LANES, strict=strict)
+def run_model(samples, packets, lanes, strict):
+    model = rm.RiserModel(samples, lanes=lanes, strict=strict)
     model.run(packets)
     return model
 
@@ -565,14 +598,15 @@ def check_fifo(model):
     return worst
 
 
-def build(name, case, out_dir):
+def build(name, case, out_dir, lanes):
     samples = case["samples"]
     schedule = case["schedule"]
     packets = [(index, words) for index, words in schedule.packets]
-    model = run_model(samples, packets, strict=True)
+    model = run_model(samples, packets, lanes, strict=True)
 
     for seed in range(JITTER_RUNS):
-        other = run_model(samples, jitter_packets(packets, 1000 * seed + len(name)), strict=False)
+        other = run_model(samples, jitter_packets(packets, 1000 * seed + len(name)), lanes,
+                          strict=False)
         if keyed(other.records) != keyed(model.records) or other.agc_checks != model.agc_checks:
             raise rm.ScheduleError("%s: result depends on command latency (seed %d)" % (name, seed))
 
@@ -595,6 +629,11 @@ def build(name, case, out_dir):
     channels = set(channel for _, channel, *_ in model.dump_log)
     if len(channels) < case.get("channels_dumping", 0):
         raise rm.ScheduleError("%s: only %d channels dump" % (name, len(channels)))
+    locked = set(channel for _, channel, is_locked, *_ in model.dump_log if is_locked)
+    if len(locked) < case.get("channels_locked", 0):
+        raise rm.ScheduleError("%s: only %d channels lock" % (name, len(locked)))
+    if case.get("entries_meet") and not model.entries_met:
+        raise rm.ScheduleError("%s: no host command meets a pending hand-off" % name)
     per_batch = defaultdict(int)
     for batch, *_ in model.dump_log:
         per_batch[batch] += 1
@@ -614,12 +653,13 @@ def build(name, case, out_dir):
     rm.write_hex(os.path.join(folder, "cmds.hex"), commands, 16)
     rm.write_hex(os.path.join(folder, "expect.hex"), expect, 8)
     rm.write_hex(os.path.join(folder, "agc.hex"), model.agc_checks, 2)
-    rm.write_hex(os.path.join(folder, "info.hex"), [LANES, case["flags"], DRAIN_CYCLES], 8)
+    rm.write_hex(os.path.join(folder, "info.hex"), [lanes, case["flags"], DRAIN_CYCLES], 8)
 
     counts = defaultdict(int)
     for record in model.records:
         counts[record[0] >> 28] += 1
-    return dict(name=name, samples=len(samples), commands=len(commands),
+    cycles = len(samples) * SAMPLE_CYCLES[0] // SAMPLE_CYCLES[1] + DRAIN_CYCLES
+    return dict(name=name, samples=len(samples), commands=len(commands), cycles=cycles,
                 words=len(expect), records=len(model.records), counts=dict(counts),
                 fifo=fifo, model=model)
 
@@ -629,17 +669,23 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("--only", action="append", help="generate only this case")
+    parser.add_argument("--lanes", type=int, default=LANES, choices=(1, 2),
+                        help="LANES of the block the cases are made for")
     args = parser.parse_args()
     names = {rm.REC_SYMBOL: "symbol", rm.REC_STAMP: "stamp", rm.REC_HANDOFF: "hand-off",
              rm.REC_REG_READ: "register", rm.REC_CHANNEL_READ: "channel", rm.REC_EVENT: "event"}
+    total = 0
     for name, maker in CASES:
         if args.only and name not in args.only:
             continue
-        summary = build(name, maker(), args.out)
+        summary = build(name, maker(args.lanes), args.out, args.lanes)
+        total += summary["cycles"]
         text = ", ".join("%s %d" % (names[kind], number)
                          for kind, number in sorted(summary["counts"].items()))
-        print("%-12s %6d samples %5d command words %6d result words (%s)"
-              % (name, summary["samples"], summary["commands"], summary["words"], text))
+        print("%-12s %6d samples %5d command words %5d records %6d words %8d cycles (%s)"
+              % (name, summary["samples"], summary["commands"], summary["records"],
+                 summary["words"], summary["cycles"], text))
+    print("%d core cycles in all, at LANES = %d" % (total, args.lanes))
     return 0
 
 

@@ -339,7 +339,7 @@ class LoopState:
 # whole block
 
 class RiserModel:
-    def __init__(self, samples, lanes=2, strict=True):
+    def __init__(self, samples, lanes=1, strict=True):
         self.samples = [int(sample) & 0xFFFF for sample in samples]
         self.lanes = lanes
         self.channels_total = 16 * lanes
@@ -380,6 +380,7 @@ class RiserModel:
         self.handoff_entry = [None] * lanes
         self.host_entry = [None] * lanes
         self.lane_free_at = [0] * lanes
+        self.entries_met = 0
         self.update_entry = [None] * self.channels_total
         self.read_requests = []
 
@@ -607,6 +608,8 @@ class RiserModel:
         if self.handoff_entry[lane] is not None:
             self.violation("block %d: hand-off to channel %d meets a pending hand-off of lane %d"
                            % (block, channel, lane))
+        if self.host_entry[lane] is not None:
+            self.entries_met += 1
         entry.handed = True
         self.busy[channel] = True
         self.origin[channel] = (entry.bin, entry.code)
@@ -859,6 +862,8 @@ class RiserModel:
             self.violation("count %d: channel command at batch phase %d" % (self.count, phase))
         if self.host_entry[lane] is not None or self.count < self.lane_free_at[lane]:
             self.violation("count %d: lane %d host entry still pending" % (self.count, lane))
+        if self.handoff_entry[lane] is not None:
+            self.entries_met += 1
         if opcode == OP_CHANNEL_START:
             bin_index = (data[0] >> 24) & 0x3F
             freq = data[0] & MASK24
@@ -928,9 +933,12 @@ def group_packets(entries):
     return packets
 
 
-def run_files(case_dir, lanes=2):
+def run_files(case_dir):
     samples = read_hex(os.path.join(case_dir, "samples.hex"))
     commands = read_hex(os.path.join(case_dir, "cmds.hex"))
+    lanes = read_hex(os.path.join(case_dir, "info.hex"))[0]
+    if not 1 <= lanes <= 3:
+        raise ValueError("%s: info.hex gives %d lanes" % (case_dir, lanes))
     entries = [(value >> 32, value & 0xFFFFFFFF) for value in commands]
     model = RiserModel(samples, lanes=lanes)
     model.run(group_packets(entries))
@@ -943,25 +951,34 @@ def flatten(records):
 
 def main():
     parser = argparse.ArgumentParser(description="run the model on a case folder")
-    parser.add_argument("case", help="folder with samples.hex and cmds.hex")
+    parser.add_argument("case", help="folder with samples.hex, cmds.hex and info.hex")
     parser.add_argument("--check", action="store_true",
                         help="compare with expect.hex and agc.hex in the folder")
     args = parser.parse_args()
-    model = run_files(args.case)
+    try:
+        model = run_files(args.case)
+    except (OSError, ValueError, ScheduleError) as error:
+        print("%s: FAIL (%s)" % (args.case, error))
+        return 1
     words = flatten(model.records)
     if not args.check:
         for word in words:
             print("%08x" % word)
         return 0
     expected = read_hex(os.path.join(args.case, "expect.hex"))
+    flags = read_hex(os.path.join(args.case, "info.hex"))[1]
     agc_path = os.path.join(args.case, "agc.hex")
     failures = 0
     if words != expected:
         failures += 1
-        print("expect.hex differs: model %d words, file %d words" % (len(words), len(expected)))
-    if os.path.exists(agc_path) and read_hex(agc_path) != model.agc_checks:
+        first = next((index for index, (word, other) in enumerate(zip(words, expected))
+                      if word != other), min(len(words), len(expected)))
+        print("expect.hex differs from word %d: model %d words, file %d words"
+              % (first, len(words), len(expected)))
+    if (flags & 2 or os.path.exists(agc_path)) and \
+            (not os.path.exists(agc_path) or read_hex(agc_path) != model.agc_checks):
         failures += 1
-        print("agc.hex differs")
+        print("agc.hex differs or is missing")
     print("%s: %s" % (args.case, "FAIL" if failures else "pass"))
     return 1 if failures else 0
 
