@@ -41,3 +41,42 @@ scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["scan_shift"]
 reason = "test_mode bypasses the reset synchronizers so that the reset pins reach the flops in shift"
+
+# scan ports, a quarter of their chain's clock period in every mode
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# functional ports keep their functional budgets during shift
+[[timing.port]]
+name = "fe_sample_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "fe_agc_gain*"
+modes = ["scan_shift"]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "res_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20

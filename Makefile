@@ -1,0 +1,53 @@
+include flow/config.mk
+include tools/tools.mk
+-include tools/sim.mk
+
+SIGNOFF_CONFIG = signoff/riser_prx.toml
+SIGNOFF_OUT = build/signoff
+SIGNOFF_JOBS ?= 8
+CASES = workload peak_spread one_emitter tracking regs_errors agc
+
+.DEFAULT_GOAL := help
+
+help:
+	@echo "make cases      regenerate the bench cases from the reference model"
+	@echo "make model      model self-test and a check of every committed case"
+	@echo "make bench      sign-off's lock, design and bench checks"
+	@echo "make mutants    sign-off's mutant check"
+	@echo "make synth | place | cts | route | final | eco | picture"
+	@echo "make check-floorplan   floorplan and scan targets on the placed design"
+	@echo "make early      sign-off's early check on the placed design"
+	@echo "make equiv      equivalence of the placed netlist with the RTL"
+	@echo "make ci         what CI runs"
+	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
+
+# reference model
+cases:
+	python3 model/make_cases.py
+	rm -rf model/__pycache__
+
+model:
+	python3 model/selftest.py
+	for name in $(CASES); do python3 model/riser_model.py --check tests/cases/$$name || exit 1; done
+	rm -rf model/__pycache__
+
+# sign-off checks that need only the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+ci: model bench mutants place check-floorplan equiv early
+
+signoff:
+	$(MAKE) final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+.PHONY: help cases model bench mutants coverage early ci signoff

@@ -1,0 +1,17 @@
+source flow/common.tcl
+
+load_stage
+set_routing
+
+# electrical repair, with the scan enable and test mode trees that case analysis would skip
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement
+
+# timing at placement, ideal clocks
+estimate_parasitics -placement
+report_timing_state
+
+save_stage
