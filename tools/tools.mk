@@ -1,0 +1,132 @@
+# included after flow/config.mk
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+SYNTH_DIR = $(BUILD_DIR)/synth
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+FINAL_DIR = $(BUILD_DIR)/final
+export BUILD_DIR SYNTH_DIR FINAL_DIR
+
+design_key = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(value or []))')
+RTL_FILES := $(call design_key,files)
+RTL_INCLUDES := $(call design_key,inc)
+
+stage_odb = $(BUILD_DIR)/$(1).odb
+
+# Each step is given, and hashes, only the settings that it reads, so an edit of another
+# setting, of this file or of flow/config.mk redoes nothing else. A step that reads a
+# setting missing from its list stops with an unknown variable.
+settings_env = $(foreach name,$(1),$(name)='$($(name))')
+settings_text = $(foreach name,$(1),$(name)=$($(name)))
+
+# A step runs only when the sha256 of its inputs and settings differs from its last run,
+# so new dates alone (a checkout, a touched file) redo nothing. The arguments are the
+# output, its input files, its settings, the command and its log.
+define content_gate
+	@mkdir -p $(dir $(1)) $(BUILD_DIR)/logs
+	@sum=$$( { sha256sum $(2); echo '$(call settings_text,$(3))'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ -f $(1).inputs ] && [ "$$(cat $(1).inputs)" = "$$sum" ]; then \
+		echo "$(notdir $(1)): inputs unchanged, kept"; touch $(1); \
+	else \
+		rm -f $(1).inputs; start=$$(date +%s); \
+		env $(call settings_env,$(3)) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }; \
+		echo $$sum > $(1).inputs; \
+		echo "$(notdir $(1)): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/logs/runtime.log; \
+	fi
+endef
+
+# synthesis
+SYNTH_SETTINGS = DESIGN SYNTH_CELL_LIB SYNTH_MACRO_LIBS SYNTH_TECH_LEF SYNTH_DONT_USE_CELLS MACROS \
+    SDC_FUNC SDC_HELPER_DIR
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
+
+$(NETLIST): $(SYNTH_INPUTS)
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/sources.f
+	$(call content_gate,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),THREADS=$(THREADS) SYNTH_SOURCES=$(SYNTH_DIR)/sources.f SYNTH_INCLUDES='$(RTL_INCLUDES)' $(GATESYN) tools/synth.tcl,$(BUILD_DIR)/logs/synth.log)
+	@cat $(SYNTH_DIR)/synth_area.rpt
+
+# settings of the layout steps, by step
+LAYOUT_SETTINGS = DESIGN TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_FAST MACRO_LIBS_SLOW \
+    MACRO_LIBS_FAST RC_SETTINGS SDC_FUNC SDC_SHIFT DONT_USE_CELLS
+floorplan_SETTINGS = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN KEEPOUT_SHARE PIN_LAYER_HORIZONTAL \
+    PIN_LAYER_VERTICAL TRACK_PITCH_X TRACK_PITCH_Y SCAN_CELL_MAP
+scan_swap_SETTINGS = SCAN_CELL_MAP SCAN_ENABLE
+pdn_SETTINGS = PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_TOP_WIDTH PDN_TOP_PITCH \
+    PDN_TOP_OFFSET PDN_MACRO_STRAP_PITCH
+global_place_SETTINGS = PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+scan_stitch_SETTINGS = SCAN_CELL_MAP SCAN_CHAINS
+detail_place_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+cts_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_BUF_DISTANCE \
+    CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+global_route_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ANTENNA_CELL \
+    ANTENNA_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+detail_route_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS
+eco_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS ANTENNA_CELL \
+    ANTENNA_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN EXTRACTION_RULES EXTRACTION_SPREAD
+final_SETTINGS = EXTRACTION_RULES EXTRACTION_SPREAD VIEW_CORNERS FILL_CELLS CELL_LIB_TYP MACRO_LIBS_TYP
+
+# layout steps, each on the database of the one before
+define layout_stage
+$(call stage_odb,$(1)): $(2) flow/$(1).tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$$(call content_gate,$$@,$(2) flow/$(1).tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT),$(LAYOUT_SETTINGS) $($(1)_SETTINGS),STAGE=$(1) STAGE_INPUT=$(2) BUILD_DIR=$(BUILD_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl,$(BUILD_DIR)/logs/$(1).log)
+
+$(1): $(call stage_odb,$(1))
+.PHONY: $(1)
+endef
+
+$(eval $(call layout_stage,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,scan_swap,$(call stage_odb,floorplan)))
+$(eval $(call layout_stage,pdn,$(call stage_odb,scan_swap)))
+$(eval $(call layout_stage,global_place,$(call stage_odb,pdn)))
+$(eval $(call layout_stage,scan_stitch,$(call stage_odb,global_place)))
+$(eval $(call layout_stage,detail_place,$(call stage_odb,scan_stitch)))
+$(eval $(call layout_stage,cts,$(call stage_odb,detail_place)))
+$(eval $(call layout_stage,global_route,$(call stage_odb,cts)))
+$(eval $(call layout_stage,detail_route,$(call stage_odb,global_route)))
+$(eval $(call layout_stage,eco,$(call stage_odb,detail_route)))
+$(eval $(call layout_stage,final,$(call stage_odb,eco)))
+
+# timing views, one session a corner
+view_settings = $(LAYOUT_SETTINGS) CELL_LIB_TYP MACRO_LIBS_TYP EXTRACTION_SPREAD
+define view_corner
+$(FINAL_DIR)/$(DESIGN)_$(1).lib: $(call stage_odb,final) flow/views.tcl flow/common.tcl $(SDC_FUNC)
+	$$(call content_gate,$$@,$(call stage_odb,final) flow/views.tcl flow/common.tcl $(SDC_FUNC),$(view_settings),STAGE=views_$(1) VIEW_CORNER=$(1) STAGE_INPUT=$(call stage_odb,final) BUILD_DIR=$(BUILD_DIR) FINAL_DIR=$(FINAL_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl,$(BUILD_DIR)/logs/views_$(1).log)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
+
+# GDS from the final DEF, the kit's cells and the memories, in KLayout
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
+GDS_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CELL_GDS MACRO_GDS LAYER_MAP DESIGN
+$(FINAL_GDS): $(call stage_odb,final) scripts/merge_gds.py
+	$(call content_gate,$@,$(FINAL_DEF) scripts/merge_gds.py,$(GDS_SETTINGS),DEF=$(FINAL_DEF) GDS=$@ $(KLAYOUT) -zz -r scripts/merge_gds.py,$(BUILD_DIR)/logs/gds.log)
+
+# pictures of the placed and the routed layout
+PICTURES = $(BUILD_DIR)/pictures/placed.png $(BUILD_DIR)/pictures/routed.png
+PICTURE_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS
+$(BUILD_DIR)/pictures/placed.png: $(call stage_odb,detail_place) scripts/picture.tcl
+	$(call content_gate,$@,$(BUILD_DIR)/detail_place.def scripts/picture.tcl,$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/detail_place.def PNG=$@ $(OPENROAD) -exit -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_placed.log)
+$(BUILD_DIR)/pictures/routed.png: $(call stage_odb,final) scripts/picture.tcl
+	$(call content_gate,$@,$(FINAL_DEF) scripts/picture.tcl,$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$@ $(OPENROAD) -exit -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_routed.log)
+
+# floorplan and scan targets on the placed design, in OpenROAD from the DEF
+CHECK_DEF ?= $(BUILD_DIR)/detail_place.def
+CHECK_SCAN_DEF ?= $(BUILD_DIR)/scan_swap.def
+CHECK_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CORE_UTILIZATION DIE_ASPECT KEEPOUT_SHARE \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
+check-floorplan: $(call stage_odb,detail_place) scripts/check_floorplan.tcl
+	env $(call settings_env,$(CHECK_SETTINGS)) CHECK_DEF=$(CHECK_DEF) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+synth: $(NETLIST)
+place: detail_place
+route: detail_route
+final: $(FINAL_GDS) $(VIEW_LIBS)
+picture: $(PICTURES)
+
+.PHONY: synth place route final picture check-floorplan
