@@ -25,20 +25,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_fabric", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fabric_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "riser_prx_tb",
-    "files": ["tb/riser_prx_tb.sv"],
+    "files": [
+      "tb/riser_prx_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": null,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=peak_spread",
+      "+test=one_emitter",
+      "+test=tracking",
+      "+test=regs_errors",
+      "+test=agc",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/",
@@ -48,7 +78,18 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_doppler_step_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1064 @@
+`timescale 1ns/1ps
+
+module riser_prx_tb;
+
+  localparam int SAMPLE_CAPACITY = 1 << 16;
+  localparam int COMMAND_CAPACITY = 1 << 13;
+  localparam int EXPECT_CAPACITY = 1 << 15;
+  localparam int RECORD_CAPACITY = 1 << 14;
+  localparam int KEYS = 1024;
+  localparam real FABRIC_PERIOD_NS = 20.0;
+  localparam longint SAMPLE_OFFSET = 16;
+  localparam int DRAIN_CYCLES = 20000;
+  localparam int AGC_CAPACITY = 1024;
+  localparam int AGC_SAMPLE = 40;
+  localparam int QUIET_SAMPLES = 600;
+  localparam int QUIET_CYCLES = 6000;
+  localparam int AFTER_SAMPLES = 640;
+  localparam int PENDING = 0;
+  localparam int MATCHED = 1;
+  localparam int SKIPPED = 2;
+  localparam int STEP_CYCLES = 2916;
+  localparam int STEP_LIMIT = 3000;
+  localparam int READY_FALL_FIRST = 3;
+  localparam int READY_FALL_LAST = 4;
+  localparam int READY_RISE_LIMIT = 8;
+  localparam int UNCOUNTED_PER_RESET = 4;
+  localparam logic [31:0] UNUSED_WRITE = 32'h0120_0020;
+  localparam logic [31:0] BAD_COMMAND = 32'hff00_0000;
+
+  logic        clk_core;
+  logic        rst_core_n = 1'b0;
+  logic        fe_sample_valid = 1'b0;
+  logic [15:0] fe_sample_data = 16'h0;
+  wire  [5:0]  fe_agc_gain;
+  logic        clk_fabric;
+  logic        rst_fabric_n = 1'b0;
+  logic        cmd_valid = 1'b0;
+  logic [31:0] cmd_data = 32'h0;
+  wire         cmd_ready;
+  wire         res_valid;
+  wire  [31:0] res_data;
+  logic        res_ready = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  wire  [7:0]  scan_out;
+
+  riser_prx dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .fe_sample_valid (fe_sample_valid),
+    .fe_sample_data  (fe_sample_data),
+    .fe_agc_gain     (fe_agc_gain),
+    .clk_fabric      (clk_fabric),
+    .rst_fabric_n    (rst_fabric_n),
+    .cmd_valid       (cmd_valid),
+    .cmd_data        (cmd_data),
+    .cmd_ready       (cmd_ready),
+    .res_valid       (res_valid),
+    .res_data        (res_data),
+    .res_ready       (res_ready),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // run settings
+  string test_name;
+  string case_name;
+  real   core_period_ns;
+  int    seed;
+  real   stall_us;
+  real   fabric_hold_us;
+  bit    clocks_on = 1'b0;
+
+  // errors and the end of a run
+  int error_count = 0;
+  string first_error = "";
+  bit run_over = 1'b0;
+
+  function automatic void report_error(string text);
+    error_count++;
+    if (error_count == 1) first_error = text;
+    if (error_count <= 20) $display("error at %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic end_run();
+    run_over = 1'b1;
+    if (error_count > 0) $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic fail_now(string text);
+    report_error(text);
+    end_run();
+  endtask
+
+  // clocks and cycle counts
+  longint core_cycle = 0;
+
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_on);
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_fabric = 1'b0;
+    wait (clocks_on);
+    #3.3;
+    forever #(FABRIC_PERIOD_NS / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // random streams, one per use so that runs repeat across simulators
+  logic [31:0] noise_state;
+  logic [31:0] command_state;
+  logic [31:0] ready_state;
+
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // test data
+  logic [31:0] sample_memory [0:SAMPLE_CAPACITY];
+  logic [63:0] command_memory [0:COMMAND_CAPACITY];
+  logic [31:0] expect_memory [0:EXPECT_CAPACITY];
+  logic [15:0] agc_memory [0:AGC_CAPACITY];
+  logic [31:0] info_memory [0:3];
+  int          sample_total = 0;
+  int          command_total = 0;
+  int          agc_total = 0;
+  int          drain_cycles = DRAIN_CYCLES;
+  bit          step_figure = 1'b0;
+
+  function automatic bit readable(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  // sample stream
+  bit     sampling = 1'b0;
+  longint sample_base = 0;
+  int     sample_next = 0;
+  int     sample_stop = 0;
+  int     sample_starts = 0;
+  int     sample_starts_done = 0;
+  int     gain_checks = 0;
+
+  always @(posedge clk_core) begin
+    if (sample_starts_done != sample_starts) begin
+      sample_base = core_cycle + SAMPLE_OFFSET;
+      sample_next = 0;
+      sample_starts_done = sample_starts;
+    end
+    if (sampling && sample_next < sample_stop &&
+        core_cycle == sample_base + (longint'(sample_next) * 4375) / 64) begin
+      if (sample_next % 256 == AGC_SAMPLE && sample_next / 256 < agc_total) begin
+        gain_checks++;
+        if (fe_agc_gain !== agc_memory[sample_next / 256 + 1][5:0])
+          report_error($sformatf("fe_agc_gain %0d at sample %0d, expected %0d", fe_agc_gain, sample_next,
+                                 agc_memory[sample_next / 256 + 1]));
+      end
+      fe_sample_valid <= 1'b1;
+      fe_sample_data <= sample_memory[sample_next + 1][15:0];
+      sample_next = sample_next + 1;
+    end else begin
+      fe_sample_valid <= 1'b0;
+      fe_sample_data <= next_random(noise_state)[15:0];
+    end
+  end
+
+  task automatic start_samples();
+    sample_starts++;
+    sampling = 1'b1;
+    wait (sample_starts_done == sample_starts);
+  endtask
+
+  // register shadow, kept from the command words that were accepted
+  logic [31:0] shadow [0:31];
+  bit          track_unknown = 1'b0;
+
+  function automatic logic [31:0] register_mask(int address);
+    case (address)
+      8'h01: return 32'h0000_0007;
+      8'h02: return 32'hffff_ff3f;
+      8'h03, 8'h04, 8'h06: return 32'h00ff_ffff;
+      8'h05: return 32'h00ff_0f3f;
+      8'h07: return 32'h0000_ffff;
+      8'h08: return 32'hffff_ff3f;
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: return 32'hffff_ffff;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void reset_shadow();
+    for (int i = 0; i < 32; i++) shadow[i] = 32'h0;
+    shadow[8'h00] = 32'h5250_5801;
+    shadow[8'h02] = 32'h1040_6020;
+    shadow[8'h05] = 32'h0047_0000;
+    shadow[8'h06] = 32'h0000_0100;
+    shadow[8'h07] = 32'h0000_8a86;
+    shadow[8'h08] = 32'h0004_000f;
+    track_unknown = 1'b0;
+  endfunction
+
+  // packet tracking of the command stream
+  int packet_left = 0;
+  bit packet_writes = 1'b0;
+  int packet_address = 0;
+
+  // a rejected header is followed by as many words as its count
+  function automatic int packet_length(logic [31:0] header);
+    int count;
+    count = int'(header[15:0]);
+    if (header[31:24] == 8'h02 && count >= 1 && count <= 15) return 0;
+    if (header[31:24] == 8'h03 && count >= 1 && count <= 256) return 2 * count;
+    return count;
+  endfunction
+
+  function automatic void track_command(logic [31:0] word);
+    if (packet_left > 0) begin
+      if (packet_writes && packet_address < 32 && register_mask(packet_address) != 0) begin
+        shadow[packet_address] = word & register_mask(packet_address);
+        if (packet_address == 8) track_unknown = word[5:0] < 3;
+      end
+      packet_address++;
+      packet_left--;
+    end else begin
+      packet_left = packet_length(word);
+      packet_writes = word[31:24] == 8'h01 && word[15:0] >= 1 && word[15:0] <= 32;
+      packet_address = int'(word[23:16]);
+    end
+  endfunction
+
+  // command stream
+  logic [31:0] command_words [$];
+  longint      command_when [$];
+  // Requests between processes are counters, never flags set to a constant, because one
+  // simulator carries a constant written before a delayed task call past that call.
+  int     gap_percent = 0;
+  int     flush_requests = 0;
+  int     flushes_done = 0;
+  int     shadow_resets = 0;
+  int     shadow_resets_done = 0;
+  longint commands_accepted = 0;
+  int     model_words_left = 0;
+
+  always @(posedge clk_fabric) begin
+    bit taken;
+    taken = cmd_valid === 1'b1 && cmd_ready === 1'b1;
+    if (taken) begin
+      commands_accepted++;
+      track_command(cmd_data);
+      void'(command_words.pop_front());
+      void'(command_when.pop_front());
+      if (model_words_left > 0) model_words_left--;
+    end
+    if (shadow_resets_done != shadow_resets) begin
+      reset_shadow();
+      shadow_resets_done = shadow_resets;
+    end
+    if (flushes_done != flush_requests) begin
+      command_words.delete();
+      command_when.delete();
+      model_words_left = 0;
+      packet_left = 0;
+      flushes_done = flush_requests;
+      cmd_valid <= 1'b0;
+      cmd_data <= next_random(command_state);
+    end else if (cmd_valid === 1'b1 && !taken) begin
+      cmd_valid <= 1'b1;
+    end else if (command_words.size() > 0 && longint'(sample_next) > command_when[0] &&
+                 next_random(command_state) % 100 >= gap_percent) begin
+      cmd_valid <= 1'b1;
+      cmd_data <= command_words[0];
+    end else begin
+      cmd_valid <= 1'b0;
+      cmd_data <= next_random(command_state);
+    end
+  end
+
+  function automatic void queue_command(logic [31:0] word, longint when);
+    command_words.push_back(word);
+    command_when.push_back(when);
+  endfunction
+
+  function automatic void queue_model_commands();
+    for (int i = 1; i <= command_total; i++)
+      queue_command(command_memory[i][31:0], longint'(command_memory[i][63:32]));
+    model_words_left = command_total;
+  endfunction
+
+  task automatic wait_commands_done(int settle_cycles);
+    int cycles;
+    cycles = 0;
+    while (command_words.size() > 0 || cmd_valid === 1'b1) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > 2000000) fail_now("command stream stuck");
+    end
+    repeat (settle_cycles) @(posedge clk_fabric);
+  endtask
+
+  // expected records, chained by key
+  logic [31:0] expect_word [0:EXPECT_CAPACITY-1];
+  int          record_first [0:RECORD_CAPACITY-1];
+  int          record_length [0:RECORD_CAPACITY-1];
+  int          record_link [0:RECORD_CAPACITY-1];
+  bit          record_from_bench [0:RECORD_CAPACITY-1];
+  int          record_state [0:RECORD_CAPACITY-1];
+  int          key_head [0:KEYS-1];
+  int          key_tail [0:KEYS-1];
+  int          expect_words = 0;
+  int          expect_records = 0;
+  int          expect_pending = 0;
+  int          bench_pending = 0;
+  logic [31:0] stage [0:15];
+
+  function automatic int record_key(logic [31:0] header);
+    case (header[31:28])
+      4'h1, 4'h2, 4'h6: return {header[31:28], header[21:16]};
+      4'h3, 4'h5: return {header[31:28], 6'd0};
+      4'h7: return {header[31:28], 2'b00, header[23:20]};
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic bit droppable(logic [31:0] header);
+    return header[31:28] == 4'h1 || header[31:28] == 4'h2 || header[31:28] == 4'h3 ||
+           header[31:28] == 4'h7;
+  endfunction
+
+  function automatic bit counts_drops(logic [31:0] header);
+    return header[31:28] == 4'h7 && (header[23:20] == 4'h2 || header[23:20] == 4'h3);
+  endfunction
+
+  function automatic void clear_expectations();
+    for (int k = 0; k < KEYS; k++) begin
+      key_head[k] = -1;
+      key_tail[k] = -1;
+    end
+  endfunction
+
+  function automatic void add_expected(int length, bit from_bench);
+    int record;
+    int key;
+    key = record_key(stage[0]);
+    if (key < 0 || length != int'(stage[0][27:24]) + 1) begin
+      report_error($sformatf("expected record with header %08h is malformed", stage[0]));
+      return;
+    end
+    if (expect_records >= RECORD_CAPACITY || expect_words + length > EXPECT_CAPACITY) begin
+      report_error("too many expected records");
+      return;
+    end
+    record = expect_records++;
+    record_first[record] = expect_words;
+    record_length[record] = length;
+    record_link[record] = -1;
+    record_from_bench[record] = from_bench;
+    record_state[record] = PENDING;
+    for (int i = 0; i < length; i++) expect_word[expect_words++] = stage[i];
+    if (key_head[key] < 0) key_head[key] = record;
+    else record_link[key_tail[key]] = record;
+    key_tail[key] = record;
+    expect_pending++;
+    if (from_bench) bench_pending++;
+  endfunction
+
+  function automatic void load_expectations();
+    int position;
+    int total;
+    int length;
+    clear_expectations();
+    total = int'(expect_memory[0]);
+    position = 1;
+    while (position <= total) begin
+      length = int'(expect_memory[position][27:24]) + 1;
+      if (position + length - 1 > total) begin
+        report_error("expect.hex ends inside a record");
+        return;
+      end
+      for (int i = 0; i < length; i++) stage[i] = expect_memory[position + i];
+      if (stage[0][31:28] == 4'h7 && stage[0][23:20] == 4'h0) begin
+        if (position != 1 || stage[0] !== 32'h7003_0000)
+          report_error($sformatf("expect.hex holds reset event %08h at word %0d", stage[0], position));
+      end else begin
+        add_expected(length, 1'b0);
+      end
+      position += length;
+    end
+  endfunction
+
+  function automatic void expect_single(logic [31:0] header);
+    stage[0] = header;
+    add_expected(1, 1'b1);
+  endfunction
+
+  function automatic void expect_register_read(int address, int count);
+    stage[0] = {4'h5, 4'(count), 16'h0, 8'(address)};
+    for (int i = 0; i < count; i++) stage[i + 1] = address + i < 32 ? shadow[address + i] : 32'h0;
+    add_expected(count + 1, 1'b1);
+  endfunction
+
+  // received records
+  logic [31:0] received [0:15];
+  int received_fill = 0;
+  int received_records = 0;
+  bit tolerant = 1'b0;
+  int skipped_records = 0;
+  longint reported_drops = 0;
+  longint modelled_drops = 0;
+  int longest_step = 0;
+  int sweeps_seen = 0;
+  int          resets_made = 0;
+  int          reset_events_seen = 0;
+  int          discard_requests = 0;
+  int          discards_done = 0;
+  logic [31:0] reset_event_header = 32'h0;
+  int symbols_after_stall = 0;
+  bit stall_over = 1'b0;
+
+  function automatic bit same_record(int record, bit ignore_count);
+    int first;
+    first = record_first[record];
+    if (record_length[record] != received_fill) return 1'b0;
+    if (ignore_count) begin
+      if (expect_word[first][31:16] !== received[0][31:16]) return 1'b0;
+    end else if (expect_word[first] !== received[0]) begin
+      return 1'b0;
+    end
+    for (int i = 1; i < received_fill; i++)
+      if (expect_word[first + i] !== received[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string describe(int record);
+    string text;
+    text = "";
+    for (int i = 0; i < record_length[record]; i++)
+      text = {text, $sformatf(" %08h", expect_word[record_first[record] + i])};
+    return text;
+  endfunction
+
+  function automatic string describe_received();
+    string text;
+    text = "";
+    for (int i = 0; i < received_fill; i++) text = {text, $sformatf(" %08h", received[i])};
+    return text;
+  endfunction
+
+  function automatic void match_record();
+    int key;
+    int record;
+    int found;
+    bit ignore_count;
+    key = record_key(received[0]);
+    if (key < 0) begin
+      report_error({"record of unknown type:", describe_received()});
+      return;
+    end
+    record = key_head[key];
+    if (record < 0) begin
+      report_error({"unexpected record:", describe_received()});
+      return;
+    end
+    ignore_count = tolerant && counts_drops(received[0]);
+    if (!tolerant) begin
+      if (!same_record(record, 1'b0)) begin
+        report_error({"record mismatch: got", describe_received(), ", expected", describe(record)});
+        return;
+      end
+      found = record;
+    end else begin
+      found = record;
+      while (found >= 0 && !same_record(found, ignore_count)) found = record_link[found];
+      if (found < 0) begin
+        report_error({"record matches nothing left of its kind: got", describe_received(),
+                      ", next expected", describe(record)});
+        return;
+      end
+      for (int r = record; r != found; r = record_link[r]) begin
+        if (!droppable(expect_word[record_first[r]]))
+          report_error({"a record that may not be dropped is missing:", describe(r)});
+        skipped_records++;
+        record_state[r] = SKIPPED;
+        expect_pending--;
+        if (record_from_bench[r]) bench_pending--;
+      end
+    end
+    key_head[key] = record_link[found];
+    record_state[found] = MATCHED;
+    expect_pending--;
+    if (record_from_bench[found]) bench_pending--;
+    if (counts_drops(received[0])) begin
+      reported_drops += received[0][15:0];
+      modelled_drops += expect_word[record_first[found]][15:0];
+    end
+    if (received[0][31:28] == 4'h7 && received[0][23:20] == 4'h1) begin
+      sweeps_seen++;
+      if (int'(received[0][15:0]) > longest_step) longest_step = int'(received[0][15:0]);
+    end
+    if (received[0][31:28] == 4'h1 && stall_over) symbols_after_stall++;
+  endfunction
+
+  function automatic void record_done();
+    received_records++;
+    if (reset_events_seen != resets_made) begin
+      reset_events_seen = resets_made;
+      if (received_fill != 1 || received[0] !== reset_event_header)
+        report_error($sformatf("first record after a reset is%s, expected the reset event %08h",
+                               describe_received(), reset_event_header));
+      return;
+    end
+    if (received[0][31:28] == 4'h7 && received[0][23:20] == 4'h0) begin
+      report_error({"reset event without a reset:", describe_received()});
+      return;
+    end
+    match_record();
+  endfunction
+
+  function automatic void take_word(logic [31:0] word);
+    received[received_fill] = word;
+    received_fill++;
+    if (received_fill == int'(received[0][27:24]) + 1) begin
+      record_done();
+      received_fill = 0;
+    end
+  endfunction
+
+  // drops every pending expectation; a core reset ends the records of a case
+  function automatic int forget_expectations();
+    int forgotten;
+    int from_bench;
+    forgotten = 0;
+    from_bench = 0;
+    for (int k = 0; k < KEYS; k++) begin
+      for (int r = key_head[k]; r >= 0; r = record_link[r]) begin
+        forgotten++;
+        if (record_from_bench[r]) from_bench++;
+      end
+      key_head[k] = -1;
+    end
+    expect_pending -= forgotten;
+    bench_pending -= from_bench;
+    return forgotten;
+  endfunction
+
+  function automatic void report_missing(bit bench_only);
+    int shown;
+    shown = 0;
+    for (int k = 0; k < KEYS; k++)
+      for (int r = key_head[k]; r >= 0; r = record_link[r]) begin
+        if (bench_only && !record_from_bench[r]) continue;
+        if (shown < 8) $display("missing record:%s", describe(r));
+        shown++;
+      end
+    if (shown > 0) report_error($sformatf("%0d expected records never arrived", shown));
+  endfunction
+
+  // result stream
+  int          ready_percent = 100;
+  bit          stalling = 1'b0;
+  int          single_steps = 0;
+  int          single_steps_done = 0;
+  bit          checks_armed = 1'b0;
+  bit          reset_activity = 1'b0;
+  bit          outputs_held_low = 1'b0;
+  bit          offered_not_taken = 1'b0;
+  logic [31:0] offered_word = 32'h0;
+
+  always @(posedge clk_fabric) begin
+    if (discards_done != discard_requests) begin
+      received_fill = 0;
+      discards_done = discard_requests;
+    end
+    offered_not_taken = res_valid === 1'b1 && res_ready === 1'b0;
+    offered_word = res_data;
+    if (res_valid === 1'b1 && res_ready === 1'b1 && !outputs_held_low) begin
+      if (checks_armed && $isunknown(res_data)) report_error("res_data unknown while res_valid is 1");
+      take_word(res_data);
+    end
+    if (stalling && single_steps_done != single_steps) begin
+      res_ready <= 1'b1;
+      single_steps_done = single_steps;
+    end else if (stalling) begin
+      res_ready <= 1'b0;
+    end else begin
+      res_ready <= next_random(ready_state) % 100 < ready_percent;
+    end
+  end
+
+  always @(negedge clk_fabric) begin
+    if (checks_armed) begin
+      if ($isunknown(cmd_ready) || $isunknown(res_valid))
+        report_error($sformatf("cmd_ready %b, res_valid %b", cmd_ready, res_valid));
+      if (outputs_held_low && (cmd_ready !== 1'b0 || res_valid !== 1'b0))
+        report_error($sformatf("cmd_ready %b, res_valid %b while a reset is in effect", cmd_ready,
+                               res_valid));
+      if (offered_not_taken && !reset_activity && (res_valid !== 1'b1 || res_data !== offered_word))
+        report_error($sformatf("result word %08h withdrawn before it was taken", offered_word));
+      if ($isunknown(scan_out)) report_error($sformatf("scan_out %b", scan_out));
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (checks_armed && $isunknown(fe_agc_gain)) report_error("fe_agc_gain unknown");
+  end
+
+  // port registers change only at their clock's edges (the fabric reset clears them at once)
+  realtime fabric_edge_time = 0;
+  realtime core_edge_time = 0;
+
+  always @(posedge clk_fabric) fabric_edge_time = $realtime;
+  always @(posedge clk_core) core_edge_time = $realtime;
+
+  always @(cmd_ready or res_valid) begin
+    if (checks_armed && $realtime != fabric_edge_time && rst_fabric_n !== 1'b0)
+      report_error($sformatf("cmd_ready %b, res_valid %b changed between clk_fabric edges", cmd_ready,
+                             res_valid));
+  end
+
+  always @(fe_agc_gain) begin
+    if (checks_armed && $realtime != core_edge_time && rst_core_n === 1'b1)
+      report_error("fe_agc_gain changed between clk_core edges");
+  end
+
+  // watchdog
+  real watchdog_ns = 1.0e9;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns && !run_over)
+        fail_now($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+    end
+  end
+
+  initial begin
+    wait (error_count > 0);
+    #2000;
+    if (!run_over) end_run();
+  end
+
+  task automatic load_case(string name);
+    string directory;
+    directory = {"tests/cases/", name, "/"};
+    if (!readable({directory, "samples.hex"}) || !readable({directory, "cmds.hex"}) ||
+        !readable({directory, "expect.hex"}))
+      fail_now({"cannot read the test data in ", directory});
+    sample_memory[0] = 32'hffff_ffff;
+    command_memory[0] = 64'hffff_ffff_ffff_ffff;
+    expect_memory[0] = 32'hffff_ffff;
+    $readmemh({directory, "samples.hex"}, sample_memory);
+    $readmemh({directory, "cmds.hex"}, command_memory);
+    $readmemh({directory, "expect.hex"}, expect_memory);
+    if (sample_memory[0] >= SAMPLE_CAPACITY || command_memory[0] >= COMMAND_CAPACITY ||
+        expect_memory[0] >= EXPECT_CAPACITY)
+      fail_now({"test data in ", directory, " is missing its count or is too long"});
+    sample_total = int'(sample_memory[0]);
+    sample_stop = sample_total;
+    command_total = int'(command_memory[0]);
+    info_memory[1] = 32'h0;
+    if (readable({directory, "info.hex"})) begin
+      info_memory[0] = 32'h0;
+      $readmemh({directory, "info.hex"}, info_memory);
+      if (info_memory[0] != 3) fail_now({"info.hex in ", directory, " does not hold three entries"});
+      step_figure = info_memory[2][0];
+      drain_cycles = int'(info_memory[3]);
+      if (info_memory[2][1]) begin
+        if (!readable({directory, "agc.hex"})) fail_now({"cannot read agc.hex in ", directory});
+        agc_memory[0] = 16'hffff;
+        $readmemh({directory, "agc.hex"}, agc_memory);
+        if (agc_memory[0] >= AGC_CAPACITY) fail_now({"agc.hex in ", directory, " is missing its count"});
+        agc_total = int'(agc_memory[0]);
+      end
+    end
+    load_expectations();
+    $display("case %s: %0d samples, %0d command words, %0d expected records, made for %0d lanes", name,
+             sample_total, command_total, expect_records, info_memory[1]);
+  endtask
+
+  // power-up
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    reset_event_header = 32'h7003_0000;
+    resets_made++;
+    repeat (8) @(posedge clk_fabric);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (2) @(posedge clk_fabric);
+    checks_armed = 1'b1;
+    wait_reset_event(1000);
+  endtask
+
+  task automatic wait_reset_event(int limit);
+    int cycles;
+    cycles = 0;
+    while (reset_events_seen != resets_made) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > limit) fail_now("no reset event after the reset");
+    end
+  endtask
+
+  task automatic wait_bench_records(int limit, string what);
+    int cycles;
+    cycles = 0;
+    while (bench_pending > 0) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > limit) begin
+        report_missing(1'b1);
+        fail_now({"records missing after ", what});
+      end
+    end
+  endtask
+
+  // reset of one domain in mid-packet, then an access in the first cycle after it
+  task automatic queue_unused_write();
+    queue_command(UNUSED_WRITE, -1);
+    for (int i = 0; i < 32; i++) queue_command(next_random(command_state), -1);
+  endtask
+
+  task automatic wait_queue(int words_left);
+    int cycles;
+    cycles = 0;
+    while (command_words.size() > words_left) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > 20000) fail_now("command stream did not move before the reset");
+    end
+  endtask
+
+  task automatic domain_reset(bit core, real phase_ns, real hold_ns, bit offer_early, int read_count);
+    longint accepted_before;
+    int lost;
+    int edges;
+    int fall_edges;
+    string traffic;
+    string domain;
+    domain = core ? "core" : "fabric";
+
+    stalling = 1'b1;
+    edges = 0;
+    while (res_valid !== 1'b1 && edges < 20000) begin
+      @(posedge clk_fabric);
+      edges++;
+    end
+    wait_queue(0);
+    queue_unused_write();
+    wait_queue(30);
+    if (res_valid === 1'b1) begin
+      single_steps++;
+      repeat (3) @(posedge clk_fabric);
+    end
+    @(posedge clk_fabric);
+    #(phase_ns);
+    traffic = "";
+    if (received_fill > 0) traffic = ", inside a record";
+    else if (res_valid === 1'b1) traffic = ", with a record waiting";
+    accepted_before = commands_accepted;
+    reset_activity = 1'b1;
+    if (core) begin
+      rst_core_n = 1'b0;
+      sampling = 1'b0;
+      agc_total = 0;
+      edges = 0;
+      do begin
+        @(posedge clk_fabric);
+        edges++;
+        @(negedge clk_fabric);
+      end while (cmd_ready === 1'b1 && edges < 8);
+      if (edges < READY_FALL_FIRST || edges > READY_FALL_LAST)
+        report_error($sformatf("cmd_ready fell %0d clk_fabric edges after rst_core_n", edges));
+    end else begin
+      rst_fabric_n = 1'b0;
+      edges = 0;
+      #0.5;
+    end
+    if (cmd_ready !== 1'b0 || res_valid !== 1'b0)
+      report_error($sformatf("cmd_ready %b, res_valid %b after the %s reset was asserted", cmd_ready,
+                             res_valid, domain));
+    fall_edges = edges;
+    lost = int'(commands_accepted - accepted_before);
+    if (lost > 3 || (!core && lost != 0))
+      report_error($sformatf("%0d command words accepted after the %s reset was asserted", lost, domain));
+
+    outputs_held_low = 1'b1;
+    stalling = 1'b0;
+    flush_requests++;
+    discard_requests++;
+    if (core) begin
+      void'(forget_expectations());
+      shadow_resets++;
+    end
+    reset_event_header = {8'h70, 4'h0, 2'(lost), !core, core, 16'h0};
+    resets_made++;
+    wait (flushes_done == flush_requests && shadow_resets_done == shadow_resets &&
+          discards_done == discard_requests);
+    @(negedge clk_fabric);
+    if (track_unknown && read_count > 8) read_count = 8;
+    if (offer_early) queue_command({8'h02, 8'h00, 16'(read_count)}, -1);
+
+    #(hold_ns);
+    if (core) begin
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+    end else begin
+      @(negedge clk_fabric);
+      rst_fabric_n = 1'b1;
+    end
+    outputs_held_low = 1'b0;
+    expect_register_read(0, read_count);
+    if (!offer_early) queue_command({8'h02, 8'h00, 16'(read_count)}, -1);
+    if (core) begin
+      repeat (4) @(posedge clk_core);
+      #0.1;
+      if (fe_agc_gain !== 6'd32) report_error($sformatf("fe_agc_gain %0d after the core reset", fe_agc_gain));
+      start_samples();
+    end
+
+    edges = 0;
+    do begin
+      @(posedge clk_fabric);
+      edges++;
+      @(negedge clk_fabric);
+    end while (cmd_ready !== 1'b1 && edges < 40);
+    if (edges < 2 || edges > READY_RISE_LIMIT)
+      report_error($sformatf("cmd_ready rose %0d clk_fabric edges after the %s reset ended", edges,
+                             domain));
+    if (res_valid !== 1'b1 || res_data !== reset_event_header)
+      report_error($sformatf("res_valid %b, res_data %08h when cmd_ready rose", res_valid, res_data));
+    $display("%s reset at phase %0.1f ns%s: cmd_ready low after edge %0d, %0d words lost, up %0d edges after release",
+             domain, phase_ns, traffic, fall_edges, lost, edges);
+    wait_reset_event(100);
+    reset_activity = 1'b0;
+    wait_bench_records(4000, {"the ", domain, " reset"});
+  endtask
+
+  // run steps
+  task automatic start_case();
+    queue_model_commands();
+    start_samples();
+  endtask
+
+  // the drain ends early once every expected record is in and the design has been quiet a while
+  task automatic wait_case_end();
+    int cycles;
+    while (sample_next < sample_stop) @(posedge clk_core);
+    if (model_words_left > 0) report_error($sformatf("%0d command words never sent", model_words_left));
+    cycles = 0;
+    while (cycles < drain_cycles && (cycles < QUIET_CYCLES || expect_pending > 0)) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+  endtask
+
+  task automatic cut_case();
+    int cycles;
+    if (sample_next + AFTER_SAMPLES < sample_stop) sample_stop = sample_next + AFTER_SAMPLES;
+    while (sample_next < sample_stop) @(posedge clk_core);
+    cycles = 0;
+    while (cycles < drain_cycles && cycles < QUIET_CYCLES) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+  endtask
+
+  task automatic wait_results_flowing(int records);
+    int target;
+    target = received_records + records;
+    while (received_records < target && sample_next < sample_stop) @(posedge clk_fabric);
+    if (received_records < target) fail_now("no results flowed before the reset");
+  endtask
+
+  // a run cut short leaves the model's later records unmade; they follow the last record received
+  function automatic void account_drops(string what, int uncounted_limit);
+    int last;
+    int missing;
+    int unmade;
+    longint counted;
+    last = -1;
+    for (int r = 0; r < expect_records; r++)
+      if (!record_from_bench[r] && record_state[r] == MATCHED) last = r;
+    missing = 0;
+    unmade = 0;
+    for (int r = 0; r < expect_records; r++) begin
+      if (record_state[r] == MATCHED) continue;
+      if (record_from_bench[r]) begin
+        report_error({"bench record never arrived:", describe(r)});
+      end else if (r > last) begin
+        unmade++;
+      end else begin
+        if (!droppable(expect_word[record_first[r]]))
+          report_error({"a record that may not be dropped is missing:", describe(r)});
+        missing++;
+      end
+    end
+    counted = reported_drops - modelled_drops;
+    $display("%s: %0d records missing, %0d reported dropped, %0d not made before the run ended", what,
+             missing, counted, unmade);
+    if (counted <= 0) report_error({"no record was dropped and counted during ", what});
+    if (missing < counted || missing > counted + uncounted_limit)
+      report_error($sformatf("%0d records missing but %0d reported dropped", missing, counted));
+    for (int k = 0; k < KEYS; k++) key_head[k] = -1;
+  endfunction
+
+  task automatic final_drop_count();
+    queue_command(BAD_COMMAND, -1);
+    expect_single({4'h7, 4'h0, 4'h3, 4'h0, 16'h0});
+    wait_bench_records(4000, "the final bad command");
+  endtask
+
+  function automatic void set_watchdog(real extra_ns);
+    watchdog_ns = $realtime + extra_ns + 2.0e5 +
+                  1.3 * core_period_ns * (real'(sample_total) * 4375.0 / 64.0 + 2.0 * real'(drain_cycles));
+  endfunction
+
+  task automatic run_case();
+    load_case(case_name);
+    set_watchdog(0.0);
+    power_up();
+    start_case();
+    wait_case_end();
+    report_missing(1'b0);
+  endtask
+
+  task automatic run_reset_core();
+    load_case(case_name);
+    set_watchdog(1.0e5);
+    power_up();
+    ready_percent = 60;
+    start_case();
+    wait_commands_done(200);
+    wait_results_flowing(2);
+    domain_reset(1'b1, 2.5, 300.0, 1'b0, 9);
+    for (int i = 0; i < 5; i++) begin
+      ready_percent = 25;
+      stage[0] = 32'h5800_0010;
+      for (int a = 0; a < 8; a++) begin
+        stage[a + 1] = next_random(command_state);
+        queue_command({8'h01, 8'(8'h10 + a), 16'h0001}, -1);
+        queue_command(stage[a + 1], -1);
+      end
+      add_expected(9, 1'b1);
+      queue_command(32'h0210_0008, -1);
+      domain_reset(1'b1, 0.5 + 4.8 * i, 100.0 + 37.0 * i, 1'(i % 2), 9);
+      expect_register_read(8'h10, 8);
+      queue_command(32'h0210_0008, -1);
+      wait_bench_records(4000, "the register read after the reset");
+    end
+    ready_percent = 100;
+    while (sample_next < QUIET_SAMPLES && sample_next < sample_stop) @(posedge clk_core);
+    report_missing(1'b0);
+  endtask
+
+  task automatic run_reset_fabric();
+    load_case(case_name);
+    set_watchdog(fabric_hold_us * 1000.0 + 1.0e5);
+    power_up();
+    ready_percent = 70;
+    tolerant = 1'b1;
+    start_case();
+    wait_commands_done(200);
+    wait_results_flowing(2);
+    domain_reset(1'b0, 7.5, fabric_hold_us * 1000.0, 1'b0, 9);
+    wait_results_flowing(1);
+    domain_reset(1'b0, 16.5, 60.0, 1'b1, 9);
+    wait_results_flowing(1);
+    domain_reset(1'b0, 0.5, 60.0, 1'b0, 9);
+    cut_case();
+    final_drop_count();
+    account_drops("the fabric resets", 3 * UNCOUNTED_PER_RESET);
+  endtask
+
+  task automatic run_backpressure();
+    load_case(case_name);
+    set_watchdog(stall_us * 1000.0);
+    power_up();
+    ready_percent = 70;
+    gap_percent = 20;
+    tolerant = 1'b1;
+    start_case();
+    wait_commands_done(200);
+    wait_results_flowing(4);
+    stalling = 1'b1;
+    #(stall_us * 1000.0);
+    stalling = 1'b0;
+    stall_over = 1'b1;
+    cut_case();
+    final_drop_count();
+    account_drops($sformatf("the stall of %0.0f us", stall_us), 0);
+    if (symbols_after_stall == 0) report_error("no symbol record after the stall");
+    $display("%0d symbol records after the stall", symbols_after_stall);
+  endtask
+
+  // settings
+  task automatic setup();
+    clear_expectations();
+    shadow_resets++;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name)) begin
+      if (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "backpressure")
+        case_name = "tracking";
+      else
+        case_name = test_name;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 200.0;
+    if (!$value$plusargs("fabric_hold_us=%f", fabric_hold_us)) fabric_hold_us = 100.0;
+    noise_state = 32'h9e37_79b9 ^ seed;
+    command_state = 32'h7f4a_7c15 ^ (seed << 8);
+    ready_state = 32'h94d0_49bb ^ (seed << 16);
+    watchdog_ns = 1.0e9;
+    $display("run %s on case %s, clk_core %0.3f ns, seed %0d", test_name, case_name, core_period_ns, seed);
+    clocks_on = 1'b1;
+  endtask
+
+  task automatic report_figures();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (step_figure && test_name == case_name) begin
+      if (sweeps_seen == 0) report_error("no sweep-done event");
+      $display("FIGURE doppler_step_cycles %0d", longest_step);
+      if (longest_step > STEP_LIMIT)
+        report_error($sformatf("Doppler step of %0d cycles is over %0d", longest_step, STEP_LIMIT));
+      if (longest_step != STEP_CYCLES)
+        report_error($sformatf("Doppler step of %0d cycles, specified %0d", longest_step, STEP_CYCLES));
+    end
+    $display("%0d records received, %0d skipped, %0d reported dropped, %0d gain checks", received_records,
+             skipped_records, reported_drops, gain_checks);
+  endtask
+
+  initial begin
+    setup();
+    case (test_name)
+      "reset_core": run_reset_core();
+      "reset_fabric": run_reset_fabric();
+      "backpressure": run_backpressure();
+      default: run_case();
+    endcase
+
+    report_figures();
+    end_run();
+  end
+
+endmodule
