@@ -16,7 +16,8 @@ import riser_model as rm
 FULL = 1 << 24
 STEP = 32768
 LANES = 1
-DRAIN_CYCLES = 20000
+DRAIN_CYCLES = 10000
+QUIET_CYCLES = 6000
 SAMPLE_CYCLES = (4375, 64)
 JITTER_RUNS = 3
 
@@ -220,61 +221,71 @@ def agc_value(gain, threshold, high, low):
 
 def case_workload(lanes):
     bits, chips = make_code(11)
-    count = 256 * 64 + 128
-    start_steps = -3
+    count = 256 * 19 + 128
+    start_steps = -2
     emitters = [
         dict(amp=26, delay=37, freq=step_frequency(-2), bit_period=1024, phase=0.4),
-        dict(amp=22, delay=150, freq=step_frequency(1.25), bit_period=2048, phase=1.9),
-        dict(amp=19, delay=221, freq=step_frequency(2.0) + 400 / FULL, bit_period=1024, phase=4.0),
+        dict(amp=22, delay=150, freq=step_frequency(-0.75), bit_period=2048, phase=1.9),
+        dict(amp=19, delay=221, freq=step_frequency(0.0) + 400 / FULL, bit_period=1024, phase=4.0),
     ]
     samples = make_samples(count, chips, emitters, 16, 101)
 
     schedule = Schedule()
     schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
     schedule.reg_write(80, rm.REG_DOPPLER_START, [
-        (start_steps * STEP) & rm.MASK24, STEP, search_value(6, 2, 7, 4), 0x030000,
+        (start_steps * STEP) & rm.MASK24, STEP, search_value(3, 2, 7, 4), 0x030000,
         loop_value(4, 6, 10, 13), track_value(8, 0x020000)])
     schedule.reg_write(96, rm.REG_AGC, [agc_value(36, 48, 72, 40)])
     schedule.spectrum_load(112, 0, spectrum_words(chips))
     schedule.reg_write(160, rm.REG_CTRL, [0x5])
     schedule.search_start(176)
     # hand-off from the second sweep on, once the list holds the true peaks
-    schedule.reg_write(256 * 13 + 104, rm.REG_CTRL, [0x7])
+    sweep_blocks = 6
+    first_handoff_block = sweep_blocks + 1
+    schedule.reg_write(256 * first_handoff_block + 104, rm.REG_CTRL, [0x7])
 
-    # The hand-offs of blocks 13 to 15 take channels 0 to 2 and the host starts
-    # the rest. The first host start is decoded while the hand-off of block 13
-    # still waits in lane 0, so both command entries are pending at once. The
-    # others follow the last hand-off, so none takes an emitter's cell first.
+    # The hand-offs of blocks 7 to 9 take channels 0 to 2, strongest emitter
+    # first, and the host starts the rest. The first host start is decoded
+    # while the hand-off of block 7 still waits in lane 0, so both command
+    # entries are pending at once. A host channel takes an emitter's cell
+    # only once that emitter has been handed off.
     targets = [(emitter, (round_half_up((emitter["freq"] * FULL - start_steps * STEP) / STEP)))
                for emitter in emitters]
+    handed_at = [256 * (first_handoff_block + rank + 1) + 44 for rank in range(len(emitters))]
     slots = [list(range(3 if lane == 0 else 0, 16)) for lane in range(lanes)]
     channel_list = [16 * lane + slots[lane][number]
                     for number in range(16) for lane in range(lanes) if number < len(slots[lane])]
     host = HostCommands(schedule, SEARCH_WINDOW)
     phase_cycle = [2, 5, 8, 10, 3, 6, 9, 4, 7]
-    index = 256 * 14 + 64
+    users = [0] * len(emitters)
+    index = 256 * (first_handoff_block + 1) + 64
     for number, channel in enumerate(channel_list):
-        emitter, bin_index = targets[number % 3]
+        index = host.place(index, phase_cycle[number % len(phase_cycle)], channel)
+        allowed = [target for target in range(len(emitters)) if handed_at[target] < index]
+        target = min(allowed, key=lambda choice: (users[choice], choice))
+        users[target] += 1
+        emitter, bin_index = targets[target]
         offset = (number * 7) % 13 - 6
         freq = frequency_word(emitter["freq"]) + offset * 600
         index = host.start(index, phase_cycle[number % len(phase_cycle)], channel, bin_index,
                            freq, emitter["delay"])
-        index = max(index + 1, 256 * 16 + 64)
+        index += 1
 
     # a few read-backs late in the run
-    index = schedule.end() + 256
+    index = schedule.end() + 512
     for channel in (0, 5, 16 * lanes - 7, 16 * lanes - 1):
         index = host.read(index, 4 + channel % 5, channel)
     schedule.reg_read(host.place(index, 8), rm.REG_CTRL, 8)
     return dict(samples=samples, schedule=schedule, flags=FLAG_FIGURE | FLAG_AGC,
-                handoffs_first=[(1, 37), (4, 150), (5, 221)], handoff_count=3,
-                handoffs_never=[(0, 37), (2, 37), (3, 150), (5, 150), (4, 221), (6, 221)],
-                channels_dumping=16 * lanes, channels_locked=16 * lanes, entries_meet=True)
+                handoffs_first=[(0, 37), (1, 150), (2, 221)], handoff_count=3,
+                handoffs_never=[(1, 37), (0, 150), (2, 150), (1, 221)],
+                channels_dumping=16 * lanes, channels_locked=16 * lanes, entries_meet=True,
+                accumulates=True)
 
 
 def case_peak_spread(lanes):
     bits, chips = make_code(23)
-    count = 256 * 29 + 128
+    count = 256 * 12 + 128
     bin_step = 2 * STEP
 
     def on_bin(bins):
@@ -287,9 +298,9 @@ def case_peak_spread(lanes):
         dict(amp=25, delay=254, freq=on_bin(3), phase=1.0),
         dict(amp=25, delay=0, freq=on_bin(3), phase=2.5),
         # between bins 1 and 2, nearer to 2
-        dict(amp=30, delay=100, freq=on_bin(1.6), phase=0.3),
+        dict(amp=34, delay=100, freq=on_bin(1.6), phase=0.3),
         # spread along code: 0.09 P at 120 and 0.49 P at 121
-        dict(amp=34, delay=121, taps={120: 0.3, 121: 0.7}, freq=on_bin(6), phase=5.0),
+        dict(amp=39, delay=121, taps={120: 0.3, 121: 0.7}, freq=on_bin(6), phase=5.0),
         # weaker cells that fill the list and force replacements
         dict(amp=16, delay=30, freq=on_bin(0), phase=0.7),
         dict(amp=15, delay=60, freq=on_bin(2), phase=1.7),
@@ -299,6 +310,8 @@ def case_peak_spread(lanes):
         dict(amp=16, delay=140, freq=on_bin(1), phase=5.7),
         dict(amp=19, delay=20, freq=on_bin(7), phase=0.1),
         dict(amp=14, delay=90, freq=on_bin(5), phase=1.1),
+        # offered to the full list and weaker than all it holds
+        dict(amp=14, delay=230, freq=on_bin(7), phase=2.2),
     ]
     samples = make_samples(count, chips, emitters, 8, 202)
 
@@ -312,34 +325,38 @@ def case_peak_spread(lanes):
     schedule.search_start(160)
     # hand-off only once the first sweep has filled the list
     schedule.reg_write(256 * 9 + 100, rm.REG_CTRL, [0x6])
-    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC,
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, handoff_count=3,
                 handoffs_first=[(4, 255), (2, 100), (6, 121)],
                 outcomes=["replaced 2 weaker neighbours", "replaced 1 weaker neighbours",
-                          "replaced the weakest", "dropped next to a stronger entry",
-                          "same cell"],
+                          "replaced the weakest", "dropped, list full",
+                          "dropped next to a stronger entry", "same cell"],
                 handoffs_never=[(3, 254), (3, 0), (1, 100), (6, 120), (4, 254), (4, 0)])
 
 
 def case_one_emitter(lanes):
     bits, chips = make_code(37)
-    count = 256 * 27 + 128
+    count = 256 * 9 + 128
     emitters = [dict(amp=30, delay=77, freq=step_frequency(3), phase=0.9)]
     samples = make_samples(count, chips, emitters, 18, 303)
 
+    # Two sweeps over four bins with the emitter in bin 2. The side cell in
+    # bin 1 is handed off first, and the true cell that replaces it meets
+    # that channel in the busy compare.
     schedule = Schedule()
     schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
     schedule.reg_write(80, rm.REG_DOPPLER_START, [
-        0, STEP, search_value(6, 1, 7, 4), 0x040000, loop_value(4, 6, 10, 13),
+        STEP, STEP, search_value(4, 1, 7, 4), 0x040000, loop_value(4, 6, 10, 13),
         track_value(4, 0x020000)])
     schedule.spectrum_load(96, 0, spectrum_words(chips))
     schedule.reg_write(144, rm.REG_CTRL, [0x6])
     schedule.search_start(160)
-    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, handoff_count=1)
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, handoff_count=1,
+                handoffs_skipped=1, sweeps=2)
 
 
 def case_tracking(lanes):
     bits, chips = make_code(41)
-    count = 256 * 24
+    count = 256 * 10
     emitters = [
         dict(amp=28, delay=90, freq=1.6 * STEP / FULL, bit_period=1024, phase=0.2),
         dict(amp=24, delay=201, freq=-2.3 * STEP / FULL, bit_period=512, phase=2.2),
@@ -384,7 +401,7 @@ def case_tracking(lanes):
         return batch
 
     # read-backs at several batch phases, one as a loop update is applied there
-    index = host.read(dump_batch_at_or_after(channel_a, 40) * 16, 7, channel_a)
+    index = host.read(dump_batch_at_or_after(channel_a, 28) * 16, 7, channel_a)
     index = host.read(index, 3, channel_d)
     index = host.read(index, 10, never_started)
 
@@ -414,7 +431,7 @@ def case_tracking(lanes):
 
 def case_regs_errors(lanes):
     bits, chips = make_code(53)
-    count = 256 * 18
+    count = 256 * 8
     samples = make_samples(count, chips, [], 10, 505)
     schedule = Schedule()
 
@@ -435,13 +452,25 @@ def case_regs_errors(lanes):
     schedule.reg_read(168, 0x10, 10)
     schedule.reg_read(176, 0x16, 4)
 
+    # working values for a search
+    schedule.reg_write(184, rm.REG_CTRL, [0])
+    schedule.reg_write(200, rm.REG_AGC, [0x10406020])
+    schedule.reg_write(216, rm.REG_DOPPLER_START, [
+        0x123456, STEP, search_value(1, 1, 7, 4), 0x400000, 0x8A86, 0x0004000F])
+    schedule.reg_write(232, rm.REG_CODE0, code_registers(bits))
+    schedule.spectrum_load(248, 0, spectrum_words(chips))
+    schedule.reg_read(schedule.end(), 0x00, 9)
+
+    # one-bin single sweep
+    schedule.search_start(256 + 30)
+
     # bad headers, each followed by a good command
     bad = [
+        [0x01020021] + [0x7 + index for index in range(33)],
         [0x00000000],
         [0x09000002, 0x01020304, 0x05060708],
         [0xFF000001, 0x0000FFFF],
         [0x01010000],
-        [0x01020021] + [0x7 + index for index in range(33)],
         [0x02000000],
         [0x03000000],
         # channels past the last one, within six bits and beyond
@@ -450,58 +479,50 @@ def case_regs_errors(lanes):
         [0x08400000],
         [0x08FF0000],
     ]
-    index = 320
+    index = 256 + 64
     for words in bad:
         schedule.add(index, words)
-        index = schedule.end() + 4
+        index = schedule.end() + 2
         schedule.reg_read(index, 0x01, 2)
-        index += 12
+        index += 6
 
-    # working values for a search
-    index = 256 * 3 + 80
-    schedule.reg_write(index, rm.REG_CTRL, [0])
-    schedule.reg_write(index + 16, rm.REG_AGC, [0x10406020])
-    schedule.reg_write(index + 32, rm.REG_DOPPLER_START, [
-        0x123456, STEP, search_value(1, 1, 7, 4), 0x400000, 0x8A86, 0x0004000F])
-    schedule.reg_write(index + 48, rm.REG_CODE0, code_registers(bits))
-    schedule.spectrum_load(index + 64, 0, spectrum_words(chips))
-    schedule.reg_read(schedule.end(), 0x00, 9)
+    # STATUS while the sweep runs
+    schedule.reg_read(256 + 200, rm.REG_STATUS, 1)
 
-    # one-bin single sweep: status while it runs and after
-    schedule.search_start(256 * 5 + 100)
-    schedule.reg_read(256 * 5 + 180, rm.REG_STATUS, 1)
-    schedule.reg_read(256 * 7 + 100, rm.REG_STATUS, 1)
-    schedule.search_stop(256 * 7 + 120)
+    # channel read-back of a channel that never ran, and a start
+    index = schedule.channel_read(256 * 2 + 66, 3)
+    schedule.channel_start((index // 16 + 4) * 16 + 2, 8, 5, 0x000100, 9)
 
-    # continuous two-bin search, a spectrum load meets it, then a stop
-    schedule.reg_write(256 * 8 + 72, rm.REG_SEARCH, [search_value(2, 1, 7, 4)])
-    schedule.reg_write(256 * 8 + 88, rm.REG_CTRL, [0x4])
-    schedule.search_start(256 * 8 + 104)
-    schedule.spectrum_load(256 * 10 + 100, 7, spectrum_words(chips)[14:16])
-    schedule.search_stop(256 * 12 + 150)
-    schedule.reg_read(256 * 13 + 100, rm.REG_STATUS, 1)
-    schedule.spectrum_load(256 * 13 + 120, 250, spectrum_words(chips)[500:512]
+    # STATUS after the single sweep, and a stop with no search running
+    schedule.reg_read(256 * 3 + 100, rm.REG_STATUS, 1)
+    schedule.search_stop(256 * 3 + 120)
+
+    # continuous two-bin search: a spectrum load meets it, STATUS in the
+    # second sweep, then a stop
+    schedule.reg_write(256 * 3 + 136, rm.REG_SEARCH, [search_value(2, 1, 7, 4)])
+    schedule.reg_write(256 * 3 + 152, rm.REG_CTRL, [0x4])
+    schedule.search_start(256 * 3 + 168)
+    schedule.spectrum_load(256 * 4 + 100, 7, spectrum_words(chips)[14:16])
+    schedule.channel_read(256 * 4 + 138, 8)
+    schedule.reg_read(256 * 6 + 100, rm.REG_STATUS, 1)
+    schedule.search_stop(256 * 7 + 100)
+    schedule.reg_read(256 * 7 + 120, rm.REG_STATUS, 1)
+    schedule.spectrum_load(256 * 7 + 136, 250, spectrum_words(chips)[500:512]
                            + spectrum_words(chips)[0:4])
-    schedule.search_stop(256 * 13 + 160)
-
-    # channel read-back of a channel that never ran, and of one that runs
-    schedule.channel_read(256 * 14 + 100, 3)
-    schedule.channel_start(256 * 14 + 168, 8, 5, 0x000100, 9)
-    schedule.channel_read(256 * 15 + 106, 8)
-    schedule.reg_read(256 * 16 + 100, 0x00, 9)
+    schedule.search_stop(256 * 7 + 152)
+    schedule.reg_read(256 * 7 + 168, 0x00, 9)
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC)
 
 
 def case_agc(lanes):
-    count = 256 * 24
+    count = 256 * 7 + 48
     rng = np.random.RandomState(606)
     threshold, high, low = 64, 100, 20
 
     # samples over the threshold in each block, the rest well below it
-    loud = [0, 0, 30, 120, 101, 100, 150, 200, 180, 21, 20, 19, 0, 5, 60, 60, 2, 0, 0, 0,
-            101, 60, 0, 0]
+    loud = [100, 101, 200, 150, 20, 19, 0]
     samples = []
-    for block, over in enumerate(loud):
+    for block, over in enumerate(loud + [0]):
         positions = set(rng.choice(256, over, replace=False).tolist())
         for index in range(256):
             if index in positions:
@@ -520,19 +541,19 @@ def case_agc(lanes):
                 q_value = int(rng.randint(-63, 64))
             samples.append(((i_value & 0xFF) << 8) | (q_value & 0xFF))
 
+    # From gain 1 the loop keeps it at the high limit, lowers it to 0 and
+    # holds it there. Switched off, the gain returns to the start value for
+    # a loud block. It then restarts from 62, is kept at the low limit,
+    # raised to 63 and held there.
     schedule = Schedule()
-    schedule.reg_write(100, rm.REG_AGC, [agc_value(3, threshold, high, low)])
-    schedule.reg_write(256 * 2 + 150, rm.REG_CTRL, [0x1])
-    # switch off, move the start value, switch on again
-    schedule.reg_write(256 * 9 + 120, rm.REG_CTRL, [0x0])
-    schedule.reg_write(256 * 10 + 70, rm.REG_AGC, [agc_value(61, threshold, high, low)])
-    schedule.reg_write(256 * 10 + 200, rm.REG_CTRL, [0x1])
-    # off again, a new start value, on again
-    schedule.reg_write(256 * 17 + 128, rm.REG_CTRL, [0x0])
-    schedule.reg_write(256 * 17 + 160, rm.REG_AGC, [agc_value(62, threshold, high, low)])
-    schedule.reg_write(256 * 18 + 200, rm.REG_CTRL, [0x1])
-    schedule.reg_read(256 * 22 + 100, rm.REG_CTRL, 2)
-    return dict(samples=samples[:count], schedule=schedule, flags=FLAG_AGC)
+    schedule.reg_write(14, rm.REG_AGC, [agc_value(1, threshold, high, low)])
+    schedule.reg_write(60, rm.REG_CTRL, [0x1])
+    schedule.reg_write(256 * 3 + 60, rm.REG_CTRL, [0x0])
+    schedule.reg_write(256 * 4 + 100, rm.REG_AGC, [agc_value(62, threshold, high, low)])
+    schedule.reg_write(256 * 4 + 200, rm.REG_CTRL, [0x1])
+    schedule.reg_read(256 * 6 + 100, rm.REG_CTRL, 2)
+    return dict(samples=samples[:count], schedule=schedule, flags=FLAG_AGC,
+                gains=[1, 1, 0, 0, 1, 62, 63, 63])
 
 
 CASES = [
@@ -612,6 +633,10 @@ def build(name, case, out_dir, lanes):
 
     handoffs = [((record[0] >> 8) & 0x3F, record[0] & 0xFF) for record in model.records
                  if record[0] >> 28 == rm.REC_HANDOFF]
+    if "gains" in case and model.agc_checks != case["gains"]:
+        raise rm.ScheduleError("%s: gains %s" % (name, model.agc_checks))
+    if model.handoffs_skipped < case.get("handoffs_skipped", 0):
+        raise rm.ScheduleError("%s: no hand-off skipped for a busy channel" % name)
     if "handoff_count" in case and len(handoffs) != case["handoff_count"]:
         raise rm.ScheduleError("%s: %d hand-offs %s" % (name, len(handoffs), handoffs))
     if "handoffs_first" in case:
@@ -620,6 +645,11 @@ def build(name, case, out_dir, lanes):
             raise rm.ScheduleError("%s: first hand-offs %s" % (name, handoffs))
         if set(handoffs) & set(case["handoffs_never"]):
             raise rm.ScheduleError("%s: side cell handed %s" % (name, handoffs))
+
+    sweeps = sum(1 for record in model.records
+                 if record[0] >> 28 == rm.REC_EVENT and (record[0] >> 20) & 0xF == rm.EVT_SWEEP_DONE)
+    if sweeps < case.get("sweeps", 0):
+        raise rm.ScheduleError("%s: %d sweeps done" % (name, sweeps))
 
     for outcome in case.get("outcomes", []):
         if outcome not in model.peaks.outcomes:
@@ -632,6 +662,8 @@ def build(name, case, out_dir, lanes):
     locked = set(channel for _, channel, is_locked, *_ in model.dump_log if is_locked)
     if len(locked) < case.get("channels_locked", 0):
         raise rm.ScheduleError("%s: only %d channels lock" % (name, len(locked)))
+    if case.get("accumulates") and not model.accumulated_steps:
+        raise rm.ScheduleError("%s: no step adds to the surface" % name)
     if case.get("entries_meet") and not model.entries_met:
         raise rm.ScheduleError("%s: no host command meets a pending hand-off" % name)
     per_batch = defaultdict(int)
@@ -658,7 +690,7 @@ def build(name, case, out_dir, lanes):
     counts = defaultdict(int)
     for record in model.records:
         counts[record[0] >> 28] += 1
-    cycles = len(samples) * SAMPLE_CYCLES[0] // SAMPLE_CYCLES[1] + DRAIN_CYCLES
+    cycles = len(samples) * SAMPLE_CYCLES[0] // SAMPLE_CYCLES[1] + QUIET_CYCLES
     return dict(name=name, samples=len(samples), commands=len(commands), cycles=cycles,
                 words=len(expect), records=len(model.records), counts=dict(counts),
                 fifo=fifo, model=model)

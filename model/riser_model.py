@@ -371,6 +371,7 @@ class RiserModel:
         self.step_block = 0
         self.sweep_steps = 1
         self.stop_requested = False
+        self.accumulated_steps = 0
 
         # channels
         self.channels = [Channel() for _ in range(self.channels_total)]
@@ -381,6 +382,7 @@ class RiserModel:
         self.host_entry = [None] * lanes
         self.lane_free_at = [0] * lanes
         self.entries_met = 0
+        self.handoffs_skipped = 0
         self.update_entry = [None] * self.channels_total
         self.read_requests = []
 
@@ -559,6 +561,7 @@ class RiserModel:
             self.surface = list(powers)
         else:
             self.surface = [usat24(old + new) for old, new in zip(self.surface, powers)]
+            self.accumulated_steps += 1
 
         if last_of_dwell:
             for code, power in local_max_candidates(self.surface, threshold):
@@ -598,6 +601,7 @@ class RiserModel:
                 if (origin_bin == entry.bin and origin_code == entry.code) or \
                         cells_adjacent(origin_bin, origin_code, entry.bin, entry.code):
                     entry.handed = True
+                    self.handoffs_skipped += 1
                     return
         free = [channel for channel in range(self.channels_total) if not self.busy[channel]]
         if not free:
