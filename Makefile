@@ -1,5 +1,6 @@
 include flow/config.mk
 include tools/tools.mk
+include tools/equiv.mk
 -include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/riser_prx.toml
