@@ -267,11 +267,12 @@ module acq_engine (
   end
 
   // bin of the running or last step, 0 while no search runs
+  // the gate stays open during reset, because the status read-back shows it
   logic clk_current;
 
   clock_gate u_cg_current (
     .clk(clk),
-    .enable(search_start | issue_start | search_end),
+    .enable(search_start | issue_start | search_end | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(clk_current)
   );

@@ -97,9 +97,11 @@ module capture #(
   end
 
   // sample pairing
+  // the count gates stay open during reset, so the counts clear even where a
+  // simulator sees no reset edge
   clock_gate u_index_gate (
     .clk(clk),
-    .enable(sample_valid_q),
+    .enable(sample_valid_q || !rst_n),
     .scan_en(scan_en),
     .gated_clk(index_clk)
   );
@@ -274,7 +276,7 @@ module capture #(
 
   clock_gate u_agc_gate (
     .clk(clk),
-    .enable(counted_q),
+    .enable(counted_q || !rst_n),
     .scan_en(scan_en),
     .gated_clk(agc_clk)
   );

@@ -296,9 +296,11 @@ module corr_lane #(
   assign ring_addr = {visit_batch_q, word_index_q};
   assign last_grant = ring_gnt && word_index_q == 3'd7;
 
+  // the gates of registers whose reset value is used stay open during reset,
+  // so the value loads even where a simulator sees no reset edge
   clock_gate u_reader_gate (
     .clk(clk),
-    .enable(ring_gnt),
+    .enable(ring_gnt || !rst_n),
     .scan_en(scan_en),
     .gated_clk(reader_clk)
   );
@@ -796,7 +798,7 @@ module corr_lane #(
 
   clock_gate u_enable_gate (
     .clk(clk),
-    .enable(load0 && (apply_start_q || apply_stop_q)),
+    .enable(load0 && (apply_start_q || apply_stop_q) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(enable_clk)
   );
@@ -1132,7 +1134,7 @@ module corr_lane #(
   // The loop filter returns an update within a few cycles, and the free
   // memory cycles before the next boundary write it; a new dump must find
   // the register empty.
-  dump_overrun: assert property (@(posedge clk)
+  dump_overrun: assert property (@(posedge clk) disable iff (!rst_n)
       !(step_q == STEP_WRITE0 && dump_now && (dump_valid_q || update_pending_q)));
 
   assign dump_valid = dump_valid_q;

@@ -549,10 +549,12 @@ module peak_list #(
     end
   end
 
+  // the gates stay open during reset, so every channel starts free even where a
+  // simulator sees no reset edge
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     clock_gate u_table_gate (
       .clk(clk),
-      .enable(table_select[c]),
+      .enable(table_select[c] || !rst_n),
       .scan_en(scan_en),
       .gated_clk(table_clk[c])
     );

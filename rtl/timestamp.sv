@@ -22,9 +22,11 @@ module timestamp (
   logic        borrow;
 
   // stored-sample count, always even
+  // the gate stays open during reset, so the count clears even where a
+  // simulator sees no reset edge
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(pair_stored),
+    .enable(pair_stored || !rst_n),
     .scan_en(scan_en),
     .gated_clk(count_clk)
   );
