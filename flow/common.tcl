@@ -11,11 +11,46 @@ proc set_routing {} {
 }
 
 # Routing capacity is cut on the lower layers for the router only. The placer reads the
-# same setting and would spread cells for it, so placement stages leave it out.
+# same setting and would spread cells for it, so placement stages leave it out. Metal2
+# is held back for pin access over the rows alone, since the macros' halos and the gaps
+# between them hold no cells, and the nets from the butterfly channel to the south
+# cross the band there.
 proc set_routing_capacity {} {
     foreach setting $::env(ROUTING_ADJUSTMENT) {
         lassign [split $setting :] layer share
         set_global_routing_layer_adjustment $layer $share
+    }
+
+    # rows of one span merged into boxes
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set spans [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend spans "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax]]
+    }
+    set regions {}
+    dict for {span bands} $spans {
+        lassign $span left right
+        set bands [lsort -integer -index 0 $bands]
+        lassign [lindex $bands 0] bottom top
+        foreach band [lrange $bands 1 end] {
+            lassign $band low high
+            if {$low <= $top} {
+                set top [expr {max($top, $high)}]
+            } else {
+                lappend regions [list $left $bottom $right $top]
+                lassign $band bottom top
+            }
+        }
+        lappend regions [list $left $bottom $right $top]
+    }
+    foreach setting $::env(ROW_ROUTING_ADJUSTMENT) {
+        lassign [split $setting :] layer share
+        foreach region $regions {
+            set_global_routing_region_adjustment [lmap value $region {expr {double($value) / $dbu}}] \
+                -layer $layer -adjustment $share
+        }
     }
 }
 
@@ -47,6 +82,39 @@ proc read_constraints {} {
     read_sdc -mode scan_shift $::env(SDC_SHIFT)
     source $::env(RC_SETTINGS)
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# One extraction with the kit's rules, written as SPEF, and a copy for each corner whose
+# capacitance is scaled by the corner's spread. Write the database before extracting,
+# because extraction drops the router's patches.
+proc write_parasitics {spef} {
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+    write_spef $spef
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach setting $::env(EXTRACTION_SPREAD) {
+        lassign [split $setting :] role scale
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "no capacitance unit in $spef"
+        }
+        set file [open [corner_spef $spef $role] w]
+        puts -nonewline $file $scaled
+        close $file
+    }
+}
+
+proc corner_spef {spef role} {
+    return [file rootname $spef]_$role.spef
+}
+
+proc read_parasitics {spef} {
+    foreach scene {func_slow shift_slow} {
+        read_spef -corner $scene [corner_spef $spef slow]
+    }
+    foreach scene {func_fast shift_fast} {
+        read_spef -corner $scene [corner_spef $spef fast]
+    }
 }
 
 proc save_stage {} {

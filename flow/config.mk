@@ -4,8 +4,8 @@ DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/$(DESIGN)
 THREADS ?= 8
 
-# kit, with the views that sign-off reads, which are the flow platform's technology and
-# cells, and its memories where it has them, else the kit's
+# kit, with the views that sign-off reads: the flow platform's technology and cells, and
+# its memories' LEF and GDS where it has them, else the kit's
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -80,17 +80,24 @@ MAX_ROUTING_LAYER = Metal5
 # clock tree
 CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
-CTS_BUF_DISTANCE = 100
-CTS_MAX_SKEW = 0.4
+CTS_MAX_SKEW = 0.3
 SETUP_SLACK_MARGIN = 0.05
 HOLD_SLACK_MARGIN = 0.1
 
 # routing
-ROUTING_ADJUSTMENT = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+# capacity cut by layer, and over the rows alone for pin access
+ROUTING_ADJUSTMENT = Metal3:0.5 Metal4:0.15 Metal5:0.15
+ROW_ROUTING_ADJUSTMENT = Metal2:0.65
 ANTENNA_CELL = sg13g2_antennanp
 ANTENNA_MARGIN = 10
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# routed repair, against these margins
+ECO_SETUP_MARGIN = 0.0
+ECO_HOLD_MARGIN = 0.05
+
 # hand-off views
 VIEW_CORNERS = slow typ fast
-EXTRACTION_SPREAD = slow:1.11 typ:1.0 fast:0.89
+# capacitance by corner against the nominal extraction, the RC spread of about 11% each
+# way rounded up
+EXTRACTION_SPREAD = slow:1.12 typ:1.0 fast:0.88

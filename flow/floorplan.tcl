@@ -136,8 +136,20 @@ proc height {inst} {
 # x on the site grid and y on the row grid, so that pins meet the tracks
 proc put {inst x y orientation} {
     set x [expr {$::core_left + [snap [expr {$x - $::core_left}] $::site_width]}]
-    set y [expr {$::core_bottom + [snap [expr {$y - $::core_bottom}] $::row_height]}]
     $inst setOrient $orientation
+    place_at $inst $x $y
+}
+
+# a macro east of another keeps the full gap, so its x is rounded up to the site grid
+proc put_east_of {inst neighbour gap y orientation} {
+    set x [expr {[um [[$neighbour getBBox] xMax]] + $gap}]
+    set x [expr {$::core_left + ceil(($x - $::core_left) / $::site_width - 1e-6) * $::site_width}]
+    $inst setOrient $orientation
+    place_at $inst $x $y
+}
+
+proc place_at {inst x y} {
+    set y [expr {$::core_bottom + [snap [expr {$y - $::core_bottom}] $::row_height]}]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus FIRM
 }
@@ -151,7 +163,7 @@ set fits [expr {$die_width - $die_height / 4 >= 1436.0}]
 if {$fits} {
     set north_bottom [expr {$core_top - [height $bank_a]}]
     put $bank_a $core_left $north_bottom R0
-    put $bank_b [expr {$core_left + [width $bank_a] + $macro_gap}] $north_bottom R0
+    put_east_of $bank_b $bank_a $macro_gap $north_bottom R0
 } else {
     # the ring takes the strip west of the keep-out, the banks a band under it
     put $ring $core_left [expr {$core_top - [height $ring]}] R0
@@ -159,35 +171,40 @@ if {$fits} {
     set bank_bottom [expr {$bank_top - [height $bank_a]}]
     set bank_left [expr {$core_left + ($core_right - $core_left - $pair_width) / 2}]
     put $bank_a $bank_left $bank_bottom R0
-    put $bank_b [expr {$bank_left + [width $bank_a] + $macro_gap}] $bank_bottom R0
+    put_east_of $bank_b $bank_a $macro_gap $bank_bottom R0
 }
 set channel_top [um [[$bank_a getBBox] yMin]]
 
 # butterfly channel deep enough to drop the second band 60 um under the keep-out
 set channel_depth [expr {$die_height / 4 - 77.0}]
 set band_top [expr {min($channel_top - $channel_depth, $keepout_bottom - 60.0)}]
-# The band is centred where the core allows, else held 120 um off the west edge, which
-# takes the clock trunk, and the east gap gets the rest.
-set band_width [expr {[width $spectrum] + $macro_gap + [width $surface]}]
+
+# The band is held 120 um off the west edge, which takes the clock trunk, and leaves a
+# passage of at least 100 um at the east. Nets between the butterfly channel and the
+# south also cross the band between its two macros, so that gap takes the width that
+# is left, and at least both macros' halos.
 set band_inset 120.0
 set band_east_least 100.0
-set spectrum_left [expr {max($band_inset, $core_left + ($core_right - $core_left - $band_width) / 2)}]
-set spectrum_left [expr {$core_left + ceil(($spectrum_left - $core_left) / $site_width - 1e-6) * $site_width}]
-set band_east_gap [expr {$core_right - $spectrum_left - $band_width}]
-if {$band_east_gap < $band_east_least} {
-    error "floorplan: the second band leaves [format %.1f $band_east_gap] um at the east, $band_east_least needed"
+set band_left [expr {$core_left + ceil(($band_inset - $core_left) / $site_width - 1e-6) * $site_width}]
+set band_gap [expr {$core_right - $band_east_least - $band_left - [width $spectrum] - [width $surface]}]
+if {$band_gap < 2 * $macro_gap} {
+    error "floorplan: the second band leaves [format %.1f $band_gap] um between its macros, [expr {2 * $macro_gap}] needed"
 }
-put $spectrum $spectrum_left [expr {$band_top - [height $spectrum]}] MX
-put $surface [expr {$spectrum_left + [width $spectrum] + $macro_gap}] [expr {$band_top - [height $surface]}] MX
+set band_gap [expr {floor($band_gap / $site_width) * $site_width}]
+
+# The surface goes west, over the ring, and the spectrum east. In the other order the
+# gap between them overflowed global routing by 160 to 400 tracks over three placements.
+put $surface $band_left [expr {$band_top - [height $surface]}] MX
+put_east_of $spectrum $surface $band_gap [expr {$band_top - [height $spectrum]}] MX
 
 # ring at mid-height, set in like the band so the west trunk passes beside it
 if {$fits} {
     set ring_bottom [expr {$die_height / 2 - [height $ring] / 2}]
-    set ring_top_limit [expr {$band_top - [height $spectrum] - $macro_gap}]
+    set ring_top_limit [expr {$band_top - max([height $spectrum], [height $surface]) - $macro_gap}]
     if {$ring_bottom + [height $ring] > $ring_top_limit} {
         set ring_bottom [expr {$ring_top_limit - [height $ring]}]
     }
-    put $ring $spectrum_left $ring_bottom R0
+    put $ring $band_left $ring_bottom R0
 }
 
 # lane memories south-east, pins facing the lane channel, and with two lanes each other
@@ -271,6 +288,14 @@ foreach inst $placed_macros {
     odb::dbBlockage_create $block {*}[lmap value [list $left $bottom $right $top] {expr {round($value * $dbu)}}]
 }
 
+# The passages beside and between the band's macros carry the nets between the
+# butterfly channel and the south. A soft blockage over the band's height keeps the
+# placer's cells out of them, and repair may still buffer there.
+set band_bottom [expr {min([um [[$spectrum getBBox] yMin]], [um [[$surface getBBox] yMin]])}]
+set passages [odb::dbBlockage_create $block {*}[lmap value [list $core_left $band_bottom $core_right $band_top] \
+    {expr {round($value * $dbu)}}]]
+$passages setSoft
+
 # pins, west for the front end and south for the processor and test
 proc ports {pattern} {
     set names {}
@@ -282,8 +307,10 @@ proc ports {pattern} {
     return [lsort -dictionary $names]
 }
 set ring_box [$ring getBBox]
+# front-end pins level with the ring's pin edge, so the capture logic sits south-west of
+# the ring and leaves the west passage past the band to the clock trunk and channel nets
 set west_low [expr {max($core_bottom + 20, [um [$ring_box yMin]] - 150)}]
-set west_high [expr {min($core_top - 20, [um [$ring_box yMax]] + 150)}]
+set west_high [expr {min($core_top - 20, [um [$ring_box yMin]] + 100)}]
 set_io_pin_constraint -pin_names [concat clk_core rst_core_n [ports fe_sample_valid] [ports fe_sample_data*] [ports fe_agc_gain*]] \
     -region left:[format %.2f $west_low]-[format %.2f $west_high]
 set_io_pin_constraint -group -order -pin_names [concat fe_sample_valid [ports fe_sample_data*]]
@@ -306,10 +333,10 @@ puts $report "macro_area_um2 [format %.1f $macro_area]"
 puts $report "die_um [format %.2f $die_width] [format %.2f $die_height]"
 puts $report "keepout_um [format %.2f $keepout_side]"
 puts $report "utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $free}]]"
-puts $report "bank_pair_north [expr {$fits ? "yes" : "no, fallback"}]"
+puts $report "bank_pair_north [expr {$fits ? "yes" : "no, fallback"}] (W - H/4 = [format %.1f [expr {$die_width - $die_height / 4}]] um)"
 set band_box [$surface getBBox]
 puts $report "butterfly_channel_um [format %.2f [expr {$channel_top - max([um [$band_box yMax]], [um [[$spectrum getBBox] yMax]])}]]"
-puts $report "band_gaps_um [format %.1f [expr {$spectrum_left}]] [format %.1f $band_east_gap]"
+puts $report "band_gaps_um [format %.1f $band_left] [format %.1f $band_gap] [format %.1f [expr {$core_right - [um [[$spectrum getBBox] xMax]]}]]"
 foreach inst $placed_macros {
     set box [$inst getBBox]
     puts $report "macro [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"

@@ -19,6 +19,13 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set west_ports {clk_core rst_core_n fe_sample_valid fe_sample_data* fe_agc_gain*}
 set south_ports {clk_fabric rst_fabric_n cmd_* res_* scan_en test_mode scan_in* scan_out*}
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_fabric}
+set bank_fit 1436.0
+set keepout_clearance 60.0
+set channel_shortfall 77.0
+set band_west_inset 120.0
+set band_east_inset 100.0
+set macro_halo 20.0
+set pin_channel 60.0
 
 proc read_layout {def} {
     read_lef $::env(TECH_LEF)
@@ -164,7 +171,18 @@ proc run_checks {} {
     set tech [ord::get_db_tech]
     set ::signal_shapes [def_wires $::env(CHECK_DEF) $tech $block]
     set die [$block getDieArea]
+    # a DEF holds no core box, and rows stop at every macro's halo, so the core is taken
+    # as the rows and the macros together
     set core [$block getCoreArea]
+    set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set core_box [list [expr {min([lindex $core_box 0], [$box xMin])}] [expr {min([lindex $core_box 1], [$box yMin])}] \
+                [expr {max([lindex $core_box 2], [$box xMax])}] [expr {max([lindex $core_box 3], [$box yMax])}]]
+        }
+    }
+    lassign $core_box core_left core_bottom core_right core_top
     set width [um [$die dx]]
     set height [um [$die dy]]
 
@@ -181,8 +199,8 @@ proc run_checks {} {
     set keepout_left [expr {round(([um [$die xMax]] - $side) * $::dbu)}]
     set keepout_bottom [expr {round(([um [$die yMax]] - $side) * $::dbu)}]
     set keepout [list $keepout_left $keepout_bottom [$die xMax] [$die yMax]]
-    set core_keepout [expr {max(0, [um [$core xMax]] - [um $keepout_left]) * max(0, [um [$core yMax]] - [um $keepout_bottom])}]
-    set free [expr {[um [$core dx]] * [um [$core dy]] - $core_keepout}]
+    set core_keepout [expr {max(0, [um $core_right] - [um $keepout_left]) * max(0, [um $core_top] - [um $keepout_bottom])}]
+    set free [expr {[um [expr {$core_right - $core_left}]] * [um [expr {$core_top - $core_bottom}]] - $core_keepout}]
     set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
     if {[near $utilization $::target_utilization 0.5]} {
         pass "utilization [format %.2f $utilization] % ([format %.0f $cell_area] um2 cells, [format %.0f $macro_area] um2 macros)"
@@ -289,6 +307,8 @@ proc run_checks {} {
         pass "$macros macros, all R0 or MX"
     }
 
+    check_macro_plan $block $die $keepout_bottom $core_bottom
+
     # pins by side, on signal layers only
     set misplaced {}
     set counted 0
@@ -358,6 +378,110 @@ proc run_checks {} {
     }
 
     check_chains $block
+}
+
+# the macro bands, channels and halos of the floorplan
+proc edges {inst} {
+    set box [$inst getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc check_macro_plan {block die keepout_bottom core_bottom} {
+    set macros [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach role {u_bank_a u_bank_b u_spectrum u_surface u_ring u_state} {
+            if {[string match *$role* [$inst getName]]} {
+                dict lappend macros $role $inst
+            }
+        }
+    }
+    foreach role {u_bank_a u_bank_b u_spectrum u_surface u_ring} {
+        set found [expr {[dict exists $macros $role] ? [llength [dict get $macros $role]] : 0}]
+        if {$found != 1} {
+            fail "floorplan holds $found macros named $role, expected one"
+            return
+        }
+    }
+    set width [um [$die dx]]
+    set height [um [$die dy]]
+    set keepout_bottom [um $keepout_bottom]
+    set core_bottom [um $core_bottom]
+    lassign [edges [dict get $macros u_bank_a]] bank_left bank_bottom
+    lassign [edges [dict get $macros u_bank_b]] - - bank_right bank_top
+    lassign [edges [dict get $macros u_spectrum]] spectrum_left - spectrum_right spectrum_top
+    lassign [edges [dict get $macros u_surface]] surface_left - surface_right surface_top
+    set band_left [expr {min($spectrum_left, $surface_left)}]
+    set band_right [expr {max($spectrum_right, $surface_right)}]
+    set band_top [expr {max($spectrum_top, $surface_top)}]
+
+    # bank pair north-west of the keep-out while it fits, else in a band under it
+    set fits [expr {$width - $height / 4 >= $::bank_fit}]
+    set north [expr {$bank_top > $keepout_bottom && $bank_right <= $width - $::target_keepout_share * $height}]
+    if {$fits && !$north} {
+        fail "bank pair fits west of the keep-out ([format %.1f [expr {$width - $height / 4}]] um) but is not there"
+    } elseif {!$fits && $north} {
+        fail "bank pair is west of the keep-out, which holds it only from $::bank_fit um"
+    } elseif {!$north && $bank_top > $keepout_bottom - $::keepout_clearance} {
+        fail "bank band ends [format %.1f [expr {$keepout_bottom - $bank_top}]] um under the keep-out"
+    } else {
+        pass "bank pair [expr {$north ? {north-west of the keep-out} : {under the keep-out}}]"
+    }
+
+    # second band under the butterfly channel, set in from both sides
+    set band_gaps [list [expr {$band_left - [um [$die xMin]]}] [expr {[um [$die xMax]] - $band_right}]]
+    set channel [expr {$bank_bottom - $band_top}]
+    if {$keepout_bottom - $band_top < $::keepout_clearance - 0.01} {
+        fail "second band ends [format %.1f [expr {$keepout_bottom - $band_top}]] um under the keep-out"
+    } elseif {[lindex $band_gaps 0] < $::band_west_inset || [lindex $band_gaps 1] < $::band_east_inset} {
+        fail "second band leaves [format %.1f [lindex $band_gaps 0]] um west and [format %.1f [lindex $band_gaps 1]] um east"
+    } elseif {$north && $channel < $height / 4 - $::channel_shortfall} {
+        fail "butterfly channel is [format %.1f $channel] um deep"
+    } else {
+        pass "second band [format %.1f [expr {$keepout_bottom - $band_top}]] um under the keep-out,\
+            [format %.1f [lindex $band_gaps 0]] um west and [format %.1f [lindex $band_gaps 1]] um east"
+    }
+
+    # halos between macros, and a clear channel in front of every pin edge
+    set all [concat {*}[dict values $macros]]
+    set crowded {}
+    foreach inst $all {
+        lassign [edges $inst] left bottom right top
+        foreach other $all {
+            if {$other eq $inst} {
+                continue
+            }
+            lassign [edges $other] other_left other_bottom other_right other_top
+            set gap_x [expr {max($other_left - $right, $left - $other_right)}]
+            set gap_y [expr {max($other_bottom - $top, $bottom - $other_top)}]
+            if {max($gap_x, $gap_y) < $::macro_halo - 0.01} {
+                lappend crowded "[$inst getName] and [$other getName]"
+            }
+        }
+        if {[$inst getOrient] eq "R0"} {
+            set near [expr {$bottom - $::pin_channel}]
+            set far $bottom
+        } else {
+            set near $top
+            set far [expr {$top + $::pin_channel}]
+        }
+        if {$near < $core_bottom - 0.01} {
+            lappend crowded "[$inst getName] pins and the core edge"
+        }
+        foreach other $all {
+            lassign [edges $other] other_left other_bottom other_right other_top
+            if {$other ne $inst && $other_left < $right && $other_right > $left && $other_bottom < $far && $other_top > $near} {
+                lappend crowded "[$inst getName] pins and [$other getName]"
+            }
+        }
+    }
+    if {[llength $crowded]} {
+        fail "[llength $crowded] macro halos or pin channels too small, such as [lindex $crowded 0]"
+    } else {
+        pass "[llength $all] macros [format %.0f $::macro_halo] um apart, pin edges facing $::pin_channel um channels"
+    }
 }
 
 proc driver_of {net} {
