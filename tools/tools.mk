@@ -23,8 +23,9 @@ settings_env = $(foreach name,$(1),$(name)='$($(name))')
 settings_text = $(foreach name,$(1),$(name)=$($(name)))
 
 # A step runs only when the sha256 of its inputs and settings differs from its last run,
-# so new dates alone (a checkout, a touched file) redo nothing. The arguments are the
-# output, its input files, its settings, the command and its log.
+# so new dates alone (a checkout, a touched file) redo nothing. Every gate is asked on
+# every call (FORCE), because a changed setting changes no file's date. The arguments
+# are the output, its input files, its settings, the command and its log.
 define content_gate
 	@mkdir -p $(dir $(1)) $(BUILD_DIR)/logs
 	@sum=$$( { sha256sum $(2); echo '$(call settings_text,$(3))'; } | sha256sum | cut -c1-64 ); \
@@ -43,11 +44,18 @@ SYNTH_SETTINGS = DESIGN SYNTH_CELL_LIB SYNTH_MACRO_LIBS SYNTH_TECH_LEF SYNTH_DON
     SDC_FUNC SDC_HELPER_DIR
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
 
-$(NETLIST): $(SYNTH_INPUTS)
+$(NETLIST): $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/sources.f
 	$(call content_gate,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),THREADS=$(THREADS) SYNTH_SOURCES=$(SYNTH_DIR)/sources.f SYNTH_INCLUDES='$(RTL_INCLUDES)' $(GATESYN) tools/synth.tcl,$(BUILD_DIR)/logs/synth.log)
 	@cat $(SYNTH_DIR)/synth_area.rpt
+
+# Options that only the place-and-route tool has, passed to the layout steps as settings.
+# The tree builder takes a skew bound, and balances for skew alone without timing. The
+# design repair buffers ports under case analysis too, which gives scan_en and test_mode
+# their trees.
+CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW) -no_timing
+REPAIR_TOOL_OPTIONS = -case_ports
 
 # settings of the layout steps, by step
 LAYOUT_SETTINGS = DESIGN TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_FAST MACRO_LIBS_SLOW \
@@ -59,19 +67,20 @@ pdn_SETTINGS = PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_TOP_WIDTH PDN_
     PDN_TOP_OFFSET PDN_MACRO_STRAP_PITCH
 global_place_SETTINGS = PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 scan_stitch_SETTINGS = SCAN_CELL_MAP SCAN_CHAINS
-detail_place_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-cts_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_BUF_DISTANCE \
-    CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-global_route_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ANTENNA_CELL \
-    ANTENNA_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-detail_route_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS
-eco_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT FILL_CELLS ANTENNA_CELL \
-    ANTENNA_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN EXTRACTION_RULES EXTRACTION_SPREAD
-final_SETTINGS = EXTRACTION_RULES EXTRACTION_SPREAD VIEW_CORNERS FILL_CELLS CELL_LIB_TYP MACRO_LIBS_TYP
+detail_place_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_TOOL_OPTIONS
+cts_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_TOOL_OPTIONS \
+    REPAIR_TOOL_OPTIONS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ROW_ROUTING_ADJUSTMENT
+global_route_SETTINGS = $(ROUTE_SETTINGS) REPAIR_TOOL_OPTIONS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+    ANTENNA_CELL ANTENNA_MARGIN
+detail_route_SETTINGS = $(ROUTE_SETTINGS) FILL_CELLS EXTRACTION_RULES EXTRACTION_SPREAD
+eco_SETTINGS = $(ROUTE_SETTINGS) REPAIR_TOOL_OPTIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS \
+    EXTRACTION_RULES EXTRACTION_SPREAD
+final_SETTINGS = EXTRACTION_RULES EXTRACTION_SPREAD FILL_CELLS
 
 # layout steps, each on the database of the one before
 define layout_stage
-$(call stage_odb,$(1)): $(2) flow/$(1).tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(call stage_odb,$(1)): $(2) flow/$(1).tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$$(call content_gate,$$@,$(2) flow/$(1).tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT),$(LAYOUT_SETTINGS) $($(1)_SETTINGS),STAGE=$(1) STAGE_INPUT=$(2) BUILD_DIR=$(BUILD_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl,$(BUILD_DIR)/logs/$(1).log)
 
 $(1): $(call stage_odb,$(1))
@@ -93,7 +102,7 @@ $(eval $(call layout_stage,final,$(call stage_odb,eco)))
 # timing views, one session a corner
 view_settings = $(LAYOUT_SETTINGS) CELL_LIB_TYP MACRO_LIBS_TYP EXTRACTION_SPREAD
 define view_corner
-$(FINAL_DIR)/$(DESIGN)_$(1).lib: $(call stage_odb,final) flow/views.tcl flow/common.tcl $(SDC_FUNC)
+$(FINAL_DIR)/$(DESIGN)_$(1).lib: $(call stage_odb,final) flow/views.tcl flow/common.tcl $(SDC_FUNC) FORCE
 	$$(call content_gate,$$@,$(call stage_odb,final) flow/views.tcl flow/common.tcl $(SDC_FUNC),$(view_settings),STAGE=views_$(1) VIEW_CORNER=$(1) STAGE_INPUT=$(call stage_odb,final) BUILD_DIR=$(BUILD_DIR) FINAL_DIR=$(FINAL_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl,$(BUILD_DIR)/logs/views_$(1).log)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
@@ -103,16 +112,16 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).li
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
 GDS_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CELL_GDS MACRO_GDS LAYER_MAP DESIGN
-$(FINAL_GDS): $(call stage_odb,final) scripts/merge_gds.py
+$(FINAL_GDS): $(call stage_odb,final) scripts/merge_gds.py FORCE
 	$(call content_gate,$@,$(FINAL_DEF) scripts/merge_gds.py,$(GDS_SETTINGS),DEF=$(FINAL_DEF) GDS=$@ $(KLAYOUT) -zz -r scripts/merge_gds.py,$(BUILD_DIR)/logs/gds.log)
 
 # pictures of the placed and the routed layout
 PICTURES = $(BUILD_DIR)/pictures/placed.png $(BUILD_DIR)/pictures/routed.png
 PICTURE_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS
-$(BUILD_DIR)/pictures/placed.png: $(call stage_odb,detail_place) scripts/picture.tcl
-	$(call content_gate,$@,$(BUILD_DIR)/detail_place.def scripts/picture.tcl,$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/detail_place.def PNG=$@ $(OPENROAD) -exit -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_placed.log)
-$(BUILD_DIR)/pictures/routed.png: $(call stage_odb,final) scripts/picture.tcl
-	$(call content_gate,$@,$(FINAL_DEF) scripts/picture.tcl,$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$@ $(OPENROAD) -exit -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_routed.log)
+$(BUILD_DIR)/pictures/placed.png: $(call stage_odb,detail_place) scripts/picture.tcl FORCE
+	$(call content_gate,$@,$(BUILD_DIR)/detail_place.def scripts/picture.tcl,$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/detail_place.def PNG=$@ $(OPENROAD) -gui -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_placed.log)
+$(BUILD_DIR)/pictures/routed.png: $(call stage_odb,final) scripts/picture.tcl FORCE
+	$(call content_gate,$@,$(FINAL_DEF) scripts/picture.tcl,$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$@ $(OPENROAD) -gui -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_routed.log)
 
 # floorplan and scan targets on the placed design, in OpenROAD from the DEF
 CHECK_DEF ?= $(BUILD_DIR)/detail_place.def
@@ -129,4 +138,6 @@ route: detail_route
 final: $(FINAL_GDS) $(VIEW_LIBS)
 picture: $(PICTURES)
 
-.PHONY: synth place route final picture check-floorplan
+FORCE:
+
+.PHONY: synth place route final picture check-floorplan FORCE
