@@ -602,3 +602,104 @@ stage. Eight chains: 0 to 6 on ``clk_core``, balanced in length, and 7 on
 ``clk_fabric``. In ``scan_shift``, ``scan_en`` and ``test_mode`` are 1 and
 both clocks run at 25 MHz. The SRAMs are not in the chains, and their
 contents are undefined after a scan test.
+
+Floorplan
+---------
+
+The outline is derived from the scan-inserted netlist. Utilization is the
+standard-cell area of that netlist (before taps, tree and repair) plus the
+macro area, over the core area less the keep-out, and is set to 53%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after the scan swap
+     - 573,200 um2
+   * - six SRAMs
+     - 528,736 um2
+   * - core area less keep-out at 53%
+     - 2,079,000 um2
+   * - die (1.4 : 1)
+     - 1,757.56 x 1,255.40 um
+   * - core
+     - 1,749.12 x 1,243.62 um, inset 4.32 um and 7.56 um from the die
+   * - keep-out, north-east
+     - 313.85 um square (a quarter of the die height)
+
+The keep-out holds no cells and no shapes on Metal1 to Metal4. Metal5 and
+TopMetal1 supply straps cross it.
+
+The SRAMs are placed from the data flow. Every pin edge faces a logic channel
+at least 60 um deep, and every other edge keeps a 20 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - orientation
+     - pins face
+   * - ``u_bank_a``
+     - 4.32, 1,111.32
+     - R0
+     - south, the butterfly channel
+   * - ``u_bank_b``
+     - 727.20, 1,111.32
+     - R0
+     - south, the butterfly channel
+   * - ``u_surface``
+     - 120.00, 737.10
+     - MX
+     - north, the butterfly channel
+   * - ``u_spectrum``
+     - 869.28, 752.22
+     - MX
+     - north, the butterfly channel
+   * - ``u_ring``
+     - 120.00, 555.66
+     - R0
+     - south, the capture logic and the lanes
+   * - ``u_lane[0].u_state``
+     - 968.64, 7.56
+     - MX
+     - north, the lane logic
+
+The bank pair fits west of the keep-out when ``W - H/4 >= 1,436 um``, the two
+banks and their clearances. Here ``W - H/4 = 1,443.7 um``, so the pair stands
+in the north band with 13.7 um to the keep-out. The butterfly channel under
+it is 237 um deep, at least ``H/4 - 77 um``, so the second band (``u_surface``
+and ``u_spectrum``) ends 67.5 um below the keep-out. That band is set in 120 um
+from the west edge and 103.8 um from the east, and its two memories stand
+46.5 um apart. The three passages carry the clock trunk and every net
+between the butterfly channel and the south, and they are kept free of cells
+by placement blockages. ``u_surface`` is placed west of ``u_spectrum``, so that
+the surface's candidate logic and the ring's reads share the west passage.
+
+Pins lie on the west edge (clocks, reset and front end, centred on the
+capture logic) and on the south edge (processor streams, fabric clock and
+scan). Signals route on Metal2 to Metal5, because Metal1 carries the rails.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 followpins carry the rows. TopMetal1 straps run north to south and are
+the block's supply pins. Metal5 straps run east to west in pairs over
+same-net rails every eight rows, joined to the TopMetal1 straps, and a Metal5
+grid at a 10 um pitch over each SRAM crosses its Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``). TopMetal2 is left to the chip. The
+static drop must stay within 3% on VDD and on VSS. The block is flat, so the
+whole limit belongs to this level.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` is one tree from the west pin, SRAM clock pins included, built
+for skew alone with a bound of 0.3 ns and at most eight sinks a buffer (the
+library's fanout limit). The limits are 2.7 ns of insertion and 0.6 ns of
+skew at the slow corner. ``clk_fabric`` has its own small tree from the south
+pin. ``scan_en`` and ``test_mode`` get buffer trees. After the tree the SDC is
+read again, so the port budgets count from the built tree's mean arrival,
+and setup and hold are repaired at the slow and fast corners with 0.1 ns of
+hold margin at the SRAM inputs.
