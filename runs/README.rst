@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run that decided something. Timing figures are worst slack
+in the func mode, setup at the slow corner and hold at the fast corner, in
+ns. Figures up to the ``final`` stage come from the flow's own reports
+(``build/riser_prx/reports``), with the flow's extraction after routing.
+Sign-off figures come from ``signoff`` and name that run. Overflow is the
+global router's, in tracks, after its repair passes. DRC is the detailed
+router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial synthesis, LANES 1 to 3
+     - ``9276d42``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 495,806 (one lane)
+     - ``trial_synthesis.rst``
+   * - first placement, two lanes
+     - ``9276d42``
+     - detailed placement
+     - -0.033
+     - -0.047
+     - -0.297 (ideal clocks)
+     - 
+     - 
+     - 612,380 before scan
+     - ``first_placement.rst``
+   * - second band, spectrum west
+     - ``e2b063a``
+     - global route
+     - 
+     - 
+     - 
+     - 160 to 400 at the band's gap
+     - 
+     - 
+     - ``band_congestion.rst``
+   * - one lane to GDS
+     - ``0f679ca``
+     - final, GDS
+     - +0.609
+     - 0
+     - +0.102
+     - 0 (1 in the first pass)
+     - 0
+     - 644,391
+     - ``first_gds.rst``
