@@ -1,6 +1,7 @@
 include flow/config.mk
 include tools/tools.mk
 include tools/equiv.mk
+include tools/scan.mk
 -include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/riser_prx.toml
