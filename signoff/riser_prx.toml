@@ -80,3 +80,20 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.core_reset_ack_q", "u_host.core_reset_req_q", "u_host.fabric_reset_ack_q", "u_host.fabric_reset_req_q", "u_host.u_cmd_fifo.r_gray_q", "u_host.u_cmd_fifo.w_gray_q", "u_host.u_res_fifo.r_gray_q", "u_host.u_res_fifo.w_gray_q"]
+reason = "Gray-coded FIFO pointers and the reset request and acknowledge levels, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_res_fifo.g_word[*].word_q"]
+to = ["u_host.res_data"]
+reason = "result FIFO words are read only behind the synchronized write pointer, which passes them after they were written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_cmd_fifo.g_word[*].word_q"]
+to = ["u_decoder.command_q"]
+reason = "command FIFO words are read only behind the synchronized write pointer, which passes them after they were written"
