@@ -285,7 +285,7 @@ def case_workload(lanes):
 
 def case_peak_spread(lanes):
     bits, chips = make_code(23)
-    count = 256 * 12 + 128
+    count = 256 * 13 + 128
     bin_step = 2 * STEP
 
     def on_bin(bins):
@@ -312,6 +312,9 @@ def case_peak_spread(lanes):
         dict(amp=14, delay=90, freq=on_bin(5), phase=1.1),
         # offered to the full list and weaker than all it holds
         dict(amp=14, delay=230, freq=on_bin(7), phase=2.2),
+        # offered to the full list after it, stronger than its weakest entry (entry 2), and
+        # handed off in the second sweep
+        dict(amp=22, delay=252, freq=on_bin(7), phase=0.6),
     ]
     samples = make_samples(count, chips, emitters, 8, 202)
 
@@ -325,11 +328,12 @@ def case_peak_spread(lanes):
     schedule.search_start(160)
     # hand-off only once the first sweep has filled the list
     schedule.reg_write(256 * 9 + 100, rm.REG_CTRL, [0x6])
-    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, handoff_count=3,
-                handoffs_first=[(4, 255), (2, 100), (6, 121)],
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, handoff_count=4,
+                handoffs_first=[(4, 255), (2, 100), (6, 121), (7, 252)],
                 outcomes=["replaced 2 weaker neighbours", "replaced 1 weaker neighbours",
                           "replaced the weakest", "dropped, list full",
                           "dropped next to a stronger entry", "same cell"],
+                weakest_low_handed=True,
                 handoffs_never=[(3, 254), (3, 0), (1, 100), (6, 120), (4, 254), (4, 0)])
 
 
@@ -583,8 +587,25 @@ def keyed(records):
     return groups
 
 
+class WatchedPeaks(rm.PeakList):
+    """peak list that also notes the entry each weakest-entry replacement took"""
+
+    def __init__(self):
+        super().__init__()
+        self.weakest_targets = []
+
+    def offer(self, bin_index, code, power):
+        before = list(self.entries)
+        replaced = self.outcomes.get("replaced the weakest", 0)
+        super().offer(bin_index, code, power)
+        if self.outcomes.get("replaced the weakest", 0) != replaced:
+            target = [index for index in range(8) if self.entries[index] is not before[index]][0]
+            self.weakest_targets.append((target, bin_index, code))
+
+
 def run_model(samples, packets, lanes, strict):
     model = rm.RiserModel(samples, lanes=lanes, strict=strict)
+    model.peaks = WatchedPeaks()
     model.run(packets)
     return model
 
@@ -650,6 +671,13 @@ def build(name, case, out_dir, lanes):
                  if record[0] >> 28 == rm.REC_EVENT and (record[0] >> 20) & 0xF == rm.EVT_SWEEP_DONE)
     if sweeps < case.get("sweeps", 0):
         raise rm.ScheduleError("%s: %d sweeps done" % (name, sweeps))
+
+    # a replaced weakest entry among the first three, whose new cell is then handed off
+    if case.get("weakest_low_handed") and not any(
+            target < 3 and (bin_index, code) in handoffs
+            for target, bin_index, code in model.peaks.weakest_targets):
+        raise rm.ScheduleError("%s: no hand-off of a cell that replaced the weakest of entries "
+                               "0 to 2 (%s)" % (name, model.peaks.weakest_targets))
 
     for outcome in case.get("outcomes", []):
         if outcome not in model.peaks.outcomes:

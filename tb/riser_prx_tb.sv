@@ -24,6 +24,13 @@ module riser_prx_tb;
   localparam int READY_FALL_LAST = 4;
   localparam int READY_RISE_LIMIT = 8;
   localparam int UNCOUNTED_PER_RESET = 4;
+  // a full result FIFO holds up to eight records, lost uncounted at a reset, and one more
+  // is partly in the port register
+  localparam int UNCOUNTED_FULL = 9;
+  localparam real FILL_NS = 160000.0;
+  localparam real READ_VISIT_NS = 30000.0;
+  localparam int UNUSED_CHANNEL = 12;
+  localparam int STOP_OFFSET = 20;
   localparam logic [31:0] UNUSED_WRITE = 32'h0120_0020;
   localparam logic [31:0] BAD_COMMAND = 32'hff00_0000;
 
@@ -155,6 +162,7 @@ module riser_prx_tb;
   int     sample_starts = 0;
   int     sample_starts_done = 0;
   int     gain_checks = 0;
+  longint stray_cycle = -1;
 
   always @(posedge clk_core) begin
     if (sample_starts_done != sample_starts) begin
@@ -173,6 +181,9 @@ module riser_prx_tb;
       fe_sample_valid <= 1'b1;
       fe_sample_data <= sample_memory[sample_next + 1][15:0];
       sample_next = sample_next + 1;
+    end else if (core_cycle == stray_cycle) begin
+      fe_sample_valid <= 1'b1;
+      fe_sample_data <= next_random(noise_state)[15:0];
     end else begin
       fe_sample_valid <= 1'b0;
       fe_sample_data <= next_random(noise_state)[15:0];
@@ -703,6 +714,9 @@ module riser_prx_tb;
     repeat (3) @(posedge clk_core);
     @(negedge clk_core);
     rst_core_n = 1'b1;
+    // the synchronizer holds the core in reset through the second clk_core edge, so a strobe
+    // there is no sample; one that counted would shift every later sample of the case
+    stray_cycle = core_cycle;
     repeat (2) @(posedge clk_fabric);
     checks_armed = 1'b1;
     wait_reset_event(1000);
@@ -747,7 +761,8 @@ module riser_prx_tb;
     end
   endtask
 
-  task automatic domain_reset(bit core, real phase_ns, real hold_ns, bit offer_early, int read_count);
+  task automatic domain_reset(bit core, real phase_ns, real hold_ns, bit offer_early, int read_count,
+                              bit hold_results);
     longint accepted_before;
     int lost;
     int edges;
@@ -765,7 +780,7 @@ module riser_prx_tb;
     wait_queue(0);
     queue_unused_write();
     wait_queue(30);
-    if (res_valid === 1'b1) begin
+    if (res_valid === 1'b1 && !hold_results) begin
       single_steps++;
       repeat (3) @(posedge clk_fabric);
     end
@@ -819,6 +834,9 @@ module riser_prx_tb;
 
     #(hold_ns);
     if (core) begin
+      // a strobe in the first cycle after the release is no sample either
+      @(negedge clk_core);
+      stray_cycle = core_cycle;
       @(negedge clk_core);
       rst_core_n = 1'b1;
     end else begin
@@ -941,6 +959,26 @@ module riser_prx_tb;
     report_missing(1'b0);
   endtask
 
+  // A stop decoded in the first step of a two-bin sweep ends the search when that step ends,
+  // so the sweep-done event says stopped and carries the one step. The spectrum is loaded
+  // with zeros first, because the memory keeps whatever it held before.
+  task automatic stop_inside_step();
+    longint start_index;
+    longint step_index;
+    start_index = 256 * ((sample_next + 60) / 256) + 100;
+    step_index = 256 * (start_index / 256 + 2);
+    queue_command({8'h01, 8'h05, 16'd1}, -1);
+    queue_command(32'h0047_0001, -1);
+    queue_command({8'h03, 8'h00, 16'd256}, -1);
+    for (int i = 0; i < 512; i++) queue_command(32'h0, -1);
+    queue_command({8'h04, 24'h0}, start_index);
+    queue_command({8'h05, 24'h0}, step_index + STOP_OFFSET);
+    queue_command({8'h02, 8'h18, 16'd1}, step_index + 64);
+    expect_single({4'h7, 4'h0, 4'h1, 4'h1, 16'(STEP_CYCLES)});
+    expect_register_read(8'h18, 1);
+    wait_bench_records(int'((step_index + 100 - sample_next) * 25), "the search stopped inside a step");
+  endtask
+
   task automatic run_reset_core();
     load_case(case_name);
     set_watchdog(1.0e5);
@@ -949,7 +987,7 @@ module riser_prx_tb;
     start_case();
     wait_commands_done(200);
     wait_results_flowing(2);
-    domain_reset(1'b1, 2.5, 300.0, 1'b0, 9);
+    domain_reset(1'b1, 2.5, 300.0, 1'b0, 9, 1'b0);
     for (int i = 0; i < 5; i++) begin
       ready_percent = 25;
       stage[0] = 32'h5800_0010;
@@ -960,33 +998,41 @@ module riser_prx_tb;
       end
       add_expected(9, 1'b1);
       queue_command(32'h0210_0008, -1);
-      domain_reset(1'b1, 0.5 + 4.8 * i, 100.0 + 37.0 * i, 1'(i % 2), 9);
+      domain_reset(1'b1, 0.5 + 4.8 * i, 100.0 + 37.0 * i, 1'(i % 2), 9, 1'b0);
       expect_register_read(8'h10, 8);
       queue_command(32'h0210_0008, -1);
       wait_bench_records(4000, "the register read after the reset");
     end
     ready_percent = 100;
+    stop_inside_step();
     while (sample_next < QUIET_SAMPLES && sample_next < sample_stop) @(posedge clk_core);
     report_missing(1'b0);
   endtask
 
   task automatic run_reset_fabric();
     load_case(case_name);
-    set_watchdog(fabric_hold_us * 1000.0 + 1.0e5);
+    set_watchdog(fabric_hold_us * 1000.0 + FILL_NS + READ_VISIT_NS + 1.0e5);
     power_up();
     ready_percent = 70;
     tolerant = 1'b1;
     start_case();
     wait_commands_done(200);
     wait_results_flowing(2);
-    domain_reset(1'b0, 7.5, fabric_hold_us * 1000.0, 1'b0, 9);
+    domain_reset(1'b0, 7.5, fabric_hold_us * 1000.0, 1'b0, 9, 1'b0);
     wait_results_flowing(1);
-    domain_reset(1'b0, 16.5, 60.0, 1'b1, 9);
+    domain_reset(1'b0, 16.5, 60.0, 1'b1, 9, 1'b0);
     wait_results_flowing(1);
-    domain_reset(1'b0, 0.5, 60.0, 1'b0, 9);
+    domain_reset(1'b0, 0.5, 60.0, 1'b0, 9, 1'b0);
+
+    // symbol records fill the result FIFO, so the read-back waits for room when the reset comes
+    stalling = 1'b1;
+    #(FILL_NS);
+    queue_command({8'h08, 8'(UNUSED_CHANNEL), 16'h0}, -1);
+    #(READ_VISIT_NS);
+    domain_reset(1'b0, 12.5, 60.0, 1'b0, 9, 1'b1);
     cut_case();
     final_drop_count();
-    account_drops("the fabric resets", 3 * UNCOUNTED_PER_RESET);
+    account_drops("the fabric resets", 3 * UNCOUNTED_PER_RESET + UNCOUNTED_FULL);
   endtask
 
   task automatic run_backpressure();
