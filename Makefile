@@ -53,3 +53,20 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: help cases model bench mutants coverage early ci signoff
+
+# clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
+CLOCK_DEF ?= $(BUILD_DIR)/final/riser_prx.def
+CLOCK_SPEF ?= $(BUILD_DIR)/final/riser_prx_slow.spef
+
+CLOCK_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW MACRO_LIBS_SLOW SDC_FUNC
+
+check-clock:
+	env $(call settings_env,$(CLOCK_SETTINGS)) CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) openroad -exit -no_splash -threads 4 scripts/check_clock.tcl
+
+.PHONY: check-clock
+
+# the same check on the placed design, before its clock tree, must fail
+check-clock-broken:
+	! $(MAKE) check-clock CLOCK_DEF=$(BUILD_DIR)/detail_place.def
+
+.PHONY: check-clock-broken
