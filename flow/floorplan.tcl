@@ -269,7 +269,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 }
 
 # halos, small on the pin edge so capture flops sit at the pins
-set pin_halo 2.0
+# a 2 um pin-edge halo let a flipped row's n-well come within 1.8 um of the
+# SRAM's own n-well (rule NW.b1), so the pin edge keeps one row free
+set pin_halo 4.0
 foreach inst $placed_macros {
     set box [$inst getBBox]
     set left [expr {[um [$box xMin]] - $macro_gap}]

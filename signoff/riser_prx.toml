@@ -97,3 +97,23 @@ scheme = "qualified"
 from = ["u_host.u_cmd_fifo.g_word[*].word_q"]
 to = ["u_decoder.command_q"]
 reason = "command FIFO words are read only behind the synchronized write pointer, which passes them after they were written"
+
+# clk_core tree, the specification's limits at the slow corner
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.6
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 2.7
+
+# the outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 1757.5
+max = 1757.6
+
+[[goal]]
+figure = "die_height_um"
+min = 1255.35
+max = 1255.45
