@@ -62,3 +62,13 @@ router's count.
      - 0
      - 644,391
      - ``first_gds.rst``
+   * - first sign-off
+     - ``0f679ca``
+     - sign-off
+     - +0.638
+     - 0
+     - +0.094
+     - 
+     - 1 (DRC deck), 0 (router)
+     - 644,391
+     - ``first_signoff.rst``
