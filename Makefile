@@ -46,13 +46,22 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-ci: model bench mutants place check-floorplan equiv early
+# sign-off checks that CI runs on the sources, in one run so the bench is built once
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
+ci: model function-checks place check-floorplan equiv early
+
+# the whole sign-off, after the project's own checks on the final layout
 signoff:
 	$(MAKE) final
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD_DIR)/final/riser_prx.def
+	$(MAKE) check-clock
+	$(MAKE) scan-check
+	$(MAKE) sim-xcheck
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: help cases model bench mutants coverage early ci signoff
+.PHONY: help cases model bench mutants coverage function-checks early ci signoff
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
 CLOCK_DEF ?= $(BUILD_DIR)/final/riser_prx.def

@@ -1,0 +1,126 @@
+# Riser-PRX
+
+Riser-PRX is the acquisition and tracking core of an Argos-4 platform
+receiver, built as one flat IHP SG13G2 macro (`riser_prx`) for a 140 MHz
+core clock. It captures 8-bit complex baseband at 2.048 Msample/s, searches
+code phase and Doppler with a 256-point FFT correlator, keeps the eight
+strongest code-Doppler cells, hands them to 16 time-shared correlator
+channels, closes their carrier, frequency and code loops, and sends symbols,
+timestamps and read-backs to the payload processor over a 32-bit result
+stream. Configuration arrives as packets on a 32-bit command stream in the
+processor's 50 MHz fabric clock domain.
+
+![routed layout](doc/layout.png)
+
+**Status: not signed off.** The RTL is complete at full size, passes the
+testbench, and has been taken through placement, clock tree, routing and GDS.
+The open items are listed in `signoff/pending` and in the table below.
+
+## Targets and results
+
+Figures come from the sign-off run named in the last column (records in
+`runs/`), or from the project's own checks where sign-off does not measure
+the target.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.638 ns at 7.142 ns | sign-off, `first_signoff.rst` |
+| hold at the fast corner | slack >= 0 | +0.094 ns | sign-off, `first_signoff.rst` |
+| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes at all corners | sign-off `slack` |
+| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC, held by sign-off `sdc` | sign-off |
+| port budgets | 2.9, 3.2, 10, 10 ns | met, port skew 0.049 ns | sign-off `clocks`, `slack` |
+| clk_core skew, SRAM pins included | <= 0.6 ns | 0.326 ns (own check), 0.154 ns (sign-off) | `make check-clock`, sign-off |
+| clk_core insertion delay | <= 2.7 ns | 1.773 ns | `make check-clock` |
+| Doppler step | <= 3,000 cycles | 2,916 cycles | bench `workload` |
+| cells | about 31,000 | 28,708 logic cells synthesized, 36,864 placed | sign-off `size`, `placement` |
+| SRAMs | seven planned at two lanes | six (one lane, see `runs/trial_synthesis.rst`) | netlist |
+| outline | 1.4 : 1 at 53% utilization | 1,757.56 x 1,255.40 um, 53.0% | `make check-floorplan` |
+| keep-out, north-east | H/4 square, no cells, no Metal1 to Metal4 | 313.85 um square, clean | `make check-floorplan` |
+| pins | west and south only | as required | `make check-floorplan` |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
+| static IR drop | <= 3% a rail | 0.037% (9.57 mW workload) | sign-off `ir`, `power` |
+| DRC, LVS | clean, no waiver | 1 NW.b1 marker in `first_signoff.rst`, mended and rerun; LVS clean | sign-off `drc`, `lvs` |
+| testbench, coverage | pass, 90% lines and branches | pass, 98.5% lines, 95.6% branches | sign-off `bench`, `coverage` |
+| mutants | 85% of 30, 70% of 20 | 83.3% (listed open), 90% | sign-off `mutants` |
+
+
+## RTL freeze
+
+The RTL is frozen at commit `5918474`, after the runs in `runs/` and the
+first sign-off. Later RTL changes need a reason from a report, a review or a
+failing test. The frozen outline, derived from the frozen netlist's area at
+53% utilization (see the specification, Floorplan):
+
+| item | value |
+|---|---|
+| die | 1,757.56 x 1,255.40 um (2,206,440 um2), 1.4 : 1 |
+| core | 1,749.12 x 1,243.62 um, inset 4.32 um (x) and 7.56 um (y) |
+| keep-out | north-east square of 313.85 um |
+| standard cells after scan swap | 573,200 um2 |
+| SRAMs | six, 528,736 um2 |
+
+The sign-off configuration holds the die width and height as goals.
+
+## Open items
+
+- Mutants: 25 of 30 caught in the general draw, against 26 needed (listed in
+  `signoff/pending` with the reason for each survivor).
+- Drop count: a host sees the count of dropped records only in error events,
+  because the sweep-done event carries the Doppler step count in that field.
+  A host that makes no errors never reads it.
+- DR-17 in `doc/design_review.rst`: one emitter with BPSK data can take two
+  channels through side cells two bins apart.
+- The first global-route pass overflows the router's reduced capacity by a
+  few tracks, depending on the placement seed, at the passage between
+  `u_surface` and `u_spectrum`. Detailed routing is clean.
+- The hand-off views are written from the func constraints only.
+- Not run: ATPG and a capture-mode scan simulation (only shift is simulated),
+  gate simulation of the scan-shift bench with delays, and a density check of
+  the GDS.
+
+## Own checks
+
+| check | command | seen to fail on |
+|---|---|---|
+| floorplan and scan targets | `make check-floorplan` | DEFs with a cell or wire in the keep-out, a turned macro, a north pin, a broken chain, a wrong setting (`runs/` and `tools/README.rst`) |
+| clock insertion and skew | `make check-clock` | the placed design before its tree (`make check-clock-broken`) |
+| scan shift through every chain | `make scan-check` | a netlist with two scan inputs swapped (`make scan-check-broken`) |
+| four-state X check after reset | `make sim-xcheck` | an unknown driven on `cmd_valid` (`make sim-xcheck-broken`) |
+| equivalence of the placed netlist with the RTL | `make equiv` | a netlist with one gate changed (`make equiv-broken`) |
+
+The design is flat, so flat timing across a hierarchy does not apply.
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: reference model check, sign-off's lock, design, bench and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check |
+| `make bench` | sign-off's bench check alone (about 30 s) |
+| `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/riser_prx/` and reruns only when its inputs' content changes |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks |
+| `make cases` | regenerates the bench cases from the reference model |
+
+`.ci/run` calls `make ci`. `build/` is created empty in a clean checkout.
+
+Required tools: the sign-off command `signoff` (version 1.6d), the synthesis,
+place-and-route, simulation and equivalence tools described in
+`tools/README.rst` (with their versions and which runs each step), OpenROAD
+and KLayout for pictures and the GDS merge, Verilator, Python 3 with NumPy,
+and the IHP SG13G2 PDK under `$PDK_ROOT` (default `/opt/pdk`). Only
+`SIGNOFF PASS` from `signoff` counts as signed off.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking testbench and the four-state X check |
+| `model/` | bit-exact reference model and the case generator |
+| `tests/cases/` | bench cases generated by the model |
+| `constraints/` | one SDC for each mode (`func`, `scan_shift`) |
+| `flow/` | layout stages from floorplan to GDS, settings in `flow/config.mk` |
+| `scripts/` | floorplan and scan check, pictures |
+| `tools/` | everything that names a specific tool: make includes, synthesis script, notes |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table and records |
