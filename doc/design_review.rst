@@ -5,7 +5,7 @@ The plan was reviewed against the customer's requirements before design
 work, by reviewers who had no part in it and worked concrete cases through
 it. Each fault below was fixed in the plan before the specification was
 written. The last column names the bench run (``+test=NAME``) or flow run
-that covers it. The status of each run is in ``runs/README.rst``.
+that covers it. The status of each run is in the run table (Runs).
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Riser-PRX integration notes
 ``riser_prx`` is a hard macro for one instance in the receiver SoC, placed
 with the down-converter and ADC front end to its west and the payload
 processor to its south. These notes give what the chip team needs beyond the
-interface specification (``doc/interface.rst``).
+interface specification (Riser-PRX interface).
 
 Views
 -----

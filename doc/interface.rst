@@ -4,7 +4,7 @@ Riser-PRX interface
 This is what Riser-PRX shows at its ports: the signals, the command packets,
 the registers, the result records, and what happens where requests meet on
 one resource or a reset cuts into traffic. The units behind them are
-described in the specification (``doc/plan.rst``).
+described in the specification (Riser-PRX specification).
 
 Ports
 -----

@@ -9,7 +9,7 @@ timestamps to the payload processor. It is one flat macro, ``riser_prx``, in
 IHP SG13G2, closed at 140 MHz at the slow corner (1.08 V, 125 C).
 
 What is seen at the ports, the packet and record formats and the registers
-are given in the interface specification (``doc/interface.rst``). This
+are given in the interface specification (Riser-PRX interface). This
 document gives the units, their arithmetic and schedules, the memories, the
 clocking and the floorplan.
 
