@@ -72,3 +72,23 @@ router's count.
      - 1 (DRC deck), 0 (router)
      - 644,391
      - ``first_signoff.rst``
+   * - random start values
+     - ``e2b063a``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``random_start.rst``
+   * - mutants
+     - ``5918474``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``

@@ -68,7 +68,7 @@ The sign-off configuration holds the die width and height as goals.
 - Drop count: a host sees the count of dropped records only in error events,
   because the sweep-done event carries the Doppler step count in that field.
   A host that makes no errors never reads it.
-- DR-17 in `doc/design_review.rst`: one emitter with BPSK data can take two
+- DR-17 of the design review: one emitter with BPSK data can take two
   channels through side cells two bins apart.
 - The first global-route pass overflows the router's reduced capacity by a
   few tracks, depending on the placement seed, at the passage between
