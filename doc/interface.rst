@@ -239,7 +239,7 @@ with unused bits 0.
      - code chips, chip j in CODE(j / 32) bit j % 32
    * - 0x18
      - STATUS
-     - 0 search running, 13:8 bin of the running step
+     - 0 search running, 13:8 bin of the running step, 31:16 drop count
      - 0
      - read only
 
@@ -313,7 +313,8 @@ before this one since its start, modulo 512. Event codes:
 Except for the reset and sweep-done events, the drop count is the number of
 records dropped since the previous event record that carried a count,
 saturating at 65,535, and it is cleared once sent. The reset event carries
-0.
+0. STATUS bits 31:16 hold the count that the next spectrum-busy or
+bad-command event would carry, and reading STATUS does not clear it.
 
 Records of one channel leave in the order of its dumps. The order between
 records of different channels, and between records of the loop filter, the

@@ -522,8 +522,8 @@ in the interface specification.
 
 ``result_mux`` takes whole records only. A symbol, stamp, hand-off or event
 record that does not fit the free space of the result FIFO is dropped and
-counted (16 bits, saturating), and the count goes out in the next event
-record. No record ever stalls the loop filter, a lane or the engine.
+counted (16 bits, saturating), and the count goes out in the next error
+event record and can be read at any time in STATUS. No record ever stalls the loop filter, a lane or the engine.
 Read-back and error records from the decoder wait for room, holding the
 command stream.
 

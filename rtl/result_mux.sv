@@ -32,7 +32,9 @@ module result_mux (
 
   input  logic [4:0]  fifo_free,
   output logic        fifo_push,
-  output logic [31:0] fifo_word
+  output logic [31:0] fifo_word,
+
+  output logic [15:0] drop_count
 );
 
   // holding slots, in the order records of one cycle are taken
@@ -264,6 +266,8 @@ module result_mux (
       drop_count_q <= drop_sum[16] ? 16'hffff : drop_sum[15:0];
     end
   end
+
+  assign drop_count = drop_count_q;
 
   // holding registers
   for (genvar x = 0; x < SLOTS; x++) begin : g_slot

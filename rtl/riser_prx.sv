@@ -160,6 +160,7 @@ module riser_prx #(
   logic        rec_word_valid;
   logic [31:0] rec_word;
   logic        rec_word_event;
+  logic [15:0] drop_count;
 
   // the chains are stitched after placement
   assign scan_out = 8'd0;
@@ -469,6 +470,7 @@ module riser_prx #(
     .rd_data(cfg_rd_data),
     .running(running),
     .current_bin(current_bin),
+    .drop_count(drop_count),
     .cfg_agc_enable(cfg_agc_enable),
     .cfg_auto_handoff(cfg_auto_handoff),
     .cfg_continuous(cfg_continuous),
@@ -522,7 +524,8 @@ module riser_prx #(
     .dec_word_event(rec_word_event),
     .fifo_free(res_free),
     .fifo_push(res_push),
-    .fifo_word(res_word)
+    .fifo_word(res_word),
+    .drop_count(drop_count)
   );
 
 endmodule
