@@ -390,6 +390,9 @@ class RiserModel:
         self.stream_free_at = 0
         self.dump_log = []
 
+        # the model keeps no result FIFO and drops no record, so this stays 0
+        self.drops = 0
+
     # helpers
 
     def violation(self, text):
@@ -403,11 +406,16 @@ class RiserModel:
     def emit_event(self, code, detail, count):
         self.emit([(REC_EVENT << 28) | (code << 20) | (detail << 16) | (count & 0xFFFF)])
 
+    def emit_error(self, code):
+        self.emit_event(code, 0, min(self.drops, 0xFFFF))
+        self.drops = 0
+
     def reg_value(self, address):
         if address == REG_ID:
             return ID_VALUE
         if address == REG_STATUS:
-            return (1 if self.running else 0) | ((self.current_bin & 0x3F) << 8)
+            return ((1 if self.running else 0) | ((self.current_bin & 0x3F) << 8)
+                    | (min(self.drops, 0xFFFF) << 16))
         return self.regs.get(address, 0)
 
     def field(self, address, low, width):
@@ -799,7 +807,7 @@ class RiserModel:
         def bad():
             if len(data) != count:
                 raise ValueError("rejected header 0x%08x needs %d discarded words" % (header, count))
-            self.emit_event(EVT_BAD_COMMAND, 0, 0)
+            self.emit_error(EVT_BAD_COMMAND)
 
         def need(length):
             if len(data) != length:
@@ -823,7 +831,7 @@ class RiserModel:
                 return bad()
             need(2 * count)
             if self.running:
-                self.emit_event(EVT_SPECTRUM_BUSY, 0, 0)
+                self.emit_error(EVT_SPECTRUM_BUSY)
                 return
             for offset in range(count):
                 spectrum_address = (address + offset) % 256

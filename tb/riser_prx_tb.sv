@@ -440,6 +440,10 @@ module riser_prx_tb;
   logic [31:0] reset_event_header = 32'h0;
   int symbols_after_stall = 0;
   bit stall_over = 1'b0;
+  logic [15:0] error_drops = 16'h0;
+  int          status_requests = 0;
+  int          status_captures = 0;
+  logic [31:0] status_word = 32'h0;
 
   function automatic bit same_record(int record, bit ignore_count);
     int first;
@@ -514,6 +518,7 @@ module riser_prx_tb;
     expect_pending--;
     if (record_from_bench[found]) bench_pending--;
     if (counts_drops(received[0])) begin
+      error_drops = received[0][15:0];
       reported_drops += received[0][15:0];
       modelled_drops += expect_word[record_first[found]][15:0];
     end
@@ -535,6 +540,11 @@ module riser_prx_tb;
     end
     if (received[0][31:28] == 4'h7 && received[0][23:20] == 4'h0) begin
       report_error({"reset event without a reset:", describe_received()});
+      return;
+    end
+    if (status_captures != status_requests && received_fill == 2 && received[0] === 32'h5100_0018) begin
+      status_word = received[1];
+      status_captures = status_requests;
       return;
     end
     match_record();
@@ -939,6 +949,35 @@ module riser_prx_tb;
     for (int k = 0; k < KEYS; k++) key_head[k] = -1;
   endfunction
 
+  // STATUS bits 31:16 must give the count that the next bad-command event carries
+  task automatic check_status_drops();
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge clk_fabric);
+      cycles++;
+      if (cycles > 20000) fail_now("the result FIFO did not drain after the stall");
+    end while (res_valid === 1'b1);
+    status_requests++;
+    queue_command({8'h02, 8'h18, 16'd1}, -1);
+    queue_command(BAD_COMMAND, -1);
+    expect_single({4'h7, 4'h0, 4'h3, 4'h0, 16'h0});
+    cycles = 0;
+    while (status_captures != status_requests || bench_pending > 0) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > 4000) fail_now("no STATUS read-back or bad-command event after the stall");
+    end
+    $display("STATUS %08h after the stall, then a bad-command event with drop count %0d", status_word,
+             error_drops);
+    if (status_word[15:0] !== 16'h0)
+      report_error($sformatf("STATUS %08h with no search running", status_word));
+    if (status_word[31:16] !== error_drops)
+      report_error($sformatf("STATUS drop count %0d, the next bad-command event carried %0d",
+                             status_word[31:16], error_drops));
+    if (status_word[31:16] == 16'h0) report_error("STATUS shows no dropped record after the stall");
+  endtask
+
   task automatic final_drop_count();
     queue_command(BAD_COMMAND, -1);
     expect_single({4'h7, 4'h0, 4'h3, 4'h0, 16'h0});
@@ -1049,6 +1088,7 @@ module riser_prx_tb;
     #(stall_us * 1000.0);
     stalling = 1'b0;
     stall_over = 1'b1;
+    check_status_drops();
     cut_case();
     final_drop_count();
     account_drops($sformatf("the stall of %0.0f us", stall_us), 0);
