@@ -201,3 +201,11 @@ model on the bench cases, and were reviewed as changes to the plan.
        fields at the write-back of the visit in batch b + 1, so the words
        fetched for batch b + 2 carry it.
      - ``tracking`` and ``workload``, symbols and stamps word for word
+   * - DR-20
+     - A host that makes no command errors never learns that result records
+       were dropped, because only error events carry the drop count and the
+       sweep-done event uses that field for the step count.
+     - low
+     - STATUS bits 31:16 read the pending drop count without clearing it.
+     - ``backpressure`` (STATUS read after the stall against the next error
+       event's count)

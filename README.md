@@ -46,8 +46,9 @@ the target.
 
 ## RTL freeze
 
-The RTL is frozen at commit `5918474`, after the runs in `runs/` and the
-first sign-off. Later RTL changes need a reason from a report, a review or a
+The RTL is frozen at commit `4a00679`, after the runs in `runs/`, the
+first sign-off and the review finding that made the drop count readable in
+STATUS. Later RTL changes need a reason from a report, a review or a
 failing test. The frozen outline, derived from the frozen netlist's area at
 53% utilization (see the specification, Floorplan):
 
@@ -65,9 +66,6 @@ The sign-off configuration holds the die width and height as goals.
 
 - Mutants: 25 of 30 caught in the general draw, against 26 needed (listed in
   `signoff/pending` with the reason for each survivor).
-- Drop count: a host sees the count of dropped records only in error events,
-  because the sweep-done event carries the Doppler step count in that field.
-  A host that makes no errors never reads it.
 - DR-17 of the design review: one emitter with BPSK data can take two
   channels through side cells two bins apart.
 - The first global-route pass overflows the router's reduced capacity by a
