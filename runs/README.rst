@@ -92,3 +92,13 @@ router's count.
      - 
      - 
      - ``mutants.rst``
+   * - second sign-off
+     - ``9b5910d``
+     - sign-off
+     - +0.593
+     - 0
+     - +0.058
+     - 0 short of tracks, 15 over the reduced capacity
+     - 0
+     - 638,555
+     - ``second_signoff.rst``
