@@ -44,8 +44,8 @@ slow, typical and fast corners for every macro used.
 Outline and keep-out
 --------------------
 
-The die is 1,757.56 x 1,255.40 um (1.4 : 1). The north-east square of
-313.85 um holds no cells and no shapes on Metal1 to Metal4, for the die's
+The die is 1,757.98 x 1,255.70 um (1.4 : 1). The north-east square of
+313.93 um holds no cells and no shapes on Metal1 to Metal4, for the die's
 process and radiation monitor. The chip may route Metal5 and above over it.
 Pins lie on the west edge (``clk_core``, ``rst_core_n``, ``fe_sample_*``,
 ``fe_agc_gain``) and on the south edge (everything else). Nothing is on the

@@ -608,7 +608,9 @@ Floorplan
 
 The outline is derived from the scan-inserted netlist. Utilization is the
 standard-cell area of that netlist (before taps, tree and repair) plus the
-macro area, over the core area less the keep-out, and is set to 53%.
+macro area, over the core area less the keep-out, and is set to 53%. The
+outline was derived from the netlist of the RTL freeze and is fixed from
+then on (``FROZEN_DIE_HEIGHT`` in the flow settings).
 
 .. list-table::
    :header-rows: 1
@@ -616,17 +618,17 @@ macro area, over the core area less the keep-out, and is set to 53%.
    * - quantity
      - value
    * - standard cells after the scan swap
-     - 573,200 um2
+     - 573,523 um2
    * - six SRAMs
      - 528,736 um2
    * - core area less keep-out at 53%
      - 2,079,000 um2
    * - die (1.4 : 1)
-     - 1,757.56 x 1,255.40 um
+     - 1,757.98 x 1,255.70 um
    * - core
-     - 1,749.12 x 1,243.62 um, inset 4.32 um and 7.56 um from the die
+     - 1,749.60 x 1,243.62 um, inset 4.32 um and 7.56 um from the die
    * - keep-out, north-east
-     - 313.85 um square (a quarter of the die height)
+     - 313.93 um square (a quarter of the die height)
 
 The keep-out holds no cells and no shapes on Metal1 to Metal4. Metal5 and
 TopMetal1 supply straps cross it.
@@ -654,7 +656,7 @@ at least 60 um deep, and every other edge keeps a 20 um halo.
      - MX
      - north, the butterfly channel
    * - ``u_spectrum``
-     - 869.28, 752.22
+     - 869.76, 752.22
      - MX
      - north, the butterfly channel
    * - ``u_ring``
@@ -662,17 +664,17 @@ at least 60 um deep, and every other edge keeps a 20 um halo.
      - R0
      - south, the capture logic and the lanes
    * - ``u_lane[0].u_state``
-     - 968.64, 7.56
+     - 969.12, 7.56
      - MX
      - north, the lane logic
 
 The bank pair fits west of the keep-out when ``W - H/4 >= 1,436 um``, the two
-banks and their clearances. Here ``W - H/4 = 1,443.7 um``, so the pair stands
-in the north band with 13.7 um to the keep-out. The butterfly channel under
+banks and their clearances. Here ``W - H/4 = 1,444.1 um``, so the pair stands
+in the north band with 14.0 um to the keep-out. The butterfly channel under
 it is 237 um deep, at least ``H/4 - 77 um``, so the second band (``u_surface``
 and ``u_spectrum``) ends 67.5 um below the keep-out. That band is set in 120 um
-from the west edge and 103.8 um from the east, and its two memories stand
-46.5 um apart. The three passages carry the clock trunk and every net
+from the west edge and 103.7 um from the east, and its two memories stand
+46.9 um apart. The three passages carry the clock trunk and every net
 between the butterfly channel and the south, and they are kept free of cells
 by placement blockages. ``u_surface`` is placed west of ``u_spectrum``, so that
 the surface's candidate logic and the ring's reads share the west passage.

@@ -82,6 +82,12 @@ set die_height [expr {ceil($high * 10) / 10.0}]
 while {($cell_area + $macro_area) / [free_core $die_height] > $utilization} {
     set die_height [expr {$die_height + 0.1}]
 }
+
+# the outline is frozen with the RTL, so later netlists keep it
+if {$::env(FROZEN_DIE_HEIGHT) ne ""} {
+    puts "outline frozen at a height of $::env(FROZEN_DIE_HEIGHT) um, [format %.1f $die_height] um derived"
+    set die_height $::env(FROZEN_DIE_HEIGHT)
+}
 set die_width [expr {$aspect * $die_height}]
 set keepout_side [expr {$share * $die_height}]
 lassign [core_box $die_height] core_left core_bottom core_right core_top

@@ -5,7 +5,9 @@ Each row is one run that decided something. Timing figures are worst slack
 in the func mode, setup at the slow corner and hold at the fast corner, in
 ns. Figures up to the ``final`` stage come from the flow's own reports
 (``build/riser_prx/reports``), with the flow's extraction after routing.
-Sign-off figures come from ``signoff`` and name that run. Overflow is the
+Sign-off figures come from ``signoff`` and name that run. ``signoff.csv``
+holds the figures of the third sign-off run, written by ``signoff run
+signoff/riser_prx.toml --record``. Overflow is the
 global router's, in tracks, after its repair passes. DRC is the detailed
 router's count.
 
@@ -102,3 +104,13 @@ router's count.
      - 0
      - 638,555
      - ``second_signoff.rst``
+   * - third sign-off, frozen RTL
+     - ``4a00679``
+     - sign-off
+     - +0.390
+     - 0
+     - +0.089
+     - 0 short of tracks, 6 over the reduced capacity
+     - 0
+     - 644,703
+     - ``third_signoff.rst``

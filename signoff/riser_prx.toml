@@ -110,10 +110,10 @@ max = 2.7
 # the outline frozen with the RTL
 [[goal]]
 figure = "die_width_um"
-min = 1757.5
-max = 1757.6
+min = 1757.9
+max = 1758.1
 
 [[goal]]
 figure = "die_height_um"
-min = 1255.35
-max = 1255.45
+min = 1255.6
+max = 1255.8

@@ -12,9 +12,10 @@ processor's 50 MHz fabric clock domain.
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL is complete at full size, passes the
-testbench, and has been taken through placement, clock tree, routing and GDS.
-The open items are listed in `signoff/pending` and in the table below.
+**Status: not signed off.** The last sign-off run gave `SIGNOFF OPEN`: every
+check passed except the mutant check's general draw (25 of 30 caught, 26
+needed), which stands in `signoff/pending`. The RTL is frozen, and the layout
+meets timing, DRC, LVS and IR drop at 140 MHz within the frozen outline.
 
 ## Targets and results
 
@@ -24,24 +25,26 @@ the target.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.638 ns at 7.142 ns | sign-off, `first_signoff.rst` |
-| hold at the fast corner | slack >= 0 | +0.094 ns | sign-off, `first_signoff.rst` |
-| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes at all corners | sign-off `slack` |
-| setup and hold uncertainty | 3% of each period, 50 ps | in the SDC, held by sign-off `sdc` | sign-off |
-| port budgets | 2.9, 3.2, 10, 10 ns | met, port skew 0.049 ns | sign-off `clocks`, `slack` |
-| clk_core skew, SRAM pins included | <= 0.6 ns | 0.326 ns (own check), 0.154 ns (sign-off) | `make check-clock`, sign-off |
-| clk_core insertion delay | <= 2.7 ns | 1.773 ns | `make check-clock` |
+| core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.390 ns at 7.142 ns | sign-off, `third_signoff.rst` |
+| hold at the fast corner | slack >= 0 | +0.089 ns | sign-off, `third_signoff.rst` |
+| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes at all corners (shift setup +26.5 ns) | sign-off `slack` |
+| setup and hold uncertainty, OCV | 3% of each period, 50 ps, 5% | in the SDC, held by sign-off `sdc` | sign-off |
+| port budgets | 2.9, 3.2, 10, 10 ns | met, port skew 0.080 ns | sign-off `clocks`, `slack` |
+| clk_core skew, SRAM pins included | <= 0.6 ns | 0.384 ns (own check), 0.197 ns (sign-off) | `make check-clock`, sign-off |
+| clk_core insertion delay | <= 2.7 ns | 1.956 ns (own check), 1.811 ns (sign-off) | `make check-clock`, sign-off |
 | Doppler step | <= 3,000 cycles | 2,916 cycles | bench `workload` |
-| cells | about 31,000 | 28,708 logic cells synthesized, 36,864 placed | sign-off `size`, `placement` |
+| cells | about 31,000 | 28,675 logic cells synthesized, 36,811 placed | sign-off `size`, `placement` |
 | SRAMs | seven planned at two lanes | six (one lane, see `runs/trial_synthesis.rst`) | netlist |
-| outline | 1.4 : 1 at 53% utilization | 1,757.56 x 1,255.40 um, 53.0% | `make check-floorplan` |
-| keep-out, north-east | H/4 square, no cells, no Metal1 to Metal4 | 313.85 um square, clean | `make check-floorplan` |
+| outline | 1.4 : 1 at 53% utilization | 1,757.98 x 1,255.70 um, 52.99% | `make check-floorplan`, sign-off `goals` |
+| keep-out, north-east | H/4 square, no cells, no Metal1 to Metal4 | 313.93 um square, clean | `make check-floorplan` |
 | pins | west and south only | as required | `make check-floorplan` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
-| static IR drop | <= 3% a rail | 0.037% (9.57 mW workload) | sign-off `ir`, `power` |
-| DRC, LVS | clean, no waiver | 1 NW.b1 marker in `first_signoff.rst`, mended and rerun; LVS clean | sign-off `drc`, `lvs` |
-| testbench, coverage | pass, 90% lines and branches | pass, 98.5% lines, 95.6% branches | sign-off `bench`, `coverage` |
+| static IR drop | <= 3% a rail | 0.033% (9.31 mW workload) | sign-off `ir`, `power` |
+| DRC, LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
+| testbench, gate simulation | pass | pass (9 runs, 33 s; both netlists, four starts) | sign-off `bench`, `gatesim` |
+| coverage | 90% lines and branches | 98.5% lines, 95.6% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 | 83.3% (listed open), 90% | sign-off `mutants` |
+| scan | eight chains, full scan | 7 x 707 to 708 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
 
 
 ## RTL freeze
@@ -54,13 +57,14 @@ failing test. The frozen outline, derived from the frozen netlist's area at
 
 | item | value |
 |---|---|
-| die | 1,757.56 x 1,255.40 um (2,206,440 um2), 1.4 : 1 |
-| core | 1,749.12 x 1,243.62 um, inset 4.32 um (x) and 7.56 um (y) |
-| keep-out | north-east square of 313.85 um |
-| standard cells after scan swap | 573,200 um2 |
+| die | 1,757.98 x 1,255.70 um (2,207,496 um2), 1.4 : 1 |
+| core | 1,749.60 x 1,243.62 um, inset 4.32 um (x) and 7.56 um (y) |
+| keep-out | north-east square of 313.93 um |
+| standard cells after scan swap | 573,523 um2 |
 | SRAMs | six, 528,736 um2 |
 
-The sign-off configuration holds the die width and height as goals.
+The flow keeps this outline (`FROZEN_DIE_HEIGHT` in `flow/config.mk`), and
+the sign-off configuration holds the die width and height as goals.
 
 ## Open items
 
