@@ -114,3 +114,13 @@ router's count.
      - 0
      - 644,703
      - ``third_signoff.rst``
+   * - make signoff, frozen RTL
+     - ``4a00679``
+     - sign-off
+     - +0.390
+     - 0
+     - +0.089
+     - as above
+     - 0
+     - 644,703
+     - ``third_signoff.rst``

@@ -53,3 +53,21 @@ the whole sign-off on this layout (``make_signoff`` row).
 
 ``runs/signoff.csv`` holds this run's figures, written by ``signoff run
 signoff/riser_prx.toml --record``.
+
+``make signoff`` on the same layout, started before the goals moved, ran the
+own checks (floorplan, clock, scan shift and X check all passed) and the whole
+sign-off in 65 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2991 s
+   FAIL  goals        5 of 7 items passed, 0 s
+           fail die_width_um/max: 1758 (at most 1757.6)
+           fail die_height_um/max: 1255.7 (at most 1255.5)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL riser_prx (not signed off): 28 passed; failed: goals;
+   open: mutants
+
+Its goals still held the earlier outline. With the goals moved, a run of
+``placement`` and ``goals`` passed both outline goals. A whole ``make
+signoff`` on the final commit was not repeated.
