@@ -12,10 +12,12 @@ processor's 50 MHz fabric clock domain.
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The last sign-off run gave `SIGNOFF OPEN`: every
-check passed except the mutant check's general draw (25 of 30 caught, 26
-needed), which stands in `signoff/pending`. The RTL is frozen, and the layout
-meets timing, DRC, LVS and IR drop at 140 MHz within the frozen outline.
+**Status: not signed off.** The last whole sign-off runs on the frozen RTL
+passed every check but two: the mutant check's general draw (25 of 30 caught,
+26 needed), which stands in `signoff/pending`, and the two outline goals,
+which still held the earlier outline and pass since they were moved to the
+frozen one (`runs/third_signoff.rst`). The layout meets timing, DRC, LVS and
+IR drop at 140 MHz within the frozen outline.
 
 ## Targets and results
 
