@@ -168,6 +168,15 @@ A SPECTRUM_LOAD while a search runs is answered with an error event (code 2)
 and its data words are discarded. A SEARCH_START while a search runs restarts
 it. A SEARCH_STOP with no search running does nothing.
 
+A core reset leaves the contents of the spectrum memory undefined (see the
+specification, Resets). A SPECTRUM_LOAD of 256 words clears the
+spectrum-valid flag when it is decoded and sets it when its last word is
+written; a shorter load leaves the flag as it is, and a core reset clears
+it. A SEARCH_START while the flag is clear is answered with an error event
+(code 4), starts no search and does not clear the peak list. STATUS bit 1
+reads the flag. After a core reset the host therefore loads all 256 words
+before it starts a search.
+
 The spectrum memory's low word at address ``k`` holds the code spectrum
 ``G[k]`` and its high word at addresses 0 to 127 the twiddle
 ``W^k = exp(-2 pi j k / 256)`` times 32,767, rounded. The high words at
@@ -239,7 +248,7 @@ with unused bits 0.
      - code chips, chip j in CODE(j / 32) bit j % 32
    * - 0x18
      - STATUS
-     - 0 search running, 13:8 bin of the running step, 31:16 drop count
+     - 0 search running, 1 spectrum valid, 13:8 bin of the running step, 31:16 drop count
      - 0
      - read only
 
@@ -309,12 +318,22 @@ before this one since its start, modulo 512. Event codes:
    * - 3
      - bad command
      - 0
+   * - 4
+     - spectrum not loaded (SEARCH_START rejected)
+     - 0
 
 Except for the reset and sweep-done events, the drop count is the number of
 records dropped since the previous event record that carried a count,
 saturating at 65,535, and it is cleared once sent. The reset event carries
-0. STATUS bits 31:16 hold the count that the next spectrum-busy or
-bad-command event would carry, and reading STATUS does not clear it.
+0. STATUS bits 31:16 hold the count that the next spectrum-busy,
+bad-command or spectrum-not-loaded event would carry, and reading STATUS does
+not clear it.
+
+Read-back records and the decoder's error events are never dropped: the
+decoder holds the command stream until the result FIFO has room for the
+whole record, so every accepted CHANNEL_READ, REG_READ and rejected command
+is answered, however long ``res_ready`` stays low. Only symbol, stamp,
+hand-off and sweep-done records are dropped when they do not fit.
 
 Records of one channel leave in the order of its dumps. The order between
 records of different channels, and between records of the loop filter, the
@@ -336,9 +355,15 @@ Shared resources
    * - spectrum memory
      - SPECTRUM_LOAD and a running search
      - the load is rejected with event code 2
+   * - spectrum memory
+     - SEARCH_START after a core reset, before a 256-word SPECTRUM_LOAD
+     - the start is rejected with event code 4
    * - channel mailbox
      - an update and a start or stop applied at the same visit
      - the start or stop is applied and the update discarded
+   * - channel mailbox
+     - an update of a stopped channel and a later start of that channel
+     - the start writes the whole state; the update is never applied
    * - lane host entry
      - host CHANNEL_START or CHANNEL_STOP while the lane's host entry is pending
      - the command waits, holding the command stream, until the entry is applied

@@ -318,9 +318,23 @@ cycle, in this order:
 3. Otherwise the candidate is inserted, with its handed flag clear. Let K be
    the valid entries adjacent to it (all weaker). The target is the lowest
    entry of K if K is not empty, else the lowest invalid entry, else the
-   lowest of the entries with the least power if the candidate is stronger
-   than that power. If there is no target the candidate is dropped. Every
-   entry of K other than the target is cleared in the same cycle.
+   lowest handed entry, else the lowest of the entries with the least power
+   if the candidate is stronger than that power. If there is no target the
+   candidate is dropped. Every entry of K other than the target is cleared in
+   the same cycle.
+
+A candidate that beats an adjacent entry therefore takes that entry's slot,
+and an unrelated entry is replaced only when no adjacent entry is removed.
+A handed entry stands for a cell that a channel serves. It still suppresses
+its neighbours under rules 1 and 2, which keeps the side cells of a served
+emitter out of the list, but it gives way to any new cell that needs a slot,
+so served cells never keep a weaker platform from being acquired.
+
+Every entry expires when the sweep returns to its bin. When the power pass
+of the last block of a dwell starts, every valid entry whose bin is the
+step's bin is cleared, before the pass offers its first candidate. A cell
+that is still present is found again in that pass with its new power, and a
+cell whose burst has ended leaves no stale entry behind.
 
 Hand-off
 ~~~~~~~~
@@ -332,16 +346,19 @@ cycle, with the origin cell of every busy channel. A channel's origin cell is
 the cell it was started from (by hand-off or by the host), with no
 projection, because the code drifts by far less than one cell over a sweep.
 If any busy channel's origin cell is the same as or adjacent to the entry's,
-the entry is marked handed and no channel is started. An entry of bin
-``d`` is final only once bin ``d + 1`` has been searched, so auto hand-off is
-meant to be switched on after the first sweep of a search. Switched on
-earlier, it can hand off a Doppler side cell and then skip the true peak next
-to it. Otherwise, if a
-channel is free, the lowest free channel is started from the entry, the
-entry is marked handed, and a hand-off record is sent. With no free channel
-the entry is left as it is. So at most one channel is started a step, and an
-entry is never handed twice. The attempt ends well before the next power
-pass, so it never meets a candidate.
+the entry is marked handed and the attempt goes on with the next strongest
+unhanded entry, so cells of served emitters that are found again on every
+sweep never use up a step's hand-off. Otherwise, if a channel is free, the
+lowest free channel is started from the entry, the entry is marked handed,
+a hand-off record is sent and the attempt ends. With no free channel the
+entry is left as it is and the attempt ends. So at most one channel is
+started a step, and an entry is never handed twice.
+
+An entry of bin ``d`` is final only once bin ``d + 1`` has been searched, so
+auto hand-off is meant to be switched on after the first sweep of a search.
+Switched on earlier, it can hand off a Doppler side cell and then skip the
+true peak next to it. An attempt takes at most about 230 cycles and ends well
+before the next power pass, so it never meets a candidate or an expiry.
 
 Correlator lanes
 ----------------
@@ -468,7 +485,12 @@ and one by the decoder.
      - clears the enable flop
 
 A start writes all four words, so it discards an update that has not yet
-taken effect. When both command entries name the same slot at the same
+taken effect, and the loop filter restarts the channel's signs and lock flag
+on the first dump after a start. A stop clears the enable flop, so the
+stopped channel's words are neither written back nor folded, and an update
+left in word 2 is overwritten by the next start. Nothing of a channel's
+earlier burst therefore reaches the burst that a later start gives it,
+whether the start is applied at the visit after the dump or later. When both command entries name the same slot at the same
 visit, the hand-off entry is applied first and the host entry after it, so
 the host command defines the channel. A host command entry that is still
 pending holds a new CHANNEL_START or CHANNEL_STOP for the same lane in the
@@ -537,9 +559,24 @@ Resets
 through a two-flop ``reset_sync`` in their own domain. In test mode the
 synchronizers are bypassed. The core reset clears every core register,
 stops every channel, clears the peak list and the timestamp, and ends a
-search. The memories keep their contents, which are not used until written
-again. The fabric reset clears the fabric side of both FIFOs and the port
+search. The fabric reset clears the fabric side of both FIFOs and the port
 registers.
+
+A core reset asserted while a memory is being accessed clears the
+registers at the memory's pins between clock edges, inside the memory's
+setup or hold window, and can corrupt stored words. Static timing does not
+check this and simulation does not show it, so the specification treats
+the contents of every SRAM as undefined after a core reset. Every memory
+but one is written before it is read again: the ring by the capture, the
+banks by the load pass, the surface by the first block of a dwell and a
+channel's state by its start. The spectrum memory holds the host's data,
+so the core keeps a spectrum-valid flag. The flag is cleared by a core reset
+and when a SPECTRUM_LOAD of 256 words is decoded, and set when that load's
+last word is written; a shorter load leaves it as it is. A SEARCH_START
+while the flag is clear is rejected with an error event (code 4) and starts
+nothing. STATUS bit 1 reads the flag. A load cut short by a reset therefore
+leaves the flag clear, and the host reloads the whole spectrum, twiddles
+included, after every core reset.
 
 Each domain learns of the other's reset through a ``sync_bit``. While either
 reset is in effect both FIFOs are held empty, ``cmd_decoder`` returns to

@@ -88,6 +88,7 @@ EVT_RESET = 0
 EVT_SWEEP_DONE = 1
 EVT_SPECTRUM_BUSY = 2
 EVT_BAD_COMMAND = 3
+EVT_NOT_LOADED = 4
 
 
 class ScheduleError(Exception):
@@ -274,9 +275,14 @@ class PeakList:
             self.count("replaced %d weaker neighbours" % len(adjacent))
         else:
             free = [index for index, entry in enumerate(entries) if entry is None]
+            handed = [index for index, entry in enumerate(entries)
+                      if entry is not None and entry.handed]
             if free:
                 target = free[0]
                 self.count("took a free entry")
+            elif handed:
+                target = handed[0]
+                self.count("replaced a handed entry")
             else:
                 least = min(entry.power for entry in entries)
                 if power <= least:
@@ -289,6 +295,12 @@ class PeakList:
             if index != target:
                 entries[index] = None
         entries[target] = PeakEntry(power, bin_index, code)
+
+    def expire(self, bin_index):
+        for index, entry in enumerate(self.entries):
+            if entry is not None and entry.bin == bin_index:
+                self.entries[index] = None
+                self.count("expired")
 
     def strongest_unhanded(self):
         best = None
@@ -348,6 +360,7 @@ class RiserModel:
         self.regs = dict(REG_RESET)
         self.spectrum_low = [None] * 256
         self.spectrum_high = [None] * 256
+        self.spectrum_valid = False
 
         self.records = []
         self.notes = []
@@ -414,7 +427,8 @@ class RiserModel:
         if address == REG_ID:
             return ID_VALUE
         if address == REG_STATUS:
-            return ((1 if self.running else 0) | ((self.current_bin & 0x3F) << 8)
+            return ((1 if self.running else 0) | (2 if self.spectrum_valid else 0)
+                    | ((self.current_bin & 0x3F) << 8)
                     | (min(self.drops, 0xFFFF) << 16))
         return self.regs.get(address, 0)
 
@@ -571,7 +585,9 @@ class RiserModel:
             self.surface = [usat24(old + new) for old, new in zip(self.surface, powers)]
             self.accumulated_steps += 1
 
+        # the last block of a dwell clears the entries of its bin before it offers candidates
         if last_of_dwell:
+            self.peaks.expire(bin_index)
             for code, power in local_max_candidates(self.surface, threshold):
                 self.peaks.offer(bin_index, code, power)
 
@@ -599,18 +615,22 @@ class RiserModel:
             self.finish_stop()
 
     def handoff_attempt(self, block):
-        index = self.peaks.strongest_unhanded()
-        if index is None:
-            return
-        entry = self.peaks.entries[index]
-        for channel in range(self.channels_total):
-            if self.busy[channel]:
-                origin_bin, origin_code = self.origin[channel]
-                if (origin_bin == entry.bin and origin_code == entry.code) or \
-                        cells_adjacent(origin_bin, origin_code, entry.bin, entry.code):
-                    entry.handed = True
-                    self.handoffs_skipped += 1
-                    return
+        while True:
+            index = self.peaks.strongest_unhanded()
+            if index is None:
+                return
+            entry = self.peaks.entries[index]
+            served = False
+            for channel in range(self.channels_total):
+                if self.busy[channel]:
+                    origin_bin, origin_code = self.origin[channel]
+                    if (origin_bin == entry.bin and origin_code == entry.code) or \
+                            cells_adjacent(origin_bin, origin_code, entry.bin, entry.code):
+                        served = True
+            if not served:
+                break
+            entry.handed = True
+            self.handoffs_skipped += 1
         free = [channel for channel in range(self.channels_total) if not self.busy[channel]]
         if not free:
             return
@@ -837,10 +857,15 @@ class RiserModel:
                 spectrum_address = (address + offset) % 256
                 self.spectrum_low[spectrum_address] = data[2 * offset]
                 self.spectrum_high[spectrum_address] = data[2 * offset + 1]
+            if count == 256:
+                self.spectrum_valid = True
         elif opcode == OP_SEARCH_START:
             if count != 0:
                 return bad()
             need(0)
+            if not self.spectrum_valid:
+                self.emit_error(EVT_NOT_LOADED)
+                return
             self.search_start()
         elif opcode == OP_SEARCH_STOP:
             if count != 0:

@@ -27,6 +27,7 @@ module acq_engine (
   output logic [7:0]  cand_code,
   output logic [23:0] cand_power,
   output logic        step_done,
+  output logic        list_expire,
   output logic        evt_sweep_valid,
   output logic        evt_sweep_stopped,
   output logic [15:0] evt_sweep_cycles
@@ -410,10 +411,12 @@ module acq_engine (
       evt_sweep_valid <= 1'b0;
       step_done <= 1'b0;
       list_clear <= 1'b0;
+      list_expire <= 1'b0;
     end else begin
       evt_sweep_valid <= sweep_event & ~search_start;
       step_done <= step_end & ~search_start;
       list_clear <= search_start;
+      list_expire <= pass_end & (pass == 5'd17) & last_block & ~search_start;
     end
   end
 

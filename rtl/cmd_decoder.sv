@@ -17,6 +17,7 @@ module cmd_decoder #(
   output logic                  spec_wr_valid,
   output logic [7:0]            spec_wr_addr,
   output logic [63:0]           spec_wr_data,
+  output logic                  spectrum_valid,
 
   output logic                  cfg_wr_valid,
   output logic [7:0]            cfg_wr_addr,
@@ -66,6 +67,7 @@ module cmd_decoder #(
   localparam logic [7:0] OP_CHANNEL_READ = 8'h08;
   localparam logic [3:0] EVENT_SPECTRUM_BUSY = 4'd2;
   localparam logic [3:0] EVENT_BAD_COMMAND = 4'd3;
+  localparam logic [3:0] EVENT_NOT_LOADED = 4'd4;
   localparam logic [7:0] CHANNELS = 8'(16 * LANES);
 
   typedef enum logic [3:0] {
@@ -127,6 +129,9 @@ module cmd_decoder #(
   logic        header_load;
   logic        header_clk;
   logic        busy_reject;
+  logic        start_reject;
+  logic        full_load_q;
+  logic        spectrum_valid_q;
   logic        position_step;
   logic        position_load;
   logic        position_clk;
@@ -223,7 +228,12 @@ module cmd_decoder #(
                   end
                 end
               end
-              OP_SEARCH_START, OP_SEARCH_STOP: begin
+              OP_SEARCH_START: begin
+                if (count == 16'd0 && spectrum_valid_q) begin
+                  state_q <= HEADER;
+                end
+              end
+              OP_SEARCH_STOP: begin
                 if (count == 16'd0) begin
                   state_q <= HEADER;
                 end
@@ -340,6 +350,7 @@ module cmd_decoder #(
   // header registers
   assign header_load = take && state_q == HEADER;
   assign busy_reject = opcode == OP_SPECTRUM_LOAD && count != 16'd0 && count <= 16'd256 && running;
+  assign start_reject = opcode == OP_SEARCH_START && count == 16'd0 && !spectrum_valid_q;
 
   clock_gate u_cg_header (
     .clk(clk),
@@ -354,13 +365,35 @@ module cmd_decoder #(
       stop_q <= 1'b0;
       event_code_q <= 4'd0;
       read_count_q <= 4'd0;
+      full_load_q <= 1'b0;
     end else begin
       channel_q <= address[5:0];
       stop_q <= opcode == OP_CHANNEL_STOP;
-      event_code_q <= busy_reject ? EVENT_SPECTRUM_BUSY : EVENT_BAD_COMMAND;
+      if (busy_reject) begin
+        event_code_q <= EVENT_SPECTRUM_BUSY;
+      end else if (start_reject) begin
+        event_code_q <= EVENT_NOT_LOADED;
+      end else begin
+        event_code_q <= EVENT_BAD_COMMAND;
+      end
       read_count_q <= count[3:0];
+      full_load_q <= count == 16'd256;
     end
   end
+
+  // spectrum valid: a core reset can corrupt the memory, so only a whole load after it
+  // makes the spectrum usable again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spectrum_valid_q <= 1'b0;
+    end else if (header_load && opcode == OP_SPECTRUM_LOAD && count == 16'd256 && !running) begin
+      spectrum_valid_q <= 1'b0;
+    end else if (spec_wr_valid && last_word && full_load_q) begin
+      spectrum_valid_q <= 1'b1;
+    end
+  end
+
+  assign spectrum_valid = spectrum_valid_q;
 
   // address and word count of the packet
   assign position_step = take && (state_q == REG_DATA || state_q == SPEC_HIGH) ||
@@ -434,7 +467,7 @@ module cmd_decoder #(
       host_stop_valid <= 1'b0;
       lane_read_data_ack <= '0;
     end else begin
-      search_start <= take && state_q == HEADER && opcode == OP_SEARCH_START && count == 16'd0;
+      search_start <= take && state_q == HEADER && opcode == OP_SEARCH_START && count == 16'd0 && spectrum_valid_q;
       search_stop <= take && state_q == HEADER && opcode == OP_SEARCH_STOP && count == 16'd0;
       host_start_valid <= link_up && state_q == LANE_CMD && lane_cmd_ready_sel && !stop_q;
       host_stop_valid <= link_up && state_q == LANE_CMD && lane_cmd_ready_sel && stop_q;

@@ -11,6 +11,7 @@ module peak_list #(
   input  logic [7:0]  cand_code,
   input  logic [23:0] cand_power,
   input  logic        step_done,
+  input  logic        list_expire,
 
   input  logic        cfg_auto_handoff,
   input  logic [23:0] cfg_doppler_start,
@@ -53,6 +54,7 @@ module peak_list #(
   logic               cand_valid_q;
   logic               clear_q;
   logic               step_done_q;
+  logic               expire_q;
   logic [23:0]        cand_power_q;
   logic [5:0]         cand_bin_q;
   logic [7:0]         cand_code_q;
@@ -86,6 +88,8 @@ module peak_list #(
   logic [ENTRIES-1:0] displaced;
   logic [ENTRIES-1:0] first_displaced;
   logic [ENTRIES-1:0] first_free;
+  logic [ENTRIES-1:0] first_handed;
+  logic [ENTRIES-1:0] expired;
   logic [ENTRIES-1:0] weakest;
   logic [ENTRIES-1:0] target;
   logic [ENTRIES-1:0] insert;
@@ -96,6 +100,7 @@ module peak_list #(
   logic               any_blocking;
   logic               any_displaced;
   logic               any_free;
+  logic               any_handed;
   logic               beats_weakest;
   logic               insert_allowed;
 
@@ -217,10 +222,12 @@ module peak_list #(
       cand_valid_q <= 1'b0;
       clear_q <= 1'b0;
       step_done_q <= 1'b0;
+      expire_q <= 1'b0;
     end else begin
       cand_valid_q <= cand_valid & ~list_clear;
       clear_q <= list_clear;
       step_done_q <= step_done;
+      expire_q <= list_expire;
     end
   end
 
@@ -255,12 +262,15 @@ module peak_list #(
     any_blocking = |blocking;
     any_displaced = |displaced;
     any_free = ~&entry_valid;
+    any_handed = |(entry_valid & entry_handed);
     beats_weakest = |(weakest & ~not_weaker_q);
     insert_allowed = cand_valid_q & ~any_same & ~any_blocking;
     for (int i = 0; i < ENTRIES; i++) begin
       first_displaced[i] = displaced[i] & ~|(displaced & ((ENTRIES'(1) << i) - ENTRIES'(1)));
       first_free[i] = ~entry_valid[i] & ~|(~entry_valid & ((ENTRIES'(1) << i) - ENTRIES'(1)));
-      target[i] = first_displaced[i] | (~any_displaced & first_free[i]) | (~any_displaced & ~any_free & weakest[i] & beats_weakest);
+      first_handed[i] = entry_handed[i] & ~|(entry_handed & ((ENTRIES'(1) << i) - ENTRIES'(1)));
+      target[i] = first_displaced[i] | (~any_displaced & first_free[i]) | (~any_displaced & ~any_free & first_handed[i])
+                  | (~any_displaced & ~any_free & ~any_handed & weakest[i] & beats_weakest);
       insert[i] = insert_allowed & target[i];
       evict[i] = insert_allowed & displaced[i] & ~first_displaced[i];
       entry_write[i] = (cand_valid_q & same_cell[i]) | insert[i];
@@ -299,13 +309,21 @@ module peak_list #(
   end
 
   // entry flags
+  // an entry expires when the sweep searches its bin again; the clear comes at the start
+  // of the power pass, before its first candidate
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      expired[i] = expire_q & (entry_bin[i] == cand_bin);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_handed <= '0;
     end else begin
-      entry_valid <= {ENTRIES{~clear_q}} & (insert | (entry_valid & ~evict));
-      entry_handed <= ~insert & (entry_handed | mark_handed);
+      entry_valid <= {ENTRIES{~clear_q}} & (insert | (entry_valid & ~evict & ~expired));
+      entry_handed <= {ENTRIES{~clear_q}} & entry_valid & ~insert & ~evict & ~expired & (entry_handed | mark_handed);
     end
   end
 
@@ -340,6 +358,8 @@ module peak_list #(
   end
 
   // hand-off: strongest unhanded entry, one entry a cycle
+  // an entry that a busy channel already serves is marked, and the attempt goes on with
+  // the next one, so served cells found again do not use up the step's hand-off
   assign pick_power = entry_power[step_index[2:0]];
   assign pick_eligible = entry_valid[step_index[2:0]] & ~entry_handed[step_index[2:0]];
   assign pick_better = (state == PICK) & pick_eligible & (~found | (pick_power > best_power));
@@ -505,7 +525,12 @@ module peak_list #(
           end
         end
         DECIDE: begin
-          if (~conflict & free_found) begin
+          found <= 1'b0;
+          conflict <= 1'b0;
+          free_found <= 1'b0;
+          if (conflict) begin
+            state <= PICK;
+          end else if (free_found) begin
             handoff_valid <= 1'b1;
             state <= OFFER;
           end else begin

@@ -72,6 +72,8 @@ module riser_prx #(
   logic        running;
   logic [5:0]  current_bin;
   logic        list_clear;
+  logic        list_expire;
+  logic        spectrum_valid;
   logic        cand_valid;
   logic [5:0]  cand_bin;
   logic [7:0]  cand_code;
@@ -245,6 +247,7 @@ module riser_prx #(
     .cand_code(cand_code),
     .cand_power(cand_power),
     .step_done(step_done),
+    .list_expire(list_expire),
     .evt_sweep_valid(evt_sweep_valid),
     .evt_sweep_stopped(evt_sweep_stopped),
     .evt_sweep_cycles(evt_sweep_cycles)
@@ -262,6 +265,7 @@ module riser_prx #(
     .cand_code(cand_code),
     .cand_power(cand_power),
     .step_done(step_done),
+    .list_expire(list_expire),
     .cfg_auto_handoff(cfg_auto_handoff),
     .cfg_doppler_start(cfg_doppler_start),
     .cfg_doppler_step(cfg_doppler_step),
@@ -425,6 +429,7 @@ module riser_prx #(
     .spec_wr_valid(spec_wr_valid),
     .spec_wr_addr(spec_wr_addr),
     .spec_wr_data(spec_wr_data),
+    .spectrum_valid(spectrum_valid),
     .cfg_wr_valid(cfg_wr_valid),
     .cfg_wr_addr(cfg_wr_addr),
     .cfg_wr_data(cfg_wr_data),
@@ -469,6 +474,7 @@ module riser_prx #(
     .rd_addr(cfg_rd_addr),
     .rd_data(cfg_rd_data),
     .running(running),
+    .spectrum_valid(spectrum_valid),
     .current_bin(current_bin),
     .drop_count(drop_count),
     .cfg_agc_enable(cfg_agc_enable),
