@@ -67,7 +67,9 @@
       "+test=agc",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=full_fifo_reads",
+      "+test=spectrum_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -169,10 +169,10 @@ and its data words are discarded. A SEARCH_START while a search runs restarts
 it. A SEARCH_STOP with no search running does nothing.
 
 A core reset leaves the contents of the spectrum memory undefined (see the
-specification, Resets). A SPECTRUM_LOAD of 256 words clears the
+specification, Resets). An accepted SPECTRUM_LOAD of 256 words clears the
 spectrum-valid flag when it is decoded and sets it when its last word is
-written; a shorter load leaves the flag as it is, and a core reset clears
-it. A SEARCH_START while the flag is clear is answered with an error event
+written. A shorter load, and a load rejected because a search runs, leave
+the flag as it is, and a core reset clears it. A SEARCH_START while the flag is clear is answered with an error event
 (code 4), starts no search and does not clear the peak list. STATUS bit 1
 reads the flag. After a core reset the host therefore loads all 256 words
 before it starts a search.

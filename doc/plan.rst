@@ -571,8 +571,9 @@ but one is written before it is read again: the ring by the capture, the
 banks by the load pass, the surface by the first block of a dwell and a
 channel's state by its start. The spectrum memory holds the host's data,
 so the core keeps a spectrum-valid flag. The flag is cleared by a core reset
-and when a SPECTRUM_LOAD of 256 words is decoded, and set when that load's
-last word is written; a shorter load leaves it as it is. A SEARCH_START
+and when a SPECTRUM_LOAD of 256 words is accepted, and set when that
+load's last word is written. A shorter load, or one rejected because a
+search runs, leaves it as it is. A SEARCH_START
 while the flag is clear is rejected with an error event (code 4) and starts
 nothing. STATUS bit 1 reads the flag. A load cut short by a reset therefore
 leaves the flag clear, and the host reloads the whole spectrum, twiddles

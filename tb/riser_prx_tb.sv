@@ -33,6 +33,12 @@ module riser_prx_tb;
   localparam int STOP_OFFSET = 20;
   localparam logic [31:0] UNUSED_WRITE = 32'h0120_0020;
   localparam logic [31:0] BAD_COMMAND = 32'hff00_0000;
+  localparam real READ_SETTLE_NS = 40000.0;
+  localparam real FULL_HOLD_NS = 200000.0;
+  localparam int READ_CHANNEL = 8;
+  localparam int BUSY_LOAD_WORDS = 4;
+  localparam int SHORT_LOAD_WORDS = 100;
+  localparam int CUT_LOAD_LEFT = 300;
 
   logic        clk_core;
   logic        rst_core_n = 1'b0;
@@ -346,13 +352,14 @@ module riser_prx_tb;
     endcase
   endfunction
 
+  // read-backs and the decoder's error events are never dropped
   function automatic bit droppable(logic [31:0] header);
     return header[31:28] == 4'h1 || header[31:28] == 4'h2 || header[31:28] == 4'h3 ||
-           header[31:28] == 4'h7;
+           header[31:28] == 4'h7 && header[23:20] == 4'h1;
   endfunction
 
   function automatic bit counts_drops(logic [31:0] header);
-    return header[31:28] == 4'h7 && (header[23:20] == 4'h2 || header[23:20] == 4'h3);
+    return header[31:28] == 4'h7 && header[23:20] >= 4'h2 && header[23:20] <= 4'h4;
   endfunction
 
   function automatic void clear_expectations();
@@ -445,6 +452,12 @@ module riser_prx_tb;
   int          status_captures = 0;
   logic [31:0] status_word = 32'h0;
 
+  // decoder replies, checked for command order, and those the run checks itself
+  logic [31:0] reply_order [$];
+  bit          reply_keep [$];
+  logic [31:0] replies_seen [$];
+  logic [31:0] kept_words [$];
+
   function automatic bit same_record(int record, bit ignore_count);
     int first;
     first = record_first[record];
@@ -529,6 +542,26 @@ module riser_prx_tb;
     if (received[0][31:28] == 4'h1 && stall_over) symbols_after_stall++;
   endfunction
 
+  function automatic bit check_reply();
+    logic [31:0] header;
+    bit keep;
+    header = received[0];
+    if (reply_order.size() == 0) return 1'b0;
+    if (!(header[31:28] == 4'h5 || header[31:28] == 4'h6 || header[31:28] == 4'h7 && header[23:20] >= 4'h2))
+      return 1'b0;
+    if (header[31:28] == 4'h7) header[15:0] = 16'h0;
+    if (header !== reply_order[0])
+      report_error($sformatf("reply%s out of command order, expected header %08h", describe_received(),
+                             reply_order[0]));
+    keep = reply_keep[0];
+    void'(reply_order.pop_front());
+    void'(reply_keep.pop_front());
+    replies_seen.push_back(received[0]);
+    if (keep)
+      for (int i = 0; i < received_fill; i++) kept_words.push_back(received[i]);
+    return keep;
+  endfunction
+
   function automatic void record_done();
     received_records++;
     if (reset_events_seen != resets_made) begin
@@ -542,6 +575,7 @@ module riser_prx_tb;
       report_error({"reset event without a reset:", describe_received()});
       return;
     end
+    if (check_reply()) return;
     if (status_captures != status_requests && received_fill == 2 && received[0] === 32'h5100_0018) begin
       status_word = received[1];
       status_captures = status_requests;
@@ -761,6 +795,11 @@ module riser_prx_tb;
     for (int i = 0; i < 32; i++) queue_command(next_random(command_state), -1);
   endtask
 
+  function automatic void queue_spectrum_load(int words);
+    queue_command({8'h03, 8'h00, 16'(words)}, -1);
+    for (int i = 0; i < 2 * words; i++) queue_command(32'h0, -1);
+  endfunction
+
   task automatic wait_queue(int words_left);
     int cycles;
     cycles = 0;
@@ -772,7 +811,7 @@ module riser_prx_tb;
   endtask
 
   task automatic domain_reset(bit core, real phase_ns, real hold_ns, bit offer_early, int read_count,
-                              bit hold_results);
+                              bit hold_results, bit cut_load = 1'b0);
     longint accepted_before;
     int lost;
     int edges;
@@ -788,8 +827,13 @@ module riser_prx_tb;
       edges++;
     end
     wait_queue(0);
-    queue_unused_write();
-    wait_queue(30);
+    if (cut_load) begin
+      queue_spectrum_load(256);
+      wait_queue(CUT_LOAD_LEFT);
+    end else begin
+      queue_unused_write();
+      wait_queue(30);
+    end
     if (res_valid === 1'b1 && !hold_results) begin
       single_steps++;
       repeat (3) @(posedge clk_fabric);
@@ -1014,7 +1058,10 @@ module riser_prx_tb;
     queue_command({8'h05, 24'h0}, step_index + STOP_OFFSET);
     queue_command({8'h02, 8'h18, 16'd1}, step_index + 64);
     expect_single({4'h7, 4'h0, 4'h1, 4'h1, 16'(STEP_CYCLES)});
-    expect_register_read(8'h18, 1);
+    // status: spectrum valid, no search
+    stage[0] = 32'h5100_0018;
+    stage[1] = 32'h0000_0002;
+    add_expected(2, 1'b1);
     wait_bench_records(int'((step_index + 100 - sample_next) * 25), "the search stopped inside a step");
   endtask
 
@@ -1096,6 +1143,158 @@ module riser_prx_tb;
     $display("%0d symbol records after the stall", symbols_after_stall);
   endtask
 
+  // replies queued while the result FIFO is full wait for room and hold the command stream
+  function automatic void queue_reply(logic [31:0] command, logic [31:0] reply, bit keep);
+    queue_command(command, -1);
+    reply_order.push_back(reply);
+    reply_keep.push_back(keep);
+  endfunction
+
+  task automatic run_full_fifo_reads();
+    longint accepted_before;
+    longint accepted_settled;
+    int ready_high;
+    logic [31:0] status;
+    load_case(case_name);
+    set_watchdog(FILL_NS + READ_SETTLE_NS + FULL_HOLD_NS);
+    power_up();
+    ready_percent = 70;
+    gap_percent = 20;
+    tolerant = 1'b1;
+    start_case();
+    wait_commands_done(200);
+    wait_results_flowing(4);
+
+    // a four-bin search runs through the stall and ends well after it
+    queue_command({8'h01, 8'h05, 16'd1}, -1);
+    queue_command(32'h0047_0003, -1);
+    queue_spectrum_load(256);
+    queue_command({8'h04, 24'h0}, -1);
+    expect_single({4'h7, 4'h0, 4'h1, 4'h0, 16'(STEP_CYCLES)});
+    wait_commands_done(20);
+
+    stalling = 1'b1;
+    #(FILL_NS);
+    accepted_before = commands_accepted;
+    queue_reply({8'h03, 8'h00, 16'(BUSY_LOAD_WORDS)}, {4'h7, 4'h0, 4'h2, 4'h0, 16'h0}, 1'b0);
+    for (int i = 0; i < 2 * BUSY_LOAD_WORDS; i++) queue_command(next_random(command_state), -1);
+    expect_single({4'h7, 4'h0, 4'h2, 4'h0, 16'h0});
+    queue_reply({8'h02, 8'h18, 16'd1}, 32'h5100_0018, 1'b1);
+    queue_reply({8'h02, 8'h10, 16'd8}, 32'h5800_0010, 1'b0);
+    expect_register_read(8'h10, 8);
+    queue_reply({8'h08, 8'(READ_CHANNEL), 16'h0}, {8'h62, 2'b00, 6'(READ_CHANNEL), 16'h0}, 1'b1);
+    queue_reply(BAD_COMMAND, {4'h7, 4'h0, 4'h3, 4'h0, 16'h0}, 1'b0);
+    expect_single({4'h7, 4'h0, 4'h3, 4'h0, 16'h0});
+    queue_unused_write();
+    queue_reply({8'h02, 8'h00, 16'd9}, 32'h5900_0000, 1'b0);
+    expect_register_read(8'h00, 9);
+
+    // A one-word event may still fit, but the read after it cannot, so it waits at the decoder
+    // while the command FIFO fills and cmd_ready stays low.
+    #(READ_SETTLE_NS);
+    accepted_settled = commands_accepted;
+    ready_high = 0;
+    repeat (int'(FULL_HOLD_NS / FABRIC_PERIOD_NS)) begin
+      @(negedge clk_fabric);
+      if (cmd_ready !== 1'b0) ready_high++;
+    end
+    $display("result FIFO full: %0d command words taken, %0d in the next %0.0f us, cmd_ready high at %0d edges",
+             accepted_settled - accepted_before, commands_accepted - accepted_settled,
+             FULL_HOLD_NS / 1000.0, ready_high);
+    if (ready_high > 0 || commands_accepted != accepted_settled)
+      report_error($sformatf("command stream not held by a waiting reply: %0d of %0d words taken, %s",
+                             commands_accepted - accepted_before,
+                             commands_accepted - accepted_before + command_words.size(),
+                             $sformatf("cmd_ready high at %0d edges", ready_high)));
+    if (command_words.size() == 0)
+      report_error("every command word was taken while the result FIFO was full");
+    stalling = 1'b0;
+    stall_over = 1'b1;
+
+    wait_bench_records(40000, "the result FIFO was full");
+    if (reply_order.size() > 0)
+      fail_now($sformatf("%0d replies never arrived, the next with header %08h", reply_order.size(),
+                         reply_order[0]));
+
+    // STATUS and the channel read-back, whose contents the bench knows only in part
+    status = kept_words[1];
+    $display("spectrum-busy event %08h, STATUS %08h, bad-command event %08h", replies_seen[0], status,
+             replies_seen[4]);
+    if (status[0] !== 1'b1 || status[13:8] > 6'd3)
+      report_error($sformatf("STATUS %08h while the four-bin search runs", status));
+    if (status[31:16] > replies_seen[4][15:0])
+      report_error($sformatf("STATUS drop count %0d, the next event carried %0d", status[31:16],
+                             replies_seen[4][15:0]));
+    $display("channel %0d read back: %08h %08h %08h", READ_CHANNEL, kept_words[2], kept_words[3],
+             kept_words[4]);
+    if (kept_words[3][31] !== 1'b1)
+      report_error($sformatf("channel %0d read back %08h, not enabled", READ_CHANNEL, kept_words[3]));
+
+    cut_case();
+    final_drop_count();
+    account_drops("the full result FIFO", 0);
+    if (symbols_after_stall == 0) report_error("no symbol record after the stall");
+  endtask
+
+  task automatic read_status();
+    int cycles;
+    status_requests++;
+    queue_command({8'h02, 8'h18, 16'd1}, -1);
+    cycles = 0;
+    while (status_captures != status_requests) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > 4000) fail_now("no STATUS read-back");
+    end
+  endtask
+
+  task automatic check_spectrum_flag(bit loaded, string when);
+    read_status();
+    $display("STATUS %08h %s", status_word, when);
+    if (status_word[1] !== loaded || status_word[0] !== 1'b0)
+      report_error($sformatf("STATUS %08h %s, expected spectrum valid %0d and no search", status_word, when,
+                             loaded));
+  endtask
+
+  // the start is answered by event code 4, and STATUS then shows no search
+  task automatic rejected_start(string when);
+    queue_command({8'h04, 24'h0}, -1);
+    expect_single({4'h7, 4'h0, 4'h4, 4'h0, 16'h0});
+    wait_bench_records(4000, {"SEARCH_START ", when});
+    check_spectrum_flag(1'b0, {"after SEARCH_START ", when});
+  endtask
+
+  task automatic run_spectrum_reset();
+    load_case(case_name);
+    set_watchdog(1.0e5);
+    power_up();
+    check_spectrum_flag(1'b0, "after power-up");
+    queue_spectrum_load(256);
+    check_spectrum_flag(1'b1, "after a whole load");
+    ready_percent = 60;
+    start_case();
+    wait_commands_done(200);
+    wait_results_flowing(2);
+    domain_reset(1'b1, 2.5, 300.0, 1'b0, 9, 1'b0);
+
+    check_spectrum_flag(1'b0, "after the core reset");
+    rejected_start("after the core reset");
+    queue_spectrum_load(SHORT_LOAD_WORDS);
+    check_spectrum_flag(1'b0, $sformatf("after a load of %0d words", SHORT_LOAD_WORDS));
+    rejected_start($sformatf("after a load of %0d words", SHORT_LOAD_WORDS));
+    queue_spectrum_load(256);
+    check_spectrum_flag(1'b1, "after a whole load");
+    stop_inside_step();
+
+    // A whole load clears the flag when it is decoded, so one cut by a fabric reset leaves it
+    // clear. A read-back is left waiting at the port, so the reset also cuts a record.
+    queue_command({8'h02, 8'h00, 16'd1}, -1);
+    domain_reset(1'b0, 7.5, 60.0, 1'b0, 9, 1'b0, 1'b1);
+    check_spectrum_flag(1'b0, "after a whole load cut by a fabric reset");
+    rejected_start("after the cut load");
+    report_missing(1'b0);
+  endtask
+
   // settings
   task automatic setup();
     clear_expectations();
@@ -1103,7 +1302,8 @@ module riser_prx_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_name)) begin
-      if (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "backpressure")
+      if (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "backpressure" ||
+          test_name == "full_fifo_reads" || test_name == "spectrum_reset")
         case_name = "tracking";
       else
         case_name = test_name;
@@ -1140,6 +1340,8 @@ module riser_prx_tb;
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
       "backpressure": run_backpressure();
+      "full_fifo_reads": run_full_fifo_reads();
+      "spectrum_reset": run_spectrum_reset();
       default: run_case();
     endcase
 
