@@ -45,7 +45,8 @@ $(EQUIV_BROKEN): $(EQUIV_ODB) tools/equiv_netlist.tcl tools/equiv.mk
 
 # The checker refuses a path through a symbolic link and inputs in its own folder, so
 # it runs in the resolved folder with its inputs copied one level below.
-# $(1) folder of the run, $(2) netlist
+# $(1) folder of the run, $(2) netlist, $(3) exit code that the run must give (0 equivalent,
+# 1 a difference found); any other outcome fails, an undecided or broken run included
 define equiv_run
 	@rm -rf $(1) && mkdir -p $(1)/in $(1)/out
 	@cp $(EQUIV_REFERENCE) $(EQUIV_REFERENCE).boxes $(1)/in/
@@ -64,16 +65,19 @@ define equiv_run
 	    grep -h -e 'Found difference for' -e 'diagnosis:' $$folder/out/eqcheck.txt \
 	        | sed 's/.*\[eqcheck\] //; s/^diagnosis: //; s/^/  /' | head -8; \
 	    echo "  log: $$folder/out/eqcheck.txt"; \
-	    exit 1; \
+	fi; \
+	if [ $$code -ne $(3) ]; then \
+	    echo "expected exit $(3) from the equivalence run"; exit 1; \
 	fi
 endef
 
 equiv: $(EQUIV_REFERENCE) $(EQUIV_NETLIST) tools/equiv_job.py
-	$(call equiv_run,$(EQUIV_DIR)/run,$(EQUIV_NETLIST))
+	$(call equiv_run,$(EQUIV_DIR)/run,$(EQUIV_NETLIST),0)
 
-# must fail
+# passes only when the checker finds the planted difference
 equiv-broken: $(EQUIV_REFERENCE) $(EQUIV_BROKEN) tools/equiv_job.py
 	@grep '^equiv: ' $(EQUIV_DIR)/netlist/broken.log
-	$(call equiv_run,$(EQUIV_DIR)/broken,$(EQUIV_BROKEN))
+	$(call equiv_run,$(EQUIV_DIR)/broken,$(EQUIV_BROKEN),1)
+	@echo "equiv-broken: the changed gate was found, as it must be"
 
 .PHONY: equiv equiv-broken
