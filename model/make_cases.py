@@ -80,7 +80,10 @@ def emitter_signal(count, chips, emitter, rng):
         symbols = 1 - 2 * rng.randint(0, 2, count // period + 2)
         wave = wave * symbols[(n - emitter["delay"]) // period + 1]
     phase = 2 * math.pi * emitter["freq"] * n + emitter.get("phase", 0.0)
-    return emitter["amp"] * wave * np.exp(1j * phase)
+    wave = emitter["amp"] * wave * np.exp(1j * phase)
+    if "start" in emitter or "stop" in emitter:
+        wave[(n < emitter.get("start", 0)) | (n >= emitter.get("stop", count))] = 0
+    return wave
 
 
 def quantize(wave):
@@ -332,7 +335,7 @@ def case_peak_spread(lanes):
                 handoffs_first=[(4, 255), (2, 100), (6, 121), (7, 252)],
                 outcomes=["replaced 2 weaker neighbours", "replaced 1 weaker neighbours",
                           "replaced the weakest", "dropped, list full",
-                          "dropped next to a stronger entry", "same cell"],
+                          "dropped next to a stronger entry"],
                 weakest_low_handed=True,
                 handoffs_never=[(3, 254), (3, 0), (1, 100), (6, 120), (4, 254), (4, 0)])
 
@@ -560,6 +563,221 @@ def case_agc(lanes):
                 gains=[1, 1, 0, 0, 1, 62, 63, 63])
 
 
+def handoff_records(model):
+    return [((record[0] >> 16) & 0x3F, (record[0] >> 8) & 0x3F, record[0] & 0xFF, record[1])
+            for record in model.records if record[0] >> 28 == rm.REC_HANDOFF]
+
+
+def case_reacquire(lanes):
+    bits, chips = make_code(61)
+    count = 256 * 13 + 128
+    bin_step = 2 * STEP
+    first_bin = -1
+    unit = 6.0
+
+    def on_bin(bin_index):
+        return (first_bin + bin_index) * bin_step / FULL
+
+    # Eight strong emitters over three bins, with powers from 8 down to 2
+    # units. A wider spread is not used because at a dwell of one block the
+    # correlation sidelobes of the other emitters would hide the weakest
+    # cells. The delays and phases were picked so that every true cell
+    # clears the threshold by 30% and every sidelobe stays a quarter under it.
+    strong = [(0, 192, 0.4), (1, 117, 1.86), (2, 22, 0.01), (0, 73, 2.83),
+              (1, 228, 5.55), (2, 32, 3.62), (0, 36, 1.56), (1, 176, 2.14)]
+    emitters = [dict(amp=unit * math.sqrt(8 - 6 * rank / 7), delay=delay, freq=on_bin(bin_index),
+                     phase=phase)
+                for rank, (bin_index, delay, phase) in enumerate(strong)]
+
+    # the weak emitter appears once three of the eight have been handed off
+    weak = (2, 164)
+    emitters.append(dict(amp=unit * math.sqrt(1.6), delay=weak[1], freq=on_bin(weak[0]),
+                         phase=0.44, start=256 * 8))
+    samples = make_samples(count, chips, emitters, 1.5, 707)
+
+    schedule = Schedule()
+    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+        (first_bin * bin_step) & rm.MASK24, bin_step, search_value(3, 1, 7, 4), 53000,
+        loop_value(4, 6, 10, 13), track_value(8, 0x020000)])
+    schedule.spectrum_load(96, 0, spectrum_words(chips))
+    schedule.reg_write(144, rm.REG_CTRL, [0x4])
+    schedule.search_start(160)
+    # hand-off from the second sweep on
+    schedule.reg_write(256 * 4 + 100, rm.REG_CTRL, [0x6])
+
+    strong_cells = [(bin_index, delay) for bin_index, delay, _ in strong]
+
+    def check(name, model):
+        handoffs = handoff_records(model)
+        cells = [(bin_index, code) for _, bin_index, code, _ in handoffs]
+        if len(handoffs) != 9 or sorted(cells[:8]) != sorted(strong_cells) or cells[8] != weak:
+            raise rm.ScheduleError("%s: hand-offs %s, expected the eight strong cells and then %s"
+                                   % (name, cells, weak))
+        if [channel for channel, *_ in handoffs] != list(range(9)):
+            raise rm.ScheduleError("%s: hand-off channels %s" % (name, handoffs))
+        if handoffs[8][3] >= min(power for *_, power in handoffs[:8]):
+            raise rm.ScheduleError("%s: the ninth cell is not the weakest %s" % (name, handoffs))
+        if not model.handoffs_skipped:
+            raise rm.ScheduleError("%s: no served cell found again and passed over" % name)
+
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, check=check, sweeps=4)
+
+
+def case_reuse(lanes):
+    bits, chips = make_code(71)
+    count = 256 * 6 + 64
+    length = 8
+    first = dict(amp=28, delay=90, freq=1.6 * STEP / FULL, phase=0.2)
+    second = dict(amp=24, delay=201, freq=-2.3 * STEP / FULL, phase=2.2)
+    samples = make_samples(count, chips, [first, second], 18, 909)
+
+    schedule = Schedule()
+    schedule.reg_write(40, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(56, rm.REG_LOOP, [loop_value(4, 6, 10, 13), track_value(length, 0x020000)])
+    host = HostCommands(schedule)
+    channel = 6
+    reads = []
+    started = []
+
+    def start(index, phase, emitter, offset, delay):
+        freq = frequency_word(emitter["freq"]) + offset
+        index = host.start(index, phase, channel, 0, freq, delay)
+        started.append((index // 16 + 2, freq))
+        return index
+
+    def read_twice(index):
+        # one read at the visit after the start and one four batches later,
+        # both before the first dump of the new burst
+        index = host.read(16 * (index // 16 + 1), 4, channel)
+        reads.append(index // 16 + 2)
+        index = host.read(index, 7, channel)
+        reads.append(index // 16 + 2)
+        return index
+
+    def dump_at_or_after(batch):
+        apply_batch = started[-1][0]
+        dump = apply_batch + 2 * length - 1
+        while dump < batch:
+            dump += length
+        return dump
+
+    def placed(index, batch, text):
+        if index // 16 != batch:
+            raise rm.ScheduleError("reuse: %s decoded in batch %d, not %d" % (text, index // 16, batch))
+
+    index = start(4 * 16, 3, first, 900, first["delay"])
+
+    # restart at the visit right after a dump
+    dump = dump_at_or_after(host.place(0, 5, channel) // 16 + 1)
+    index = start(16 * (dump - 1) + 5, 5, second, 700, second["delay"])
+    placed(index, dump - 1, "restart after a dump")
+    index = read_twice(index)
+
+    # stop at the visit after a dump, read the stopped channel, start it later
+    dump = dump_at_or_after(host.place(0, 6, channel) // 16 + 1)
+    index = host.stop(16 * (dump - 1) + 6, 6, channel)
+    placed(index, dump - 1, "stop after a dump")
+    index = host.read(index + 1, 3, channel)
+    reads.append(index // 16 + 2)
+    index = start(index, 8, first, -600, first["delay"] + 1)
+    index = read_twice(index)
+
+    # restart at the visit where the last dump's update is due
+    dump = dump_at_or_after(host.place(0, 2, channel) // 16)
+    index = start(16 * dump + 2, 2, second, -400, second["delay"] - 1)
+    placed(index, dump, "restart at the update")
+    index = read_twice(index)
+
+    # restart after a dump once more
+    dump = dump_at_or_after(host.place(0, 9, channel) // 16 + 1)
+    index = start(16 * (dump - 1) + 9, 9, first, 300, first["delay"])
+    placed(index, dump - 1, "second restart after a dump")
+    read_twice(index)
+
+    def check(name, model):
+        records = [record for record in model.records
+                   if record[0] >> 28 == rm.REC_CHANNEL_READ and (record[0] >> 16) & 0x3F == channel]
+        if len(records) != len(reads):
+            raise rm.ScheduleError("%s: %d read-backs, expected %d" % (name, len(records), len(reads)))
+        for batch, record in zip(reads, records):
+            apply_batch, freq = [item for item in started if item[0] < batch][-1]
+            if any(stop and entry_channel == channel and apply_batch < stop_batch < batch
+                   for stop_batch, entry_channel, stop in model.host_applied):
+                if record[1:] != [0, 0]:
+                    raise rm.ScheduleError("%s: stopped channel reads %s" % (name, record))
+                continue
+            if batch > apply_batch + length - 1:
+                raise rm.ScheduleError("%s: read-back in batch %d comes after the first dump"
+                                       % (name, batch))
+            if record[1] != (1 << 31) | freq or not record[2] & (1 << 30):
+                raise rm.ScheduleError("%s: read-back in batch %d gives %08x %08x, started with %06x"
+                                       % (name, batch, record[1], record[2], freq))
+
+        # a start and a stop applied at the visit after a dump whose update moves the frequency
+        moved = set(batch for batch, dumped, *_, dfreq, _ in model.dump_log
+                    if dumped == channel and dfreq)
+        after = [(batch, stop) for batch, entry_channel, stop in model.host_applied
+                 if entry_channel == channel and batch - 1 in moved]
+        if not any(not stop for _, stop in after) or not any(stop for _, stop in after):
+            raise rm.ScheduleError("%s: no start and stop at the visit after a dump (%s)"
+                                   % (name, after))
+
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, check=check)
+
+
+def case_replace_adjacent(lanes):
+    bits, chips = make_code(67)
+    count = 256 * 14 + 128
+    bin_step = 2 * STEP
+    first_bin = -6
+
+    def on_bin(bin_index):
+        return (first_bin + bin_index) * bin_step / FULL
+
+    # Each emitter sends one burst in the block where its bin is searched,
+    # so the powers reach the list as set. Bins 0 to 3 fill the list, the
+    # 65 in bin 4 is adjacent to the 60 in bin 3, and bins 5 to 12 give the
+    # eight hand-off attempts before the single sweep ends.
+    cells = {90: (0, 20), 80: (0, 150), 70: (1, 95), 50: (1, 210),
+             40: (2, 240), 30: (2, 60), 60: (3, 110), 20: (3, 180), 65: (4, 110)}
+    phases = {90: 0.3, 80: 2.1, 70: 4.4, 50: 1.2, 40: 2.0, 30: 1.0, 60: 2.0, 20: 1.5, 65: 1.7}
+    emitters = []
+    for power, (bin_index, delay) in cells.items():
+        emitter = dict(amp=8 * math.sqrt(power / 10), delay=delay, freq=on_bin(bin_index),
+                       phase=phases[power], start=256 * (bin_index + 1))
+        if power != 65:
+            emitter["stop"] = 256 * (bin_index + 2)
+        emitters.append(emitter)
+    samples = make_samples(count, chips, emitters, 1.5, 808)
+
+    schedule = Schedule()
+    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+        (first_bin * bin_step) & rm.MASK24, bin_step, search_value(13, 1, 7, 4), 60000,
+        loop_value(4, 6, 10, 13), track_value(8, 0x020000)])
+    schedule.spectrum_load(96, 0, spectrum_words(chips))
+    schedule.search_start(160)
+    # hand-off once the 65 has been offered
+    schedule.reg_write(256 * 6 + 100, rm.REG_CTRL, [0x2])
+
+    def check(name, model):
+        handoffs = handoff_records(model)
+        found = [(bin_index, code) for _, bin_index, code, _ in handoffs]
+        expected = [cells[power] for power in (90, 80, 70, 65, 50, 40, 30, 20)]
+        if sorted(found) != sorted(expected) or found[-1] != cells[20]:
+            raise rm.ScheduleError("%s: hand-offs %s, expected %s" % (name, found, expected))
+        powers = [power for *_, power in handoffs]
+        if powers != sorted(powers, reverse=True):
+            raise rm.ScheduleError("%s: hand-off powers out of order %s" % (name, powers))
+        offered = dict(((bin_index, code), power)
+                       for bin_index, code, power in model.peaks.offers)
+        if offered.get(cells[60], 1 << 24) >= offered.get(cells[65], 0):
+            raise rm.ScheduleError("%s: the 65 cell is not stronger than the 60 cell" % name)
+
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, check=check, sweeps=1)
+
+
 CASES = [
     ("workload", case_workload),
     ("peak_spread", case_peak_spread),
@@ -567,6 +785,9 @@ CASES = [
     ("tracking", case_tracking),
     ("regs_errors", case_regs_errors),
     ("agc", case_agc),
+    ("reacquire", case_reacquire),
+    ("reuse", case_reuse),
+    ("replace_adjacent", case_replace_adjacent),
 ]
 
 
@@ -588,13 +809,15 @@ def keyed(records):
 
 
 class WatchedPeaks(rm.PeakList):
-    """peak list that also notes the entry each weakest-entry replacement took"""
+    """peak list that also notes its candidates and the entry each weakest-entry replacement took"""
 
     def __init__(self):
         super().__init__()
         self.weakest_targets = []
+        self.offers = []
 
     def offer(self, bin_index, code, power):
+        self.offers.append((bin_index, code, power))
         before = list(self.entries)
         replaced = self.outcomes.get("replaced the weakest", 0)
         super().offer(bin_index, code, power)
@@ -603,8 +826,22 @@ class WatchedPeaks(rm.PeakList):
             self.weakest_targets.append((target, bin_index, code))
 
 
+class WatchedModel(rm.RiserModel):
+    """model that also notes the batch and channel of every host entry applied"""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.host_applied = []
+
+    def visit(self, lane, slot, channel_index, batch, *rest):
+        entry = self.host_entry[lane]
+        if entry is not None and entry["batch"] % 16 == batch % 16 and entry["slot"] == slot:
+            self.host_applied.append((batch, channel_index, entry["stop"]))
+        super().visit(lane, slot, channel_index, batch, *rest)
+
+
 def run_model(samples, packets, lanes, strict):
-    model = rm.RiserModel(samples, lanes=lanes, strict=strict)
+    model = WatchedModel(samples, lanes=lanes, strict=strict)
     model.peaks = WatchedPeaks()
     model.run(packets)
     return model
@@ -700,6 +937,9 @@ def build(name, case, out_dir, lanes):
     if max(per_batch.values(), default=0) < case.get("same_batch", 0):
         raise rm.ScheduleError("%s: too few channels dump in one batch" % name)
 
+    if "check" in case:
+        case["check"](name, model)
+
     fifo = check_fifo(model)
     if fifo > 14:
         raise rm.ScheduleError("%s: lane records may overflow the result FIFO (%d words)"
@@ -742,7 +982,7 @@ def main():
         total += summary["cycles"]
         text = ", ".join("%s %d" % (names[kind], number)
                          for kind, number in sorted(summary["counts"].items()))
-        print("%-12s %6d samples %5d command words %5d records %6d words %8d cycles (%s)"
+        print("%-16s %6d samples %5d command words %5d records %6d words %8d cycles (%s)"
               % (name, summary["samples"], summary["commands"], summary["records"],
                  summary["words"], summary["cycles"], text))
     print("%d core cycles in all, at LANES = %d" % (total, args.lanes))

@@ -253,14 +253,9 @@ class PeakList:
     def offer(self, bin_index, code, power):
         entries = self.entries
 
-        # rule 1: same cell
-        for entry in entries:
-            if entry is not None and entry.bin == bin_index and entry.code == code:
-                entry.power = power
-                self.count("same cell")
-                return
-
-        # rule 2: a stronger or equal neighbour drops it
+        # an entry of this bin was cleared when the pass started, and each cell is
+        # offered once a pass, so the candidate never meets its own cell
+        # rule 1: a stronger or equal neighbour drops it
         adjacent = [index for index, entry in enumerate(entries)
                     if entry is not None
                     and cells_adjacent(entry.bin, entry.code, bin_index, code)]
@@ -269,7 +264,7 @@ class PeakList:
                 self.count("dropped next to a stronger entry")
                 return
 
-        # rule 3: insert
+        # rule 2: insert
         if adjacent:
             target = adjacent[0]
             self.count("replaced %d weaker neighbours" % len(adjacent))

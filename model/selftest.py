@@ -66,11 +66,17 @@ def reference_list(candidates):
     def near(a, b):
         return a != b and abs(a[0] - b[0]) <= 1 and min((a[1] - b[1]) % 256, (b[1] - a[1]) % 256) <= 1
 
+    previous = None
     for bin_index, code, power in candidates:
         cell = (bin_index, code)
+        if bin_index != previous:
+            for slot, other in enumerate(order):
+                if other is not None and other[0] == bin_index:
+                    del held[other]
+                    order[slot] = None
+            previous = bin_index
         if cell in held:
-            held[cell] = power
-            continue
+            raise AssertionError("cell %s offered twice in one pass" % (cell,))
         neighbours = [slot for slot, other in enumerate(order) if other is not None and near(other, cell)]
         if any(held[order[slot]] >= power for slot in neighbours):
             continue
@@ -120,7 +126,11 @@ def check_peak_list(bad):
         feed = list(candidates)
         if bad and len(feed) > 2:
             feed.pop(generator.randrange(len(feed)))
+        previous = None
         for bin_index, code, power in feed:
+            if bin_index != previous:
+                peaks.expire(bin_index)
+                previous = bin_index
             peaks.offer(bin_index, code, power)
         model = [None if entry is None else (entry.power, entry.bin, entry.code)
                  for entry in peaks.entries]

@@ -62,11 +62,9 @@ module peak_list #(
   logic [6:0]         cand_bin_above;
   logic [7:0]         cand_code_below;
   logic [7:0]         cand_code_above;
-  logic [ENTRIES:0]   early_same;
   logic [ENTRIES:0]   early_near;
   logic [ENTRIES:0]   early_not_weaker;
   logic [ENTRIES:0]   early_stronger;
-  logic [ENTRIES-1:0] same_q;
   logic [ENTRIES-1:0] near_q;
   logic [ENTRIES-1:0] not_weaker_q;
   logic [ENTRIES-1:0] stronger_q;
@@ -82,7 +80,6 @@ module peak_list #(
   logic [ENTRIES-1:0] power_order [ENTRIES];
 
   // update decision
-  logic [ENTRIES-1:0] same_cell;
   logic [ENTRIES-1:0] adjacent;
   logic [ENTRIES-1:0] blocking;
   logic [ENTRIES-1:0] displaced;
@@ -96,7 +93,6 @@ module peak_list #(
   logic [ENTRIES-1:0] evict;
   logic [ENTRIES-1:0] entry_write;
   logic [ENTRIES-1:0] mark_handed;
-  logic               any_same;
   logic               any_blocking;
   logic               any_displaced;
   logic               any_free;
@@ -179,7 +175,6 @@ module peak_list #(
       code_same = held_code == cand_code;
       bin_near = bin_same | ({1'b0, held_bin} == cand_bin_below) | ({1'b0, held_bin} == cand_bin_above);
       code_near = code_same | (held_code == cand_code_below) | (held_code == cand_code_above);
-      early_same[i] = bin_same & code_same;
       early_near[i] = bin_near & code_near;
       early_not_weaker[i] = held_power >= cand_power;
       early_stronger[i] = held_power > cand_power;
@@ -199,7 +194,6 @@ module peak_list #(
       cand_power_q <= '0;
       cand_bin_q <= '0;
       cand_code_q <= '0;
-      same_q <= '0;
       near_q <= '0;
       not_weaker_q <= '0;
       stronger_q <= '0;
@@ -208,7 +202,6 @@ module peak_list #(
       cand_bin_q <= cand_bin;
       cand_code_q <= cand_code;
       for (int i = 0; i < ENTRIES; i++) begin
-        same_q[i] <= entry_write[i] ? early_same[ENTRIES] : early_same[i];
         near_q[i] <= entry_write[i] ? early_near[ENTRIES] : early_near[i];
         not_weaker_q[i] <= entry_write[i] ? early_not_weaker[ENTRIES] : early_not_weaker[i];
         stronger_q[i] <= entry_write[i] ? early_stronger[ENTRIES] : early_stronger[i];
@@ -234,8 +227,7 @@ module peak_list #(
   // relations of the registered candidate
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      same_cell[i] = entry_valid[i] & same_q[i];
-      adjacent[i] = entry_valid[i] & near_q[i] & ~same_q[i];
+      adjacent[i] = entry_valid[i] & near_q[i];
       blocking[i] = adjacent[i] & not_weaker_q[i];
       displaced[i] = adjacent[i] & ~not_weaker_q[i];
     end
@@ -258,13 +250,12 @@ module peak_list #(
 
   // target selection
   always_comb begin
-    any_same = |same_cell;
     any_blocking = |blocking;
     any_displaced = |displaced;
     any_free = ~&entry_valid;
     any_handed = |(entry_valid & entry_handed);
     beats_weakest = |(weakest & ~not_weaker_q);
-    insert_allowed = cand_valid_q & ~any_same & ~any_blocking;
+    insert_allowed = cand_valid_q & ~any_blocking;
     for (int i = 0; i < ENTRIES; i++) begin
       first_displaced[i] = displaced[i] & ~|(displaced & ((ENTRIES'(1) << i) - ENTRIES'(1)));
       first_free[i] = ~entry_valid[i] & ~|(~entry_valid & ((ENTRIES'(1) << i) - ENTRIES'(1)));
@@ -273,12 +264,11 @@ module peak_list #(
                   | (~any_displaced & ~any_free & ~any_handed & weakest[i] & beats_weakest);
       insert[i] = insert_allowed & target[i];
       evict[i] = insert_allowed & displaced[i] & ~first_displaced[i];
-      entry_write[i] = (cand_valid_q & same_cell[i]) | insert[i];
+      entry_write[i] = insert[i];
     end
   end
 
   // entry fields
-  // a same-cell update rewrites the unchanged cell, so every write takes the candidate whole
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     clock_gate u_entry_gate (
       .clk(clk),
