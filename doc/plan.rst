@@ -309,13 +309,11 @@ power, a 6-bit bin and an 8-bit code phase (40 bits, 320 flops). It is
 cleared by the search start command and by reset. Two cells are adjacent
 when their bins differ by at most one and their code phases by at most one
 modulo 256, and they are not the same cell. Each candidate is handled in one
-cycle, in this order:
+cycle:
 
-1. If a valid entry holds the same cell, its power is replaced by the
-   candidate's, and nothing else changes.
-2. Otherwise, if a valid entry adjacent to the candidate has equal or greater
-   power, the candidate is dropped.
-3. Otherwise the candidate is inserted, with its handed flag clear. Let K be
+1. If a valid entry adjacent to the candidate has equal or greater power,
+   the candidate is dropped.
+2. Otherwise the candidate is inserted, with its handed flag clear. Let K be
    the valid entries adjacent to it (all weaker). The target is the lowest
    entry of K if K is not empty, else the lowest invalid entry, else the
    lowest handed entry, else the lowest of the entries with the least power
@@ -326,7 +324,7 @@ cycle, in this order:
 A candidate that beats an adjacent entry therefore takes that entry's slot,
 and an unrelated entry is replaced only when no adjacent entry is removed.
 A handed entry stands for a cell that a channel serves. It still suppresses
-its neighbours under rules 1 and 2, which keeps the side cells of a served
+its neighbours under rule 1, which keeps the side cells of a served
 emitter out of the list, but it gives way to any new cell that needs a slot,
 so served cells never keep a weaker platform from being acquired.
 
@@ -334,7 +332,10 @@ Every entry expires when the sweep returns to its bin. When the power pass
 of the last block of a dwell starts, every valid entry whose bin is the
 step's bin is cleared, before the pass offers its first candidate. A cell
 that is still present is found again in that pass with its new power, and a
-cell whose burst has ended leaves no stale entry behind.
+cell whose burst has ended leaves no stale entry behind. Since a pass offers
+each code phase of its bin at most once, a candidate never meets an entry
+of its own cell. Entries of bins that a running search no longer sweeps,
+after ``SEARCH.bins`` was lowered, stay until the next search start.
 
 Hand-off
 ~~~~~~~~
@@ -345,9 +346,16 @@ clear (the lowest entry among equals) and compares its cell, one channel a
 cycle, with the origin cell of every busy channel. A channel's origin cell is
 the cell it was started from (by hand-off or by the host), with no
 projection, because the code drifts by far less than one cell over a sweep.
-If any busy channel's origin cell is the same as or adjacent to the entry's,
-the entry is marked handed and the attempt goes on with the next strongest
-unhanded entry, so cells of served emitters that are found again on every
+A busy channel serves every cell within one code phase (modulo 256) of its
+origin cell and within ``W`` bins of it, where ``W`` is the number of
+Doppler steps in two correlation bins, ``floor(2^17 / DOPPLER_STEP)``,
+limited to 1 to 4. The window is wider than adjacency because a data
+transition inside a block spreads one emitter's power over the bins around
+its own, so that side cells two or more bins apart can beat the true cell
+(DR-17). A second emitter inside a busy channel's window, which needs the
+same code phase within one chip, is not acquired until that channel stops.
+If a busy channel serves the entry's cell, the entry is marked
+handed and the attempt goes on with the next strongest unhanded entry, so cells of served emitters that are found again on every
 sweep never use up a step's hand-off. Otherwise, if a channel is free, the
 lowest free channel is started from the entry, the entry is marked handed,
 a hand-off record is sent and the attempt ends. With no free channel the

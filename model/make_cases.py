@@ -778,6 +778,59 @@ def case_replace_adjacent(lanes):
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, check=check, sweeps=1)
 
 
+def case_bpsk_sides(lanes):
+    bits, chips = make_code(79)
+    count = 256 * 10 + 128
+    delay = 128
+    emitter = dict(amp=30, delay=delay, freq=0.0, bit_period=256, phase=0.9)
+    samples = make_samples(count, chips, [emitter], 18, 107)
+
+    # Three bins half a correlation bin apart with the emitter on bin 1.
+    # Every block can hold a data transition at its middle, which cancels
+    # the correlation of bin 1 and leaves the side cells of bins 0 and 2
+    # at about 0.4 of the peak. With transitions in blocks 2 and 5 both
+    # side cells stay in the list, and being two bins apart neither is
+    # served by the other's channel.
+    schedule = Schedule()
+    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+        (-STEP) & rm.MASK24, STEP, search_value(3, 1, 7, 4), 0x040000,
+        loop_value(4, 6, 10, 13), track_value(4, 0x020000)])
+    schedule.spectrum_load(96, 0, spectrum_words(chips))
+    schedule.reg_write(144, rm.REG_CTRL, [0x4])
+    schedule.search_start(160)
+    # hand-off from the second sweep on
+    schedule.reg_write(256 * 4 + 104, rm.REG_CTRL, [0x6])
+
+    def near(code):
+        return (code - delay) % 256 in (0, 1, 255)
+
+    def check(name, model):
+        for sweep in range(2):
+            powers = {}
+            for bin_index, offers in model.peaks.passes[3 * sweep:3 * sweep + 3]:
+                for code, power in offers:
+                    if near(code):
+                        powers[bin_index, code] = power
+            sides = [powers.get((bin_index, delay), 0) for bin_index in (0, 2)]
+            centre = max([power for (bin_index, _), power in powers.items() if bin_index == 1],
+                         default=0)
+            if not min(sides) > centre:
+                raise rm.ScheduleError("%s: sweep %d offers %s, expected both side cells above "
+                                       "bin 1" % (name, sweep + 1, sorted(powers.items())))
+
+    def check_one_channel(name, model):
+        check(name, model)
+        handoffs = [(bin_index, code) for _, bin_index, code, _ in handoff_records(model)
+                    if near(code)]
+        if len(handoffs) != 1:
+            raise rm.ScheduleError("%s: %d hand-offs %s for one emitter, expected 1"
+                                   % (name, len(handoffs), handoffs))
+
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, check=check_one_channel,
+                sweeps=3)
+
+
 CASES = [
     ("workload", case_workload),
     ("peak_spread", case_peak_spread),
@@ -788,6 +841,7 @@ CASES = [
     ("reacquire", case_reacquire),
     ("reuse", case_reuse),
     ("replace_adjacent", case_replace_adjacent),
+    ("bpsk_sides", case_bpsk_sides),
 ]
 
 
@@ -809,15 +863,23 @@ def keyed(records):
 
 
 class WatchedPeaks(rm.PeakList):
-    """peak list that also notes its candidates and the entry each weakest-entry replacement took"""
+    """peak list that also notes its candidates, per pass, and the entry each weakest-entry
+    replacement took"""
 
     def __init__(self):
         super().__init__()
         self.weakest_targets = []
         self.offers = []
+        self.passes = []
+
+    def expire(self, bin_index):
+        self.passes.append((bin_index, []))
+        super().expire(bin_index)
 
     def offer(self, bin_index, code, power):
         self.offers.append((bin_index, code, power))
+        if self.passes:
+            self.passes[-1][1].append((code, power))
         before = list(self.entries)
         replaced = self.outcomes.get("replaced the weakest", 0)
         super().offer(bin_index, code, power)

@@ -229,6 +229,15 @@ def cells_adjacent(bin_a, code_a, bin_b, code_b):
     return abs(bin_a - bin_b) <= 1 and code_distance in (0, 1, 255)
 
 
+def served_window(doppler_step):
+    """Bins on either side of a busy channel's origin that count as served: two
+    correlation bins (2**17 in the frequency word), at least one and at most four."""
+    for bins in (4, 3, 2):
+        if bins * doppler_step <= 1 << 17:
+            return bins
+    return 1
+
+
 class PeakEntry:
     __slots__ = ("power", "bin", "code", "handed")
 
@@ -610,6 +619,7 @@ class RiserModel:
             self.finish_stop()
 
     def handoff_attempt(self, block):
+        window = served_window(self.regs[REG_DOPPLER_STEP])
         while True:
             index = self.peaks.strongest_unhanded()
             if index is None:
@@ -619,8 +629,8 @@ class RiserModel:
             for channel in range(self.channels_total):
                 if self.busy[channel]:
                     origin_bin, origin_code = self.origin[channel]
-                    if (origin_bin == entry.bin and origin_code == entry.code) or \
-                            cells_adjacent(origin_bin, origin_code, entry.bin, entry.code):
+                    if abs(origin_bin - entry.bin) <= window and \
+                            (origin_code - entry.code) % 256 in (0, 1, 255):
                         served = True
             if not served:
                 break

@@ -115,6 +115,9 @@ module peak_list #(
   logic           pick_better;
   logic [23:0]    pick_power;
   logic [6:0]     origin_bin_delta;
+  logic [6:0]     origin_bin_distance;
+  logic [2:0]     served_window;
+  logic [2:0]     served_bins;
   logic [7:0]     origin_code_delta;
   logic           scan_busy;
   logic [5:0]     scan_bin;
@@ -389,9 +392,33 @@ module peak_list #(
     end
   end
 
+  // served window: bins within two correlation bins (2^17 in the frequency word) of a busy
+  // channel's origin, at least the adjacent ones and at most four, because a data transition
+  // spreads one emitter's power over the neighbouring bins
+  always_comb begin
+    if (cfg_doppler_step <= 24'd32768) begin
+      served_window = 3'd4;
+    end else if (cfg_doppler_step <= 24'd43690) begin
+      served_window = 3'd3;
+    end else if (cfg_doppler_step <= 24'd65536) begin
+      served_window = 3'd2;
+    end else begin
+      served_window = 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      served_bins <= 3'd4;
+    end else begin
+      served_bins <= served_window;
+    end
+  end
+
   assign origin_bin_delta = {1'b0, scan_bin} - {1'b0, best_bin};
+  assign origin_bin_distance = origin_bin_delta[6] ? -origin_bin_delta : origin_bin_delta;
   assign origin_code_delta = scan_code - best_code;
-  assign scan_conflict = scan_busy & (origin_bin_delta == 7'd0 | origin_bin_delta == 7'd1 | origin_bin_delta == 7'h7f) & (origin_code_delta == 8'd0 | origin_code_delta == 8'd1 | origin_code_delta == 8'hff);
+  assign scan_conflict = scan_busy & (origin_bin_distance <= {4'd0, served_bins}) & (origin_code_delta == 8'd0 | origin_code_delta == 8'd1 | origin_code_delta == 8'hff);
   assign scan_take = (state == SCAN) & ~scan_busy & ~free_found;
 
   clock_gate u_channel_gate (
