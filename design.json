@@ -68,8 +68,9 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=backpressure",
-      "+test=full_fifo_reads",
-      "+test=spectrum_reset"
+      "+test=reacquire",
+      "+test=reuse",
+      "+test=replace_adjacent"
     ]
   },
   "spec": "doc/plan.rst",

@@ -84,8 +84,8 @@ that covers it. The status of each run is in the run table (Runs).
      - Either reset empties both FIFOs, returns the decoder to expecting a
        header and ``result_mux`` to a record boundary. Records are written
        whole or not at all. The first result after a reset is a reset event.
-     - ``reset_core`` and ``reset_fabric`` (in mid-packet, then an access in
-       the first cycle after the reset ends)
+     - ``reset_core`` and ``reset_fabric`` (in mid-packet and in a spectrum
+       load, then an access in the first cycle after the reset ends)
    * - DR-9
      - The core reset clears ``cmd_ready`` between ``clk_fabric`` edges, so
        a word can be accepted after the core is in reset, and the port
@@ -177,11 +177,19 @@ model on the bench cases, and were reviewed as changes to the plan.
      - One emitter with BPSK data: a data transition weakens the true bin's
        block, and the side cells two bins apart, which are not adjacent,
        both get channels.
-     - low
-     - None. Adjacency stays one bin, as the requirements define it. The
-       ``one_emitter`` case has no data modulation, and the weakness is
-       listed in the README.
-     - not covered; listed as open
+     - medium
+     - Adjacency in the list stays one bin, as the requirements define it.
+       The hand-off's busy-channel check takes a wider window: a cell within
+       one code phase and two correlation bins (1 to 4 Doppler steps) of a
+       busy channel's origin counts as served. The model study
+       ``model/bpsk_study.py`` (one BPSK emitter, 432 runs a dwell setting
+       over half-bin and full-bin steps, offsets, bit periods, code phases
+       and seeds) gave a second channel in 55 runs at dwell 1 and 27 at
+       dwell 2 with adjacency alone, all at the half-bin step, and in none
+       with the window; every run handed the emitter off once.
+     - ``one_emitter`` run, second case ``bpsk_sides`` (one emitter, data
+       transitions in every block of its true bin, exactly one hand-off; two
+       before the change)
    * - DR-18
      - Channels that lock in the same batch send their first-lock stamps
        and symbols in one burst, faster than the fabric side drains them, so
@@ -207,5 +215,83 @@ model on the bench cases, and were reviewed as changes to the plan.
        sweep-done event uses that field for the step count.
      - low
      - STATUS bits 31:16 read the pending drop count without clearing it.
-     - ``backpressure`` (STATUS read after the stall against the next error
-       event's count)
+     - ``backpressure`` (STATUS read after the first stall against the next
+       error event's count)
+
+Second review of the plan
+-------------------------
+
+These cases were found by a second reading of the plan against the
+requirements. Each was worked through the specification and the RTL as they
+stood, and has its own bench run. DR-22, DR-23 and DR-25 already held in the
+RTL and are now stated in the specification. DR-21 and DR-24 changed the
+specification, the reference model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-21
+     - Eight strong bursts are handed off and their entries stay marked in
+       the list for ever. A ninth, weaker platform finds no free entry and is
+       below the weakest one, so it is dropped on every sweep while channels
+       are free, even after the eight bursts have ended.
+     - high
+     - A handed entry still suppresses its neighbours but gives way to any
+       new cell that needs a slot. Every entry expires when the last block of
+       its bin's dwell is searched again. A hand-off attempt that meets a
+       served cell marks it and goes on with the next entry, so found-again
+       cells do not use up a step's hand-off. With the expiry a candidate
+       can no longer meet its own cell, so the same-cell rule was removed.
+     - ``reacquire`` (nine emitters, nine hand-offs); ``one_emitter`` and
+       ``workload`` unchanged
+   * - DR-22
+     - The processor sends a register read and then holds ``res_ready``
+       low. Symbol records fill the result FIFO, and if the read-back were
+       dropped like a symbol record the processor would wait for ever. The
+       same holds for the error event of a rejected spectrum load.
+     - high
+     - Already held: read-back records and the decoder's error events wait
+       for room and hold the command stream, and only symbol, stamp, hand-off
+       and sweep-done records are dropped. The rule is now stated in the
+       interface specification.
+     - ``backpressure`` (replies sent during the second stall)
+   * - DR-23
+     - A channel dumps burst A in batch b, is stopped or restarted at the
+       visit in batch b + 1, and starts burst B before b + 2. If A's loop
+       update were applied at b + 2, B would start with A's carrier and code
+       rate.
+     - high
+     - Already held in the RTL: a start writes all four state words and
+       suppresses the fold at its visit, a stop clears the enable flop so
+       nothing is written back, and the loop filter restarts its history on
+       the first dump after a start. The specification now states it.
+     - ``reuse`` (restarts at the visit after a dump, read back before the
+       first new dump)
+   * - DR-24
+     - An asynchronous core reset during a search clears the spectrum
+       memory's address and enable registers between clock edges and can
+       corrupt stored words. The processor restarts the search without a
+       reload and every later correlation is wrong, with no error.
+     - high
+     - A core reset makes every SRAM's contents undefined. A spectrum-valid
+       flag, cleared by the core reset and by the start of a 256-word load
+       and set by its last word, gates SEARCH_START, which is otherwise
+       rejected with event code 4. STATUS bit 1 reads the flag.
+     - ``reset_core`` (the flag read after power-up, after a core reset and
+       after short, whole and cut loads)
+   * - DR-25
+     - The list is full, and a candidate in the next bin beats an adjacent
+       entry. If the candidate took the weakest slot and cleared the
+       adjacent entry, the weakest unrelated entry would be lost and only
+       seven entries would remain.
+     - medium
+     - Already held: the insertion rule writes the candidate into the lowest adjacent
+       weaker entry and uses a free or weakest slot only when no adjacent
+       entry is removed.
+     - ``replace_adjacent`` (the weakest entry handed off later)

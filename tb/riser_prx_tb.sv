@@ -28,13 +28,14 @@ module riser_prx_tb;
   // is partly in the port register
   localparam int UNCOUNTED_FULL = 9;
   localparam real FILL_NS = 160000.0;
+  localparam real REPLY_FILL_NS = 100000.0;
   localparam real READ_VISIT_NS = 30000.0;
   localparam int UNUSED_CHANNEL = 12;
   localparam int STOP_OFFSET = 20;
   localparam logic [31:0] UNUSED_WRITE = 32'h0120_0020;
   localparam logic [31:0] BAD_COMMAND = 32'hff00_0000;
   localparam real READ_SETTLE_NS = 40000.0;
-  localparam real FULL_HOLD_NS = 200000.0;
+  localparam real FULL_HOLD_NS = 100000.0;
   localparam int READ_CHANNEL = 8;
   localparam int BUSY_LOAD_WORDS = 4;
   localparam int SHORT_LOAD_WORDS = 100;
@@ -81,6 +82,7 @@ module riser_prx_tb;
   // run settings
   string test_name;
   string case_name;
+  string case_list [$];
   real   core_period_ns;
   int    seed;
   real   stall_us;
@@ -95,7 +97,7 @@ module riser_prx_tb;
   function automatic void report_error(string text);
     error_count++;
     if (error_count == 1) first_error = text;
-    if (error_count <= 20) $display("error at %0.1f ns: %s", $realtime, text);
+    if (error_count <= 20) $display("error at %0.1f ns in case %s: %s", $realtime, case_name, text);
   endfunction
 
   task automatic end_run();
@@ -726,6 +728,9 @@ module riser_prx_tb;
     sample_total = int'(sample_memory[0]);
     sample_stop = sample_total;
     command_total = int'(command_memory[0]);
+    step_figure = 1'b0;
+    drain_cycles = DRAIN_CYCLES;
+    agc_total = 0;
     info_memory[1] = 32'h0;
     if (readable({directory, "info.hex"})) begin
       info_memory[0] = 32'h0;
@@ -764,6 +769,46 @@ module riser_prx_tb;
     repeat (2) @(posedge clk_fabric);
     checks_armed = 1'b1;
     wait_reset_event(1000);
+  endtask
+
+  // both resets asserted again, and everything the bench keeps for a case started over
+  task automatic restart();
+    checks_armed = 1'b0;
+    sampling = 1'b0;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    flush_requests++;
+    discard_requests++;
+    shadow_resets++;
+    wait (flushes_done == flush_requests && discards_done == discard_requests &&
+          shadow_resets_done == shadow_resets);
+
+    clear_expectations();
+    expect_words = 0;
+    expect_records = 0;
+    expect_pending = 0;
+    bench_pending = 0;
+    received_records = 0;
+    skipped_records = 0;
+    reported_drops = 0;
+    modelled_drops = 0;
+    longest_step = 0;
+    sweeps_seen = 0;
+    gain_checks = 0;
+    symbols_after_stall = 0;
+    error_drops = 16'h0;
+    sample_next = 0;
+    sample_stop = 0;
+    stray_cycle = -1;
+    tolerant = 1'b0;
+    stalling = 1'b0;
+    stall_over = 1'b0;
+    ready_percent = 100;
+    gap_percent = 0;
+    reply_order.delete();
+    reply_keep.delete();
+    replies_seen.delete();
+    kept_words.delete();
   endtask
 
   task automatic wait_reset_event(int limit);
@@ -1042,9 +1087,37 @@ module riser_prx_tb;
     report_missing(1'b0);
   endtask
 
+  task automatic read_status();
+    int cycles;
+    status_requests++;
+    queue_command({8'h02, 8'h18, 16'd1}, -1);
+    cycles = 0;
+    while (status_captures != status_requests) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > 4000) fail_now("no STATUS read-back");
+    end
+  endtask
+
+  task automatic check_spectrum_flag(bit loaded, string when);
+    read_status();
+    $display("STATUS %08h %s", status_word, when);
+    if (status_word[1] !== loaded || status_word[0] !== 1'b0)
+      report_error($sformatf("STATUS %08h %s, expected spectrum valid %0d and no search", status_word, when,
+                             loaded));
+  endtask
+
+  // the start is answered by event code 4, and STATUS then shows no search
+  task automatic rejected_start(string when);
+    queue_command({8'h04, 24'h0}, -1);
+    expect_single({4'h7, 4'h0, 4'h4, 4'h0, 16'h0});
+    wait_bench_records(4000, {"SEARCH_START ", when});
+    check_spectrum_flag(1'b0, {"after SEARCH_START ", when});
+  endtask
+
   // A stop decoded in the first step of a two-bin sweep ends the search when that step ends,
-  // so the sweep-done event says stopped and carries the one step. The spectrum is loaded
-  // with zeros first, because the memory keeps whatever it held before.
+  // so the sweep-done event says stopped and carries the one step. The spectrum must have
+  // been loaded whole before.
   task automatic stop_inside_step();
     longint start_index;
     longint step_index;
@@ -1052,8 +1125,6 @@ module riser_prx_tb;
     step_index = 256 * (start_index / 256 + 2);
     queue_command({8'h01, 8'h05, 16'd1}, -1);
     queue_command(32'h0047_0001, -1);
-    queue_command({8'h03, 8'h00, 16'd256}, -1);
-    for (int i = 0; i < 512; i++) queue_command(32'h0, -1);
     queue_command({8'h04, 24'h0}, start_index);
     queue_command({8'h05, 24'h0}, step_index + STOP_OFFSET);
     queue_command({8'h02, 8'h18, 16'd1}, step_index + 64);
@@ -1069,11 +1140,20 @@ module riser_prx_tb;
     load_case(case_name);
     set_watchdog(1.0e5);
     power_up();
+    check_spectrum_flag(1'b0, "after power-up");
+    queue_spectrum_load(256);
+    check_spectrum_flag(1'b1, "after a whole load");
+
+    // core reset in mid-traffic
     ready_percent = 60;
     start_case();
     wait_commands_done(200);
     wait_results_flowing(2);
     domain_reset(1'b1, 2.5, 300.0, 1'b0, 9, 1'b0);
+    check_spectrum_flag(1'b0, "after the core reset");
+    rejected_start("after the core reset");
+
+    // resets at several clk_fabric phases, registers written before each
     for (int i = 0; i < 5; i++) begin
       ready_percent = 25;
       stage[0] = 32'h5800_0010;
@@ -1089,9 +1169,23 @@ module riser_prx_tb;
       queue_command(32'h0210_0008, -1);
       wait_bench_records(4000, "the register read after the reset");
     end
+
+    // only a whole load sets the flag again
     ready_percent = 100;
+    queue_spectrum_load(SHORT_LOAD_WORDS);
+    check_spectrum_flag(1'b0, $sformatf("after a load of %0d words", SHORT_LOAD_WORDS));
+    rejected_start($sformatf("after a load of %0d words", SHORT_LOAD_WORDS));
+    queue_spectrum_load(256);
+    check_spectrum_flag(1'b1, "after a whole load");
     stop_inside_step();
     while (sample_next < QUIET_SAMPLES && sample_next < sample_stop) @(posedge clk_core);
+
+    // A whole load clears the flag when it is decoded, so one cut by a fabric reset leaves it
+    // clear. A read-back is left waiting at the port, so the reset also cuts a record.
+    queue_command({8'h02, 8'h00, 16'd1}, -1);
+    domain_reset(1'b0, 7.5, 60.0, 1'b0, 9, 1'b0, 1'b1);
+    check_spectrum_flag(1'b0, "after a whole load cut by a fabric reset");
+    rejected_start("after the cut load");
     report_missing(1'b0);
   endtask
 
@@ -1121,28 +1215,6 @@ module riser_prx_tb;
     account_drops("the fabric resets", 3 * UNCOUNTED_PER_RESET + UNCOUNTED_FULL);
   endtask
 
-  task automatic run_backpressure();
-    load_case(case_name);
-    set_watchdog(stall_us * 1000.0);
-    power_up();
-    ready_percent = 70;
-    gap_percent = 20;
-    tolerant = 1'b1;
-    start_case();
-    wait_commands_done(200);
-    wait_results_flowing(4);
-    stalling = 1'b1;
-    #(stall_us * 1000.0);
-    stalling = 1'b0;
-    stall_over = 1'b1;
-    check_status_drops();
-    cut_case();
-    final_drop_count();
-    account_drops($sformatf("the stall of %0.0f us", stall_us), 0);
-    if (symbols_after_stall == 0) report_error("no symbol record after the stall");
-    $display("%0d symbol records after the stall", symbols_after_stall);
-  endtask
-
   // replies queued while the result FIFO is full wait for room and hold the command stream
   function automatic void queue_reply(logic [31:0] command, logic [31:0] reply, bit keep);
     queue_command(command, -1);
@@ -1150,13 +1222,14 @@ module riser_prx_tb;
     reply_keep.push_back(keep);
   endfunction
 
-  task automatic run_full_fifo_reads();
+  task automatic run_backpressure();
     longint accepted_before;
     longint accepted_settled;
     int ready_high;
+    int symbols_before;
     logic [31:0] status;
     load_case(case_name);
-    set_watchdog(FILL_NS + READ_SETTLE_NS + FULL_HOLD_NS);
+    set_watchdog(stall_us * 1000.0 + REPLY_FILL_NS + READ_SETTLE_NS + FULL_HOLD_NS);
     power_up();
     ready_percent = 70;
     gap_percent = 20;
@@ -1165,16 +1238,24 @@ module riser_prx_tb;
     wait_commands_done(200);
     wait_results_flowing(4);
 
-    // a four-bin search runs through the stall and ends well after it
+    // first stall, drops only
+    stalling = 1'b1;
+    #(stall_us * 1000.0);
+    stalling = 1'b0;
+    stall_over = 1'b1;
+    check_status_drops();
+
+    // a three-bin search runs through the second stall and ends well after it
     queue_command({8'h01, 8'h05, 16'd1}, -1);
-    queue_command(32'h0047_0003, -1);
+    queue_command(32'h0047_0002, -1);
     queue_spectrum_load(256);
     queue_command({8'h04, 24'h0}, -1);
     expect_single({4'h7, 4'h0, 4'h1, 4'h0, 16'(STEP_CYCLES)});
     wait_commands_done(20);
 
+    // second stall, replies waiting for room
     stalling = 1'b1;
-    #(FILL_NS);
+    #(REPLY_FILL_NS);
     accepted_before = commands_accepted;
     queue_reply({8'h03, 8'h00, 16'(BUSY_LOAD_WORDS)}, {4'h7, 4'h0, 4'h2, 4'h0, 16'h0}, 1'b0);
     for (int i = 0; i < 2 * BUSY_LOAD_WORDS; i++) queue_command(next_random(command_state), -1);
@@ -1209,7 +1290,6 @@ module riser_prx_tb;
     if (command_words.size() == 0)
       report_error("every command word was taken while the result FIFO was full");
     stalling = 1'b0;
-    stall_over = 1'b1;
 
     wait_bench_records(40000, "the result FIFO was full");
     if (reply_order.size() > 0)
@@ -1220,8 +1300,8 @@ module riser_prx_tb;
     status = kept_words[1];
     $display("spectrum-busy event %08h, STATUS %08h, bad-command event %08h", replies_seen[0], status,
              replies_seen[4]);
-    if (status[0] !== 1'b1 || status[13:8] > 6'd3)
-      report_error($sformatf("STATUS %08h while the four-bin search runs", status));
+    if (status[0] !== 1'b1 || status[1] !== 1'b1 || status[13:8] > 6'd2)
+      report_error($sformatf("STATUS %08h while the three-bin search runs", status));
     if (status[31:16] > replies_seen[4][15:0])
       report_error($sformatf("STATUS drop count %0d, the next event carried %0d", status[31:16],
                              replies_seen[4][15:0]));
@@ -1230,98 +1310,53 @@ module riser_prx_tb;
     if (kept_words[3][31] !== 1'b1)
       report_error($sformatf("channel %0d read back %08h, not enabled", READ_CHANNEL, kept_words[3]));
 
+    // symbols made after the replies have left
+    symbols_before = symbols_after_stall;
     cut_case();
     final_drop_count();
-    account_drops("the full result FIFO", 0);
-    if (symbols_after_stall == 0) report_error("no symbol record after the stall");
-  endtask
-
-  task automatic read_status();
-    int cycles;
-    status_requests++;
-    queue_command({8'h02, 8'h18, 16'd1}, -1);
-    cycles = 0;
-    while (status_captures != status_requests) begin
-      @(posedge clk_fabric);
-      cycles++;
-      if (cycles > 4000) fail_now("no STATUS read-back");
-    end
-  endtask
-
-  task automatic check_spectrum_flag(bit loaded, string when);
-    read_status();
-    $display("STATUS %08h %s", status_word, when);
-    if (status_word[1] !== loaded || status_word[0] !== 1'b0)
-      report_error($sformatf("STATUS %08h %s, expected spectrum valid %0d and no search", status_word, when,
-                             loaded));
-  endtask
-
-  // the start is answered by event code 4, and STATUS then shows no search
-  task automatic rejected_start(string when);
-    queue_command({8'h04, 24'h0}, -1);
-    expect_single({4'h7, 4'h0, 4'h4, 4'h0, 16'h0});
-    wait_bench_records(4000, {"SEARCH_START ", when});
-    check_spectrum_flag(1'b0, {"after SEARCH_START ", when});
-  endtask
-
-  task automatic run_spectrum_reset();
-    load_case(case_name);
-    set_watchdog(1.0e5);
-    power_up();
-    check_spectrum_flag(1'b0, "after power-up");
-    queue_spectrum_load(256);
-    check_spectrum_flag(1'b1, "after a whole load");
-    ready_percent = 60;
-    start_case();
-    wait_commands_done(200);
-    wait_results_flowing(2);
-    domain_reset(1'b1, 2.5, 300.0, 1'b0, 9, 1'b0);
-
-    check_spectrum_flag(1'b0, "after the core reset");
-    rejected_start("after the core reset");
-    queue_spectrum_load(SHORT_LOAD_WORDS);
-    check_spectrum_flag(1'b0, $sformatf("after a load of %0d words", SHORT_LOAD_WORDS));
-    rejected_start($sformatf("after a load of %0d words", SHORT_LOAD_WORDS));
-    queue_spectrum_load(256);
-    check_spectrum_flag(1'b1, "after a whole load");
-    stop_inside_step();
-
-    // A whole load clears the flag when it is decoded, so one cut by a fabric reset leaves it
-    // clear. A read-back is left waiting at the port, so the reset also cuts a record.
-    queue_command({8'h02, 8'h00, 16'd1}, -1);
-    domain_reset(1'b0, 7.5, 60.0, 1'b0, 9, 1'b0, 1'b1);
-    check_spectrum_flag(1'b0, "after a whole load cut by a fabric reset");
-    rejected_start("after the cut load");
-    report_missing(1'b0);
+    account_drops("the two stalls", 0);
+    if (symbols_after_stall == symbols_before) report_error("no symbol record after the second stall");
+    $display("%0d symbol records after the second stall's replies", symbols_after_stall - symbols_before);
   endtask
 
   // settings
   task automatic setup();
+    string case_names;
     clear_expectations();
     shadow_resets++;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("case=%s", case_name)) begin
-      if (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "backpressure" ||
-          test_name == "full_fifo_reads" || test_name == "spectrum_reset")
-        case_name = "tracking";
-      else
-        case_name = test_name;
+
+    // cases of each run, in order, with a restart before every case after the first
+    if ($value$plusargs("case=%s", case_name)) begin
+      case_list.push_back(case_name);
+    end else begin
+      case (test_name)
+        "reset_core", "reset_fabric", "backpressure": case_list.push_back("tracking");
+        "one_emitter": begin
+          case_list.push_back("one_emitter");
+          case_list.push_back("bpsk_sides");
+        end
+        default: case_list.push_back(test_name);
+      endcase
     end
+    case_name = case_list[0];
+
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 200.0;
+    if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 100.0;
     if (!$value$plusargs("fabric_hold_us=%f", fabric_hold_us)) fabric_hold_us = 100.0;
     noise_state = 32'h9e37_79b9 ^ seed;
     command_state = 32'h7f4a_7c15 ^ (seed << 8);
     ready_state = 32'h94d0_49bb ^ (seed << 16);
     watchdog_ns = 1.0e9;
-    $display("run %s on case %s, clk_core %0.3f ns, seed %0d", test_name, case_name, core_period_ns, seed);
+    case_names = case_list[0];
+    for (int i = 1; i < case_list.size(); i++) case_names = {case_names, ", ", case_list[i]};
+    $display("run %s on case %s, clk_core %0.3f ns, seed %0d", test_name, case_names, core_period_ns, seed);
     clocks_on = 1'b1;
   endtask
 
-  task automatic report_figures();
-    $display("FIGURE cycles %0d", core_cycle);
+  task automatic report_case();
     if (step_figure && test_name == case_name) begin
       if (sweeps_seen == 0) report_error("no sweep-done event");
       $display("FIGURE doppler_step_cycles %0d", longest_step);
@@ -1330,22 +1365,26 @@ module riser_prx_tb;
       if (longest_step != STEP_CYCLES)
         report_error($sformatf("Doppler step of %0d cycles, specified %0d", longest_step, STEP_CYCLES));
     end
-    $display("%0d records received, %0d skipped, %0d reported dropped, %0d gain checks", received_records,
-             skipped_records, reported_drops, gain_checks);
+    $display("case %s: %0d records received, %0d skipped, %0d reported dropped, %0d gain checks", case_name,
+             received_records, skipped_records, reported_drops, gain_checks);
   endtask
 
   initial begin
     setup();
-    case (test_name)
-      "reset_core": run_reset_core();
-      "reset_fabric": run_reset_fabric();
-      "backpressure": run_backpressure();
-      "full_fifo_reads": run_full_fifo_reads();
-      "spectrum_reset": run_spectrum_reset();
-      default: run_case();
-    endcase
+    for (int i = 0; i < case_list.size() && error_count == 0; i++) begin
+      if (i > 0) restart();
+      case_name = case_list[i];
+      $display("case %s (%0d of %0d) starts at %0.1f ns", case_name, i + 1, case_list.size(), $realtime);
+      case (test_name)
+        "reset_core": run_reset_core();
+        "reset_fabric": run_reset_fabric();
+        "backpressure": run_backpressure();
+        default: run_case();
+      endcase
+      report_case();
+    end
 
-    report_figures();
+    $display("FIGURE cycles %0d", core_cycle);
     end_run();
   end
 
