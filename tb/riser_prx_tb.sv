@@ -1177,6 +1177,11 @@ module riser_prx_tb;
     rejected_start($sformatf("after a load of %0d words", SHORT_LOAD_WORDS));
     queue_spectrum_load(256);
     check_spectrum_flag(1'b1, "after a whole load");
+
+    // a data word that reads as a count of 256 is no load
+    queue_command({8'h01, 8'h20, 16'd1}, -1);
+    queue_command(32'h0000_0100, -1);
+    check_spectrum_flag(1'b1, "after an unused register written with 256");
     stop_inside_step();
     while (sample_next < QUIET_SAMPLES && sample_next < sample_stop) @(posedge clk_core);
 
