@@ -71,10 +71,15 @@ pin against that arrival. Both resets are asserted asynchronously and are
 released inside the block through two-flop synchronizers. ``test_mode`` must
 be 1 whenever ``scan_en`` is used, and 0 in functional operation.
 
+A core reset leaves the contents of every SRAM undefined. The processor must
+therefore load all 256 spectrum words after each core reset before it starts
+a search; until then SEARCH_START is answered with event code 4, and STATUS
+bit 1 reads 0 (see the interface specification).
+
 Scan
 ----
 
 Eight chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
 ``clk_core`` (708 or 707 flops) and chain 7 on ``clk_fabric`` (380 flops).
 No chain mixes clocks or inverts. The SRAMs are not in the chains, and their
-contents are undefined after a scan test.
+contents are undefined after a scan test, as after a core reset.

@@ -6,7 +6,7 @@ in the func mode, setup at the slow corner and hold at the fast corner, in
 ns. Figures up to the ``final`` stage come from the flow's own reports
 (``build/riser_prx/reports``), with the flow's extraction after routing.
 Sign-off figures come from ``signoff`` and name that run. ``signoff.csv``
-holds the figures of the third sign-off run, written by ``signoff run
+holds the figures of the last sign-off run, written by ``signoff run
 signoff/riser_prx.toml --record``. Overflow is the
 global router's, in tracks, after its repair passes. DRC is the detailed
 router's count.
@@ -124,3 +124,33 @@ router's count.
      - 0
      - 644,703
      - ``third_signoff.rst``
+   * - second review, peak list and spectrum flag
+     - ``a14c678``
+     - final, GDS (flow reports)
+     - +0.531
+     - 0
+     - +0.051
+     - 11 over the reduced capacity
+     - 0
+     - 
+     - ``second_review.rst``
+   * - served window (DR-17)
+     - ``6006646``
+     - final, GDS (flow reports)
+     - +0.531
+     - 0
+     - +0.092
+     - 14 over the reduced capacity
+     - 0
+     - 
+     - ``second_review.rst``
+   * - sign-off after the second review
+     - ``9ddeb2f``, ``1af975c``
+     - sign-off
+     - +0.633
+     - 0
+     - +0.089
+     - as above
+     - 0
+     - 644,397
+     - ``second_review.rst``

@@ -51,8 +51,9 @@ the whole sign-off on this layout (``make_signoff`` row).
      - 0, 0
      - 0, 0
 
-``runs/signoff.csv`` holds this run's figures, written by ``signoff run
-signoff/riser_prx.toml --record``.
+``runs/signoff.csv`` held this run's figures, written by ``signoff run
+signoff/riser_prx.toml --record``, until the sign-off after the second
+review (``second_review.rst``) wrote its own.
 
 ``make signoff`` on the same layout, started before the goals moved, ran the
 own checks (floorplan, clock, scan shift and X check all passed) and the whole

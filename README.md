@@ -12,12 +12,11 @@ processor's 50 MHz fabric clock domain.
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off runs on the frozen RTL
-passed every check but two: the mutant check's general draw (25 of 30 caught,
-26 needed), which stands in `signoff/pending`, and the two outline goals,
-which still held the earlier outline and pass since they were moved to the
-frozen one (`runs/third_signoff.rst`). The layout meets timing, DRC, LVS and
-IR drop at 140 MHz within the frozen outline.
+**Status: not signed off.** The last whole sign-off run (commit `1af975c`,
+`runs/second_review.rst`) passed every check but one: the mutant check's
+general draw catches 24 of 30 mutants against 26 needed, and stands in
+`signoff/pending` with the reason for each survivor. The layout meets
+timing, DRC, LVS and IR drop at 140 MHz within the frozen outline.
 
 ## Targets and results
 
@@ -27,25 +26,25 @@ the target.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.390 ns at 7.142 ns | sign-off, `third_signoff.rst` |
-| hold at the fast corner | slack >= 0 | +0.089 ns | sign-off, `third_signoff.rst` |
+| core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.633 ns at 7.142 ns | sign-off, `second_review.rst` |
+| hold at the fast corner | slack >= 0 | +0.089 ns | sign-off, `second_review.rst` |
 | fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes at all corners (shift setup +26.5 ns) | sign-off `slack` |
 | setup and hold uncertainty, OCV | 3% of each period, 50 ps, 5% | in the SDC, held by sign-off `sdc` | sign-off |
-| port budgets | 2.9, 3.2, 10, 10 ns | met, port skew 0.080 ns | sign-off `clocks`, `slack` |
-| clk_core skew, SRAM pins included | <= 0.6 ns | 0.384 ns (own check), 0.197 ns (sign-off) | `make check-clock`, sign-off |
-| clk_core insertion delay | <= 2.7 ns | 1.956 ns (own check), 1.811 ns (sign-off) | `make check-clock`, sign-off |
+| port budgets | 2.9, 3.2, 10, 10 ns | met, port skew 0.052 ns | sign-off `clocks`, `slack` |
+| clk_core skew, SRAM pins included | <= 0.6 ns | 0.371 ns (own check), 0.204 ns (sign-off) | `make check-clock`, sign-off |
+| clk_core insertion delay | <= 2.7 ns | 1.803 ns (own check), 1.647 ns (sign-off) | `make check-clock`, sign-off |
 | Doppler step | <= 3,000 cycles | 2,916 cycles | bench `workload` |
-| cells | about 31,000 | 28,675 logic cells synthesized, 36,811 placed | sign-off `size`, `placement` |
+| cells | about 31,000 | 28,609 logic cells synthesized, 36,738 placed | sign-off `size`, `placement` |
 | SRAMs | seven planned at two lanes | six (one lane, see `runs/trial_synthesis.rst`) | netlist |
-| outline | 1.4 : 1 at 53% utilization | 1,757.98 x 1,255.70 um, 52.99% | `make check-floorplan`, sign-off `goals` |
+| outline | 1.4 : 1 at 53% utilization | 1,757.98 x 1,255.70 um, frozen; 53.13% with the current netlist | `make check-floorplan`, sign-off `goals` |
 | keep-out, north-east | H/4 square, no cells, no Metal1 to Metal4 | 313.93 um square, clean | `make check-floorplan` |
 | pins | west and south only | as required | `make check-floorplan` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
-| static IR drop | <= 3% a rail | 0.033% (9.31 mW workload) | sign-off `ir`, `power` |
+| static IR drop | <= 3% a rail | 0.039% (9.40 mW workload) | sign-off `ir`, `power` |
 | DRC, LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
-| testbench, gate simulation | pass | pass (9 runs, 33 s; both netlists, four starts) | sign-off `bench`, `gatesim` |
-| coverage | 90% lines and branches | 98.5% lines, 95.6% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 | 83.3% (listed open), 90% | sign-off `mutants` |
+| testbench, gate simulation | pass | pass (12 runs, 49 s; both netlists, four starts) | sign-off `bench`, `gatesim` |
+| coverage | 90% lines and branches | 98.4% lines, 95.6% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 | 80% (listed open), 90% | sign-off `mutants` |
 | scan | eight chains, full scan | 7 x 707 to 708 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
 
 
@@ -68,12 +67,31 @@ failing test. The frozen outline, derived from the frozen netlist's area at
 The flow keeps this outline (`FROZEN_DIE_HEIGHT` in `flow/config.mk`), and
 the sign-off configuration holds the die width and height as goals.
 
+A second review of the plan changed the RTL after the freeze, inside the
+frozen outline (design review DR-21, DR-24 and DR-17;
+`runs/second_review.rst`). The peak list keeps acquiring once served cells
+fill it (commits `a14c678`, `b18301d`), a core reset makes the spectrum
+memory invalid until a whole reload (`a14c678`), and a busy channel serves
+cells within two correlation bins of its origin, so one BPSK emitter takes
+one channel (`6006646`). The netlist changed by under 0.2% of its area.
+
 ## Open items
 
-- Mutants: 25 of 30 caught in the general draw, against 26 needed (listed in
-  `signoff/pending` with the reason for each survivor).
-- DR-17 of the design review: one emitter with BPSK data can take two
-  channels through side cells two bins apart.
+- Mutants: 24 of 30 caught in the general draw, against 26 needed (listed in
+  `signoff/pending` with the reason for each survivor). Four of the six
+  survivors change no specified output as far as reasoning shows, but the
+  prover stopped undecided on them.
+- A busy channel's served window (two correlation bins, one code phase)
+  also keeps a second emitter with the same code phase within one chip
+  from being acquired until that channel stops. An emitter's one channel
+  can still start on a side cell, half a bin off, and relies on the
+  frequency loop to pull in.
+- Entries of bins that a running search no longer sweeps, after
+  `SEARCH.bins` is lowered, stay in the peak list until the next search
+  start.
+- The bench's twelve runs take 45 to 56 s together in sign-off's bench
+  check, over the 40 s that sign-off advises for gate simulation and
+  mutants.
 - The first global-route pass overflows the router's reduced capacity by a
   few tracks, depending on the placement seed, at the passage between
   `u_surface` and `u_spectrum`. Detailed routing is clean.
