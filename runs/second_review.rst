@@ -128,13 +128,14 @@ Sign-off
 The whole sign-off ran on a clean checkout of ``9ddeb2f`` after ``make
 final`` and the project's own checks (floorplan, clock, scan shift and X
 check, all passing), with ``--record``, on 10 jobs in 45 minutes, and again
-on ``1af975c``, which adds one bench check and the pending row (the layout
-is the same):
+on ``1af975c``, which adds one bench check and the pending row, in 48
+minutes. The layout and every figure but the control mutants came out the
+same. The second run:
 
 .. code-block:: text
 
    PASS  slack        39 of 39 items passed
-   PASS  drc          3 of 3 items passed, 2460 s
+   PASS  drc          3 of 3 items passed, 2605 s
    PASS  lvs          12 of 12 items passed
    OPEN  mutants      1 of 2 items passed
            fail all: 80 % (at least 85), 24 of 30 caught
@@ -145,7 +146,7 @@ is the same):
 
    * - figure
      - third sign-off (``4a00679``)
-     - this run (``9ddeb2f``)
+     - this run (``1af975c``)
    * - setup slack, func, slow
      - +0.390 ns
      - +0.633 ns
@@ -169,11 +170,13 @@ is the same):
      - 98.4%, 95.6%
    * - mutants, general and control draws
      - 25 of 30, 18 of 20
-     - 24 of 30, 18 of 20
+     - 24 of 30, 19 of 20 (18 at ``9ddeb2f``)
 
 The mutant draw moved with the RTL. Control mutant 100 (the spectrum flag
-cleared by any command word that reads as 256) survived this run and is
-caught by a ``reset_core`` check added in ``70f761e``, which fails on a
-scratch copy of the decoder with that change. The six survivors of the
+cleared by any command word that reads as 256) survived the first run and
+is caught in the second by a ``reset_core`` check added in ``70f761e``, which
+also fails on a scratch copy of the decoder with that change. The last
+control survivor, 110, loads the step's frequency register on every cycle
+of the load pass but one, with the same value each time. The six survivors of the
 general draw and their reasons are in ``signoff/pending``.
 ``runs/signoff.csv`` holds this run's figures.

@@ -44,7 +44,7 @@ the target.
 | DRC, LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
 | testbench, gate simulation | pass | pass (12 runs, 49 s; both netlists, four starts) | sign-off `bench`, `gatesim` |
 | coverage | 90% lines and branches | 98.4% lines, 95.6% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 | 80% (listed open), 90% | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 | 80% (listed open), 95% | sign-off `mutants` |
 | scan | eight chains, full scan | 7 x 707 to 708 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
 
 
