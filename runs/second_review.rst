@@ -176,7 +176,9 @@ The mutant draw moved with the RTL. Control mutant 100 (the spectrum flag
 cleared by any command word that reads as 256) survived the first run and
 is caught in the second by a ``reset_core`` check added in ``70f761e``, which
 also fails on a scratch copy of the decoder with that change. The last
-control survivor, 110, loads the step's frequency register on every cycle
-of the load pass but one, with the same value each time. The six survivors of the
+control survivor, 110, loads the step's frequency register at cycle 0 of
+the load pass, one accumulation early, and again on every cycle from 2 on.
+Every run still passed, so the NCO reads only the final value, and the
+change stays unobserved. The six survivors of the
 general draw and their reasons are in ``signoff/pending``.
 ``runs/signoff.csv`` holds this run's figures.
