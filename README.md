@@ -116,8 +116,8 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model check, sign-off's lock, design, bench and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check |
-| `make bench` | sign-off's bench check alone (about 30 s) |
+| `make ci` | the test command (about 12 minutes): reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check |
+| `make bench` | sign-off's bench check alone (about 1.5 min: twelve runs of about 50 s in all, after the build) |
 | `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/riser_prx/` and reruns only when its inputs' content changes |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks |
 | `make cases` | regenerates the bench cases from the reference model |
