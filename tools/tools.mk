@@ -108,12 +108,20 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
 
-# GDS from the final DEF, the kit's cells and the memories, in KLayout
+# GDS from the final DEF, the kit's cells and the memories, in KLayout, then the fill
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
+MERGED_GDS = $(FINAL_DIR)/$(DESIGN)_merged.gds
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
 GDS_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CELL_GDS MACRO_GDS LAYER_MAP DESIGN
-$(FINAL_GDS): $(call stage_odb,final) scripts/merge_gds.py FORCE
+$(MERGED_GDS): $(call stage_odb,final) scripts/merge_gds.py FORCE
 	$(call content_gate,$@,$(FINAL_DEF) scripts/merge_gds.py,$(GDS_SETTINGS),DEF=$(FINAL_DEF) GDS=$@ $(KLAYOUT) -zz -r scripts/merge_gds.py,$(BUILD_DIR)/logs/gds.log)
+
+# fill in KLayout's Python module, four worker processes
+PYTHON_EXE ?= python3
+FILL_THREADS ?= 4
+FILL_SETTINGS = DESIGN FILL_THREADS
+$(FINAL_GDS): $(MERGED_GDS) scripts/fill.py scripts/fill_rules.json FORCE
+	$(call content_gate,$@,$(MERGED_GDS) scripts/fill.py scripts/fill_rules.json,$(FILL_SETTINGS),$(PYTHON_EXE) scripts/fill.py input=$(MERGED_GDS) output=$@ topcell=$(DESIGN) threads=$(FILL_THREADS),$(BUILD_DIR)/logs/fill.log)
 
 # pictures of the placed and the routed layout
 PICTURES = $(BUILD_DIR)/pictures/placed.png $(BUILD_DIR)/pictures/routed.png
