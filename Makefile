@@ -79,3 +79,13 @@ check-clock-broken:
 	! $(MAKE) check-clock CLOCK_DEF=$(BUILD_DIR)/detail_place.def
 
 .PHONY: check-clock-broken
+
+# the kit's density rules on the filled GDS (about 30 minutes); TopMetal2 is the chip's
+density: $(FINAL_GDS)
+	python3 scripts/density_check.py $(FINAL_GDS) --topcell $(DESIGN) --run-dir $(BUILD_DIR)/density --threads 4
+
+# the merged GDS before the fill must fail them
+density-broken: $(MERGED_GDS)
+	! python3 scripts/density_check.py $(MERGED_GDS) --topcell $(DESIGN) --run-dir $(BUILD_DIR)/density_unfilled --threads 4
+
+.PHONY: density density-broken
