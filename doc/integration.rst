@@ -20,7 +20,9 @@ Views
      - note
    * - layout
      - ``riser_prx.gds``
-     - cells, SRAMs and fill merged, top cell ``riser_prx``
+     - cells, SRAMs, filler cells and density fill merged, top cell
+       ``riser_prx`` (``riser_prx_merged.gds`` is the same without the
+       density fill)
    * - abstract
      - ``riser_prx.lef``
      - pins, obstructions and the supply straps on TopMetal1
@@ -50,6 +52,12 @@ process and radiation monitor. The chip may route Metal5 and above over it.
 Pins lie on the west edge (``clk_core``, ``rst_core_n``, ``fe_sample_*``,
 ``fe_agc_gain``) and on the south edge (everything else). Nothing is on the
 north or east edges.
+
+The block is filled on Activ, Metal1 to Metal5 and TopMetal1 (see the
+specification, Fill), so the chip's fill must leave those layers inside the
+outline alone. TopMetal2 is empty, and the chip's fill and grid on it must
+bring its density to the kit's minimum of 25%. The Metal1 to Metal4 fill
+also stays out of the keep-out square.
 
 Supplies
 --------

@@ -751,3 +751,16 @@ pin. ``scan_en`` and ``test_mode`` get buffer trees. After the tree the SDC is
 read again, so the port budgets count from the built tree's mean arrival,
 and setup and hold are repaired at the slow and fast corners with 0.1 ns of
 hold margin at the SRAM inputs.
+
+Fill
+~~~~
+
+The GDS carries the block's own fill, so that the kit's density rules hold
+within the block: at least 35% of Activ and of each of Metal1 to Metal5 over
+the die, at least 25% of each metal in every 800 um window, and at least 25%
+of TopMetal1. Fill is drawn after the merge on the kit's filler datatypes, in
+200 um tiles, with the kit's spacing to every drawn shape. Activ fill stays
+out of the standard cells and the SRAMs, metal fill out of the SRAMs, and
+Activ and Metal1 to Metal4 fill out of the north-east keep-out. TopMetal2 is left to the
+chip, and its density rule is the chip's. Fill is not in the routed database,
+so the flow's and sign-off's extraction leave out its capacitance.

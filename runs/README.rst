@@ -154,3 +154,13 @@ router's count.
      - 0
      - 644,397
      - ``second_review.rst``
+   * - density fill
+     - ``661ebdf``
+     - GDS, density deck
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``fill_density.rst``

@@ -42,6 +42,7 @@ the target.
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
 | static IR drop | <= 3% a rail | 0.039% (9.40 mW workload) | sign-off `ir`, `power` |
 | DRC, LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
+| density (kit's deck, which sign-off leaves out) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um metal window >= 25% | met with the block's fill (Activ 35.55%, Metal1 to Metal5 36.95 to 44.63%, TopMetal1 37.28%); TopMetal2 left to the chip | `make density` |
 | testbench, gate simulation | pass | pass (12 runs, 49 s; both netlists, four starts) | sign-off `bench`, `gatesim` |
 | coverage | 90% lines and branches | 98.4% lines, 95.6% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 | 80% (listed open), 95% | sign-off `mutants` |
@@ -96,9 +97,11 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
   few tracks, depending on the placement seed, at the passage between
   `u_surface` and `u_spectrum`. Detailed routing is clean.
 - The hand-off views are written from the func constraints only.
+- The density fill is not in the routed database, so the extracted
+  parasitics and the timing sign-off leave out its capacitance. TopMetal2
+  carries no fill and its density rule is the chip's.
 - Not run: ATPG and a capture-mode scan simulation (only shift is simulated),
-  gate simulation of the scan-shift bench with delays, and a density check of
-  the GDS.
+  and gate simulation of the scan-shift bench with delays.
 
 ## Own checks
 
@@ -109,6 +112,7 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 | scan shift through every chain | `make scan-check` | a netlist with two scan inputs swapped (`make scan-check-broken`) |
 | four-state X check after reset | `make sim-xcheck` | an unknown driven on `cmd_valid` (`make sim-xcheck-broken`) |
 | equivalence of the placed netlist with the RTL | `make equiv` | a netlist with one gate changed (`make equiv-broken`) |
+| the kit's density rules, TopMetal2 excepted | `make density` | the merged GDS before the fill (`make density-broken`) |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
