@@ -134,6 +134,7 @@ def fill_tile(job):
     scratch.dbu = dbu
     holder = scratch.create_cell("holder")
     found = []
+    accepted = db.Region()
     for width, height in shapes:
         if free.is_empty():
             break
@@ -144,12 +145,29 @@ def fill_tile(job):
                            db.Vector(footprint.width() + space, 0),
                            db.Vector(0, footprint.height() + space),
                            None, left_over, db.Vector(space, space), None)
-        placed = 0
+        placed = []
         for instance in holder.each_inst():
             if instance.cell_index == tile.cell_index():
                 for array_member in instance.cell_inst.each_trans():
-                    found.append((width, height, array_member.disp.x, array_member.disp.y))
-                    placed += 1
+                    placed.append((width, height, array_member.disp.x, array_member.disp.y))
+
+        # Separate polygons of the free region get arrays of their own origin, and the
+        # left-over region can reach an earlier pass, so shapes can come closer than the
+        # fill space: every new shape of a pair that does is dropped.
+        if placed:
+            boxes = [db.Box(x, y, x + footprint.width(), y + footprint.height())
+                     for _, _, x, y in placed]
+            everything = accepted.dup()
+            for box in boxes:
+                everything.insert(box)
+            pairs = list(everything.space_check(space).each())
+            if pairs:
+                areas = [pair.bbox() for pair in pairs]
+                placed = [shape for shape, box in zip(placed, boxes)
+                          if not any(box.touches(area) for area in areas)]
+        for _, _, x, y in placed:
+            accepted.insert(db.Box(x, y, x + footprint.width(), y + footprint.height()))
+        found.extend(placed)
 
         # the left-over region comes back empty when nothing fits, so keep the old one then
         if placed:
