@@ -15,7 +15,8 @@ out of the standard cells and the SRAMs, metal and TopMetal1 fill out of the
 SRAMs, and Activ and Metal1 to Metal4 fill out of the north-east keep-out. TopMetal2 is the
 chip's and stays empty. The fill takes about 7 minutes on four processes.
 
-Global densities from the deck (``make density``, 7 minutes on 4 threads):
+Global densities from the deck (``make density`` on the fill of ``32b73e3``,
+7 minutes on 4 threads):
 
 .. list-table::
    :header-rows: 1
@@ -35,15 +36,15 @@ Global densities from the deck (``make density``, 7 minutes on 4 threads):
    * - Metal2
      - 35%
      - 13.79%
-     - 36.95%
+     - 36.93%
    * - Metal3
      - 35%
      - 17.67%
-     - 37.25%
+     - 37.24%
    * - Metal4
      - 35%
      - 14.89%
-     - 43.48%
+     - 43.47%
    * - Metal5
      - 35%
      - 23.43%
@@ -72,3 +73,29 @@ its limit, 0.55 points over it.
 The fill is not in the routed database, so the flow's and sign-off's
 extraction leave out its capacitance to the signal wires, which it keeps at
 least 0.5 um away. No timing run includes it.
+
+Sign-off with the fill
+----------------------
+
+A whole sign-off run on a clean checkout of ``661ebdf`` (the first fill)
+passed 26 checks, left mutants open as before, and failed the DRC on 42
+markers of three of its extra rules: M2Fil.b (20), M3Fil.b (11) and M4Fil.b
+(11), pairs of fill shapes 0.285 um apart against 0.42 um. The kit's fill tables run by
+hand had not included those rules. Within a tile, separate polygons of the
+free area get fill arrays with origins of their own, and two arrays could
+meet closer than the fill space. ``32b73e3`` drops every new shape of such a
+pair (142 of about 247,000 shapes), and a space check of every filler layer
+on the new GDS finds none. The DRC and LVS were then run again on the new
+GDS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2252 s
+           note: density was not checked
+   PASS  lvs          12 of 12 items passed, 674 s
+
+The DRC line is ``signoff run signoff/riser_prx.toml --only drc`` on the
+working tree's build of ``32b73e3`` (its layout made at 6 threads), the LVS
+line ``--only drc,lvs`` on a clean checkout of the same tree built at the
+flow's 8 threads, whose DRC had not ended when this record was written.
+The other checks of the ``661ebdf`` run do not read the GDS.

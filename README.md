@@ -15,8 +15,12 @@ processor's 50 MHz fabric clock domain.
 **Status: not signed off.** The last whole sign-off run (commit `1af975c`,
 `runs/second_review.rst`) passed every check but one: the mutant check's
 general draw catches 24 of 30 mutants against 26 needed, and stands in
-`signoff/pending` with the reason for each survivor. The layout meets
-timing, DRC, LVS and IR drop at 140 MHz within the frozen outline.
+`signoff/pending` with the reason for each survivor. The GDS has since
+gained density fill (`runs/fill_density.rst`); sign-off's DRC and LVS were
+run again on the filled GDS and passed, and the kit's density rules, which
+sign-off leaves out, hold but for TopMetal2, which is the chip's. The
+layout meets timing, DRC, LVS and IR drop at 140 MHz within the frozen
+outline.
 
 ## Targets and results
 
@@ -42,7 +46,7 @@ the target.
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
 | static IR drop | <= 3% a rail | 0.039% (9.40 mW workload) | sign-off `ir`, `power` |
 | DRC, LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
-| density (kit's deck, which sign-off leaves out) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um metal window >= 25% | met with the block's fill (Activ 35.55%, Metal1 to Metal5 36.95 to 44.63%, TopMetal1 37.28%); TopMetal2 left to the chip | `make density` |
+| density (kit's deck, which sign-off leaves out) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um metal window >= 25% | met with the block's fill (Activ 35.55%, Metal1 to Metal5 36.93 to 44.63%, TopMetal1 37.28%); TopMetal2 left to the chip | `make density` |
 | testbench, gate simulation | pass | pass (12 runs, 49 s; both netlists, four starts) | sign-off `bench`, `gatesim` |
 | coverage | 90% lines and branches | 98.4% lines, 95.6% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 | 80% (listed open), 95% | sign-off `mutants` |
