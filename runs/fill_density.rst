@@ -90,12 +90,12 @@ GDS:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 2252 s
-           note: density was not checked
    PASS  lvs          12 of 12 items passed, 674 s
+   PASS  drc          3 of 3 items passed, 2380 s
+           note: density was not checked
 
-The DRC line is ``signoff run signoff/riser_prx.toml --only drc`` on the
-working tree's build of ``32b73e3`` (its layout made at 6 threads), the LVS
-line ``--only drc,lvs`` on a clean checkout of the same tree built at the
-flow's 8 threads, whose DRC had not ended when this record was written.
+Both lines come from ``signoff run signoff/riser_prx.toml --only drc,lvs``
+on a clean checkout of the tree of ``32b73e3`` built at the flow's 8
+threads. The DRC alone on the working tree's build (6 threads) also passed,
+in 2,252 s.
 The other checks of the ``661ebdf`` run do not read the GDS.
