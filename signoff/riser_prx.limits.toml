@@ -70,3 +70,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_doppler_step_cycles"
 max = 3000
+
+# outline frozen with the RTL: 1,757.98 x 1,255.70 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2207400
+max = 2207600
