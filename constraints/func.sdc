@@ -77,11 +77,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # clock-domain crossings
 set sync_inputs [get_pins -hierarchical {*.stage_q[0]*/D}]
 
-# gray pointers and the reset handshake enter the core only at the first stage
-# of a sync_bit, bounded by one period of the receiving clock
+# gray pointers and the reset handshake enter the other domain only at the first
+# stage of a sync_bit. They are bounded by the core period in both directions,
+# because the core side can change a pointer again after 7.142 ns, and a longer
+# bound would let two of its bits be in flight at once.
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_fabric] -to $sync_inputs
-# the same crossings into the fabric side, bounded by one fabric period
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
 # the first synchronizer stage samples an unrelated clock, so hold has no meaning there
 set_false_path -hold -to $sync_inputs
 
@@ -99,11 +100,11 @@ set command_words [clocked_words clk_fabric]
 set result_words [clocked_words clk_core]
 
 # fifo words are read in the other domain only after the gray pointer that covers
-# them has passed the synchronizer, so one period of the receiving clock bounds them
+# them has passed the synchronizer, at least one receiving period after the
+# pointer reached its first stage. Bounding the words as tightly as the pointer
+# lets no word arrive later than the pointer that covers it.
 set_max_delay 7.142 -ignore_clock_latency -from $command_words -to [get_clocks clk_core]
-# command fifo words are stable while the core reads them, so hold is not checked
+set_max_delay 7.142 -ignore_clock_latency -from $result_words -to [get_clocks clk_fabric]
+# the words are stable while the other side reads them, so hold is not checked
 set_false_path -hold -from $command_words -to [get_clocks clk_core]
-# result fifo words cross to the fabric clock under the same pointer rule
-set_max_delay 20.0 -ignore_clock_latency -from $result_words -to [get_clocks clk_fabric]
-# result fifo words are stable while the fabric side reads them, so hold is not checked
 set_false_path -hold -from $result_words -to [get_clocks clk_fabric]
