@@ -149,3 +149,11 @@ picture: $(PICTURES)
 FORCE:
 
 .PHONY: synth place route final picture check-floorplan FORCE
+
+# the four tools the flow runs must be on PATH
+FLOW_TOOLS = $(GATESYN) $(LAYPNR) poppy eqcheck
+check-tools:
+	@missing=""; for tool in $(FLOW_TOOLS); do command -v $$tool >/dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "tools missing:$$missing"; exit 1; fi; echo "tools present: $(FLOW_TOOLS)"
+
+.PHONY: check-tools
