@@ -15,7 +15,7 @@ unknown contents about 0.6 us after reset.
    * - Verilator
      - 126 of 162 passed
      - 162 of 162
-   * - Poppy, nine runs
+   * - the project's simulator (tools/), nine runs
      - the lane's dump assertion fired at 3.571 ns in every run
      - 9 of 9
 
