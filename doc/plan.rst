@@ -618,7 +618,12 @@ Clocks and timing
 Hold uncertainty is 50 ps and on-chip variation 5% early and late. The
 clocks are asynchronous. Every crossing is a Gray-coded FIFO pointer or a
 level through ``sync_bit`` or ``reset_sync``, bounded by a maximum delay of
-one period of the receiving clock with the hold check removed. No other
+7.142 ns (the shorter period) in both directions with the hold check
+removed. The core side can change a pointer again one core period after the
+last change, so a longer bound would let two pointer bits be in flight at
+once. FIFO words carry the same bound, so no word arrives later than the
+pointer that covers it, and the reader uses a word at least one receiving
+period after that pointer reached its first synchronizer stage. No other
 exception is used. Port budgets count from the mean clock arrival at the
 port registers: samples in 2.9 ns, gain out 3.2 ns, command and result
 streams 10 ns each way.
