@@ -43,51 +43,184 @@ Views
 The SRAM figures in these views come from the kit's Liberty files, which give
 slow, typical and fast corners for every macro used.
 
-Outline and keep-out
+Outline, pins and keep-out
+--------------------------
+
+The die is 1,757.98 x 1,255.70 um (1.4 : 1). Signal pins lie on two edges
+only, on the layers below. Nothing is on the north or east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - Metal3
+     - ``clk_core``, ``rst_core_n``, ``fe_sample_valid``,
+       ``fe_sample_data[15:0]``, ``fe_agc_gain[5:0]``
+   * - south
+     - Metal2
+     - ``clk_fabric``, ``rst_fabric_n``, ``cmd_valid``, ``cmd_ready``,
+       ``cmd_data[31:0]``, ``res_valid``, ``res_ready``, ``res_data[31:0]``,
+       ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - whole block, north to south
+     - TopMetal1
+     - ``VDD``, ``VSS`` straps
+
+The north-east square of 313.93 um holds no cells and no shapes on Metal1 to
+Metal4, for the die's process and radiation monitor. The chip may place the
+monitor there, route it on Metal1 to Metal4 inside the square, and route
+Metal5 and above over it. The block itself may use Metal5 and TopMetal1
+over the square, for supply straps and fill.
+
+Supplies and IR drop
 --------------------
 
-The die is 1,757.98 x 1,255.70 um (1.4 : 1). The north-east square of
-313.93 um holds no cells and no shapes on Metal1 to Metal4, for the die's
-process and radiation monitor. The chip may route Metal5 and above over it.
-Pins lie on the west edge (``clk_core``, ``rst_core_n``, ``fe_sample_*``,
-``fe_agc_gain``) and on the south edge (everything else). Nothing is on the
-north or east edges.
+``VDD`` and ``VSS`` are reached on TopMetal1 straps (3.2 um wide, 75.6 um
+pitch) that run north to south over the whole block and are its supply
+pins. The chip's grid joins them from TopMetal2, which the block leaves
+free.
+
+The requirement of 3% static drop applies to each rail over the whole
+supply path, from the chip's supply pads to the cells. In a hierarchy the
+drops of the levels add, so the 3% is shared between them. The block takes
+0.5% (6 mV at 1.2 V) as its own budget, measured from its TopMetal1 pins,
+and leaves 2.5% (30 mV) to the chip's grid and package. The block's
+measured drop is given in the README with the run that made it (0.039% at
+9.40 mW, well inside its share).
+
+Fill and density
+----------------
 
 The block is filled on Activ, Metal1 to Metal5 and TopMetal1 (see the
-specification, Fill), so the chip's fill must leave those layers inside the
-outline alone. TopMetal2 is empty, and the chip's fill and grid on it must
-bring its density to the kit's minimum of 25%. The Metal1 to Metal4 fill
-also stays out of the keep-out square.
+specification, Fill), and the kit's density rules hold on those layers
+inside the outline, so the chip's fill must leave them alone there. The
+Metal1 to Metal4 fill stays out of the keep-out square. TopMetal2 is empty,
+and the chip's fill and grid on it must bring its density to the kit's
+minimum of 25%.
 
-Supplies
---------
+Clocks
+------
 
-``VDD`` and ``VSS`` are reached on TopMetal1 straps that run north to south
-over the whole block, which are its supply pins. The chip's grid joins them
-from TopMetal2, which the block leaves free. The block's static drop, fed at
-those straps, is given in the README. The 3% limit of the requirements
-belongs wholly to this level, so the chip's own grid drop adds to it.
+``clk_core`` (140 MHz, 7.142 ns) and ``clk_fabric`` (50 MHz, 20 ns) are
+asynchronous, and every crossing between them is inside the block. Both run
+at 25 MHz (40 ns) in scan shift. Each clock has its own tree from its pin.
+The insertion delay of ``clk_core`` at the slow corner is given in the
+README with its run (about 1.4 to 1.8 ns from the pin to the registers and
+SRAM clock pins). The port budgets below count from the mean arrival of each
+clock at its port registers, so the chip balances its clock to the block's
+pin against that mean arrival. The hand-off SDC holds that arrival as a
+number (see Views).
 
-Clocks and resets
------------------
+Port budgets
+------------
 
-``clk_core`` (140 MHz) and ``clk_fabric`` (50 MHz) are asynchronous. Both run
-at 25 MHz in scan shift. The insertion delay of ``clk_core`` is about 1.4 to
-1.8 ns at the slow corner, and the port budgets are counted from the mean
-arrival at the port registers, so the chip balances its clock to the block's
-pin against that arrival. Both resets are asserted asynchronously and are
-released inside the block through two-flop synchronizers. ``test_mode`` must
-be 1 whenever ``scan_en`` is used, and 0 in functional operation.
+A budget is the external delay that the block allows at its pin, measured
+from the mean clock arrival at the port registers. Minimum delays are 0 ns
+throughout.
 
-A core reset leaves the contents of every SRAM undefined. The processor must
-therefore load all 256 spectrum words after each core reset before it starts
-a search; until then SEARCH_START is answered with event code 4, and STATUS
-bit 1 reads 0 (see the interface specification).
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - scan_shift
+   * - ``fe_sample_valid``, ``fe_sample_data`` (in)
+     - ``clk_core``
+     - 2.9 ns
+     - 2.9 ns
+   * - ``fe_agc_gain`` (out)
+     - ``clk_core``
+     - 3.2 ns
+     - 3.2 ns
+   * - ``cmd_valid``, ``cmd_data``, ``res_ready`` (in)
+     - ``clk_fabric``
+     - 10 ns
+     - 10 ns
+   * - ``cmd_ready``, ``res_valid``, ``res_data`` (out)
+     - ``clk_fabric``
+     - 10 ns
+     - 10 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk_core``
+     - 1.8 ns
+     - 10 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_fabric``
+     - 5 ns
+     - 10 ns
+
+``rst_core_n`` and ``rst_fabric_n`` are asynchronous and have no budget
+against a clock edge.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released inside the block
+through two-flop synchronizers, so the chip needs no synchronizer of its
+own. Either reset can be asserted alone.
+
+A core reset clears every core register, stops every channel, clears the
+peak list and the timestamp, ends a search and leaves the contents of every
+SRAM undefined. The processor must load all 256 spectrum words after each
+core reset before it starts a search. Until then SEARCH_START is answered
+with event code 4 and STATUS bit 1 reads 0 (see the interface
+specification).
+
+A fabric reset clears the fabric side of both FIFOs and the port registers.
+The core keeps running: channels go on tracking and the peak list is kept,
+but records produced while the link is down are dropped and counted.
+
+While either reset is in effect ``cmd_ready`` and ``res_valid`` are low,
+both FIFOs are empty, and words in them are lost. When both domains are out
+of reset, the first result is a reset event that names the resets seen and
+the command words lost in the window.
 
 Scan
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
-``clk_core`` (708 or 707 flops) and chain 7 on ``clk_fabric`` (380 flops).
+``test_mode`` must be 1 whenever scan is used and 0 in functional
+operation. It bypasses the reset synchronizers, so the reset pins reach the
+flops directly. ``scan_en`` selects shift and opens every clock gate. Both
+are 0 in the func mode's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6
+     - ``clk_core``
+     - 708 or 707
+   * - 7
+     - ``clk_fabric``
+     - 380
+
 No chain mixes clocks or inverts. The SRAMs are not in the chains, and their
-contents are undefined after a scan test, as after a core reset.
+contents are undefined after a scan test, as after a core reset. The chains
+are stitched by location after placement, so the netlist of the views is
+the one to generate patterns from.
+
+SRAM test pins
+--------------
+
+The six SRAMs are the kit's macros with built-in self-test ports. Their
+BIST pins (``A_BIST_*`` and ``B_BIST_*``) are tied low inside the block, so
+the BIST path is unused, and ``A_DLY`` and ``B_DLY`` are tied high as the
+macros' datasheet asks. The block has no memory test port, so the SRAMs are
+tested only through the functional ports.
+
+Not in the views or not run
+---------------------------
+
+* No ATPG patterns exist, and no capture-mode scan simulation was run. Only
+  scan shift through every chain is simulated.
+* The timing views model the func mode only. The scan_shift mode is in its
+  SDC, not in a Liberty view.
+* The density fill is in the GDS but not in the routed database, so the
+  SPEF and the signed-off timing leave out its capacitance (see the
+  specification, Fill, for the measured effect).
+* TopMetal2 density and the chip's part of the supply drop are the chip's.
