@@ -7,6 +7,8 @@ include tools/scan.mk
 SIGNOFF_CONFIG = signoff/riser_prx.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CASES = workload peak_spread one_emitter tracking regs_errors agc reacquire reuse replace_adjacent bpsk_sides
 
 .DEFAULT_GOAL := help
@@ -21,7 +23,8 @@ help:
 	@echo "make early      sign-off's early check on the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
 	@echo "make ci         what CI runs"
-	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
+	@echo "make signoff    everything from a clean checkout to GDS, then sign-off (SIGNOFF_FLAGS=--record)"
+	@echo "make release    sign-off's release bars on the built layout"
 
 # reference model
 cases:
@@ -59,9 +62,13 @@ signoff:
 	$(MAKE) check-clock
 	$(MAKE) scan-check
 	$(MAKE) sim-xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: help cases model bench mutants coverage function-checks early ci signoff
+# the release bars on the final layout, after make signoff
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
+
+.PHONY: help cases model bench mutants coverage function-checks early ci signoff release
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
 CLOCK_DEF ?= $(BUILD_DIR)/final/riser_prx.def
