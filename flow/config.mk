@@ -103,3 +103,17 @@ VIEW_CORNERS = slow typ fast
 # capacitance by corner against the nominal extraction, the RC spread of about 11% each
 # way rounded up
 EXTRACTION_SPREAD = slow:1.12 typ:1.0 fast:0.88
+VIEW_MODES = func scan_shift
+SDC_MODE_func = $(SDC_FUNC)
+SDC_MODE_scan_shift = $(SDC_SHIFT)
+# The abstract covers every layer that the block draws or fills, and leaves the
+# keep-out square free on the layers of the monitor. TopMetal2 is the chip's.
+ABSTRACT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4
+SUPPLY_PIN_LAYER = TopMetal1
+CHIP_LAYERS = TopMetal2
+# model arcs compared with the block's own timing, port:arc
+VIEW_COMPARE_ARCS = fe_sample_data[0]:setup fe_sample_valid:hold cmd_data[0]:setup res_ready:hold \
+    fe_agc_gain[0]:output_max res_data[0]:output_min
+# the commit that the stand-alone constraints name as their run
+VIEW_RUN = $(shell git describe --always --dirty 2>/dev/null || echo unknown)

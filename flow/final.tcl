@@ -7,11 +7,10 @@ set final_dir $::env(BUILD_DIR)/final
 file mkdir $final_dir
 set base $final_dir/$::env(DESIGN)
 
-# database, DEF, netlist and abstract, written before any extraction
+# database, DEF and netlist, written before any extraction
 write_db $base.odb
 write_def $base.def
 write_verilog -remove_cells $::env(FILL_CELLS) $base.v
-write_abstract_lef -bloat_occupied_layers $base.lef
 save_stage
 
 # parasitics for each corner
