@@ -108,6 +108,24 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
 
+# abstract, with the keep-out's routing obstructions taken out
+FINAL_LEF = $(FINAL_DIR)/$(DESIGN).lef
+ABSTRACT_SETTINGS = DESIGN ABSTRACT_LAYERS KEEPOUT_LAYERS
+$(FINAL_LEF): $(call stage_odb,final) flow/abstract.tcl flow/common.tcl FORCE
+	$(call content_gate,$@,$(call stage_odb,final) flow/abstract.tcl flow/common.tcl,$(ABSTRACT_SETTINGS),STAGE=abstract STAGE_INPUT=$(call stage_odb,final) BUILD_DIR=$(BUILD_DIR) FINAL_DIR=$(FINAL_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/abstract.tcl,$(BUILD_DIR)/logs/abstract.log)
+
+# stand-alone constraints, one a mode, timed at every view corner in one session
+VIEW_SDC_SETTINGS = DESIGN VIEW_CORNERS CELL_LIB_SLOW CELL_LIB_TYP CELL_LIB_FAST MACRO_LIBS_SLOW \
+    MACRO_LIBS_TYP MACRO_LIBS_FAST RC_SETTINGS SDC_HELPER_DIR
+VIEW_SDC_INPUTS = $(call stage_odb,final) $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).spef) \
+    flow/handoff_sdc.tcl flow/common.tcl
+define view_sdc
+$(FINAL_DIR)/$(DESIGN)_$(1).sdc: $(call stage_odb,final) flow/handoff_sdc.tcl flow/common.tcl $(SDC_MODE_$(1)) FORCE
+	$$(call content_gate,$$@,$(VIEW_SDC_INPUTS) $(SDC_MODE_$(1)),$(VIEW_SDC_SETTINGS),STAGE=sdc_$(1) VIEW_MODE=$(1) VIEW_SDC=$(SDC_MODE_$(1)) VIEW_SDC_OUTPUT=$$@ VIEW_RUN=$$(VIEW_RUN) STAGE_INPUT=$(call stage_odb,final) BUILD_DIR=$(BUILD_DIR) FINAL_DIR=$(FINAL_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/handoff_sdc.tcl,$(BUILD_DIR)/logs/sdc_$(1).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/$(DESIGN)_$(mode).sdc)
+
 # GDS from the final DEF, the kit's cells and the memories, in KLayout, then the fill
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
 MERGED_GDS = $(FINAL_DIR)/$(DESIGN)_merged.gds
@@ -143,7 +161,7 @@ check-floorplan: $(call stage_odb,detail_place) scripts/check_floorplan.tcl
 synth: $(NETLIST)
 place: detail_place
 route: detail_route
-final: $(FINAL_GDS) $(VIEW_LIBS)
+final: $(FINAL_GDS) $(VIEW_LIBS) $(FINAL_LEF)
 picture: $(PICTURES)
 
 FORCE:
