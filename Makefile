@@ -20,6 +20,8 @@ help:
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
 	@echo "make early      sign-off's early check on the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
+	@echo "make views      the hand-off views in build/riser_prx/views, checked (views-check, views-check-broken)"
+	@echo "make views-compare     timing models against the block's own timing"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
 
@@ -89,3 +91,97 @@ density-broken: $(MERGED_GDS)
 	! python3 scripts/density_check.py $(MERGED_GDS) --topcell $(DESIGN) --run-dir $(BUILD_DIR)/density_unfilled --threads 4
 
 .PHONY: density density-broken
+
+# hand-off views, gathered from the final folder and checked
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_NETLIST = $(FINAL_DIR)/$(DESIGN).v
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_FILES = $(FINAL_GDS) $(FINAL_LEF) $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_OUTPUTS = $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_FILES) $(VIEW_NETLIST) $(VIEW_SPEFS)))
+
+# the frozen outline and its keep-out, as the specification gives them
+DIE_WIDTH = $(shell python3 -c 'print(round($(DIE_ASPECT) * $(FROZEN_DIE_HEIGHT), 2))')
+OUTLINE_OPTIONS = --die $(DIE_WIDTH) $(FROZEN_DIE_HEIGHT) --keepout-share $(KEEPOUT_SHARE) \
+    --keepout-layers $(KEEPOUT_LAYERS)
+ABSTRACT_CHECK_OPTIONS = --macro $(DESIGN) --interface doc/interface.rst $(OUTLINE_OPTIONS) \
+    --obstruction-layers $(ABSTRACT_LAYERS) --edge-layer west:$(PIN_LAYER_HORIZONTAL) \
+    --edge-layer south:$(PIN_LAYER_VERTICAL) --supply VDD:POWER:$(SUPPLY_PIN_LAYER) \
+    --supply VSS:GROUND:$(SUPPLY_PIN_LAYER)
+GDS_CHECK_OPTIONS = --topcell $(DESIGN) --layer-map $(LAYER_MAP) $(OUTLINE_OPTIONS) --empty-layers $(CHIP_LAYERS)
+sdc_check = env $(call settings_env,DESIGN CELL_LIB_SLOW MACRO_LIBS_SLOW) CHECK_SDC=$(1) \
+    CHECK_NETLIST=$(VIEW_DIR)/$(DESIGN).v sta -no_splash -threads $(THREADS) -exit scripts/check_sdc.tcl
+
+views: $(VIEW_FILES)
+	@mkdir -p $(VIEW_DIR)
+	cp $(VIEW_FILES) $(VIEW_NETLIST) $(VIEW_SPEFS) $(VIEW_DIR)/
+	$(MAKE) views-check
+
+views-check:
+	@for file in $(VIEW_OUTPUTS); do test -s $$file || { echo "VIEWS FAIL: $$file is missing or empty"; exit 1; }; done
+	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(ABSTRACT_CHECK_OPTIONS)
+	python3 scripts/check_gds.py $(VIEW_DIR)/$(DESIGN).gds $(GDS_CHECK_OPTIONS)
+	@mkdir -p $(BUILD_DIR)/logs
+	@for mode in $(VIEW_MODES); do \
+		$(call sdc_check,$(VIEW_DIR)/$(DESIGN)_$$mode.sdc) > $(BUILD_DIR)/logs/check_sdc_$$mode.log 2>&1; \
+		status=$$?; grep '^SDC' $(BUILD_DIR)/logs/check_sdc_$$mode.log || echo "SDC FAIL: no verdict"; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+.PHONY: views views-check
+
+# Each damaged copy must fail its check, and the report must name the fault.
+BROKEN_DIR = $(BUILD_DIR)/views_broken
+KEEPOUT_PROBE = $(shell python3 -c 'w, h = $(DIE_WIDTH), $(FROZEN_DIE_HEIGHT); print(w - 20, h - 20, w - 10, h - 10)')
+define expect_failure
+	@report=$$($(1) 2>&1); status=$$?; echo "$$report" | grep -m3 FAIL; \
+	if [ $$status -eq 0 ] || ! echo "$$report" | grep -qF -- '$(2)'; then echo "NOT CAUGHT: $(2)"; exit 1; fi
+endef
+
+views-check-broken:
+	@mkdir -p $(BROKEN_DIR)
+	@for file in $(DESIGN).lef $(DESIGN).gds $(DESIGN)_func.sdc; do \
+		test -s $(VIEW_DIR)/$$file || { echo "VIEWS FAIL: no $(VIEW_DIR)/$$file to damage, run make views"; exit 1; }; done
+	sed 's/^  SIZE .*/  SIZE $(DIE_WIDTH) BY 1300 ;/' $(VIEW_DIR)/$(DESIGN).lef > $(BROKEN_DIR)/size.lef
+	$(call expect_failure,python3 scripts/check_abstract.py $(BROKEN_DIR)/size.lef $(ABSTRACT_CHECK_OPTIONS),size $(DIE_WIDTH) x 1300.0)
+	sed '/^  OBS/a\    LAYER Metal2 ;\n     RECT  $(KEEPOUT_PROBE) ;' $(VIEW_DIR)/$(DESIGN).lef > $(BROKEN_DIR)/keepout.lef
+	$(call expect_failure,python3 scripts/check_abstract.py $(BROKEN_DIR)/keepout.lef $(ABSTRACT_CHECK_OPTIONS),on Metal2 enters the keep-out)
+	sed '/^  PIN VDD/,/^  END VDD/s/LAYER $(SUPPLY_PIN_LAYER) ;/LAYER Metal5 ;/' $(VIEW_DIR)/$(DESIGN).lef > $(BROKEN_DIR)/supply.lef
+	$(call expect_failure,python3 scripts/check_abstract.py $(BROKEN_DIR)/supply.lef $(ABSTRACT_CHECK_OPTIONS),VDD has no shape on $(SUPPLY_PIN_LAYER))
+	sed '/^  PIN fe_agc_gain\[0\]/,/^  END fe_agc_gain\[0\]/s/RECT .*/RECT  1700 300 $(DIE_WIDTH) 300.2 ;/' \
+		$(VIEW_DIR)/$(DESIGN).lef > $(BROKEN_DIR)/side.lef
+	$(call expect_failure,python3 scripts/check_abstract.py $(BROKEN_DIR)/side.lef $(ABSTRACT_CHECK_OPTIONS),fe_agc_gain[0] on east edge)
+	sed '/^  PIN clk_fabric/,/^  END clk_fabric/s/^      LAYER $(PIN_LAYER_VERTICAL) ;/      LAYER Metal4 ;/' \
+		$(VIEW_DIR)/$(DESIGN).lef > $(BROKEN_DIR)/layer.lef
+	$(call expect_failure,python3 scripts/check_abstract.py $(BROKEN_DIR)/layer.lef $(ABSTRACT_CHECK_OPTIONS),clk_fabric on Metal4)
+	python3 scripts/damage_gds.py $(VIEW_DIR)/$(DESIGN).gds $(BROKEN_DIR)/chip_layer.gds --layer 134/0 --box 100 100 110 110
+	$(call expect_failure,python3 scripts/check_gds.py $(BROKEN_DIR)/chip_layer.gds $(GDS_CHECK_OPTIONS),on TopMetal2)
+	python3 scripts/damage_gds.py $(VIEW_DIR)/$(DESIGN).gds $(BROKEN_DIR)/keepout.gds --layer 30/0 --box $(KEEPOUT_PROBE)
+	$(call expect_failure,python3 scripts/check_gds.py $(BROKEN_DIR)/keepout.gds $(GDS_CHECK_OPTIONS),on Metal3 in the keep-out)
+	sed '1a source $(SDC_HELPER_DIR)/sdc.tcl' $(VIEW_DIR)/$(DESIGN)_func.sdc > $(BROKEN_DIR)/source.sdc
+	$(call expect_failure,$(call sdc_check,$(BROKEN_DIR)/source.sdc),sources a file)
+	sed 's/-reference_pin \[get_pins {\([^}]*\)}\]/-reference_pin [get_pins {\1_gone}]/' \
+		$(VIEW_DIR)/$(DESIGN)_func.sdc > $(BROKEN_DIR)/reference.sdc
+	$(call expect_failure,$(call sdc_check,$(BROKEN_DIR)/reference.sdc),CLK_gone)
+	@echo "VIEWS BROKEN CAUGHT: 5 abstracts, 2 layouts, 2 constraint files"
+
+.PHONY: views-check-broken
+
+# timing models against the block's own timing at each corner, from the constraints
+# that the models were written with
+OUTPUT_LOAD = $(shell sed -n 's/^set_load \([0-9.]*\) .*/\1/p' $(SDC_FUNC))
+COMPARE_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_TYP CELL_LIB_FAST MACRO_LIBS_SLOW \
+    MACRO_LIBS_TYP MACRO_LIBS_FAST RC_SETTINGS
+views-compare: $(VIEW_LIBS)
+	@mkdir -p $(VIEW_DIR) $(BUILD_DIR)/logs
+	@for corner in $(VIEW_CORNERS); do \
+		env $(call settings_env,$(COMPARE_SETTINGS)) VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) \
+			VIEW_SPEF=$(FINAL_DIR)/$(DESIGN)_$$corner.spef VIEW_SDC=$(BUILD_DIR)/views_$$corner.sdc \
+			VIEW_ARCS='$(VIEW_COMPARE_ARCS)' ARCS_OUTPUT=$(VIEW_DIR)/arcs_$$corner.txt \
+			openroad -no_splash -threads $(THREADS) -exit scripts/view_arcs.tcl \
+			> $(BUILD_DIR)/logs/view_arcs_$$corner.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/view_arcs_$$corner.log; exit 1; }; \
+		echo "$$corner corner, output load $(OUTPUT_LOAD) pF"; \
+		python3 scripts/compare_arcs.py $(FINAL_DIR)/$(DESIGN)_$$corner.lib $(VIEW_DIR)/arcs_$$corner.txt \
+			--load $(OUTPUT_LOAD) || exit 1; \
+	done
+
+.PHONY: views-compare

@@ -1,0 +1,66 @@
+set suffix [string toupper $::env(VIEW_CORNER)]
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_liberty $::env(CELL_LIB_$suffix)
+foreach lib $::env(MACRO_LIBS_$suffix) {
+    read_liberty $lib
+}
+read_def $::env(VIEW_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+source $::env(RC_SETTINGS)
+read_spef $::env(VIEW_SPEF)
+
+proc nanoseconds {seconds} {
+    return [expr {$seconds * 1e9}]
+}
+
+# delay from the port to the endpoint, less the input delay at the port
+proc data_delay {path_end} {
+    set points [get_property $path_end points]
+    set start [get_property [lindex $points 0] arrival]
+    set end [get_property [lindex $points end] arrival]
+    return [expr {$end - $start}]
+}
+
+# arcs as the timing model counts them, from the clock port's edge and without the
+# port delays of the constraints
+set output [open $::env(ARCS_OUTPUT) w]
+foreach arc $::env(VIEW_ARCS) {
+    lassign [split $arc :] port kind
+    switch $kind {
+        setup - hold {
+            set side [expr {$kind eq "setup" ? "max" : "min"}]
+            set path_end [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
+        }
+        output_max - output_min {
+            set side [expr {$kind eq "output_max" ? "max" : "min"}]
+            set path_end [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
+        }
+        default {
+            error "view_arcs: unknown arc kind $kind"
+        }
+    }
+    if {$path_end eq ""} {
+        error "view_arcs: no $kind path at $port"
+    }
+    set clock [get_name [$path_end target_clk]]
+    set latency [nanoseconds [$path_end target_clk_delay]]
+    set margin [nanoseconds [$path_end margin]]
+    switch $kind {
+        setup {
+            set value [expr {[data_delay $path_end] + $margin - $latency}]
+        }
+        hold {
+            set value [expr {$latency + $margin - [data_delay $path_end]}]
+        }
+        default {
+            set value [nanoseconds [$path_end data_arrival_time]]
+        }
+    }
+    puts $output [format "%s %s %s %.4f" $port $kind $clock $value]
+}
+close $output
