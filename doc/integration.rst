@@ -9,46 +9,83 @@ interface specification (Riser-PRX interface).
 Views
 -----
 
-``make final`` builds every view from a clean checkout into
-``build/riser_prx/final/``.
+``make views`` builds the hand-off views from a clean checkout, gathers them
+in ``build/riser_prx/views/`` and checks them there (``make views-check``).
+The views are generated files and are never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - note
+     - file in ``build/riser_prx/views/``
+     - step that writes it
+     - contents
    * - layout
      - ``riser_prx.gds``
-     - cells, SRAMs, filler cells and density fill merged, top cell
-       ``riser_prx`` (``riser_prx_merged.gds`` is the same without the
-       density fill)
+     - GDS merge and fill (``make final``)
+     - cells, SRAMs, filler cells and density fill under the top cell
+       ``riser_prx``. TopMetal2 is empty, and Metal1 to Metal4 are empty
+       inside the keep-out.
    * - abstract
      - ``riser_prx.lef``
-     - pins, obstructions and the supply straps on TopMetal1
+     - abstract (``make final``)
+     - the outline, the signal pins on Metal3 (west) and Metal2 (south),
+       ``VDD`` and ``VSS`` on the TopMetal1 straps, and obstructions over the
+       whole outline on Metal5 and TopMetal1 and over all but the keep-out
+       on Metal1 to Metal4
    * - timing
      - ``riser_prx_slow.lib``, ``riser_prx_typ.lib``, ``riser_prx_fast.lib``
-     - written one corner a session, from the func constraints without a
-       driving cell, so that the top adds its own
+     - timing views (``make final``)
+     - setup and hold arcs at every input and clock-to-output arcs at every
+       output, against ``clk_core`` or ``clk_fabric``. Each is written in a
+       session of its own corner from the func constraints without the
+       driving cell, so that the chip adds its own.
    * - netlist
      - ``riser_prx.v``
-     - scan inserted, with the eight chains stitched
+     - final (``make final``)
+     - scan inserted, with the eight chains stitched, without filler cells
    * - parasitics
      - ``riser_prx_slow.spef``, ``riser_prx_typ.spef``, ``riser_prx_fast.spef``
-     - the flow's extraction, for flat timing at the top
+     - final (``make final``)
+     - the flow's extraction, with capacitance scaled by 1.12, 1.0 and 0.88
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/scan_shift.sdc``
-     - one file for each mode
+     - ``riser_prx_func.sdc``, ``riser_prx_scan_shift.sdc``
+     - stand-alone constraints (``make views``)
+     - one file a mode, which sources no other file. The port budgets count
+       from the clock pin of a named register, the one nearest the mean
+       arrival of its clock at every corner on this layout. The first line
+       names the commit of the layout, and a comment gives the mean arrivals.
 
 The SRAM figures in these views come from the kit's Liberty files, which give
 slow, typical and fast corners for every macro used.
+
+The check reads each view as the chip would. The abstract must have the
+frozen size, every port of the interface specification on its edge and layer
+with its direction, ``VDD`` and ``VSS`` on TopMetal1, an obstruction on each
+of Metal1 to Metal5 and TopMetal1, and nothing on Metal1 to Metal4 inside the
+keep-out. The GDS must have one top cell ``riser_prx`` within the outline,
+nothing on TopMetal2, and nothing on Metal1 to Metal4 inside the keep-out.
+Each constraint file must source nothing and read in OpenSTA against the
+netlist with no warning or error. ``make views-check-broken`` damages copies
+of the three views, one fault each (size, keep-out obstruction, supply layer,
+pin edge and pin layer in the abstract; a TopMetal2 shape and a keep-out
+shape in the GDS; a sourced file and a missing reference register in the
+constraints), and passes only when each check fails on its own fault.
+
+The timing models' setup and hold arcs include the block's 5% on-chip
+variation. Their clock-to-output arcs do not, because the chip's own cell
+derate applies to them. ``make views-compare`` prints a few arcs of each
+model beside the block's own timing at the same corner (run record Hand-off
+views).
 
 Outline and keep-out
 --------------------
 
 The die is 1,757.98 x 1,255.70 um (1.4 : 1). The north-east square of
 313.93 um holds no cells and no shapes on Metal1 to Metal4, for the die's
-process and radiation monitor. The chip may route Metal5 and above over it.
+process and radiation monitor. The block's Metal5 and TopMetal1 straps and
+fill run over the square as over the rest of the outline, so only TopMetal2
+is free to the chip there.
 Pins lie on the west edge (``clk_core``, ``rst_core_n``, ``fe_sample_*``,
 ``fe_agc_gain``) and on the south edge (everything else). Nothing is on the
 north or east edges.
@@ -75,7 +112,8 @@ Clocks and resets
 at 25 MHz in scan shift. The insertion delay of ``clk_core`` is about 1.4 to
 1.8 ns at the slow corner, and the port budgets are counted from the mean
 arrival at the port registers, so the chip balances its clock to the block's
-pin against that arrival. Both resets are asserted asynchronously and are
+pin against that arrival. The stand-alone constraints name the register that
+stands for it (see Views). Both resets are asserted asynchronously and are
 released inside the block through two-flop synchronizers. ``test_mode`` must
 be 1 whenever ``scan_en`` is used, and 0 in functional operation.
 

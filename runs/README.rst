@@ -164,3 +164,13 @@ router's count.
      - 
      - 
      - ``fill_density.rst``
+   * - hand-off views
+     - ``f21de61``
+     - views, clean checkout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views.rst``

@@ -1,0 +1,203 @@
+Hand-off views
+==============
+
+``make views`` was run on a clean checkout of ``f21de61`` at 4 threads. It
+rebuilt the layout from synthesis to the filled GDS, wrote the views and
+passed all four checks in 5 min 50 s:
+
+.. code-block:: text
+
+   ABSTRACT PASS: riser_prx 1757.98 x 1255.7 um, 113 signal pins on their edges, 2 supply pins, keep-out 313.93 um free on Metal1 Metal2 Metal3 Metal4
+   GDS PASS: top cell riser_prx within 1757.98 x 1255.7 um, nothing on TopMetal2, keep-out free on Metal1 Metal2 Metal3 Metal4
+   SDC PASS: build/riser_prx/views/riser_prx_func.sdc reads alone against build/riser_prx/views/riser_prx.v, 2 clocks
+   SDC PASS: build/riser_prx/views/riser_prx_scan_shift.sdc reads alone against build/riser_prx/views/riser_prx.v, 2 clocks
+
+Abstract
+--------
+
+The final step used to write the abstract with every occupied layer covered
+over the whole outline. That closed the north-east keep-out on Metal1 to
+Metal4, where the chip places its monitor. The new abstract check, run on that
+LEF (``d273b14``), failed:
+
+.. code-block:: text
+
+   ABSTRACT FAIL: obstruction (0.0, 0.0, 1757.98, 1255.7) on Metal1 enters the keep-out
+   ABSTRACT FAIL: obstruction (0.0, 0.0, 1757.98, 1255.7) on Metal2 enters the keep-out
+   ABSTRACT FAIL: obstruction (0.0, 0.0, 1757.98, 1255.7) on Metal3 enters the keep-out
+   ABSTRACT FAIL: obstruction (0.0, 0.0, 1757.98, 1255.7) on Metal4 enters the keep-out
+
+An abstract that merges the drawn shapes instead also entered the square,
+with 5, 30, 22 and 13 rectangles on Metal1 to Metal4. The floorplan's routing
+obstructions over the keep-out are written out as shapes, and the square is
+empty in the layout. That abstract also left gaps between wires, where the GDS
+carries density fill. The abstract step now takes those obstructions out and
+covers Metal5 and TopMetal1 over the outline, and Metal1 to Metal4 over all
+but the square (``a05f988``). Metal5 and TopMetal1 are closed over the square
+too, because the GDS has 4,305 Metal5 and 843 TopMetal1 shapes there (straps
+and fill).
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - Metal1 to Metal4 over the keep-out
+     - Metal5, TopMetal1
+     - pins
+   * - occupied layers covered (``d273b14``)
+     - closed on all four
+     - closed
+     - 113 signal, ``VDD`` and ``VSS`` on TopMetal1
+   * - abstract step (``f21de61``)
+     - free on all four
+     - closed
+     - the same
+
+Stand-alone constraints
+-----------------------
+
+Both modes' constraints source the sign-off helper, which picks for each
+clock the register whose clock arrival is nearest the mean at every corner.
+The constraint step times each mode on the routed layout with its parasitics
+at the slow, typical and fast corners in one session, and writes the chosen
+registers in by name. On ``f21de61`` both modes got the same two registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+     - mean arrival, slow, typ, fast (ns)
+   * - ``clk_core``
+     - ``u_acq.u_power.value[12]$_DFF_PP0_``
+     - 1.638, 1.017, 0.663
+   * - ``clk_fabric``
+     - ``u_host.u_cmd_fifo.g_word[1].word_q[5]$_DFF_P_``
+     - 0.829, 0.517, 0.339
+
+The means are those of the layout tool. OpenSTA, with the helper and the
+constraints of the timing models, gives lower means for ``clk_core`` on the
+same layout (1.568 ns slow, 0.638 ns fast), and there the ``clk_core``
+register lies within 1 ps of the mean at both corners.
+
+The block was timed in OpenSTA on the final DEF with its slow and fast
+parasitics, once with ``constraints/func.sdc`` and once with the stand-alone
+file (by hand, on the build of ``f21de61``'s tree). Worst setup and hold were
+equal. The port paths moved by up to 56 ps, because the original file chooses
+its register when it is read, before the parasitics, and so took
+``u_acq.bank_b_a_capture[10]$_DFF_PP0_``, which arrives 54 ps after the slow
+mean once the parasitics are in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ns)
+     - slow, original
+     - slow, stand-alone
+     - fast, original
+     - fast, stand-alone
+   * - worst setup / hold
+     - 0.569 / 0.184
+     - 0.569 / 0.184
+     - 3.032 / 0.056
+     - 3.029 / 0.056
+   * - ``fe_sample_*`` in, setup
+     - 2.886
+     - 2.942
+     - 3.598
+     - 3.601
+   * - ``fe_agc_gain`` out, setup
+     - 1.788
+     - 1.732
+     - 3.032
+     - 3.029
+   * - ``res_*`` out, hold
+     - 0.533
+     - 0.541
+     - 0.177
+     - 0.183
+
+Timing models against the block
+-------------------------------
+
+``make views-compare`` times six ports of the final DEF in OpenSTA, with the
+corner's parasitics and the constraints that the model was written from
+(func without the driving cell). It gives each arc as the model counts it,
+from the clock port's edge with the port delays removed. The model's tables
+are read at zero slew and the constraints' 0.02 pF load. Figures in ns, from
+``f21de61``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - slow model / block
+     - typ model / block
+     - fast model / block
+   * - ``fe_sample_data[0]``
+     - setup to ``clk_core``
+     - -0.933 / -0.934
+     - -0.570 / -0.570
+     - -0.372 / -0.372
+   * - ``fe_sample_valid``
+     - hold to ``clk_core``
+     - 1.132 / 1.132
+     - 0.692 / 0.692
+     - 0.451 / 0.451
+   * - ``cmd_data[0]``
+     - setup to ``clk_fabric``
+     - -0.156 / -0.157
+     - -0.093 / -0.093
+     - -0.068 / -0.068
+   * - ``res_ready``
+     - hold to ``clk_fabric``
+     - 0.258 / 0.258
+     - 0.152 / 0.152
+     - 0.104 / 0.104
+   * - ``fe_agc_gain[0]``
+     - clock to output, late
+     - 3.164 / 3.330
+     - 1.914 / 2.014
+     - 1.206 / 1.269
+   * - ``res_data[0]``
+     - clock to output, early
+     - 1.507 / 1.438
+     - 0.921 / 0.878
+     - 0.597 / 0.570
+
+Setup and hold agree within 1 ps. Clock to output differs by the 5% derate
+on cells and nets. With the derates set to 1.0 in the block's session, the
+slow arcs read 3.172 and 1.514 ns, within 8 ps of the model. The model
+therefore leaves the derate out of its delay arcs and keeps it in its
+constraint arcs. A chip that sets the same 5% cell derate puts it back (3.164
+x 1.05 = 3.322 ns against 3.330).
+
+Checks seen to fail
+-------------------
+
+``make views-check-broken`` damages copies of the views and passes only when
+each check fails and names its fault. On ``f21de61`` it caught all nine:
+
+.. code-block:: text
+
+   ABSTRACT FAIL: size 1757.98 x 1300.0 um, the outline is 1757.98 x 1255.7 um
+   ABSTRACT FAIL: obstruction (1737.98, 1235.7, 1747.98, 1245.7) on Metal2 enters the keep-out
+   ABSTRACT FAIL: supply pin VDD has no shape on TopMetal1
+   ABSTRACT FAIL: pin fe_agc_gain[0] on east edge, the interface has west
+   ABSTRACT FAIL: pin clk_fabric on Metal4, the south edge takes Metal2
+   GDS FAIL: 1 shapes on TopMetal2, such as (100,100;110,110)
+   GDS FAIL: 1 shapes on Metal3 in the keep-out, within (1737.98,1235.7;1747.98,1245.7)
+   SDC FAIL: build/riser_prx/views_broken/source.sdc: line 2 sources a file: source /opt/signoff/sdc.tcl
+   SDC FAIL: build/riser_prx/views_broken/reference.sdc: Warning 363: reference.sdc line 30, pin 'u_acq.u_power.value[12]$_DFF_PP0_/CLK_gone' not found.
+
+Not run
+-------
+
+No chip-level session has read the views: the abstract has not been placed or
+routed against, and the models have not been timed in a top against flat
+timing. Only the six arcs above were compared. The stand-alone constraints
+were read against the netlist, not against the models. The GDS merge and fill are
+unchanged since the fill record, and DRC and LVS were not run again on this
+build. Sign-off was not
+run on this commit.

@@ -100,7 +100,8 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 - The first global-route pass overflows the router's reduced capacity by a
   few tracks, depending on the placement seed, at the passage between
   `u_surface` and `u_spectrum`. Detailed routing is clean.
-- The hand-off views are written from the func constraints only.
+- The timing models are written from the func constraints only. The
+  stand-alone constraints cover both modes.
 - The density fill is not in the routed database, so the extracted
   parasitics and the timing sign-off leave out its capacitance. TopMetal2
   carries no fill and its density rule is the chip's.
@@ -117,6 +118,7 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 | four-state X check after reset | `make sim-xcheck` | an unknown driven on `cmd_valid` (`make sim-xcheck-broken`) |
 | equivalence of the placed netlist with the RTL | `make equiv` | a netlist with one gate changed (`make equiv-broken`) |
 | the kit's density rules, TopMetal2 excepted | `make density` | the merged GDS before the fill (`make density-broken`) |
+| hand-off views: abstract, GDS, stand-alone constraints | `make views-check` | damaged copies of each, one fault a copy (`make views-check-broken`) |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -127,6 +129,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | `make ci` | the test command (about 12 minutes): reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check |
 | `make bench` | sign-off's bench check alone (about 1.5 min: twelve runs of about 50 s in all, after the build) |
 | `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/riser_prx/` and reruns only when its inputs' content changes |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/riser_prx/views/`, checked (integration notes, Views) |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks |
 | `make cases` | regenerates the bench cases from the reference model |
 
