@@ -60,6 +60,7 @@ ci: model function-checks place check-floorplan equiv early
 # the whole sign-off, after the project's own checks on the final layout
 signoff:
 	$(MAKE) final
+	$(MAKE) views
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD_DIR)/final/riser_prx.def
 	$(MAKE) check-clock
 	$(MAKE) scan-check
