@@ -20,6 +20,7 @@ help:
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
 	@echo "make early      sign-off's early check on the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
+	@echo "make fill-timing   slack of the final layout with the GDS fill counted"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
 
