@@ -123,6 +123,24 @@ FILL_SETTINGS = DESIGN FILL_THREADS
 $(FINAL_GDS): $(MERGED_GDS) scripts/fill.py scripts/fill_rules.json FORCE
 	$(call content_gate,$@,$(MERGED_GDS) scripts/fill.py scripts/fill_rules.json,$(FILL_SETTINGS),$(PYTHON_EXE) scripts/fill.py input=$(MERGED_GDS) output=$@ topcell=$(DESIGN) threads=$(FILL_THREADS),$(BUILD_DIR)/logs/fill.log)
 
+# Slack with the fill counted: the fill's boxes are read from the filled GDS and added
+# to the final database, which is extracted with and without them. The database and
+# the hand-off views themselves stay without fill.
+FILL_SHAPES = $(FINAL_DIR)/$(DESIGN)_fill.txt
+FILL_SHAPES_SETTINGS = DESIGN LAYER_MAP
+$(FILL_SHAPES): $(FINAL_GDS) scripts/fill_shapes.py FORCE
+	$(call content_gate,$@,$(FINAL_GDS) scripts/fill_shapes.py,$(FILL_SHAPES_SETTINGS),$(PYTHON_EXE) scripts/fill_shapes.py input=$(FINAL_GDS) output=$@ topcell=$(DESIGN) layer_map=$(LAYER_MAP),$(BUILD_DIR)/logs/fill_shapes.log)
+
+FILL_TIMING_REPORT = $(BUILD_DIR)/reports/fill_timing/fill_timing.rpt
+FILL_TIMING_INPUTS = $(call stage_odb,final) $(FILL_SHAPES) flow/fill_timing.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT)
+fill_timing_SETTINGS = EXTRACTION_RULES EXTRACTION_SPREAD
+$(FILL_TIMING_REPORT): $(FILL_TIMING_INPUTS) FORCE
+	$(call content_gate,$@,$(FILL_TIMING_INPUTS),$(LAYOUT_SETTINGS) $(fill_timing_SETTINGS),STAGE=fill_timing STAGE_INPUT=$(call stage_odb,final) FILL_SHAPES=$(FILL_SHAPES) BUILD_DIR=$(BUILD_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/fill_timing.tcl,$(BUILD_DIR)/logs/fill_timing.log)
+	@cat $@
+
+fill-timing: $(FILL_TIMING_REPORT)
+.PHONY: fill-timing
+
 # pictures of the placed and the routed layout
 PICTURES = $(BUILD_DIR)/pictures/placed.png $(BUILD_DIR)/pictures/routed.png
 PICTURE_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS
