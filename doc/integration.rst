@@ -35,7 +35,8 @@ Views
      - scan inserted, with the eight chains stitched
    * - parasitics
      - ``riser_prx_slow.spef``, ``riser_prx_typ.spef``, ``riser_prx_fast.spef``
-     - the flow's extraction, for flat timing at the top
+     - the flow's extraction, for flat timing at the top, without the
+       density fill (its cost is given in the specification, Fill)
    * - constraints
      - ``constraints/func.sdc``, ``constraints/scan_shift.sdc``
      - one file for each mode

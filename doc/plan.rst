@@ -762,5 +762,20 @@ of TopMetal1. Fill is drawn after the merge on the kit's filler datatypes, in
 200 um tiles, with the kit's spacing to every drawn shape. Activ fill stays
 out of the standard cells and the SRAMs, metal fill out of the SRAMs, and
 Activ and Metal1 to Metal4 fill out of the north-east keep-out. TopMetal2 is left to the
-chip, and its density rule is the chip's. Fill is not in the routed database,
-so the flow's and sign-off's extraction leave out its capacitance.
+chip, and its density rule is the chip's.
+
+Fill stays in the GDS alone and is not carried in the routed database.
+Sign-off's extraction ignores fill held in a database or given as DEF
+``FILLS``, and the flow's extraction counts it only in part, so carrying it
+would not bring it into the signed-off timing. Its cost is measured instead
+(``make fill-timing``). The final database is extracted with the fill's boxes
+as the wires of a grounded net, which bounds the effect of floating fill from
+above. In the run of ``892220f`` the worst setup slack at the slow corner fell
+by 0.084 ns in the flow's extraction (0.568 to 0.484 ns) and by 0.074 ns in
+sign-off's (0.640 to 0.566 ns). The worst hold slack at the fast corner rose
+by 0.013 and 0.014 ns. No endpoint within 1 ns of failing lost more than 0.254
+ns of setup slack, and no endpoint more than 0.011 ns of hold slack. Setup and
+hold are signed off without the fill, so the layout as handed off meets setup
+only while sign-off's setup slack at the slow corner exceeds the measured
+loss. The measurement is repeated on every new layout. The run record Fill and
+timing gives the method and its limits.

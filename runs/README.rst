@@ -164,3 +164,13 @@ router's count.
      - 
      - 
      - ``fill_density.rst``
+   * - fill counted in timing
+     - ``892220f``
+     - final, GDS, fill timing
+     - +0.484 (+0.568 without fill)
+     - 0
+     - +0.069 (+0.056 without fill)
+     - 
+     - 
+     - 
+     - ``fill_timing.rst``

@@ -102,8 +102,11 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
   `u_surface` and `u_spectrum`. Detailed routing is clean.
 - The hand-off views are written from the func constraints only.
 - The density fill is not in the routed database, so the extracted
-  parasitics and the timing sign-off leave out its capacitance. TopMetal2
-  carries no fill and its density rule is the chip's.
+  parasitics and the timing sign-off leave out its capacitance. Counted as
+  grounded metal, it costs 0.084 ns of worst setup slack at the slow corner,
+  and the worst hold slack at the fast corner rises by 0.013 ns (`make
+  fill-timing`, run record Fill and timing). TopMetal2 carries no fill and
+  its density rule is the chip's.
 - Not run: ATPG and a capture-mode scan simulation (only shift is simulated),
   and gate simulation of the scan-shift bench with delays.
 
