@@ -24,6 +24,7 @@ help:
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
 	@echo "make views      the hand-off views in build/riser_prx/views, checked (views-check, views-check-broken)"
 	@echo "make views-compare     timing models against the block's own timing"
+	@echo "make fill-timing   slack of the final layout with the GDS fill counted"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything from a clean checkout to GDS, then sign-off (SIGNOFF_FLAGS=--record)"
 	@echo "make release    sign-off's release bars on the built layout"

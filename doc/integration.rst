@@ -47,7 +47,8 @@ The views are generated files and are never committed.
    * - parasitics
      - ``riser_prx_slow.spef``, ``riser_prx_typ.spef``, ``riser_prx_fast.spef``
      - final (``make final``)
-     - the flow's extraction, with capacitance scaled by 1.12, 1.0 and 0.88
+     - the flow's extraction, with capacitance scaled by 1.12, 1.0 and 0.88,
+       without the density fill (its cost is given in the specification, Fill)
    * - constraints
      - ``riser_prx_func.sdc``, ``riser_prx_scan_shift.sdc``
      - stand-alone constraints (``make views``)
