@@ -62,6 +62,7 @@ ci: model function-checks place check-floorplan equiv early
 signoff:
 	$(MAKE) final
 	$(MAKE) views
+	$(MAKE) fill-timing
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD_DIR)/final/riser_prx.def
 	$(MAKE) check-clock
 	$(MAKE) scan-check
