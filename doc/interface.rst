@@ -97,6 +97,57 @@ offered is held until it is taken.
 The front end presents one sample per ``fe_sample_valid`` strobe, at most one
 strobe every two core cycles.
 
+Command stream rate
+~~~~~~~~~~~~~~~~~~~
+
+Commands cross into the core through an eight-word FIFO, and ``cmd_ready``
+follows the free space that the fabric side sees in it. The fabric side
+learns that the decoder has taken a word a few ``clk_fabric`` edges later,
+so a burst keeps ``cmd_ready`` high until about ten words are in flight and
+then proceeds at the decoder's rate. With ``res_ready`` held at 1, the
+decoder spends these ``clk_core`` cycles on each word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - clk_core cycles
+   * - data word of REG_WRITE, SPECTRUM_LOAD or CHANNEL_START
+     - 2
+   * - header answered by a record of L words (REG_READ of n registers has
+       L = n + 1, an error event L = 1)
+     - L + 4, once ``result_mux`` holds no record and the result FIFO has
+       room for L words
+
+Data words therefore arrive more slowly than the decoder takes them, so a
+packet's data words are accepted at consecutive edges and ``cmd_ready``
+stays high. In a burst of answered headers offered at every edge from an
+idle stream, word i (counting from 0, edges counted from the first word's)
+is accepted at an edge within 4 cycles before and 1.5 cycles after
+(i - 3.5) (L + 4) T_core / T_fabric, once ``cmd_ready`` has first fallen.
+A read-back of 16 words needs the whole result FIFO, so 15-register reads
+are paced by the result stream instead: they are accepted in pairs, one
+pair every 42 ``clk_fabric`` cycles. At 140 MHz and 50 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - burst
+     - clk_fabric cycles
+     - ``cmd_ready`` first low for word
+   * - REG_WRITE header and 32 data words
+     - 33
+     - none
+   * - 40 REG_READ headers of 1 register
+     - 75 or 76
+     - word 10
+   * - 40 rejected headers (error events)
+     - 65
+     - word 11
+   * - 14 REG_READ headers of 15 registers
+     - 119 or 120
+     - word 9
+
 Command packets
 ---------------
 

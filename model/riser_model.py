@@ -26,6 +26,29 @@ EARLY = 2
 BLOCK = 256
 BATCH = 16
 
+# command stream with res_ready at 1: clk_core cycles the decoder spends on a word, and the
+# window in clk_fabric edges around which a burst of answered headers is accepted
+DATA_WORD_CYCLES = 2
+ANSWER_EXTRA_CYCLES = 4
+BURST_OFFSET_WORDS = 3.5
+BURST_EARLY_EDGES = 4.0
+BURST_LATE_EDGES = 1.5
+CORE_NS = 7.142
+FABRIC_NS = 20.0
+
+
+
+def answer_cycles(record_words):
+    return record_words + ANSWER_EXTRA_CYCLES
+
+
+def burst_window(index, record_words, core_ns=CORE_NS, fabric_ns=FABRIC_NS):
+    """Edges, counted from the first word's, within which word index of a burst of headers
+    answered by records of record_words words is accepted once cmd_ready has fallen."""
+    centre = (index - BURST_OFFSET_WORDS) * answer_cycles(record_words) * core_ns / fabric_ns
+    return centre - BURST_EARLY_EDGES, centre + BURST_LATE_EDGES
+
+
 # registers
 REG_ID = 0x00
 REG_CTRL = 0x01

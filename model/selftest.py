@@ -175,12 +175,31 @@ def check_lane(bad):
     return ok, "prompt (%d, %d), numpy (%d, %d)" % (p_i, p_q, expect_i, expect_q)
 
 
+# command bursts against the burst lengths given in the interface specification
+
+BURSTS = [(40, 2, (75, 76)), (40, 1, (65,))]
+
+
+def check_burst(bad):
+    details = []
+    ok = True
+    for headers, record_words, totals in BURSTS:
+        slower = 1 if bad else 0
+        low, high = rm.burst_window(headers - 1, record_words + slower)
+        ok = ok and all(low <= total - 1 <= high for total in totals)
+        details.append("%d-word records: last word at %.1f to %.1f, measured %s"
+                       % (record_words, low, high, "/".join(str(total - 1) for total in totals)))
+    return ok, "; ".join(details)
+
+
 CHECKS = [
     ("fixed-point FFT against numpy", check_fft, "flipped twiddle sign"),
     ("correlation peak at the planted delay", check_peak, "spectrum not conjugated"),
     ("peak list against a second reading of its rules", check_peak_list,
      "one candidate left out of the model's input"),
     ("lane prompt sums against numpy", check_lane, "channel started three chips late"),
+    ("command burst windows against measured bursts", check_burst,
+     "decoder one cycle slower a record"),
 ]
 
 

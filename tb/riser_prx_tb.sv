@@ -40,6 +40,13 @@ module riser_prx_tb;
   localparam int BUSY_LOAD_WORDS = 4;
   localparam int SHORT_LOAD_WORDS = 100;
   localparam int CUT_LOAD_LEFT = 300;
+  // command bursts: the interface specification's accept rate and its window in clk_fabric edges
+  localparam int BURST_HEADERS = 40;
+  localparam int DATA_BURST_WORDS = 33;
+  localparam real BURST_RATE_OFFSET = 3.5;
+  localparam real BURST_EARLY = 4.0;
+  localparam real BURST_LATE = 1.5;
+  localparam int LONG_READ_PAIR_EDGES = 42;
 
   logic        clk_core;
   logic        rst_core_n = 1'b0;
@@ -129,6 +136,10 @@ module riser_prx_tb;
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  longint fabric_cycle = 0;
+
+  always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
 
   // random streams, one per use so that runs repeat across simulators
   logic [31:0] noise_state;
@@ -273,12 +284,15 @@ module riser_prx_tb;
   int     shadow_resets_done = 0;
   longint commands_accepted = 0;
   int     model_words_left = 0;
+  bit     burst_watch = 1'b0;
+  longint accept_edges [$];
 
   always @(posedge clk_fabric) begin
     bit taken;
     taken = cmd_valid === 1'b1 && cmd_ready === 1'b1;
     if (taken) begin
       commands_accepted++;
+      if (burst_watch) accept_edges.push_back(fabric_cycle);
       track_command(cmd_data);
       void'(command_words.pop_front());
       void'(command_when.pop_front());
@@ -1085,6 +1099,7 @@ module riser_prx_tb;
     start_case();
     wait_case_end();
     report_missing(1'b0);
+    if (test_name == "regs_errors") command_bursts();
   endtask
 
   task automatic read_status();
@@ -1322,6 +1337,71 @@ module riser_prx_tb;
     account_drops("the two stalls", 0);
     if (symbols_after_stall == symbols_before) report_error("no symbol record after the second stall");
     $display("%0d symbol records after the second stall's replies", symbols_after_stall - symbols_before);
+  endtask
+
+  // A burst offered back to back from an idle stream with res_ready at 1. The first
+  // full_rate words are taken at consecutive edges; after that each answered header takes the
+  // decoder record_words + 4 clk_core cycles, and word i is taken within a window around
+  // (i - 3.5) times that many clk_fabric periods.
+  task automatic command_burst(string what, int headers, int record_words, int full_rate);
+    real rate;
+    real expected;
+    int late_words;
+    wait_commands_done(50);
+    accept_edges.delete();
+    burst_watch = 1'b1;
+    for (int i = 0; i < headers; i++) begin
+      case (record_words)
+        0: queue_command(i == 0 ? UNUSED_WRITE : next_random(command_state), -1);
+        1: begin
+          queue_command(BAD_COMMAND, -1);
+          expect_single({4'h7, 4'h0, 4'h3, 4'h0, 16'h0});
+        end
+        default: begin
+          queue_command({8'h02, 8'(record_words == 2 ? 1 : 0), 16'(record_words - 1)}, -1);
+          expect_register_read(record_words == 2 ? 1 : 0, record_words - 1);
+        end
+      endcase
+    end
+    wait_commands_done(0);
+    burst_watch = 1'b0;
+    wait_bench_records(40000, what);
+
+    rate = real'(record_words + 4) * core_period_ns / FABRIC_PERIOD_NS;
+    late_words = 0;
+    for (int i = 1; i < headers; i++) begin
+      accept_edges[i] -= accept_edges[0];
+      expected = (real'(i) - BURST_RATE_OFFSET) * rate;
+      if (i < full_rate) begin
+        if (accept_edges[i] != i) late_words++;
+      end else if (i == full_rate && accept_edges[i] == i) begin
+        report_error($sformatf("%s: cmd_ready still high at word %0d", what, i));
+      end else if (record_words == 16 && i > full_rate) begin
+        // taken in pairs, one pair every LONG_READ_PAIR_EDGES
+        if ((i - full_rate) % 2 == 1 && accept_edges[i] != accept_edges[i - 1] + 1 ||
+            (i - full_rate) % 2 == 0 && accept_edges[i] != accept_edges[i - 2] + LONG_READ_PAIR_EDGES)
+          late_words++;
+      end else if (record_words > 0 && record_words < 16 &&
+                   (real'(accept_edges[i]) < expected - BURST_EARLY || real'(accept_edges[i]) > expected + BURST_LATE)) begin
+        late_words++;
+      end
+    end
+    accept_edges[0] = 0;
+    if (full_rate < headers)
+      $display("%s: %0d words in %0d clk_fabric cycles, cmd_ready first low at word %0d", what, headers,
+               accept_edges[headers - 1] + 1, full_rate);
+    else
+      $display("%s: %0d words in %0d clk_fabric cycles", what, headers, accept_edges[headers - 1] + 1);
+    if (late_words > 0)
+      report_error($sformatf("%s: %0d words outside the specified accept window, the last at edge %0d", what,
+                             late_words, accept_edges[headers - 1]));
+  endtask
+
+  task automatic command_bursts();
+    command_burst("data words", DATA_BURST_WORDS, 0, DATA_BURST_WORDS);
+    command_burst("one-register reads", BURST_HEADERS, 2, 10);
+    command_burst("rejected headers", BURST_HEADERS, 1, 11);
+    command_burst("fifteen-register reads", 14, 16, 9);
   endtask
 
   // settings
