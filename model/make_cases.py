@@ -758,11 +758,21 @@ def case_replace_adjacent(lanes):
         loop_value(4, 6, 10, 13), track_value(8, 0x020000)])
     schedule.spectrum_load(96, 0, spectrum_words(chips))
     schedule.search_start(160)
+
+    # Channel 0 runs on an empty cell until the third hand-off has gone to channel 3, and is
+    # stopped while the hand-off is idle, so the fourth must take channel 0 again.
+    host = HostCommands(schedule, SEARCH_WINDOW)
+    host.start(180, 4, 0, 12, frequency_word(on_bin(12)), 0)
     # hand-off once the 65 has been offered
     schedule.reg_write(256 * 6 + 100, rm.REG_CTRL, [0x2])
+    host.stop(256 * 9 + 100, 6, 0)
 
     def check(name, model):
         handoffs = handoff_records(model)
+        channels = [channel for channel, *_ in handoffs]
+        if channels[:4] != [1, 2, 3, 0]:
+            raise rm.ScheduleError("%s: hand-off channels %s, expected 1, 2, 3 and then the freed 0"
+                                   % (name, channels))
         found = [(bin_index, code) for _, bin_index, code, _ in handoffs]
         expected = [cells[power] for power in (90, 80, 70, 65, 50, 40, 30, 20)]
         if sorted(found) != sorted(expected) or found[-1] != cells[20]:
