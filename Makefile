@@ -7,7 +7,7 @@ include tools/scan.mk
 SIGNOFF_CONFIG = signoff/riser_prx.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
-CASES = workload peak_spread one_emitter tracking regs_errors agc reacquire reuse replace_adjacent bpsk_sides
+CASES = workload peak_spread one_emitter tracking traffic regs_errors agc reacquire reuse replace_adjacent bpsk_sides
 
 .DEFAULT_GOAL := help
 

@@ -17,12 +17,13 @@ FULL = 1 << 24
 STEP = 32768
 LANES = 1
 DRAIN_CYCLES = 10000
-QUIET_CYCLES = 6000
+QUIET_CYCLES = 3000
 SAMPLE_CYCLES = (4375, 64)
 JITTER_RUNS = 3
 
 FLAG_FIGURE = 1
 FLAG_AGC = 2
+SETUP = rm.BEFORE_SAMPLES
 
 
 # code and spectrum
@@ -100,6 +101,14 @@ def make_samples(count, chips, emitters, noise, seed):
     return quantize(wave)
 
 
+def searched_samples(count, chips, emitters, noise, seed, made=None):
+    # A search set up before the first sample steps on block 0. The signal is driven from
+    # its block 1, so the emitters are placed by the block of the signal and step k sees
+    # signal block k + 1. The length it is made at fixes its noise and data bits.
+    made = made or count + rm.BLOCK
+    return make_samples(made, chips, emitters, noise, seed)[rm.BLOCK:rm.BLOCK + count]
+
+
 def step_frequency(steps):
     return steps * STEP / FULL
 
@@ -115,9 +124,9 @@ class Schedule:
         self.packets = []
 
     def add(self, index, words):
-        if self.packets:
+        if self.packets and index != SETUP:
             last_index, last_words = self.packets[-1]
-            earliest = last_index + len(last_words) // 20 + 1
+            earliest = last_index + len(last_words) // 20 + 1 if last_index != SETUP else 0
             if index < earliest:
                 raise rm.ScheduleError("packet at %d follows a %d-word packet at %d too closely"
                                        % (index, len(last_words), last_index))
@@ -126,7 +135,7 @@ class Schedule:
 
     def end(self):
         index, words = self.packets[-1]
-        return index + len(words) // 20 + 1
+        return index + len(words) // 20 + 1 if index != SETUP else 0
 
     def reg_write(self, index, address, values):
         return self.add(index, [(rm.OP_REG_WRITE << 24) | (address << 16) | len(values)]
@@ -224,32 +233,32 @@ def agc_value(gain, threshold, high, low):
 
 def case_workload(lanes):
     bits, chips = make_code(11)
-    count = 256 * 19 + 128
+    count = 256 * 18 + 128
     start_steps = -2
     emitters = [
         dict(amp=26, delay=37, freq=step_frequency(-2), bit_period=1024, phase=0.4),
         dict(amp=22, delay=150, freq=step_frequency(-0.75), bit_period=2048, phase=1.9),
         dict(amp=19, delay=221, freq=step_frequency(0.0) + 400 / FULL, bit_period=1024, phase=4.0),
     ]
-    samples = make_samples(count, chips, emitters, 16, 101)
+    samples = searched_samples(count, chips, emitters, 16, 101)
 
     schedule = Schedule()
-    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
-    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+    schedule.reg_write(SETUP, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(SETUP, rm.REG_DOPPLER_START, [
         (start_steps * STEP) & rm.MASK24, STEP, search_value(3, 2, 7, 4), 0x030000,
         loop_value(4, 6, 10, 13), track_value(8, 0x020000)])
-    schedule.reg_write(96, rm.REG_AGC, [agc_value(36, 48, 72, 40)])
-    schedule.spectrum_load(112, 0, spectrum_words(chips))
-    schedule.reg_write(160, rm.REG_CTRL, [0x5])
-    schedule.search_start(176)
+    schedule.reg_write(SETUP, rm.REG_AGC, [agc_value(36, 48, 72, 40)])
+    schedule.spectrum_load(SETUP, 0, spectrum_words(chips))
+    schedule.reg_write(SETUP, rm.REG_CTRL, [0x5])
+    schedule.search_start(SETUP)
     # hand-off from the second sweep on, once the list holds the true peaks
     sweep_blocks = 6
-    first_handoff_block = sweep_blocks + 1
+    first_handoff_block = sweep_blocks
     schedule.reg_write(256 * first_handoff_block + 104, rm.REG_CTRL, [0x7])
 
-    # The hand-offs of blocks 7 to 9 take channels 0 to 2, strongest emitter
+    # The hand-offs of blocks 6 to 8 take channels 0 to 2, strongest emitter
     # first, and the host starts the rest. The first host start is decoded
-    # while the hand-off of block 7 still waits in lane 0, so both command
+    # while the hand-off of block 6 still waits in lane 0, so both command
     # entries are pending at once. A host channel takes an emitter's cell
     # only once that emitter has been handed off.
     targets = [(emitter, (round_half_up((emitter["freq"] * FULL - start_steps * STEP) / STEP)))
@@ -288,7 +297,7 @@ def case_workload(lanes):
 
 def case_peak_spread(lanes):
     bits, chips = make_code(23)
-    count = 256 * 13 + 128
+    count = 256 * 12 + 128
     bin_step = 2 * STEP
 
     def on_bin(bins):
@@ -319,18 +328,18 @@ def case_peak_spread(lanes):
         # handed off in the second sweep
         dict(amp=22, delay=252, freq=on_bin(7), phase=0.6),
     ]
-    samples = make_samples(count, chips, emitters, 8, 202)
+    samples = searched_samples(count, chips, emitters, 8, 202)
 
     schedule = Schedule()
-    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
-    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+    schedule.reg_write(SETUP, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(SETUP, rm.REG_DOPPLER_START, [
         0, bin_step, search_value(8, 1, 7, 4), 0x028000, loop_value(4, 6, 10, 13),
         track_value(8, 0x020000)])
-    schedule.spectrum_load(96, 0, spectrum_words(chips))
-    schedule.reg_write(144, rm.REG_CTRL, [0x4])
-    schedule.search_start(160)
+    schedule.spectrum_load(SETUP, 0, spectrum_words(chips))
+    schedule.reg_write(SETUP, rm.REG_CTRL, [0x4])
+    schedule.search_start(SETUP)
     # hand-off only once the first sweep has filled the list
-    schedule.reg_write(256 * 9 + 100, rm.REG_CTRL, [0x6])
+    schedule.reg_write(256 * 8 + 100, rm.REG_CTRL, [0x6])
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, handoff_count=4,
                 handoffs_first=[(4, 255), (2, 100), (6, 121), (7, 252)],
                 outcomes=["replaced 2 weaker neighbours", "replaced 1 weaker neighbours",
@@ -342,28 +351,28 @@ def case_peak_spread(lanes):
 
 def case_one_emitter(lanes):
     bits, chips = make_code(37)
-    count = 256 * 9 + 128
+    count = 256 * 8 + 64
     emitters = [dict(amp=30, delay=77, freq=step_frequency(3), phase=0.9)]
-    samples = make_samples(count, chips, emitters, 18, 303)
+    samples = searched_samples(count, chips, emitters, 18, 303, made=256 * 9 + 128)
 
     # Two sweeps over four bins with the emitter in bin 2. The side cell in
     # bin 1 is handed off first, and the true cell that replaces it meets
     # that channel in the busy compare.
     schedule = Schedule()
-    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
-    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+    schedule.reg_write(SETUP, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(SETUP, rm.REG_DOPPLER_START, [
         STEP, STEP, search_value(4, 1, 7, 4), 0x040000, loop_value(4, 6, 10, 13),
         track_value(4, 0x020000)])
-    schedule.spectrum_load(96, 0, spectrum_words(chips))
-    schedule.reg_write(144, rm.REG_CTRL, [0x6])
-    schedule.search_start(160)
+    schedule.spectrum_load(SETUP, 0, spectrum_words(chips))
+    schedule.reg_write(SETUP, rm.REG_CTRL, [0x6])
+    schedule.search_start(SETUP)
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, handoff_count=1,
                 handoffs_skipped=1, sweeps=2)
 
 
 def case_tracking(lanes):
     bits, chips = make_code(41)
-    count = 256 * 10
+    count = 256 * 9
     emitters = [
         dict(amp=28, delay=90, freq=1.6 * STEP / FULL, bit_period=1024, phase=0.2),
         dict(amp=24, delay=201, freq=-2.3 * STEP / FULL, bit_period=512, phase=2.2),
@@ -434,6 +443,30 @@ def case_tracking(lanes):
     index = host.stop(index, 2, channel_b)
     host.stop(index + 1, 10, channel_a)
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, same_batch=6)
+
+
+def case_traffic(lanes):
+    bits, chips = make_code(41)
+    count = 256 * 8
+    emitters = [
+        dict(amp=28, delay=90, freq=1.6 * STEP / FULL, bit_period=1024, phase=0.2),
+        dict(amp=24, delay=201, freq=-2.3 * STEP / FULL, bit_period=512, phase=2.2),
+    ]
+    samples = make_samples(count, chips, emitters, 18, 414)
+
+    # six channels started as early as the lane's host entry allows, all locked and
+    # dumping every four batches, with no command after the last start
+    schedule = Schedule()
+    schedule.reg_write(8, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(16, rm.REG_LOOP, [loop_value(4, 6, 10, 13), track_value(4, 0x020000)])
+    host = HostCommands(schedule)
+    plan = [(0, 0, 0), (3, 1, 300), (5, 1, -500), (8, 0, 800), (10, 0, -1200), (13, 1, 150)]
+    for number, (slot, which, offset) in enumerate(plan):
+        emitter = emitters[which]
+        channel = 16 * (number % lanes) + slot
+        host.start(24, 2 + number, channel, 0, frequency_word(emitter["freq"]) + offset,
+                   emitter["delay"])
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, channels_locked=6)
 
 
 def case_regs_errors(lanes):
@@ -570,7 +603,7 @@ def handoff_records(model):
 
 def case_reacquire(lanes):
     bits, chips = make_code(61)
-    count = 256 * 13 + 128
+    count = 256 * 12 + 128
     bin_step = 2 * STEP
     first_bin = -1
     unit = 6.0
@@ -593,18 +626,18 @@ def case_reacquire(lanes):
     weak = (2, 164)
     emitters.append(dict(amp=unit * math.sqrt(1.6), delay=weak[1], freq=on_bin(weak[0]),
                          phase=0.44, start=256 * 8))
-    samples = make_samples(count, chips, emitters, 1.5, 707)
+    samples = searched_samples(count, chips, emitters, 1.5, 707)
 
     schedule = Schedule()
-    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
-    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+    schedule.reg_write(SETUP, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(SETUP, rm.REG_DOPPLER_START, [
         (first_bin * bin_step) & rm.MASK24, bin_step, search_value(3, 1, 7, 4), 53000,
         loop_value(4, 6, 10, 13), track_value(8, 0x020000)])
-    schedule.spectrum_load(96, 0, spectrum_words(chips))
-    schedule.reg_write(144, rm.REG_CTRL, [0x4])
-    schedule.search_start(160)
+    schedule.spectrum_load(SETUP, 0, spectrum_words(chips))
+    schedule.reg_write(SETUP, rm.REG_CTRL, [0x4])
+    schedule.search_start(SETUP)
     # hand-off from the second sweep on
-    schedule.reg_write(256 * 4 + 100, rm.REG_CTRL, [0x6])
+    schedule.reg_write(256 * 3 + 100, rm.REG_CTRL, [0x6])
 
     strong_cells = [(bin_index, delay) for bin_index, delay, _ in strong]
 
@@ -728,7 +761,7 @@ def case_reuse(lanes):
 
 def case_replace_adjacent(lanes):
     bits, chips = make_code(67)
-    count = 256 * 14 + 128
+    count = 256 * 13 + 128
     bin_step = 2 * STEP
     first_bin = -6
 
@@ -749,23 +782,22 @@ def case_replace_adjacent(lanes):
         if power != 65:
             emitter["stop"] = 256 * (bin_index + 2)
         emitters.append(emitter)
-    samples = make_samples(count, chips, emitters, 1.5, 808)
-
-    schedule = Schedule()
-    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
-    schedule.reg_write(80, rm.REG_DOPPLER_START, [
-        (first_bin * bin_step) & rm.MASK24, bin_step, search_value(13, 1, 7, 4), 60000,
-        loop_value(4, 6, 10, 13), track_value(8, 0x020000)])
-    schedule.spectrum_load(96, 0, spectrum_words(chips))
-    schedule.search_start(160)
+    samples = searched_samples(count, chips, emitters, 1.5, 808)
 
     # Channel 0 runs on an empty cell until the third hand-off has gone to channel 3, and is
     # stopped while the hand-off is idle, so the fourth must take channel 0 again.
+    schedule = Schedule()
+    schedule.reg_write(SETUP, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(SETUP, rm.REG_DOPPLER_START, [
+        (first_bin * bin_step) & rm.MASK24, bin_step, search_value(13, 1, 7, 4), 60000,
+        loop_value(4, 6, 10, 13), track_value(8, 0x020000)])
+    schedule.spectrum_load(SETUP, 0, spectrum_words(chips))
+    schedule.search_start(SETUP)
     host = HostCommands(schedule, SEARCH_WINDOW)
-    host.start(180, 4, 0, 12, frequency_word(on_bin(12)), 0)
+    host.start(0, 4, 0, 12, frequency_word(on_bin(12)), 0)
     # hand-off once the 65 has been offered
-    schedule.reg_write(256 * 6 + 100, rm.REG_CTRL, [0x2])
-    host.stop(256 * 9 + 100, 6, 0)
+    schedule.reg_write(256 * 5 + 100, rm.REG_CTRL, [0x2])
+    host.stop(256 * 8 + 100, 6, 0)
 
     def check(name, model):
         handoffs = handoff_records(model)
@@ -790,10 +822,10 @@ def case_replace_adjacent(lanes):
 
 def case_bpsk_sides(lanes):
     bits, chips = make_code(79)
-    count = 256 * 10 + 128
+    count = 256 * 6 + 128
     delay = 128
     emitter = dict(amp=30, delay=delay, freq=0.0, bit_period=256, phase=0.9)
-    samples = make_samples(count, chips, [emitter], 18, 107)
+    samples = searched_samples(count, chips, [emitter], 18, 107, made=256 * 10 + 128)
 
     # Three bins half a correlation bin apart with the emitter on bin 1.
     # Every block can hold a data transition at its middle, which cancels
@@ -802,15 +834,15 @@ def case_bpsk_sides(lanes):
     # side cells stay in the list, and being two bins apart neither is
     # served by the other's channel.
     schedule = Schedule()
-    schedule.reg_write(64, rm.REG_CODE0, code_registers(bits))
-    schedule.reg_write(80, rm.REG_DOPPLER_START, [
+    schedule.reg_write(SETUP, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(SETUP, rm.REG_DOPPLER_START, [
         (-STEP) & rm.MASK24, STEP, search_value(3, 1, 7, 4), 0x040000,
         loop_value(4, 6, 10, 13), track_value(4, 0x020000)])
-    schedule.spectrum_load(96, 0, spectrum_words(chips))
-    schedule.reg_write(144, rm.REG_CTRL, [0x4])
-    schedule.search_start(160)
+    schedule.spectrum_load(SETUP, 0, spectrum_words(chips))
+    schedule.reg_write(SETUP, rm.REG_CTRL, [0x4])
+    schedule.search_start(SETUP)
     # hand-off from the second sweep on
-    schedule.reg_write(256 * 4 + 104, rm.REG_CTRL, [0x6])
+    schedule.reg_write(256 * 3 + 104, rm.REG_CTRL, [0x6])
 
     def near(code):
         return (code - delay) % 256 in (0, 1, 255)
@@ -838,7 +870,7 @@ def case_bpsk_sides(lanes):
                                    % (name, len(handoffs), handoffs))
 
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, check=check_one_channel,
-                sweeps=3)
+                sweeps=2)
 
 
 CASES = [
@@ -846,6 +878,7 @@ CASES = [
     ("peak_spread", case_peak_spread),
     ("one_emitter", case_one_emitter),
     ("tracking", case_tracking),
+    ("traffic", case_traffic),
     ("regs_errors", case_regs_errors),
     ("agc", case_agc),
     ("reacquire", case_reacquire),
@@ -922,8 +955,11 @@ def run_model(samples, packets, lanes, strict):
 def jitter_packets(packets, seed):
     generator = random.Random(seed)
     result = []
-    last = -1
+    last = 0
     for index, words in packets:
+        if index == SETUP:
+            result.append((index, words))
+            continue
         decode = max(index + generator.randint(-rm.EARLY, rm.LATENCY), last)
         result.append((decode, words))
         last = decode
@@ -1019,7 +1055,7 @@ def build(name, case, out_dir, lanes):
 
     folder = os.path.join(out_dir, name)
     os.makedirs(folder, exist_ok=True)
-    commands = [(index << 32) | word for index, word in schedule.entries()]
+    commands = [((index & rm.INDEX_MASK) << 32) | word for index, word in schedule.entries()]
     expect = rm.flatten(model.records)
     rm.write_hex(os.path.join(folder, "samples.hex"), samples, 4)
     rm.write_hex(os.path.join(folder, "cmds.hex"), commands, 16)

@@ -25,6 +25,10 @@ LATENCY = 4
 EARLY = 2
 BLOCK = 256
 BATCH = 16
+# index of a set-up packet, which the testbench sends and lets the decoder take before it
+# drives the first sample
+BEFORE_SAMPLES = -1
+INDEX_MASK = 0xFFFFFFFF
 
 # command stream with res_ready at 1: clk_core cycles the decoder spends on a word, and the
 # window in clk_fabric edges around which a burst of answered headers is accepted
@@ -497,12 +501,13 @@ class RiserModel:
                 self.agc_checks.append(self.gain)
             while position < len(packets) and packets[position][0] <= count:
                 decode, words = packets[position]
-                if decode < count:
+                if decode < count and decode != BEFORE_SAMPLES:
                     raise ValueError("packets out of order")
-                if decode < self.stream_free_at:
+                if decode < self.stream_free_at and decode != BEFORE_SAMPLES:
                     self.violation("count %d: command stream still held until %d"
                                    % (decode, self.stream_free_at))
-                self.check_window(words[0])
+                if decode != BEFORE_SAMPLES:
+                    self.check_window(words[0])
                 self.decode(words)
                 position += 1
             if count < total:
@@ -1004,7 +1009,8 @@ def run_files(case_dir):
     lanes = read_hex(os.path.join(case_dir, "info.hex"))[0]
     if not 1 <= lanes <= 3:
         raise ValueError("%s: info.hex gives %d lanes" % (case_dir, lanes))
-    entries = [(value >> 32, value & 0xFFFFFFFF) for value in commands]
+    entries = [(BEFORE_SAMPLES if value >> 32 == INDEX_MASK else value >> 32, value & 0xFFFFFFFF)
+               for value in commands]
     model = RiserModel(samples, lanes=lanes)
     model.run(group_packets(entries))
     return model

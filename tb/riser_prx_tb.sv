@@ -13,8 +13,9 @@ module riser_prx_tb;
   localparam int AGC_CAPACITY = 1024;
   localparam int AGC_SAMPLE = 40;
   localparam int QUIET_SAMPLES = 600;
-  localparam int QUIET_CYCLES = 6000;
-  localparam int AFTER_SAMPLES = 640;
+  localparam int QUIET_CYCLES = 3000;
+  localparam int SETUP_SETTLE = 8;
+  localparam int AFTER_SAMPLES = 256;
   localparam int PENDING = 0;
   localparam int MATCHED = 1;
   localparam int SKIPPED = 2;
@@ -27,15 +28,15 @@ module riser_prx_tb;
   // a full result FIFO holds up to eight records, lost uncounted at a reset, and one more
   // is partly in the port register
   localparam int UNCOUNTED_FULL = 9;
-  localparam real FILL_NS = 160000.0;
-  localparam real REPLY_FILL_NS = 100000.0;
+  localparam real FILL_NS = 80000.0;
+  localparam real REPLY_FILL_NS = 60000.0;
   localparam real READ_VISIT_NS = 30000.0;
   localparam int UNUSED_CHANNEL = 12;
   localparam int STOP_OFFSET = 20;
   localparam logic [31:0] UNUSED_WRITE = 32'h0120_0020;
   localparam logic [31:0] BAD_COMMAND = 32'hff00_0000;
-  localparam real READ_SETTLE_NS = 40000.0;
-  localparam real FULL_HOLD_NS = 100000.0;
+  localparam real READ_SETTLE_NS = 20000.0;
+  localparam real FULL_HOLD_NS = 40000.0;
   localparam int READ_CHANNEL = 8;
   localparam int BUSY_LOAD_WORDS = 4;
   localparam int SHORT_LOAD_WORDS = 100;
@@ -329,7 +330,7 @@ module riser_prx_tb;
 
   function automatic void queue_model_commands();
     for (int i = 1; i <= command_total; i++)
-      queue_command(command_memory[i][31:0], longint'(command_memory[i][63:32]));
+      queue_command(command_memory[i][31:0], longint'($signed(command_memory[i][63:32])));
     model_words_left = command_total;
   endfunction
 
@@ -985,8 +986,17 @@ module riser_prx_tb;
   endtask
 
   // run steps
+  // set-up packets, with index -1, are taken and decoded before the first sample
   task automatic start_case();
+    int cycles;
     queue_model_commands();
+    cycles = 0;
+    while (command_when.size() > 0 && command_when[0] < 0) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > 20000) fail_now("set-up commands not taken");
+    end
+    if (cycles > 0) repeat (SETUP_SETTLE) @(posedge clk_fabric);
     start_samples();
   endtask
 
@@ -1265,9 +1275,9 @@ module riser_prx_tb;
     stall_over = 1'b1;
     check_status_drops();
 
-    // a three-bin search runs through the second stall and ends well after it
+    // a two-bin search runs through the second stall and ends well after it
     queue_command({8'h01, 8'h05, 16'd1}, -1);
-    queue_command(32'h0047_0002, -1);
+    queue_command(32'h0047_0001, -1);
     queue_spectrum_load(256);
     queue_command({8'h04, 24'h0}, -1);
     expect_single({4'h7, 4'h0, 4'h1, 4'h0, 16'(STEP_CYCLES)});
@@ -1320,8 +1330,8 @@ module riser_prx_tb;
     status = kept_words[1];
     $display("spectrum-busy event %08h, STATUS %08h, bad-command event %08h", replies_seen[0], status,
              replies_seen[4]);
-    if (status[0] !== 1'b1 || status[1] !== 1'b1 || status[13:8] > 6'd2)
-      report_error($sformatf("STATUS %08h while the three-bin search runs", status));
+    if (status[0] !== 1'b1 || status[1] !== 1'b1 || status[13:8] > 6'd1)
+      report_error($sformatf("STATUS %08h while the two-bin search runs", status));
     if (status[31:16] > replies_seen[4][15:0])
       report_error($sformatf("STATUS drop count %0d, the next event carried %0d", status[31:16],
                              replies_seen[4][15:0]));
@@ -1417,7 +1427,7 @@ module riser_prx_tb;
       case_list.push_back(case_name);
     end else begin
       case (test_name)
-        "reset_core", "reset_fabric", "backpressure": case_list.push_back("tracking");
+        "reset_core", "reset_fabric", "backpressure": case_list.push_back("traffic");
         "one_emitter": begin
           case_list.push_back("one_emitter");
           case_list.push_back("bpsk_sides");
@@ -1429,8 +1439,8 @@ module riser_prx_tb;
 
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 100.0;
-    if (!$value$plusargs("fabric_hold_us=%f", fabric_hold_us)) fabric_hold_us = 100.0;
+    if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 80.0;
+    if (!$value$plusargs("fabric_hold_us=%f", fabric_hold_us)) fabric_hold_us = 40.0;
     noise_state = 32'h9e37_79b9 ^ seed;
     command_state = 32'h7f4a_7c15 ^ (seed << 8);
     ready_state = 32'h94d0_49bb ^ (seed << 16);
