@@ -19,6 +19,9 @@ control logic (14 must be caught).
    * - the same with ten times the prover's patience
      - 25 of 30
      - 18 of 20
+   * - hand-off and command-rate tests, commit ``56c6c41``
+     - 26 of 30
+     - 19 of 20
 
 The new tests came from the specification's behaviour: a SEARCH_STOP in the
 middle of a sweep (the sweep-done event's stopped bit), a sample strobe while
@@ -34,3 +37,78 @@ whose extra states act as its idle state. One is unobservable with one lane,
 since it changes bit 4 of a channel number that is always below 16. The last
 makes the decoder spend one idle cycle after each read-back record, which the
 result FIFO hides. The miss is listed in ``signoff/pending``.
+
+Closing the hand-off and decoder survivors
+------------------------------------------
+
+The mutant check of commit ``56c6c41`` (same seed and draw) catches 26 of
+30 in the general draw and 19 of 20 in the control draw, so the general
+draw now passes and its row in ``signoff/pending`` is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - outcome at ``56c6c41``
+   * - 0
+     - ``state == SCAN`` also true in the idle state, for ``free_found`` only
+     - caught by ``replace_adjacent``
+   * - 2
+     - the decoder leaves a record one cycle late
+     - caught by ``regs_errors``
+   * - 26
+     - ``mem_carry_q`` never reset
+     - survives, not worked on (the prover is run again with more patience)
+   * - 29
+     - ``evt_sweep_valid`` never reset
+     - survives, not worked on
+   * - 30
+     - ``step_q[3]`` stuck at 0 in the ``STEP_LOAD3`` compare
+     - survives, not worked on
+   * - 32
+     - records held in ``result_mux`` not counted when a fabric reset takes
+       the link down
+     - survives, no test written
+
+Survivor 0 makes ``free_found`` collect the free state of channel 0 while
+the hand-off is idle, because the SCAN item then wins the idle state's mux.
+Once set it stays set into the next attempt, so the scan never loads
+``handoff_channel`` and the hand-off goes to whatever channel it last
+named. No case took or freed channel 0 between attempts. ``replace_adjacent``
+now starts channel 0 from the host on an empty cell before the first
+hand-off and stops it after the third, so the hand-offs must go to
+channels 1, 2, 3 and then 0:
+
+.. code-block:: text
+
+   error at 781893.3 ns in case replace_adjacent: record mismatch: got 31000014 00089f78, expected 31010014 00089f78
+
+Survivor 2 only slowed the command stream, whose rate the interface
+specification did not give. The rate is now specified (Command stream rate)
+from bursts measured on the RTL, ``model/riser_model.py`` states it in
+``answer_cycles`` and ``burst_window``, and the ``regs_errors`` run checks
+the accept edge of every word of four bursts after its case. With the
+mutant the 40 one-register reads take 86 cycles instead of 75:
+
+.. code-block:: text
+
+   one-register reads: 40 words in 86 clk_fabric cycles, cmd_ready first low at word 10
+   error at ... one-register reads: 24 words outside the specified accept window, the last at edge 85
+
+Survivor 32 needs a record in a ``result_mux`` slot at the cycle in which
+``link_up`` falls. A slot is only filled when the result FIFO has room for
+the whole record, and the record is written at one word a cycle from the
+next cycle, so it is held for at most a few cycles, and never while the
+FIFO is full. A fabric reset with a full FIFO therefore finds no held
+record, and the accounting over delivered words, the FIFO's lost words and
+the counted drops adds up with or without the mutant. With room in the
+FIFO, a record lost in a slot looks at the ports exactly like one written a
+cycle earlier and lost with the FIFO, so no port-level accounting can tell
+them apart without the cycle in which the record reached ``result_mux``. A
+test would have to place the link-down inside a long hold: for example a
+stopped sweep's event, which arrives 2,916 cycles after its block is
+complete, held behind a 16-word read-back that the decoder is writing,
+with the reset timed from the sample strobes. This was not written.
+
+Not run: the prover with more patience on 26, 29, 30 and 110.

@@ -14,8 +14,9 @@ processor's 50 MHz fabric clock domain.
 
 **Status: not signed off.** The last whole sign-off run (commit `1af975c`,
 `runs/second_review.rst`) passed every check but one: the mutant check's
-general draw catches 24 of 30 mutants against 26 needed, and stands in
-`signoff/pending` with the reason for each survivor. The GDS has since
+general draw caught 24 of 30 mutants against 26 needed. With the tests added
+since, the mutant check alone catches 26 of 30 and 19 of 20 at commit
+`56c6c41` (`runs/mutants.rst`), and its pending row is removed. The GDS has since
 gained density fill (`runs/fill_density.rst`); sign-off's DRC and LVS were
 run again on the filled GDS and passed, and the kit's density rules, which
 sign-off leaves out, hold but for TopMetal2, which is the chip's. The
@@ -49,7 +50,7 @@ the target.
 | density (kit's deck, which sign-off leaves out) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um metal window >= 25% | met with the block's fill (Activ 35.55%, Metal1 to Metal5 36.93 to 44.63%, TopMetal1 37.28%); TopMetal2 left to the chip | `make density` |
 | testbench, gate simulation | pass | pass (12 runs, 49 s; both netlists, four starts) | sign-off `bench`, `gatesim` |
 | coverage | 90% lines and branches | 98.4% lines, 95.6% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 | 80% (listed open), 95% | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 | 87%, 95% (mutant check alone, `56c6c41`) | sign-off `mutants` |
 | scan | eight chains, full scan | 7 x 707 to 708 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
 
 
@@ -82,10 +83,11 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 
 ## Open items
 
-- Mutants: 24 of 30 caught in the general draw, against 26 needed (listed in
-  `signoff/pending` with the reason for each survivor). Four of the six
-  survivors change no specified output as far as reasoning shows, but the
-  prover stopped undecided on them.
+- Mutants: 26 of 30 caught in the general draw (26 needed) and 19 of 20 in
+  the control draw at commit `56c6c41`. Three of the four general survivors
+  change no specified output as far as reasoning shows, but the prover
+  stopped undecided on them; the fourth (records held in `result_mux` at a
+  fabric reset) has no test (`runs/mutants.rst`).
 - A busy channel's served window (two correlation bins, one code phase)
   also keeps a second emitter with the same code phase within one chip
   from being acquired until that channel stops. An emitter's one channel
@@ -94,9 +96,11 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 - Entries of bins that a running search no longer sweeps, after
   `SEARCH.bins` is lowered, stay in the peak list until the next search
   start.
-- The bench's twelve runs take 45 to 56 s together in sign-off's bench
-  check, over the 40 s that sign-off advises for gate simulation and
-  mutants.
+- The bench's twelve runs take 2.08 million core cycles together and 29 to
+  32 s in sign-off's bench check on a lightly loaded machine at commit
+  `56c6c41` (31.7 to 35.3 s and 2.51 million cycles before). On a loaded
+  machine the same runs have taken up to 56 s, over the 40 s that sign-off
+  advises for gate simulation and mutants.
 - The first global-route pass overflows the router's reduced capacity by a
   few tracks, depending on the placement seed, at the passage between
   `u_surface` and `u_spectrum`. Detailed routing is clean.
@@ -125,7 +129,7 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (about 12 minutes): reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check |
-| `make bench` | sign-off's bench check alone (about 1.5 min: twelve runs of about 50 s in all, after the build) |
+| `make bench` | sign-off's bench check alone (about 1.5 min: twelve runs of about 30 s in all, after the build) |
 | `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/riser_prx/` and reruns only when its inputs' content changes |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks |
 | `make cases` | regenerates the bench cases from the reference model |
