@@ -9,7 +9,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-CASES = workload peak_spread one_emitter tracking regs_errors agc reacquire reuse replace_adjacent bpsk_sides
+CASES = workload peak_spread one_emitter tracking traffic regs_errors agc reacquire reuse replace_adjacent bpsk_sides
 
 .DEFAULT_GOAL := help
 

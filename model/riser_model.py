@@ -25,6 +25,33 @@ LATENCY = 4
 EARLY = 2
 BLOCK = 256
 BATCH = 16
+# index of a set-up packet, which the testbench sends and lets the decoder take before it
+# drives the first sample
+BEFORE_SAMPLES = -1
+INDEX_MASK = 0xFFFFFFFF
+
+# command stream with res_ready at 1: clk_core cycles the decoder spends on a word, and the
+# window in clk_fabric edges around which a burst of answered headers is accepted
+DATA_WORD_CYCLES = 2
+ANSWER_EXTRA_CYCLES = 4
+BURST_OFFSET_WORDS = 3.5
+BURST_EARLY_EDGES = 4.0
+BURST_LATE_EDGES = 1.5
+CORE_NS = 7.142
+FABRIC_NS = 20.0
+
+
+
+def answer_cycles(record_words):
+    return record_words + ANSWER_EXTRA_CYCLES
+
+
+def burst_window(index, record_words, core_ns=CORE_NS, fabric_ns=FABRIC_NS):
+    """Edges, counted from the first word's, within which word index of a burst of headers
+    answered by records of record_words words is accepted once cmd_ready has fallen."""
+    centre = (index - BURST_OFFSET_WORDS) * answer_cycles(record_words) * core_ns / fabric_ns
+    return centre - BURST_EARLY_EDGES, centre + BURST_LATE_EDGES
+
 
 # registers
 REG_ID = 0x00
@@ -474,12 +501,13 @@ class RiserModel:
                 self.agc_checks.append(self.gain)
             while position < len(packets) and packets[position][0] <= count:
                 decode, words = packets[position]
-                if decode < count:
+                if decode < count and decode != BEFORE_SAMPLES:
                     raise ValueError("packets out of order")
-                if decode < self.stream_free_at:
+                if decode < self.stream_free_at and decode != BEFORE_SAMPLES:
                     self.violation("count %d: command stream still held until %d"
                                    % (decode, self.stream_free_at))
-                self.check_window(words[0])
+                if decode != BEFORE_SAMPLES:
+                    self.check_window(words[0])
                 self.decode(words)
                 position += 1
             if count < total:
@@ -981,7 +1009,8 @@ def run_files(case_dir):
     lanes = read_hex(os.path.join(case_dir, "info.hex"))[0]
     if not 1 <= lanes <= 3:
         raise ValueError("%s: info.hex gives %d lanes" % (case_dir, lanes))
-    entries = [(value >> 32, value & 0xFFFFFFFF) for value in commands]
+    entries = [(BEFORE_SAMPLES if value >> 32 == INDEX_MASK else value >> 32, value & 0xFFFFFFFF)
+               for value in commands]
     model = RiserModel(samples, lanes=lanes)
     model.run(group_packets(entries))
     return model

@@ -13,8 +13,9 @@ module riser_prx_tb;
   localparam int AGC_CAPACITY = 1024;
   localparam int AGC_SAMPLE = 40;
   localparam int QUIET_SAMPLES = 600;
-  localparam int QUIET_CYCLES = 6000;
-  localparam int AFTER_SAMPLES = 640;
+  localparam int QUIET_CYCLES = 3000;
+  localparam int SETUP_SETTLE = 8;
+  localparam int AFTER_SAMPLES = 256;
   localparam int PENDING = 0;
   localparam int MATCHED = 1;
   localparam int SKIPPED = 2;
@@ -27,19 +28,26 @@ module riser_prx_tb;
   // a full result FIFO holds up to eight records, lost uncounted at a reset, and one more
   // is partly in the port register
   localparam int UNCOUNTED_FULL = 9;
-  localparam real FILL_NS = 160000.0;
-  localparam real REPLY_FILL_NS = 100000.0;
+  localparam real FILL_NS = 80000.0;
+  localparam real REPLY_FILL_NS = 60000.0;
   localparam real READ_VISIT_NS = 30000.0;
   localparam int UNUSED_CHANNEL = 12;
   localparam int STOP_OFFSET = 20;
   localparam logic [31:0] UNUSED_WRITE = 32'h0120_0020;
   localparam logic [31:0] BAD_COMMAND = 32'hff00_0000;
-  localparam real READ_SETTLE_NS = 40000.0;
-  localparam real FULL_HOLD_NS = 100000.0;
+  localparam real READ_SETTLE_NS = 20000.0;
+  localparam real FULL_HOLD_NS = 40000.0;
   localparam int READ_CHANNEL = 8;
   localparam int BUSY_LOAD_WORDS = 4;
   localparam int SHORT_LOAD_WORDS = 100;
   localparam int CUT_LOAD_LEFT = 300;
+  // command bursts: the interface specification's accept rate and its window in clk_fabric edges
+  localparam int BURST_HEADERS = 40;
+  localparam int DATA_BURST_WORDS = 33;
+  localparam real BURST_RATE_OFFSET = 3.5;
+  localparam real BURST_EARLY = 4.0;
+  localparam real BURST_LATE = 1.5;
+  localparam int LONG_READ_PAIR_EDGES = 42;
 
   logic        clk_core;
   logic        rst_core_n = 1'b0;
@@ -129,6 +137,10 @@ module riser_prx_tb;
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  longint fabric_cycle = 0;
+
+  always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
 
   // random streams, one per use so that runs repeat across simulators
   logic [31:0] noise_state;
@@ -273,12 +285,15 @@ module riser_prx_tb;
   int     shadow_resets_done = 0;
   longint commands_accepted = 0;
   int     model_words_left = 0;
+  bit     burst_watch = 1'b0;
+  longint accept_edges [$];
 
   always @(posedge clk_fabric) begin
     bit taken;
     taken = cmd_valid === 1'b1 && cmd_ready === 1'b1;
     if (taken) begin
       commands_accepted++;
+      if (burst_watch) accept_edges.push_back(fabric_cycle);
       track_command(cmd_data);
       void'(command_words.pop_front());
       void'(command_when.pop_front());
@@ -315,7 +330,7 @@ module riser_prx_tb;
 
   function automatic void queue_model_commands();
     for (int i = 1; i <= command_total; i++)
-      queue_command(command_memory[i][31:0], longint'(command_memory[i][63:32]));
+      queue_command(command_memory[i][31:0], longint'($signed(command_memory[i][63:32])));
     model_words_left = command_total;
   endfunction
 
@@ -971,8 +986,17 @@ module riser_prx_tb;
   endtask
 
   // run steps
+  // set-up packets, with index -1, are taken and decoded before the first sample
   task automatic start_case();
+    int cycles;
     queue_model_commands();
+    cycles = 0;
+    while (command_when.size() > 0 && command_when[0] < 0) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > 20000) fail_now("set-up commands not taken");
+    end
+    if (cycles > 0) repeat (SETUP_SETTLE) @(posedge clk_fabric);
     start_samples();
   endtask
 
@@ -1085,6 +1109,7 @@ module riser_prx_tb;
     start_case();
     wait_case_end();
     report_missing(1'b0);
+    if (test_name == "regs_errors") command_bursts();
   endtask
 
   task automatic read_status();
@@ -1250,9 +1275,9 @@ module riser_prx_tb;
     stall_over = 1'b1;
     check_status_drops();
 
-    // a three-bin search runs through the second stall and ends well after it
+    // a two-bin search runs through the second stall and ends well after it
     queue_command({8'h01, 8'h05, 16'd1}, -1);
-    queue_command(32'h0047_0002, -1);
+    queue_command(32'h0047_0001, -1);
     queue_spectrum_load(256);
     queue_command({8'h04, 24'h0}, -1);
     expect_single({4'h7, 4'h0, 4'h1, 4'h0, 16'(STEP_CYCLES)});
@@ -1305,8 +1330,8 @@ module riser_prx_tb;
     status = kept_words[1];
     $display("spectrum-busy event %08h, STATUS %08h, bad-command event %08h", replies_seen[0], status,
              replies_seen[4]);
-    if (status[0] !== 1'b1 || status[1] !== 1'b1 || status[13:8] > 6'd2)
-      report_error($sformatf("STATUS %08h while the three-bin search runs", status));
+    if (status[0] !== 1'b1 || status[1] !== 1'b1 || status[13:8] > 6'd1)
+      report_error($sformatf("STATUS %08h while the two-bin search runs", status));
     if (status[31:16] > replies_seen[4][15:0])
       report_error($sformatf("STATUS drop count %0d, the next event carried %0d", status[31:16],
                              replies_seen[4][15:0]));
@@ -1324,6 +1349,71 @@ module riser_prx_tb;
     $display("%0d symbol records after the second stall's replies", symbols_after_stall - symbols_before);
   endtask
 
+  // A burst offered back to back from an idle stream with res_ready at 1. The first
+  // full_rate words are taken at consecutive edges; after that each answered header takes the
+  // decoder record_words + 4 clk_core cycles, and word i is taken within a window around
+  // (i - 3.5) times that many clk_fabric periods.
+  task automatic command_burst(string what, int headers, int record_words, int full_rate);
+    real rate;
+    real expected;
+    int late_words;
+    wait_commands_done(50);
+    accept_edges.delete();
+    burst_watch = 1'b1;
+    for (int i = 0; i < headers; i++) begin
+      case (record_words)
+        0: queue_command(i == 0 ? UNUSED_WRITE : next_random(command_state), -1);
+        1: begin
+          queue_command(BAD_COMMAND, -1);
+          expect_single({4'h7, 4'h0, 4'h3, 4'h0, 16'h0});
+        end
+        default: begin
+          queue_command({8'h02, 8'(record_words == 2 ? 1 : 0), 16'(record_words - 1)}, -1);
+          expect_register_read(record_words == 2 ? 1 : 0, record_words - 1);
+        end
+      endcase
+    end
+    wait_commands_done(0);
+    burst_watch = 1'b0;
+    wait_bench_records(40000, what);
+
+    rate = real'(record_words + 4) * core_period_ns / FABRIC_PERIOD_NS;
+    late_words = 0;
+    for (int i = 1; i < headers; i++) begin
+      accept_edges[i] -= accept_edges[0];
+      expected = (real'(i) - BURST_RATE_OFFSET) * rate;
+      if (i < full_rate) begin
+        if (accept_edges[i] != i) late_words++;
+      end else if (i == full_rate && accept_edges[i] == i) begin
+        report_error($sformatf("%s: cmd_ready still high at word %0d", what, i));
+      end else if (record_words == 16 && i > full_rate) begin
+        // taken in pairs, one pair every LONG_READ_PAIR_EDGES
+        if ((i - full_rate) % 2 == 1 && accept_edges[i] != accept_edges[i - 1] + 1 ||
+            (i - full_rate) % 2 == 0 && accept_edges[i] != accept_edges[i - 2] + LONG_READ_PAIR_EDGES)
+          late_words++;
+      end else if (record_words > 0 && record_words < 16 &&
+                   (real'(accept_edges[i]) < expected - BURST_EARLY || real'(accept_edges[i]) > expected + BURST_LATE)) begin
+        late_words++;
+      end
+    end
+    accept_edges[0] = 0;
+    if (full_rate < headers)
+      $display("%s: %0d words in %0d clk_fabric cycles, cmd_ready first low at word %0d", what, headers,
+               accept_edges[headers - 1] + 1, full_rate);
+    else
+      $display("%s: %0d words in %0d clk_fabric cycles", what, headers, accept_edges[headers - 1] + 1);
+    if (late_words > 0)
+      report_error($sformatf("%s: %0d words outside the specified accept window, the last at edge %0d", what,
+                             late_words, accept_edges[headers - 1]));
+  endtask
+
+  task automatic command_bursts();
+    command_burst("data words", DATA_BURST_WORDS, 0, DATA_BURST_WORDS);
+    command_burst("one-register reads", BURST_HEADERS, 2, 10);
+    command_burst("rejected headers", BURST_HEADERS, 1, 11);
+    command_burst("fifteen-register reads", 14, 16, 9);
+  endtask
+
   // settings
   task automatic setup();
     string case_names;
@@ -1337,7 +1427,7 @@ module riser_prx_tb;
       case_list.push_back(case_name);
     end else begin
       case (test_name)
-        "reset_core", "reset_fabric", "backpressure": case_list.push_back("tracking");
+        "reset_core", "reset_fabric", "backpressure": case_list.push_back("traffic");
         "one_emitter": begin
           case_list.push_back("one_emitter");
           case_list.push_back("bpsk_sides");
@@ -1349,8 +1439,8 @@ module riser_prx_tb;
 
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 100.0;
-    if (!$value$plusargs("fabric_hold_us=%f", fabric_hold_us)) fabric_hold_us = 100.0;
+    if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 80.0;
+    if (!$value$plusargs("fabric_hold_us=%f", fabric_hold_us)) fabric_hold_us = 40.0;
     noise_state = 32'h9e37_79b9 ^ seed;
     command_state = 32'h7f4a_7c15 ^ (seed << 8);
     ready_state = 32'h94d0_49bb ^ (seed << 16);
