@@ -59,7 +59,7 @@ draw now passes and its row in ``signoff/pending`` is removed.
      - caught by ``regs_errors``
    * - 26
      - ``mem_carry_q`` never reset
-     - survives, not worked on (the prover is run again with more patience)
+     - survives (the prover found a difference, see below)
    * - 29
      - ``evt_sweep_valid`` never reset
      - survives, not worked on
@@ -111,4 +111,36 @@ stopped sweep's event, which arrives 2,916 cycles after its block is
 complete, held behind a 16-word read-back that the decoder is writing,
 with the reset timed from the sample strobes. This was not written.
 
-Not run: the prover with more patience on 26, 29, 30 and 110.
+Prover patience
+---------------
+
+Sign-off's mutant check was run twice more on the RTL of ``d273b14`` with
+the same draw, once with ``patience = 30`` and once with ``patience =
+300`` (the configuration holds 3), each with ``--only mutants -j 3``. Both
+took about 670 s and gave the same tally, 24 of 30 and 19 of 20. Every
+proof command in both runs carries the same limits (20 s of CPU, two
+frames of induction, 500 conflicts), so a larger patience does not reach
+the prover on this design. What the prover decided:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - prover's last line
+     - outcome
+   * - 26
+     - output of the miter asserted in frame 6, networks not equivalent
+     - not equivalent with the SRAMs cut out as free inputs, so a test may
+       reach it; stays a survivor
+   * - 29
+     - no output failed in 6 frames, frame limit reached
+     - undecided, stays a survivor
+   * - 30
+     - none (stopped at the CPU limit)
+     - undecided, stays a survivor
+   * - 110 (control)
+     - none (stopped at the CPU limit)
+     - undecided, stays a survivor
+
+No completed proof shows that 29, 30 or 110 change no output, so each
+counts as a survivor.
