@@ -200,8 +200,12 @@ set band_gap [expr {floor($band_gap / $site_width) * $site_width}]
 
 # The surface goes west, over the ring, and the spectrum east. In the other order the
 # gap between them overflowed global routing by 160 to 400 tracks over three placements.
+# The shorter spectrum stands on the surface's bottom line, so that its pin channel,
+# whose east end lies under the keep-out and also leads to the east passage, is 15 um
+# deeper than with both tops level.
 put $surface $band_left [expr {$band_top - [height $surface]}] MX
-put_east_of $spectrum $surface $band_gap [expr {$band_top - [height $spectrum]}] MX
+set band_bottom [um [[$surface getBBox] yMin]]
+put_east_of $spectrum $surface $band_gap $band_bottom MX
 
 # ring at mid-height, set in like the band so the west trunk passes beside it
 if {$fits} {
@@ -265,6 +269,51 @@ foreach row [$block getRows] {
     }
 }
 
+# rows cut out of a box, in um, keeping what lies west and east of it
+proc cut_rows_in {left bottom right top} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[um [$box yMax]] <= $bottom || [um [$box yMin]] >= $top
+            || [um [$box xMax]] <= $left || [um [$box xMin]] >= $right} {
+            continue
+        }
+        set row_site [$row getSite]
+        set step [$row_site getWidth]
+        set name [$row getName]
+        lassign [$row getOrigin] origin_x origin_y
+        set orientation [$row getOrient]
+        set west_sites [expr {(round($left * $::dbu) - [$box xMin]) / $step}]
+        set east_x [expr {[$box xMin] + int(ceil((round($right * $::dbu) - [$box xMin]) / double($step))) * $step}]
+        set east_sites [expr {([$box xMax] - $east_x) / $step}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $::block $name $row_site $origin_x $origin_y $orientation HORIZONTAL $west_sites $step
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $::block ${name}_east $row_site $east_x $origin_y $orientation HORIZONTAL $east_sites $step
+        }
+    }
+}
+
+# Rows under a halo hold no cells, yet their Metal2 cut and the rail via stacks under
+# the TopMetal1 straps take up to half of the upright tracks. Under the band's south
+# halo and in the gap between its macros that is where the gap's nets turn south, and
+# the first global route overflowed there. Rows stop at the full halo on every edge
+# but the pin edge, and the gap holds none from the band's south halo to its top.
+foreach inst $placed_macros {
+    set box [$inst getBBox]
+    set left [expr {[um [$box xMin]] - $macro_gap}]
+    set right [expr {[um [$box xMax]] + $macro_gap}]
+    if {[$inst getOrient] eq "R0"} {
+        cut_rows_in $left [um [$box yMax]] $right [expr {[um [$box yMax]] + $macro_gap}]
+    } else {
+        cut_rows_in $left [expr {[um [$box yMin]] - $macro_gap}] $right [um [$box yMin]]
+    }
+}
+set gap_left [um [[$surface getBBox] xMax]]
+set gap_right [um [[$spectrum getBBox] xMin]]
+cut_rows_in $gap_left [expr {$band_bottom - $macro_gap}] $gap_right $band_top
+
 # keep-out for the monitor, with no cells and nothing on Metal1 to Metal4
 set keepout_box [list [expr {round($keepout_left * $dbu)}] [expr {round($keepout_bottom * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
@@ -299,10 +348,13 @@ foreach inst $placed_macros {
 # The passages beside and between the band's macros carry the nets between the
 # butterfly channel and the south. A soft blockage over the band's height keeps the
 # placer's cells out of them, and repair may still buffer there.
-set band_bottom [expr {min([um [[$spectrum getBBox] yMin]], [um [[$surface getBBox] yMin]])}]
-set passages [odb::dbBlockage_create $block {*}[lmap value [list $core_left $band_bottom $core_right $band_top] \
-    {expr {round($value * $dbu)}}]]
-$passages setSoft
+set band_right [um [[$spectrum getBBox] xMax]]
+foreach span [list [list $core_left $band_left] [list $gap_left $gap_right] [list $band_right $core_right]] {
+    lassign $span left right
+    set passage [odb::dbBlockage_create $block {*}[lmap value [list $left $band_bottom $right $band_top] \
+        {expr {round($value * $dbu)}}]]
+    $passage setSoft
+}
 
 # pins, west for the front end and south for the processor and test
 proc ports {pattern} {
