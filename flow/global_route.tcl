@@ -6,6 +6,8 @@ load_stage
 set_routing
 set_routing_capacity
 
+# the router writes the congestion report only where it finds congestion
+file delete -force [report_file congestion.rpt]
 global_route -congestion_iterations 100 -congestion_report_file [report_file congestion.rpt] -verbose
 
 # timing on the global routes
