@@ -18,6 +18,7 @@ help:
 	@echo "make mutants    sign-off's mutant check"
 	@echo "make synth | place | cts | route | final | eco | picture"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
+	@echo "make worst-paths       worst setup and hold paths of the final layout, by unit"
 	@echo "make early      sign-off's early check on the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
 	@echo "make ci         what CI runs"
@@ -73,6 +74,23 @@ check-clock:
 	env $(call settings_env,$(CLOCK_SETTINGS)) CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) openroad -exit -no_splash -threads 4 scripts/check_clock.tcl
 
 .PHONY: check-clock
+
+# worst paths of the final layout in the func mode, setup at the slow corner and hold at
+# the fast one, by default on the flow's own extraction
+PATHS_DEF ?= $(BUILD_DIR)/final/riser_prx.def
+PATHS_SPEF_SLOW ?= $(BUILD_DIR)/final/riser_prx_slow.spef
+PATHS_SPEF_FAST ?= $(BUILD_DIR)/final/riser_prx_fast.spef
+PATHS_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_FAST SDC_FUNC
+
+worst-paths:
+	@mkdir -p $(BUILD_DIR)/reports/worst_paths
+	env $(call settings_env,$(PATHS_SETTINGS)) PATHS_CORNER=slow PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF_SLOW) \
+		openroad -exit -no_splash -threads $(THREADS) scripts/worst_paths.tcl > $(BUILD_DIR)/reports/worst_paths/slow.rpt
+	env $(call settings_env,$(PATHS_SETTINGS)) PATHS_CORNER=fast PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF_FAST) \
+		openroad -exit -no_splash -threads $(THREADS) scripts/worst_paths.tcl > $(BUILD_DIR)/reports/worst_paths/fast.rpt
+	@grep -h -A5 "five worst" $(BUILD_DIR)/reports/worst_paths/slow.rpt $(BUILD_DIR)/reports/worst_paths/fast.rpt
+
+.PHONY: worst-paths
 
 # the same check on the placed design, before its clock tree, must fail
 check-clock-broken:
