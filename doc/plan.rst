@@ -702,7 +702,7 @@ at least 60 um deep, and every other edge keeps a 20 um halo.
      - MX
      - north, the butterfly channel
    * - ``u_spectrum``
-     - 869.76, 752.22
+     - 869.76, 737.10
      - MX
      - north, the butterfly channel
    * - ``u_ring``
@@ -724,6 +724,13 @@ from the west edge and 103.7 um from the east, and its two memories stand
 between the butterfly channel and the south, and they are kept free of cells
 by placement blockages. ``u_surface`` is placed west of ``u_spectrum``, so that
 the surface's candidate logic and the ring's reads share the west passage.
+``u_spectrum``, 18 um shorter, stands on the band's bottom line, so its pin
+channel under the keep-out is 85.9 um deep.
+
+Cell rows stop at the full halo on every macro edge but the pin edge, and the
+gap between the band's memories holds none. Over rows the router keeps only
+35% of Metal2, and the rails' via stacks under each TopMetal1 strap block
+Metal2 and Metal4, which took most of the gap's tracks at its mouth.
 
 Pins lie on the west edge (clocks, reset and front end, centred on the
 capture logic) and on the south edge (processor streams, fabric clock and

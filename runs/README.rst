@@ -164,3 +164,33 @@ router's count.
      - 
      - 
      - ``fill_density.rst``
+   * - crossings bounded by the core period
+     - ``d273b14``
+     - final (flow reports)
+     - +0.568
+     - 0
+     - +0.056
+     - 9 over the reduced capacity (10 in the first pass)
+     - 0
+     - 640,119
+     - ``band_congestion.rst``
+   * - rows clear of halos and the band's gap
+     - ``4728872``
+     - final (flow reports)
+     - +0.411
+     - 0
+     - +0.098
+     - 2 over the reduced capacity (0 in the first pass, seeds 1 to 3)
+     - 0
+     - 643,782
+     - ``band_congestion.rst``
+   * - timing sign-off, crossing bounds
+     - ``4728872``, ``49cf2d4``
+     - sign-off timing and electrical
+     - +0.497
+     - 0
+     - +0.093
+     - as above
+     - 
+     - 
+     - ``worst_paths.rst``

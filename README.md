@@ -97,9 +97,10 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 - The bench's twelve runs take 45 to 56 s together in sign-off's bench
   check, over the 40 s that sign-off advises for gate simulation and
   mutants.
-- The first global-route pass overflows the router's reduced capacity by a
-  few tracks, depending on the placement seed, at the passage between
-  `u_surface` and `u_spectrum`. Detailed routing is clean.
+- After timing repair, global routing ends up to 2 tracks over the router's
+  reduced capacity, depending on the placement seed. The first pass is clean
+  with seeds 1 to 3 (`runs/band_congestion.rst`), and detailed routing is
+  clean.
 - The hand-off views are written from the func constraints only.
 - The density fill is not in the routed database, so the extracted
   parasitics and the timing sign-off leave out its capacitance. TopMetal2
