@@ -45,18 +45,11 @@ Mouths of the band's gap
 
 With the crossing bounds of commit ``d273b14`` the first global-route pass,
 before repair, still ended over the reduced capacity with every placement
-seed: 10 tracks with seeds 1 and 2 and 14 with seed 3. Seed 1:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
-   violation type: Vertical congestion
-           comment: capacity:10 usage:14 congestion:4
-           bbox = (849.6000, 741.6000) - (856.8000, 748.8000) on Layer -
-
-Five of the six edges lay at the south mouth of the gap between ``u_surface``
-and ``u_spectrum`` (x 828 to 871 um, y 741.6 to 748.8 um), the sixth at the
-spectrum's pin edge beside the gap. Counted from the router's guides across
+seed: 10 tracks with seeds 1 and 2 and 14 with seed 3. The router's lines are
+kept in ``tools/log_excerpts/band_congestion.txt``. With seed 1, five of the
+six edges lay at the south mouth of the gap between ``u_surface`` and
+``u_spectrum`` (x 828 to 871 um, y 741.6 to 748.8 um), the worst with 14
+wires on 10 tracks, and the sixth at the spectrum's pin edge beside the gap. Counted from the router's guides across
 the band's middle, the gap (46.9 um) carries 155 wires, the west passage
 (116 um) 70 and the east passage (100 um) 74. Of the gap's nets, 27 carry
 the ring's read data, which leave the ring's south pin edge and run north
@@ -90,8 +83,8 @@ The fix is in the floorplan (commit ``4728872``):
 
 The removed rows lay under halos or in the gap, so the placement area is
 unchanged and ``make check-floorplan`` passes with 53.11% as before. The
-power grid no longer has to drop rail slivers in the gap (PDN-0178 and
-PDN-0253 before). The router writes no congestion report when it finds no
+power grid step no longer has to drop 33 rail slivers in the gap, which it
+warned of before. The router writes no congestion report when it finds no
 congestion, so a clean run used to leave the last one in place. The flow now
 removes it first (commit ``49cf2d4``), which gave the same layout.
 
@@ -121,7 +114,9 @@ removes it first (commit ``49cf2d4``), which gave the same layout.
 
 The two tracks left after repair with seed 1 lie beside the spectrum's top
 corner at the gap (x 864 um, y 842 um) and under the keep-out (x 1,375 um,
-y 857 um). With seed 1 the layout went on to the final stage. The router
+y 857 um). The router's most crowded area is still on the gap's east side,
+estimated at 111 to 118% of the detailed router's capacity (113 to 116%
+before). With seed 1 the layout went on to the final stage. The router
 left 0 violations, before and after. The flow's own timing at the final
 stage moved from +0.568 to +0.411 ns of setup and from +0.056 to +0.098 ns
 of hold. Both worst setup paths lie inside the butterfly multiplier. The
