@@ -101,9 +101,10 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
   `56c6c41` (31.7 to 35.3 s and 2.51 million cycles before). On a loaded
   machine the same runs have taken up to 56 s, over the 40 s that sign-off
   advises for gate simulation and mutants.
-- The first global-route pass overflows the router's reduced capacity by a
-  few tracks, depending on the placement seed, at the passage between
-  `u_surface` and `u_spectrum`. Detailed routing is clean.
+- After timing repair, global routing ends up to 2 tracks over the router's
+  reduced capacity, depending on the placement seed. The first pass is clean
+  with seeds 1 to 3 (`runs/band_congestion.rst`), and detailed routing is
+  clean.
 - The timing models are written from the func constraints only. The
   stand-alone constraints cover both modes.
 - The density fill is not in the routed database, so the extracted
