@@ -125,5 +125,18 @@ spread as widely over the three seeds of either floorplan (1,167,839 to
 1,172,155 um2). Sign-off's timing on the new layout is in
 ``worst_paths.rst``.
 
-Seeds 2 and 3 went through global routing only. The GDS, DRC, LVS, IR drop
-and the rest of sign-off were not run on the new layout.
+On the seed 1 layout, with its filled GDS, sign-off's layout checks passed
+(``--only placement,macros,grid,routing,antenna``, 130 s on six cores) and
+so did its DRC (``--only drc``, 1,051 s):
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 10 s
+   PASS  grid         7 of 7 items passed, 24 s
+   PASS  macros       15 of 15 items passed, 28 s
+   PASS  antenna      1 of 1 items passed, 33 s
+   PASS  routing      6 of 6 items passed, 129 s
+   PASS  drc          3 of 3 items passed, 1051 s
+
+Seeds 2 and 3 went through global routing only. LVS, power, IR drop and a
+whole sign-off run were not run on the new layout.
