@@ -48,6 +48,14 @@ module riser_prx_tb;
   localparam real BURST_EARLY = 4.0;
   localparam real BURST_LATE = 1.5;
   localparam int LONG_READ_PAIR_EDGES = 42;
+  // fabric reset behind a read-back: 14 registers leave the result FIFO room for the sweep-done
+  // event, which comes about 11 cycles after the step, and the link falls 3 cycles after the reset
+  localparam int HELD_READ_COUNT = 14;
+  localparam int HEADER_DELAY = STEP_CYCLES - 5;
+  localparam int RESET_DELAY = STEP_CYCLES + 15;
+  // the traffic case's channels dump in the last batch of every fourth
+  localparam int DUMP_SAMPLES = 64;
+  localparam int QUIET_OFFSET = 8;
 
   logic        clk_core;
   logic        rst_core_n = 1'b0;
@@ -1012,9 +1020,9 @@ module riser_prx_tb;
     end
   endtask
 
-  task automatic cut_case();
+  task automatic cut_case(int after_samples = AFTER_SAMPLES);
     int cycles;
-    if (sample_next + AFTER_SAMPLES < sample_stop) sample_stop = sample_next + AFTER_SAMPLES;
+    if (sample_next + after_samples < sample_stop) sample_stop = sample_next + after_samples;
     while (sample_next < sample_stop) @(posedge clk_core);
     cycles = 0;
     while (cycles < drain_cycles && cycles < QUIET_CYCLES) begin
@@ -1219,14 +1227,92 @@ module riser_prx_tb;
     report_missing(1'b0);
   endtask
 
+  // A read-back that leaves the result FIFO room for one word is granted just before the
+  // sweep-done event of a one-bin search, which then waits behind it in result_mux, and the
+  // link goes down before the read-back is written whole. With res_ready low since the FIFO
+  // was empty, the FIFO then holds no record that may be dropped, so the event and every
+  // record missing around it must be counted by the next event.
+  task automatic reset_behind_readback(int search_block);
+    int block_end;
+    int window_first;
+    int last;
+    int missing;
+    longint strobe;
+    logic [15:0] counted;
+
+    // start once the dump batch at the block's end is in, the earlier drops sent out
+    block_end = 256 * search_block + 255;
+    while (sample_next < block_end + 1 + QUIET_OFFSET) @(posedge clk_core);
+    final_drop_count();
+    window_first = 0;
+    for (int r = 0; r < expect_records; r++)
+      if (!record_from_bench[r] && record_state[r] == MATCHED) window_first = r + 1;
+    while (res_valid === 1'b1) @(posedge clk_fabric);
+    stalling = 1'b1;
+
+    // read-back header, then the reset, both timed from the block's last sample
+    strobe = sample_base + (longint'(block_end) * 4375) / 64;
+    while (core_cycle < strobe + HEADER_DELAY) @(posedge clk_core);
+    queue_command({8'h02, 8'h00, 16'(HELD_READ_COUNT)}, -1);
+    while (core_cycle < strobe + RESET_DELAY) @(posedge clk_core);
+    @(negedge clk_core);
+    reset_activity = 1'b1;
+    rst_fabric_n = 1'b0;
+    #0.5;
+    outputs_held_low = 1'b1;
+    stalling = 1'b0;
+    flush_requests++;
+    discard_requests++;
+    reset_event_header = 32'h7002_0000;
+    resets_made++;
+    wait (flushes_done == flush_requests && discards_done == discard_requests);
+    #(60.0);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    outputs_held_low = 1'b0;
+    wait_reset_event(100);
+    reset_activity = 1'b0;
+
+    // the count of the next event, against the records found missing once the next dumps are in
+    final_drop_count();
+    counted = error_drops;
+    while (sample_next < block_end + 1 + DUMP_SAMPLES + QUIET_OFFSET) @(posedge clk_core);
+    wait_bench_records(4000, "the next dump batch");
+    missing = 0;
+    last = window_first;
+    for (int r = window_first; r < expect_records; r++)
+      if (!record_from_bench[r] && record_state[r] == MATCHED) last = r;
+    for (int r = window_first; r < last; r++)
+      if (!record_from_bench[r] && record_state[r] != MATCHED) missing++;
+    $display("fabric reset behind a read-back after sample %0d: sweep-done event and %0d records missing, %0d counted",
+             block_end, missing, counted);
+    if (int'(counted) != missing + 1)
+      report_error($sformatf("sweep-done event and %0d records missing after the reset behind a read-back, %0d counted",
+                             missing, counted));
+    // the event is no record of the case, so its drop is added to the known ones
+    modelled_drops++;
+  endtask
+
   task automatic run_reset_fabric();
+    int start_sample;
+    int search_block;
     load_case(case_name);
     set_watchdog(fabric_hold_us * 1000.0 + FILL_NS + READ_VISIT_NS + 1.0e5);
     power_up();
     ready_percent = 70;
     tolerant = 1'b1;
+
+    // a one-bin sweep started after the case's commands, its block certain from where the start
+    // is taken, with the spectrum loaded before the first sample
+    queue_spectrum_load(256);
     start_case();
-    wait_commands_done(200);
+    queue_command({8'h04, 24'h0}, -1);
+    wait_commands_done(0);
+    start_sample = sample_next;
+    if (start_sample % 256 < 24 || start_sample % 256 > 216)
+      fail_now($sformatf("SEARCH_START taken at sample %0d, too close to a block boundary", start_sample));
+    search_block = start_sample / 256 + 1;
+    repeat (200) @(posedge clk_fabric);
     wait_results_flowing(2);
     domain_reset(1'b0, 7.5, fabric_hold_us * 1000.0, 1'b0, 9, 1'b0);
     wait_results_flowing(1);
@@ -1240,7 +1326,8 @@ module riser_prx_tb;
     queue_command({8'h08, 8'(UNUSED_CHANNEL), 16'h0}, -1);
     #(READ_VISIT_NS);
     domain_reset(1'b0, 12.5, 60.0, 1'b0, 9, 1'b1);
-    cut_case();
+    reset_behind_readback(search_block);
+    cut_case(AFTER_SAMPLES / 2);
     final_drop_count();
     account_drops("the fabric resets", 3 * UNCOUNTED_PER_RESET + UNCOUNTED_FULL);
   endtask
