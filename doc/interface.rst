@@ -461,4 +461,7 @@ word offered in the first cycle after a reset ends is not accepted, because
 
 A core reset alone stops every channel, ends a search and clears the peak
 list and registers. A fabric reset alone leaves the core running, and records
-made while it lasts are dropped and counted.
+made while it lasts are dropped and counted. A record still held in ``result_mux``
+when the core sees the fabric reset, for example one waiting behind a
+read-back that is being written, is dropped and counted too. Records already
+passed to the result FIFO are lost with it and are not counted.
