@@ -112,3 +112,114 @@ complete, held behind a 16-word read-back that the decoder is writing,
 with the reset timed from the sample strobes. This was not written.
 
 Not run: the prover with more patience on 26, 29, 30 and 110.
+
+A held sweep-done event and the lane's carry register
+------------------------------------------------------
+
+The mutant check of commit ``9cee794`` (same seed and draw) catches 27 of
+30 in the general draw and 19 of 20 in the control draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - outcome at ``9cee794``
+   * - 26
+     - ``mem_carry_q`` never reset
+     - survives, no output differs in functional operation (below)
+   * - 29
+     - ``evt_sweep_valid`` never reset
+     - survives, not worked on
+   * - 30
+     - ``step_q[3]`` stuck at 0 in the ``STEP_LOAD3`` compare
+     - survives, not worked on
+   * - 32
+     - a sweep-done event held in ``result_mux`` not counted when a fabric
+       reset takes the link down
+     - caught by ``reset_fabric``
+
+Survivor 32 is narrower than its text suggests. The mutated ``!link_up``
+is the one of the sweep slot, so only a sweep-done event held at the
+link-down goes uncounted, and held symbols and stamps are still counted. A
+symbol held behind a read-back was tried first and was counted with and
+without the mutant. The ``reset_fabric`` run now loads the spectrum before
+the first sample and starts a one-bin search after the case's commands, so
+the step runs on block 2 and its event reaches ``result_mux`` 2,927 cycles
+after the block's last sample. With ``res_ready`` low and the result FIFO
+empty, a read of 14 registers (15 words) is offered 2,911 cycles after that
+sample and granted a few cycles before the event, which fits the one free
+word and waits behind the read-back. The fabric reset falls 2,931 cycles
+after the sample, and the link 3 cycles later. The FIFO then holds only the
+read-back, so the bad-command event after the reset must count the sweep-done
+event and exactly the case's records missing from the window. The interface
+specification (Resets) now states that a record held in ``result_mux`` when
+the core sees the fabric reset is dropped and counted, and that records
+already passed to the FIFO are not. The mutant's run, repeated from
+``mutants/runs/32.log.cmd``:
+
+.. code-block:: text
+
+   fabric reset behind a read-back after sample 767: sweep-done event and 0 records missing, 0 counted
+   BENCH FAIL sweep-done event and 0 records missing after the reset behind a read-back, 0 counted (1 errors)
+
+The placement was found by moving the header and the reset over a grid on
+the RTL. The event is held at the link-down for headers offered 2,906 to
+2,915 cycles after the sample and, with the header at 2,911, for resets
+from 2,925 to 2,938 cycles, so both settings have four to seven cycles of
+margin. A design that moves the event or the read-back grant by more than
+that fails the check without a fault in its drop count. Mutants 21, 23 and
+107 were caught by ``reset_fabric`` before and are now caught there first
+by this check, which receives the sweep-done event after the reset
+(``unexpected record: 70100b64``).
+
+Survivor 26 cannot change an output in functional operation. A core reset
+puts the lane's boundary sequence at step 1 and clears the read pipeline, so
+the first read after it (the fold read at step 3) reaches ``mem_carry_q`` at
+step 7. Every register that loads from ``mem_carry_q`` does so at step 8
+(``load0``: carrier phase and frequency, status, ``fold_q``,
+``init_zero_q``), 9, 10 or 12 (code phase and the integrator groups), each
+from the word read four steps earlier in the same pass. The only
+combinational readers are the fold terms, which ``fold_q`` gates and the
+reset clears, and the SRAM write data, which is registered only on a write
+and no slot is enabled after the reset. A restart of the sequence by the
+next ring grant begins again at step 1, so no load can come before its
+read. The prover's counterexample (frame 6) is not kept in its log, and
+sign-off's analysis that sets aside differences seen only at a RAM's pins or
+with a clock gate's test pin high ran out of time on this mutant. A likely
+path, not checked, is ``scan_en`` at 1: every clock gate is then open and
+``mem_carry_q`` loads each cycle, so an old value reaches the state words
+within a few cycles. The interface specification defines no result with
+``scan_en`` at 1 in the RTL, so no test was written for it.
+
+The twelve bench runs took 2,082,635 core cycles at ``56c6c41`` and
+2,081,977 at ``9cee794``. The new check added 8,093 cycles to
+``reset_fabric``, and the run's tail after its last reset was halved to 128
+samples, since the check already waits for the next dump batch. Sign-off's
+bench check (``--only lock,design,bench -j 4``), run alternately on the two
+commits on the same machine, gave these sums of the twelve ``walltime``
+lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - first run
+     - second run
+     - ``reset_fabric`` alone
+   * - ``91d4609`` (before)
+     - 24.4 s
+     - 25.0 s
+     - 0.66 and 0.81 s
+   * - ``9cee794``
+     - 23.3 s
+     - 24.4 s
+     - 0.75 and 1.34 s
+
+The ``reset_fabric`` run costs a little more time per cycle with the search
+step in it, and the totals differ by less than the spread between repeats.
+Coverage at ``9cee794`` (``--only coverage``) passes with 98.5% of lines
+and 95.7% of branches, and ``make model`` passes.
+
+Not run: the gate-level bench, and the prover with more patience on 26, 29,
+30 and 110.
