@@ -15,8 +15,8 @@ processor's 50 MHz fabric clock domain.
 **Status: not signed off.** The last whole sign-off run (commit `1af975c`,
 `runs/second_review.rst`) passed every check but one: the mutant check's
 general draw caught 24 of 30 mutants against 26 needed. With the tests added
-since, the mutant check alone catches 26 of 30 and 19 of 20 at commit
-`56c6c41` (`runs/mutants.rst`), and its pending row is removed. The GDS has since
+since, the mutant check alone catches 27 of 30 and 19 of 20 at commit
+`9cee794` (`runs/mutants.rst`), and its pending row is removed. The GDS has since
 gained density fill (`runs/fill_density.rst`); sign-off's DRC and LVS were
 run again on the filled GDS and passed, and the kit's density rules, which
 sign-off leaves out, hold but for TopMetal2, which is the chip's. The
@@ -49,8 +49,8 @@ the target.
 | DRC, LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
 | density (kit's deck, which sign-off leaves out) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um metal window >= 25% | met with the block's fill (Activ 35.55%, Metal1 to Metal5 36.93 to 44.63%, TopMetal1 37.28%); TopMetal2 left to the chip | `make density` |
 | testbench, gate simulation | pass | pass (12 runs, 49 s; both netlists, four starts) | sign-off `bench`, `gatesim` |
-| coverage | 90% lines and branches | 98.4% lines, 95.6% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 | 87%, 95% (mutant check alone, `56c6c41`) | sign-off `mutants` |
+| coverage | 90% lines and branches | 98.5% lines, 95.7% branches (`9cee794`) | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 | 90%, 95% (mutant check alone, `9cee794`) | sign-off `mutants` |
 | scan | eight chains, full scan | 7 x 707 to 708 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
 
 
@@ -83,11 +83,10 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 
 ## Open items
 
-- Mutants: 26 of 30 caught in the general draw (26 needed) and 19 of 20 in
-  the control draw at commit `56c6c41`. Three of the four general survivors
-  change no specified output as far as reasoning shows, but the prover
-  stopped undecided on them; the fourth (records held in `result_mux` at a
-  fabric reset) has no test (`runs/mutants.rst`).
+- Mutants: 27 of 30 caught in the general draw (26 needed) and 19 of 20 in
+  the control draw at commit `9cee794`. The three general survivors change
+  no output in functional operation as far as reasoning shows, but the
+  prover stopped undecided on them (`runs/mutants.rst`).
 - A busy channel's served window (two correlation bins, one code phase)
   also keeps a second emitter with the same code phase within one chip
   from being acquired until that channel stops. An emitter's one channel
