@@ -219,8 +219,8 @@ step in it, and the totals differ by less than the spread between repeats.
 Coverage at ``9cee794`` (``--only coverage``) passes with 98.5% of lines
 and 95.7% of branches, and ``make model`` passes.
 
-Not run: the gate-level bench, and the prover with more patience on 26, 29,
-30 and 110.
+Not run in this step: the gate-level bench. The prover's larger patience
+was tried separately (next section).
 
 Prover patience
 ---------------
