@@ -123,8 +123,8 @@ supply path, from the chip's supply pads to the cells. In a hierarchy the
 drops of the levels add, so the 3% is shared between them. The block takes
 0.5% (6 mV at 1.2 V) as its own budget, measured from its TopMetal1 pins,
 and leaves 2.5% (30 mV) to the chip's grid and package. The block's
-measured drop is given in the README with the run that made it (0.039% at
-9.40 mW, well inside its share).
+measured drop is 0.050% (0.596 mV) at 9.63 mW of workload power (run of
+``511324a``), well inside its share.
 
 Fill and density
 ----------------
@@ -142,13 +142,14 @@ Clocks
 ``clk_core`` (140 MHz, 7.142 ns) and ``clk_fabric`` (50 MHz, 20 ns) are
 asynchronous, and every crossing between them is inside the block. Both run
 at 25 MHz (40 ns) in scan shift. Each clock has its own tree from its pin.
-The insertion delay of ``clk_core`` at the slow corner is given in the
-README with its run (about 1.4 to 1.8 ns from the pin to the registers and
-SRAM clock pins). The port budgets below count from the mean arrival of each
-clock at its port registers, so the chip balances its clock to the block's
-pin against that mean arrival. The stand-alone constraints name the register
-whose clock arrival stands for it, with the mean arrivals in a comment (see
-Views).
+At the slow corner ``clk_core`` reaches its registers and SRAM clock pins
+1.649 to 2.006 ns after its pin, with a mean of 1.876 ns at the port
+registers, and ``clk_fabric`` reaches its port registers after 0.922 ns on
+average (run of ``511324a``, run record Closure sign-off). The port budgets
+below count from the mean arrival of each clock at its port registers, so
+the chip balances its clock to the block's pin against that mean arrival.
+The stand-alone constraints name the register whose clock arrival stands for
+it, with the mean arrivals in a comment (see Views).
 
 Port budgets
 ------------

@@ -787,7 +787,10 @@ by 0.084 ns in the flow's extraction (0.568 to 0.484 ns) and by 0.074 ns in
 sign-off's (0.640 to 0.566 ns). The worst hold slack at the fast corner rose
 by 0.013 and 0.014 ns. No endpoint within 1 ns of failing lost more than 0.254
 ns of setup slack, and no endpoint more than 0.011 ns of hold slack. Setup and
-hold are signed off without the fill, so the layout as handed off meets setup
-only while sign-off's setup slack at the slow corner exceeds the measured
-loss. The measurement is repeated on every new layout. The run record Fill and
+hold are signed off without the fill. On the signed-off layout (clean
+checkout of ``511324a``) the flow's extraction gave a worst setup slack of
+0.411 ns without the fill and 0.323 ns with it grounded (a loss of 0.089 ns,
+against sign-off's +0.497 ns), and the worst hold slack moved from 0.098 to
+0.097 ns. A layout meets setup with its fill only while sign-off's setup
+slack at the slow corner exceeds the measured loss. The measurement is repeated on every new layout. The run record Fill and
 timing gives the method and its limits.

@@ -214,3 +214,13 @@ router's count.
      - 
      - 
      - ``worst_paths.rst``
+   * - closure sign-off, ``make signoff`` from a clean checkout
+     - ``511324a``
+     - whole sign-off, SIGNOFF PASS
+     - +0.497
+     - 0
+     - +0.093
+     - 2 over the reduced capacity (0 in the first pass)
+     - 0
+     - 643,782
+     - ``final_signoff.rst``

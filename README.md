@@ -12,47 +12,58 @@ processor's 50 MHz fabric clock domain.
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (commit `1af975c`,
-`runs/second_review.rst`) passed every check but one: the mutant check's
-general draw caught 24 of 30 mutants against 26 needed. With the tests added
-since, the mutant check alone catches 27 of 30 and 19 of 20 at commit
-`9cee794` (`runs/mutants.rst`), and its pending row is removed. The GDS has since
-gained density fill (`runs/fill_density.rst`); sign-off's DRC and LVS were
-run again on the filled GDS and passed, and the kit's density rules, which
-sign-off leaves out, hold but for TopMetal2, which is the chip's. The
-layout meets timing, DRC, LVS and IR drop at 140 MHz within the frozen
-outline.
+**Status: signed off at the closure run.** A whole `make signoff` from a
+clean checkout of commit `511324a` gave `SIGNOFF PASS` (28 checks passed,
+the rest not applicable with their reasons), and the project's own checks
+passed with it (run record Closure sign-off, `runs/final_signoff.rst`). The
+release run (`signoff run --release`, below) is recorded under Release 1.0.
 
 ## Targets and results
 
-Figures come from the sign-off run named in the last column (records in
-`runs/`), or from the project's own checks where sign-off does not measure
-the target.
+Every figure comes from the closure run of `511324a` unless the last column
+names another run. Records are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.633 ns at 7.142 ns | sign-off, `second_review.rst` |
-| hold at the fast corner | slack >= 0 | +0.089 ns | sign-off, `second_review.rst` |
-| fabric clock, scan shift | 50 MHz, 25 MHz | met in both modes at all corners (shift setup +26.5 ns) | sign-off `slack` |
-| setup and hold uncertainty, OCV | 3% of each period, 50 ps, 5% | in the SDC, held by sign-off `sdc` | sign-off |
-| port budgets | 2.9, 3.2, 10, 10 ns | met, port skew 0.052 ns | sign-off `clocks`, `slack` |
-| clk_core skew, SRAM pins included | <= 0.6 ns | 0.371 ns (own check), 0.204 ns (sign-off) | `make check-clock`, sign-off |
-| clk_core insertion delay | <= 2.7 ns | 1.803 ns (own check), 1.647 ns (sign-off) | `make check-clock`, sign-off |
+| core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.497 ns at 7.142 ns | sign-off `slack` |
+| hold at the fast corner | slack >= 0 | +0.093 ns | sign-off `slack` |
+| fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes at all corners (shift setup +26.150 ns) | sign-off `slack` |
+| setup and hold uncertainty, OCV | 3% of each period, 50 ps, 5% | in the SDC, held by sign-off `sdc` | sign-off `sdc` |
+| crossings | bounded, synchronized | every crossing bounded by 7.142 ns, worst +5.27 ns | sign-off `crossings`, `worst_paths.rst` (`4728872`, same layout) |
+| port budgets | 2.9, 3.2, 10, 10 ns | met, port skew 0.104 ns | sign-off `clocks`, `slack` |
+| clk_core skew, SRAM pins included | <= 0.6 ns | 0.357 ns (own check), 0.183 ns (sign-off) | `make check-clock`, sign-off `clocks` |
+| clk_core insertion delay | <= 2.7 ns | 2.006 ns worst (own check), 1.876 ns mean (sign-off) | `make check-clock`, sign-off `clocks` |
 | Doppler step | <= 3,000 cycles | 2,916 cycles | bench `workload` |
-| cells | about 31,000 | 28,609 logic cells synthesized, 36,738 placed | sign-off `size`, `placement` |
-| SRAMs | seven planned at two lanes | six (one lane, see `runs/trial_synthesis.rst`) | netlist |
-| outline | 1.4 : 1 at 53% utilization | 1,757.98 x 1,255.70 um, frozen; 53.13% with the current netlist | `make check-floorplan`, sign-off `goals` |
-| keep-out, north-east | H/4 square, no cells, no Metal1 to Metal4 | 313.93 um square, clean | `make check-floorplan` |
-| pins | west and south only | as required | `make check-floorplan` |
+| cells | about 31,000 | 28,582 logic cells, 29,400 synthesized, 36,893 placed | sign-off `size`, `placement` |
+| SRAMs | seven planned at two lanes | six, at one lane (see Lane count) | netlist |
+| outline | 1.4 : 1 at 53% utilization | 1,757.98 x 1,255.70 um (2,207,495 um2), frozen; 53.11% with the current netlist | `make check-floorplan`, sign-off `goals` |
+| keep-out, north-east | H/4 square, no cells, no Metal1 to Metal4 | 313.93 um square, clean in the layout, the GDS and the abstract | `make check-floorplan`, `make views-check` |
+| pins | west and south only | as required | `make check-floorplan`, `make views-check` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
-| static IR drop | <= 3% a rail | 0.039% (9.40 mW workload) | sign-off `ir`, `power` |
-| DRC, LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
-| density (kit's deck, which sign-off leaves out) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um metal window >= 25% | met with the block's fill (Activ 35.55%, Metal1 to Metal5 36.93 to 44.63%, TopMetal1 37.28%); TopMetal2 left to the chip | `make density` |
-| testbench, gate simulation | pass | pass (12 runs, 49 s; both netlists, four starts) | sign-off `bench`, `gatesim` |
-| coverage | 90% lines and branches | 98.5% lines, 95.7% branches (`9cee794`) | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 | 90%, 95% (mutant check alone, `9cee794`) | sign-off `mutants` |
+| static IR drop | <= 3% a rail over the whole path | 0.050% (0.596 mV) inside the block at 9.63 mW, 0.5% budgeted to the block | sign-off `ir`, `power` |
+| DRC, LVS | clean, no waiver | clean on the filled GDS | sign-off `drc`, `lvs` |
+| density (kit's deck, which sign-off leaves out) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um window >= 25% | met with the block's fill (Activ 35.53%, Metal1 to Metal5 36.75 to 45.45%, TopMetal1 37.38%); TopMetal2 left to the chip | `make density`'s script on the same GDS |
+| testbench, gate simulation | pass | pass (12 runs, 26.6 s together; both netlists, four starts) | sign-off `bench`, `gatesim` |
+| coverage | 90% lines and branches | 98.5% lines, 95.7% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants` |
 | scan | eight chains, full scan | 7 x 707 to 708 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
 
+## Lane count
+
+The plan sizes the correlator by its lane count and asks for about 31,000
+cells. The first full RTL was synthesized at each allowed count (run record
+Trial synthesis and the lane count, `runs/trial_synthesis.rst`):
+
+| lanes | cells | cell area (um2) | SRAMs | SRAM area (um2) |
+|---|---|---|---|---|
+| 1 | 29,452 | 495,806 | 6 | 528,736 |
+| 2 | 36,161 | 612,212 | 7 | 579,225 |
+| 3 | 42,880 | 729,899 | 8 | 629,714 |
+
+One lane comes nearest to 31,000 cells and still meets the Doppler step
+(2,916 cycles against 3,000), so `LANES` is 1. The block therefore has six
+SRAMs and 16 channels, against the seven SRAMs that the plan drew at two
+lanes.
 
 ## RTL freeze
 
@@ -83,10 +94,13 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 
 ## Open items
 
-- Mutants: 27 of 30 caught in the general draw (26 needed) and 19 of 20 in
-  the control draw at commit `9cee794`. The three general survivors change
-  no output in functional operation as far as reasoning shows, but the
-  prover stopped undecided on them (`runs/mutants.rst`).
+- Three mutants of the general draw (26, 29, 30) and one of the control
+  draw (110) survive. Reasoning finds no functional output that they change,
+  but no completed proof shows it: the prover stops at its own limits, which
+  a larger patience does not raise (`runs/mutants.rst`).
+- The check that catches mutant 32 rests on cycle timing measured on this
+  RTL, with margins of 4 to 7 cycles. An RTL change that moves the sweep
+  event or the read-back grant by more can fail it without a real fault.
 - A busy channel's served window (two correlation bins, one code phase)
   also keeps a second emitter with the same code phase within one chip
   from being acquired until that channel stops. An emitter's one channel
@@ -95,23 +109,21 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 - Entries of bins that a running search no longer sweeps, after
   `SEARCH.bins` is lowered, stay in the peak list until the next search
   start.
-- The bench's twelve runs take 2.08 million core cycles together and 29 to
-  32 s in sign-off's bench check on a lightly loaded machine at commit
-  `56c6c41` (31.7 to 35.3 s and 2.51 million cycles before). On a loaded
-  machine the same runs have taken up to 56 s, over the 40 s that sign-off
-  advises for gate simulation and mutants.
 - After timing repair, global routing ends up to 2 tracks over the router's
   reduced capacity, depending on the placement seed. The first pass is clean
   with seeds 1 to 3 (`runs/band_congestion.rst`), and detailed routing is
   clean.
+- The density fill is in the GDS only, so the SPEF and the signed-off timing
+  leave out its capacitance. Counted as grounded metal on the closure
+  layout, it costs 0.089 ns of the flow's worst setup slack at the slow
+  corner (0.411 to 0.323 ns), and hold moves by 0.001 ns (`make
+  fill-timing`, specification Fill). TopMetal2 carries no fill and its
+  density rule is the chip's.
 - The timing models are written from the func constraints only. The
   stand-alone constraints cover both modes.
-- The density fill is not in the routed database, so the extracted
-  parasitics and the timing sign-off leave out its capacitance. Counted as
-  grounded metal, it costs 0.084 ns of worst setup slack at the slow corner,
-  and the worst hold slack at the fast corner rises by 0.013 ns (`make
-  fill-timing`, run record Fill and timing). TopMetal2 carries no fill and
-  its density rule is the chip's.
+- The closure run's checkout lay outside the project's folder, where the
+  locked limits are not found, so its `lock` check reads N/A; `signoff lock`
+  in the project passes, and the release run below compares them.
 - Not run: ATPG and a capture-mode scan simulation (only shift is simulated),
   and gate simulation of the scan-shift bench with delays.
 
@@ -134,13 +146,17 @@ The design is flat, so flat timing across a hierarchy does not apply.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (about 12 minutes): reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check |
-| `make bench` | sign-off's bench check alone (about 1.5 min: twelve runs of about 30 s in all, after the build) |
+| `make bench` | sign-off's bench check alone (about 1.5 min: twelve runs of about 27 s in all, after the build) |
 | `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/riser_prx/` and reruns only when its inputs' content changes |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/riser_prx/views/`, checked (integration notes, Views) |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, then the whole sign-off run and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS, the hand-off views and the fill timing, the project's own checks, then the whole sign-off run (about 35 minutes on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make release` | sign-off's release bars on the layout that `make signoff` built |
+| `make density`, `make fill-timing`, `make worst-paths` | the kit's density rules on the filled GDS, the slack with the fill counted, the worst paths of the final layout |
 | `make cases` | regenerates the bench cases from the reference model |
 
-`.ci/run` calls `make ci`. `build/` is created empty in a clean checkout.
+`.ci/run` checks that the flow's tools are installed (`make check-tools`,
+see `tools/README.rst`) and calls `make ci`. `build/` is created empty in a
+clean checkout.
 
 Required tools: the sign-off command `signoff` (version 1.6d), the synthesis,
 place-and-route, simulation and equivalence tools described in
@@ -159,7 +175,7 @@ and the IHP SG13G2 PDK under `$PDK_ROOT` (default `/opt/pdk`). Only
 | `tests/cases/` | bench cases generated by the model |
 | `constraints/` | one SDC for each mode (`func`, `scan_shift`) |
 | `flow/` | layout stages from floorplan to GDS, settings in `flow/config.mk` |
-| `scripts/` | floorplan and scan check, pictures |
+| `scripts/` | floorplan, clock, abstract, GDS, constraint and density checks, the GDS merge and fill, pictures, worst paths |
 | `tools/` | everything that names a specific tool: make includes, synthesis script, notes |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
