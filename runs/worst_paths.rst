@@ -190,5 +190,6 @@ func SDC and sign-off's extracted parasitics:
 
 Its five worst paths equal sign-off's to the picosecond. On the flow's own
 extraction, its default, the worst setup path reads +0.412 ns. The scan_shift
-mode and the typical corner were not listed by unit, and a whole sign-off was
-not run on this layout.
+mode and the typical corner were not listed by unit. The closure sign-off of
+``511324a`` (run record Closure sign-off) built the same layout, and its
+reports give the same five setup and five hold paths with the same slacks.
