@@ -224,3 +224,13 @@ router's count.
      - 0
      - 643,782
      - ``final_signoff.rst``
+   * - release 1.0, ``make release`` on a clean build
+     - ``6b11e89``
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +0.497
+     - 0
+     - +0.093
+     - as above
+     - 0
+     - 643,782
+     - ``final_signoff.rst``

@@ -89,3 +89,25 @@ as grounded metal, the flow's extraction loses 0.089 ns of that slack
 (specification, Fill). The bench's twelve runs took 26.6 s together in this
 run, the sum of their walltime lines, on a machine loaded by the other
 checks (40 s advised).
+
+Release run
+-----------
+
+A clean checkout of ``6b11e89`` beside the locked limits ran ``make final``,
+``make views`` and ``make release`` (``signoff run --release``, 17.6
+minutes). It passed 30 checks, ``lock`` and ``record`` among them, with the
+same figures as the closure run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 522 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release's DRC left out the kit's extra rules. Both builds wrote the same
+final DEF, and a record-by-record comparison of the two GDS files found
+differences only in the library and cell time stamps (1 BGNLIB and 352
+BGNSTR records), so the closure run's DRC, which ran the extra rules, covers
+the released layout.

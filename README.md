@@ -12,11 +12,12 @@ processor's 50 MHz fabric clock domain.
 
 ![routed layout](doc/layout.png)
 
-**Status: signed off at the closure run.** A whole `make signoff` from a
-clean checkout of commit `511324a` gave `SIGNOFF PASS` (28 checks passed,
-the rest not applicable with their reasons), and the project's own checks
-passed with it (run record Closure sign-off, `runs/final_signoff.rst`). The
-release run (`signoff run --release`, below) is recorded under Release 1.0.
+**Status: signed off; release 1.0 is commit `6b11e89`.** A whole `make
+signoff` from a clean checkout of commit `511324a` gave `SIGNOFF PASS` (28
+checks passed, the rest not applicable with their reasons), and the
+project's own checks passed with it (run record Closure sign-off,
+`runs/final_signoff.rst`). The release run on a clean build of `6b11e89`
+gave `SIGNOFF PASS` with the release bars (below).
 
 ## Targets and results
 
@@ -64,6 +65,37 @@ One lane comes nearest to 31,000 cells and still meets the Doppler step
 (2,916 cycles against 3,000), so `LANES` is 1. The block therefore has six
 SRAMs and 16 channels, against the seven SRAMs that the plan drew at two
 lanes.
+
+## Release 1.0
+
+Release 1.0 is commit `6b11e89`. It holds the RTL, the testbench and
+reference model, the constraints, the flow and the sign-off configuration
+that built the closure layout, with the records of that run. The commits
+after it change only records and documents. A clean checkout of `6b11e89`
+at `/work/rel` (beside the locked limits) ran `make final`, `make views` and
+`make release` (`signoff run signoff/riser_prx.toml --release`):
+
+```
+PASS  lock         2 of 2 items passed, 0 s
+PASS  slack        39 of 39 items passed, 112 s
+PASS  lvs          12 of 12 items passed, 474 s
+PASS  drc          3 of 3 items passed, 522 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+PASS  mutants      2 of 2 items passed, 700 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+Its `record` check found every main figure within the recorded tolerance of
+`runs/signoff.csv`, and its figures equal the closure run's (setup +0.497
+ns, hold +0.093 ns, 9.63 mW, IR drop 0.050%). The release run's DRC left
+out the kit's extra rules, as sign-off does for a release of over 10,000
+cells. The closure run's DRC ran them and passed on the same layout: both
+builds wrote the same DEF, and their GDS files differ only in the cells'
+time stamps. The views of the release are those that `make views` builds
+from this commit (integration notes, Views). CI (`.ci/run` with an empty
+HOME on a clean clone of `6b11e89`) passed in 6 min 50 s: `ci: 6 passed, 0
+failed`.
 
 ## RTL freeze
 
