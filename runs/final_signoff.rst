@@ -93,7 +93,8 @@ checks (40 s advised).
 Release run
 -----------
 
-A clean checkout of ``6b11e89`` beside the locked limits ran ``make final``,
+A clean checkout of ``6b11e89``, placed where sign-off finds the locked
+limits, ran ``make final``,
 ``make views`` and ``make release`` (``signoff run --release``, 17.6
 minutes). It passed 30 checks, ``lock`` and ``record`` among them, with the
 same figures as the closure run:

@@ -71,9 +71,9 @@ lanes.
 Release 1.0 is commit `6b11e89`. It holds the RTL, the testbench and
 reference model, the constraints, the flow and the sign-off configuration
 that built the closure layout, with the records of that run. The commits
-after it change only records and documents. A clean checkout of `6b11e89`
-at `/work/rel` (beside the locked limits) ran `make final`, `make views` and
-`make release` (`signoff run signoff/riser_prx.toml --release`):
+after it change only records and documents. A clean checkout of `6b11e89`,
+placed where sign-off finds the locked limits, ran `make final`, `make
+views` and `make release` (`signoff run signoff/riser_prx.toml --release`):
 
 ```
 PASS  lock         2 of 2 items passed, 0 s
