@@ -18,7 +18,11 @@ set includes {}
 foreach folder $::env(SYNTH_INCLUDES) {
     lappend includes -include $folder
 }
-read_rtl -top $::env(DESIGN) {*}$includes {*}$sources
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $::env(DESIGN) {*}$includes {*}$defines {*}$sources
 link_design $::env(DESIGN)
 
 # instantiated clock gates stay, an always-enabled one too

@@ -13,6 +13,8 @@ export BUILD_DIR SYNTH_DIR FINAL_DIR
 design_key = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(value or []))')
 RTL_FILES := $(call design_key,files)
 RTL_INCLUDES := $(call design_key,inc)
+# the design's defines as NAME=VALUE
+RTL_DEFINES := $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; print(" ".join("%s=%s" % item for item in sorted(value.items())))')
 
 stage_odb = $(BUILD_DIR)/$(1).odb
 
@@ -40,7 +42,7 @@ define content_gate
 endef
 
 # synthesis
-SYNTH_SETTINGS = DESIGN SYNTH_CELL_LIB SYNTH_MACRO_LIBS SYNTH_TECH_LEF SYNTH_DONT_USE_CELLS MACROS \
+SYNTH_SETTINGS = DESIGN RTL_DEFINES SYNTH_CELL_LIB SYNTH_MACRO_LIBS SYNTH_TECH_LEF SYNTH_DONT_USE_CELLS MACROS \
     SDC_FUNC SDC_HELPER_DIR
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
 
