@@ -1,11 +1,17 @@
-include flow/config.mk
+# the level: riser_prx (release 1.0, one lane) or its derivative riser_prx32 (two lanes)
+DESIGN ?= riser_prx
+LEVELS = riser_prx riser_prx32
+ifeq ($(filter $(DESIGN),$(LEVELS)),)
+$(error DESIGN must be one of $(LEVELS))
+endif
+include $(if $(filter riser_prx32,$(DESIGN)),flow/riser_prx32.mk,flow/config.mk)
 include tools/tools.mk
 include tools/equiv.mk
 include tools/scan.mk
 -include tools/sim.mk
 
-SIGNOFF_CONFIG = signoff/riser_prx.toml
-SIGNOFF_OUT = build/signoff
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT = build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -23,7 +29,7 @@ help:
 	@echo "make worst-paths       worst setup and hold paths of the final layout, by unit"
 	@echo "make early      sign-off's early check on the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
-	@echo "make views      the hand-off views in build/riser_prx/views, checked (views-check, views-check-broken)"
+	@echo "make views      the hand-off views in build/$(DESIGN)/views, checked (views-check, views-check-broken)"
 	@echo "make views-compare     timing models against the block's own timing"
 	@echo "make fill-timing   slack of the final layout with the GDS fill counted"
 	@echo "make ci         what CI runs"
@@ -64,7 +70,7 @@ signoff:
 	$(MAKE) final
 	$(MAKE) views
 	$(MAKE) fill-timing
-	$(MAKE) check-floorplan CHECK_DEF=$(BUILD_DIR)/final/riser_prx.def
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def
 	$(MAKE) check-clock
 	$(MAKE) scan-check
 	$(MAKE) sim-xcheck
@@ -77,8 +83,8 @@ release:
 .PHONY: help cases model bench mutants coverage function-checks early ci signoff release
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
-CLOCK_DEF ?= $(BUILD_DIR)/final/riser_prx.def
-CLOCK_SPEF ?= $(BUILD_DIR)/final/riser_prx_slow.spef
+CLOCK_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
+CLOCK_SPEF ?= $(BUILD_DIR)/final/$(DESIGN)_slow.spef
 
 CLOCK_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW MACRO_LIBS_SLOW SDC_FUNC
 
@@ -89,9 +95,9 @@ check-clock:
 
 # worst paths of the final layout in the func mode, setup at the slow corner and hold at
 # the fast one, by default on the flow's own extraction
-PATHS_DEF ?= $(BUILD_DIR)/final/riser_prx.def
-PATHS_SPEF_SLOW ?= $(BUILD_DIR)/final/riser_prx_slow.spef
-PATHS_SPEF_FAST ?= $(BUILD_DIR)/final/riser_prx_fast.spef
+PATHS_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
+PATHS_SPEF_SLOW ?= $(BUILD_DIR)/final/$(DESIGN)_slow.spef
+PATHS_SPEF_FAST ?= $(BUILD_DIR)/final/$(DESIGN)_fast.spef
 PATHS_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_FAST SDC_FUNC
 
 worst-paths:

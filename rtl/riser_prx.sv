@@ -1,6 +1,14 @@
+// The derivative riser_prx32 is this design at two lanes under its own top name,
+// selected by the RISER_PRX32 define; without it the module is riser_prx at one lane.
+`ifdef RISER_PRX32
+module riser_prx32 #(
+  parameter int LANES = 2
+) (
+`else
 module riser_prx #(
   parameter int LANES = 1
 ) (
+`endif
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        fe_sample_valid,

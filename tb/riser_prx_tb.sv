@@ -2,6 +2,12 @@
 
 module riser_prx_tb;
 
+  // the derivative riser_prx32 (two lanes) reads the cases made for two lanes
+`ifdef RISER_PRX32
+  localparam string CASE_ROOT = "tests/cases32/";
+`else
+  localparam string CASE_ROOT = "tests/cases/";
+`endif
   localparam int SAMPLE_CAPACITY = 1 << 16;
   localparam int COMMAND_CAPACITY = 1 << 13;
   localparam int EXPECT_CAPACITY = 1 << 15;
@@ -75,7 +81,11 @@ module riser_prx_tb;
   logic [7:0]  scan_in = 8'h00;
   wire  [7:0]  scan_out;
 
+`ifdef RISER_PRX32
+  riser_prx32 dut (
+`else
   riser_prx dut (
+`endif
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .fe_sample_valid (fe_sample_valid),
@@ -735,7 +745,7 @@ module riser_prx_tb;
 
   task automatic load_case(string name);
     string directory;
-    directory = {"tests/cases/", name, "/"};
+    directory = {CASE_ROOT, name, "/"};
     if (!readable({directory, "samples.hex"}) || !readable({directory, "cmds.hex"}) ||
         !readable({directory, "expect.hex"}))
       fail_now({"cannot read the test data in ", directory});
