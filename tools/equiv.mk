@@ -23,7 +23,7 @@ EQUIV_BROKEN = $(EQUIV_DIR)/netlist/broken.v
 # are compared at their pins
 $(EQUIV_REFERENCE): $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_LIBS) tools/equiv.mk
 	@mkdir -p $(dir $@)
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -D ,$(RTL_DEFINES)) \
 	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(THREADS) \
 	    --findings $(dir $@)findings.txt -o $@ $(RTL_FILES) > $(dir $@)reference.log 2>&1 \
 	    || { tail -20 $(dir $@)reference.log; rm -f $@; exit 1; }

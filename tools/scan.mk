@@ -18,7 +18,7 @@ SCAN_MODELS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).
 
 # Poppy in four states, with the memories' functional models and without the cells'
 # specify blocks, so the run has no delays
-SCAN_POPPY_FLAGS = -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed $(SCAN_SEED) \
+SCAN_POPPY_FLAGS = -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed $(SCAN_SEED) \
     --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS)
 
 # the chain walker in laypnr; $(1) database, DEF or netlist, $(2) folder for its files

@@ -3,7 +3,7 @@ VERILATOR ?= verilator
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
 DESIGN_JSON ?= design.json
-SIM_DIR ?= build/sim
+SIM_DIR ?= $(BUILD_DIR)/sim
 
 sim_json = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
 
@@ -20,11 +20,11 @@ SIM_SRAMS = $(foreach macro,$(SIM_MACROS),$(SRAM_MODELS)/$(macro).v) \
             $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Poppy runs four states and takes the kit's cell models as they are
-POPPY_FLAGS = -DFUNCTIONAL --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache
+POPPY_FLAGS = -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache
 
 # Verilator as the sign-off bench check builds it, with unknowns started at random
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-                  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(SIM_THREADS)
+                  -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES)) --x-initial unique --x-assign unique -j $(SIM_THREADS)
 # start values: 0 zeros, 1 ones, 2 random (as gate simulation starts)
 SIM_START ?= 2
 VERILATOR_RUN_FLAGS = +verilator+seed+$(SIM_SEED) +verilator+rand+reset+$(SIM_START)
