@@ -11,7 +11,7 @@ include tools/scan.mk
 -include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SIGNOFF_OUT = build/signoff/$(DESIGN)
+SIGNOFF_OUT = build/checks/$(DESIGN)
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -20,30 +20,33 @@ CASES = workload peak_spread one_emitter tracking traffic regs_errors agc reacqu
 .DEFAULT_GOAL := help
 
 help:
-	@echo "make cases      regenerate the bench cases from the reference model"
-	@echo "make model      model self-test and a check of every committed case"
+	@echo "DESIGN=riser_prx (default, release 1.0) or DESIGN=riser_prx32 (two lanes) picks the level"
+	@echo "make cases      regenerate the level's bench cases from the reference model"
+	@echo "make model      model self-test and a check of every committed case of the level"
 	@echo "make bench      sign-off's lock, design and bench checks"
 	@echo "make mutants    sign-off's mutant check"
 	@echo "make synth | place | cts | route | final | eco | picture"
-	@echo "make check-floorplan   floorplan and scan targets on the placed design"
+	@echo "make check-floorplan   floorplan and scan targets on the placed design (check-floorplan-broken)"
 	@echo "make worst-paths       worst setup and hold paths of the final layout, by unit"
 	@echo "make early      sign-off's early check on the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
-	@echo "make views      the hand-off views in build/$(DESIGN)/views, checked (views-check, views-check-broken)"
+	@echo "make views      the hand-off views in build/LEVEL/views, checked (views-check, views-check-broken)"
 	@echo "make views-compare     timing models against the block's own timing"
-	@echo "make fill-timing   slack of the final layout with the GDS fill counted"
-	@echo "make ci         what CI runs"
-	@echo "make signoff    everything from a clean checkout to GDS, then sign-off (SIGNOFF_FLAGS=--record)"
-	@echo "make release    sign-off's release bars on the built layout"
+	@echo "make fill-timing       slack of the final layout with the GDS fill counted"
+	@echo "make density    the kit's density rules on the filled GDS"
+	@echo "make ci         what CI runs, both levels side by side (one level: ci-level)"
+	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off (one level: signoff-level;"
+	@echo "                SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
+	@echo "make release    sign-off's release bars on both built layouts (one level: release-level)"
 
 # reference model
 cases:
-	python3 model/make_cases.py
+	python3 model/make_cases.py --lanes $(LANES) --out $(CASE_DIR)
 	rm -rf model/__pycache__
 
 model:
 	python3 model/selftest.py
-	for name in $(CASES); do python3 model/riser_model.py --check tests/cases/$$name || exit 1; done
+	for name in $(CASES); do python3 model/riser_model.py --check $(CASE_DIR)/$$name || exit 1; done
 	rm -rf model/__pycache__
 
 # sign-off checks that need only the sources
@@ -63,10 +66,28 @@ early: place
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
-ci: model function-checks place check-floorplan equiv early
+# one level (make DESIGN=riser_prx32 ci-level); ci, signoff and release run both levels
+# side by side, each into its own log
+ci-level: model function-checks place check-floorplan equiv early
 
-# the whole sign-off, after the project's own checks on the final layout
-signoff:
+define both_levels
+	@mkdir -p build/logs
+	@$(MAKE) --no-print-directory DESIGN=riser_prx $(1) > build/logs/$(1)_riser_prx.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory DESIGN=riser_prx32 $(1) > build/logs/$(1)_riser_prx32.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	for level in $(LEVELS); do echo "== $$level: $(1), log build/logs/$(1)_$$level.log"; \
+	    tail -n $(BOTH_LEVELS_TAIL) build/logs/$(1)_$$level.log; done; \
+	echo "$(1): riser_prx exit $$first_status, riser_prx32 exit $$second_status"; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+endef
+BOTH_LEVELS_TAIL ?= 40
+
+ci:
+	$(call both_levels,ci-level)
+
+# The whole sign-off of one level, after the project's own checks on the final layout.
+# The kit's density rules run beside it on the filled GDS.
+signoff-level:
 	$(MAKE) final
 	$(MAKE) views
 	$(MAKE) fill-timing
@@ -74,13 +95,23 @@ signoff:
 	$(MAKE) check-clock
 	$(MAKE) scan-check
 	$(MAKE) sim-xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@$(MAKE) --no-print-directory density > $(BUILD_DIR)/logs/density.log 2>&1 & density=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	wait $$density; density_status=$$?; grep '^DENSITY' $(BUILD_DIR)/logs/density.log || echo "DENSITY FAIL: no verdict"; \
+	[ $$status -eq 0 ] && [ $$density_status -eq 0 ]
+
+signoff:
+	$(call both_levels,signoff-level)
 
 # the release bars on the final layout, after make signoff
-release:
+release-level:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
 
-.PHONY: help cases model bench mutants coverage function-checks early ci signoff release
+release:
+	$(call both_levels,release-level)
+
+.PHONY: help cases model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
+    release release-level
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
 CLOCK_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
@@ -219,3 +250,16 @@ views-compare: $(VIEW_LIBS)
 	done
 
 .PHONY: views-compare
+
+# the floorplan check on a copy of the placed design with the first lane memory turned
+# upside down must fail
+FLOORPLAN_BROKEN_DEF = $(BUILD_DIR)/broken/lane_turned.def
+check-floorplan-broken: $(call stage_odb,detail_place)
+	@mkdir -p $(dir $(FLOORPLAN_BROKEN_DEF))
+	awk '!done && /u_state\.u_macro RM_/ { if (sub(/\) N ;$$/, ") FS ;") || sub(/\) FS ;$$/, ") N ;")) done = 1 } { print }' \
+		$(BUILD_DIR)/detail_place.def > $(FLOORPLAN_BROKEN_DEF)
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOORPLAN_BROKEN_DEF) > $(FLOORPLAN_BROKEN_DEF).log 2>&1; \
+	status=$$?; grep -E '^FAIL|^floorplan check' $(FLOORPLAN_BROKEN_DEF).log; \
+	if [ $$status -eq 0 ] || ! grep -q 'lane memory is' $(FLOORPLAN_BROKEN_DEF).log; then echo "NOT CAUGHT: turned lane memory"; exit 1; fi
+
+.PHONY: check-floorplan-broken

@@ -3,6 +3,9 @@ DESIGN ?= riser_prx
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/$(DESIGN)
 THREADS ?= 8
+# lanes and the bench cases made for them
+LANES = 1
+CASE_DIR = tests/cases
 
 # kit, with the views that sign-off reads: the flow platform's technology and cells, and
 # its memories' LEF and GDS where it has them, else the kit's

@@ -217,12 +217,18 @@ if {$fits} {
     put $ring $band_left $ring_bottom R0
 }
 
-# lane memories south-east, pins facing the lane channel, and with two lanes each other
-set lane_channel 120.0
-set lane_left [expr {$core_right - [width [lindex $lanes 0]]}]
-put [lindex $lanes end] $lane_left $core_bottom MX
-if {[llength $lanes] == 2} {
-    put [lindex $lanes 0] $lane_left [expr {$core_bottom + [height [lindex $lanes 1]] + $lane_channel}] R0
+# One lane memory stands in the south-east corner, pins facing north. Two stand under
+# the spectrum, the upper one against the band with its pins facing south, so the lanes'
+# logic lies between them. An upper memory lower down was a wall across the south-east
+# that every north-south net had to pass at its west end, which overflowed there.
+if {[llength $lanes] == 1} {
+    set lane_left [expr {$core_right - [width [lindex $lanes 0]]}]
+    put [lindex $lanes end] $lane_left $core_bottom MX
+} else {
+    set lane_left [um [[$spectrum getBBox] xMin]]
+    put [lindex $lanes end] $lane_left $core_bottom MX
+    set upper_bottom [expr {$core_bottom + [snap [expr {$band_bottom - $macro_gap - [height [lindex $lanes 0]] - $core_bottom}] $row_height]}]
+    put [lindex $lanes 0] $lane_left $upper_bottom R0
 }
 
 # every pin edge faces a channel of at least 60 um, clear of other macros

@@ -5,6 +5,10 @@ DESIGN = riser_prx32
 DESIGN_JSON = designs/riser_prx32.json
 include flow/config.mk
 
-# outline: derived by the floorplan from the first netlist (1.4:1, 53% over the core
-# less the keep-out) until the derivative's RTL freeze
-FROZEN_DIE_HEIGHT =
+LANES = 2
+CASE_DIR = tests/cases32
+
+# outline frozen at the derivative's RTL freeze: 1,900.22 x 1,357.30 um, derived from its
+# first netlist (commit d7bc74f) at 53%
+FROZEN_DIE_HEIGHT = 1357.3
+

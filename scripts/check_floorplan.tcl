@@ -416,6 +416,7 @@ proc check_macro_plan {block die keepout_bottom core_bottom} {
     set band_left [expr {min($spectrum_left, $surface_left)}]
     set band_right [expr {max($spectrum_right, $surface_right)}]
     set band_top [expr {max($spectrum_top, $surface_top)}]
+    set band_bottom [expr {min([lindex [edges [dict get $macros u_spectrum]] 1], [lindex [edges [dict get $macros u_surface]] 1])}]
 
     # bank pair north-west of the keep-out while it fits, else in a band under it
     set fits [expr {$width - $height / 4 >= $::bank_fit}]
@@ -482,6 +483,34 @@ proc check_macro_plan {block die keepout_bottom core_bottom} {
     } else {
         pass "[llength $all] macros [format %.0f $::macro_halo] um apart, pin edges facing $::pin_channel um channels"
     }
+
+    # lane memories south-east, two of them facing each other across the lane channel
+    set lanes {}
+    if {[dict exists $macros u_state]} {
+        set lanes [lsort -command by_bottom [dict get $macros u_state]]
+    }
+    set misplaced {}
+    foreach inst $lanes {
+        lassign [edges $inst] left bottom right top
+        if {$left < [um [$die xMax]] / 2 || $top > $band_bottom} {
+            lappend misplaced "[$inst getName] outside the south-east, under the band"
+        }
+    }
+    if {[llength $lanes] ni {1 2}} {
+        fail "floorplan holds [llength $lanes] lane memories, expected one or two"
+    } elseif {[llength $misplaced]} {
+        fail "lane memory [lindex $misplaced 0]"
+    } elseif {[[lindex $lanes 0] getOrient] ne "MX"} {
+        fail "lowest lane memory is [[lindex $lanes 0] getOrient], its pins must face north (MX)"
+    } elseif {[llength $lanes] == 2 && [[lindex $lanes 1] getOrient] ne "R0"} {
+        fail "upper lane memory is [[lindex $lanes 1] getOrient], its pins must face south (R0)"
+    } else {
+        pass "[llength $lanes] lane memories in the south-east[expr {[llength $lanes] == 2 ? {, pins facing each other} : {}}]"
+    }
+}
+
+proc by_bottom {first second} {
+    return [expr {[lindex [edges $first] 1] < [lindex [edges $second] 1] ? -1 : 1}]
 }
 
 proc driver_of {net} {

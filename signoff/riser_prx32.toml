@@ -107,4 +107,13 @@ max = 0.6
 figure = "clock_latency_ns"
 max = 2.7
 
-# the outline is frozen at the derivative's RTL freeze
+# the outline frozen with the derivative's RTL
+[[goal]]
+figure = "die_width_um"
+min = 1900.12
+max = 1900.32
+
+[[goal]]
+figure = "die_height_um"
+min = 1357.2
+max = 1357.4

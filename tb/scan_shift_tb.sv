@@ -26,7 +26,11 @@ module scan_shift_tb;
   logic [7:0]  scan_in = 8'h00;
   wire  [7:0]  scan_out;
 
+`ifdef RISER_PRX32
+  riser_prx32 dut (
+`else
   riser_prx dut (
+`endif
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .fe_sample_valid (fe_sample_valid),
