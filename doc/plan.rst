@@ -5,8 +5,9 @@ Riser-PRX is the acquisition and tracking core of an Argos-4 platform
 receiver. It takes complex baseband from the front end at 2.048 Msample/s,
 searches code phase and Doppler with a 256-point FFT correlator, hands the
 strongest cells to correlator channels, tracks them, and sends symbols and
-timestamps to the payload processor. It is one flat macro, ``riser_prx``, in
-IHP SG13G2, closed at 140 MHz at the slow corner (1.08 V, 125 C).
+timestamps to the payload processor. The RTL is built as two flat macros in
+IHP SG13G2, ``riser_prx`` with one correlator lane and ``riser_prx32`` with
+two, each closed at 140 MHz at the slow corner (1.08 V, 125 C).
 
 What is seen at the ports, the packet and record formats and the registers
 are given in the interface specification (Riser-PRX interface). This
@@ -34,13 +35,15 @@ Block diagram
 Parameters and sizes
 --------------------
 
-``LANES`` on ``riser_prx`` sets the number of correlator lanes (1 to 3).
+``LANES`` on the top module sets the number of correlator lanes (1 to 3).
 Each lane serves 16 channels, so the block has ``16 * LANES`` channels,
-numbered from 0. The default and built value is 1, chosen from the first
-synthesis as the lane count whose cell count comes nearest the planned
-31,000 cells (29,452 cells at one lane, 36,161 at two and 42,880 at three,
-before scan). The block therefore has six SRAMs and 16 channels. Channel ``c`` belongs to lane ``c / 16`` and slot
-``c % 16`` of that lane.
+numbered from 0. Channel ``c`` belongs to lane ``c / 16`` and slot
+``c % 16`` of that lane. ``riser_prx`` is built at ``LANES = 1``, chosen from
+the first synthesis as the lane count whose cell count comes nearest the
+planned 31,000 cells (29,452 cells at one lane, 36,161 at two and 42,880 at
+three, before scan), so it has six SRAMs and 16 channels. ``riser_prx32`` is
+built at ``LANES = 2`` and has seven SRAMs and 32 channels (see Derivative
+riser_prx32).
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +368,10 @@ started a step, and an entry is never handed twice.
 An entry of bin ``d`` is final only once bin ``d + 1`` has been searched, so
 auto hand-off is meant to be switched on after the first sweep of a search.
 Switched on earlier, it can hand off a Doppler side cell and then skip the
-true peak next to it. An attempt takes at most about 230 cycles and ends well
+true peak next to it. With ``C`` channels an attempt takes at most
+``10 + 8 (9 + C)`` cycles (210 with 16 channels, 338 with 32): eight rounds
+of eight entry cycles, ``C`` channel cycles and a decision, one more pass
+over the entries that finds none, and two cycles to start. It ends well
 before the next power pass, so it never meets a candidate or an expiry.
 
 Correlator lanes
@@ -661,7 +667,9 @@ The outline is derived from the scan-inserted netlist. Utilization is the
 standard-cell area of that netlist (before taps, tree and repair) plus the
 macro area, over the core area less the keep-out, and is set to 53%. The
 outline was derived from the netlist of the RTL freeze and is fixed from
-then on (``FROZEN_DIE_HEIGHT`` in the flow settings).
+then on (``FROZEN_DIE_HEIGHT`` in the flow settings). The figures and
+placements in this section are those of ``riser_prx``. Those of
+``riser_prx32`` are given in Derivative riser_prx32.
 
 .. list-table::
    :header-rows: 1
@@ -794,3 +802,368 @@ against sign-off's +0.497 ns), and the worst hold slack moved from 0.098 to
 0.097 ns. A layout meets setup with its fill only while sign-off's setup
 slack at the slow corner exceeds the measured loss. The measurement is repeated on every new layout. The run record Fill and
 timing gives the method and its limits.
+
+Derivative riser_prx32
+----------------------
+
+``riser_prx32`` is the RTL of ``riser_prx`` built at ``LANES = 2`` under its
+own top name, which the top module takes when the define ``RISER_PRX32`` is
+set. The second correlator lane brings its own state memory, so the block has
+32 channels and seven SRAMs. Ports, clocks, modes, pin sides, the keep-out
+rule, the register map, the packet and record formats and the timing targets
+are those of ``riser_prx``. Without the define the same RTL builds
+``riser_prx`` as released.
+
+Channels and ports
+~~~~~~~~~~~~~~~~~~
+
+Channel ``c`` (0 to 31) is slot ``c % 16`` of lane ``c / 16``, so bit 4 of the
+channel number selects the lane. No port changes. The channel number is
+carried in these fields of the interface specification (Riser-PRX interface,
+Command packets and Result records):
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - ``riser_prx``
+     - ``riser_prx32``
+   * - address, header bits 23:16 of CHANNEL_START, CHANNEL_STOP and
+       CHANNEL_READ
+     - 0 to 15
+     - 0 to 31
+   * - channel, header bits 21:16 of the symbol, stamp, hand-off and channel
+       read-back records
+     - 0 to 15
+     - 0 to 31
+
+No register holds a channel number. ID reads 0x52505801 at both levels, so
+software that must tell them apart sends a CHANNEL_READ of channel 16, which
+``riser_prx`` rejects and ``riser_prx32`` answers.
+
+Hand-off across the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak list's busy table has 32 entries (busy flag, origin bin and origin
+code phase, 15 flops each). The attempt of each step (see Hand-off) scans
+channels 0 to 31 in order, one a cycle, compares the entry's cell with the
+origin of every busy channel of both lanes, and takes the lowest free
+channel. Lane 0 therefore fills first, and lane 1 gets a hand-off only while
+all 16 channels of lane 0 are busy. At most one channel is started a step.
+
+Each lane has its own hand-off entry and host entry, four entries in all. The
+peak list offers the hand-off to the lane of the chosen channel and holds it
+until that lane's hand-off entry is free. It never turns to the other lane. In
+operation the entry is always free when offered: a hand-off made at the end
+of the step on block ``m`` is applied at the visit in batch ``16 (m + 1) +
+4``, and the next attempt comes at the end of the step on block ``m + 1``,
+about 14 batches later. An entry still pending would be written after its
+visit and applied 16 batches late, which the reference model reports as a
+schedule fault.
+
+The entry must also be written before the lane visits batch ``16 (m + 1) +
+4``, which is complete 80 samples (5,469 cycles) after block ``m``. The step
+ends about 2,920 cycles after its block is complete and the attempt adds at
+most 338 (see Hand-off), so the entry is written at least 2,200 cycles before
+its visit.
+
+A host CHANNEL_START or CHANNEL_STOP waits only for the host entry of its own
+lane. A command decoded at sample count ``n`` holds that entry until the visit
+in batch ``n / 16 + 2``, two to three batches. The decoder takes packets in order, so while one
+command waits the command stream is held, and commands for the other lane
+wait behind it.
+
+Lane and loop-filter load
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port A of the ring grants the lanes in alternate cycles, lane 0 in even and
+lane 1 in odd cycles counted from the core reset, whenever no capture write
+takes the cycle. A lane never requests in the cycle after its own grant, so at
+both levels it reads a word every second cycle, and its eight grants of a
+visit fall in cycles 0, 2, ..., 14. The boundary sequence frees the ring at
+its sixth step, 20 cycles after the visit's first grant, so a visit takes 20
+cycles and 16 visits take 320. Both lanes start a batch once it is complete, a
+cycle apart, and visit slot ``s`` (channels ``s`` and ``16 + s``) together. A
+capture write that takes a lane's cycle delays that lane by two cycles. At the
+nominal 136.7 cycles between writes at most three fall in the 320 cycles, so
+each lane finishes a batch within 326 of its 1,093.75 cycles, and port A
+carries 16 reads every 20 cycles during that time.
+
+A lane dumps at the ninth step of the boundary after a visit. The lanes' grants
+fall in cycles of opposite parity, so their dumps do too, and two dumps never
+arrive together. The loop filter has no queue. It takes a dump in four cycles
+(errors, phase and code update, frequency sum, and frequency update, in whose
+cycle the next dump is selected), and each lane holds one dump in its dump
+register until its update returns. A dump that arrives while the other lane's
+is in the filter waits three cycles at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - core cycles a sample
+     - 68.36
+     - 140 MHz / 2.048 Msample/s = 4,375 / 64
+   * - batch
+     - 1,093.75 cycles (7.8125 us)
+     - 16 samples
+   * - lane visit
+     - 20 cycles
+     - eight grants two cycles apart, ring free at the sixth boundary step
+   * - lane batch
+     - 320 to 326 cycles
+     - 16 visits, plus two cycles for each capture write in the lane's cycle
+   * - loop-filter update
+     - 4 cycles
+     - errors, phase and code, frequency sum, frequency and select
+   * - dump to update
+     - 4 cycles, 7 at most
+     - 3 cycles behind the other lane's dump
+   * - dump to update written in word 2
+     - 9 cycles at most
+     - 7 cycles, then the lane's next free memory cycle, against 20 cycles to
+       the lane's next dump
+   * - filter busy, all 32 channels dumping in one batch
+     - 128 cycles (11.7% of the batch)
+     - two dumps every 20 cycles, 8 of the 20 cycles busy
+   * - filter busy, 32 channels at TRACK length ``L``
+     - ``128 / L`` cycles a batch, 32 at most (2.9%)
+     - ``L`` is at least 4 batches
+
+Result path load
+~~~~~~~~~~~~~~~~
+
+A tracking channel dumps every ``L`` batches (``L`` from 4 to 64), at most
+32,000 times a second. Each locked dump gives a symbol record, and a locked
+dump after an unlocked one also gives a stamp record, so stamps come at most
+on every second dump. The figures are for ``L = 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - words
+     - one channel
+     - 32 channels
+   * - symbol, every locked dump
+     - 2
+     - 32,000/s, 64,000 words/s
+     - 1,024,000/s, 2.048 Mword/s
+   * - stamp, at most every second dump
+     - 3
+     - 16,000/s, 48,000 words/s
+     - 512,000/s, 1.536 Mword/s
+   * - worst mix, lock gained on every second dump
+     - 2.5 a dump
+     - 80,000 words/s
+     - 2.560 Mword/s
+
+Hand-off records (2 words) and sweep-done events (1 word) come at most once a
+step, 8,000 times a second, and add 24,000 words/s. The worst sustained load
+is 2.58 Mword/s, 5.2% of the result stream's 50 Mword/s (one word each
+``clk_fabric`` cycle while ``res_ready`` is 1).
+
+The result FIFO holds 16 words, and ``result_mux`` holds five records (stamp,
+symbol, a second symbol, hand-off and sweep-done) and takes a record only when
+the FIFO has room for all of it. Channels started by hand-off start at batch
+``16 (m + 1) + 4``, so with ``L`` a divisor of 16 they all dump in the same
+batches. In such a batch the lanes deliver two dumps every 20 core cycles
+(142.8 ns) for 320 cycles, while the stream drains 7.1 words in 142.8 ns:
+
+- Symbols only: 4 words every 20 cycles, so the FIFO never fills.
+- A stamp and a symbol on every dump, when all 32 channels gain lock in one
+  batch: 10 words every 20 cycles. The backlog grows by about 2.9 words each
+  pair of dumps, and the core sees the FIFO's free count a few cycles late,
+  so the FIFO is full from about the third pair. From then on about one
+  stamp record a pair does not fit and is dropped and counted, about 14 of
+  the 64 records. This is an estimate from a cycle count of the admission
+  rule and has not been measured.
+- ``riser_prx`` gets at most 5 words every 20 cycles from its one lane, so it
+  drops no record in such a burst while ``res_ready`` is 1.
+
+While the fabric side is in reset every record is dropped and counted. With 32
+channels at ``L = 4`` that is up to 1,024,000 records a second, so the 16-bit
+count saturates after 64 ms (128 ms at ``riser_prx``).
+
+Outline
+~~~~~~~
+
+The outline follows the rule of Floorplan, applied by the floorplan stage to
+the derivative's first netlist (commit ``d7bc74f``). The height is the least
+on a 0.1 um step at which utilization is at most 53%, and the core is set on
+the site grid (0.48 um) and the row grid (3.78 um) 4 um inside the die. The
+outline is fixed at that size, with the die height frozen at 1,357.30 um
+(``FROZEN_DIE_HEIGHT`` in the derivative's flow settings). The figures of the
+outline and of the floorplan below come from that stage alone, before any
+placement of the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - logic cells after synthesis
+     - 36,084
+   * - standard cells, flops counted as their scan twins
+     - 709,334.2 um2
+   * - seven SRAMs
+     - 579,225.3 um2
+   * - core area less keep-out needed at 53%
+     - 2,431,244 um2
+   * - die (1.4 : 1)
+     - 1,900.22 x 1,357.30 um (2.579 mm2, 17% more than ``riser_prx``)
+   * - core
+     - 4.32, 7.56 to 1,896.00, 1,353.24 um (1,891.68 x 1,345.68 um)
+   * - keep-out, north-east
+     - 339.325 um square, from x = 1,560.895 um and y = 1,017.975 um
+   * - core area less keep-out
+     - 2,433,247 um2
+   * - utilization
+     - 52.96%
+
+Floorplan of the seven SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are placed by the rules of Floorplan. Positions are from the same
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - box (um)
+     - pins face
+   * - ``u_acq.u_bank_a.u_macro``
+     - R0
+     - 4.32, 1,213.38 to 707.15, 1,350.35
+     - south, the butterfly channel
+   * - ``u_acq.u_bank_b.u_macro``
+     - R0
+     - 727.20, 1,213.38 to 1,430.03, 1,350.35
+     - south, the butterfly channel
+   * - ``u_acq.u_surface.u_macro``
+     - MX
+     - 120.00, 812.70 to 822.83, 949.67
+     - north, the butterfly channel
+   * - ``u_acq.u_spectrum.u_macro``
+     - MX
+     - 1,011.84, 812.70 to 1,796.32, 931.48
+     - north, the butterfly channel
+   * - ``u_capture.u_ring.u_macro``
+     - R0
+     - 120.00, 608.58 to 822.83, 745.55
+     - south, the capture logic
+   * - ``u_lane[0].u_corr.u_state.u_macro``
+     - R0
+     - 1,111.20, 189.00 to 1,895.68, 253.36
+     - south, the lane channel
+   * - ``u_lane[1].u_corr.u_state.u_macro``
+     - MX
+     - 1,111.20, 7.56 to 1,895.68, 71.92
+     - north, the lane channel
+
+Here ``W - H/4 = 1,560.9 um``, above the 1,436 um that the bank pair needs, so
+the pair stands in the north band, 130.9 um clear of the keep-out. The
+butterfly channel under it is 263.71 um deep (at least ``H/4 - 77 um`` =
+262.3 um), so the second band ends 68.3 um below the keep-out. The band starts
+120.0 um from the west edge, its memories stand 189.0 um apart, and
+``u_spectrum`` ends 103.9 um from the east edge (99.7 um inside the core). The
+pin channel of ``u_spectrum`` under the keep-out is 86.5 um deep. ``u_ring``
+stands at mid-height, in line with ``u_surface`` and 67.15 um under it, with
+its pins facing the capture logic and the west pins.
+
+The lane memories stand against the core's east edge. ``u_lane[1]`` lies on
+the core's south edge with its pins facing north, and ``u_lane[0]`` above it
+with its pins facing south. Their pin edges face each other across the lane
+channel, 117.08 um deep (120 um, rounded down to the row grid), so each faces
+more than the 60 um it needs. The channel is closed at its east end by the
+core edge. Inside the 4 um pin halos it holds 85,571 um2 of rows (784.48 x
+109.08 um), enough for both memories' pin registers (about 140 flops each) and
+part of the lanes' datapaths. The derivative has about 136,000 um2 more cells
+than ``riser_prx`` (709,334 against 573,523 um2), nearly all of it the second
+lane, so the rest of the lanes' logic lies west of the memories and north of
+``u_lane[0]``, up to the second band.
+
+The logic fills the L of space that the keep-out leaves. The butterfly channel
+holds the engine's logic, and the passages west of, between and east of the
+second band carry its nets to the south. The peak list sits under
+``u_surface`` and the capture logic between the pins of ``u_ring`` and the
+west pins. The host interface, FIFOs, decoder, ``result_mux`` and loop filter
+lie in the south-west next to the south pins, and the lanes in the
+south-east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pins
+     - count
+     - layer
+     - span (um)
+   * - west
+     - clk_core, rst_core_n, fe_sample_valid, fe_sample_data, fe_agc_gain
+     - 25
+     - Metal3
+     - y = 458.58 to 708.58, from 150 um below to 100 um above the pin edge
+       of ``u_ring``
+   * - south
+     - clk_fabric, rst_fabric_n, cmd_*, res_*, scan_en, test_mode, scan_in,
+       scan_out
+     - 88
+     - Metal2
+     - x = 24.32 to 1,071.20, from 20 um inside the core to 40 um short of
+       the lane memories
+   * - north, east
+     - none
+     - 0
+     -
+     -
+
+The 113 pins are those of ``riser_prx``.
+
+Risks
+~~~~~
+
+The peak-list update, the butterfly and the bank round trips are the same
+logic as in ``riser_prx``. The derivative adds these risks:
+
+- Ring port A. A lane's request comes from its step and batch registers, is
+  arbitrated in ``capture`` against the capture write and the other lane's
+  turn, and the grant returns to the lane's reader registers and their clock
+  gate in the same cycle. The capture logic lies under ``u_ring`` and the
+  lanes in the south-east, about a millimetre apart, so this path crosses
+  that distance twice in one period.
+- Hand-off. ``handoff_valid`` and the chosen channel go from the peak list
+  under ``u_surface`` to both lanes' hand-off entries, clock-gate enables
+  included, and the chosen lane's ready returns to the peak list's state
+  register.
+- Loop filter. The dump registers of both lanes feed the filter's lane
+  select, then the code error (a 25-bit difference), the lock compare of
+  ``|PI|`` and the read of the 32-entry history, into the filter's registers.
+  The update values (a variable shift and saturation) return to both lanes'
+  dump registers and clock-gate enables. The lanes lie in the south-east and
+  the filter in the south-west.
+- Result path. Symbol and stamp fields pass from the lane's dump registers
+  through the loop filter's lane select into the holding registers of
+  ``result_mux``, whose clock-gate enables come from the admission chain.
+  Channel read-backs (two 32-bit words from each lane) pass the decoder's
+  lane select.
+- Hand-off scan. The busy-table select grows to 32 entries ahead of the
+  served-window compare. It lies outside the one-cycle update loop, and the
+  worst peak-list path of ``riser_prx``, the hand-off frequency sum, kept
+  0.796 ns (run record Crossing bounds and worst paths).
+- Routing at the lane channel. The memories block Metal1 to Metal4 above and
+  below the channel, and the core edge closes it at the east, so every net
+  between the channel and the rest of the block passes its 117 um west mouth
+  at x = 1,111 um, or crosses a memory on Metal5 between the grid's straps.
+  The mouth lies 40 um east of the last south pin, where the stream pins'
+  nets, the lanes' links to the loop filter and decoder, and the clock to the
+  lane memories meet. Global-route overflow at the mouth and cell density in
+  the channel are the figures to watch on the first placement.
+- Clock insertion. The lane memories are the sinks farthest from the west
+  clock pin. The limit is 2.7 ns, against 1.876 ns measured at ``riser_prx``
+  (run record Crossing bounds and worst paths) on a die 142 um narrower and
+  102 um shorter.
