@@ -995,9 +995,9 @@ the derivative's first netlist (commit ``d7bc74f``). The height is the least
 on a 0.1 um step at which utilization is at most 53%, and the core is set on
 the site grid (0.48 um) and the row grid (3.78 um) 4 um inside the die. The
 outline is fixed at that size, with the die height frozen at 1,357.30 um
-(``FROZEN_DIE_HEIGHT`` in the derivative's flow settings). The figures of the
-outline and of the floorplan below come from that stage alone, before any
-placement of the derivative.
+(``FROZEN_DIE_HEIGHT`` in the derivative's flow settings), and the die's width
+and height are goals of its sign-off configuration. The figures below come
+from that stage alone.
 
 .. list-table::
    :header-rows: 1
@@ -1026,8 +1026,8 @@ placement of the derivative.
 Floorplan of the seven SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros are placed by the rules of Floorplan. Positions are from the same
-run.
+The macros are placed by the rules of Floorplan. Positions are those of the
+floorplan stage of commit ``6e007c6``.
 
 .. list-table::
    :header-rows: 1
@@ -1058,11 +1058,11 @@ run.
      - south, the capture logic
    * - ``u_lane[0].u_corr.u_state.u_macro``
      - R0
-     - 1,111.20, 189.00 to 1,895.68, 253.36
+     - 1,011.84, 725.76 to 1,796.32, 790.12
      - south, the lane channel
    * - ``u_lane[1].u_corr.u_state.u_macro``
      - MX
-     - 1,111.20, 7.56 to 1,895.68, 71.92
+     - 1,011.84, 7.56 to 1,796.32, 71.92
      - north, the lane channel
 
 Here ``W - H/4 = 1,560.9 um``, above the 1,436 um that the bank pair needs, so
@@ -1075,25 +1075,43 @@ pin channel of ``u_spectrum`` under the keep-out is 86.5 um deep. ``u_ring``
 stands at mid-height, in line with ``u_surface`` and 67.15 um under it, with
 its pins facing the capture logic and the west pins.
 
-The lane memories stand against the core's east edge. ``u_lane[1]`` lies on
-the core's south edge with its pins facing north, and ``u_lane[0]`` above it
-with its pins facing south. Their pin edges face each other across the lane
-channel, 117.08 um deep (120 um, rounded down to the row grid), so each faces
-more than the 60 um it needs. The channel is closed at its east end by the
-core edge. Inside the 4 um pin halos it holds 85,571 um2 of rows (784.48 x
-109.08 um), enough for both memories' pin registers (about 140 flops each) and
-part of the lanes' datapaths. The derivative has about 136,000 um2 more cells
-than ``riser_prx`` (709,334 against 573,523 um2), nearly all of it the second
-lane, so the rest of the lanes' logic lies west of the memories and north of
-``u_lane[0]``, up to the second band.
+A lane memory blocks Metal1 to Metal4, so no upright route crosses it. An
+upper lane memory that stands across the south-east, clear of both the core's
+south edge and the band, is a second wall, and every north-south net of the
+east half must pass its west end. With both memories against the east edge
+and the upper one 117 um or 250 um above the lower one, global routing ended
+2,510 and 4,042 tracks over after repair (run record Lane memories of
+riser_prx32). Both lane memories are therefore placed under ``u_spectrum``,
+whose width they share, at its x (1,011.84 to 1,796.32 um). ``u_lane[1]``
+lies on the core's south edge with its pins facing north. ``u_lane[0]``
+stands one halo under the band with its pins facing south, and its bottom is
+rounded down to the row grid:
+
+``y = 7.56 + 3.78 * floor((812.70 - 20 - 64.36 - 7.56) / 3.78) = 725.76 um``
+
+Its top (790.12 um) lies 22.58 um under ``u_spectrum``, so the upper memory
+and ``u_spectrum`` make one wall with the band, which was already there. The
+lane channel between the two pin edges is 725.76 - 71.92 = 653.84 um deep,
+far more than the 60 um that each pin edge needs. Inside the 4 um pin halos it is 784.48 x 645.84 um (about 507,000 um2). The
+derivative has about 136,000 um2 more cells than ``riser_prx`` (709,334
+against 573,523 um2), nearly all of it the second lane, so both lanes fill
+about 54% of the channel, close to the block's 53%.
+
+The channel is open at both ends. At the west it joins the rest of the block
+through the corridor between ``u_ring`` (east edge 822.83 um) and the lane
+memories (west edge 1,011.84 um), 189.0 um wide and on the same x span as the
+band's gap above it, which takes the north-south nets. At the east a strip of
+99.7 um between the memories and the core edge continues the band's east
+passage down to the south edge.
 
 The logic fills the L of space that the keep-out leaves. The butterfly channel
 holds the engine's logic, and the passages west of, between and east of the
-second band carry its nets to the south. The peak list sits under
-``u_surface`` and the capture logic between the pins of ``u_ring`` and the
-west pins. The host interface, FIFOs, decoder, ``result_mux`` and loop filter
-lie in the south-west next to the south pins, and the lanes in the
-south-east.
+second band carry its nets to the south. The capture logic lies between the
+pins of ``u_ring`` and the west pins, the peak list south of it, and the host
+interface and its FIFOs at the south pins. In the placement of ``6e007c6``
+lane 0 fills the upper half of the lane channel and lane 1 the lower half.
+The loop filter, the timestamp and ``result_mux`` lie at the channel's west
+mouth and the configuration registers at the foot of the corridor.
 
 .. list-table::
    :header-rows: 1
@@ -1102,68 +1120,85 @@ south-east.
      - pins
      - count
      - layer
-     - span (um)
+     - region (um)
+     - placed in ``6e007c6`` (um)
    * - west
      - clk_core, rst_core_n, fe_sample_valid, fe_sample_data, fe_agc_gain
      - 25
      - Metal3
      - y = 458.58 to 708.58, from 150 um below to 100 um above the pin edge
        of ``u_ring``
+     - y = 459.06 to 599.34
    * - south
      - clk_fabric, rst_fabric_n, cmd_*, res_*, scan_en, test_mode, scan_in,
        scan_out
      - 88
      - Metal2
-     - x = 24.32 to 1,071.20, from 20 um inside the core to 40 um short of
+     - x = 24.32 to 971.84, from 20 um inside the core to 40 um short of
        the lane memories
+     - x = 432.48 to 787.68
    * - north, east
      - none
      - 0
      -
      -
+     -
 
-The 113 pins are those of ``riser_prx``.
+The 113 pins are those of ``riser_prx``. Every south pin lies west of the
+corridor.
 
 Risks
 ~~~~~
 
 The peak-list update, the butterfly and the bank round trips are the same
-logic as in ``riser_prx``. The derivative adds these risks:
+logic as in ``riser_prx``. The derivative adds the risks below. Slacks are
+setup slacks at the slow corner on the routed layout of ``6e007c6``, in the
+flow's extraction, and none of these paths is among that layout's worst
+(+0.603 ns, inside the butterfly multiplier).
 
 - Ring port A. A lane's request comes from its step and batch registers, is
   arbitrated in ``capture`` against the capture write and the other lane's
   turn, and the grant returns to the lane's reader registers and their clock
-  gate in the same cycle. The capture logic lies under ``u_ring`` and the
-  lanes in the south-east, about a millimetre apart, so this path crosses
-  that distance twice in one period.
+  gate in the same cycle. The capture logic lies by ``u_ring`` and the lanes
+  in the lane channel, several hundred micrometres apart, so this path
+  crosses that distance twice in one period. The worst request, from lane
+  1's step register to the ring's address clock gate, kept 1.795 ns.
+- Lane memory reads. A read takes 5.32 ns of the 7.142 ns period, so the
+  register at the pins must stand next to them. With the 117 um channel the
+  register of ``u_lane[0]`` bit 47 was placed far from the pins behind a
+  buffer driving 0.42 pF, and the path failed by 0.678 ns at global route.
+  In ``6e007c6`` the reads kept 0.990 ns (lane 1) and 1.158 ns (lane 0).
 - Hand-off. ``handoff_valid`` and the chosen channel go from the peak list
-  under ``u_surface`` to both lanes' hand-off entries, clock-gate enables
+  south of ``u_ring`` to both lanes' hand-off entries, clock-gate enables
   included, and the chosen lane's ready returns to the peak list's state
-  register.
+  register. The offer kept 4.046 ns and the return 3.362 ns.
 - Loop filter. The dump registers of both lanes feed the filter's lane
   select, then the code error (a 25-bit difference), the lock compare of
   ``|PI|`` and the read of the 32-entry history, into the filter's registers.
   The update values (a variable shift and saturation) return to both lanes'
-  dump registers and clock-gate enables. The lanes lie in the south-east and
-  the filter in the south-west.
+  dump registers and clock-gate enables. The worst path into the filter
+  starts at the configuration registers (0.874 ns), the lanes' dumps kept
+  1.122 ns and the updates 1.337 ns.
 - Result path. Symbol and stamp fields pass from the lane's dump registers
   through the loop filter's lane select into the holding registers of
   ``result_mux``, whose clock-gate enables come from the admission chain.
   Channel read-backs (two 32-bit words from each lane) pass the decoder's
-  lane select.
+  lane select. The worst lane-to-``result_mux`` path kept 2.726 ns.
 - Hand-off scan. The busy-table select grows to 32 entries ahead of the
   served-window compare. It lies outside the one-cycle update loop, and the
   worst peak-list path of ``riser_prx``, the hand-off frequency sum, kept
   0.796 ns (run record Crossing bounds and worst paths).
-- Routing at the lane channel. The memories block Metal1 to Metal4 above and
-  below the channel, and the core edge closes it at the east, so every net
-  between the channel and the rest of the block passes its 117 um west mouth
-  at x = 1,111 um, or crosses a memory on Metal5 between the grid's straps.
-  The mouth lies 40 um east of the last south pin, where the stream pins'
-  nets, the lanes' links to the loop filter and decoder, and the clock to the
-  lane memories meet. Global-route overflow at the mouth and cell density in
-  the channel are the figures to watch on the first placement.
+- Routing by the corridor. The first global-route pass of ``6e007c6`` ends
+  11,966 tracks over, and the router's repair passes bring it down to 14
+  tracks over on 13 gcell edges (13 on 11 after timing repair). They lie at
+  the south-east corner of ``u_ring`` and at the foot of the corridor (x = 778
+  to 1,008 um, y = 590 to 612 um), where the ring's pin nets, the configuration registers' nets and
+  the corridor's north-south nets meet. Overflow after repair and the
+  router's violations are the figures to watch on every new layout.
 - Clock insertion. The lane memories are the sinks farthest from the west
-  clock pin. The limit is 2.7 ns, against 1.876 ns measured at ``riser_prx``
-  (run record Crossing bounds and worst paths) on a die 142 um narrower and
-  102 um shorter.
+  clock pin. The limit is 2.7 ns. In ``6e007c6`` the flow's report gives a
+  ``clk_core`` insertion of 1.67 to 2.05 ns at the slow corner, the latest
+  at a configuration register, and the lane memories' clock pins are reached
+  at 1.915 ns (lane 0) and 1.956 ns (lane 1). At ``riser_prx`` it was 1.876
+  ns (run record Crossing bounds and worst paths), on a die 142 um narrower
+  and 102 um shorter.

@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that decided something. Timing figures are worst slack
 in the func mode, setup at the slow corner and hold at the fast corner, in
-ns. Figures up to the ``final`` stage come from the flow's own reports
-(``build/riser_prx/reports``), with the flow's extraction after routing.
+ns. Rows whose run names no level are ``riser_prx``'s. Figures up to the
+``final`` stage come from the flow's own reports (``build/riser_prx/reports``
+or ``build/riser_prx32/reports``), with the flow's extraction after routing.
 Sign-off figures come from ``signoff`` and name that run. ``signoff.csv``
 holds the figures of the last sign-off run, written by ``signoff run
 signoff/riser_prx.toml --record``. Overflow is the
@@ -234,3 +235,33 @@ router's count.
      - 0
      - 643,782
      - ``final_signoff.rst``
+   * - riser_prx32 lane channel 120 um, memories at the east edge
+     - ``d7bc74f``
+     - global route
+     - -0.678
+     - 
+     - 
+     - 2,510 (2,755 in the first pass)
+     - 
+     - 
+     - ``lane_floorplan32.rst``
+   * - riser_prx32 lane channel 250 um, memories at the east edge
+     - ``d7bc74f``, channel edited, not committed
+     - global route
+     - -1.752
+     - 
+     - 
+     - 4,042 (16,889 in the first pass)
+     - 
+     - 
+     - ``lane_floorplan32.rst``
+   * - riser_prx32 lane memories under the spectrum
+     - ``6e007c6``
+     - final, GDS (flow reports)
+     - +0.603
+     - 0
+     - +0.095
+     - 14 over the reduced capacity (11,966 in the first pass)
+     - 0
+     - 791,028
+     - ``lane_floorplan32.rst``
