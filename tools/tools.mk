@@ -139,9 +139,9 @@ $(MERGED_GDS): $(call stage_odb,final) scripts/merge_gds.py FORCE
 # fill in KLayout's Python module, four worker processes
 PYTHON_EXE ?= python3
 FILL_THREADS ?= 4
-FILL_SETTINGS = DESIGN FILL_THREADS
+FILL_SETTINGS = DESIGN FILL_THREADS FILL_KEEPOUT
 $(FINAL_GDS): $(MERGED_GDS) scripts/fill.py scripts/fill_rules.json FORCE
-	$(call content_gate,$@,$(MERGED_GDS) scripts/fill.py scripts/fill_rules.json,$(FILL_SETTINGS),$(PYTHON_EXE) scripts/fill.py input=$(MERGED_GDS) output=$@ topcell=$(DESIGN) threads=$(FILL_THREADS),$(BUILD_DIR)/logs/fill.log)
+	$(call content_gate,$@,$(MERGED_GDS) scripts/fill.py scripts/fill_rules.json,$(FILL_SETTINGS),$(PYTHON_EXE) scripts/fill.py input=$(MERGED_GDS) output=$@ topcell=$(DESIGN) threads=$(FILL_THREADS) keepout=$(FILL_KEEPOUT),$(BUILD_DIR)/logs/fill.log)
 
 # Slack with the fill counted: the fill's boxes are read from the filled GDS and added
 # to the final database, which is extracted with and without them. The database and
