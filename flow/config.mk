@@ -55,6 +55,8 @@ CORE_UTILIZATION = 53
 DIE_ASPECT = 1.4
 CORE_MARGIN = 4.0
 KEEPOUT_SHARE = 0.25
+# the fill's keep-out side, rounded up to 10 nm
+FILL_KEEPOUT = $(shell python3 -c 'import math; print("%.2f" % (math.ceil($(KEEPOUT_SHARE) * $(FROZEN_DIE_HEIGHT) * 100 - 1e-6) / 100))')
 # outline frozen at RTL freeze: 1,757.98 x 1,255.70 um, derived from that netlist at 53%
 FROZEN_DIE_HEIGHT = 1255.7
 PIN_LAYER_HORIZONTAL = Metal3

@@ -76,8 +76,14 @@ def interface_ports(path):
     return ports
 
 
+# Boxes that only touch do not overlap. Edges derived in floating point, such as
+# 1357.3 - 0.25 * 1357.3, miss the LEF's exact micron value by far less than this.
+TOUCH = 1e-6
+
+
 def overlaps(box, other):
-    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+    return (box[0] < other[2] - TOUCH and other[0] < box[2] - TOUCH
+            and box[1] < other[3] - TOUCH and other[1] < box[3] - TOUCH)
 
 
 def edge_of(box, width, height):
