@@ -295,3 +295,199 @@ specification, the reference model and the RTL.
        weaker entry and uses a free or weakest slot only when no adjacent
        entry is removed.
      - ``replace_adjacent`` (the weakest entry handed off later)
+
+Derivative riser_prx32
+----------------------
+
+The section Derivative riser_prx32 was reviewed from the requirements and the
+specification alone. Each finding was then checked against the RTL and the
+reference model. Where the logic already behaved well, the specification was
+corrected. Where the fault is avoided by the host, the rule is now stated in
+the interface specification, the reference model reports a command that
+breaks it, and the bench cases keep it. The reviewer's numbering is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R32-1
+     - All 32 channels busy and an unhanded entry waiting. A CHANNEL_STOP 20
+       written 36 samples into block m + 1 frees channel 20, due at batch
+       16 (m + 1) + 4. The attempt ends 43 to 48 samples in and hands the
+       entry to channel 20 for that visit, where the stop wins, so channel
+       20 is disabled but busy with the entry's cell.
+     - high
+     - Host rule: while a search runs, no command but CHANNEL_READ is
+       decoded from 4 samples before to 56 after a block boundary
+       (interface, Shared resources). The busy table already changes when
+       the host entry is written, not at decoding, so a fabric reset during
+       a waiting start leaks nothing. The text now says so.
+     - the model's step-window check, strict on every case; ``workload`` at
+       ``riser_prx32`` (host starts at offsets 64 to 200 during the search,
+       a host and a hand-off entry pending in one lane three times)
+   * - R32-2
+     - The scan of an attempt (338 cycles at 32 channels) passes free
+       channel 20 at its cycle 28, and a host CHANNEL_START 20 is written at
+       cycle 30 for the same visit. The host entry decides the channel, and
+       the commit then writes the entry's cell into the busy table. A
+       SEARCH_START or CTRL write during an attempt had no stated outcome.
+     - medium
+     - Host rule of R32-1, which covers SEARCH_START and CTRL writes too.
+       Both meetings are rows of Shared resources.
+     - as R32-1
+   * - R32-3
+     - At L = 4 with aligned hand-off starts, all 32 channels gaining lock in
+       one batch offer 10 words every 20 core cycles against 7.14 drained,
+       so about 14 of 64 records (stamps) are dropped with ``res_ready`` at
+       1. Lock is updated anyway, so a dropped stamp is never sent again.
+     - high
+     - see below
+     - see below
+   * - R32-4
+     - The plan gave saturation of the drop count after 64 ms (128 ms at
+       ``riser_prx``). With hand-off and sweep-done records it is 1,040,000
+       records a second, 63 ms (124 ms). The reviewer's 1.5 records a dump
+       cannot occur, because a dump that gains lock follows one with none.
+     - low
+     - Text: figures corrected in Result path load. The interface says how
+       the host clears a saturated count (a rejected header, whose event
+       carries and clears it). No logic change.
+     - ``backpressure`` (STATUS against the next bad-command event, drops
+       against records missing); saturation is not run
+   * - R32-5
+     - ``rst_core_n`` falls after the host took the header and first word of
+       a stamp record. ``res_valid`` falls at the third or fourth
+       ``clk_fabric`` edge, also under a word not yet taken, the last word
+       never comes, and the reset event is the next word.
+     - medium
+     - Host rule (interface, Resets): the system that asserts ``rst_core_n``
+       tells the host, which drops the record in progress and reads the next
+       word as a header. The text now says that a reset withdraws an offered
+       word and overrides the never-dropped rule. The RTL is unchanged.
+     - ``reset_core`` (core resets in mid-traffic at several ``clk_fabric``
+       phases; the testbench drops the record in progress and requires the
+       reset event next)
+   * - R32-6
+     - A core reset at data word 200 of a SPECTRUM_LOAD. The host keeps
+       offering word 201, ``cmd_ready`` rises in the cycle the reset event is
+       offered, and a word such as 0x01080001 is decoded as a REG_WRITE of
+       TRACK.
+     - medium
+     - Host rule (interface, Resets): told of the core reset, the host
+       withdraws the word it offers, drops the rest of the packet and starts
+       again with a header. No new opcode.
+     - ``reset_core`` and ``reset_fabric`` (the testbench withdraws
+       ``cmd_valid`` and its queued packets at each reset, in mid-packet
+       too)
+   * - R32-7
+     - A core reset moves the result FIFO's write pointer from 13 to 0, three
+       Gray bits at once. If they pass their synchronizers an edge before the
+       reset request, the fabric side could show 19 words and the stale word
+       at address 13, and likewise the core for the command FIFO.
+     - medium
+     - None needed: the pointer and the request cross through two-flop
+       synchronizers of equal depth, the pointer acts only through a
+       registered empty flag or free count one edge later, and the request
+       blocks reads and writes from the edge it is seen. Stated in the
+       specification, Resets.
+     - ``reset_core`` and ``reset_fabric``; sign-off's clock-domain crossing
+       check. The one-edge lead is shown from the RTL, and no simulation adds
+       a synchronizer delay.
+   * - R32-8
+     - CHANNEL_START 5 and then 3 on lane 0, back to back. If channel 3's
+       batch were taken at decoding (n = 1,000, batch 64), its entry would be
+       written after the slot 3 visit of batch 64 and match 16 batches later.
+     - medium
+     - Text: the RTL takes the batch from the sample count in the cycle
+       before the entry is written, after any wait, and changes the busy
+       table then. Channel 3 is written at the slot 5 visit of batch 64
+       (sample batch 65) and starts at batch 67.
+     - ``tracking`` (commands written at decoding, batch phases 2 to 10). A
+       waiting command runs in no case, because the model takes n at
+       decoding and reports a command whose lane entry is pending.
+   * - R32-9
+     - Software tells the levels apart with CHANNEL_READ 16 at boot. At
+       ``riser_prx32`` the answer waits for the visit in batch n / 16 + 2,
+       and with ``fe_sample_valid`` idle the decoder holds the command
+       stream until a reset. ID is the same at both levels.
+     - medium
+     - see below
+     - see below
+   * - R32-10
+     - Global routing of ``6e007c6`` ends 14 tracks over on 13 gcell edges
+       after repair (13 on 11 after timing repair) at x = 778 to 1,008 um,
+       y = 590 to 612 um, where the configuration registers', the ring's
+       south pin and the corridor's nets meet. The detailed router ended with
+       0 violations on that layout.
+     - low
+     - see below
+     - see below
+   * - R32-11
+     - The south pin region ends at x = 971.84 um, 40 um short of the lane
+       memories, and the corridor starts at x = 822.83 um, so 149 um of the
+       region lies under it. Only the placement of ``6e007c6`` (x = 432.48 to
+       787.68 um) kept every pin west of the corridor.
+     - low
+     - Text: the plan states the region as the floorplan stage sets it and
+       drops the claim. Pins may stand at the corridor's foot.
+     - floorplan stage of ``6e007c6``; floorplan check (pin sides and
+       layers)
+   * - R32-12
+     - The outline was derived from the synthesized netlist with flops
+       counted as scan twins, 1,061 um2 below 53%, not from the scan-inserted
+       netlist. Outline gave 36,084 cells, Parameters and sizes 36,161 with no
+       run named.
+     - low
+     - Text: the rule is that of ``riser_prx``. Scan insertion only swaps
+       flops and reuses the ``scan_out`` buffers (at most eight
+       ``sg13g2_buf_1``, 58 um2), so the twin count is the scan-inserted
+       area. The 36,161 is named as the trial synthesis of ``9276d42``.
+     - floorplan stage of ``6e007c6`` (709,334.2 um2, 52.96%); floorplan
+       check (utilization)
+   * - R32-13
+     - "About 54% of the channel, close to the block's 53%" compared a cell
+       density with a utilization that counts the SRAMs as full. In the
+       detailed placement of ``6e007c6`` the lane channel holds 278,863 um2
+       of cells (55.0%), against 40.5% for the block outside SRAMs and
+       keep-out.
+     - low
+     - Text: the plan gives both placed densities and drops the comparison.
+     - detailed placement of ``6e007c6``, measured once on its DEF; no check
+       holds a limit
+   * - R32-14
+     - A strobe in the first cycles after ``rst_core_n`` rises meets a capture
+       held by the two-flop ``reset_sync``, whose release can resolve a cycle
+       late. Samples were numbered only "from the core reset", so every later
+       timestamp was ambiguous by one sample.
+     - low
+     - Text (interface, Resets): strobes at the first two ``clk_core`` edges
+       are ignored, one at the third may count, all from the fourth count,
+       and the first counted is sample 0. The RTL already acts so.
+     - every bench run (a strobe at the second edge after each release must
+       not count) and ``reset_core``; the third edge is not simulated
+   * - R32-15
+     - When the synchronizer resolves a cycle late, ``cmd_ready`` falls at the
+       fourth ``clk_fabric`` edge after ``rst_core_n`` falls, and words are
+       accepted at edges 1 to 4, four against "at most three".
+     - low
+     - Text: the count is of the words accepted at the edge where
+       ``cmd_ready`` falls and the two before it, which the host can count
+       itself. A word at edge 1 in the late case is lost uncounted with the
+       FIFO's words. The RTL counts exactly this window.
+     - ``reset_core`` (resets at five ``clk_fabric`` phases, the count checked
+       against the words accepted)
+   * - R32-16
+     - A REG_WRITE of CODE0 to CODE7 takes 16 core cycles and a lane pass 320
+       to 326. A write inside a pass gives channels a code of old and new
+       words for one batch, and a one-word write between the lanes' starts of
+       slot s gives channels s and 16 + s different values.
+     - low
+     - Host rule (interface, Registers): while a channel is enabled, CODE,
+       LOOP and TRACK are written at batch phases 6 to 15, between passes.
+     - the model's lane-register check, strict on every case; no case writes
+       these registers while a channel runs

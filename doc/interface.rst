@@ -310,6 +310,16 @@ DOPPLER_STEP, SEARCH and THRESHOLD at the start of each step, and the lanes
 read CODE and TRACK at each visit, so a change reaches a running search or
 channel at its next step or visit.
 
+While a channel is enabled, every word of a REG_WRITE to LOOP, TRACK or CODE0
+to CODE7 must be decoded at a batch phase (sample count modulo 16) of 6 to
+15. The lanes' pass over a batch and the loop filter's updates for it end
+within 5 samples of the batch's completion, so such a write falls between
+passes, and every channel of both lanes uses one set of values for the whole
+batch. A write at another phase can give a channel a code made of old and
+new words for one batch, or channels ``s`` and ``16 + s`` different values.
+Its outcome is not specified, and the reference model reports it as a
+schedule violation.
+
 Result records
 --------------
 
@@ -378,9 +388,12 @@ records dropped since the previous event record that carried a count,
 saturating at 65,535, and it is cleared once sent. The reset event carries
 0. STATUS bits 31:16 hold the count that the next spectrum-busy,
 bad-command or spectrum-not-loaded event would carry, and reading STATUS does
-not clear it.
+not clear it. A host that wants to restart a saturated count sends a header
+that is rejected (for example a REG_READ of count 0), whose bad-command event
+carries the count and clears it.
 
-Read-back records and the decoder's error events are never dropped: the
+While both halves are out of reset, read-back records and the decoder's
+error events are never dropped: the
 decoder holds the command stream until the result FIFO has room for the
 whole record, so every accepted CHANNEL_READ, REG_READ and rejected command
 is answered, however long ``res_ready`` stays low. Only symbol, stamp,
@@ -421,6 +434,12 @@ Shared resources
    * - lane entries
      - hand-off and host command for the same slot at the same visit
      - the hand-off entry is applied first and the host entry after it
+   * - busy table and peak list
+     - a command other than CHANNEL_READ and a search step with its hand-off attempt
+     - not allowed while a search runs (see below); the reference model reports it
+   * - channel state
+     - REG_WRITE of CODE, LOOP or TRACK and a lanes' pass
+     - not allowed while a channel is enabled (see Registers); the reference model reports it
    * - result FIFO
      - several records in one cycle
      - taken one at a time in the order loop filter, engine, decoder; a record that does not fit is dropped, except read-backs and errors, which wait
@@ -428,13 +447,31 @@ Shared resources
      - read-back and a mailbox entry applied at the same visit
      - the read-back reports the words as fetched, before the entry
 
-A CHANNEL_START or CHANNEL_STOP decoded when the sample count is n takes
-effect at the channel's visit in batch n / 16 + 2 (see the specification,
-Mailbox), and marks the channel busy or free for the hand-off at once. A host
-start gives the channel the origin cell of its bin and code delay.
+A CHANNEL_START or CHANNEL_STOP takes effect at the channel's visit in batch
+n / 16 + 2 (see the specification, Mailbox), where n is the sample count in
+the cycle before its lane's host entry is written. The entry is written a few
+cycles after decoding when it is free, and otherwise in the cycle after the
+pending entry is applied, so a command that waited takes effect two or three
+batches after that. The command marks the channel busy or free for the
+hand-off in the cycle in which its entry is written. A host start gives the
+channel the origin cell of its bin and code delay.
 
-A CHANNEL_READ decoded when the sample count is n reports the channel's
-state at the start of its visit in batch n / 16 + 2, before a start, stop or
+While a search runs, the host sends no command other than CHANNEL_READ that
+is decoded within 4 samples before or 56 samples after a block boundary, that
+is at a sample count n with n mod 256 of 252 or more or below 56. A step
+starts at each block boundary, and its hand-off attempt ends by sample 48 of
+the block. The attempt reads every channel's busy flag once, one channel a
+cycle, and writes the chosen lane's hand-off entry for the visit in batch
+16 (m + 1) + 4, where a host start or stop written 32 to 47 samples into the
+block would also fall. The host command then decides the channel while the
+busy table keeps the hand-off's cell, or a stopped channel stays busy until
+the host stops it again. A SEARCH_START or CTRL write in the window changes the list or
+``auto_handoff`` during the attempt. The outcome of a command in the window is
+not specified, and the reference model reports it as a schedule violation.
+
+A CHANNEL_READ reports the channel's state at the start of its visit in batch
+n / 16 + 2, where n is the sample count in the cycle before the lane takes the
+read request, a few cycles after decoding, before a start, stop or
 loop update due at that visit takes effect. The decoder holds the command stream until the record has
 been written to the result FIFO. A channel that is not enabled reads as 0 in every field, so the unknown
 contents of a memory never started since power-up never reach the port.
@@ -448,9 +485,12 @@ and ``result_mux`` to a record boundary, and holds ``cmd_ready`` and
 the fabric port registers through a ``clk_fabric`` synchronizer, so
 ``cmd_ready`` falls at the third or fourth ``clk_fabric`` edge after
 ``rst_core_n`` falls (two synchronizer stages, then the port register).
-Words accepted between the fall of ``rst_core_n`` and that edge (at most
-three) are lost, and their number is reported in the reset event. Words in the command FIFO when a reset
-takes effect are lost without being counted.
+Words accepted at that edge and at the two edges before it are lost, and
+their number (0 to 3) is reported in the reset event. The host can count the
+same three edges from its own transfers, because it sees the edge at which
+``cmd_ready`` falls. When the synchronizer resolves a cycle late, a word
+accepted at the first edge after ``rst_core_n`` falls lies before that window.
+It is lost with the words in the command FIFO, which are not counted.
 
 When both halves are out of reset, the fabric side raises ``res_valid`` with
 the reset event as the first result, at the latest four ``clk_fabric`` edges
@@ -458,6 +498,23 @@ after the later of the two releases is seen, and raises ``cmd_ready`` in the
 same cycle. The first word accepted after that is decoded as a header. A
 word offered in the first cycle after a reset ends is not accepted, because
 ``cmd_ready`` is still low, and is accepted once ``cmd_ready`` rises.
+
+A reset overrides the hold rule of the result port. A word offered when a
+reset takes effect is withdrawn without a transfer, a record begun at the
+port is cut, and read-back records are lost with the FIFO. The host cannot
+learn of a core reset alone from the streams in time, because ``cmd_ready``
+rises in the same cycle as the reset event is offered. The system that
+asserts ``rst_core_n`` must therefore tell the host, which then withdraws the
+command word it offers, drops the rest of the packet in progress and sends
+its next packet from its header. It also drops the result record in progress
+and reads the next word as a header, which is the reset event. After a
+fabric reset the host's own port logic restarts in the same way.
+
+Samples are counted from the core reset. A strobe registered at the first or
+second ``clk_core`` edge after ``rst_core_n`` rises is ignored. One at the
+third edge is ignored or counted, depending on how the reset synchronizer
+resolves, and every strobe from the fourth edge on is a sample. The first
+strobe counted is sample 0.
 
 A core reset alone stops every channel, ends a search and clears the peak
 list and registers. A fabric reset alone leaves the core running, and records

@@ -41,7 +41,8 @@ numbered from 0. Channel ``c`` belongs to lane ``c / 16`` and slot
 ``c % 16`` of that lane. ``riser_prx`` is built at ``LANES = 1``, chosen from
 the first synthesis as the lane count whose cell count comes nearest the
 planned 31,000 cells (29,452 cells at one lane, 36,161 at two and 42,880 at
-three, before scan), so it has six SRAMs and 16 channels. ``riser_prx32`` is
+three, before scan, in the trial synthesis of commit ``9276d42``, run record
+Trial synthesis and the lane count), so it has six SRAMs and 16 channels. ``riser_prx32`` is
 built at ``LANES = 2`` and has seven SRAMs and 32 channels (see Derivative
 riser_prx32).
 
@@ -490,11 +491,11 @@ and one by the decoder.
        batch ``B`` of the visit and the given code delay, rate 0,
        integrators 0, ``batch_count`` 0, ``first`` 1
    * - start
-     - decoder, CHANNEL_START decoded when the sample count is n
+     - decoder, CHANNEL_START whose entry is written when the sample count is n
      - n / 16 + 2
      - as above
    * - stop
-     - decoder, CHANNEL_STOP decoded when the sample count is n
+     - decoder, CHANNEL_STOP whose entry is written when the sample count is n
      - n / 16 + 2
      - clears the enable flop
 
@@ -602,6 +603,17 @@ change only on clock edges. When both halves are out of reset, the first
 result is a reset event that names the resets seen and the command words
 lost in the window (see the interface specification).
 
+A reset moves its own side's FIFO pointers to 0 at once, by several Gray
+steps. The other side receives that pointer and the reset request through
+two-flop synchronizers of equal depth, so a pointer bit can be seen at most
+one edge before the request. A synchronized pointer is used only through a
+register, the read side's empty flag or the write side's free count, so it
+acts one edge later. The request itself stops reads and writes (``cmd_avail``
+and the result FIFO write in the core, the command FIFO write and the result
+FIFO read at the fabric port) from the edge at which it is seen. A
+pointer moved by a reset therefore never shows a stale word or false room on
+the other side.
+
 Clocks and timing
 -----------------
 
@@ -666,6 +678,11 @@ Floorplan
 The outline is derived from the scan-inserted netlist. Utilization is the
 standard-cell area of that netlist (before taps, tree and repair) plus the
 macro area, over the core area less the keep-out, and is set to 53%. The
+floorplan stage measures that area on the synthesized netlist with every flop
+counted as its scan twin. Scan insertion only swaps flops for their twins and
+stitches the chains through the buffer that already drives each ``scan_out``
+(adding one ``sg13g2_buf_1`` of 7.26 um2 where a chain has none), so the
+figure is the cell area of the scan-inserted netlist. The
 outline was derived from the netlist of the RTL freeze and is fixed from
 then on (``FROZEN_DIE_HEIGHT`` in the flow settings). The figures and
 placements in this section are those of ``riser_prx``. Those of
@@ -868,10 +885,21 @@ most 338 (see Hand-off), so the entry is written at least 2,200 cycles before
 its visit.
 
 A host CHANNEL_START or CHANNEL_STOP waits only for the host entry of its own
-lane. A command decoded at sample count ``n`` holds that entry until the visit
-in batch ``n / 16 + 2``, two to three batches. The decoder takes packets in order, so while one
-command waits the command stream is held, and commands for the other lane
+lane. Its batch is taken from the sample count ``n`` in the cycle before the
+entry is written, after any wait, and the entry is applied at the visit in
+batch ``n / 16 + 2``, two to three batches later. A command that waited is
+therefore never 16 batches late. The decoder takes packets in order, so while
+one command waits the command stream is held, and commands for the other lane
 wait behind it.
+
+The busy table changes in the cycle in which the host entry is written, not
+at decoding, so a fabric reset that returns the decoder to a header while a
+command waits leaves the table as it was. A host start or stop written 32 to
+47 samples into a block is due at the same visit as the hand-off of the step
+that ends then, and the attempt reads each busy flag only once in its scan. It
+can then hand off a channel that the host is stopping, or one that the host
+has just started. The host therefore sends no command but CHANNEL_READ while
+a search step runs (Riser-PRX interface, Shared resources).
 
 Lane and loop-filter load
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -983,15 +1011,21 @@ batches. In such a batch the lanes deliver two dumps every 20 core cycles
 - ``riser_prx`` gets at most 5 words every 20 cycles from its one lane, so it
   drops no record in such a burst while ``res_ready`` is 1.
 
-While the fabric side is in reset every record is dropped and counted. With 32
-channels at ``L = 4`` that is up to 1,024,000 records a second, so the 16-bit
-count saturates after 64 ms (128 ms at ``riser_prx``).
+While the fabric side is in reset every record is dropped and counted. A
+channel gives at most one record a dump on average, because a dump that gains
+lock (a stamp and a symbol) follows one that gives none. With 32 channels at
+``L = 4`` that is 1,024,000 records a second, and hand-off and sweep-done
+records add 16,000, so the 16-bit count saturates after 63 ms (528,000
+records a second and 124 ms at ``riser_prx``).
 
 Outline
 ~~~~~~~
 
-The outline follows the rule of Floorplan, applied by the floorplan stage to
-the derivative's first netlist (commit ``d7bc74f``). The height is the least
+The outline follows the rule of Floorplan, as for ``riser_prx``, applied by
+the floorplan stage to the derivative's first netlist (commit ``d7bc74f``)
+with every flop counted as its scan twin. Its cell count differs from the
+36,161 cells of Parameters and sizes, which come from the trial synthesis of
+commit ``9276d42``, before later RTL changes. The height is the least
 on a 0.1 um step at which utilization is at most 53%, and the core is set on
 the site grid (0.48 um) and the row grid (3.78 um) 4 um inside the die. The
 outline is fixed at that size, with the die height frozen at 1,357.30 um
@@ -1094,8 +1128,13 @@ and ``u_spectrum`` make one wall with the band, which was already there. The
 lane channel between the two pin edges is 725.76 - 71.92 = 653.84 um deep,
 far more than the 60 um that each pin edge needs. Inside the 4 um pin halos it is 784.48 x 645.84 um (about 507,000 um2). The
 derivative has about 136,000 um2 more cells than ``riser_prx`` (709,334
-against 573,523 um2), nearly all of it the second lane, so both lanes fill
-about 54% of the channel, close to the block's 53%.
+against 573,523 um2), nearly all of it the second lane. In the detailed
+placement of ``6e007c6`` the standard cells inside that box cover
+278,863 um2, a cell density of 55.0%. Over the whole block the placed cells
+(750,225 um2) cover 40.5% of the core less the keep-out and the SRAMs
+(1,854,022 um2), so the lane channel is about 1.36 times as dense as the
+block's average. The 53% of the outline is a utilization that counts the
+SRAMs as full and does not compare with either figure.
 
 The channel is open at both ends. At the west it joins the rest of the block
 through the corridor between ``u_ring`` (east edge 822.83 um) and the lane
@@ -1144,8 +1183,10 @@ mouth and the configuration registers at the foot of the corridor.
      -
      -
 
-The 113 pins are those of ``riser_prx``. Every south pin lies west of the
-corridor.
+The 113 pins are those of ``riser_prx``. The south region ends 40 um short of
+the lane memories, so its last 149 um lie under the corridor (from x = 822.83
+um), and pins may stand at the corridor's foot. Every south pin of ``6e007c6``
+was placed west of the corridor, but the region does not require it.
 
 Risks
 ~~~~~
