@@ -43,7 +43,9 @@ module riser_prx_tb;
   localparam logic [31:0] BAD_COMMAND = 32'hff00_0000;
   localparam real READ_SETTLE_NS = 20000.0;
   localparam real FULL_HOLD_NS = 40000.0;
-  localparam int READ_CHANNEL = 8;
+  // the backpressure run reads the channel of the case's fourth CHANNEL_START (8 at one lane,
+  // 24 at two)
+  localparam int READ_START = 4;
   localparam int BUSY_LOAD_WORDS = 4;
   localparam int SHORT_LOAD_WORDS = 100;
   localparam int CUT_LOAD_LEFT = 300;
@@ -59,6 +61,7 @@ module riser_prx_tb;
   localparam int HELD_READ_COUNT = 14;
   localparam int HEADER_DELAY = STEP_CYCLES - 5;
   localparam int RESET_DELAY = STEP_CYCLES + 15;
+  localparam int SEARCH_START_AFTER = 256 + 40;
   // the traffic case's channels dump in the last batch of every fourth
   localparam int DUMP_SAMPLES = 64;
   localparam int QUIET_OFFSET = 8;
@@ -352,6 +355,24 @@ module riser_prx_tb;
     model_words_left = command_total;
   endfunction
 
+  // channel of the case's nth CHANNEL_START, or -1
+  function automatic int started_channel(int number);
+    int position;
+    int found;
+    logic [31:0] header;
+    position = 1;
+    found = 0;
+    while (position <= command_total) begin
+      header = command_memory[position][31:0];
+      if (header[31:24] == 8'h06) begin
+        found++;
+        if (found == number) return int'(header[21:16]);
+      end
+      position += packet_length(header) + 1;
+    end
+    return -1;
+  endfunction
+
   task automatic wait_commands_done(int settle_cycles);
     int cycles;
     cycles = 0;
@@ -477,6 +498,7 @@ module riser_prx_tb;
   int sweeps_seen = 0;
   int          resets_made = 0;
   int          reset_events_seen = 0;
+  int          case_matches_since_reset = 0;
   int          discard_requests = 0;
   int          discards_done = 0;
   logic [31:0] reset_event_header = 32'h0;
@@ -563,6 +585,7 @@ module riser_prx_tb;
     end
     key_head[key] = record_link[found];
     record_state[found] = MATCHED;
+    if (!record_from_bench[found]) case_matches_since_reset++;
     expect_pending--;
     if (record_from_bench[found]) bench_pending--;
     if (counts_drops(received[0])) begin
@@ -601,6 +624,7 @@ module riser_prx_tb;
     received_records++;
     if (reset_events_seen != resets_made) begin
       reset_events_seen = resets_made;
+      case_matches_since_reset = 0;
       if (received_fill != 1 || received[0] !== reset_event_header)
         report_error($sformatf("first record after a reset is%s, expected the reset event %08h",
                                describe_received(), reset_event_header));
@@ -1254,6 +1278,12 @@ module riser_prx_tb;
     block_end = 256 * search_block + 255;
     while (sample_next < block_end + 1 + QUIET_OFFSET) @(posedge clk_core);
     final_drop_count();
+
+    // Records lost before the window are only found missing once a later record of their key
+    // arrives, so case records must have flowed since the last reset.
+    if (case_matches_since_reset == 0)
+      fail_now($sformatf("no record of the case arrived between the last reset and the step on block %0d",
+                         search_block));
     window_first = 0;
     for (int r = 0; r < expect_records; r++)
       if (!record_from_bench[r] && record_state[r] == MATCHED) window_first = r + 1;
@@ -1312,11 +1342,12 @@ module riser_prx_tb;
     ready_percent = 70;
     tolerant = 1'b1;
 
-    // a one-bin sweep started after the case's commands, its block certain from where the start
-    // is taken, with the spectrum loaded before the first sample
+    // A one-bin sweep started after the case's commands, its block certain from where the start
+    // is taken, with the spectrum loaded before the first sample. The start waits for block 1,
+    // so that the resets below end before its step at either lane count.
     queue_spectrum_load(256);
     start_case();
-    queue_command({8'h04, 24'h0}, -1);
+    queue_command({8'h04, 24'h0}, SEARCH_START_AFTER);
     wait_commands_done(0);
     start_sample = sample_next;
     if (start_sample % 256 < 24 || start_sample % 256 > 216)
@@ -1354,8 +1385,11 @@ module riser_prx_tb;
     longint accepted_settled;
     int ready_high;
     int symbols_before;
+    int read_channel;
     logic [31:0] status;
     load_case(case_name);
+    read_channel = started_channel(READ_START);
+    if (read_channel < 0) fail_now($sformatf("case %s has no CHANNEL_START number %0d", case_name, READ_START));
     set_watchdog(stall_us * 1000.0 + REPLY_FILL_NS + READ_SETTLE_NS + FULL_HOLD_NS);
     power_up();
     ready_percent = 70;
@@ -1390,7 +1424,7 @@ module riser_prx_tb;
     queue_reply({8'h02, 8'h18, 16'd1}, 32'h5100_0018, 1'b1);
     queue_reply({8'h02, 8'h10, 16'd8}, 32'h5800_0010, 1'b0);
     expect_register_read(8'h10, 8);
-    queue_reply({8'h08, 8'(READ_CHANNEL), 16'h0}, {8'h62, 2'b00, 6'(READ_CHANNEL), 16'h0}, 1'b1);
+    queue_reply({8'h08, 8'(read_channel), 16'h0}, {8'h62, 2'b00, 6'(read_channel), 16'h0}, 1'b1);
     queue_reply(BAD_COMMAND, {4'h7, 4'h0, 4'h3, 4'h0, 16'h0}, 1'b0);
     expect_single({4'h7, 4'h0, 4'h3, 4'h0, 16'h0});
     queue_unused_write();
@@ -1432,10 +1466,10 @@ module riser_prx_tb;
     if (status[31:16] > replies_seen[4][15:0])
       report_error($sformatf("STATUS drop count %0d, the next event carried %0d", status[31:16],
                              replies_seen[4][15:0]));
-    $display("channel %0d read back: %08h %08h %08h", READ_CHANNEL, kept_words[2], kept_words[3],
+    $display("channel %0d read back: %08h %08h %08h", read_channel, kept_words[2], kept_words[3],
              kept_words[4]);
     if (kept_words[3][31] !== 1'b1)
-      report_error($sformatf("channel %0d read back %08h, not enabled", READ_CHANNEL, kept_words[3]));
+      report_error($sformatf("channel %0d read back %08h, not enabled", read_channel, kept_words[3]));
 
     // symbols made after the replies have left
     symbols_before = symbols_after_stall;
