@@ -23,6 +23,7 @@ JITTER_RUNS = 3
 
 FLAG_FIGURE = 1
 FLAG_AGC = 2
+FLAG_CHANNELS = 4
 SETUP = rm.BEFORE_SAMPLES
 
 
@@ -232,6 +233,8 @@ def agc_value(gain, threshold, high, low):
 # cases
 
 def case_workload(lanes):
+    if lanes > 1:
+        return case_workload_all_channels(lanes)
     bits, chips = make_code(11)
     count = 256 * 18 + 128
     start_steps = -2
@@ -293,6 +296,95 @@ def case_workload(lanes):
                 handoffs_never=[(1, 37), (0, 150), (2, 150), (1, 221)],
                 channels_dumping=16 * lanes, channels_locked=16 * lanes, entries_meet=True,
                 accumulates=True)
+
+
+def case_workload_all_channels(lanes):
+    bits, chips = make_code(11)
+    channels = 16 * lanes
+    bins = 3
+    first_bin = -1
+    bin_step = 2 * STEP
+    burst_blocks = 8
+
+    # Every channel is handed one emitter. The emitters arrive in pairs, one pair
+    # in each dwell and on that dwell's bin, so the dwell's pass finds both and
+    # its two hand-off attempts take them. Each burst lasts eight blocks, so
+    # about eight emitters are present at once: with many more, the code
+    # sidelobes of the others reach the level of a new cell. Powers, delays,
+    # Doppler offsets within a bin and phases come from a fixed seed, picked so
+    # that every cell clears the threshold by 80% in its first pass and no other
+    # cell reaches it.
+    rng = np.random.RandomState(6)
+    emitters = []
+    cells = []
+    for number in range(channels):
+        dwell_index = number // 2
+        bin_index = dwell_index % bins
+        while True:
+            delay = int(rng.randint(0, 256))
+            if all(min((delay - cell) % 256, (cell - delay) % 256) >= 4 for _, cell in cells):
+                break
+        amp = 12.0 * (1 + 0.15 * rng.uniform(-1, 1))
+        freq = (first_bin + bin_index + 0.1 * rng.uniform(-1, 1)) * bin_step / FULL
+        start = rm.BLOCK * (2 * dwell_index + 1)
+        emitters.append(dict(amp=amp, delay=delay, freq=freq, phase=rng.uniform(0, 2 * math.pi),
+                             start=start, stop=start + rm.BLOCK * burst_blocks))
+        cells.append((bin_index, delay))
+    count = 256 * 33 + 192
+    samples = searched_samples(count, chips, emitters, 3, 906)
+
+    def setup():
+        schedule = Schedule()
+        schedule.reg_write(SETUP, rm.REG_CODE0, code_registers(bits))
+        schedule.reg_write(SETUP, rm.REG_DOPPLER_START, [
+            (first_bin * bin_step) & rm.MASK24, bin_step, search_value(bins, 2, 7, 4), 0x018000,
+            loop_value(4, 6, 10, 13), track_value(7, 0x008000)])
+        schedule.reg_write(SETUP, rm.REG_AGC, [agc_value(36, 48, 72, 40)])
+        schedule.spectrum_load(SETUP, 0, spectrum_words(chips))
+        schedule.reg_write(SETUP, rm.REG_CTRL, [0x7])
+        schedule.search_start(SETUP)
+        return schedule
+
+    # The hand-off of step m is made 44 samples after its block and applied at
+    # the visit in batch 16 (m + 1) + 4. A host start decoded in between, for a
+    # channel of the same lane, meets it. The host restarts a channel handed two
+    # steps earlier on its own cell, in each lane, so the hand-offs stay the same.
+    handed = handoff_records(run_model(samples, setup().packets, lanes, strict=True))
+    schedule = setup()
+    host = HostCommands(schedule, SEARCH_WINDOW)
+    for step in [8 + 16 * lane for lane in range(lanes)]:
+        channel, bin_index, delay, _ = handed[step - 3]
+        host.start(256 * (step + 1) + 66, 2, channel, bin_index,
+                   (first_bin + bin_index) * bin_step & rm.MASK24, delay)
+
+    # a few read-backs late in the run
+    index = 256 * 25 + 100
+    for channel in (0, 5, channels - 11, channels - 6):
+        index = host.read(index, 4 + channel % 5, channel)
+    schedule.reg_read(host.place(index, 8), rm.REG_CTRL, 8)
+
+    def check(name, model):
+        handoffs = handoff_records(model)
+        if [channel for channel, *_ in handoffs] != list(range(channels)):
+            raise rm.ScheduleError("%s: hand-off channels %s" % (name, handoffs))
+        found = [(bin_index, code) for _, bin_index, code, _ in handoffs]
+        if sorted(found) != sorted(cells):
+            raise rm.ScheduleError("%s: hand-offs %s, expected every emitter's cell" % (name, found))
+        offered = set((bin_index, code) for bin_index, code, _ in model.peaks.offers)
+        if offered - set(cells):
+            raise rm.ScheduleError("%s: cells offered that hold no emitter: %s"
+                                   % (name, sorted(offered - set(cells))))
+        symbols = set((record[0] >> 16) & 0x3F for record in model.records
+                      if record[0] >> 28 == rm.REC_SYMBOL)
+        if symbols != set(range(channels)):
+            raise rm.ScheduleError("%s: channels %s send no symbol"
+                                   % (name, sorted(set(range(channels)) - symbols)))
+        if "replaced a handed entry" not in model.peaks.outcomes:
+            raise rm.ScheduleError("%s: no cell takes a handed entry's slot" % name)
+
+    return dict(samples=samples, schedule=schedule, flags=FLAG_FIGURE | FLAG_AGC | FLAG_CHANNELS,
+                check=check, handoffs_skipped=1, entries_meet=True, accumulates=True,
+                channels_dumping=channels)
 
 
 def case_peak_spread(lanes):

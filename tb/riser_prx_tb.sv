@@ -503,6 +503,13 @@ module riser_prx_tb;
   int          discards_done = 0;
   logic [31:0] reset_event_header = 32'h0;
   int symbols_after_stall = 0;
+  // hand-offs and symbols per channel, and symbols per lane since the last core reset
+  bit          channel_check = 1'b0;
+  int          case_lanes = 1;
+  bit          channel_handed [0:63];
+  int          symbols_after_handoff [0:63];
+  int          lane_symbols [0:3];
+  bit          traffic_reset = 1'b0;
   bit stall_over = 1'b0;
   logic [15:0] error_drops = 16'h0;
   int          status_requests = 0;
@@ -598,6 +605,11 @@ module riser_prx_tb;
       if (int'(received[0][15:0]) > longest_step) longest_step = int'(received[0][15:0]);
     end
     if (received[0][31:28] == 4'h1 && stall_over) symbols_after_stall++;
+    if (received[0][31:28] == 4'h3) channel_handed[received[0][21:16]] = 1'b1;
+    if (received[0][31:28] == 4'h1) begin
+      lane_symbols[received[0][21:20]]++;
+      if (channel_handed[received[0][21:16]]) symbols_after_handoff[received[0][21:16]]++;
+    end
   endfunction
 
   function automatic bit check_reply();
@@ -625,6 +637,7 @@ module riser_prx_tb;
     if (reset_events_seen != resets_made) begin
       reset_events_seen = resets_made;
       case_matches_since_reset = 0;
+      if (reset_event_header[16]) clear_lane_counts();
       if (received_fill != 1 || received[0] !== reset_event_header)
         report_error($sformatf("first record after a reset is%s, expected the reset event %08h",
                                describe_received(), reset_event_header));
@@ -767,6 +780,50 @@ module riser_prx_tb;
     if (!run_over) end_run();
   end
 
+  function automatic void clear_lane_counts();
+    for (int l = 0; l < 4; l++) lane_symbols[l] = 0;
+  endfunction
+
+  function automatic void clear_channel_counts();
+    for (int c = 0; c < 64; c++) begin
+      channel_handed[c] = 1'b0;
+      symbols_after_handoff[c] = 0;
+    end
+    clear_lane_counts();
+  endfunction
+
+  function automatic int lanes_sending();
+    int busy;
+    busy = 0;
+    for (int l = 0; l < case_lanes; l++)
+      if (lane_symbols[l] > 0) busy++;
+    return busy;
+  endfunction
+
+  // every channel handed a cell by the peak list and sending symbols after it, in every lane
+  function automatic void check_channels();
+    int tracking;
+    int lanes_handed;
+    tracking = 0;
+    lanes_handed = 0;
+    for (int l = 0; l < case_lanes; l++) begin
+      bit handed;
+      handed = 1'b0;
+      for (int slot = 0; slot < 16; slot++) handed |= channel_handed[16 * l + slot];
+      if (handed) lanes_handed++;
+    end
+    for (int c = 0; c < 16 * case_lanes; c++) begin
+      if (!channel_handed[c]) report_error($sformatf("channel %0d was never handed a cell", c));
+      else if (symbols_after_handoff[c] == 0)
+        report_error($sformatf("channel %0d sent no symbol after its hand-off", c));
+      else tracking++;
+    end
+    $display("%0d of %0d channels handed a cell and tracking, hand-offs in %0d of %0d lanes", tracking,
+             16 * case_lanes, lanes_handed, case_lanes);
+    if (lanes_handed != case_lanes)
+      report_error($sformatf("hand-offs in %0d of %0d lanes", lanes_handed, case_lanes));
+  endfunction
+
   task automatic load_case(string name);
     string directory;
     directory = {CASE_ROOT, name, "/"};
@@ -786,6 +843,9 @@ module riser_prx_tb;
     sample_stop = sample_total;
     command_total = int'(command_memory[0]);
     step_figure = 1'b0;
+    channel_check = 1'b0;
+    case_lanes = 1;
+    clear_channel_counts();
     drain_cycles = DRAIN_CYCLES;
     agc_total = 0;
     info_memory[1] = 32'h0;
@@ -794,6 +854,8 @@ module riser_prx_tb;
       $readmemh({directory, "info.hex"}, info_memory);
       if (info_memory[0] != 3) fail_now({"info.hex in ", directory, " does not hold three entries"});
       step_figure = info_memory[2][0];
+      channel_check = info_memory[2][2];
+      case_lanes = int'(info_memory[1]);
       drain_cycles = int'(info_memory[3]);
       if (info_memory[2][1]) begin
         if (!readable({directory, "agc.hex"})) fail_now({"cannot read agc.hex in ", directory});
@@ -945,6 +1007,12 @@ module riser_prx_tb;
     traffic = "";
     if (received_fill > 0) traffic = ", inside a record";
     else if (res_valid === 1'b1) traffic = ", with a record waiting";
+    if (traffic_reset) begin
+      traffic = {traffic, $sformatf(", %0d of %0d lanes tracking", lanes_sending(), case_lanes)};
+      if (lanes_sending() != case_lanes)
+        report_error($sformatf("%s reset in traffic with symbols from %0d of %0d lanes", domain,
+                               lanes_sending(), case_lanes));
+    end
     accepted_before = commands_accepted;
     reset_activity = 1'b1;
     if (core) begin
@@ -1063,6 +1131,12 @@ module riser_prx_tb;
       @(posedge clk_core);
       cycles++;
     end
+  endtask
+
+  task automatic wait_lanes_tracking();
+    while (lanes_sending() < case_lanes && sample_next < sample_stop) @(posedge clk_fabric);
+    if (lanes_sending() < case_lanes)
+      fail_now($sformatf("symbols from %0d of %0d lanes before the reset", lanes_sending(), case_lanes));
   endtask
 
   task automatic wait_results_flowing(int records);
@@ -1216,7 +1290,10 @@ module riser_prx_tb;
     start_case();
     wait_commands_done(200);
     wait_results_flowing(2);
+    wait_lanes_tracking();
+    traffic_reset = 1'b1;
     domain_reset(1'b1, 2.5, 300.0, 1'b0, 9, 1'b0);
+    traffic_reset = 1'b0;
     check_spectrum_flag(1'b0, "after the core reset");
     rejected_start("after the core reset");
 
@@ -1355,6 +1432,7 @@ module riser_prx_tb;
     search_block = start_sample / 256 + 1;
     repeat (200) @(posedge clk_fabric);
     wait_results_flowing(2);
+    traffic_reset = 1'b1;
     domain_reset(1'b0, 7.5, fabric_hold_us * 1000.0, 1'b0, 9, 1'b0);
     wait_results_flowing(1);
     domain_reset(1'b0, 16.5, 60.0, 1'b1, 9, 1'b0);
@@ -1367,6 +1445,7 @@ module riser_prx_tb;
     queue_command({8'h08, 8'(UNUSED_CHANNEL), 16'h0}, -1);
     #(READ_VISIT_NS);
     domain_reset(1'b0, 12.5, 60.0, 1'b0, 9, 1'b1);
+    traffic_reset = 1'b0;
     reset_behind_readback(search_block);
     cut_case(AFTER_SAMPLES / 2);
     final_drop_count();
@@ -1583,6 +1662,7 @@ module riser_prx_tb;
   endtask
 
   task automatic report_case();
+    if (channel_check) check_channels();
     if (step_figure && test_name == case_name) begin
       if (sweeps_seen == 0) report_error("no sweep-done event");
       $display("FIGURE doppler_step_cycles %0d", longest_step);
