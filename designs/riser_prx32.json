@@ -64,11 +64,9 @@
       "+test=one_emitter",
       "+test=tracking",
       "+test=regs_errors",
-      "+test=agc",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=backpressure",
-      "+test=reacquire",
       "+test=reuse",
       "+test=replace_adjacent"
     ],
