@@ -234,3 +234,13 @@ router's count.
      - 0
      - 643,782
      - ``final_signoff.rst``
+   * - ``riser_prx32`` bench, coverage and mutants
+     - ``1711388``
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants32.rst``

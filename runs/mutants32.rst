@@ -1,0 +1,152 @@
+Two-lane bench and mutant runs
+==============================
+
+``riser_prx32`` runs the same testbench as ``riser_prx`` on cases made by the
+model for two lanes (``tests/cases32``). Its first bench run, at commit
+``d7bc74f``, passed 10 of 12 runs. Two runs assumed one lane.
+
+.. code-block:: text
+
+   fail run/test=reset_fabric: BENCH FAIL sweep-done event and 20 records missing after the reset behind a read-back, 1 counted
+   fail run/test=backpressure: BENCH FAIL channel 8 read back 00000000, not enabled
+
+At two lanes the ``traffic`` case starts channels 0, 5 and 10 in lane 0 and
+19, 24 and 29 in lane 1, so channel 8 never runs, and its last command comes
+at sample 167 instead of 359. The ``reset_fabric`` run's one-bin
+search therefore stepped on block 1, and the four earlier resets were still
+going on at the block's end. No record of the case arrived between the
+fourth reset and the window, so 20 symbols lost in the earlier stalls were
+first found missing inside the window. Neither was a fault of the design.
+The search start now waits for sample 296, which puts the step on block 2 at
+either lane count, and the run fails when no record of the case has arrived
+since the last reset (it did on the old timing). The back-pressure run reads
+the channel of the case's fourth start, 8 at one lane and 24 at two.
+
+Runs
+----
+
+The two-lane ``workload`` case is new. Its 32 emitters arrive in pairs, one
+pair a dwell, and the peak list hands each pair to the next two channels, so
+channels 0 to 31 are each handed their own emitter's cell and send symbols.
+The testbench checks this from the records. Each emitter is a burst of
+eight blocks. A first version kept every emitter on to the end, and only 2
+of 64 model runs over seeds, powers and thresholds then handed every channel
+its emitter's cell. The others, late in the run, handed up to five channels
+a sidelobe cell or left emitters unfound: with some 25 emitters of one code
+present, their sidelobes reached 51,000 to 81,000 against new cells of about
+90,000 to 200,000. In the burst version at most eight emitters are present at once,
+every cell clears the threshold by 80% in its first pass, and no other local
+maximum reaches two thirds of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - at two lanes
+   * - ``workload``
+     - every channel handed a cell and tracking, hand-offs in both lanes, a
+       host restart in each lane while a hand-off to it is pending, a dwell
+       of two, ``FIGURE doppler_step_cycles 2916``
+   * - ``peak_spread``, ``one_emitter``, ``replace_adjacent``
+     - peak-list rules, the busy compare over 32 channels, the served window
+       and the hand-off order, as at one lane
+   * - ``tracking``
+     - host channels in both lanes dumping in one batch, read-backs, two
+       stops in one batch in different lanes
+   * - ``regs_errors``
+     - headers for channels 32 and 47 rejected
+   * - ``reset_core``
+     - first core reset in traffic once both lanes send symbols, a command
+       offered in the first cycle after two later core resets
+   * - ``reset_fabric``
+     - four fabric resets with both lanes sending symbols, a command offered
+       in the first cycle after the second, the reset behind a read-back
+   * - ``backpressure``
+     - both stalls with both lanes' symbols, a read of channel 24
+   * - ``reuse``
+     - restarts and stops of channel 6
+
+The reset runs now report the lanes that have sent symbols at each reset in
+traffic, and fail if one has sent none. The first core reset of
+``reset_core`` came before lane 1's first symbol at two lanes (``core reset
+in traffic with symbols from 1 of 2 lanes``), so it now waits for symbols
+from every lane, which changes nothing at one lane.
+
+The ``agc`` and ``reacquire`` runs are left out of ``riser_prx32``. The AGC
+does not depend on the lane count, and the workload covers what
+``reacquire`` shows (served cells passed over when found again, a new cell
+taking a handed entry's slot in a full list). With them, the twelve runs
+took 47 s, over the 40 s that sign-off advises. A cycle costs about 1.6
+times as much at two lanes. Bench check, ``--only design,bench -j 4``, with
+the sum of the runs' ``walltime`` lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and runs
+     - core cycles
+     - time
+   * - ``riser_prx``, 12 runs, ``28cac42``
+     - 2,081,977
+     - 30.3 s, 29.9 s
+   * - ``riser_prx32``, 12 runs, ``28cac42``
+     - 2,322,708
+     - 46.8 s (load average 8)
+   * - ``riser_prx32``, 10 runs, ``1711388``
+     - 1,970,668
+     - 34.6 s, 34.3 s
+
+The second figures of ``riser_prx`` and of the ten runs were taken one after
+the other on an idle machine. In the function check, where the bench runs
+beside the coverage build, the ten runs took 47 s.
+
+Mutants
+-------
+
+The function check of ``riser_prx32`` at ``1711388`` (``--only
+design,bench,coverage,mutants -j 4``) catches 26 of 30 in the general draw and
+19 of 20 in the control draw, with 98.3% of lines and 95.7% of branches
+covered. Mutants 16, 19 and 108 were set aside by rule and redrawn. No
+coverage exclusion or kept module is needed, as for ``riser_prx``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - why no test catches it
+   * - 28
+     - ``u_lane[0].u_corr.mem_carry_q`` never reset
+     - as survivor 26 of ``riser_prx`` (Mutant runs): every load from it
+       follows a read in the same pass
+   * - 30
+     - ``step_q == STEP_PHASE`` read as ``STEP_FREQ`` in channel 28's
+       loop-filter history gate
+     - the history then loads a cycle later from the same dump, which the
+       lane holds until ``STEP_DONE``, and is read only in the next dump's
+       ``STEP_ERRORS``
+   * - 31
+     - ``lane_ring_gnt[1]`` stuck at 1 in ``read_now``
+     - port A reads in every cycle, and in write cycles with ``REN`` set, but
+       each lane takes ring data only from its own grant's read, so only
+       unused reads change
+   * - 32
+     - ``u_acq.evt_sweep_valid`` never reset
+     - as survivor 29 of ``riser_prx``: cleared at the first clock edge of a
+       reset, while ``result_mux`` is still held
+   * - 105 (control)
+     - hand-offs to lane 0 wait for lane 1's ready
+     - a lane's hand-off entry is free again within about 50 samples of a
+       hand-off, and hand-offs come a block apart, so both readies are
+       always 1 when a hand-off is made
+
+For each survivor the RTL paths were read from the mutated expression to the
+ports; none leads to a port in functional operation, so no test was written.
+The prover did not decide any of them within its limits. 30, 31 and 105 exist
+only at two lanes.
+
+``riser_prx`` at ``1711388`` keeps its figures: all twelve runs pass with
+2,081,977 cycles, ``bench_cycles`` 328,268 and a Doppler step of 2,916
+cycles, and ``--only coverage,mutants`` gives 98.5% of lines, 95.7% of
+branches, 27 of 30 and 19 of 20, with the same survivors as before. The
+gate-level bench was not run at either level.
