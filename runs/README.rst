@@ -265,3 +265,13 @@ router's count.
      - 0
      - 791,028
      - ``lane_floorplan32.rst``
+   * - ``riser_prx32`` bench, coverage and mutants
+     - ``1711388``
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants32.rst``

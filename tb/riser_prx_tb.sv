@@ -43,7 +43,9 @@ module riser_prx_tb;
   localparam logic [31:0] BAD_COMMAND = 32'hff00_0000;
   localparam real READ_SETTLE_NS = 20000.0;
   localparam real FULL_HOLD_NS = 40000.0;
-  localparam int READ_CHANNEL = 8;
+  // the backpressure run reads the channel of the case's fourth CHANNEL_START (8 at one lane,
+  // 24 at two)
+  localparam int READ_START = 4;
   localparam int BUSY_LOAD_WORDS = 4;
   localparam int SHORT_LOAD_WORDS = 100;
   localparam int CUT_LOAD_LEFT = 300;
@@ -59,6 +61,7 @@ module riser_prx_tb;
   localparam int HELD_READ_COUNT = 14;
   localparam int HEADER_DELAY = STEP_CYCLES - 5;
   localparam int RESET_DELAY = STEP_CYCLES + 15;
+  localparam int SEARCH_START_AFTER = 256 + 40;
   // the traffic case's channels dump in the last batch of every fourth
   localparam int DUMP_SAMPLES = 64;
   localparam int QUIET_OFFSET = 8;
@@ -352,6 +355,24 @@ module riser_prx_tb;
     model_words_left = command_total;
   endfunction
 
+  // channel of the case's nth CHANNEL_START, or -1
+  function automatic int started_channel(int number);
+    int position;
+    int found;
+    logic [31:0] header;
+    position = 1;
+    found = 0;
+    while (position <= command_total) begin
+      header = command_memory[position][31:0];
+      if (header[31:24] == 8'h06) begin
+        found++;
+        if (found == number) return int'(header[21:16]);
+      end
+      position += packet_length(header) + 1;
+    end
+    return -1;
+  endfunction
+
   task automatic wait_commands_done(int settle_cycles);
     int cycles;
     cycles = 0;
@@ -477,10 +498,18 @@ module riser_prx_tb;
   int sweeps_seen = 0;
   int          resets_made = 0;
   int          reset_events_seen = 0;
+  int          case_matches_since_reset = 0;
   int          discard_requests = 0;
   int          discards_done = 0;
   logic [31:0] reset_event_header = 32'h0;
   int symbols_after_stall = 0;
+  // hand-offs and symbols per channel, and symbols per lane since the last core reset
+  bit          channel_check = 1'b0;
+  int          case_lanes = 1;
+  bit          channel_handed [0:63];
+  int          symbols_after_handoff [0:63];
+  int          lane_symbols [0:3];
+  bit          traffic_reset = 1'b0;
   bit stall_over = 1'b0;
   logic [15:0] error_drops = 16'h0;
   int          status_requests = 0;
@@ -563,6 +592,7 @@ module riser_prx_tb;
     end
     key_head[key] = record_link[found];
     record_state[found] = MATCHED;
+    if (!record_from_bench[found]) case_matches_since_reset++;
     expect_pending--;
     if (record_from_bench[found]) bench_pending--;
     if (counts_drops(received[0])) begin
@@ -575,6 +605,11 @@ module riser_prx_tb;
       if (int'(received[0][15:0]) > longest_step) longest_step = int'(received[0][15:0]);
     end
     if (received[0][31:28] == 4'h1 && stall_over) symbols_after_stall++;
+    if (received[0][31:28] == 4'h3) channel_handed[received[0][21:16]] = 1'b1;
+    if (received[0][31:28] == 4'h1) begin
+      lane_symbols[received[0][21:20]]++;
+      if (channel_handed[received[0][21:16]]) symbols_after_handoff[received[0][21:16]]++;
+    end
   endfunction
 
   function automatic bit check_reply();
@@ -601,6 +636,8 @@ module riser_prx_tb;
     received_records++;
     if (reset_events_seen != resets_made) begin
       reset_events_seen = resets_made;
+      case_matches_since_reset = 0;
+      if (reset_event_header[16]) clear_lane_counts();
       if (received_fill != 1 || received[0] !== reset_event_header)
         report_error($sformatf("first record after a reset is%s, expected the reset event %08h",
                                describe_received(), reset_event_header));
@@ -743,6 +780,50 @@ module riser_prx_tb;
     if (!run_over) end_run();
   end
 
+  function automatic void clear_lane_counts();
+    for (int l = 0; l < 4; l++) lane_symbols[l] = 0;
+  endfunction
+
+  function automatic void clear_channel_counts();
+    for (int c = 0; c < 64; c++) begin
+      channel_handed[c] = 1'b0;
+      symbols_after_handoff[c] = 0;
+    end
+    clear_lane_counts();
+  endfunction
+
+  function automatic int lanes_sending();
+    int busy;
+    busy = 0;
+    for (int l = 0; l < case_lanes; l++)
+      if (lane_symbols[l] > 0) busy++;
+    return busy;
+  endfunction
+
+  // every channel handed a cell by the peak list and sending symbols after it, in every lane
+  function automatic void check_channels();
+    int tracking;
+    int lanes_handed;
+    tracking = 0;
+    lanes_handed = 0;
+    for (int l = 0; l < case_lanes; l++) begin
+      bit handed;
+      handed = 1'b0;
+      for (int slot = 0; slot < 16; slot++) handed |= channel_handed[16 * l + slot];
+      if (handed) lanes_handed++;
+    end
+    for (int c = 0; c < 16 * case_lanes; c++) begin
+      if (!channel_handed[c]) report_error($sformatf("channel %0d was never handed a cell", c));
+      else if (symbols_after_handoff[c] == 0)
+        report_error($sformatf("channel %0d sent no symbol after its hand-off", c));
+      else tracking++;
+    end
+    $display("%0d of %0d channels handed a cell and tracking, hand-offs in %0d of %0d lanes", tracking,
+             16 * case_lanes, lanes_handed, case_lanes);
+    if (lanes_handed != case_lanes)
+      report_error($sformatf("hand-offs in %0d of %0d lanes", lanes_handed, case_lanes));
+  endfunction
+
   task automatic load_case(string name);
     string directory;
     directory = {CASE_ROOT, name, "/"};
@@ -762,6 +843,9 @@ module riser_prx_tb;
     sample_stop = sample_total;
     command_total = int'(command_memory[0]);
     step_figure = 1'b0;
+    channel_check = 1'b0;
+    case_lanes = 1;
+    clear_channel_counts();
     drain_cycles = DRAIN_CYCLES;
     agc_total = 0;
     info_memory[1] = 32'h0;
@@ -770,6 +854,8 @@ module riser_prx_tb;
       $readmemh({directory, "info.hex"}, info_memory);
       if (info_memory[0] != 3) fail_now({"info.hex in ", directory, " does not hold three entries"});
       step_figure = info_memory[2][0];
+      channel_check = info_memory[2][2];
+      case_lanes = int'(info_memory[1]);
       drain_cycles = int'(info_memory[3]);
       if (info_memory[2][1]) begin
         if (!readable({directory, "agc.hex"})) fail_now({"cannot read agc.hex in ", directory});
@@ -921,6 +1007,12 @@ module riser_prx_tb;
     traffic = "";
     if (received_fill > 0) traffic = ", inside a record";
     else if (res_valid === 1'b1) traffic = ", with a record waiting";
+    if (traffic_reset) begin
+      traffic = {traffic, $sformatf(", %0d of %0d lanes tracking", lanes_sending(), case_lanes)};
+      if (lanes_sending() != case_lanes)
+        report_error($sformatf("%s reset in traffic with symbols from %0d of %0d lanes", domain,
+                               lanes_sending(), case_lanes));
+    end
     accepted_before = commands_accepted;
     reset_activity = 1'b1;
     if (core) begin
@@ -1039,6 +1131,12 @@ module riser_prx_tb;
       @(posedge clk_core);
       cycles++;
     end
+  endtask
+
+  task automatic wait_lanes_tracking();
+    while (lanes_sending() < case_lanes && sample_next < sample_stop) @(posedge clk_fabric);
+    if (lanes_sending() < case_lanes)
+      fail_now($sformatf("symbols from %0d of %0d lanes before the reset", lanes_sending(), case_lanes));
   endtask
 
   task automatic wait_results_flowing(int records);
@@ -1192,7 +1290,10 @@ module riser_prx_tb;
     start_case();
     wait_commands_done(200);
     wait_results_flowing(2);
+    wait_lanes_tracking();
+    traffic_reset = 1'b1;
     domain_reset(1'b1, 2.5, 300.0, 1'b0, 9, 1'b0);
+    traffic_reset = 1'b0;
     check_spectrum_flag(1'b0, "after the core reset");
     rejected_start("after the core reset");
 
@@ -1254,6 +1355,12 @@ module riser_prx_tb;
     block_end = 256 * search_block + 255;
     while (sample_next < block_end + 1 + QUIET_OFFSET) @(posedge clk_core);
     final_drop_count();
+
+    // Records lost before the window are only found missing once a later record of their key
+    // arrives, so case records must have flowed since the last reset.
+    if (case_matches_since_reset == 0)
+      fail_now($sformatf("no record of the case arrived between the last reset and the step on block %0d",
+                         search_block));
     window_first = 0;
     for (int r = 0; r < expect_records; r++)
       if (!record_from_bench[r] && record_state[r] == MATCHED) window_first = r + 1;
@@ -1312,11 +1419,12 @@ module riser_prx_tb;
     ready_percent = 70;
     tolerant = 1'b1;
 
-    // a one-bin sweep started after the case's commands, its block certain from where the start
-    // is taken, with the spectrum loaded before the first sample
+    // A one-bin sweep started after the case's commands, its block certain from where the start
+    // is taken, with the spectrum loaded before the first sample. The start waits for block 1,
+    // so that the resets below end before its step at either lane count.
     queue_spectrum_load(256);
     start_case();
-    queue_command({8'h04, 24'h0}, -1);
+    queue_command({8'h04, 24'h0}, SEARCH_START_AFTER);
     wait_commands_done(0);
     start_sample = sample_next;
     if (start_sample % 256 < 24 || start_sample % 256 > 216)
@@ -1324,6 +1432,7 @@ module riser_prx_tb;
     search_block = start_sample / 256 + 1;
     repeat (200) @(posedge clk_fabric);
     wait_results_flowing(2);
+    traffic_reset = 1'b1;
     domain_reset(1'b0, 7.5, fabric_hold_us * 1000.0, 1'b0, 9, 1'b0);
     wait_results_flowing(1);
     domain_reset(1'b0, 16.5, 60.0, 1'b1, 9, 1'b0);
@@ -1336,6 +1445,7 @@ module riser_prx_tb;
     queue_command({8'h08, 8'(UNUSED_CHANNEL), 16'h0}, -1);
     #(READ_VISIT_NS);
     domain_reset(1'b0, 12.5, 60.0, 1'b0, 9, 1'b1);
+    traffic_reset = 1'b0;
     reset_behind_readback(search_block);
     cut_case(AFTER_SAMPLES / 2);
     final_drop_count();
@@ -1354,8 +1464,11 @@ module riser_prx_tb;
     longint accepted_settled;
     int ready_high;
     int symbols_before;
+    int read_channel;
     logic [31:0] status;
     load_case(case_name);
+    read_channel = started_channel(READ_START);
+    if (read_channel < 0) fail_now($sformatf("case %s has no CHANNEL_START number %0d", case_name, READ_START));
     set_watchdog(stall_us * 1000.0 + REPLY_FILL_NS + READ_SETTLE_NS + FULL_HOLD_NS);
     power_up();
     ready_percent = 70;
@@ -1390,7 +1503,7 @@ module riser_prx_tb;
     queue_reply({8'h02, 8'h18, 16'd1}, 32'h5100_0018, 1'b1);
     queue_reply({8'h02, 8'h10, 16'd8}, 32'h5800_0010, 1'b0);
     expect_register_read(8'h10, 8);
-    queue_reply({8'h08, 8'(READ_CHANNEL), 16'h0}, {8'h62, 2'b00, 6'(READ_CHANNEL), 16'h0}, 1'b1);
+    queue_reply({8'h08, 8'(read_channel), 16'h0}, {8'h62, 2'b00, 6'(read_channel), 16'h0}, 1'b1);
     queue_reply(BAD_COMMAND, {4'h7, 4'h0, 4'h3, 4'h0, 16'h0}, 1'b0);
     expect_single({4'h7, 4'h0, 4'h3, 4'h0, 16'h0});
     queue_unused_write();
@@ -1432,10 +1545,10 @@ module riser_prx_tb;
     if (status[31:16] > replies_seen[4][15:0])
       report_error($sformatf("STATUS drop count %0d, the next event carried %0d", status[31:16],
                              replies_seen[4][15:0]));
-    $display("channel %0d read back: %08h %08h %08h", READ_CHANNEL, kept_words[2], kept_words[3],
+    $display("channel %0d read back: %08h %08h %08h", read_channel, kept_words[2], kept_words[3],
              kept_words[4]);
     if (kept_words[3][31] !== 1'b1)
-      report_error($sformatf("channel %0d read back %08h, not enabled", READ_CHANNEL, kept_words[3]));
+      report_error($sformatf("channel %0d read back %08h, not enabled", read_channel, kept_words[3]));
 
     // symbols made after the replies have left
     symbols_before = symbols_after_stall;
@@ -1549,6 +1662,7 @@ module riser_prx_tb;
   endtask
 
   task automatic report_case();
+    if (channel_check) check_channels();
     if (step_figure && test_name == case_name) begin
       if (sweeps_seen == 0) report_error("no sweep-done event");
       $display("FIGURE doppler_step_cycles %0d", longest_step);
