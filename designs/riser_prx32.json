@@ -68,7 +68,8 @@
       "+test=reset_fabric",
       "+test=backpressure",
       "+test=reuse",
-      "+test=replace_adjacent"
+      "+test=replace_adjacent",
+      "+test=lock_burst"
     ],
     "defines": {
       "RISER_PRX32": "1"

@@ -561,6 +561,47 @@ def case_traffic(lanes):
     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, channels_locked=6)
 
 
+def case_lock_burst(lanes):
+    if lanes < 2:
+        return None
+    bits, chips = make_code(41)
+    onset = 70
+    count = 16 * (onset + 14)
+    delays = [37, 101, 170, 233]
+    # Noise alone moves a silent channel's code phase by a small fraction of a chip, either
+    # way, so each emitter spans two chips and the prompt meets one of them at the onset.
+    emitters = [dict(amp=16, delay=delay, taps={delay: 1.0, delay + 1: 1.0}, freq=0.0,
+                     phase=0.1 * number, start=16 * onset)
+                for number, delay in enumerate(delays)]
+    samples = make_samples(count, chips, emitters, 18, 424)
+
+    # every channel started during silence, four batches apart in each lane, so all
+    # of them dump together and gain lock at the first dump after the emitters appear
+    schedule = Schedule()
+    schedule.reg_write(8, rm.REG_CODE0, code_registers(bits))
+    schedule.reg_write(16, rm.REG_LOOP, [loop_value(6, 10, 12, 13), track_value(4, 0x010000)])
+    host = HostCommands(schedule)
+    for number in range(16 * lanes):
+        channel = 16 * (number % lanes) + number // lanes
+        index = host.start((4 + 4 * (number // lanes)) * 16, 2 + 4 * (number % lanes), channel, 0,
+                           0, delays[channel % 4])
+        if index // 16 % 4 or index // 16 + 5 > onset:
+            raise rm.ScheduleError("lock_burst: channel %d starts out of step" % channel)
+
+    def check(name, model):
+        burst = onset + 3
+        gained = set(channel for batch, channel, locked, *_ in model.dump_log
+                     if batch == burst and locked)
+        before = set(channel for batch, channel, locked, *_ in model.dump_log
+                     if batch < burst and locked)
+        if len(gained) != 16 * lanes or before:
+            raise rm.ScheduleError("%s: %d channels gain lock in batch %d, %d locked before"
+                                   % (name, len(gained), burst, len(before)))
+
+    return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, check=check,
+                channels_locked=16 * lanes, same_batch=16 * lanes)
+
+
 def case_regs_errors(lanes):
     bits, chips = make_code(53)
     count = 256 * 8
@@ -977,6 +1018,7 @@ CASES = [
     ("reuse", case_reuse),
     ("replace_adjacent", case_replace_adjacent),
     ("bpsk_sides", case_bpsk_sides),
+    ("lock_burst", case_lock_burst),
 ]
 
 
@@ -1066,7 +1108,9 @@ def check_fifo(model):
         if locked:
             by_batch[batch].append(channel)
     for batch, channels in by_batch.items():
-        times = sorted(30 + 21 * (channel % 16) for channel in channels)
+        times = sorted(30 + 21 * (channel % 16)
+                       + rm.LANE_OFFSET * (channel // 16) * SAMPLE_CYCLES[0] // SAMPLE_CYCLES[1]
+                       for channel in channels)
         level = 0
         last = 0
         for time in times:
@@ -1178,7 +1222,10 @@ def main():
     for name, maker in CASES:
         if args.only and name not in args.only:
             continue
-        summary = build(name, maker(args.lanes), args.out, args.lanes)
+        case = maker(args.lanes)
+        if case is None:
+            continue
+        summary = build(name, case, args.out, args.lanes)
         total += summary["cycles"]
         text = ", ".join("%s %d" % (names[kind], number)
                          for kind, number in sorted(summary["counts"].items()))

@@ -25,6 +25,10 @@ LATENCY = 4
 EARLY = 2
 BLOCK = 256
 BATCH = 16
+# lane l starts its pass over a batch LANE_OFFSET * l samples after the batch is complete
+LANE_OFFSET = 8
+# a lane's pass over a batch, and the loop filter's updates for it, end within this many samples
+PASS_SAMPLES = 5
 # index of a set-up packet, which the testbench sends and lets the decoder take before it
 # drives the first sample
 BEFORE_SAMPLES = -1
@@ -493,8 +497,10 @@ class RiserModel:
             self.count = count
             if count > 0 and count % BLOCK == 0:
                 self.block_end(count // BLOCK - 1)
-            if count > 0 and count % BATCH == 0:
-                self.batch_visits(count // BATCH - 1)
+            for lane in range(self.lanes):
+                late = count - LANE_OFFSET * lane
+                if late > 0 and late % BATCH == 0:
+                    self.batch_visits(lane, late // BATCH - 1)
             if self.step_end_due is not None and count == self.step_end_due:
                 self.step_end()
             if count % BLOCK == AGC_CHECK_OFFSET:
@@ -541,8 +547,11 @@ class RiserModel:
                     self.violation("count %d: AGC or CTRL write next to a block end or gain check"
                                    % self.count)
             lane_registers = {REG_LOOP, REG_TRACK} | set(range(REG_CODE0, REG_CODE0 + 8))
+            passes = set((LANE_OFFSET * lane + step) % BATCH
+                         for lane in range(self.lanes) for step in range(PASS_SAMPLES + 1))
+            phases = set((self.count + late) % BATCH for late in range(-EARLY, LATENCY + 1))
             if written & lane_registers and any(channel.enabled for channel in self.channels):
-                if not 6 + EARLY <= self.count % BATCH <= 15 - LATENCY:
+                if phases & passes:
                     self.violation("count %d: lane register write at batch phase %d"
                                    % (self.count, self.count % BATCH))
 
@@ -715,15 +724,14 @@ class RiserModel:
 
     # lanes
 
-    def batch_visits(self, batch):
+    def batch_visits(self, lane, batch):
         code = self.code_bits()
         length = self.track_length()
         first_sample = batch * BATCH
         block_samples = [sample_iq(sample)
                          for sample in self.samples[first_sample:first_sample + BATCH]]
         for slot in range(16):
-            for lane in range(self.lanes):
-                self.visit(lane, slot, lane * 16 + slot, batch, code, length, block_samples)
+            self.visit(lane, slot, lane * 16 + slot, batch, code, length, block_samples)
 
     def visit(self, lane, slot, channel_index, batch, code, length, batch_samples):
         channel = self.channels[channel_index]
@@ -743,7 +751,7 @@ class RiserModel:
                 continue
             entries[lane] = None
             if entries is self.host_entry:
-                self.lane_free_at[lane] = (batch + 1) * BATCH + 10
+                self.lane_free_at[lane] = (batch + 1) * BATCH + LANE_OFFSET * lane + 10
             self.update_entry[channel_index] = None
             if entry["stop"]:
                 channel.enabled = False

@@ -108,6 +108,7 @@ module riser_prx #(
   logic [23:0] rec_handoff_power;
 
   // lanes
+  logic [LANES*5-1:0]  lane_batch;
   logic [LANES-1:0]    lane_cmd_valid;
   logic                lane_cmd_stop;
   logic [3:0]          lane_cmd_slot;
@@ -295,6 +296,12 @@ module riser_prx #(
     .rec_handoff_power(rec_handoff_power)
   );
 
+  // Lane i counts its batches from sample 8 * i, so its pass runs half a batch
+  // after that of lane i - 1 and the lanes never dump in one interval.
+  for (genvar i = 0; i < LANES; i++) begin : u_lane_batch
+    assign lane_batch[5 * i +: 5] = sample_count < 48'(8 * i) ? 5'd0 : 5'((sample_count - 48'(8 * i)) >> 4);
+  end
+
   // correlator lanes, routed by channel / 16
   for (genvar i = 0; i < LANES; i++) begin : u_lane
     corr_lane #(
@@ -307,7 +314,7 @@ module riser_prx #(
       .ring_addr(lane_ring_addr[8 * i +: 8]),
       .ring_gnt(lane_ring_gnt[i]),
       .ring_rdata(ring_a_rdata),
-      .complete_batch(sample_count[8:4]),
+      .complete_batch(lane_batch[5 * i +: 5]),
       .cfg_code(cfg_code),
       .cfg_track_length_m1(cfg_track_length_m1),
       .host_cmd_valid(lane_cmd_valid[i]),

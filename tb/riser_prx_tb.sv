@@ -65,6 +65,8 @@ module riser_prx_tb;
   // the traffic case's channels dump in the last batch of every fourth
   localparam int DUMP_SAMPLES = 64;
   localparam int QUIET_OFFSET = 8;
+  // each further lane passes over a batch this many samples after the one before
+  localparam int LANE_OFFSET = 8;
 
   logic        clk_core;
   logic        rst_core_n = 1'b0;
@@ -507,6 +509,8 @@ module riser_prx_tb;
   bit          channel_check = 1'b0;
   int          case_lanes = 1;
   bit          channel_handed [0:63];
+  bit          channel_stamped [0:63];
+  int          symbols_before_stamp = 0;
   int          symbols_after_handoff [0:63];
   int          lane_symbols [0:3];
   bit          traffic_reset = 1'b0;
@@ -606,6 +610,8 @@ module riser_prx_tb;
     end
     if (received[0][31:28] == 4'h1 && stall_over) symbols_after_stall++;
     if (received[0][31:28] == 4'h3) channel_handed[received[0][21:16]] = 1'b1;
+    if (received[0][31:28] == 4'h2) channel_stamped[received[0][21:16]] = 1'b1;
+    if (received[0][31:28] == 4'h1 && !channel_stamped[received[0][21:16]]) symbols_before_stamp++;
     if (received[0][31:28] == 4'h1) begin
       lane_symbols[received[0][21:20]]++;
       if (channel_handed[received[0][21:16]]) symbols_after_handoff[received[0][21:16]]++;
@@ -787,8 +793,10 @@ module riser_prx_tb;
   function automatic void clear_channel_counts();
     for (int c = 0; c < 64; c++) begin
       channel_handed[c] = 1'b0;
+      channel_stamped[c] = 1'b0;
       symbols_after_handoff[c] = 0;
     end
+    symbols_before_stamp = 0;
     clear_lane_counts();
   endfunction
 
@@ -1226,6 +1234,24 @@ module riser_prx_tb;
     wait_case_end();
     report_missing(1'b0);
     if (test_name == "regs_errors") command_bursts();
+    if (test_name == "lock_burst") check_burst_stamps();
+  endtask
+
+  // every channel's burst opened by its stamp, and nothing dropped with res_ready held at 1
+  task automatic check_burst_stamps();
+    int stamped;
+    read_status();
+    stamped = 0;
+    for (int c = 0; c < 16 * case_lanes; c++)
+      if (channel_stamped[c]) stamped++;
+    $display("%0d of %0d channels stamped, %0d symbols before a stamp, STATUS %08h", stamped,
+             16 * case_lanes, symbols_before_stamp, status_word);
+    if (stamped != 16 * case_lanes)
+      report_error($sformatf("%0d of %0d channels sent a stamp", stamped, 16 * case_lanes));
+    if (symbols_before_stamp != 0)
+      report_error($sformatf("%0d symbols came before their burst's stamp", symbols_before_stamp));
+    if (status_word[31:16] !== 16'h0)
+      report_error($sformatf("STATUS drop count %0d with res_ready at 1", status_word[31:16]));
   endtask
 
   task automatic read_status();
@@ -1353,7 +1379,7 @@ module riser_prx_tb;
 
     // start once the dump batch at the block's end is in, the earlier drops sent out
     block_end = 256 * search_block + 255;
-    while (sample_next < block_end + 1 + QUIET_OFFSET) @(posedge clk_core);
+    while (sample_next < block_end + 1 + QUIET_OFFSET + LANE_OFFSET * (case_lanes - 1)) @(posedge clk_core);
     final_drop_count();
 
     // Records lost before the window are only found missing once a later record of their key
@@ -1393,7 +1419,8 @@ module riser_prx_tb;
     // the count of the next event, against the records found missing once the next dumps are in
     final_drop_count();
     counted = error_drops;
-    while (sample_next < block_end + 1 + DUMP_SAMPLES + QUIET_OFFSET) @(posedge clk_core);
+    while (sample_next < block_end + 1 + DUMP_SAMPLES + QUIET_OFFSET + LANE_OFFSET * (case_lanes - 1))
+      @(posedge clk_core);
     wait_bench_records(4000, "the next dump batch");
     missing = 0;
     last = window_first;
