@@ -299,8 +299,9 @@ with unused bits 0.
      - code chips, chip j in CODE(j / 32) bit j % 32
    * - 0x18
      - STATUS
-     - 0 search running, 1 spectrum valid, 13:8 bin of the running step, 31:16 drop count
-     - 0
+     - 0 search running, 1 spectrum valid, 3:2 lanes - 1 (0 at ``riser_prx``, 1 at
+       ``riser_prx32``), 13:8 bin of the running step, 31:16 drop count
+     - 0 (0x4 at ``riser_prx32``)
      - read only
 
 A write to a read-only or unused address is ignored, and a read of an unused

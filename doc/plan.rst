@@ -854,9 +854,14 @@ Command packets and Result records):
      - 0 to 15
      - 0 to 31
 
-No register holds a channel number. ID reads 0x52505801 at both levels, so
-software that must tell them apart sends a CHANNEL_READ of channel 16, which
-``riser_prx`` rejects and ``riser_prx32`` answers.
+No register holds a channel number. ID reads 0x52505801 at both levels, and
+STATUS bits 3:2 give ``LANES - 1`` (0 at ``riser_prx``, 1 at ``riser_prx32``),
+which software reads to tell the levels apart. The field is a constant of the
+build, so it reads the same right after reset and with no samples arriving. A
+CHANNEL_READ of channel 16 is no probe for it, because at ``riser_prx32`` the
+answer waits for the visit in batch ``n / 16 + 2`` and the decoder holds the
+command stream until then, which never ends while ``fe_sample_valid`` is
+idle.
 
 Hand-off across the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~

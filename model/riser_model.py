@@ -463,7 +463,7 @@ class RiserModel:
             return ID_VALUE
         if address == REG_STATUS:
             return ((1 if self.running else 0) | (2 if self.spectrum_valid else 0)
-                    | ((self.current_bin & 0x3F) << 8)
+                    | ((self.lanes - 1) << 2) | ((self.current_bin & 0x3F) << 8)
                     | (min(self.drops, 0xFFFF) << 16))
         return self.regs.get(address, 0)
 

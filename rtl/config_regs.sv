@@ -1,4 +1,6 @@
-module config_regs (
+module config_regs #(
+  parameter int LANES = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -252,7 +254,7 @@ module config_regs (
       ADDR_THRESHOLD: rd_data = {8'd0, cfg_threshold};
       ADDR_LOOP: rd_data = {16'd0, cfg_k_code, cfg_k_fll, cfg_k_freq, cfg_k_phase};
       ADDR_TRACK: rd_data = {cfg_lock_threshold, 2'd0, track_length_m1};
-      ADDR_STATUS: rd_data = {drop_count, 2'd0, current_bin, 6'd0, spectrum_valid, running};
+      ADDR_STATUS: rd_data = {drop_count, 2'd0, current_bin, 4'd0, 2'(LANES - 1), spectrum_valid, running};
       default: begin
         if (rd_addr[7:3] == ADDR_CODE0[7:3]) begin
           rd_data = code_word[rd_addr[2:0]];

@@ -479,7 +479,9 @@ module riser_prx #(
     .rec_word_event(rec_word_event)
   );
 
-  config_regs u_config (
+  config_regs #(
+    .LANES(LANES)
+  ) u_config (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),

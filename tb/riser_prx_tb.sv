@@ -1207,7 +1207,7 @@ module riser_prx_tb;
     end
     $display("STATUS %08h after the stall, then a bad-command event with drop count %0d", status_word,
              error_drops);
-    if (status_word[15:0] !== 16'h0)
+    if (status_word[15:4] !== 12'h0 || status_word[1:0] !== 2'h0)
       report_error($sformatf("STATUS %08h with no search running", status_word));
     if (status_word[31:16] !== error_drops)
       report_error($sformatf("STATUS drop count %0d, the next bad-command event carried %0d",
@@ -1230,11 +1230,21 @@ module riser_prx_tb;
     load_case(case_name);
     set_watchdog(0.0);
     power_up();
+    if (test_name == "regs_errors") check_lane_count();
     start_case();
     wait_case_end();
     report_missing(1'b0);
     if (test_name == "regs_errors") command_bursts();
     if (test_name == "lock_burst") check_burst_stamps();
+  endtask
+
+  // STATUS bits 3:2 give LANES - 1, read before any sample arrives
+  task automatic check_lane_count();
+    read_status();
+    $display("STATUS %08h after reset, no samples", status_word);
+    if (status_word[3:2] !== 2'(case_lanes - 1))
+      report_error($sformatf("STATUS %08h gives %0d lanes, expected %0d", status_word,
+                             int'(status_word[3:2]) + 1, case_lanes));
   endtask
 
   // every channel's burst opened by its stamp, and nothing dropped with res_ready held at 1
@@ -1298,7 +1308,7 @@ module riser_prx_tb;
     expect_single({4'h7, 4'h0, 4'h1, 4'h1, 16'(STEP_CYCLES)});
     // status: spectrum valid, no search
     stage[0] = 32'h5100_0018;
-    stage[1] = 32'h0000_0002;
+    stage[1] = {28'h0, 2'(case_lanes - 1), 2'b10};
     add_expected(2, 1'b1);
     wait_bench_records(int'((step_index + 100 - sample_next) * 25), "the search stopped inside a step");
   endtask
