@@ -346,8 +346,17 @@ breaks it, and the bench cases keep it. The reviewer's numbering is kept.
        so about 14 of 64 records (stamps) are dropped with ``res_ready`` at
        1. Lock is updated anyway, so a dropped stamp is never sent again.
      - high
-     - see below
-     - see below
+     - RTL: lane 1 counts its batches from the sample count less 8, so its
+       pass starts half a batch (547 cycles) after lane 0's and the passes
+       never overlap. The peak is 5 words every 20 cycles, as at
+       ``riser_prx``. Lane 0 and ``riser_prx`` are unchanged (same netlist as
+       release 1.0). The model visits lane 1 8 samples later, and the batch
+       rules hold at both lanes (specification, Derivative riser_prx32). No
+       stamp-owed flop was added, so a stamp dropped when the host holds
+       ``res_ready`` low is still not sent again.
+     - ``lock_burst`` (32 channels gain lock in one batch with ``res_ready``
+       at 1, a stamp from every channel, drop count 0), which fails on the
+       earlier RTL; the workload and tracking runs at two lanes
    * - R32-4
      - The plan gave saturation of the drop count after 64 ms (128 ms at
        ``riser_prx``). With hand-off and sweep-done records it is 1,040,000
@@ -416,8 +425,12 @@ breaks it, and the bench cases keep it. The reviewer's numbering is kept.
        and with ``fe_sample_valid`` idle the decoder holds the command
        stream until a reset. ID is the same at both levels.
      - medium
-     - see below
-     - see below
+     - RTL: STATUS bits 3:2 read ``LANES - 1``, 0 at ``riser_prx`` (same
+       netlist as release 1.0) and 1 at ``riser_prx32``. The model and the
+       interface's STATUS row give the field.
+     - ``regs_errors`` at both levels (STATUS read right after reset with no
+       samples). No run shows CHANNEL_READ 16 holding ``cmd_ready`` without
+       samples.
    * - R32-10
      - Global routing of ``6e007c6`` ends 14 tracks over on 13 gcell edges
        after repair (13 on 11 after timing repair) at x = 778 to 1,008 um,
@@ -488,6 +501,8 @@ breaks it, and the bench cases keep it. The reviewer's numbering is kept.
        slot s gives channels s and 16 + s different values.
      - low
      - Host rule (interface, Registers): while a channel is enabled, CODE,
-       LOOP and TRACK are written at batch phases 6 to 15, between passes.
+       LOOP and TRACK are written between passes, at batch phases 6 to 15
+       (6, 7, 14 and 15 at ``riser_prx32``, whose lane 1 passes from phase
+       8).
      - the model's lane-register check, strict on every case; no case writes
        these registers while a channel runs

@@ -312,14 +312,15 @@ read CODE and TRACK at each visit, so a change reaches a running search or
 channel at its next step or visit.
 
 While a channel is enabled, every word of a REG_WRITE to LOOP, TRACK or CODE0
-to CODE7 must be decoded at a batch phase (sample count modulo 16) of 6 to
-15. The lanes' pass over a batch and the loop filter's updates for it end
-within 5 samples of the batch's completion, so such a write falls between
-passes, and every channel of both lanes uses one set of values for the whole
-batch. A write at another phase can give a channel a code made of old and
-new words for one batch, or channels ``s`` and ``16 + s`` different values.
-Its outcome is not specified, and the reference model reports it as a
-schedule violation.
+to CODE7 must be decoded at a batch phase (sample count modulo 16) outside
+every lane's pass. A lane's pass over a batch and the loop filter's updates
+for it end within 5 samples of its start. Lane 0 starts when the batch is
+complete (phase 0) and lane 1 of ``riser_prx32`` 8 samples later (phase 8),
+so the write phases are 6 to 15 at ``riser_prx`` and 6, 7, 14 and 15 at
+``riser_prx32``. Such a write falls between passes, and every channel of a
+lane uses one set of values for the whole batch. A write at another phase can
+give a channel a code made of old and new words for one batch. Its outcome is
+not specified, and the reference model reports it as a schedule violation.
 
 Result records
 --------------
@@ -476,6 +477,12 @@ read request, a few cycles after decoding, before a start, stop or
 loop update due at that visit takes effect. The decoder holds the command stream until the record has
 been written to the result FIFO. A channel that is not enabled reads as 0 in every field, so the unknown
 contents of a memory never started since power-up never reach the port.
+
+At ``riser_prx32`` lane 1 visits each batch 8 samples after lane 0 (see the
+specification, Derivative riser_prx32). The batch rules above hold for both
+lanes, but lane 1 applies its entries, answers its read-backs and sends its
+records of a batch 8 samples later than lane 0, so its host entry is free and
+a held command stream is released 8 samples later as well.
 
 Resets
 ------

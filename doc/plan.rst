@@ -379,7 +379,8 @@ Correlator lanes
 ----------------
 
 A lane visits its 16 channel slots in order in every batch, once the batch is
-complete, and processes the batch's 16 samples for each enabled channel at one
+complete (lane 1 of ``riser_prx32`` half a batch later, see Derivative
+riser_prx32), and processes the batch's 16 samples for each enabled channel at one
 sample a cycle. Each visit reads the batch's eight ring words again. The
 channel's four state words are fetched from ``u_state`` during the previous
 visit and written back during the next, so a visit takes about 20 cycles and
@@ -915,20 +916,37 @@ takes the cycle. A lane never requests in the cycle after its own grant, so at
 both levels it reads a word every second cycle, and its eight grants of a
 visit fall in cycles 0, 2, ..., 14. The boundary sequence frees the ring at
 its sixth step, 20 cycles after the visit's first grant, so a visit takes 20
-cycles and 16 visits take 320. Both lanes start a batch once it is complete, a
-cycle apart, and visit slot ``s`` (channels ``s`` and ``16 + s``) together. A
-capture write that takes a lane's cycle delays that lane by two cycles. At the
-nominal 136.7 cycles between writes at most three fall in the 320 cycles, so
-each lane finishes a batch within 326 of its 1,093.75 cycles, and port A
-carries 16 reads every 20 cycles during that time.
+cycles and 16 visits take 320. A capture write that takes a lane's cycle
+delays that lane by two cycles. At the nominal 136.7 cycles between writes at
+most three fall in the 320 cycles, so each lane finishes a batch within 326 of
+its 1,093.75 cycles, and port A carries 8 reads every 20 cycles during that
+time.
 
-A lane dumps at the ninth step of the boundary after a visit. The lanes' grants
-fall in cycles of opposite parity, so their dumps do too, and two dumps never
-arrive together. The loop filter has no queue. It takes a dump in four cycles
-(errors, phase and code update, frequency sum, and frequency update, in whose
-cycle the next dump is selected), and each lane holds one dump in its dump
-register until its update returns. A dump that arrives while the other lane's
-is in the filter waits three cycles at most.
+Lane ``l`` counts its batches from the sample count less ``8 l``, and takes no
+batch before sample ``8 l``. Lane 0 therefore starts its pass over batch ``b``
+once the batch is complete (sample count ``16 b + 16``), exactly as the one
+lane of ``riser_prx``, and lane 1 starts half a batch later, at sample count
+``16 b + 24``, 547 cycles after lane 0. Lane 0 ends within 326 cycles and lane
+1 within 547 + 326 = 873 of the 1,093.75 cycles, so the two passes never
+overlap and never share a 20-cycle interval. Batch ``b`` stays in the ring
+until sample ``16 b + 512`` is written, so lane 1's later pass has 487 samples
+to spare. Every rule that ties a visit to a batch (the command entries and
+their batch tags, read-backs, the mailbox, the loop filter's history) is kept
+in batches, not cycles, and holds at lane 1 as at lane 0. Lane 1 applies a
+command entry, takes a read-back and sends its dumps 8 samples after lane 0
+would, so its host entry is free again 8 samples later, and a channel read of
+lane 1 returns 8 samples later. The entry of a hand-off made at the end of the
+step on block ``m`` is written long before lane 1 visits batch ``16 (m + 1) +
+4``, at sample count ``256 (m + 1) + 88``.
+
+A lane dumps at the ninth step of the boundary after a visit. The loop filter
+has no queue. It takes a dump in four cycles (errors, phase and code update,
+frequency sum, and frequency update, in whose cycle the next dump is
+selected), and each lane holds one dump in its dump register until its update
+returns. Because the passes do not overlap, the filter sees the dumps of one
+lane at a time, at most one every 20 cycles, and never holds one lane behind
+the other. The select between two dumps in one cycle (lane 0 first) stays in
+the RTL but is not reached in operation.
 
 .. list-table::
    :header-rows: 1
@@ -951,16 +969,19 @@ is in the filter waits three cycles at most.
    * - loop-filter update
      - 4 cycles
      - errors, phase and code, frequency sum, frequency and select
+   * - lane 1 pass start after lane 0's
+     - 547 cycles
+     - 8 samples of 68.36 cycles
    * - dump to update
-     - 4 cycles, 7 at most
-     - 3 cycles behind the other lane's dump
+     - 4 cycles
+     - the passes do not overlap, so no dump waits for the other lane's
    * - dump to update written in word 2
-     - 9 cycles at most
-     - 7 cycles, then the lane's next free memory cycle, against 20 cycles to
+     - 6 cycles at most
+     - 4 cycles, then the lane's next free memory cycle, against 20 cycles to
        the lane's next dump
    * - filter busy, all 32 channels dumping in one batch
      - 128 cycles (11.7% of the batch)
-     - two dumps every 20 cycles, 8 of the 20 cycles busy
+     - one dump every 20 cycles in each lane's pass, 4 of the 20 cycles busy
    * - filter busy, 32 channels at TRACK length ``L``
      - ``128 / L`` cycles a batch, 32 at most (2.9%)
      - ``L`` is at least 4 batches
@@ -1002,19 +1023,27 @@ The result FIFO holds 16 words, and ``result_mux`` holds five records (stamp,
 symbol, a second symbol, hand-off and sweep-done) and takes a record only when
 the FIFO has room for all of it. Channels started by hand-off start at batch
 ``16 (m + 1) + 4``, so with ``L`` a divisor of 16 they all dump in the same
-batches. In such a batch the lanes deliver two dumps every 20 core cycles
-(142.8 ns) for 320 cycles, while the stream drains 7.1 words in 142.8 ns:
+batches. In such a batch each lane delivers one dump every 20 core cycles
+(142.8 ns) for 320 cycles, lane 0 first and lane 1 547 cycles later, while the
+stream drains 7.1 words in 142.8 ns:
 
-- Symbols only: 4 words every 20 cycles, so the FIFO never fills.
+- Symbols only: 2 words every 20 cycles.
 - A stamp and a symbol on every dump, when all 32 channels gain lock in one
-  batch: 10 words every 20 cycles. The backlog grows by about 2.9 words each
-  pair of dumps, and the core sees the FIFO's free count a few cycles late,
-  so the FIFO is full from about the third pair. From then on about one
-  stamp record a pair does not fit and is dropped and counted, about 14 of
-  the 64 records. This is an estimate from a cycle count of the admission
-  rule and has not been measured.
-- ``riser_prx`` gets at most 5 words every 20 cycles from its one lane, so it
-  drops no record in such a burst while ``res_ready`` is 1.
+  batch: 5 words every 20 cycles, as at ``riser_prx``. The FIFO drains faster
+  than it fills, so no record is dropped while ``res_ready`` is 1, and lane
+  0's words have left the FIFO before lane 1's pass begins. The testbench's
+  ``lock_burst`` run checks this case (32 stamps and 32 symbols in one batch,
+  drop count 0).
+- A lane's pass lasts 320 cycles (114 ``clk_fabric`` cycles) and offers 80
+  words in that case, 32 with symbols only. The 16-word FIFO takes up the
+  rest, so the host must hold ``res_ready`` high in about 56% of the fabric
+  cycles of a pass ((80 - 16) / 114), or 14% with symbols only, to lose no
+  record. Below that, records are dropped and counted.
+
+Before the lanes were offset, both lanes dumped in the same 20-cycle
+intervals and such a batch offered 10 words every 20 cycles, so about one
+stamp record a pair of dumps was dropped. The ``lock_burst`` run fails on
+that RTL.
 
 While the fabric side is in reset every record is dropped and counted. A
 channel gives at most one record a dump on average, because a dump that gains
