@@ -298,7 +298,8 @@ module riser_prx #(
 
   // Lane i counts its batches from sample 8 * i, so its pass runs half a batch
   // after that of lane i - 1 and the lanes never dump in one interval.
-  for (genvar i = 0; i < LANES; i++) begin : u_lane_batch
+  assign lane_batch[4:0] = sample_count[8:4];
+  for (genvar i = 1; i < LANES; i++) begin : u_lane_batch
     assign lane_batch[5 * i +: 5] = sample_count < 48'(8 * i) ? 5'd0 : 5'((sample_count - 48'(8 * i)) >> 4);
   end
 
