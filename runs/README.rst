@@ -275,3 +275,14 @@ router's count.
      - 
      - 
      - ``mutants32.rst``
+   * - ``riser_prx32`` and ``riser_prx`` bench, coverage and mutants, lane 1
+       offset by half a batch
+     - ``ea074ec``
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants32.rst``

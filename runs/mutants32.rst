@@ -150,3 +150,79 @@ only at two lanes.
 cycles, and ``--only coverage,mutants`` gives 98.5% of lines, 95.7% of
 branches, 27 of 30 and 19 of 20, with the same survivors as before. The
 gate-level bench was not run at either level.
+
+Lane offset and STATUS lanes field
+----------------------------------
+
+At two lanes both lanes passed over a batch together, so a batch in which all
+32 channels gained lock offered 10 result words every 20 core cycles, and the
+result FIFO dropped records with ``res_ready`` at 1. The new two-lane case
+``lock_burst`` (four emitters appearing after silence, 32 host-started
+channels gaining lock in batch 73) was run first on ``7e9b3ce``:
+
+.. code-block:: text
+
+   error at 609913.3 ns in case lock_burst: record mismatch: got 1102000f 02340090, expected 1102000e 03460050
+   error at 610913.3 ns in case lock_burst: record mismatch: got 11090008 022500d2, expected 11090007 01b00103
+   BENCH FAIL record mismatch: got 1102000f 02340090, expected 1102000e 03460050 (3 errors)
+
+Symbols 14, 7 and 3 of channels 2, 9 and 13 were dropped. From ``7430116``
+lane 1 counts its batches from the sample count less 8, so its pass starts
+547 cycles after lane 0's and the two never share an interval. The run then
+gives 32 of 32 channels stamped, no symbol before its stamp and a STATUS drop
+count of 0. The fabric reset behind a read-back waits 8 samples more at two
+lanes, until lane 1's pass is also in. The ``regs_errors`` run now reads
+STATUS right after reset with no samples and checks bits 3:2. Before
+``848f433`` it failed at ``riser_prx32`` (``STATUS 00000000 gives 1 lanes,
+expected 2``), and at ``riser_prx`` it failed once on a deliberately wrong
+expectation.
+
+Function check at ``ea074ec``, ``--only design,bench,coverage,mutants -j 6``
+for each level, one level after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``riser_prx32`` before (``1711388``)
+     - ``riser_prx32``
+     - ``riser_prx``
+   * - runs
+     - 10
+     - 11 (``lock_burst`` added)
+     - 12
+   * - sum of the runs' walltime, beside coverage
+     - 47 s (34.6 s idle)
+     - 41.5 s (36.9 s at ``baa4e41``)
+     - 
+   * - ``bench_cycles``, Doppler step
+     - 
+     - 595,143, 2,916
+     - 328,268, 2,916
+   * - lines, branches covered
+     - 98.3%, 95.7%
+     - 98.4%, 95.8%
+     - 98.5%, 95.7%
+   * - mutants, general and control
+     - 26 of 30, 19 of 20
+     - 26 of 30, 20 of 20
+     - 27 of 30, 19 of 20
+
+The bench check notes that the derivative's runs took 41 s in all, over the
+40 s it advises. That figure was taken beside the coverage build; the runs
+were not timed on an idle machine.
+
+The derivative's survivors are 28, 30, 31 and 32, the same as before and for
+the reasons in the table above, so no test was added for them. Mutant 18
+(``handoff_channel[4]`` stuck at 0 in the hand-off ready select) was proved
+equivalent. Control mutant 105 was set aside by rule this time and its
+replacement was caught.
+
+At ``baa4e41`` the offset was one generate loop over all lanes, which at one
+lane elaborated a constant comparator for lane 0. ``riser_prx``'s netlist was
+byte for byte release 1.0's, but general mutant 17 (``handoff_channel[4]``
+stuck at 0 in the same select, equivalent at one lane) was no longer set
+aside and survived, giving 26 of 30 with six and with four jobs. With lane
+0's count as a plain assignment (``ea074ec``) it is set aside again and
+``riser_prx`` gives 27 of 30 with survivors 26, 29 and 30 and control
+survivor 110, as at release 1.0.
