@@ -438,8 +438,14 @@ breaks it, and the bench cases keep it. The reviewer's numbering is kept.
        south pin and the corridor's nets meet. The detailed router ended with
        0 violations on that layout.
      - low
-     - see below
-     - see below
+     - None in the floorplan. The overflow is against the global router's
+       reduced capacity (cuts of 0.65, 0.5 and 0.15 on Metal2, Metal3 and
+       Metal4 to Metal5), 1 to 2 tracks on each edge, and the router reports
+       free tracks on every such edge, with its tightest area at 96% of
+       what detailed routing can fill. On the layout of ``3d380a8`` it is 3
+       tracks on 3 edges after repair.
+     - global route and detailed route of ``3d380a8`` (0 router violations);
+       sign-off ``routing``, ``antenna`` and ``drc`` of the closure run
    * - R32-11
      - The south pin region ends at x = 971.84 um, 40 um short of the lane
        memories, and the corridor starts at x = 822.83 um, so 149 um of the
