@@ -70,10 +70,13 @@ function-checks:
 # side by side, each into its own log
 ci-level: model function-checks place check-floorplan equiv early
 
+# The folders that the flow exports are dropped, so that each level's make sets its own.
+LEVEL_MAKE = env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory
+
 define both_levels
 	@mkdir -p build/logs
-	@$(MAKE) --no-print-directory DESIGN=riser_prx $(1) > build/logs/$(1)_riser_prx.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory DESIGN=riser_prx32 $(1) > build/logs/$(1)_riser_prx32.log 2>&1 & second=$$!; \
+	@$(LEVEL_MAKE) DESIGN=riser_prx $(1) > build/logs/$(1)_riser_prx.log 2>&1 & first=$$!; \
+	$(LEVEL_MAKE) DESIGN=riser_prx32 $(1) > build/logs/$(1)_riser_prx32.log 2>&1 & second=$$!; \
 	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
 	for level in $(LEVELS); do echo "== $$level: $(1), log build/logs/$(1)_$$level.log"; \
 	    tail -n $(BOTH_LEVELS_TAIL) build/logs/$(1)_$$level.log; done; \

@@ -1,7 +1,7 @@
 # design
 DESIGN ?= riser_prx
 DESIGN_JSON ?= design.json
-BUILD_DIR ?= build/$(DESIGN)
+BUILD_DIR = build/$(DESIGN)
 THREADS ?= 8
 # lanes and the bench cases made for them
 LANES = 1
