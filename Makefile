@@ -37,7 +37,7 @@ help:
 	@echo "make ci         what CI runs, both levels side by side (one level: ci-level)"
 	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off (one level: signoff-level;"
 	@echo "                SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
-	@echo "make release    sign-off's release bars on both built layouts (one level: release-level)"
+	@echo "make release    both layouts and views, built where missing, then sign-off's release bars (one level: release-level)"
 
 # reference model
 cases:
@@ -106,8 +106,11 @@ signoff-level:
 signoff:
 	$(call both_levels,signoff-level)
 
-# the release bars on the final layout, after make signoff
+# the release bars on the final layout and its views, built first where a clean
+# checkout lacks them
 release-level:
+	$(MAKE) final
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
 
 release:
