@@ -14,3 +14,18 @@ riser_prx,setup_slack_ns,0.496537
 riser_prx,synth_cells,29400
 riser_prx,timed_endpoints,30980
 riser_prx,wire_length_um,2.12098e+06
+riser_prx32,bench_cycles,595143
+riser_prx32,bench_doppler_step_cycles,2916
+riser_prx32,cell_area_um2,795210
+riser_prx32,core_area_um2,2.5456e+06
+riser_prx32,die_area_um2,2.57917e+06
+riser_prx32,excepted_endpoints,11416
+riser_prx32,exceptions,24
+riser_prx32,hold_slack_ns,0.075622
+riser_prx32,max_delays_ns,67.142
+riser_prx32,period_ns,7.142
+riser_prx32,power_mw,13.3692
+riser_prx32,setup_slack_ns,0.64472
+riser_prx32,synth_cells,36175
+riser_prx32,timed_endpoints,38894
+riser_prx32,wire_length_um,2.62872e+06
