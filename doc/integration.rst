@@ -1,10 +1,13 @@
 Riser-PRX integration notes
 ===========================
 
-``riser_prx`` is a hard macro for one instance in the receiver SoC, placed
-with the down-converter and ADC front end to its west and the payload
-processor to its south. These notes give what the chip team needs beyond the
-interface specification (Riser-PRX interface).
+Riser-PRX is delivered as a hard macro at two levels, ``riser_prx`` with one
+correlator lane and 16 channels and ``riser_prx32`` with two lanes and 32
+channels. The chip carries one instance of one of them, placed with the
+down-converter and ADC front end to its west and the payload processor to its
+south. These notes give what the chip team needs beyond the interface
+specification (Riser-PRX interface). The sections below describe
+``riser_prx``, and the last one gives what differs at ``riser_prx32``.
 
 Views
 -----
@@ -262,3 +265,171 @@ Not in the views or not run
   SPEF and the signed-off timing leave out its capacitance (see the
   specification, Fill, for the measured effect).
 * TopMetal2 density and the chip's part of the supply drop are the chip's.
+
+Derivative riser_prx32
+----------------------
+
+``riser_prx32`` is the same design built with two correlator lanes under its
+own top name. It has 32 channels and seven SRAMs. Its ports, pin edges and
+layers, clocks, modes, port budgets, resets, scan ports, fill and SRAM test
+pins are those of ``riser_prx`` described above. The figures below come from
+the closure run of commit ``cd1c0fc`` (run record Closure sign-off of both
+levels) unless another run is named.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1,900.22 x 1,357.30 um (1.4 : 1, 2.579 mm2), frozen with the
+derivative's RTL. The north-east keep-out square is 339.32 um, with the same
+rules as at ``riser_prx``. The 113 signal pins are those of the table in
+Outline, pins and keep-out, on the same edges and layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - placed span (um)
+   * - west
+     - Metal3
+     - 25, ``clk_core``, ``rst_core_n`` and the front-end ports
+     - y = 459.06 to 601.02
+   * - south
+     - Metal2
+     - 88, the fabric clock and reset, both streams and the scan ports
+     - x = 428.64 to 917.28
+   * - whole block, north to south
+     - TopMetal1
+     - ``VDD``, ``VSS`` straps
+     -
+
+Macros
+~~~~~~
+
+The seven SRAMs stand as below (lower-left corner, orientation as in the
+specification, Derivative riser_prx32). The two lane memories lie under
+``u_spectrum`` with their pins facing each other across the lane channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - lower-left corner (um)
+   * - ``u_acq.u_bank_a.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - R0
+     - 4.32, 1,213.38
+   * - ``u_acq.u_bank_b.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - R0
+     - 727.20, 1,213.38
+   * - ``u_acq.u_surface.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - MX
+     - 120.00, 812.70
+   * - ``u_acq.u_spectrum.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - MX
+     - 1,011.84, 812.70
+   * - ``u_capture.u_ring.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - R0
+     - 120.00, 608.58
+   * - ``u_lane[0].u_corr.u_state.u_macro``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - R0
+     - 1,011.84, 725.76
+   * - ``u_lane[1].u_corr.u_state.u_macro``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - MX
+     - 1,011.84, 7.56
+
+Their BIST and delay pins are tied as at ``riser_prx`` (SRAM test pins).
+
+Supplies and IR drop
+~~~~~~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are reached on 25 TopMetal1 straps each (3.2 um wide,
+75.6 um pitch), north to south over the whole block, and TopMetal2 is left
+free. The block's share of the 3% drop is again 0.5% (6 mV at 1.2 V),
+measured from its TopMetal1 pins. The block's measured drop is 0.043% (0.516
+mV) at 13.37 mW of workload power, well inside its share.
+
+Views
+~~~~~
+
+``make DESIGN=riser_prx32 views`` builds the same set of views as for
+``riser_prx`` (Views), named ``riser_prx32`` and gathered in
+``build/riser_prx32/views/``: ``riser_prx32.gds``, ``riser_prx32.lef``,
+``riser_prx32_slow.lib``, ``_typ.lib`` and ``_fast.lib``, ``riser_prx32.v``,
+``riser_prx32_slow.spef``, ``_typ.spef`` and ``_fast.spef``, and
+``riser_prx32_func.sdc`` and ``riser_prx32_scan_shift.sdc``. The top cell is
+``riser_prx32``. The same checks read them, and in the closure run they
+passed:
+
+.. code-block:: text
+
+   ABSTRACT PASS: riser_prx32 1900.22 x 1357.3 um, 113 signal pins on their edges, 2 supply pins, keep-out 339.32 um free on Metal1 Metal2 Metal3 Metal4
+   GDS PASS: top cell riser_prx32 within 1900.22 x 1357.3 um, nothing on TopMetal2, keep-out free on Metal1 Metal2 Metal3 Metal4
+   SDC PASS: build/riser_prx32/views/riser_prx32_func.sdc reads alone against build/riser_prx32/views/riser_prx32.v, 2 clocks
+   SDC PASS: build/riser_prx32/views/riser_prx32_scan_shift.sdc reads alone against build/riser_prx32/views/riser_prx32.v, 2 clocks
+
+Clocks
+~~~~~~
+
+``clk_core`` (140 MHz) and ``clk_fabric`` (50 MHz) are those of ``riser_prx``
+(Clocks). At the slow corner ``clk_core`` reaches its 6,238 sinks, 11 of them
+SRAM clock pins, 1.769 to 2.143 ns after its pin (skew 0.374 ns), with a mean
+of 2.021 ns at the port registers, and ``clk_fabric`` reaches its port
+registers after 0.839 ns on average. The stand-alone constraints of the
+closure layout count the port budgets from the clock pins of
+``u_lane[0].u_corr.integ_pi_q[14]`` for ``clk_core`` (mean arrival 1.951, 1.220 and 0.802 ns at the slow, typical and
+fast corners) and ``u_host.u_cmd_fifo.g_word[5].word_q[30]`` for
+``clk_fabric`` (0.834, 0.521 and 0.342 ns). The chip balances its clocks to
+the block's pins against these arrivals, as for ``riser_prx``.
+
+Scan
+~~~~
+
+The eight chains hold 6,607 flops. No chain mixes clocks or inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6
+     - ``clk_core``
+     - 888 to 891
+   * - 7
+     - ``clk_fabric``
+     - 380
+
+The chains are stitched by location after placement, and the shift
+simulation passes through all eight (``make scan-check``).
+
+What differs for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Channels are numbered 0 to 31, and bit 4 of the channel number selects the
+  lane. Command addresses and the channel fields of the records carry 0 to 31.
+* STATUS bits 3:2 read 1 (0 at ``riser_prx``), so software tells the levels
+  apart right after reset, without samples. ID is the same at both levels.
+* Lane 1 passes over each batch 8 samples (547 core cycles) after lane 0. It
+  applies its command entries, answers its read-backs and sends its records 8
+  samples later than lane 0 would.
+* While a channel is enabled, LOOP, TRACK and CODE0 to CODE7 are written only
+  at batch phases 6, 7, 14 and 15, outside both lanes' passes (6 to 15 at
+  ``riser_prx``).
+* While a search runs, the host sends no command other than CHANNEL_READ in
+  the window from 4 samples before to 56 samples after a block boundary, where
+  the step's hand-off attempt reads and writes the busy table. The rule holds
+  at both levels (interface specification, Shared resources).
+* When many channels gain lock in one batch, the result stream carries up to
+  80 words in each lane's pass, and the host must take them fast enough to
+  lose no record (specification, Result path load). A stamp record that is
+  dropped is not sent again.

@@ -7,8 +7,8 @@ ns. Rows whose run names no level are ``riser_prx``'s. Figures up to the
 ``final`` stage come from the flow's own reports (``build/riser_prx/reports``
 or ``build/riser_prx32/reports``), with the flow's extraction after routing.
 Sign-off figures come from ``signoff`` and name that run. ``signoff.csv``
-holds the figures of the last sign-off run, written by ``signoff run
-signoff/riser_prx.toml --record``. Overflow is the
+holds the figures of each level's last sign-off run, written by ``make
+signoff SIGNOFF_FLAGS=--record``. Overflow is the
 global router's, in tracks, after its repair passes. DRC is the detailed
 router's count.
 
@@ -286,3 +286,34 @@ router's count.
      - 
      - 
      - ``mutants32.rst``
+   * - both levels side by side, ``make signoff`` from a clean checkout, one
+       build folder for both
+     - ``3d380a8``
+     - ``riser_prx32``: views and fill timing, stopped at the floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``closure_two_levels.rst``
+   * - ``riser_prx`` closure sign-off, both levels side by side
+     - ``cd1c0fc``
+     - whole sign-off, SIGNOFF PASS
+     - +0.497
+     - 0
+     - +0.093
+     - 2 over the reduced capacity
+     - 0
+     - 643,782
+     - ``closure_two_levels.rst``
+   * - ``riser_prx32`` closure sign-off, both levels side by side
+     - ``cd1c0fc``
+     - whole sign-off, SIGNOFF PASS
+     - +0.645
+     - 0
+     - +0.076
+     - 3 over the reduced capacity (6 before timing repair)
+     - 0
+     - 795,210
+     - ``closure_two_levels.rst``

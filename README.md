@@ -1,28 +1,53 @@
 # Riser-PRX
 
 Riser-PRX is the acquisition and tracking core of an Argos-4 platform
-receiver, built as one flat IHP SG13G2 macro (`riser_prx`) for a 140 MHz
-core clock. It captures 8-bit complex baseband at 2.048 Msample/s, searches
-code phase and Doppler with a 256-point FFT correlator, keeps the eight
-strongest code-Doppler cells, hands them to 16 time-shared correlator
-channels, closes their carrier, frequency and code loops, and sends symbols,
-timestamps and read-backs to the payload processor over a 32-bit result
-stream. Configuration arrives as packets on a 32-bit command stream in the
-processor's 50 MHz fabric clock domain.
+receiver, built as a flat IHP SG13G2 macro for a 140 MHz core clock. It
+captures 8-bit complex baseband at 2.048 Msample/s, searches code phase and
+Doppler with a 256-point FFT correlator, keeps the eight strongest
+code-Doppler cells, hands them to time-shared correlator channels, closes
+their carrier, frequency and code loops, and sends symbols, timestamps and
+read-backs to the payload processor over a 32-bit result stream.
+Configuration arrives as packets on a 32-bit command stream in the
+processor's 50 MHz fabric clock domain. One RTL builds two levels:
+`riser_prx` (release 1.0) has one correlator lane, six SRAMs and 16
+channels, and `riser_prx32`, built when the define `RISER_PRX32` is set, has
+two lanes, seven SRAMs and 32 channels in an outline of its own.
 
-![routed layout](doc/layout.png)
+<p>
+<img src="doc/layout.png" width="300" alt="routed layout of riser_prx">
+<img src="doc/layout32.png" width="324" alt="routed layout of riser_prx32">
+</p>
 
-**Status: signed off; release 1.0 is commit `6b11e89`.** A whole `make
-signoff` from a clean checkout of commit `511324a` gave `SIGNOFF PASS` (28
+Routed layouts of `riser_prx` (left, 1,757.98 x 1,255.70 um) and
+`riser_prx32` (right, 1,900.22 x 1,357.30 um), drawn to the same scale.
+
+**`riser_prx`: signed off; release 1.0 is commit `6b11e89`.** A whole
+`make signoff` from a clean checkout of `511324a` gave `SIGNOFF PASS` (28
 checks passed, the rest not applicable with their reasons), and the
 project's own checks passed with it (run record Closure sign-off,
 `runs/final_signoff.rst`). The release run on a clean build of `6b11e89`
-gave `SIGNOFF PASS` with the release bars (below).
+gave `SIGNOFF PASS` with the release bars (Release 1.0). The closure run of
+`cd1c0fc` gave `SIGNOFF PASS riser_prx` again (29 checks passed) on the same
+layout.
+
+**`riser_prx32`: signed off by the closure run of `cd1c0fc`.** `make
+signoff` from a clean checkout of `cd1c0fc` built both levels side by side
+and gave `SIGNOFF PASS riser_prx32` (29 checks passed, the rest not
+applicable with their reasons). The project's own checks and the kit's
+density rules passed on its layout in the same run (run record Closure
+sign-off of both levels, `runs/closure_two_levels.rst`).
 
 ## Targets and results
 
-Every figure comes from the closure run of `511324a` unless the last column
-names another run. Records are in `runs/`.
+Records are in `runs/`. The closure run of `cd1c0fc` is `make signoff` from
+a clean checkout, which built and signed off both levels side by side (run
+record Closure sign-off of both levels, `runs/closure_two_levels.rst`).
+
+### riser_prx
+
+Every figure comes from the closure run of `511324a` (release 1.0). The
+closure run of `cd1c0fc` gave the same figure in every row, on the same
+layout, unless the source column names it.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,11 +68,41 @@ names another run. Records are in `runs/`.
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
 | static IR drop | <= 3% a rail over the whole path | 0.050% (0.596 mV) inside the block at 9.63 mW, 0.5% budgeted to the block | sign-off `ir`, `power` |
 | DRC, LVS | clean, no waiver | clean on the filled GDS | sign-off `drc`, `lvs` |
-| density (kit's deck, which sign-off leaves out) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um window >= 25% | met with the block's fill (Activ 35.53%, Metal1 to Metal5 36.75 to 45.45%, TopMetal1 37.38%); TopMetal2 left to the chip | `make density`'s script on the same GDS |
-| testbench, gate simulation | pass | pass (12 runs, 26.6 s together; both netlists, four starts) | sign-off `bench`, `gatesim` |
+| density (kit's rules, run by `make signoff` beside sign-off) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um window >= 25% | met with the block's fill (Activ 35.53%, Metal1 to Metal5 36.75 to 45.45%, TopMetal1 37.38%); TopMetal2 left to the chip | `make density` in the closure run of `cd1c0fc` (the same figures as `make density` on the 1.0 GDS) |
+| testbench, gate simulation | pass | pass (12 runs; both netlists, four starts) | sign-off `bench`, `gatesim` |
 | coverage | 90% lines and branches | 98.5% lines, 95.7% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | sign-off `mutants` |
 | scan | eight chains, full scan | 7 x 707 to 708 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
+
+### riser_prx32
+
+Every figure comes from the closure run of `cd1c0fc` unless the source
+column names another run.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.645 ns at 7.142 ns | sign-off `slack` |
+| hold at the fast corner | slack >= 0 | +0.076 ns | sign-off `slack` |
+| fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes at all corners (shift setup +26.116 ns) | sign-off `slack` |
+| setup and hold uncertainty, OCV | 3% of each period, 50 ps, 5% | in the SDC, held by sign-off `sdc` | sign-off `sdc` |
+| crossings | bounded, synchronized | every crossing bounded by 7.142 ns | sign-off `crossings`, `exceptions` |
+| port budgets | 2.9, 3.2, 10, 10 ns | met, port skew 0.038 ns | sign-off `clocks`, `slack` |
+| clk_core skew, SRAM pins included | <= 0.6 ns | 0.374 ns (own check), 0.160 ns (sign-off) | `make check-clock`, sign-off `clocks` |
+| clk_core insertion delay | <= 2.7 ns | 2.143 ns worst (own check), 2.021 ns mean (sign-off) | `make check-clock`, sign-off `clocks` |
+| Doppler step | <= 3,000 cycles | 2,916 cycles | bench `workload` |
+| cells | at most 72,000 (locked limits) | 35,139 logic cells, 36,175 synthesized, 44,979 placed | sign-off `size`, `placement` |
+| SRAMs | seven at two lanes | seven | netlist |
+| outline | 1.4 : 1 at 53% utilization | 1,900.22 x 1,357.30 um (2,579,169 um2), frozen; 52.96% with the current netlist | `make check-floorplan`, sign-off `goals` |
+| keep-out, north-east | H/4 square, no cells, no Metal1 to Metal4 | 339.32 um square, clean in the layout, the GDS and the abstract | `make check-floorplan`, `make views-check` |
+| pins | west and south only | as required | `make check-floorplan`, `make views-check` |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
+| static IR drop | <= 3% a rail over the whole path | 0.043% (0.516 mV) inside the block at 13.37 mW, 0.5% budgeted to the block | sign-off `ir`, `power` |
+| DRC, LVS | clean, no waiver | clean on the filled GDS | sign-off `drc`, `lvs` |
+| density (kit's rules, run by `make signoff` beside sign-off) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um window >= 25% | met with the block's fill (Activ 35.65%, Metal1 to Metal5 36.25 to 44.22%, TopMetal1 38.08%); TopMetal2 left to the chip | `make density` |
+| testbench, gate simulation | pass | pass (11 runs; both netlists, four starts) | sign-off `bench`, `gatesim` |
+| coverage | 90% lines and branches | 98.4% lines, 95.8% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 100% (20 of 20) | sign-off `mutants` |
+| scan | eight chains, full scan | 7 x 888 to 891 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
 
 ## Lane count
 
@@ -62,18 +117,30 @@ Trial synthesis and the lane count, `runs/trial_synthesis.rst`):
 | 3 | 42,880 | 729,899 | 8 | 629,714 |
 
 One lane comes nearest to 31,000 cells and still meets the Doppler step
-(2,916 cycles against 3,000), so `LANES` is 1. The block therefore has six
-SRAMs and 16 channels, against the seven SRAMs that the plan drew at two
-lanes.
+(2,916 cycles against 3,000), so release 1.0 (`riser_prx`) was built with
+`LANES` at 1, six SRAMs and 16 channels. The payload plans 32 concurrent
+channels, so both levels now exist. `riser_prx32` is the same RTL at
+`LANES = 2`, with the seven SRAMs and 32 channels that the plan drew, under
+its own top name, design file (`designs/riser_prx32.json`), flow settings
+(`flow/riser_prx32.mk`), bench cases (`tests/cases32/`) and sign-off
+configuration (`signoff/riser_prx32.toml`). Its locked limits are those of
+`riser_prx` with room for 72,000 cells. `make DESIGN=riser_prx32 ...` selects
+it (see Using the repository), and the specification gives its channel
+numbering, schedule, loads and floorplan (Derivative riser_prx32).
+
+Its outline was derived by the rule of `riser_prx` from the derivative's
+first netlist (commit `d7bc74f`) and frozen at 1,900.22 x 1,357.30 um
+(`FROZEN_DIE_HEIGHT` in `flow/riser_prx32.mk`). The sign-off configuration
+holds the die width and height as goals.
 
 ## Release 1.0
 
 Release 1.0 is commit `6b11e89`. It holds the RTL, the testbench and
 reference model, the constraints, the flow and the sign-off configuration
-that built the closure layout, with the records of that run. The commits
-after it change only records and documents. A clean checkout of `6b11e89`,
-placed where sign-off finds the locked limits, ran `make final`, `make
-views` and `make release` (`signoff run signoff/riser_prx.toml --release`):
+that built the closure layout, with the records of that run. A clean
+checkout of `6b11e89`, placed where sign-off finds the locked limits, ran
+`make final`, `make views` and `make release` (`signoff run
+signoff/riser_prx.toml --release`):
 
 ```
 PASS  lock         2 of 2 items passed, 0 s
@@ -97,11 +164,36 @@ from this commit (integration notes, Views). CI (`.ci/run` with an empty
 HOME on a clean clone of `6b11e89`) passed in 6 min 50 s: `ci: 6 passed, 0
 failed`.
 
+## Release 1.1
+
+Release 1.1 adds the derivative `riser_prx32` beside `riser_prx`. It
+contains:
+
+- The two-lane level `riser_prx32`, with its design file, bench cases made
+  by the model for two lanes, the `lock_burst` run, flow settings with the
+  frozen outline, sign-off configuration and locked limits, and its sections
+  of the specification, the interface, the design review and the integration
+  notes.
+- Lane 1 passes over each batch half a batch after lane 0, so a batch in
+  which all 32 channels gain lock drops no record while `res_ready` is 1
+  (design review R32-3, commit `7430116`).
+- STATUS bits 3:2 read `LANES - 1`, from which software tells the levels
+  apart right after reset (R32-9, commit `848f433`).
+- `make ci`, `make signoff` and `make release` run both levels side by side,
+  each in its own build folder (`cd1c0fc`), and `make signoff` runs the
+  kit's density rules for each level.
+
+`riser_prx` builds as released. In the closure run of `cd1c0fc` its
+synthesized netlist was byte for byte that of the release 1.0 build, and its
+final DEF was identical to that build's, so its STATUS bits 3:2 read 0 as
+before. Lane 0's batch count is a plain assignment (`ea074ec`), so the lane
+offset adds no logic at one lane.
+
 ## RTL freeze
 
-The RTL is frozen at commit `4a00679`, after the runs in `runs/`, the
-first sign-off and the review finding that made the drop count readable in
-STATUS. Later RTL changes need a reason from a report, a review or a
+The RTL of `riser_prx` is frozen at commit `4a00679`, after the runs in
+`runs/`, the first sign-off and the review finding that made the drop count
+readable in STATUS. Later RTL changes need a reason from a report, a review or a
 failing test. The frozen outline, derived from the frozen netlist's area at
 53% utilization (see the specification, Floorplan):
 
@@ -125,6 +217,8 @@ cells within two correlation bins of its origin, so one BPSK emitter takes
 one channel (`6006646`). The netlist changed by under 0.2% of its area.
 
 ## Open items
+
+### riser_prx
 
 - Three mutants of the general draw (26, 29, 30) and one of the control
   draw (110) survive. Reasoning finds no functional output that they change,
@@ -153,17 +247,58 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
   density rule is the chip's.
 - The timing models are written from the func constraints only. The
   stand-alone constraints cover both modes.
-- The closure run's checkout lay outside the project's folder, where the
-  locked limits are not found, so its `lock` check reads N/A; `signoff lock`
-  in the project passes, and the release run below compares them.
 - Not run: ATPG and a capture-mode scan simulation (only shift is simulated),
   and gate simulation of the scan-shift bench with delays.
 
+### riser_prx32
+
+- Four mutants of the general draw survive (28, 30, 31 and 32), for the
+  reasons in `runs/mutants32.rst`: two registers that are never reset
+  (`mem_carry_q` of lane 0 and the engine's `evt_sweep_valid`, as survivors 26
+  and 29 of `riser_prx`), the loop-filter history gate of channel 28 loading a
+  cycle later from a dump that the lane still holds, and a grant that changes
+  only unused ring reads. No test was written for them, and the prover did not
+  decide them within its limits.
+- A stamp record dropped while the host holds `res_ready` low is never sent
+  again, because no flop remembers that a stamp is owed (R32-3). The host
+  must keep `res_ready` high for the share of a lane's pass that the
+  specification gives (Result path load), or lose the stamp of a channel
+  that gains lock in that batch.
+- `lock_burst` runs with `res_ready` held at 1. A lock burst with `res_ready`
+  at 50% duty and a fabric reset during a lock burst are not simulated.
+- The bench's eleven runs took about 37 to 42 s together in the function
+  checks (`runs/mutants32.rst`), around the 40 s that sign-off advises, and
+  49.4 s in the closure run beside the other level's sign-off.
+- The two-lane workload keeps at most about eight emitters present at once.
+  With some 25 emitters of one code present, the sidelobes of strong cells
+  came within reach of new cells, and most model runs handed up to five
+  channels a sidelobe cell or left emitters unfound (`runs/mutants32.rst`).
+  Acquisition with many emitters present at once is therefore limited, and
+  the limit has not been measured.
+- After timing repair, global routing ends 3 tracks over the router's
+  reduced capacity on 3 gcell edges, with free tracks on each edge (design
+  review R32-10, closure run of `cd1c0fc`). Detailed routing ends with no violation.
+- Not simulated: CHANNEL_READ of a lane 1 channel holding the command
+  stream with no samples arriving (R32-9), a host command that waits for its
+  lane's entry (R32-8), a strobe at the third clock edge after the core
+  reset is released (R32-14), saturation of the drop count (R32-4), and
+  register writes to CODE, LOOP or TRACK while a channel runs (R32-16).
+- As at `riser_prx`, the timing models cover the func mode only, the SPEF
+  and the signed-off timing leave out the density fill, and ATPG, a
+  capture-mode scan simulation and a gate simulation of scan shift with
+  delays were not run. Counted as grounded metal, the fill takes the flow's
+  worst setup slack at the slow corner from +0.552 to +0.447 ns, and hold
+  goes from +0.078 to +0.089 ns (`make fill-timing`).
+
 ## Own checks
+
+Each check runs on the level that `DESIGN` selects. `make signoff` runs the
+floorplan, clock, scan, X, density and view checks for both levels, and
+`make ci` the floorplan check and equivalence.
 
 | check | command | seen to fail on |
 |---|---|---|
-| floorplan and scan targets | `make check-floorplan` | DEFs with a cell or wire in the keep-out, a turned macro, a north pin, a broken chain, a wrong setting (`runs/` and `tools/README.rst`) |
+| floorplan and scan targets | `make check-floorplan` | DEFs with a cell or wire in the keep-out, a turned macro, a north pin, a broken chain, a wrong setting (`runs/` and `tools/README.rst`), and a placed design with its first lane memory flipped to face the wrong way (`make check-floorplan-broken`, run record Lane memories of riser_prx32) |
 | clock insertion and skew | `make check-clock` | the placed design before its tree (`make check-clock-broken`) |
 | scan shift through every chain | `make scan-check` | a netlist with two scan inputs swapped (`make scan-check-broken`) |
 | four-state X check after reset | `make sim-xcheck` | an unknown driven on `cmd_valid` (`make sim-xcheck-broken`) |
@@ -171,20 +306,25 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 | the kit's density rules, TopMetal2 excepted | `make density` | the merged GDS before the fill (`make density-broken`) |
 | hand-off views: abstract, GDS, stand-alone constraints | `make views-check` | damaged copies of each, one fault a copy (`make views-check-broken`) |
 
-The design is flat, so flat timing across a hierarchy does not apply.
+Both levels are flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
+`DESIGN=riser_prx` (the default) or `DESIGN=riser_prx32` selects the level of
+every target but `ci`, `signoff` and `release`, which run both levels side by
+side, each into its own log under `build/logs/`. A level's files are kept in
+`build/LEVEL/`.
+
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 12 minutes): reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check |
-| `make bench` | sign-off's bench check alone (about 1.5 min: twelve runs of about 27 s in all, after the build) |
-| `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/riser_prx/` and reruns only when its inputs' content changes |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/riser_prx/views/`, checked (integration notes, Views) |
-| `make signoff` | every stage from a clean checkout to GDS, the hand-off views and the fill timing, the project's own checks, then the whole sign-off run (about 35 minutes on 8 cores; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make release` | sign-off's release bars on the layout that `make signoff` built |
+| `make ci` | the test command, for both levels: reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check (one level: `make DESIGN=... ci-level`) |
+| `make bench` | sign-off's lock, design and bench checks of the level |
+| `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/LEVEL/` and reruns only when its inputs' content changes |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/LEVEL/views/`, checked (integration notes, Views) |
+| `make signoff` | for both levels, every stage from a clean checkout to GDS, the hand-off views and the fill timing, the project's own checks, then the whole sign-off run with the kit's density rules beside it (one level: `make DESIGN=... signoff-level`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make release` | sign-off's release bars on the layouts that `make signoff` built, both levels |
 | `make density`, `make fill-timing`, `make worst-paths` | the kit's density rules on the filled GDS, the slack with the fill counted, the worst paths of the final layout |
-| `make cases` | regenerates the bench cases from the reference model |
+| `make cases` | regenerates the level's bench cases from the reference model |
 
 `.ci/run` checks that the flow's tools are installed (`make check-tools`,
 see `tools/README.rst`) and calls `make ci`. `build/` is created empty in a
@@ -204,11 +344,12 @@ and the IHP SG13G2 PDK under `$PDK_ROOT` (default `/opt/pdk`). Only
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench and the four-state X check |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | bench cases generated by the model |
+| `tests/cases/`, `tests/cases32/` | bench cases generated by the model for one and two lanes |
 | `constraints/` | one SDC for each mode (`func`, `scan_shift`) |
-| `flow/` | layout stages from floorplan to GDS, settings in `flow/config.mk` |
+| `flow/` | layout stages from floorplan to GDS, settings in `flow/config.mk` (and `flow/riser_prx32.mk` for the derivative) |
 | `scripts/` | floorplan, clock, abstract, GDS, constraint and density checks, the GDS merge and fill, pictures, worst paths |
 | `tools/` | everything that names a specific tool: make includes, synthesis script, notes |
-| `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `signoff/` | sign-off configuration and locked limits of each level, open items |
+| `designs/` | the derivative's design file (`riser_prx`'s is `design.json`) |
+| `doc/` | specification, interface, design review, integration notes, layout pictures |
 | `runs/` | run table and records |
