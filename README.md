@@ -322,7 +322,7 @@ side, each into its own log under `build/logs/`. A level's files are kept in
 | `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/LEVEL/` and reruns only when its inputs' content changes |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/LEVEL/views/`, checked (integration notes, Views) |
 | `make signoff` | for both levels, every stage from a clean checkout to GDS, the hand-off views and the fill timing, the project's own checks, then the whole sign-off run with the kit's density rules beside it (one level: `make DESIGN=... signoff-level`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make release` | sign-off's release bars on the layouts that `make signoff` built, both levels |
+| `make release` | for both levels, the final layout and the hand-off views, built where a clean checkout lacks them, then sign-off's release bars (one level: `make DESIGN=... release-level`) |
 | `make density`, `make fill-timing`, `make worst-paths` | the kit's density rules on the filled GDS, the slack with the fill counted, the worst paths of the final layout |
 | `make cases` | regenerates the level's bench cases from the reference model |
 
