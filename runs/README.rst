@@ -317,3 +317,13 @@ router's count.
      - 0
      - 795,210
      - ``closure_two_levels.rst``
+   * - release 1.1, ``make release`` on a clean checkout, both levels
+     - ``0b5d2d7``
+     - whole sign-off with the release bars, SIGNOFF PASS at both levels
+     - +0.497 and +0.645
+     - 0
+     - +0.093 and +0.076
+     - as above
+     - 0
+     - 643,782 and 795,210
+     - ``closure_two_levels.rst``

@@ -347,10 +347,26 @@ The crossings keep most of their 7.142 ns bound:
      - ``u_host.u_res_fifo.g_word[11].word_q[17]`` to ``u_host.res_data[17]``
      - +5.538
 
+Release 1.1
+-----------
+
+The release bars ran on a separate clean checkout of ``0b5d2d7`` (release
+1.1), whose commits after ``cd1c0fc`` change only records, documents and the
+``release`` target. ``make release`` built both layouts and views side by
+side and ran ``--release`` at each level in 21 minutes. Both gave ``SIGNOFF
+PASS`` with 30 checks, ``lock`` and ``record`` among them, and each level's
+final DEF was identical to this closure build's. The release DRC left out the
+kit's extra rules (a release of over 10,000 cells); this closure run ran
+them.
+
+.. code-block:: text
+
+   SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS riser_prx32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run
 -------
-
-The release bars (``--release``) were not run on this build. ATPG, a
+ ATPG, a
 capture-mode scan simulation and gate simulation of the scan-shift bench with
 delays were not run at either level. The derivative's lane paths (ring port
 A, lane memory reads, hand-off, loop filter and result path) were not listed

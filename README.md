@@ -166,6 +166,45 @@ failed`.
 
 ## Release 1.1
 
+Release 1.1 is commit `0b5d2d7`, on which both levels are signed off with
+the release bars. A clean checkout of it, placed where sign-off finds the
+locked limits, ran `make release`, which built both layouts and their views
+side by side and ran `signoff run signoff/LEVEL.toml --release` for each
+(21 minutes on 8 threads a level):
+
+```
+riser_prx
+PASS  lock         2 of 2 items passed, 0 s
+PASS  slack        39 of 39 items passed, 136 s
+PASS  lvs          12 of 12 items passed, 552 s
+PASS  drc          3 of 3 items passed, 588 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+PASS  mutants      2 of 2 items passed, 767 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+riser_prx32
+PASS  lock         2 of 2 items passed, 0 s
+PASS  slack        39 of 39 items passed, 222 s
+PASS  lvs          12 of 12 items passed, 603 s
+PASS  drc          3 of 3 items passed, 684 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+PASS  mutants      2 of 2 items passed, 844 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS riser_prx32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+Both `record` checks found every main figure within the recorded tolerance
+of `runs/signoff.csv`, and the figures equal the closure run's of `cd1c0fc`
+(riser_prx: setup +0.497 ns, hold +0.093 ns, 9.63 mW; riser_prx32: setup
++0.645 ns, hold +0.076 ns, 13.37 mW). The release DRC left out the kit's
+extra rules, as sign-off does for a release of over 10,000 cells. The
+closure run's DRC ran them and passed: the release build wrote the same DEF
+as the closure build at both levels. The commits after `0b5d2d7` change
+only records and documents. CI (`.ci/run` with an empty HOME on a clean
+clone of `0b5d2d7`) passed both levels side by side in 7 min 2 s: `ci: 6
+steps passed on each of riser_prx and riser_prx32, 0 failed`.
+
 Release 1.1 adds the derivative `riser_prx32` beside `riser_prx`. It
 contains:
 
@@ -317,7 +356,7 @@ side, each into its own log under `build/logs/`. A level's files are kept in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, for both levels: reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check (one level: `make DESIGN=... ci-level`) |
+| `make ci` | the test command (about 7 minutes), for both levels side by side: reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check (one level: `make DESIGN=... ci-level`) |
 | `make bench` | sign-off's lock, design and bench checks of the level |
 | `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/LEVEL/` and reruns only when its inputs' content changes |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/LEVEL/views/`, checked (integration notes, Views) |
