@@ -70,3 +70,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_doppler_step_cycles"
 max = 3000
+
+# outline frozen with the derivative's RTL: 1,900.22 x 1,357.30 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2579070
+max = 2579270
