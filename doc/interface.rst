@@ -401,6 +401,43 @@ whole record, so every accepted CHANNEL_READ, REG_READ and rejected command
 is answered, however long ``res_ready`` stays low. Only symbol, stamp,
 hand-off and sweep-done records are dropped when they do not fit.
 
+Late stamps (riser_prx32_eco1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO ``riser_prx32_eco1`` a stamp record that finds no room is owed
+and offered again at the channel's next three dumps (specification,
+Functional ECO riser_prx32_eco1). A stamp sent late has these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - header
+     - 23
+     - 1 for a late stamp, 0 for one sent at the dump that gained lock
+   * - header
+     - 21:16, 15:0
+     - channel, sample count bits 47:32 of the dump that sends it
+   * - 1
+     - 31:0
+     - sample count bits 31:0 of the dump that sends it
+   * - 2
+     - 31:24
+     - lateness ``L`` in batches (``TRACK.length`` times 1, 2 or 3), 0 on time
+   * - 2
+     - 23:0
+     - carrier frequency of the dump that sends it
+
+The channel gained lock at the sample count ``count - 16 L``. The carrier
+frequency at that dump is not sent. The drop count counts a stamp only when
+it is lost: refused at its third late offer, ended by a new lock of the
+channel or by its first dump after a start, or ended by a host CHANNEL_STOP
+in the cycle in which the stop's lane entry is written. A core reset clears
+every owed stamp, uncounted. Owed stamps survive a fabric reset and are sent
+after it.
+
 Records of one channel leave in the order of its dumps. The order between
 records of different channels, and between records of the loop filter, the
 engine and the decoder, follows the order in which they reach

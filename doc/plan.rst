@@ -1277,3 +1277,166 @@ flow's extraction, and none of these paths is among that layout's worst
   at 1.915 ns (lane 0) and 1.956 ns (lane 1). At ``riser_prx`` it was 1.876
   ns (run record Crossing bounds and worst paths), on a die 142 um narrower
   and 102 um shorter.
+
+Functional ECO riser_prx32_eco1
+-------------------------------
+
+``riser_prx32`` offers a lock stamp once, at the dump that gains lock. When
+``result_mux`` cannot take the record (the result FIFO lacks room because the
+host holds ``res_ready`` low, the stamp slot is still held, or the fabric side
+is in reset), the stamp is counted as dropped and the host never learns when
+that channel gained lock. The ECO ``riser_prx32_eco1`` keeps such a stamp owed
+and sends it late, at one of the channel's next dumps. It is made on the
+released routed database of ``riser_prx32``. The top cell, its ports, pins,
+outline, memories, clocks and every other function are unchanged, and the
+released level still builds from the frozen RTL.
+
+Owed marks
+~~~~~~~~~~
+
+The loop filter keeps for each of the 32 channels an owed flag and a 2-bit
+count of late offers, beside the five history flops of the channel. The lane
+memories have no room for them, because the 16 status bits of a slot's word 0
+are all used (batch count, first flag and dump count), and the mark must be
+written at the dump, which only the loop filter sees. The marks are therefore
+96 flops with synchronous enables and the core reset, on ``clk_core``. The
+stamp slot of ``result_mux`` gains a late flag and an 8-bit lateness. No
+clock gate, memory or port is added.
+
+At each dump of a channel the loop filter decides, in its phase step:
+
+- ``gain``: the dump is locked and the one before was not (or it is the first
+  dump), as before.
+- ``owed``: the channel's owed flag is set and the dump is not its first
+  since a start.
+- A stamp record is offered when ``gain`` or ``owed`` holds. It is on time
+  when ``gain`` holds, and late otherwise.
+- A late stamp's lateness is ``(t + 1) * TRACK.length`` batches, where ``t``
+  is the channel's count of late offers already made (0, 1 or 2).
+
+In the frequency step ``result_mux`` takes the record or refuses it, and the
+channel's mark is updated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offer
+     - outcome in ``result_mux``
+     - owed flag and count after the dump
+     - drop count
+   * - none
+     - 
+     - flag cleared on a first dump, otherwise unchanged
+     - +1 if the flag was set on a first dump
+   * - on time
+     - taken
+     - cleared
+     - +1 if the flag was set (the old stamp is lost)
+   * - on time
+     - refused
+     - set, count 0
+     - +1 if the flag was set (the old stamp is lost)
+   * - late, count 0 or 1
+     - taken
+     - cleared
+     - 
+   * - late, count 0 or 1
+     - refused
+     - set, count + 1
+     - 
+   * - late, count 2
+     - taken
+     - cleared
+     - 
+   * - late, count 2
+     - refused
+     - cleared
+     - +1 (the stamp is lost)
+
+A stamp is therefore offered at most four times: at its own dump and at the
+channel's next three dumps, which come ``TRACK.length`` batches apart (4 to
+64). Held back for longer than three integration lengths (12 to 192 batches,
+192 to 3,072 samples), it is lost and counted.
+
+Late stamp record
+~~~~~~~~~~~~~~~~~
+
+A late stamp is a stamp record (type 0x2, three words) with header bit 23 set
+and its lateness ``L`` in bits 31:24 of the third word. Its sample count and
+carrier frequency are those of the dump at which it is sent. The host
+recovers the original stamp's sample count exactly as ``count - 16 L``,
+because the channel dumps every ``TRACK.length`` batches from its start and
+``TRACK.length`` may not change while a channel is enabled. The carrier
+frequency at the moment of lock is not recovered. An on-time stamp has bit
+23 and bits 31:24 clear, so its three words are those of ``riser_prx32``.
+
+Records of one channel still leave in the order of its dumps. A late stamp
+belongs to the dump that sends it and comes ahead of that dump's symbol
+record. The symbol record of the dump that gained lock is not kept and is
+dropped and counted as before when it does not fit.
+
+Starts, stops, resets and new locks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event while a stamp is owed
+     - outcome
+   * - new lock (``gain`` again after the channel lost lock)
+     - the new stamp is offered on time, and the owed one is lost and counted
+   * - host CHANNEL_STOP
+     - the flag is cleared in the cycle in which the command's lane entry is
+       written, and the stamp is counted as lost. Dumps between that cycle
+       and the stop's visit offer no late stamp. A lock gained there is
+       stamped and, if refused, owed again until the channel's next start
+   * - CHANNEL_START, from the host or by hand-off
+     - the channel's first dump after the start clears the flag and counts the
+       stamp as lost. Dumps before the start's visit still offer it late
+   * - core reset
+     - every flag is cleared. Owed stamps are lost and not counted, since
+       the reset event carries a drop count of 0
+   * - fabric reset
+     - flags are kept. While the fabric side is in reset every offer is
+       refused, so on-time stamps become owed and late ones use up an offer.
+       After the reset the owed stamps are sent at the channels' next dumps.
+       A stamp already taken into the stamp slot when the core sees the reset
+       is lost and counted, as before, and one already in the result FIFO is
+       lost with it and not counted
+
+When a stop entry is written in the frequency step of a dump of the same
+channel, the dump's update is made first and the stop then clears the flag,
+so a stamp is counted once. Up to two stamps can be counted lost in one
+cycle (a dump's and a stop's).
+
+Drop count
+~~~~~~~~~~
+
+The drop count counts records that are lost. A stamp is counted when it is
+refused at its last offer, or when a new lock, a first dump or a host stop
+ends it while owed, never when it is refused and kept owed. Symbol,
+hand-off and sweep-done records are counted as before.
+
+Load
+~~~~
+
+A late stamp adds three words to a dump that would give at most a symbol, so
+a dump still gives at most five words and the worst case of Result path load
+is unchanged. A host that holds ``res_ready`` low for a while and then
+drains the FIFO receives the owed stamps of a burst spread over the next
+dumps.
+
+ECO method
+~~~~~~~~~~
+
+The frozen RTL and flow scripts of ``riser_prx32`` are not edited. The RTL,
+model and testbench changes are one patch, applied to a copy of the sources
+under the ECO's build folder, which is synthesized with the settings of
+``riser_prx32``. A scripted stage reads ``riser_prx32``'s released routed
+database and brings in the changed logic of the new netlist, matching
+registers by name. New cells are placed in the gaps with every unchanged
+cell fixed, new flops become scan flops and join the ``clk_core`` chains,
+their clock pins join the nearest leaf net of their clock, and the changed
+nets are routed incrementally before timing repair, fill and the GDS. The
+sign-off configuration holds ports, pins, pin order, outline and placement
+against the released database and bounds the cells added and moved.
