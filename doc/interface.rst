@@ -300,8 +300,9 @@ with unused bits 0.
    * - 0x18
      - STATUS
      - 0 search running, 1 spectrum valid, 3:2 lanes - 1 (0 at ``riser_prx``, 1 at
-       ``riser_prx32``), 13:8 bin of the running step, 31:16 drop count
-     - 0 (0x4 at ``riser_prx32``)
+       ``riser_prx32``), 4 late stamps (1 in ``riser_prx32_eco1`` only), 13:8 bin
+       of the running step, 31:16 drop count
+     - 0 (0x4 at ``riser_prx32``, 0x14 in ``riser_prx32_eco1``)
      - read only
 
 A write to a read-only or unused address is ignored, and a read of an unused
@@ -404,9 +405,11 @@ hand-off and sweep-done records are dropped when they do not fit.
 Late stamps (riser_prx32_eco1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the ECO ``riser_prx32_eco1`` a stamp record that finds no room is owed
-and offered again at the channel's next three dumps (specification,
-Functional ECO riser_prx32_eco1). A stamp sent late has these fields:
+In the ECO ``riser_prx32_eco1`` a stamp record that is refused is owed and
+has up to three late turns, at the channel's next three dumps (specification,
+Functional ECO riser_prx32_eco1). A late stamp is sent only at a locked dump,
+ahead of that dump's symbol record, and only when the result FIFO has room
+for both. STATUS bit 4 reads 1. A late stamp has these fields:
 
 .. list-table::
    :header-rows: 1
@@ -425,18 +428,39 @@ Functional ECO riser_prx32_eco1). A stamp sent late has these fields:
      - sample count bits 31:0 of the dump that sends it
    * - 2
      - 31:24
-     - lateness ``L`` in batches (``TRACK.length`` times 1, 2 or 3), 0 on time
+     - lateness ``K`` in batches (``TRACK.length`` times 1, 2 or 3), 0 on time
    * - 2
      - 23:0
      - carrier frequency of the dump that sends it
 
-The channel gained lock at the sample count ``count - 16 L``. The carrier
-frequency at that dump is not sent. The drop count counts a stamp only when
-it is lost: refused at its third late offer, ended by a new lock of the
-channel or by its first dump after a start, or ended by a host CHANNEL_STOP
-in the cycle in which the stop's lane entry is written. A core reset clears
-every owed stamp, uncounted. Owed stamps survive a fabric reset and are sent
-after it.
+The channel gained lock at the sample count ``count - 16 K``. The carrier
+frequency at that dump is not sent. In the ECO a refused stamp is not
+counted as dropped. The drop count counts a stamp only when it is lost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - the owed stamp
+   * - its third late turn refused, or at an unlocked dump
+     - lost, counted
+   * - a new lock of the channel
+     - lost, counted; the new stamp is offered on time
+   * - the channel's first dump after a start
+     - lost, counted
+   * - a host CHANNEL_STOP of the channel, in the cycle its lane entry is written
+     - lost, counted
+   * - a REG_WRITE to TRACK that changes the length field as taken
+     - every owed stamp lost, counted
+   * - core reset
+     - every owed stamp lost, not counted
+   * - fabric reset
+     - kept, and sent after the reset
+
+A lock gained after a stop's entry is written and before its visit can leave
+a refused stamp owed on the stopped channel. It is counted at the channel's
+next start or the next change of the length, and never if a core reset comes
+first.
 
 Records of one channel leave in the order of its dumps. The order between
 records of different channels, and between records of the loop filter, the
@@ -481,7 +505,7 @@ Shared resources
      - not allowed while a channel is enabled (see Registers); the reference model reports it
    * - result FIFO
      - several records in one cycle
-     - taken one at a time in the order loop filter, engine, decoder; a record that does not fit is dropped, except read-backs and errors, which wait
+     - taken one at a time in the order loop filter, engine, decoder; a record that does not fit is dropped, except read-backs and errors, which wait, and stamps in ``riser_prx32_eco1``, which are owed
    * - channel read-back
      - read-back and a mailbox entry applied at the same visit
      - the read-back reports the words as fetched, before the entry
@@ -563,7 +587,8 @@ strobe counted is sample 0.
 
 A core reset alone stops every channel, ends a search and clears the peak
 list and registers. A fabric reset alone leaves the core running, and records
-made while it lasts are dropped and counted. A record still held in ``result_mux``
+made while it lasts are dropped and counted, except stamps in
+``riser_prx32_eco1``, which are owed and sent after it. A record still held in ``result_mux``
 when the core sees the fabric reset, for example one waiting behind a
 read-back that is being written, is dropped and counted too. Records already
 passed to the result FIFO are lost with it and are not counted.

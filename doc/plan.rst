@@ -597,7 +597,8 @@ included, after every core reset.
 
 Each domain learns of the other's reset through a ``sync_bit``. While either
 reset is in effect both FIFOs are held empty, ``cmd_decoder`` returns to
-expecting a header, ``result_mux`` drops every record (and counts it), and
+expecting a header, ``result_mux`` drops every record (and counts it, except
+stamps in ``riser_prx32_eco1``, which stay owed), and
 ``cmd_ready`` and ``res_valid`` are low. The port registers of the fabric
 side see the core reset only through a ``clk_fabric`` synchronizer, so they
 change only on clock edges. When both halves are out of reset, the first
@@ -1045,7 +1046,9 @@ intervals and such a batch offered 10 words every 20 cycles, so about one
 stamp record a pair of dumps was dropped. The ``lock_burst`` run fails on
 that RTL.
 
-While the fabric side is in reset every record is dropped and counted. A
+While the fabric side is in reset every record is dropped and counted (in
+``riser_prx32_eco1`` stamps are owed instead, see Functional ECO
+riser_prx32_eco1). A
 channel gives at most one record a dump on average, because a dump that gains
 lock (a stamp and a symbol) follows one that gives none. With 32 channels at
 ``L = 4`` that is 1,024,000 records a second, and hand-off and sweep-done
@@ -1288,72 +1291,85 @@ is in reset), the stamp is counted as dropped and the host never learns when
 that channel gained lock. The ECO ``riser_prx32_eco1`` keeps such a stamp owed
 and sends it late, at one of the channel's next dumps. It is made on the
 released routed database of ``riser_prx32``. The top cell, its ports, pins,
-outline, memories, clocks and every other function are unchanged, and the
-released level still builds from the frozen RTL.
+outline, memories and clocks are unchanged, and the released level still
+builds from the frozen RTL. STATUS bit 4 reads 1 in the ECO, so that host
+software can tell it from ``riser_prx32``.
 
 Owed marks
 ~~~~~~~~~~
 
 The loop filter keeps for each of the 32 channels an owed flag and a 2-bit
-count of late offers, beside the five history flops of the channel. The lane
+count of late turns, beside the five history flops of the channel. The lane
 memories have no room for them, because the 16 status bits of a slot's word 0
 are all used (batch count, first flag and dump count), and the mark must be
 written at the dump, which only the loop filter sees. The marks are therefore
-96 flops with synchronous enables and the core reset, on ``clk_core``. The
-stamp slot of ``result_mux`` gains a late flag and an 8-bit lateness. No
-clock gate, memory or port is added.
+96 flops on the core reset, three behind each of 32 new clock gates, whose
+enables are the channel's dump update, a host stop of the channel and a
+change of the integration length. The stamp slot of ``result_mux`` gains a
+late flag and an 8-bit lateness, and the loop filter a 6-bit count of lost
+stamps. No memory or port is added.
 
 At each dump of a channel the loop filter decides, in its phase step:
 
 - ``gain``: the dump is locked and the one before was not (or it is the first
   dump), as before.
-- ``owed``: the channel's owed flag is set and the dump is not its first
-  since a start.
-- A stamp record is offered when ``gain`` or ``owed`` holds. It is on time
-  when ``gain`` holds, and late otherwise.
-- A late stamp's lateness is ``(t + 1) * TRACK.length`` batches, where ``t``
-  is the channel's count of late offers already made (0, 1 or 2).
+- ``turn``: the channel's owed flag is set, the dump is not its first since a
+  start, and no host stop of the channel or change of the integration length
+  ends the stamp in this cycle.
+- An on-time stamp is offered when ``gain`` holds. A late stamp is offered
+  when ``turn`` holds without ``gain`` and the dump is locked. A late turn at
+  an unlocked dump offers nothing, so every late stamp is followed by its
+  dump's symbol record.
+- A late stamp's lateness ``K`` is ``(t + 1) * TRACK.length`` batches, where
+  ``t`` is the channel's count of late turns already taken (0, 1 or 2).
 
-In the frequency step ``result_mux`` takes the record or refuses it, and the
+``result_mux`` takes an on-time stamp when its slot is free and the FIFO has
+room for its three words, as before, and a late stamp only when the FIFO has
+room for five words, so that the late stamp never displaces the symbol record
+that follows it. In the frequency step the record is taken or refused, and the
 channel's mark is updated:
 
 .. list-table::
    :header-rows: 1
 
-   * - offer
-     - outcome in ``result_mux``
+   * - dump
+     - record
      - owed flag and count after the dump
-     - drop count
-   * - none
-     - 
-     - flag cleared on a first dump, otherwise unchanged
-     - +1 if the flag was set on a first dump
-   * - on time
-     - taken
+     - stamps counted lost
+   * - first dump, no ``gain``
+     - none
      - cleared
-     - +1 if the flag was set (the old stamp is lost)
-   * - on time
-     - refused
+     - 1 if the flag was set
+   * - ``gain``
+     - on time, taken
+     - cleared
+     - 1 if the flag was set
+   * - ``gain``
+     - on time, refused
      - set, count 0
-     - +1 if the flag was set (the old stamp is lost)
-   * - late, count 0 or 1
-     - taken
+     - 1 if the flag was set
+   * - ``turn``, count 0 or 1
+     - late and taken
      - cleared
      - 
-   * - late, count 0 or 1
-     - refused
+   * - ``turn``, count 0 or 1
+     - late and refused, or none at an unlocked dump
      - set, count + 1
      - 
-   * - late, count 2
-     - taken
+   * - ``turn``, count 2
+     - late and taken
      - cleared
      - 
-   * - late, count 2
-     - refused
+   * - ``turn``, count 2
+     - late and refused, or none at an unlocked dump
      - cleared
-     - +1 (the stamp is lost)
+     - 1
+   * - any other
+     - as ``riser_prx32``
+     - unchanged
+     - 
 
-A stamp is therefore offered at most four times: at its own dump and at the
+A stamp therefore has its own dump and at most three late turns, at the
 channel's next three dumps, which come ``TRACK.length`` batches apart (4 to
 64). Held back for longer than three integration lengths (12 to 192 batches,
 192 to 3,072 samples), it is lost and counted.
@@ -1362,21 +1378,23 @@ Late stamp record
 ~~~~~~~~~~~~~~~~~
 
 A late stamp is a stamp record (type 0x2, three words) with header bit 23 set
-and its lateness ``L`` in bits 31:24 of the third word. Its sample count and
-carrier frequency are those of the dump at which it is sent. The host
-recovers the original stamp's sample count exactly as ``count - 16 L``,
-because the channel dumps every ``TRACK.length`` batches from its start and
-``TRACK.length`` may not change while a channel is enabled. The carrier
-frequency at the moment of lock is not recovered. An on-time stamp has bit
-23 and bits 31:24 clear, so its three words are those of ``riser_prx32``.
+and its lateness ``K`` in bits 31:24 of the third word. Its sample count and
+carrier frequency are those of the locked dump at which it is sent. The host
+recovers the original stamp's sample count exactly as ``count - 16 K``,
+because the channel dumps every ``TRACK.length`` batches from its start, and
+a change of the length ends every owed stamp. The carrier frequency at the
+moment of lock is not recovered. An on-time stamp has bit 23 and bits 31:24
+clear, so its three words are those of ``riser_prx32``.
 
 Records of one channel still leave in the order of its dumps. A late stamp
 belongs to the dump that sends it and comes ahead of that dump's symbol
-record. The symbol record of the dump that gained lock is not kept and is
-dropped and counted as before when it does not fit.
+record. The symbol record of the dump that gained lock is not kept, and is
+dropped and counted as before when it does not fit. Stamps of one channel
+still leave at most on every second dump, because a late stamp leaves at a
+locked dump and the next ``gain`` needs an unlocked dump before it.
 
-Starts, stops, resets and new locks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Starts, stops, resets and length changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -1387,44 +1405,53 @@ Starts, stops, resets and new locks
      - the new stamp is offered on time, and the owed one is lost and counted
    * - host CHANNEL_STOP
      - the flag is cleared in the cycle in which the command's lane entry is
-       written, and the stamp is counted as lost. Dumps between that cycle
-       and the stop's visit offer no late stamp. A lock gained there is
-       stamped and, if refused, owed again until the channel's next start
+       written, and the stamp is counted as lost. A lock gained between that
+       cycle and the stop's visit is stamped and, if refused, owed again. It
+       is then counted at the channel's next start or at the next change of
+       the integration length, and never if neither comes before a core reset
    * - CHANNEL_START, from the host or by hand-off
      - the channel's first dump after the start clears the flag and counts the
-       stamp as lost. Dumps before the start's visit still offer it late
+       stamp as lost. Dumps before the start's visit still give it its late
+       turns
+   * - REG_WRITE to TRACK that changes the length (as taken, below 3 read as 3)
+     - every flag is cleared in the cycle of the write, and every owed stamp
+       is counted as lost, because its lateness could no longer be given. A
+       write that keeps the length (a new lock threshold) changes nothing
    * - core reset
      - every flag is cleared. Owed stamps are lost and not counted, since
        the reset event carries a drop count of 0
    * - fabric reset
      - flags are kept. While the fabric side is in reset every offer is
-       refused, so on-time stamps become owed and late ones use up an offer.
-       After the reset the owed stamps are sent at the channels' next dumps.
-       A stamp already taken into the stamp slot when the core sees the reset
-       is lost and counted, as before, and one already in the result FIFO is
-       lost with it and not counted
+       refused, so on-time stamps become owed and late ones use up a turn.
+       After the reset the owed stamps are sent at the channels' next locked
+       dumps. A stamp already taken into the stamp slot when the core sees the
+       reset is lost and counted, as before, and one already in the result
+       FIFO is lost with it and not counted
 
-When a stop entry is written in the frequency step of a dump of the same
-channel, the dump's update is made first and the stop then clears the flag,
-so a stamp is counted once. Up to two stamps can be counted lost in one
-cycle (a dump's and a stop's).
+A stop or length change written in the phase step of a dump of the same
+channel takes the turn away before it is offered. One written in the
+frequency step acts after the dump's own update, so a stamp that is refused
+there and kept owed is then ended and counted once.
 
 Drop count
 ~~~~~~~~~~
 
-The drop count counts records that are lost. A stamp is counted when it is
-refused at its last offer, or when a new lock, a first dump or a host stop
-ends it while owed, never when it is refused and kept owed. Symbol,
-hand-off and sweep-done records are counted as before.
+The drop count counts records that are lost. Stamps are counted by the loop
+filter when they are lost as above, a cycle later than the other records,
+never when one is refused and kept owed. Symbol, hand-off and sweep-done
+records are counted as before. One cycle can add up to 33 lost stamps (a
+length change with every channel owing one, and a dump's own loss) besides the
+other records, and the count saturates at 65,535 as before.
 
 Load
 ~~~~
 
-A late stamp adds three words to a dump that would give at most a symbol, so
-a dump still gives at most five words and the worst case of Result path load
-is unchanged. A host that holds ``res_ready`` low for a while and then
-drains the FIFO receives the owed stamps of a burst spread over the next
-dumps.
+A late stamp is offered only at a locked dump, whose symbol it precedes, and
+only when the FIFO has room for both. It therefore never causes a symbol to be
+dropped that ``riser_prx32`` would deliver, and a dump still gives at most
+five words. A host that holds ``res_ready`` low for a while and then drains
+the FIFO receives the owed stamps of a burst spread over the next dumps, as
+room allows.
 
 ECO method
 ~~~~~~~~~~
@@ -1436,7 +1463,11 @@ under the ECO's build folder, which is synthesized with the settings of
 database and brings in the changed logic of the new netlist, matching
 registers by name. New cells are placed in the gaps with every unchanged
 cell fixed, new flops become scan flops and join the ``clk_core`` chains,
-their clock pins join the nearest leaf net of their clock, and the changed
-nets are routed incrementally before timing repair, fill and the GDS. The
-sign-off configuration holds ports, pins, pin order, outline and placement
-against the released database and bounds the cells added and moved.
+their clock pins join the nearest leaf net of their clock (the 32 new clock
+gates take the core clock, and the stamp slot's new flops the slot's gated
+clock), with a new leaf buffer where a leaf would exceed the library's fanout
+of eight, and the changed nets are routed incrementally before timing repair,
+fill and the GDS. The sign-off configuration holds ports, pins, pin order,
+outline and placement against the released database and bounds the cells
+added and moved. The floorplan's utilization of 53% is the figure held at the
+freeze; the ECO's cells add to it, and its layout reports the measured figure.
