@@ -20,7 +20,8 @@ CASES = workload peak_spread one_emitter tracking traffic regs_errors agc reacqu
 .DEFAULT_GOAL := help
 
 help:
-	@echo "DESIGN=riser_prx (default, release 1.0) or DESIGN=riser_prx32 (two lanes) picks the level"
+	@echo "DESIGN=riser_prx (default, release 1.0), DESIGN=riser_prx32 (two lanes) or DESIGN=riser_prx32_eco1"
+	@echo "(the functional ECO on riser_prx32's layout) picks the level"
 	@echo "make cases      regenerate the level's bench cases from the reference model"
 	@echo "make model      model self-test and a check of every committed case of the level"
 	@echo "make bench      sign-off's lock, design and bench checks"
@@ -34,10 +35,11 @@ help:
 	@echo "make views-compare     timing models against the block's own timing"
 	@echo "make fill-timing       slack of the final layout with the GDS fill counted"
 	@echo "make density    the kit's density rules on the filled GDS"
-	@echo "make ci         what CI runs, both levels side by side (one level: ci-level)"
-	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off (one level: signoff-level;"
+	@echo "make ci         what CI runs, every level side by side (one level: ci-level)"
+	@echo "make signoff    every level from a clean checkout to GDS, then sign-off (one level: signoff-level;"
 	@echo "                SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
-	@echo "make release    both layouts and views, built where missing, then sign-off's release bars (one level: release-level)"
+	@echo "make release    every layout and its views, built where missing, then sign-off's release bars"
+	@echo "                (one level: release-level)"
 
 # reference model
 cases:
@@ -73,20 +75,30 @@ ci-level: model function-checks place check-floorplan equiv early
 # The folders that the flow exports are dropped, so that each level's make sets its own.
 LEVEL_MAKE = env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory
 
-define both_levels
+# Every level runs in its own make and log, side by side. The ECO starts from
+# riser_prx32's released layout, so a target that builds layouts first builds that one,
+# beside riser_prx, and only then starts riser_prx32 and the ECO.
+define all_levels
 	@mkdir -p build/logs
-	@$(LEVEL_MAKE) DESIGN=riser_prx $(1) > build/logs/$(1)_riser_prx.log 2>&1 & first=$$!; \
-	$(LEVEL_MAKE) DESIGN=riser_prx32 $(1) > build/logs/$(1)_riser_prx32.log 2>&1 & second=$$!; \
-	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
-	for level in $(LEVELS); do echo "== $$level: $(1), log build/logs/$(1)_$$level.log"; \
-	    tail -n $(BOTH_LEVELS_TAIL) build/logs/$(1)_$$level.log; done; \
-	echo "$(1): riser_prx exit $$first_status, riser_prx32 exit $$second_status"; \
-	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+	@run_level() { $(LEVEL_MAKE) DESIGN=$$1 $(1) > build/logs/$(1)_$$1.log 2>&1; echo $$? > build/logs/$(1)_$$1.status; }; \
+	rm -f build/logs/$(1)_*.status; \
+	run_level riser_prx & first=$$!; \
+	base_status=0; \
+	$(if $(2),$(LEVEL_MAKE) DESIGN=riser_prx32 final > build/logs/$(1)_base.log 2>&1 || base_status=$$?;) \
+	if [ $$base_status -eq 0 ]; then run_level riser_prx32 & second=$$!; run_level riser_prx32_eco1 & third=$$!; \
+	    wait $$second $$third; \
+	else echo "riser_prx32's layout failed, log build/logs/$(1)_base.log"; fi; \
+	wait $$first; \
+	failed=0; for level in $(LEVELS); do echo "== $$level: $(1), log build/logs/$(1)_$$level.log"; \
+	    tail -n $(LEVEL_LOG_TAIL) build/logs/$(1)_$$level.log 2>/dev/null; \
+	    status=$$(cat build/logs/$(1)_$$level.status 2>/dev/null || echo "not run"); \
+	    echo "$(1): $$level exit $$status"; [ "$$status" = 0 ] || failed=1; done; \
+	[ $$failed -eq 0 ]
 endef
-BOTH_LEVELS_TAIL ?= 40
+LEVEL_LOG_TAIL ?= 40
 
 ci:
-	$(call both_levels,ci-level)
+	$(call all_levels,ci-level)
 
 # The whole sign-off of one level, after the project's own checks on the final layout.
 # The kit's density rules run beside it on the filled GDS.
@@ -104,7 +116,7 @@ signoff-level:
 	[ $$status -eq 0 ] && [ $$density_status -eq 0 ]
 
 signoff:
-	$(call both_levels,signoff-level)
+	$(call all_levels,signoff-level,base)
 
 # the release bars on the final layout and its views, built first where a clean
 # checkout lacks them
@@ -114,7 +126,7 @@ release-level:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
 
 release:
-	$(call both_levels,release-level)
+	$(call all_levels,release-level,base)
 
 .PHONY: help cases model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
     release release-level
