@@ -170,11 +170,28 @@ module riser_prx_tb;
   logic [31:0] command_state;
   logic [31:0] ready_state;
 
-  function automatic logic [31:0] next_random(inout logic [31:0] state);
+  function automatic logic [31:0] xorshift(logic [31:0] state);
     state = state ^ (state << 13);
     state = state ^ (state >> 17);
     state = state ^ (state << 5);
     return state;
+  endfunction
+
+  // Each stream is stepped by its own function. The simulator kept a stream passed as an
+  // inout argument at its first value, so res_ready never followed ready_percent.
+  function automatic logic [31:0] next_noise();
+    noise_state = xorshift(noise_state);
+    return noise_state;
+  endfunction
+
+  function automatic logic [31:0] next_command();
+    command_state = xorshift(command_state);
+    return command_state;
+  endfunction
+
+  function automatic logic [31:0] next_ready();
+    ready_state = xorshift(ready_state);
+    return ready_state;
   endfunction
 
   // test data
@@ -226,10 +243,10 @@ module riser_prx_tb;
       sample_next = sample_next + 1;
     end else if (core_cycle == stray_cycle) begin
       fe_sample_valid <= 1'b1;
-      fe_sample_data <= next_random(noise_state)[15:0];
+      fe_sample_data <= next_noise()[15:0];
     end else begin
       fe_sample_valid <= 1'b0;
-      fe_sample_data <= next_random(noise_state)[15:0];
+      fe_sample_data <= next_noise()[15:0];
     end
   end
 
@@ -333,16 +350,16 @@ module riser_prx_tb;
       packet_left = 0;
       flushes_done = flush_requests;
       cmd_valid <= 1'b0;
-      cmd_data <= next_random(command_state);
+      cmd_data <= next_command();
     end else if (cmd_valid === 1'b1 && !taken) begin
       cmd_valid <= 1'b1;
     end else if (command_words.size() > 0 && longint'(sample_next) > command_when[0] &&
-                 next_random(command_state) % 100 >= gap_percent) begin
+                 next_command() % 100 >= gap_percent) begin
       cmd_valid <= 1'b1;
       cmd_data <= command_words[0];
     end else begin
       cmd_valid <= 1'b0;
-      cmd_data <= next_random(command_state);
+      cmd_data <= next_command();
     end
   end
 
@@ -729,7 +746,7 @@ module riser_prx_tb;
     end else if (stalling) begin
       res_ready <= 1'b0;
     end else begin
-      res_ready <= next_random(ready_state) % 100 < ready_percent;
+      res_ready <= next_ready() % 100 < ready_percent;
     end
   end
 
@@ -964,7 +981,7 @@ module riser_prx_tb;
   // reset of one domain in mid-packet, then an access in the first cycle after it
   task automatic queue_unused_write();
     queue_command(UNUSED_WRITE, -1);
-    for (int i = 0; i < 32; i++) queue_command(next_random(command_state), -1);
+    for (int i = 0; i < 32; i++) queue_command(next_command(), -1);
   endtask
 
   function automatic void queue_spectrum_load(int words);
@@ -1338,7 +1355,7 @@ module riser_prx_tb;
       ready_percent = 25;
       stage[0] = 32'h5800_0010;
       for (int a = 0; a < 8; a++) begin
-        stage[a + 1] = next_random(command_state);
+        stage[a + 1] = next_command();
         queue_command({8'h01, 8'(8'h10 + a), 16'h0001}, -1);
         queue_command(stage[a + 1], -1);
       end
@@ -1535,7 +1552,7 @@ module riser_prx_tb;
     #(REPLY_FILL_NS);
     accepted_before = commands_accepted;
     queue_reply({8'h03, 8'h00, 16'(BUSY_LOAD_WORDS)}, {4'h7, 4'h0, 4'h2, 4'h0, 16'h0}, 1'b0);
-    for (int i = 0; i < 2 * BUSY_LOAD_WORDS; i++) queue_command(next_random(command_state), -1);
+    for (int i = 0; i < 2 * BUSY_LOAD_WORDS; i++) queue_command(next_command(), -1);
     expect_single({4'h7, 4'h0, 4'h2, 4'h0, 16'h0});
     queue_reply({8'h02, 8'h18, 16'd1}, 32'h5100_0018, 1'b1);
     queue_reply({8'h02, 8'h10, 16'd8}, 32'h5800_0010, 1'b0);
@@ -1609,7 +1626,7 @@ module riser_prx_tb;
     burst_watch = 1'b1;
     for (int i = 0; i < headers; i++) begin
       case (record_words)
-        0: queue_command(i == 0 ? UNUSED_WRITE : next_random(command_state), -1);
+        0: queue_command(i == 0 ? UNUSED_WRITE : next_command(), -1);
         1: begin
           queue_command(BAD_COMMAND, -1);
           expect_single({4'h7, 4'h0, 4'h3, 4'h0, 16'h0});
