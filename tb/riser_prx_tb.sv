@@ -1596,6 +1596,141 @@ module riser_prx_tb;
     $display("%0d symbol records after the second stall's replies", symbols_after_stall - symbols_before);
   endtask
 
+  // Commands that hold the stream. A channel read with no samples arriving is answered after
+  // the lane's visit in batch 1, which writes the words that batch 2 fetches. A start that waits
+  // for its lane's host entry takes its batch from the sample count when the entry is written,
+  // in the lane's pass over the pending entry's batch.
+  localparam real HELD_READ_NS = 40000.0;
+  localparam int HELD_REGISTER_READS = 12;
+  localparam logic [31:0] LONG_TRACK = 32'h0004_003f;
+  localparam int WAIT_START_SAMPLE = 100;
+  localparam int READ_SPACING_BATCHES = 4;
+
+  // an enabled channel before its first dump, with no loop update applied yet
+  function automatic void expect_channel_read(int channel, int batch, int start_batch, logic [23:0] freq,
+                                              logic [7:0] delay);
+    stage[0] = {4'h6, 4'd2, 2'b00, 6'(channel), 16'h0};
+    stage[1] = {1'b1, 7'd0, freq};
+    stage[2] = {2'b01, 6'(batch - start_batch), 8'(16 * batch - int'(delay)), 16'h0};
+    add_expected(3, 1'b1);
+  endfunction
+
+  task automatic run_host_wait();
+    int read_channel;
+    int read_record;
+    int received_before;
+    longint accepted_settled;
+    int ready_high;
+    int earliest;
+    int arrival;
+    int cycles;
+    int index;
+    int first_batch;
+    int release_batch;
+    int read_batch;
+    int started [4];
+    int start_batch [4];
+    logic [23:0] freq [4];
+    logic [7:0] delay [4];
+
+    // the case gives its samples alone
+    load_case(case_name);
+    clear_expectations();
+    expect_words = 0;
+    expect_records = 0;
+    expect_pending = 0;
+    agc_total = 0;
+    set_watchdog(HELD_READ_NS);
+    power_up();
+    received_before = received_records;
+
+    // a read of the last lane's last channel, then more words than the command FIFO takes
+    read_channel = 16 * case_lanes - 1;
+    queue_command({8'h08, 8'(read_channel), 16'h0}, -1);
+    stage[0] = {4'h6, 4'd2, 2'b00, 6'(read_channel), 16'h0};
+    stage[1] = 32'h0;
+    stage[2] = 32'h0;
+    add_expected(3, 1'b1);
+    read_record = expect_records - 1;
+    queue_command({8'h01, 8'h08, 16'd1}, -1);
+    queue_command(LONG_TRACK, -1);
+    for (int i = 0; i < HELD_REGISTER_READS; i++) begin
+      queue_command({8'h02, 8'h00, 16'd1}, -1);
+      expect_register_read(0, 1);
+    end
+
+    repeat (100) @(posedge clk_fabric);
+    accepted_settled = commands_accepted;
+    ready_high = 0;
+    repeat (int'(HELD_READ_NS / FABRIC_PERIOD_NS)) begin
+      @(negedge clk_fabric);
+      if (cmd_ready !== 1'b0) ready_high++;
+    end
+    $display("channel %0d read with no samples: %0d words left to send, %0d taken and cmd_ready high at %0d edges in the next %0.0f us",
+             read_channel, command_words.size(), commands_accepted - accepted_settled, ready_high,
+             HELD_READ_NS / 1000.0);
+    if (ready_high > 0 || commands_accepted != accepted_settled || command_words.size() == 0)
+      report_error($sformatf("command stream not held by channel read %0d with no samples", read_channel));
+    if (received_records != received_before)
+      report_error($sformatf("%0d records arrived with no samples", received_records - received_before));
+
+    // samples release it in the lane's pass over batch 1
+    earliest = 2 * 16 + LANE_OFFSET * (case_lanes - 1);
+    start_samples();
+    while (record_state[read_record] != MATCHED && sample_next < earliest + 64) @(posedge clk_fabric);
+    arrival = sample_next;
+    $display("channel %0d read back after sample %0d, its lane's pass over batch 1 starts at %0d", read_channel,
+             arrival, earliest);
+    if (record_state[read_record] != MATCHED || arrival < earliest || arrival > earliest + LANE_OFFSET)
+      report_error($sformatf("channel %0d read back after sample %0d, expected %0d to %0d", read_channel, arrival,
+                             earliest, earliest + LANE_OFFSET));
+    wait_bench_records(4000, "the held channel read");
+
+    // Two starts a lane, back to back. Each second start waits for its lane's entry, and the
+    // next lane's first start is written right after that one, in the same batch.
+    first_batch = WAIT_START_SAMPLE / 16 + 2;
+    for (int lane = 0; lane < case_lanes; lane++) begin
+      for (int k = 0; k < 2; k++) begin
+        index = 2 * lane + k;
+        started[index] = 16 * lane + (k == 0 ? 5 : 3);
+        start_batch[index] = first_batch + 3 * (lane + k);
+        freq[index] = 24'h01_2345 + 24'(index) * 24'h00_1111;
+        delay[index] = 8'(37 * index + 11);
+        queue_command({8'h06, 8'(started[index]), 16'd2}, WAIT_START_SAMPLE);
+        queue_command({8'h00, freq[index]}, WAIT_START_SAMPLE);
+        queue_command({24'h0, delay[index]}, WAIT_START_SAMPLE);
+      end
+    end
+
+    // a read behind them is answered once the last lane applies its first entry
+    status_requests++;
+    queue_command({8'h02, 8'h18, 16'd1}, WAIT_START_SAMPLE);
+    release_batch = first_batch + 3 * (case_lanes - 1);
+    earliest = 16 * (release_batch + 1) + LANE_OFFSET * (case_lanes - 1);
+    cycles = 0;
+    while (status_captures != status_requests) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > 20000) fail_now("no STATUS read-back behind the waiting starts");
+    end
+    arrival = sample_next;
+    $display("STATUS behind %0d starts answered after sample %0d, the last waiting entry written from %0d",
+             2 * case_lanes, arrival, earliest);
+    if (arrival < earliest || arrival > earliest + LANE_OFFSET)
+      report_error($sformatf("STATUS behind the waiting starts answered after sample %0d, expected %0d to %0d",
+                             arrival, earliest, earliest + LANE_OFFSET));
+
+    // each channel read back with the batch count since its start
+    read_batch = release_batch + 4;
+    for (int i = 0; i < 2 * case_lanes; i++) begin
+      queue_command({8'h08, 8'(started[i]), 16'h0}, 16 * (read_batch - 2) + 4);
+      expect_channel_read(started[i], read_batch, start_batch[i], freq[i], delay[i]);
+      $display("channel %0d read at batch %0d, started at batch %0d", started[i], read_batch, start_batch[i]);
+      read_batch += READ_SPACING_BATCHES;
+    end
+    wait_bench_records(40000, "the channel reads");
+  endtask
+
   // A burst offered back to back from an idle stream with res_ready at 1. The first
   // full_rate words are taken at consecutive edges; after that each answered header takes the
   // decoder record_words + 4 clk_core cycles, and word i is taken within a window around
@@ -1675,6 +1810,7 @@ module riser_prx_tb;
     end else begin
       case (test_name)
         "reset_core", "reset_fabric", "backpressure": case_list.push_back("traffic");
+        "host_wait": case_list.push_back("tracking");
         "one_emitter": begin
           case_list.push_back("one_emitter");
           case_list.push_back("bpsk_sides");
@@ -1722,6 +1858,7 @@ module riser_prx_tb;
         "reset_core": run_reset_core();
         "reset_fabric": run_reset_fabric();
         "backpressure": run_backpressure();
+        "host_wait": run_host_wait();
         default: run_case();
       endcase
       report_case();
