@@ -416,9 +416,14 @@ breaks it, and the bench cases keep it. The reviewer's numbering is kept.
        before the entry is written, after any wait, and changes the busy
        table then. Channel 3 is written at the slot 5 visit of batch 64
        (sample batch 65) and starts at batch 67.
-     - ``tracking`` (commands written at decoding, batch phases 2 to 10). A
-       waiting command runs in no case, because the model takes n at
-       decoding and reports a command whose lane entry is pending.
+     - ``host_wait`` at ``riser_prx32``: CHANNEL_START 5, 3, 21 and 19 back
+       to back from batch phase 4. Channels 3 and 21 start three batches after
+       channel 5 and channel 19 three batches later, checked by read-back, and
+       a read behind them is answered only once lane 1 has applied its entry.
+       The run fails on RTL that takes the batch at decoding. ``tracking``
+       (commands written at decoding, batch phases 2 to 10). The model still
+       takes n at decoding and reports a command whose lane entry is pending,
+       so no case holds a waiting command.
    * - R32-9
      - Software tells the levels apart with CHANNEL_READ 16 at boot. At
        ``riser_prx32`` the answer waits for the visit in batch n / 16 + 2,
@@ -429,8 +434,10 @@ breaks it, and the bench cases keep it. The reviewer's numbering is kept.
        netlist as release 1.0) and 1 at ``riser_prx32``. The model and the
        interface's STATUS row give the field.
      - ``regs_errors`` at both levels (STATUS read right after reset with no
-       samples). No run shows CHANNEL_READ 16 holding ``cmd_ready`` without
-       samples.
+       samples). ``host_wait`` at ``riser_prx32``: CHANNEL_READ 31 before the
+       first sample holds ``cmd_ready`` low for 40 us, with 6 of the 14
+       words behind it refused, and its read-back comes in lane 1's pass
+       over batch 1, once samples arrive.
    * - R32-10
      - Global routing of ``6e007c6`` ends 14 tracks over on 13 gcell edges
        after repair (13 on 11 after timing repair) at x = 778 to 1,008 um,

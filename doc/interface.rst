@@ -474,8 +474,11 @@ not specified, and the reference model reports it as a schedule violation.
 A CHANNEL_READ reports the channel's state at the start of its visit in batch
 n / 16 + 2, where n is the sample count in the cycle before the lane takes the
 read request, a few cycles after decoding, before a start, stop or
-loop update due at that visit takes effect. The decoder holds the command stream until the record has
-been written to the result FIFO. A channel that is not enabled reads as 0 in every field, so the unknown
+loop update due at that visit takes effect. The lane takes these words as it writes them
+back after the channel's visit in batch n / 16 + 1, and the record is written to the result
+FIFO a few cycles later. The decoder holds the command stream until then, so a read decoded
+before the first sample holds it until the lane's pass over batch 1, however long the front end
+is idle. A channel that is not enabled reads as 0 in every field, so the unknown
 contents of a memory never started since power-up never reach the port.
 
 At ``riser_prx32`` lane 1 visits each batch 8 samples after lane 0 (see the

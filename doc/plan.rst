@@ -860,9 +860,9 @@ STATUS bits 3:2 give ``LANES - 1`` (0 at ``riser_prx``, 1 at ``riser_prx32``),
 which software reads to tell the levels apart. The field is a constant of the
 build, so it reads the same right after reset and with no samples arriving. A
 CHANNEL_READ of channel 16 is no probe for it, because at ``riser_prx32`` the
-answer waits for the visit in batch ``n / 16 + 2`` and the decoder holds the
-command stream until then, which never ends while ``fe_sample_valid`` is
-idle.
+answer waits for the lane's visit in batch ``n / 16 + 1``, which writes the
+words that batch ``n / 16 + 2`` fetches, and the decoder holds the command
+stream until then, which never ends while ``fe_sample_valid`` is idle.
 
 Hand-off across the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
