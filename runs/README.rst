@@ -327,3 +327,14 @@ router's count.
      - 0
      - 643,782 and 795,210
      - ``closure_two_levels.rst``
+   * - ``riser_prx32`` bench, coverage and mutants, run ``host_wait`` added
+       (design review R32-8 and R32-9)
+     - ``df83773``
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants32.rst``
