@@ -296,8 +296,9 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
   (`mem_carry_q` of lane 0 and the engine's `evt_sweep_valid`, as survivors 26
   and 29 of `riser_prx`), the loop-filter history gate of channel 28 loading a
   cycle later from a dump that the lane still holds, and a grant that changes
-  only unused ring reads. No test was written for them, and the prover did not
-  decide them within its limits.
+  only unused ring reads. Each was traced from the mutation to the ports, and
+  none changes a port in functional operation, so no test can catch them. The
+  prover did not decide them within its limits.
 - A stamp record dropped while the host holds `res_ready` low is never sent
   again, because no flop remembers that a stamp is owed (R32-3). The host
   must keep `res_ready` high for the share of a lane's pass that the
@@ -305,9 +306,10 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
   that gains lock in that batch.
 - `lock_burst` runs with `res_ready` held at 1. A lock burst with `res_ready`
   at 50% duty and a fabric reset during a lock burst are not simulated.
-- The bench's eleven runs took about 37 to 42 s together in the function
-  checks (`runs/mutants32.rst`), around the 40 s that sign-off advises, and
-  49.4 s in the closure run beside the other level's sign-off.
+- The bench's twelve runs took 42 to 51 s together in the bench check of
+  `df83773` (`runs/mutants32.rst`), over the 40 s that sign-off advises. The
+  eleven runs of `61e29e4` took 42 to 45 s in the same check on the same
+  machine, and 49.4 s in the closure run beside the other level's sign-off.
 - The two-lane workload keeps at most about eight emitters present at once.
   With some 25 emitters of one code present, the sidelobes of strong cells
   came within reach of new cells, and most model runs handed up to five
@@ -317,9 +319,7 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 - After timing repair, global routing ends 3 tracks over the router's
   reduced capacity on 3 gcell edges, with free tracks on each edge (design
   review R32-10, closure run of `cd1c0fc`). Detailed routing ends with no violation.
-- Not simulated: CHANNEL_READ of a lane 1 channel holding the command
-  stream with no samples arriving (R32-9), a host command that waits for its
-  lane's entry (R32-8), a strobe at the third clock edge after the core
+- Not simulated: a strobe at the third clock edge after the core
   reset is released (R32-14), saturation of the drop count (R32-4), and
   register writes to CODE, LOOP or TRACK while a channel runs (R32-16).
 - As at `riser_prx`, the timing models cover the func mode only, the SPEF
