@@ -302,6 +302,15 @@ registers are held clear, and ``link_up`` stays 0 for several ``clk_fabric``
 edges after it, by which time the flop has been 0 for at least one edge. A
 fabric reset alone does not reach the engine.
 
+As a check on these arguments, each mutation was applied by hand to a copy
+of the RTL outside the repository (in lane 0 alone for 28 and in channel 28
+alone for 30), and the testbench of that copy folded every output port at
+every edge of its clock into one hash. All four mutants gave the design's
+hash in each of the twelve runs with seed 1, and in ``reset_core``,
+``reset_fabric`` and ``backpressure`` with seeds 2 and 3. A simulation shows
+only the cases that it runs: a core reset in the cycle after a sweep-done
+event, the one case where 32 holds a 1 into a reset, was not among them.
+
 The ``host_wait`` run
 ~~~~~~~~~~~~~~~~~~~~~
 
