@@ -161,13 +161,19 @@ $(FILL_TIMING_REPORT): $(FILL_TIMING_INPUTS) FORCE
 fill-timing: $(FILL_TIMING_REPORT)
 .PHONY: fill-timing
 
-# pictures of the placed and the routed layout
+# pictures of the placed and the routed layout, with the instances listed in the file
+# PICTURE_MARKS (one a line) marked where it is given
 PICTURES = $(BUILD_DIR)/pictures/placed.png $(BUILD_DIR)/pictures/routed.png
-PICTURE_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS
-$(BUILD_DIR)/pictures/placed.png: $(call stage_odb,detail_place) scripts/picture.tcl FORCE
-	$(call content_gate,$@,$(BUILD_DIR)/detail_place.def scripts/picture.tcl,$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/detail_place.def PNG=$@ $(OPENROAD) -gui -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_placed.log)
-$(BUILD_DIR)/pictures/routed.png: $(call stage_odb,final) scripts/picture.tcl FORCE
-	$(call content_gate,$@,$(FINAL_DEF) scripts/picture.tcl,$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$@ $(OPENROAD) -gui -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_routed.log)
+PICTURE_MARKS ?=
+PICTURE_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS PICTURE_MARKS
+# openroad -gui exits with 0 on a failed script, which then leaves no picture
+picture_drawn = @test -s $(1) || { echo "$(notdir $(1)) not drawn:"; tail -5 $(2); exit 1; }
+$(BUILD_DIR)/pictures/placed.png: $(call stage_odb,detail_place) scripts/picture.tcl $(PICTURE_MARKS) FORCE
+	$(call content_gate,$@,$(BUILD_DIR)/detail_place.def scripts/picture.tcl $(PICTURE_MARKS),$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/detail_place.def PNG=$@ $(OPENROAD) -gui -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_placed.log)
+	$(call picture_drawn,$@,$(BUILD_DIR)/logs/picture_placed.log)
+$(BUILD_DIR)/pictures/routed.png: $(call stage_odb,final) scripts/picture.tcl $(PICTURE_MARKS) FORCE
+	$(call content_gate,$@,$(FINAL_DEF) scripts/picture.tcl $(PICTURE_MARKS),$(PICTURE_SETTINGS),QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$@ $(OPENROAD) -gui -no_splash scripts/picture.tcl,$(BUILD_DIR)/logs/picture_routed.log)
+	$(call picture_drawn,$@,$(BUILD_DIR)/logs/picture_routed.log)
 
 # floorplan and scan targets on the placed design, in OpenROAD from the DEF
 CHECK_DEF ?= $(BUILD_DIR)/detail_place.def
