@@ -19,7 +19,10 @@ two lanes, seven SRAMs and 32 channels in an outline of its own.
 </p>
 
 Routed layouts of `riser_prx` (left, 1,757.98 x 1,255.70 um) and
-`riser_prx32` (right, 1,900.22 x 1,357.30 um), drawn to the same scale.
+`riser_prx32` (right, 1,900.22 x 1,357.30 um), drawn to the same scale, with
+each SRAM labelled by its function. Each picture is
+`build/LEVEL/pictures/routed.png` from `make DESIGN=LEVEL picture`, drawn
+from the release 1.1 final DEF.
 
 **`riser_prx`: signed off; release 1.0 is commit `6b11e89`.** A whole
 `make signoff` from a clean checkout of `511324a` gave `SIGNOFF PASS` (28
