@@ -519,3 +519,118 @@ breaks it, and the bench cases keep it. The reviewer's numbering is kept.
        8).
      - the model's lane-register check, strict on every case; no case writes
        these registers while a channel runs
+
+Functional ECO riser_prx32_eco1
+-------------------------------
+
+The section Functional ECO riser_prx32_eco1 of the specification and the
+interface's Late stamps were reviewed from the requirements, the
+specification and the interface alone, by working the cases named in each
+row. The first version offered a late stamp at any later dump, took it when
+three words were free, kept the marks in flops with enables, counted refused
+stamps in ``result_mux`` on their last offer, and took ``TRACK.length`` as
+constant. Every finding below changed the specification and the RTL patch
+before the ECO's testbench was run, except ECO-4, which is stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - ``TRACK.length`` 4, all 32 channels gain lock in batch b with
+       ``res_ready`` at 0 until b + 10, then at 50% duty. At b + 12 each
+       dump offers a late stamp and a symbol (5 words) while about 3.6 words
+       drain a dump, so the late stamps take the room and the symbols of
+       channels 11, 12, 14, 15, 24, 25, 27, 28, 30 and 31 are dropped, which
+       ``riser_prx32`` delivers at 14% duty.
+     - high
+     - A late stamp is offered only at a locked dump and taken only when the
+       FIFO has room for five words, its own three and its dump's symbol.
+     - ``lock_burst`` (bursts behind a full FIFO, then 50% duty, every symbol
+       and stamp against the model)
+   * - ECO-2
+     - A CHANNEL_STOP entry written in the cycle after the late offer is
+       decided and before the mark is updated counts the stamp as lost, and
+       the stamp is then taken (counted and delivered) or refused and owed
+       again (counted twice at the next start).
+     - medium
+     - A stop or length change in the phase step takes the turn away before
+       the offer is made. One in the frequency step acts after the dump's
+       update, so the stamp is counted once.
+     - ``lock_burst`` (a stop while owed, outside the decision cycle); a stop
+       in the decision cycle itself is not simulated
+   * - ECO-3
+     - ``TRACK.length`` 4, a stamp refused twice, then a REG_WRITE of length
+       8 at phase 6 while channels are enabled (allowed by Registers). The
+       late stamp carries lateness (1 + 1) x 8 = 16, and the host computes a
+       lock time 64 samples early.
+     - medium
+     - A REG_WRITE to TRACK that changes the length as taken ends every owed
+       stamp, counted as lost. A write that keeps the length changes nothing.
+     - not simulated: no case writes TRACK while a stamp is owed
+   * - ECO-4
+     - A lock gained between a stop's entry and its visit, with the stamp
+       refused, leaves the stamp owed on a stopped channel, counted only at
+       a later start, or never.
+     - low
+     - Stated in the interface (Late stamps): it is counted at the
+       channel's next start or length change, and not if a core reset comes
+       first. No fix, because the loop filter does not see the lane's
+       pending entry.
+     - not simulated
+   * - ECO-5
+     - 105 new flops on the nearest leaf nets of the clock tree can give a
+       leaf buffer more than the library's fanout of 8.
+     - medium
+     - The marks sit behind 32 new clock gates, so only 32 gate inputs and
+       the stamp slot's 9 flops join the tree. The ECO stage adds a leaf
+       buffer where a leaf would exceed 8 sinks.
+     - sign-off's electrical and clocks checks, the project's clock check on
+       the ECO's layout
+   * - ECO-6
+     - The 96 mark flops were clocked every cycle with enable multiplexers,
+       against clock gating throughout.
+     - low
+     - One clock gate for each channel's three mark flops, enabled by its
+       dump update, a stop of the channel or a length change.
+     - sign-off's equivalence and gate-level bench of the ECO
+   * - ECO-7
+     - A stamp refused at gain dump k is sent late at dump k + 1, which is
+       unlocked (a fade), with that dump's frequency and no symbol after it.
+     - low
+     - A late turn at an unlocked dump offers nothing and uses up the turn,
+       so every late stamp comes from a locked dump, ahead of its symbol.
+     - ``lock_burst``
+   * - ECO-8
+     - Older sentences say that every record made during a fabric reset is
+       dropped and counted, and that a record that does not fit is dropped;
+       ``L`` stood for both ``TRACK.length`` and the lateness.
+     - low
+     - The sentences name the ECO's exception, and the lateness is ``K``.
+     - text
+   * - ECO-9
+     - A new lock with a stamp owed, a refused symbol and a stop in one cycle
+       add 3 or more to the drop count; only "up to two stamps" was stated.
+     - low
+     - Stated: one cycle adds up to 33 lost stamps besides the other records,
+       and the count saturates at 65,535.
+     - text
+   * - ECO-10
+     - The released layout is at 52.96% utilization; the ECO's cells add to
+       it, and no bound on added cells was given.
+     - medium
+     - The 53% is the figure held at the freeze; the ECO's layout reports its
+       measured figure, and its sign-off configuration bounds the cells added
+       and moved.
+     - the ECO's run record and sign-off's frozen and goals checks
+   * - ECO-11
+     - ID and STATUS are those of ``riser_prx32``, so host software cannot
+       tell whether late stamps may come.
+     - low
+     - STATUS bit 4 reads 1 in the ECO (reset value 0x14).
+     - ``regs_errors`` (STATUS after reset)
