@@ -451,7 +451,7 @@ counted as dropped. The drop count counts a stamp only when it is lost:
    * - a host CHANNEL_STOP of the channel, in the cycle its lane entry is written
      - lost, counted
    * - a REG_WRITE to TRACK that changes the length field as taken
-     - every owed stamp lost, counted
+     - every owed stamp lost, counted, in the cycle the new length takes effect
    * - core reset
      - every owed stamp lost, not counted
    * - fabric reset

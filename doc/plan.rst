@@ -1414,9 +1414,10 @@ Starts, stops, resets and length changes
        stamp as lost. Dumps before the start's visit still give it its late
        turns
    * - REG_WRITE to TRACK that changes the length (as taken, below 3 read as 3)
-     - every flag is cleared in the cycle of the write, and every owed stamp
-       is counted as lost, because its lateness could no longer be given. A
-       write that keeps the length (a new lock threshold) changes nothing
+     - every flag is cleared in the cycle after the write, when the new
+       length takes effect, and every owed stamp is counted as lost, because
+       its lateness could no longer be given. A write that keeps the length
+       (a new lock threshold) changes nothing
    * - core reset
      - every flag is cleared. Owed stamps are lost and not counted, since
        the reset event carries a drop count of 0
@@ -1428,16 +1429,19 @@ Starts, stops, resets and length changes
        reset is lost and counted, as before, and one already in the result
        FIFO is lost with it and not counted
 
-A stop or length change written in the phase step of a dump of the same
-channel takes the turn away before it is offered. One written in the
-frequency step acts after the dump's own update, so a stamp that is refused
-there and kept owed is then ended and counted once.
+A stop entry written, or a length change taking effect, in the phase step of
+a dump of the same channel takes the turn away before it is offered. One in
+the frequency step acts after the dump's own update, so a stamp that is
+refused there and kept owed is then ended and counted once. A late stamp's
+lateness is taken in the phase step, with the length in force before any
+change that takes effect in the frequency step.
 
 Drop count
 ~~~~~~~~~~
 
 The drop count counts records that are lost. Stamps are counted by the loop
-filter when they are lost as above, a cycle later than the other records,
+filter when they are lost as above, a cycle later than the other records (the
+dumping channel's losses and those of the other channels in two registers),
 never when one is refused and kept owed. Symbol, hand-off and sweep-done
 records are counted as before. One cycle can add up to 33 lost stamps (a
 length change with every channel owing one, and a dump's own loss) besides the
