@@ -338,3 +338,14 @@ router's count.
      - 
      - 
      - ``mutants32.rst``
+   * - both levels, bench, coverage and mutants with the testbench's random
+       streams moving
+     - ``be38617``
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_streams.rst``
