@@ -552,7 +552,7 @@ before the ECO's testbench was run, except ECO-4, which is stated.
      - A late stamp is offered only at a locked dump and taken only when the
        FIFO has room for five words, its own three and its dump's symbol.
      - ``lock_burst`` (bursts behind a full FIFO, then 50% duty, every symbol
-       and stamp against the model)
+       and stamp against the model, each late stamp followed by its symbol)
    * - ECO-2
      - A CHANNEL_STOP entry written in the cycle after the late offer is
        decided and before the mark is updated counts the stamp as lost, and
@@ -572,7 +572,8 @@ before the ECO's testbench was run, except ECO-4, which is stated.
      - medium
      - A REG_WRITE to TRACK that changes the length as taken ends every owed
        stamp, counted as lost. A write that keeps the length changes nothing.
-     - not simulated: no case writes TRACK while a stamp is owed
+     - ``lock_burst``, case ``late_length`` (a write that keeps the length
+       counts nothing, one that changes it counts the four owed stamps)
    * - ECO-4
      - A lock gained between a stop's entry and its visit, with the stamp
        refused, leaves the stamp owed on a stopped channel, counted only at

@@ -349,3 +349,13 @@ router's count.
      - 
      - 
      - ``bench_streams.rst``
+   * - ``riser_prx32_eco1`` bench, coverage and mutants on the patched copy
+     - patch of ``995f437``
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_bench_riser_prx32_eco1.rst``
