@@ -99,7 +99,9 @@ $(eval $(call layout_stage,cts,$(call stage_odb,detail_place)))
 $(eval $(call layout_stage,global_route,$(call stage_odb,cts)))
 $(eval $(call layout_stage,detail_route,$(call stage_odb,global_route)))
 $(eval $(call layout_stage,eco,$(call stage_odb,detail_route)))
-$(eval $(call layout_stage,final,$(call stage_odb,eco)))
+# a functional ECO level gives the final stage its own database
+FINAL_INPUT ?= $(call stage_odb,eco)
+$(eval $(call layout_stage,final,$(FINAL_INPUT)))
 
 # timing views, one session a corner
 view_settings = $(LAYOUT_SETTINGS) CELL_LIB_TYP MACRO_LIBS_TYP EXTRACTION_SPREAD
@@ -174,7 +176,8 @@ CHECK_DEF ?= $(BUILD_DIR)/detail_place.def
 CHECK_SCAN_DEF ?= $(BUILD_DIR)/scan_swap.def
 CHECK_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CORE_UTILIZATION DIE_ASPECT KEEPOUT_SHARE \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
-check-floorplan: $(call stage_odb,detail_place) scripts/check_floorplan.tcl
+CHECK_LAYOUT ?= $(call stage_odb,detail_place)
+check-floorplan: $(CHECK_LAYOUT) scripts/check_floorplan.tcl
 	env $(call settings_env,$(CHECK_SETTINGS)) CHECK_DEF=$(CHECK_DEF) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
