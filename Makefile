@@ -1,17 +1,21 @@
-# the level: riser_prx (release 1.0, one lane) or its derivative riser_prx32 (two lanes)
+# the level: riser_prx (release 1.0, one lane), its derivative riser_prx32 (two lanes)
+# or the functional ECO riser_prx32_eco1 on riser_prx32's layout
 DESIGN ?= riser_prx
-LEVELS = riser_prx riser_prx32
+LEVELS = riser_prx riser_prx32 riser_prx32_eco1
 ifeq ($(filter $(DESIGN),$(LEVELS)),)
 $(error DESIGN must be one of $(LEVELS))
 endif
-include $(if $(filter riser_prx32,$(DESIGN)),flow/riser_prx32.mk,flow/config.mk)
+# An ECO level keeps its base's top cell, which its settings put into DESIGN.
+LEVEL := $(DESIGN)
+include $(if $(filter riser_prx,$(DESIGN)),flow/config.mk,flow/$(DESIGN).mk)
 include tools/tools.mk
 include tools/equiv.mk
 include tools/scan.mk
+include tools/eco.mk
 -include tools/sim.mk
 
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SIGNOFF_OUT = build/checks/$(DESIGN)
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_OUT = build/checks/$(LEVEL)
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -20,12 +24,15 @@ CASES = workload peak_spread one_emitter tracking traffic regs_errors agc reacqu
 .DEFAULT_GOAL := help
 
 help:
-	@echo "DESIGN=riser_prx (default, release 1.0) or DESIGN=riser_prx32 (two lanes) picks the level"
+	@echo "DESIGN=riser_prx (default, release 1.0), DESIGN=riser_prx32 (two lanes) or"
+	@echo "DESIGN=riser_prx32_eco1 (functional ECO on riser_prx32's layout) picks the level"
 	@echo "make cases      regenerate the level's bench cases from the reference model"
 	@echo "make model      model self-test and a check of every committed case of the level"
 	@echo "make bench      sign-off's lock, design and bench checks"
 	@echo "make mutants    sign-off's mutant check"
 	@echo "make synth | place | cts | route | final | eco | picture"
+	@echo "make functional_eco    the ECO level's stage on the base level's released layout"
+	@echo "make abstract-compare  the ECO level's abstract against the base level's (abstract-compare-broken)"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design (check-floorplan-broken)"
 	@echo "make worst-paths       worst setup and hold paths of the final layout, by unit"
 	@echo "make early      sign-off's early check on the placed design"
@@ -50,20 +57,20 @@ model:
 	rm -rf model/__pycache__
 
 # sign-off checks that need only the sources
-bench:
+bench: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
-mutants:
+mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
 
-coverage:
+coverage: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # sign-off checks that CI runs on the sources, in one run so the bench is built once
-function-checks:
+function-checks: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # one level (make DESIGN=riser_prx32 ci-level); ci, signoff and release run both levels
@@ -95,6 +102,7 @@ signoff-level:
 	$(MAKE) views
 	$(MAKE) fill-timing
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def
+	$(if $(ECO_BASE),$(MAKE) abstract-compare)
 	$(MAKE) check-clock
 	$(MAKE) scan-check
 	$(MAKE) sim-xcheck

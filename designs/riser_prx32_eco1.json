@@ -1,0 +1,103 @@
+{
+  "top": "riser_prx32",
+  "files": [
+    "build/riser_prx32_eco1/src/rtl/sram_2p_256x32.sv",
+    "build/riser_prx32_eco1/src/rtl/sram_1p_256x64.sv",
+    "build/riser_prx32_eco1/src/rtl/sram_1p_64x64.sv",
+    "build/riser_prx32_eco1/src/rtl/clock_gate.sv",
+    "build/riser_prx32_eco1/src/rtl/sync_bit.sv",
+    "build/riser_prx32_eco1/src/rtl/reset_sync.sv",
+    "build/riser_prx32_eco1/src/rtl/async_fifo.sv",
+    "build/riser_prx32_eco1/src/rtl/host_if.sv",
+    "build/riser_prx32_eco1/src/rtl/config_regs.sv",
+    "build/riser_prx32_eco1/src/rtl/cmd_decoder.sv",
+    "build/riser_prx32_eco1/src/rtl/result_mux.sv",
+    "build/riser_prx32_eco1/src/rtl/capture.sv",
+    "build/riser_prx32_eco1/src/rtl/timestamp.sv",
+    "build/riser_prx32_eco1/src/rtl/acq_nco.sv",
+    "build/riser_prx32_eco1/src/rtl/acq_butterfly.sv",
+    "build/riser_prx32_eco1/src/rtl/acq_power.sv",
+    "build/riser_prx32_eco1/src/rtl/acq_engine.sv",
+    "build/riser_prx32_eco1/src/rtl/peak_list.sv",
+    "build/riser_prx32_eco1/src/rtl/corr_lane.sv",
+    "build/riser_prx32_eco1/src/rtl/loop_filter.sv",
+    "build/riser_prx32_eco1/src/rtl/riser_prx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 20,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "riser_prx_tb",
+    "files": [
+      "build/riser_prx32_eco1/src/tb/riser_prx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/riser_prx32_eco1/src/tests/cases32"
+    ],
+    "seconds": null,
+    "plusargs": [
+      "+test=workload",
+      "+test=peak_spread",
+      "+test=one_emitter",
+      "+test=tracking",
+      "+test=regs_errors",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=backpressure",
+      "+test=reuse",
+      "+test=replace_adjacent",
+      "+test=lock_burst"
+    ],
+    "defines": {
+      "RISER_PRX32": "1"
+    }
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/riser_prx32_eco1/src/model/",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/riser_prx32_eco1.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_doppler_step_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": {
+    "RISER_PRX32": "1"
+  }
+}

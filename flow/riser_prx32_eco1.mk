@@ -1,0 +1,42 @@
+# The functional ECO riser_prx32_eco1: riser_prx32's RTL with the patches of
+# eco/riser_prx32_eco1, synthesized in a copy and brought into riser_prx32's released
+# routed database. The top cell stays riser_prx32, so DESIGN names the cell and LEVEL
+# the build folder and sign-off configuration. Every other setting is riser_prx32's.
+include flow/riser_prx32.mk
+override DESIGN = riser_prx32
+LEVEL = riser_prx32_eco1
+BUILD_DIR = build/$(LEVEL)
+
+# patched copy of the sources
+ECO_BASE = riser_prx32
+ECO_PATCHES = $(sort $(wildcard eco/$(LEVEL)/*.patch))
+ECO_SOURCE_DIR = $(BUILD_DIR)/src
+ECO_SOURCE_FOLDERS = rtl model tb tests
+DESIGN_JSON = designs/$(LEVEL).json
+CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases32
+
+# released layout and netlist of the base level
+ECO_BASE_DIR = build/$(ECO_BASE)
+ECO_BASE_ODB = $(ECO_BASE_DIR)/final/$(DESIGN).odb
+ECO_BASE_DEF = $(ECO_BASE_DIR)/final/$(DESIGN).def
+ECO_BASE_SPEF = $(ECO_BASE_DIR)/final/$(DESIGN).spef
+ECO_BASE_NETLIST = $(ECO_BASE_DIR)/synth/$(DESIGN).v
+ECO_BASE_LEF = $(ECO_BASE_DIR)/final/$(DESIGN).lef
+
+# The final stage reads the ECO's database in place of the flow's eco stage.
+FINAL_INPUT = $(BUILD_DIR)/functional_eco.odb
+
+# The outline, rows and utilization are riser_prx32's, so the floorplan check measures
+# utilization on its scan-inserted netlist.
+CHECK_SCAN_DEF = $(ECO_BASE_DIR)/scan_swap.def
+CHECK_LAYOUT = $(BUILD_DIR)/final.odb
+EQUIV_ODB = $(BUILD_DIR)/final.odb
+
+# new cells spread to this density around their first place, and find room within
+# this distance of it, in um
+ECO_PLACE_DENSITY = 0.9
+ECO_PLACE_DISPLACEMENT = 200
+# rounds of repair, routing and extraction at most, while timing misses
+ECO_REPAIR_ROUNDS = 3
+# most loads that a new pin may join on a net of the layout, the kit's fanout limit
+ECO_MAX_FANOUT = 8
