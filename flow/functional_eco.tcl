@@ -162,22 +162,27 @@ proc inst_location {inst} {
 }
 
 # The copy of a net nearest to a point that has room for one more load. A clock pin
-# joins a leaf that clocks flops alone, so that a new flop sits as deep in the tree
-# as its neighbours. Leaves of memories and clock gates are taken early by the tree.
-proc flop_leaf {net} {
+# joins a copy of its clock that drives pins of its own kind, flops or clock gates, so
+# that it sits as deep in the tree as its neighbours. Leaves of memories are taken
+# early by the tree, and a flop there would be early too.
+proc clocks_kind {net kind} {
     set loads [loads_of $net]
     if {[llength $loads] == 0} {
         return 0
     }
     foreach iterm $loads {
-        if {[[$iterm getInst] findITerm Q] eq "NULL"} {
+        set inst [$iterm getInst]
+        if {$kind eq "gate" && [$inst findITerm GCLK] ne "NULL"} {
+            return 1
+        }
+        if {$kind eq "flop" && [$inst findITerm Q] eq "NULL"} {
             return 0
         }
     }
-    return 1
+    return [expr {$kind eq "flop"}]
 }
 
-proc nearest_copy {net x y leaves_only} {
+proc nearest_copy {net x y sink} {
     set best NULL
     set best_distance 1e18
     set fallback NULL
@@ -186,7 +191,7 @@ proc nearest_copy {net x y leaves_only} {
         if {[llength [$copy getBTerms]] && [llength [copies $net]] > 1} {
             continue
         }
-        if {$leaves_only && ![flop_leaf $copy]} {
+        if {$sink ne "data" && ![clocks_kind $copy $sink]} {
             continue
         }
         lassign [source_location $copy] copy_x copy_y
@@ -203,20 +208,21 @@ proc nearest_copy {net x y leaves_only} {
     if {$best ne "NULL"} {
         return $best
     }
-    if {$leaves_only} {
+    if {$sink ne "data"} {
         return [new_leaf $net $x $y]
     }
     return $fallback
 }
 
 # Where every leaf of a tree is full, a branch with room gets one more leaf buffer,
-# like those it already drives.
+# like those it already drives. A new clock gate gets its first buffer so.
 set leaf_count 0
 proc new_leaf {net x y} {
     set best NULL
     set best_distance 1e18
     foreach copy [copies $net] {
-        if {![drives_buffer $copy] || [llength [loads_of $copy]] >= $::env(ECO_MAX_FANOUT)} {
+        set loads [llength [loads_of $copy]]
+        if {($loads > 0 && ![drives_buffer $copy]) || $loads >= $::env(ECO_MAX_FANOUT)} {
             continue
         }
         lassign [source_location $copy] copy_x copy_y
@@ -229,6 +235,7 @@ proc new_leaf {net x y} {
     if {$best eq "NULL"} {
         error "functional_eco: no branch of [$net getName] has room for another leaf"
     }
+    set master [$::db findMaster $::env(ECO_CLOCK_BUFFER)]
     foreach iterm [loads_of $best] {
         if {[is_buffer [$iterm getInst]]} {
             set master [[$iterm getInst] getMaster]
@@ -283,7 +290,7 @@ foreach entry $plan {
             dict set new_insts $name $inst
             lappend new_registers [list $inst $clock]
         }
-        cell {
+        cell - gate {
             lassign $entry - name master
             set cell_master [$db findMaster $master]
             if {$cell_master eq "NULL"} {
@@ -437,7 +444,7 @@ proc tie_net {value inst} {
 }
 
 # a pin joins the net of a reference, at the copy of that net nearest to it
-proc join_pin {inst pin reference leaves_only} {
+proc join_pin {inst pin reference sink} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "functional_eco: [$inst getName] has no pin $pin"
@@ -449,7 +456,7 @@ proc join_pin {inst pin reference leaves_only} {
         set net [reference_net $reference]
         if {[lindex $reference 0] ne "new"} {
             lassign [inst_location $inst] x y
-            set net [nearest_copy $net $x $y $leaves_only]
+            set net [nearest_copy $net $x $y $sink]
         }
     }
     if {$old ne "NULL"} {
@@ -473,15 +480,16 @@ foreach entry $plan {
     switch -- $kind {
         connect {
             if {[lindex $reference 0] ne "new"} {
-                join_pin [dict get $new_insts [lindex $entry 1]] [lindex $entry 2] $reference 0
+                join_pin [dict get $new_insts [lindex $entry 1]] [lindex $entry 2] $reference data
             }
         }
         endpoint {
-            join_pin [find_inst [lindex $entry 1]] [lindex $entry 2] $reference 0
+            join_pin [find_inst [lindex $entry 1]] [lindex $entry 2] $reference data
             incr endpoints
         }
         clock {
-            join_pin [find_inst [lindex $entry 1]] [lindex $entry 2] $reference 1
+            set inst [find_inst [lindex $entry 1]]
+            join_pin $inst [lindex $entry 2] $reference [expr {[$inst findITerm GCLK] eq "NULL" ? "flop" : "gate"}]
         }
         output {
             # the port keeps its buffers, and the first of them takes the new logic
@@ -494,7 +502,7 @@ foreach entry $plan {
             if {$buffer eq "NULL"} {
                 error "functional_eco: output [lindex $entry 1] has no buffer"
             }
-            join_pin $buffer [[[input_pin $buffer] getMTerm] getName] $reference 0
+            join_pin $buffer [[[input_pin $buffer] getMTerm] getName] $reference data
             incr endpoints
         }
     }
@@ -505,7 +513,7 @@ set scan_enable [port_net $::env(SCAN_ENABLE)]
 foreach pair $new_registers {
     set inst [lindex $pair 0]
     lassign [inst_location $inst] x y
-    set net [nearest_copy $scan_enable $x $y 0]
+    set net [nearest_copy $scan_enable $x $y data]
     [$inst findITerm SCE] connect $net
     dict set touched [$net getName] 1
 }
@@ -869,6 +877,7 @@ set added 0
 set resized 0
 set moved 0
 set kept [dict create]
+set changed_cells [open [report_file changed_cells.txt] w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
@@ -876,16 +885,20 @@ foreach inst [$block getInsts] {
     }
     if {![dict exists $released $name]} {
         incr added
+        puts $changed_cells $name
         continue
     }
     dict set kept $name 1
     lassign [dict get $released $name] master x y orientation
     if {$master ne [[$inst getMaster] getName]} {
         incr resized
+        puts $changed_cells $name
     } elseif {[list $x $y $orientation] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
         incr moved
+        puts $changed_cells $name
     }
 }
+close $changed_cells
 set removed 0
 dict for {name state} $released {
     if {![dict exists $kept $name] && [lindex $state 0] ni $::env(FILL_CELLS)} {
@@ -894,6 +907,7 @@ dict for {name state} $released {
 }
 set report [open [report_file eco.rpt] w]
 puts $report "registers_added [llength $new_registers]"
+puts $report "clock_gates_added [llength [lsearch -all -index 0 $plan gate]]"
 puts $report "endpoints_changed $endpoints"
 puts $report "cells_added $added"
 puts $report "cells_removed $removed"

@@ -37,6 +37,8 @@ EQUIV_ODB = $(BUILD_DIR)/final.odb
 ECO_PLACE_DENSITY = 0.9
 ECO_PLACE_DISPLACEMENT = 200
 # rounds of repair, routing and extraction at most, while timing misses
-ECO_REPAIR_ROUNDS = 3
+ECO_REPAIR_ROUNDS = 1
+# buffer behind a new clock gate, as the tree gave the released ones
+ECO_CLOCK_BUFFER = sg13g2_buf_2
 # most loads that a new pin may join on a net of the layout, the kit's fanout limit
 ECO_MAX_FANOUT = 8

@@ -405,10 +405,12 @@ def main():
     new_keys = {key: name for name, key in new.key.items() if new.kind[name] in ('register', 'macro', 'gate')}
     added = sorted(key for key in new_keys if key not in base_keys)
     removed = sorted(key for key in base_keys if key not in new_keys)
-    for key in added + removed:
-        kind = new.kind[new_keys[key]] if key in new_keys else base.kind[base_keys[key]]
-        if kind != 'register':
-            sys.exit('eco_compare: %s %s is added or removed, and only registers may be' % (kind, key))
+    for key in added:
+        if new.kind[new_keys[key]] not in ('register', 'gate'):
+            sys.exit('eco_compare: memory %s is added, and only registers and clock gates may be' % key)
+    for key in removed:
+        if base.kind[base_keys[key]] != 'register':
+            sys.exit('eco_compare: %s %s is removed, and only registers may be' % (base.kind[base_keys[key]], key))
     for key in new_keys:
         if key in base_keys and family(new.master(new_keys[key])) != family(base.master(base_keys[key])):
             sys.exit('eco_compare: register %s changes from %s to %s' % (
@@ -461,12 +463,11 @@ def main():
         built[bit] = reference
         return reference
 
-    # new registers first, so that the logic can read them
+    # new registers and clock gates first, so that the logic can read them
     for key in added:
         name = new_keys[key]
-        source = new.clock_source(new.pins[name][sorted(cells[new.master(name)]['clocks'])[0]][1])
         root = new.clock_root(new.pins[name][sorted(cells[new.master(name)]['clocks'])[0]][1])
-        lines.append(tcl(['register', name, new.master(name), root]))
+        lines.append(tcl([new.kind[name], name, new.master(name), root]))
     for key in removed:
         lines.append(tcl(['remove', base_keys[key]]))
 
@@ -493,7 +494,9 @@ def main():
     with open(arguments.output, 'w') as file:
         file.write('\n'.join(lines) + '\n')
 
-    print('registers added %d, removed %d' % (len(added), len(removed)))
+    print('registers added %d, removed %d, clock gates added %d' % (
+        sum(1 for key in added if new.kind[new_keys[key]] == 'register'), len(removed),
+        sum(1 for key in added if new.kind[new_keys[key]] == 'gate')))
     print('endpoints %d, changed %d (ports %d), clock changes %d' % (
         len(new_ends), len(changed), sum(1 for key, pin in changed if key == 'port'), len(clock_changes)))
     print('cells copied %d, released cells taken %d' % (counts['copied'], counts['reused']))
