@@ -180,11 +180,13 @@ $(BUILD_DIR)/pictures/routed.png: $(call stage_odb,final) scripts/picture.tcl $(
 # floorplan and scan targets on the placed design, in OpenROAD from the DEF
 CHECK_DEF ?= $(BUILD_DIR)/detail_place.def
 CHECK_SCAN_DEF ?= $(BUILD_DIR)/scan_swap.def
+CHECK_ECO_SCAN_DEF ?=
 CHECK_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CORE_UTILIZATION DIE_ASPECT KEEPOUT_SHARE \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
 CHECK_LAYOUT ?= $(call stage_odb,detail_place)
 check-floorplan: $(CHECK_LAYOUT) scripts/check_floorplan.tcl
 	env $(call settings_env,$(CHECK_SETTINGS)) CHECK_DEF=$(CHECK_DEF) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
+		CHECK_ECO_SCAN_DEF=$(CHECK_ECO_SCAN_DEF) \
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 synth: $(NETLIST)
