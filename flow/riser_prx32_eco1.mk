@@ -26,18 +26,20 @@ ECO_BASE_LEF = $(ECO_BASE_DIR)/final/$(DESIGN).lef
 # The final stage reads the ECO's database in place of the flow's eco stage.
 FINAL_INPUT = $(BUILD_DIR)/functional_eco.odb
 
-# The outline, rows and utilization are riser_prx32's, so the floorplan check measures
-# utilization on its scan-inserted netlist.
+# The outline and rows are riser_prx32's, frozen at the starting utilization of its
+# scan-inserted netlist, which the floorplan check holds to the target. The patched
+# netlist with its flops swapped, on the same floorplan, gives the ECO's own figure.
 CHECK_SCAN_DEF = $(ECO_BASE_DIR)/scan_swap.def
-CHECK_LAYOUT = $(BUILD_DIR)/final.odb
+CHECK_ECO_SCAN_DEF = $(BUILD_DIR)/scan_swap.def
+CHECK_LAYOUT = $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_swap.odb
 EQUIV_ODB = $(BUILD_DIR)/final.odb
 
 # new cells spread to this density around their first place, and find room within
 # this distance of it, in um
 ECO_PLACE_DENSITY = 0.9
 ECO_PLACE_DISPLACEMENT = 200
-# rounds of repair, routing and extraction at most, while timing misses
-ECO_REPAIR_ROUNDS = 1
+# rounds of repair, routing and extraction at most, while timing misses the margins
+ECO_REPAIR_ROUNDS = 3
 # buffer behind a new clock gate, as the tree gave the released ones
 ECO_CLOCK_BUFFER = sg13g2_buf_2
 # most loads that a new pin may join on a net of the layout, the kit's fanout limit

@@ -208,6 +208,24 @@ proc run_checks {} {
         fail "utilization [format %.2f $utilization] %, target $::target_utilization %"
     }
 
+    # A functional ECO adds its cells into the outline frozen at that utilization, so
+    # its own figure is reported and not held to the target.
+    if {[info exists ::env(CHECK_ECO_SCAN_DEF)] && $::env(CHECK_ECO_SCAN_DEF) ne ""} {
+        set eco_cell_area 0.0
+        foreach {name master_name} [def_components $::env(CHECK_ECO_SCAN_DEF)] {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "no view of $master_name, which $::env(CHECK_ECO_SCAN_DEF) uses"
+            }
+            if {![$master isBlock]} {
+                set eco_cell_area [expr {$eco_cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+            }
+        }
+        set eco_utilization [expr {100 * ($eco_cell_area + $macro_area) / $free}]
+        puts "     utilization [format %.2f $eco_utilization] % with the ECO's own scan-inserted cells\
+            ([format %.0f $eco_cell_area] um2), in the outline frozen at the figure above"
+    }
+
     set inside {}
     foreach inst [$block getInsts] {
         if {[overlaps [$inst getBBox] {*}$keepout]} {
