@@ -50,6 +50,9 @@ $(call stage_odb,functional_eco): $(FUNCTIONAL_ECO_INPUTS) FORCE
 
 functional_eco: $(call stage_odb,functional_eco)
 
+# the cells that the ECO added, resized or moved, which the routed picture marks
+$(ECO_CHANGED_CELLS): $(call stage_odb,functional_eco) ;
+
 # The ECO keeps the block's outline, pins and supplies, so its abstract must equal the
 # base level's.
 abstract-compare: $(FINAL_LEF) $(ECO_BASE_LEF)

@@ -165,7 +165,7 @@ fill-timing: $(FILL_TIMING_REPORT)
 
 # pictures of the placed and the routed layout, with the instances listed in the file
 # PICTURE_MARKS (one a line) marked where it is given
-PICTURES = $(BUILD_DIR)/pictures/placed.png $(BUILD_DIR)/pictures/routed.png
+PICTURES ?= $(BUILD_DIR)/pictures/placed.png $(BUILD_DIR)/pictures/routed.png
 PICTURE_MARKS ?=
 PICTURE_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS PICTURE_MARKS
 # openroad -gui exits with 0 on a failed script, which then leaves no picture
