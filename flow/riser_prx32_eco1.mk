@@ -44,3 +44,9 @@ ECO_REPAIR_ROUNDS = 3
 ECO_CLOCK_BUFFER = sg13g2_buf_2
 # most loads that a new pin may join on a net of the layout, the kit's fanout limit
 ECO_MAX_FANOUT = 8
+
+# The ECO has no placement stage of its own, so its picture is the routed layout with
+# the changed cells marked.
+ECO_CHANGED_CELLS = $(BUILD_DIR)/reports/functional_eco/changed_cells.txt
+PICTURES = $(BUILD_DIR)/pictures/routed.png
+PICTURE_MARKS = $(ECO_CHANGED_CELLS)
