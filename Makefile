@@ -48,14 +48,16 @@ help:
 	@echo "                (one level: release-level)"
 
 # reference model
-cases:
-	python3 model/make_cases.py --lanes $(LANES) --out $(CASE_DIR)
-	rm -rf model/__pycache__
+MODEL_DIR ?= model
 
-model:
-	python3 model/selftest.py
-	for name in $(CASES); do python3 model/riser_model.py --check $(CASE_DIR)/$$name || exit 1; done
-	rm -rf model/__pycache__
+cases: $(LEVEL_SOURCES)
+	python3 $(MODEL_DIR)/make_cases.py --lanes $(LANES) --out $(CASE_DIR)
+	rm -rf $(MODEL_DIR)/__pycache__
+
+model: $(LEVEL_SOURCES)
+	python3 $(MODEL_DIR)/selftest.py
+	for name in $(CASES); do python3 $(MODEL_DIR)/riser_model.py --check $(CASE_DIR)/$$name || exit 1; done
+	rm -rf $(MODEL_DIR)/__pycache__
 
 # sign-off checks that need only the sources
 bench: $(LEVEL_SOURCES)
@@ -67,8 +69,11 @@ mutants: $(LEVEL_SOURCES)
 coverage: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+# the placed DEF, or at a level that places nothing of its own the synthesized netlist
+EARLY_STEP ?= place
+EARLY_INPUT ?= $(BUILD_DIR)/detail_place.def
+early: $(EARLY_STEP)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # sign-off checks that CI runs on the sources, in one run so the bench is built once
 function-checks: $(LEVEL_SOURCES)
@@ -76,7 +81,8 @@ function-checks: $(LEVEL_SOURCES)
 
 # one level (make DESIGN=riser_prx32 ci-level); ci, signoff and release run both levels
 # side by side, each into its own log
-ci-level: model function-checks place check-floorplan equiv early
+CI_STEPS ?= model function-checks place check-floorplan equiv early
+ci-level: $(CI_STEPS)
 
 # The folders that the flow exports are dropped, so that each level's make sets its own.
 LEVEL_MAKE = env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory

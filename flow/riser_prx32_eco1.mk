@@ -14,6 +14,7 @@ ECO_SOURCE_DIR = $(BUILD_DIR)/src
 ECO_SOURCE_FOLDERS = rtl model tb tests
 DESIGN_JSON = designs/$(LEVEL).json
 CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases32
+MODEL_DIR = $(ECO_SOURCE_DIR)/model
 
 # released layout and netlist of the base level
 ECO_BASE_DIR = build/$(ECO_BASE)
@@ -50,3 +51,9 @@ ECO_MAX_FANOUT = 8
 ECO_CHANGED_CELLS = $(BUILD_DIR)/reports/functional_eco/changed_cells.txt
 PICTURES = $(BUILD_DIR)/pictures/routed.png
 PICTURE_MARKS = $(ECO_CHANGED_CELLS)
+
+# CI takes the patched sources through the model, the function checks and the early
+# check on the synthesized netlist; the layout is made by make signoff.
+CI_STEPS = eco-sources model function-checks early
+EARLY_STEP = synth
+EARLY_INPUT = $(NETLIST)
