@@ -5,7 +5,7 @@ ifneq ($(ECO_BASE),)
 eco-base:
 	@env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory DESIGN=$(ECO_BASE) final
 
-$(ECO_BASE_ODB) $(ECO_BASE_DEF) $(ECO_BASE_NETLIST) $(ECO_BASE_LEF) $(ECO_BASE_DIR)/final/$(DESIGN).v \
+$(ECO_BASE_ODB) $(ECO_BASE_DEF) $(ECO_BASE_LEF) $(ECO_BASE_DIR)/final/$(DESIGN).v \
     $(ECO_BASE_SPEF:.spef=_slow.spef) $(ECO_BASE_SPEF:.spef=_fast.spef): eco-base ;
 
 # sources copied and patched; every file of the copy comes with the listing
@@ -23,12 +23,12 @@ $(ECO_SOURCE_DIR)/%: $(ECO_SOURCES) ;
 eco-sources: $(ECO_SOURCES)
 LEVEL_SOURCES = $(ECO_SOURCES)
 
-# the patch of the released layout, from the two synthesized netlists
+# the patch of the released layout, from its netlist and the new synthesized one
 ECO_PLAN = $(BUILD_DIR)/eco_plan.tcl
-ECO_COMPARE_SETTINGS = CELL_LIB_SLOW MACRO_LIBS_SLOW
-ECO_COMPARE_INPUTS = $(ECO_BASE_NETLIST) $(ECO_BASE_DIR)/final/$(DESIGN).v $(NETLIST) scripts/eco_compare.py
+ECO_COMPARE_SETTINGS = CELL_LIB_SLOW MACRO_LIBS_SLOW SCAN_CELL_MAP
+ECO_COMPARE_INPUTS = $(ECO_BASE_DIR)/final/$(DESIGN).v $(NETLIST) scripts/eco_compare.py
 $(ECO_PLAN): $(ECO_COMPARE_INPUTS) FORCE
-	$(call content_gate,$@,$(ECO_COMPARE_INPUTS),$(ECO_COMPARE_SETTINGS),python3 scripts/eco_compare.py --base $(ECO_BASE_NETLIST) --released $(ECO_BASE_DIR)/final/$(DESIGN).v --new $(NETLIST) $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) --skip-port 'scan_out' --output $@,$(BUILD_DIR)/logs/eco_compare.log)
+	$(call content_gate,$@,$(ECO_COMPARE_INPUTS),$(ECO_COMPARE_SETTINGS),python3 scripts/eco_compare.py --released $(ECO_BASE_DIR)/final/$(DESIGN).v --new $(NETLIST) $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) --scan-map '$(SCAN_CELL_MAP)' --skip-port 'scan_out' --output $@,$(BUILD_DIR)/logs/eco_compare.log)
 	@sed -n '1,3p' $(BUILD_DIR)/logs/eco_compare.log
 
 # The ECO stage on the released routed database. Setup repair leaves released cells
@@ -38,7 +38,7 @@ ECO_REPAIR_TOOL_OPTIONS = -skip_cell_moves -skip_placing_again -skip_buffer_remo
 ECO_OPT_CONFIG = -effort high -area_per_period 20
 # laypnr's own routed repair then closes what the rounds leave
 ECO_REPAIR_HOOK = tools/eco_repair.tcl
-ECO_ROUTED_REPAIR_AIM = 0.3
+ECO_ROUTED_REPAIR_AIM = 0.4
 functional_eco_SETTINGS = $(ROUTE_SETTINGS) REPAIR_TOOL_OPTIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS \
     EXTRACTION_RULES EXTRACTION_SPREAD SCAN_CELL_MAP SCAN_ENABLE SCAN_CHAINS ANTENNA_CELL ANTENNA_MARGIN \
     ECO_REPAIR_ROUNDS ECO_PLACE_DENSITY ECO_PLACE_DISPLACEMENT ECO_MAX_FANOUT ECO_CLOCK_BUFFER ECO_REPAIR_TOOL_OPTIONS ECO_OPT_CONFIG ECO_REPAIR_HOOK ECO_ROUTED_REPAIR_AIM THREADS
