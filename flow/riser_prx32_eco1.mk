@@ -21,7 +21,6 @@ ECO_BASE_DIR = build/$(ECO_BASE)
 ECO_BASE_ODB = $(ECO_BASE_DIR)/final/$(DESIGN).odb
 ECO_BASE_DEF = $(ECO_BASE_DIR)/final/$(DESIGN).def
 ECO_BASE_SPEF = $(ECO_BASE_DIR)/final/$(DESIGN).spef
-ECO_BASE_NETLIST = $(ECO_BASE_DIR)/synth/$(DESIGN).v
 ECO_BASE_LEF = $(ECO_BASE_DIR)/final/$(DESIGN).lef
 
 # The final stage reads the ECO's database in place of the flow's eco stage.

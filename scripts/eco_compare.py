@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of a released layout, from its synthesized netlist and the new one."""
+"""Functional patch of a released layout, from its netlist and the new synthesized one."""
 
 import argparse
 import random
@@ -363,19 +363,21 @@ def tcl(words):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('--base', required=True, help='synthesized netlist of the released layout')
     parser.add_argument('--released', required=True, help='netlist of the released layout')
     parser.add_argument('--new', required=True, help='synthesized netlist of the changed RTL')
     parser.add_argument('--lib', action='append', required=True, help='Liberty file, once for each')
+    parser.add_argument('--scan-map', default='', help='PLAIN:SCAN pairs of flops and their scan twins')
     parser.add_argument('--skip-port', action='append', default=[], help='output ports left out, as a pattern')
     parser.add_argument('--output', required=True)
     parser.add_argument('--prefix', default='eco_', help='prefix of new cell and net names')
     arguments = parser.parse_args()
 
+    # The released layout is compared as it stands, since repair in the layout steps
+    # rebuilt some of the synthesized logic under the same cell names.
     cells = read_liberty(arguments.lib)
-    base = Design(arguments.base, cells)
+    base = Design(arguments.released, cells)
     new = Design(arguments.new, cells)
-    released = {name: master for name, (master, pins) in Netlist(arguments.released).instances.items()}
+    plain_flop = dict(reversed(pair.split(':')) for pair in arguments.scan_map.split())
 
     base_ends, base_clocks = base.endpoints(arguments.skip_port)
     new_ends, new_clocks = new.endpoints(arguments.skip_port)
@@ -391,7 +393,7 @@ def main():
     reusable_depth = {}
     for bit, (name, pin) in base.driver.items():
         kind = base.kind[name]
-        if kind in ('register', 'macro') or (kind == 'logic' and family(released.get(name, '')) == family(base.master(name))):
+        if kind in ('register', 'macro', 'logic'):
             value = base.value(bit)
             if telling(value) and (value not in reusable or base.depth(bit) < reusable_depth[value]):
                 reusable[value] = ['pin', name, pin]
@@ -412,9 +414,12 @@ def main():
         if base.kind[base_keys[key]] != 'register':
             sys.exit('eco_compare: %s %s is removed, and only registers may be' % (base.kind[base_keys[key]], key))
     for key in new_keys:
-        if key in base_keys and family(new.master(new_keys[key])) != family(base.master(base_keys[key])):
+        if key not in base_keys:
+            continue
+        released_master = base.master(base_keys[key])
+        if family(new.master(new_keys[key])) != family(plain_flop.get(released_master, released_master)):
             sys.exit('eco_compare: register %s changes from %s to %s' % (
-                key, base.master(base_keys[key]), new.master(new_keys[key])))
+                key, released_master, new.master(new_keys[key])))
 
     changed = sorted(end for end, bit in new_ends.items()
                      if end not in base_ends or new.value(bit) != base.value(base_ends[end]))
