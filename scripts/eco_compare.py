@@ -8,9 +8,12 @@ import sys
 
 sys.setrecursionlimit(100000)
 
-# random patterns for each register, memory and port output
+# random patterns for each register, memory and port output: one set with ones and
+# zeros alike, and sets with ones at 1/8 and at 7/8, in turn, which reach the rare
+# terms of wide gates
 PATTERNS = 8192
-MASK = (1 << PATTERNS) - 1
+BIASED = 4
+MASK = (1 << (PATTERNS * (BIASED + 1))) - 1
 
 FUNCTION_SYMBOLS = str.maketrans({'!': '~', '*': '&', '+': '|'})
 compiled = {}
@@ -261,7 +264,11 @@ class Design:
         """Random patterns of a register, memory or port output, the same in both designs."""
         function = self.cells[self.master(name)]['functions'].get(pin, '') if name else ''
         seed = '%s %s' % (self.key[name] if name else 'port', 'Q' if function == 'IQN' else pin)
-        value = random.Random(seed).getrandbits(PATTERNS)
+        draw = random.Random(seed).getrandbits
+        value = draw(PATTERNS)
+        for bias in range(BIASED):
+            first, second, third = draw(PATTERNS), draw(PATTERNS), draw(PATTERNS)
+            value |= (first & second & third if bias % 2 == 0 else first | second | third) << (PATTERNS * (bias + 1))
         return value ^ MASK if function == 'IQN' else value
 
     def value(self, bit):
@@ -285,6 +292,61 @@ class Design:
         else:
             sys.exit('eco_compare: net %s has no driver' % bit)
         self.values[bit] = result
+        return result
+
+    def leaf_of(self, bit):
+        """Name and polarity of the register, memory or port output behind a net."""
+        while bit in self.driver and self.kind[self.driver[bit][0]] == 'buffer':
+            bit = self.inputs(self.driver[bit][0])[0][1]
+        if bit in self.driver:
+            name, pin = self.driver[bit]
+            if self.kind[name] not in ('register', 'macro', 'gate'):
+                return None
+            function = self.cells[self.master(name)]['functions'].get(pin, '')
+            return ('%s %s' % (self.key[name], 'Q' if function == 'IQN' else pin), function == 'IQN')
+        if self.netlist.ports.get(bit) == 'input':
+            return ('port ' + bit, False)
+        return None
+
+    def support(self, bit, limit):
+        """Leaves in front of a net, or None where there are more than limit."""
+        found = set()
+        seen = set()
+        stack = [bit]
+        while stack:
+            bit = stack.pop()
+            if bit in seen or bit.startswith("1'b"):
+                continue
+            seen.add(bit)
+            leaf = self.leaf_of(bit)
+            if leaf:
+                found.add(leaf[0])
+                if len(found) > limit:
+                    return None
+            elif bit in self.driver and self.kind[self.driver[bit][0]] != 'const':
+                stack.extend(input_bit for input_pin, input_bit in self.inputs(self.driver[bit][0]))
+        return found
+
+    def exact(self, bit, patterns, full, memo):
+        """Value of a net over every combination of its leaves, given as patterns."""
+        if bit in memo:
+            return memo[bit]
+        leaf = self.leaf_of(bit)
+        if bit.startswith("1'b"):
+            result = full if bit.endswith('1') else 0
+        elif leaf:
+            result = patterns[leaf[0]] ^ (full if leaf[1] else 0)
+        else:
+            name, pin = self.driver[bit]
+            function = self.cells[self.master(name)]['functions'][pin]
+            if self.kind[name] == 'const':
+                result = full if function == '1' else 0
+            else:
+                inputs = {input_pin: self.exact(input_bit, patterns, full, memo)
+                          for input_pin, input_bit in self.inputs(name)}
+                result = eval(compiled.setdefault(function, compile(function.translate(FUNCTION_SYMBOLS), function, 'eval')),
+                              {}, inputs) & full
+        memo[bit] = result
         return result
 
     def depth(self, bit):
@@ -357,6 +419,24 @@ def plain_name(name):
     return re.sub(r'[^A-Za-z0-9_]', '_', name.replace('\\', ''))
 
 
+def same_function(first, first_bit, second, second_bit, limit=16):
+    """True where two nets compute one function of at most limit leaves, over all of them."""
+    first_support = first.support(first_bit, limit)
+    second_support = second.support(second_bit, limit)
+    if first_support is None or second_support is None or len(first_support | second_support) > limit:
+        return False
+    leaves = sorted(first_support | second_support)
+    size = 1 << len(leaves)
+    full = (1 << size) - 1
+    patterns = {}
+    for index, leaf in enumerate(leaves):
+        half = 1 << index
+        period = half << 1
+        unit = ((1 << half) - 1) << half
+        patterns[leaf] = unit * (((1 << size) - 1) // ((1 << period) - 1))
+    return first.exact(first_bit, patterns, full, {}) == second.exact(second_bit, patterns, full, {})
+
+
 def tcl(words):
     return ' '.join('{%s}' % word for word in words)
 
@@ -383,14 +463,17 @@ def main():
     new_ends, new_clocks = new.endpoints(arguments.skip_port)
 
     # Nets of the released layout by their value. A rare value (a wide AND, say) may
-    # belong to several functions, so only values with enough ones and zeros are taken.
+    # belong to several functions, so only values with enough ones and zeros are taken,
+    # and a released net serves only where both nets have at most 16 leaves and agree
+    # over every combination of them.
     def telling(value):
-        ones = bin(value).count('1')
+        ones = bin(value & ((1 << PATTERNS) - 1)).count('1')
         return PATTERNS // 256 <= ones <= PATTERNS - PATTERNS // 256
 
     # Of several nets with one value, the one with the fewest cells in front is kept.
     reusable = {}
     reusable_depth = {}
+    reusable_bit = {}
     for bit, (name, pin) in base.driver.items():
         kind = base.kind[name]
         if kind in ('register', 'macro', 'logic'):
@@ -398,9 +481,14 @@ def main():
             if telling(value) and (value not in reusable or base.depth(bit) < reusable_depth[value]):
                 reusable[value] = ['pin', name, pin]
                 reusable_depth[value] = base.depth(bit)
+                reusable_bit[value] = bit
     for bit, direction in base.netlist.ports.items():
         if direction == 'input':
-            reusable.setdefault(base.value(bit), ['port', bit])
+            value = base.value(bit)
+            if value not in reusable:
+                reusable[value] = ['port', bit]
+                reusable_depth[value] = 0
+                reusable_bit[value] = bit
 
     # registers, memories and clock gates by key
     base_keys = {key: name for name, key in base.key.items() if base.kind[name] in ('register', 'macro', 'gate')}
@@ -421,8 +509,15 @@ def main():
             sys.exit('eco_compare: register %s changes from %s to %s' % (
                 key, released_master, new.master(new_keys[key])))
 
-    changed = sorted(end for end, bit in new_ends.items()
-                     if end not in base_ends or new.value(bit) != base.value(base_ends[end]))
+    # An endpoint has changed where its value differs, or where its logic is small enough
+    # to try in full and differs there.
+    def unchanged(end, bit):
+        if end not in base_ends or new.value(bit) != base.value(base_ends[end]):
+            return False
+        small = new.support(bit, 16) is not None and base.support(base_ends[end], 16) is not None
+        return not small or same_function(new, bit, base, base_ends[end])
+
+    changed = sorted(end for end, bit in new_ends.items() if not unchanged(end, bit))
     clock_changes = sorted(end for end, source in new_clocks.items()
                            if end[0] in base_keys and end in base_clocks and source != base_clocks[end])
 
@@ -446,7 +541,8 @@ def main():
             reference = ['pin', db_instance(new.key[name]), pin]
         elif bit not in new.driver:
             reference = ['port', bit]
-        elif value in reusable and telling(value) and reusable_depth[value] <= new.depth(bit):
+        elif (value in reusable and telling(value) and reusable_depth[value] <= new.depth(bit)
+              and same_function(new, bit, base, reusable_bit[value])):
             reference = reusable[value]
             if reference[0] == 'pin' and base.kind[reference[1]] == 'logic':
                 counts['reused'] += 1
