@@ -69,7 +69,8 @@
       "+test=backpressure",
       "+test=reuse",
       "+test=replace_adjacent",
-      "+test=lock_burst"
+      "+test=lock_burst",
+      "+test=host_wait"
     ],
     "defines": {
       "RISER_PRX32": "1"
