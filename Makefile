@@ -1,17 +1,21 @@
-# the level: riser_prx (release 1.0, one lane) or its derivative riser_prx32 (two lanes)
+# the level: riser_prx (release 1.0, one lane), its derivative riser_prx32 (two lanes)
+# or the functional ECO riser_prx32_eco1 on riser_prx32's layout
 DESIGN ?= riser_prx
-LEVELS = riser_prx riser_prx32
+LEVELS = riser_prx riser_prx32 riser_prx32_eco1
 ifeq ($(filter $(DESIGN),$(LEVELS)),)
 $(error DESIGN must be one of $(LEVELS))
 endif
-include $(if $(filter riser_prx32,$(DESIGN)),flow/riser_prx32.mk,flow/config.mk)
+# An ECO level keeps its base's top cell, which its settings put into DESIGN.
+LEVEL := $(DESIGN)
+include $(if $(filter riser_prx,$(DESIGN)),flow/config.mk,flow/$(DESIGN).mk)
 include tools/tools.mk
 include tools/equiv.mk
 include tools/scan.mk
+include tools/eco.mk
 -include tools/sim.mk
 
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SIGNOFF_OUT = build/checks/$(DESIGN)
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_OUT = build/checks/$(LEVEL)
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -27,6 +31,8 @@ help:
 	@echo "make bench      sign-off's lock, design and bench checks"
 	@echo "make mutants    sign-off's mutant check"
 	@echo "make synth | place | cts | route | final | eco | picture"
+	@echo "make functional_eco    the ECO level's stage on the base level's released layout"
+	@echo "make abstract-compare  the ECO level's abstract against the base level's (abstract-compare-broken)"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design (check-floorplan-broken)"
 	@echo "make worst-paths       worst setup and hold paths of the final layout, by unit"
 	@echo "make early      sign-off's early check on the placed design"
@@ -42,35 +48,41 @@ help:
 	@echo "                (one level: release-level)"
 
 # reference model
-cases:
-	python3 model/make_cases.py --lanes $(LANES) --out $(CASE_DIR)
-	rm -rf model/__pycache__
+MODEL_DIR ?= model
 
-model:
-	python3 model/selftest.py
-	for name in $(CASES); do python3 model/riser_model.py --check $(CASE_DIR)/$$name || exit 1; done
-	rm -rf model/__pycache__
+cases: $(LEVEL_SOURCES)
+	python3 $(MODEL_DIR)/make_cases.py --lanes $(LANES) --out $(CASE_DIR)
+	rm -rf $(MODEL_DIR)/__pycache__
+
+model: $(LEVEL_SOURCES)
+	python3 $(MODEL_DIR)/selftest.py
+	for name in $(CASES); do python3 $(MODEL_DIR)/riser_model.py --check $(CASE_DIR)/$$name || exit 1; done
+	rm -rf $(MODEL_DIR)/__pycache__
 
 # sign-off checks that need only the sources
-bench:
+bench: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
-mutants:
+mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
 
-coverage:
+coverage: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+# the placed DEF, or at a level that places nothing of its own the synthesized netlist
+EARLY_STEP ?= place
+EARLY_INPUT ?= $(BUILD_DIR)/detail_place.def
+early: $(EARLY_STEP)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # sign-off checks that CI runs on the sources, in one run so the bench is built once
-function-checks:
+function-checks: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # one level (make DESIGN=riser_prx32 ci-level); ci, signoff and release run both levels
 # side by side, each into its own log
-ci-level: model function-checks place check-floorplan equiv early
+CI_STEPS ?= model function-checks place check-floorplan equiv early
+ci-level: $(CI_STEPS)
 
 # The folders that the flow exports are dropped, so that each level's make sets its own.
 LEVEL_MAKE = env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory
@@ -107,6 +119,7 @@ signoff-level:
 	$(MAKE) views
 	$(MAKE) fill-timing
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def
+	$(if $(ECO_BASE),$(MAKE) abstract-compare)
 	$(MAKE) check-clock
 	$(MAKE) scan-check
 	$(MAKE) sim-xcheck
