@@ -349,3 +349,14 @@ router's count.
      - 
      - 
      - ``bench_streams.rst``
+   * - ``riser_prx32_eco1``, functional ECO on ``riser_prx32``'s released layout
+     - ``c9711bf``
+     - ECO stage, final and views, sign-off without the function group (its
+       bench goal unmeasured)
+     - +0.076
+     - 0
+     - +0.059
+     - over the reduced capacity only
+     - 0
+     - 814,907
+     - ``eco_riser_prx32_eco1.rst``
