@@ -433,3 +433,51 @@ What differs for software
   80 words in each lane's pass, and the host must take them fast enough to
   lose no record (specification, Result path load). A stamp record that is
   dropped is not sent again.
+
+Functional ECO riser_prx32_eco1
+-------------------------------
+
+``riser_prx32_eco1`` is ``riser_prx32`` after a functional ECO on its
+released layout: refused lock stamps are owed and sent late (specification,
+Functional ECO riser_prx32_eco1). The top cell is still ``riser_prx32``.
+Figures come from the ECO's sign-off run named in the README.
+
+What stays
+~~~~~~~~~~
+
+The abstract (LEF) is byte for byte that of ``riser_prx32``: the outline of
+1,900.22 x 1,357.30 um, the keep-out, every pin's shape, edge and layer, the
+supplies and the obstructions. The ports, clocks, modes, port budgets,
+resets, scan ports and SRAM test pins are unchanged, so a chip that placed
+``riser_prx32`` takes the ECO's GDS, netlist and views in its place without
+any change to the floorplan, the power grid or the routing at the block's
+edge. Static IR drop inside the block stays at 0.043%.
+
+What is rebuilt
+~~~~~~~~~~~~~~~
+
+The GDS, the netlist, the SPEF and the Liberty models of the three corners
+are rebuilt from the ECO's layout, which holds 1,611 cells more and 339
+fewer. The chip's timing must read the new Liberty models and the new
+netlist. Power on the sign-off workload rises from 13.37 to 13.79 mW. The
+seven ``clk_core`` scan chains hold 908 flops each (888 to 891 before), and
+the ``clk_fabric`` chain is unchanged, so test patterns must be generated
+again.
+
+What software must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* STATUS bit 4 reads 1, so software can tell the ECO from ``riser_prx32``
+  right after reset (STATUS 0x14 against 0x4).
+* A stamp record with header bit 23 set is late. Bits 31:24 of its third
+  word give its lateness ``K`` in batches, and the channel gained lock at
+  sample count ``count - 16 K``. Its carrier frequency is that of the dump
+  that sent it. Software that ignores bit 23 takes the lock as later than it
+  was, by 4 to 192 batches.
+* The drop count no longer counts a refused stamp that is still owed. It
+  counts a stamp once it is lost: at its third late turn, a new lock, the
+  channel's first dump after a start, a CHANNEL_STOP, or a change of
+  ``TRACK.length``, which ends every owed stamp.
+* A host that holds ``res_ready`` low still loses stamps held back for
+  longer than three integration lengths (12 to 192 batches), and still loses
+  symbols as before.
