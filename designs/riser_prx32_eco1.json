@@ -59,18 +59,18 @@
     ],
     "seconds": null,
     "plusargs": [
-      "+test=workload",
-      "+test=peak_spread",
-      "+test=one_emitter",
-      "+test=tracking",
-      "+test=regs_errors",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=backpressure",
-      "+test=reuse",
-      "+test=replace_adjacent",
-      "+test=lock_burst",
-      "+test=host_wait"
+      "+test=workload +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=peak_spread +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=one_emitter +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=tracking +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=regs_errors +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=reset_core +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=reset_fabric +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=backpressure +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=reuse +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=replace_adjacent +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=lock_burst +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=host_wait +case_root=build/riser_prx32_eco1/src/tests/cases32/"
     ],
     "defines": {
       "RISER_PRX32": "1"
