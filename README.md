@@ -11,18 +11,24 @@ Configuration arrives as packets on a 32-bit command stream in the
 processor's 50 MHz fabric clock domain. One RTL builds two levels:
 `riser_prx` (release 1.0) has one correlator lane, six SRAMs and 16
 channels, and `riser_prx32`, built when the define `RISER_PRX32` is set, has
-two lanes, seven SRAMs and 32 channels in an outline of its own.
+two lanes, seven SRAMs and 32 channels in an outline of its own. A third
+configuration, `riser_prx32_eco1`, is a functional ECO on `riser_prx32`'s
+released layout: lock stamps that the host's back-pressure refuses are kept
+owed and sent late, and the top cell, pins and outline stay those of
+`riser_prx32`.
 
 <p>
-<img src="doc/layout.png" width="300" alt="routed layout of riser_prx">
-<img src="doc/layout32.png" width="324" alt="routed layout of riser_prx32">
+<img src="doc/layout32_eco1.png" width="324" alt="routed layout of riser_prx32_eco1, changed cells marked">
 </p>
 
-Routed layouts of `riser_prx` (left, 1,757.98 x 1,255.70 um) and
-`riser_prx32` (right, 1,900.22 x 1,357.30 um), drawn to the same scale, with
-each SRAM labelled by its function. Each picture is
-`build/LEVEL/pictures/routed.png` from `make DESIGN=LEVEL picture`, drawn
-from the release 1.1 final DEF.
+Routed layout of `riser_prx32_eco1` (1,900.22 x 1,357.30 um), each SRAM
+labelled by its function, with the cells that the ECO added, resized or
+moved in magenta. They lie in the lane channel between the sample ring and
+the lane 1 memory, by the loop filter and the result path. The picture is
+`build/riser_prx32_eco1/pictures/routed.png` from `make
+DESIGN=riser_prx32_eco1 picture`. The released levels' pictures,
+`doc/layout.png` (`riser_prx`) and `doc/layout32.png` (`riser_prx32`), come
+from `make DESIGN=LEVEL picture` on the release 1.1 final DEFs.
 
 **`riser_prx`: signed off; release 1.0 is commit `6b11e89`.** A whole
 `make signoff` from a clean checkout of `511324a` gave `SIGNOFF PASS` (28
@@ -106,6 +112,35 @@ column names another run.
 | coverage | 90% lines and branches | 98.4% lines, 95.8% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 100% (20 of 20) | sign-off `mutants` |
 | scan | eight chains, full scan | 7 x 888 to 891 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
+
+### riser_prx32_eco1
+
+The ECO's figures come from its sign-off run on a clean checkout of
+`d86984d` (`make DESIGN=riser_prx32_eco1 signoff-level
+SIGNOFF_FLAGS=--record`), which rebuilt `riser_prx32`'s released layout and
+then the ECO, and from its run record (`runs/eco_riser_prx32_eco1.rst`),
+unless the source column names another run. Its locked limits equal
+`riser_prx32`'s.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.076 ns at 7.142 ns (+0.645 before the ECO) | sign-off `slack` |
+| hold at the fast corner | slack >= 0 | +0.059 ns | sign-off `slack` |
+| fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes at all corners | sign-off `slack` |
+| clk_core skew, SRAM pins included | <= 0.6 ns | 0.588 ns (own check) | `make check-clock` |
+| clk_core insertion delay | <= 2.7 ns | 2.279 ns worst (own check) | `make check-clock` |
+| Doppler step | <= 3,000 cycles | 2,916 cycles | bench `workload` |
+| outline, pins, pin order, ports | those of `riser_prx32` | unchanged; the abstract equals `riser_prx32`'s byte for byte | sign-off `frozen`, `make abstract-compare` |
+| placement of released cells | none moved or removed but those listed | 23 moved (upsized by repair) and 339 removed (the old logic), each listed under `[frozen] except` | sign-off `frozen` |
+| cells added, moved | at most 1,800 and 40 (own goals) | 1,611 added, 23 moved, 42 resized, 3,027 nets rerouted | sign-off `frozen`, `goals` |
+| equivalence | the ECO's netlist against the resynthesized patched netlist, and against the patched RTL | proved | sign-off `equiv`, `rtl` |
+| utilization | 53% at the frozen floorplan | 52.96% at the floorplan, 53.61% with the ECO's own scan-inserted cells | `make check-floorplan` |
+| static IR drop | <= 3% a rail | 0.043% at 13.79 mW | sign-off `ir`, `power` |
+| DRC, LVS, antenna | clean, no waiver | clean on the filled GDS | sign-off `drc`, `lvs`, `antenna` |
+| density (kit's rules) | as `riser_prx32` | met with the block's fill; TopMetal2 left to the chip | `make density` |
+| testbench, gate simulation | pass | pass (12 runs, the late-stamp checks in `lock_burst`; both netlists) | sign-off `bench`, `gatesim` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | see Release 1.2 | sign-off `coverage`, `mutants` |
+| scan | full scan, chains balanced | 7 x 908 flops on clk_core, 380 on clk_fabric, shift simulated with the new flops | `make scan-check` |
 
 ## Lane count
 
@@ -306,7 +341,8 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
   again, because no flop remembers that a stamp is owed (R32-3). The host
   must keep `res_ready` high for the share of a lane's pass that the
   specification gives (Result path load), or lose the stamp of a channel
-  that gains lock in that batch.
+  that gains lock in that batch. The ECO `riser_prx32_eco1` sends such
+  stamps late; `riser_prx32` itself is unchanged, and so is `riser_prx`.
 - `lock_burst` runs with `res_ready` held at 1. A lock burst with `res_ready`
   at 50% duty and a fabric reset during a lock burst are not simulated.
 - The bench's twelve runs took 42 to 51 s together in the bench check of
@@ -332,11 +368,43 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
   worst setup slack at the slow corner from +0.552 to +0.447 ns, and hold
   goes from +0.078 to +0.089 ns (`make fill-timing`).
 
+### riser_prx32_eco1
+
+- Setup slack fell from +0.645 to +0.076 ns. The worst paths are the drop
+  count's, from `result_mux`'s holding slots and the loop filter's lost-stamp
+  counts into `dropped_q` and `drop_count_q` (run record Functional ECO
+  riser_prx32_eco1). Counted as grounded metal, the density fill leaves
+  +0.009 ns at the flow's extraction (`make fill-timing`).
+- The `clk_core` skew of the own check is 0.588 ns against the 0.6 ns limit.
+  The new clock gates joined the nearest gate leaf with room, whatever its
+  arrival, and set both ends of the spread.
+- With the ECO's cells, the scan-inserted netlist takes 53.61% of the frozen
+  core, over the floorplan's 53% and its check's half-point tolerance. The
+  floorplan check holds the target on the frozen floorplan (52.96%) and
+  prints the ECO's figure.
+- No run places a CHANNEL_STOP entry or a change of `TRACK.length` in the
+  exact cycle in which a late stamp is decided (design review ECO-2), and
+  none gains a lock between a stop's entry and its visit (ECO-4, where the
+  stamp stays owed on the stopped channel and is counted only at a later
+  start or length change).
+- A host that holds `res_ready` low for longer than three integration
+  lengths (12 to 192 batches) still loses the stamps, counted, and symbol
+  records are dropped as in `riser_prx32`.
+- The ECO's bench runs carry `+case_root` to read the patched copy's cases,
+  so their names in sign-off's reports read `test=NAME,case_root=`.
+- The ECO's survivors are those of `riser_prx32` under new numbers (run
+  record ECO riser_prx32_eco1 bench, coverage and mutant runs). Every drawn
+  mutant in the ECO's logic is caught.
+- As at both levels: the timing models cover the func mode only, the SPEF
+  leaves out the fill, and ATPG and capture-mode scan simulation were not
+  run. The new scan flops change the chains, so patterns must be made again.
+
 ## Own checks
 
 Each check runs on the level that `DESIGN` selects. `make signoff` runs the
-floorplan, clock, scan, X, density and view checks for both levels, and
-`make ci` the floorplan check and equivalence.
+floorplan, clock, scan, X, density and view checks for every level, with the
+abstract comparison for the ECO, and `make ci` the floorplan check and
+equivalence of the two released levels.
 
 | check | command | seen to fail on |
 |---|---|---|
@@ -347,24 +415,28 @@ floorplan, clock, scan, X, density and view checks for both levels, and
 | equivalence of the placed netlist with the RTL | `make equiv` | a netlist with one gate changed (`make equiv-broken`) |
 | the kit's density rules, TopMetal2 excepted | `make density` | the merged GDS before the fill (`make density-broken`) |
 | hand-off views: abstract, GDS, stand-alone constraints | `make views-check` | damaged copies of each, one fault a copy (`make views-check-broken`) |
+| the ECO's abstract equals `riser_prx32`'s | `make DESIGN=riser_prx32_eco1 abstract-compare` | a copy with one pin moved by a track (`make DESIGN=riser_prx32_eco1 abstract-compare-broken`) |
 
 Both levels are flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
-`DESIGN=riser_prx` (the default) or `DESIGN=riser_prx32` selects the level of
-every target but `ci`, `signoff` and `release`, which run both levels side by
-side, each into its own log under `build/logs/`. A level's files are kept in
-`build/LEVEL/`.
+`DESIGN=riser_prx` (the default), `DESIGN=riser_prx32` or
+`DESIGN=riser_prx32_eco1` selects the level of every target but `ci`,
+`signoff` and `release`, which run every level side by side, each into its
+own log under `build/logs/`. A level's files are kept in `build/LEVEL/`. The
+ECO's targets first build `riser_prx32`'s released layout, then copy the
+sources into `build/riser_prx32_eco1/src` and apply the patch of
+`eco/riser_prx32_eco1/` there.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 7 minutes), for both levels side by side: reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check (one level: `make DESIGN=... ci-level`) |
+| `make ci` | the test command, every level side by side: for `riser_prx` and `riser_prx32` the reference model check, sign-off's lock, design, bench, coverage and mutant checks, the flow through detailed placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and sign-off's early check; for the ECO its patch applied to the copy, the patched model's check, the same sign-off function checks and the early check on its synthesized netlist (one level: `make DESIGN=... ci-level`) |
 | `make bench` | sign-off's lock, design and bench checks of the level |
 | `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/LEVEL/` and reruns only when its inputs' content changes |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/LEVEL/views/`, checked (integration notes, Views) |
-| `make signoff` | for both levels, every stage from a clean checkout to GDS, the hand-off views and the fill timing, the project's own checks, then the whole sign-off run with the kit's density rules beside it (one level: `make DESIGN=... signoff-level`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make release` | for both levels, the final layout and the hand-off views, built where a clean checkout lacks them, then sign-off's release bars (one level: `make DESIGN=... release-level`) |
+| `make signoff` | for every level, every stage from a clean checkout to GDS, the hand-off views and the fill timing, the project's own checks, then the whole sign-off run with the kit's density rules beside it (one level: `make DESIGN=... signoff-level`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make release` | for every level, the final layout and the hand-off views, built where a clean checkout lacks them, then sign-off's release bars (one level: `make DESIGN=... release-level`) |
 | `make density`, `make fill-timing`, `make worst-paths` | the kit's density rules on the filled GDS, the slack with the fill counted, the worst paths of the final layout |
 | `make cases` | regenerates the level's bench cases from the reference model |
 
@@ -388,10 +460,11 @@ and the IHP SG13G2 PDK under `$PDK_ROOT` (default `/opt/pdk`). Only
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/`, `tests/cases32/` | bench cases generated by the model for one and two lanes |
 | `constraints/` | one SDC for each mode (`func`, `scan_shift`) |
-| `flow/` | layout stages from floorplan to GDS, settings in `flow/config.mk` (and `flow/riser_prx32.mk` for the derivative) |
-| `scripts/` | floorplan, clock, abstract, GDS, constraint and density checks, the GDS merge and fill, pictures, worst paths |
+| `flow/` | layout stages from floorplan to GDS, settings in `flow/config.mk` (`flow/riser_prx32.mk` for the derivative, `flow/riser_prx32_eco1.mk` for the ECO), and the ECO stage `flow/functional_eco.tcl` |
+| `eco/riser_prx32_eco1/` | the ECO's one patch of the RTL, model, testbench and cases, applied to a copy |
+| `scripts/` | floorplan, clock, abstract, GDS, constraint and density checks, the GDS merge and fill, pictures, worst paths, the ECO's source copy and netlist comparison |
 | `tools/` | everything that names a specific tool: make includes, synthesis script, notes |
 | `signoff/` | sign-off configuration and locked limits of each level, open items |
-| `designs/` | the derivative's design file (`riser_prx`'s is `design.json`) |
+| `designs/` | the design files of the derivative and the ECO (`riser_prx`'s is `design.json`) |
 | `doc/` | specification, interface, design review, integration notes, layout pictures |
 | `runs/` | run table and records |
