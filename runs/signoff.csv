@@ -9,7 +9,7 @@ riser_prx,exceptions,24
 riser_prx,hold_slack_ns,0.093299
 riser_prx,max_delays_ns,67.142
 riser_prx,period_ns,7.142
-riser_prx,power_mw,9.63492
+riser_prx,power_mw,9.70824
 riser_prx,setup_slack_ns,0.496537
 riser_prx,synth_cells,29400
 riser_prx,timed_endpoints,30980
@@ -24,7 +24,7 @@ riser_prx32,exceptions,24
 riser_prx32,hold_slack_ns,0.075622
 riser_prx32,max_delays_ns,67.142
 riser_prx32,period_ns,7.142
-riser_prx32,power_mw,13.3692
+riser_prx32,power_mw,13.4377
 riser_prx32,setup_slack_ns,0.64472
 riser_prx32,synth_cells,36175
 riser_prx32,timed_endpoints,38894
