@@ -51,6 +51,12 @@ sign-off of both levels, `runs/closure_two_levels.rst`).
 Records are in `runs/`. The closure run of `cd1c0fc` is `make signoff` from
 a clean checkout, which built and signed off both levels side by side (run
 record Closure sign-off of both levels, `runs/closure_two_levels.rst`).
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of `5fdbacd` built
+all three levels side by side and gave `SIGNOFF PASS riser_prx` and
+`SIGNOFF PASS riser_prx32` again (29 checks each), with the same layouts as
+release 1.1 (netlists and final DEFs byte for byte equal) and the project's
+own checks and the kit's density rules passing. Its figures equal the
+closure run's but where a row names it.
 
 ### riser_prx
 
@@ -75,7 +81,7 @@ layout, unless the source column names it.
 | keep-out, north-east | H/4 square, no cells, no Metal1 to Metal4 | 313.93 um square, clean in the layout, the GDS and the abstract | `make check-floorplan`, `make views-check` |
 | pins | west and south only | as required | `make check-floorplan`, `make views-check` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
-| static IR drop | <= 3% a rail over the whole path | 0.050% (0.596 mV) inside the block at 9.63 mW, 0.5% budgeted to the block | sign-off `ir`, `power` |
+| static IR drop | <= 3% a rail over the whole path | 0.050% (0.596 mV) inside the block at 9.71 mW (9.63 mW before the testbench's random streams moved), 0.5% budgeted to the block | sign-off `ir`, `power` (run of `5fdbacd`) |
 | DRC, LVS | clean, no waiver | clean on the filled GDS | sign-off `drc`, `lvs` |
 | density (kit's rules, run by `make signoff` beside sign-off) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um window >= 25% | met with the block's fill (Activ 35.53%, Metal1 to Metal5 36.75 to 45.45%, TopMetal1 37.38%); TopMetal2 left to the chip | `make density` in the closure run of `cd1c0fc` (the same figures as `make density` on the 1.0 GDS) |
 | testbench, gate simulation | pass | pass (12 runs; both netlists, four starts) | sign-off `bench`, `gatesim` |
@@ -105,11 +111,11 @@ column names another run.
 | keep-out, north-east | H/4 square, no cells, no Metal1 to Metal4 | 339.32 um square, clean in the layout, the GDS and the abstract | `make check-floorplan`, `make views-check` |
 | pins | west and south only | as required | `make check-floorplan`, `make views-check` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | sign-off `routing`, `make check-floorplan` |
-| static IR drop | <= 3% a rail over the whole path | 0.043% (0.516 mV) inside the block at 13.37 mW, 0.5% budgeted to the block | sign-off `ir`, `power` |
+| static IR drop | <= 3% a rail over the whole path | 0.043% (0.516 mV) inside the block at 13.44 mW (13.37 mW before the testbench's random streams moved), 0.5% budgeted to the block | sign-off `ir`, `power` (run of `5fdbacd`) |
 | DRC, LVS | clean, no waiver | clean on the filled GDS | sign-off `drc`, `lvs` |
 | density (kit's rules, run by `make signoff` beside sign-off) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25%, every 800 um window >= 25% | met with the block's fill (Activ 35.65%, Metal1 to Metal5 36.25 to 44.22%, TopMetal1 38.08%); TopMetal2 left to the chip | `make density` |
-| testbench, gate simulation | pass | pass (11 runs; both netlists, four starts) | sign-off `bench`, `gatesim` |
-| coverage | 90% lines and branches | 98.4% lines, 95.8% branches | sign-off `coverage` |
+| testbench, gate simulation | pass | pass (12 runs with `host_wait`; both netlists, four starts) | sign-off `bench`, `gatesim` (run of `5fdbacd`) |
+| coverage | 90% lines and branches | 98.4% lines, 96.0% branches | sign-off `coverage` (run of `5fdbacd`) |
 | mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 100% (20 of 20) | sign-off `mutants` |
 | scan | eight chains, full scan | 7 x 888 to 891 flops on clk_core, 380 on clk_fabric, shift simulated | `make scan-check` |
 
