@@ -370,3 +370,26 @@ router's count.
      - 0
      - 814,907
      - ``eco_riser_prx32_eco1.rst``
+   * - three levels side by side, ``make signoff`` with ``--record`` from a
+       clean checkout
+     - ``5fdbacd``
+     - whole sign-off: SIGNOFF PASS at ``riser_prx`` and ``riser_prx32``; the
+       ECO's bench read the released cases and failed
+     - +0.497 and +0.645
+     - 0
+     - +0.093 and +0.076
+     - as before
+     - 0
+     - 643,782 and 795,210
+     - ``eco_riser_prx32_eco1.rst``
+   * - ``riser_prx32_eco1`` sign-off with ``--record`` from a clean checkout,
+       ``riser_prx32``'s layout rebuilt first
+     - ``d86984d``
+     - whole sign-off, SIGNOFF PASS
+     - +0.076
+     - 0
+     - +0.059
+     - over the reduced capacity only
+     - 0
+     - 814,907
+     - ``eco_riser_prx32_eco1.rst``

@@ -151,3 +151,45 @@ Fresh builds of ``riser_prx`` and ``riser_prx32`` at ``81e3eca``, in folders
 of their own, gave synthesized netlists and final DEF files byte for byte
 equal to those of release 1.1, and every content gate of both levels keeps
 its result.
+
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``5fdbacd``
+built the three levels side by side, ``riser_prx32``'s layout first. It gave
+``SIGNOFF PASS`` at ``riser_prx`` and ``riser_prx32``, whose netlists and final
+DEFs were byte for byte those of release 1.1. At the ECO, the layout checks
+passed, but ``bench``, ``gatesim``, ``coverage`` and ``mutants`` failed:
+
+.. code-block:: text
+
+   fail run/test=lock_burst: BENCH FAIL case lock_burst has no result path windows (1 errors)
+   fail run/test=regs_errors: BENCH FAIL record mismatch: got ... 00000014, expected ... 00000004
+
+The testbench names its cases relative to the project's root
+(``tests/cases32``), so the patched bench read the released cases, not the
+patched copy's. In the sources where the patch was written the two folders
+are one. The testbench now takes ``+case_root``, and the ECO's runs name
+``build/riser_prx32_eco1/src/tests/cases32`` (``d86984d``). The layout does
+not change with it.
+
+``make DESIGN=riser_prx32_eco1 signoff-level SIGNOFF_FLAGS=--record`` on a
+clean checkout of ``d86984d``, which rebuilt ``riser_prx32``'s released layout
+and then the ECO, gave:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 516 s
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed, 1273 s
+   SIGNOFF PASS riser_prx32_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   DENSITY PASS: 37 rules, 0 failed, allowed to fail: TM2.c
+
+with setup +0.076 ns, hold +0.059 ns, 13.79 mW, IR drop 0.043%, 98.45% of
+lines and 96.07% of branches, 27 of 30 and 19 of 20 mutants, 1,611 cells
+added, 339 removed, 42 resized, 23 moved and 3,027 nets rerouted, the same
+layout as above. The project's own checks passed in the same run:
+``clk_core`` insertion 1.690 to 2.279 ns and skew 0.588 ns, chains of 908
+flops (7) and 380, shift simulated through all eight, utilization 52.96% at
+the floorplan and 53.61% with the ECO's cells, and the abstract equal to
+``riser_prx32``'s.

@@ -29,3 +29,18 @@ riser_prx32,setup_slack_ns,0.64472
 riser_prx32,synth_cells,36175
 riser_prx32,timed_endpoints,38894
 riser_prx32,wire_length_um,2.62872e+06
+riser_prx32_eco1,bench_cycles,595143
+riser_prx32_eco1,bench_doppler_step_cycles,2916
+riser_prx32_eco1,cell_area_um2,814907
+riser_prx32_eco1,core_area_um2,2.5456e+06
+riser_prx32_eco1,die_area_um2,2.57917e+06
+riser_prx32_eco1,excepted_endpoints,11656
+riser_prx32_eco1,exceptions,24
+riser_prx32_eco1,hold_slack_ns,0.058541
+riser_prx32_eco1,max_delays_ns,67.142
+riser_prx32_eco1,period_ns,7.142
+riser_prx32_eco1,power_mw,13.7949
+riser_prx32_eco1,setup_slack_ns,0.075513
+riser_prx32_eco1,synth_cells,37064
+riser_prx32_eco1,timed_endpoints,39714
+riser_prx32_eco1,wire_length_um,2.72858e+06
