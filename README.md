@@ -133,19 +133,19 @@ unless the source column names another run. Its locked limits equal
 | core clock, setup at the slow corner (1.08 V, 125 C) | 140 MHz, slack >= 0 | +0.076 ns at 7.142 ns (+0.645 before the ECO) | sign-off `slack` |
 | hold at the fast corner | slack >= 0 | +0.059 ns | sign-off `slack` |
 | fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes at all corners | sign-off `slack` |
-| clk_core skew, SRAM pins included | <= 0.6 ns | 0.588 ns (own check) | `make check-clock` |
-| clk_core insertion delay | <= 2.7 ns | 2.279 ns worst (own check) | `make check-clock` |
+| clk_core skew, SRAM pins included | <= 0.6 ns | 0.588 ns (own check), 0.393 ns (sign-off) | `make check-clock`, sign-off `clocks` |
+| clk_core insertion delay | <= 2.7 ns | 2.279 ns worst (own check), 2.034 ns mean (sign-off) | `make check-clock`, sign-off `clocks` |
 | Doppler step | <= 3,000 cycles | 2,916 cycles | bench `workload` |
 | outline, pins, pin order, ports | those of `riser_prx32` | unchanged; the abstract equals `riser_prx32`'s byte for byte | sign-off `frozen`, `make abstract-compare` |
 | placement of released cells | none moved or removed but those listed | 23 moved (upsized by repair) and 339 removed (the old logic), each listed under `[frozen] except` | sign-off `frozen` |
-| cells added, moved | at most 1,800 and 40 (own goals) | 1,611 added, 23 moved, 42 resized, 3,027 nets rerouted | sign-off `frozen`, `goals` |
+| cells added, moved | at most 1,800 and 40 (own goals) | 1,611 added, 23 moved, 42 resized, 3,027 nets rerouted; 36,037 logic cells, 46,271 placed | sign-off `frozen`, `goals`, `size` |
 | equivalence | the ECO's netlist against the resynthesized patched netlist, and against the patched RTL | proved | sign-off `equiv`, `rtl` |
 | utilization | 53% at the frozen floorplan | 52.96% at the floorplan, 53.61% with the ECO's own scan-inserted cells | `make check-floorplan` |
 | static IR drop | <= 3% a rail | 0.043% at 13.79 mW | sign-off `ir`, `power` |
 | DRC, LVS, antenna | clean, no waiver | clean on the filled GDS | sign-off `drc`, `lvs`, `antenna` |
 | density (kit's rules) | as `riser_prx32` | met with the block's fill; TopMetal2 left to the chip | `make density` |
 | testbench, gate simulation | pass | pass (12 runs, the late-stamp checks in `lock_burst`; both netlists) | sign-off `bench`, `gatesim` |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | see Release 1.2 | sign-off `coverage`, `mutants` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.45% lines, 96.07% branches; 90% (27 of 30), 95% (19 of 20) | sign-off `coverage`, `mutants` |
 | scan | full scan, chains balanced | 7 x 908 flops on clk_core, 380 on clk_fabric, shift simulated with the new flops | `make scan-check` |
 
 ## Lane count
