@@ -30,21 +30,25 @@ DESIGN=riser_prx32_eco1 picture`. The released levels' pictures,
 `doc/layout.png` (`riser_prx`) and `doc/layout32.png` (`riser_prx32`), come
 from `make DESIGN=LEVEL picture` on the release 1.1 final DEFs.
 
-**`riser_prx`: signed off; release 1.0 is commit `6b11e89`.** A whole
-`make signoff` from a clean checkout of `511324a` gave `SIGNOFF PASS` (28
-checks passed, the rest not applicable with their reasons), and the
-project's own checks passed with it (run record Closure sign-off,
-`runs/final_signoff.rst`). The release run on a clean build of `6b11e89`
-gave `SIGNOFF PASS` with the release bars (Release 1.0). The closure run of
-`cd1c0fc` gave `SIGNOFF PASS riser_prx` again (29 checks passed) on the same
-layout.
+**`riser_prx`: signed off; release 1.0 is commit `6b11e89`.** Its layout
+has not changed since. The closure runs of `511324a` and `cd1c0fc`, and
+`make signoff` on a clean checkout of `5fdbacd`, gave `SIGNOFF PASS
+riser_prx` with the project's own checks passing (run records Closure
+sign-off, `runs/final_signoff.rst`, and Closure sign-off of both levels,
+`runs/closure_two_levels.rst`).
 
-**`riser_prx32`: signed off by the closure run of `cd1c0fc`.** `make
-signoff` from a clean checkout of `cd1c0fc` built both levels side by side
-and gave `SIGNOFF PASS riser_prx32` (29 checks passed, the rest not
-applicable with their reasons). The project's own checks and the kit's
-density rules passed on its layout in the same run (run record Closure
-sign-off of both levels, `runs/closure_two_levels.rst`).
+**`riser_prx32`: signed off; release 1.1 is commit `0b5d2d7`.** Its layout
+has not changed since. `make signoff` on a clean checkout of `5fdbacd` gave
+`SIGNOFF PASS riser_prx32` again (29 checks passed), with its netlist and
+final DEF byte for byte those of release 1.1.
+
+**`riser_prx32_eco1`: signed off.** `make DESIGN=riser_prx32_eco1
+signoff-level` on a clean checkout of `d86984d`, which rebuilt
+`riser_prx32`'s released layout and then the ECO, gave `SIGNOFF PASS
+riser_prx32_eco1` (30 checks passed, `frozen` among them), and the project's
+own checks and the kit's density rules passed on its layout (run record
+Functional ECO riser_prx32_eco1, `runs/eco_riser_prx32_eco1.rst`). Release
+1.2 is described below.
 
 ## Targets and results
 
