@@ -276,6 +276,38 @@ final DEF was identical to that build's, so its STATUS bits 3:2 read 0 as
 before. Lane 0's batch count is a plain assignment (`ea074ec`), so the lane
 offset adds no logic at one lane.
 
+## Release 1.2
+
+Release 1.2 adds the functional ECO `riser_prx32_eco1` beside the two
+released levels, whose layouts are unchanged. It contains:
+
+- The ECO: one patch of the RTL, the reference model, the testbench and the
+  cases (`eco/riser_prx32_eco1/`), applied by `make` to a copy under
+  `build/riser_prx32_eco1/src`; the scripted ECO stage on `riser_prx32`'s
+  released routed database (`flow/functional_eco.tcl`, with the netlist
+  comparison `scripts/eco_compare.py`); its sign-off configuration with a
+  `[frozen]` table against the released database and goals on the cells
+  added and moved; its level settings (`flow/riser_prx32_eco1.mk`) and design
+  file.
+- The ECO's sections of the specification and the interface (Functional ECO
+  riser_prx32_eco1, Late stamps), reviewed from the requirements and those
+  documents alone, with findings ECO-1 to ECO-11 in the design review. Each
+  changed the specification and the RTL before the ECO's bench ran, except
+  ECO-4, which is stated. The integration notes say what an integrator
+  keeps and what changes.
+- The testbench's random streams move: before `43d441b` the simulator kept
+  them at their first value, so `res_ready` never followed its duty and
+  command gaps never came (run record Testbench random streams). Both
+  released levels pass with the fix, with the same mutant figures.
+- The `riser_prx32` run `host_wait` for design review R32-8 and R32-9, and
+  the arguments for its four surviving mutants (run record Two-lane bench
+  and mutant runs).
+- Every SRAM labelled by its function in the layout pictures, and the ECO's
+  picture with its changed cells marked.
+- `make ci`, `make signoff` and `make release` run the three levels side by
+  side, building `riser_prx32`'s layout before the ECO starts from it. CI
+  checks the ECO's patch, model, function checks and early check.
+
 ## RTL freeze
 
 The RTL of `riser_prx` is frozen at commit `4a00679`, after the runs in
