@@ -125,6 +125,14 @@ column names another run.
 
 ### riser_prx32_eco1
 
+The ECO changes no port, pin or supply. At the records, a stamp that the
+result FIFO refuses is owed and sent at one of the channel's next three
+locked dumps, with header bit 23 set and its lateness `K` in batches in
+bits 31:24 of its third word, so that the host recovers the lock time as
+`count - 16 K`. The drop count counts a stamp only once it is lost, and
+STATUS bit 4 reads 1 (interface, Late stamps; integration notes, Functional
+ECO riser_prx32_eco1).
+
 The ECO's figures come from its sign-off run on a clean checkout of
 `d86984d` (`make DESIGN=riser_prx32_eco1 signoff-level
 SIGNOFF_FLAGS=--record`), which rebuilt `riser_prx32`'s released layout and
