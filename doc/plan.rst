@@ -1306,8 +1306,9 @@ written at the dump, which only the loop filter sees. The marks are therefore
 96 flops on the core reset, three behind each of 32 new clock gates, whose
 enables are the channel's dump update, a host stop of the channel and a
 change of the integration length. The stamp slot of ``result_mux`` gains a
-late flag and an 8-bit lateness, and the loop filter a 6-bit count of lost
-stamps. No memory or port is added.
+late flag and an 8-bit lateness, and the loop filter registers the offered
+stamp's lateness, the registered length change and two counts of lost
+stamps (129 new flops in all). No memory or port is added.
 
 At each dump of a channel the loop filter decides, in its phase step:
 
