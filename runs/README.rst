@@ -393,3 +393,13 @@ router's count.
      - 0
      - 814,907
      - ``eco_riser_prx32_eco1.rst``
+   * - release 1.2, ``make release`` on a clean checkout, three levels
+     - ``a99195a``
+     - whole sign-off with the release bars, SIGNOFF PASS at every level
+     - +0.497, +0.645 and +0.076
+     - 0
+     - +0.093, +0.076 and +0.059
+     - as above
+     - 0
+     - 643,782, 795,210 and 814,907
+     - ``eco_riser_prx32_eco1.rst``

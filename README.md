@@ -48,7 +48,8 @@ signoff-level` on a clean checkout of `d86984d`, which rebuilt
 riser_prx32_eco1` (30 checks passed, `frozen` among them), and the project's
 own checks and the kit's density rules passed on its layout (run record
 Functional ECO riser_prx32_eco1, `runs/eco_riser_prx32_eco1.rst`). Release
-1.2 is described below.
+1.2 is commit `a99195a`, on which `make release` from a clean checkout gave
+`SIGNOFF PASS` with the release bars at all three levels (Release 1.2).
 
 ## Targets and results
 
@@ -285,6 +286,51 @@ before. Lane 0's batch count is a plain assignment (`ea074ec`), so the lane
 offset adds no logic at one lane.
 
 ## Release 1.2
+
+Release 1.2 is commit `a99195a`, on which all three levels are signed off
+with the release bars. A clean checkout of it, placed where sign-off finds
+the locked limits, ran `make release`, which built `riser_prx` and
+`riser_prx32`'s layouts side by side, then the ECO on `riser_prx32`'s
+released database, their views, and `signoff run signoff/LEVEL.toml
+--release` for each (31 minutes, 8 threads a level):
+
+```
+riser_prx
+PASS  lock         2 of 2 items passed, 0 s
+PASS  slack        39 of 39 items passed, 116 s
+PASS  drc          3 of 3 items passed, 640 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+riser_prx32
+PASS  lock         2 of 2 items passed, 0 s
+PASS  slack        39 of 39 items passed, 141 s
+PASS  drc          3 of 3 items passed, 961 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS riser_prx32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+riser_prx32_eco1
+PASS  lock         2 of 2 items passed, 0 s
+PASS  slack        39 of 39 items passed, 291 s
+PASS  frozen       6 of 6 items passed, 336 s
+PASS  drc          3 of 3 items passed, 848 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+PASS  mutants      2 of 2 items passed, 1012 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS riser_prx32_eco1: 31 passed; not applicable: rebuilt, levels, faults
+```
+
+Each `record` check found every main figure within the recorded tolerance of
+`runs/signoff.csv`. The release DRC left out the kit's extra rules, as
+sign-off does for a release of over 10,000 cells; the sign-off runs of
+`5fdbacd` (`riser_prx`, `riser_prx32`) and `d86984d` (the ECO) ran them and
+passed on the same layouts (the ECO's final DEF of the release build equals
+that of its sign-off build). The commits after `a99195a` change only records
+and documents. CI (`.ci/run` with an empty HOME on a clean clone of
+`09c1562`, whose build inputs equal the release's) passed the three levels
+side by side in 11 min 55 s.
 
 Release 1.2 adds the functional ECO `riser_prx32_eco1` beside the two
 released levels, whose layouts are unchanged. It contains:
