@@ -329,8 +329,10 @@ sign-off does for a release of over 10,000 cells; the sign-off runs of
 passed on the same layouts (the ECO's final DEF of the release build equals
 that of its sign-off build). The commits after `a99195a` change only records
 and documents. CI (`.ci/run` with an empty HOME on a clean clone of
-`09c1562`, whose build inputs equal the release's) passed the three levels
-side by side in 11 min 55 s.
+`a09128d`, the release record) passed the three levels side by side in 8 min
+26 s: `ci: 6 steps passed on each of riser_prx and riser_prx32, 4 on
+riser_prx32_eco1 (patched sources, model, function checks, early check), 0
+failed`.
 
 Release 1.2 adds the functional ECO `riser_prx32_eco1` beside the two
 released levels, whose layouts are unchanged. It contains:
