@@ -20,6 +20,8 @@ DRAIN_CYCLES = 10000
 QUIET_CYCLES = 3000
 SAMPLE_CYCLES = (4375, 64)
 JITTER_RUNS = 3
+# a packet may follow the one before it by one sample for this many of its words
+PACKET_WORDS_PER_SAMPLE = 20
 
 FLAG_FIGURE = 1
 FLAG_AGC = 2
@@ -127,7 +129,7 @@ class Schedule:
     def add(self, index, words):
         if self.packets and index != SETUP:
             last_index, last_words = self.packets[-1]
-            earliest = last_index + len(last_words) // 20 + 1 if last_index != SETUP else 0
+            earliest = last_index + len(last_words) // PACKET_WORDS_PER_SAMPLE + 1 if last_index != SETUP else 0
             if index < earliest:
                 raise rm.ScheduleError("packet at %d follows a %d-word packet at %d too closely"
                                        % (index, len(last_words), last_index))
@@ -136,7 +138,7 @@ class Schedule:
 
     def end(self):
         index, words = self.packets[-1]
-        return index + len(words) // 20 + 1 if index != SETUP else 0
+        return index + len(words) // PACKET_WORDS_PER_SAMPLE + 1 if index != SETUP else 0
 
     def reg_write(self, index, address, values):
         return self.add(index, [(rm.OP_REG_WRITE << 24) | (address << 16) | len(values)]
@@ -1100,8 +1102,10 @@ def jitter_packets(packets, seed):
     return result
 
 
-def check_fifo(model):
+def check_fifo(model, core_ns, fabric_ns):
     """rough result FIFO occupancy for records made by the lanes in one batch"""
+    # the fabric side takes a word every fabric period, counted here in whole core cycles
+    drain_cycles = math.ceil(fabric_ns / core_ns)
     worst = 0
     by_batch = defaultdict(list)
     for batch, channel, locked, *_ in model.dump_log:
@@ -1114,14 +1118,14 @@ def check_fifo(model):
         level = 0
         last = 0
         for time in times:
-            level = max(0, level - (time - last) // 3)
+            level = max(0, level - (time - last) // drain_cycles)
             level += 5
             last = time
             worst = max(worst, level)
     return worst
 
 
-def build(name, case, out_dir, lanes):
+def build(name, case, out_dir, lanes, core_ns=rm.CORE_NS, fabric_ns=rm.FABRIC_NS):
     samples = case["samples"]
     schedule = case["schedule"]
     packets = [(index, words) for index, words in schedule.packets]
@@ -1184,7 +1188,7 @@ def build(name, case, out_dir, lanes):
     if "check" in case:
         case["check"](name, model)
 
-    fifo = check_fifo(model)
+    fifo = check_fifo(model, core_ns, fabric_ns)
     if fifo > 14:
         raise rm.ScheduleError("%s: lane records may overflow the result FIFO (%d words)"
                                % (name, fifo))
@@ -1215,7 +1219,17 @@ def main():
     parser.add_argument("--only", action="append", help="generate only this case")
     parser.add_argument("--lanes", type=int, default=LANES, choices=(1, 2),
                         help="LANES of the block the cases are made for")
+    parser.add_argument("--core-ns", type=float, default=rm.CORE_NS,
+                        help="clk_core period of the runs the cases are made for")
+    parser.add_argument("--fabric-ns", type=float, default=rm.FABRIC_NS,
+                        help="clk_fabric period of the runs the cases are made for")
     args = parser.parse_args()
+
+    # the command stream must carry a packet's words faster than the schedule sends them
+    words_per_sample = SAMPLE_CYCLES[0] / SAMPLE_CYCLES[1] * args.core_ns / args.fabric_ns
+    if words_per_sample < PACKET_WORDS_PER_SAMPLE:
+        parser.error("clk_fabric carries %.2f words a sample at these periods, the schedule needs %d"
+                     % (words_per_sample, PACKET_WORDS_PER_SAMPLE))
     names = {rm.REC_SYMBOL: "symbol", rm.REC_STAMP: "stamp", rm.REC_HANDOFF: "hand-off",
              rm.REC_REG_READ: "register", rm.REC_CHANNEL_READ: "channel", rm.REC_EVENT: "event"}
     total = 0
@@ -1225,14 +1239,15 @@ def main():
         case = maker(args.lanes)
         if case is None:
             continue
-        summary = build(name, case, args.out, args.lanes)
+        summary = build(name, case, args.out, args.lanes, args.core_ns, args.fabric_ns)
         total += summary["cycles"]
         text = ", ".join("%s %d" % (names[kind], number)
                          for kind, number in sorted(summary["counts"].items()))
         print("%-16s %6d samples %5d command words %5d records %6d words %8d cycles (%s)"
               % (name, summary["samples"], summary["commands"], summary["records"],
                  summary["words"], summary["cycles"], text))
-    print("%d core cycles in all, at LANES = %d" % (total, args.lanes))
+    print("%d core cycles in all, at LANES = %d, clk_core %g ns, clk_fabric %g ns"
+          % (total, args.lanes, args.core_ns, args.fabric_ns))
     return 0
 
 

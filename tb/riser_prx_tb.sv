@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module riser_prx_tb;
 
@@ -13,7 +13,9 @@ module riser_prx_tb;
   localparam int EXPECT_CAPACITY = 1 << 15;
   localparam int RECORD_CAPACITY = 1 << 14;
   localparam int KEYS = 1024;
-  localparam real FABRIC_PERIOD_NS = 20.0;
+  // Periods in whole picoseconds put every edge of both clocks on a 0.5 ps grid from time 0,
+  // so clk_fabric starts a quarter picosecond off that grid and its edges never meet clk_core's.
+  localparam real FABRIC_OFFSET_NS = 3.30025;
   localparam longint SAMPLE_OFFSET = 16;
   localparam int DRAIN_CYCLES = 20000;
   localparam int AGC_CAPACITY = 1024;
@@ -115,6 +117,8 @@ module riser_prx_tb;
   string case_name;
   string case_list [$];
   real   core_period_ns;
+  real   fabric_period_ns;
+  real   fabric_offset_ns;
   int    seed;
   real   stall_us;
   real   fabric_hold_us;
@@ -146,17 +150,39 @@ module riser_prx_tb;
   // clocks and cycle counts
   longint core_cycle = 0;
 
+  // Edges of the two clocks at the same time step would be ordered by the simulator, not
+  // by the design's crossings, so a run where they meet is no test of those.
+  realtime core_toggle_time = -1.0;
+  realtime fabric_toggle_time = -1.0;
+  longint  edges_met = 0;
+
+  function automatic void clock_edges_met();
+    edges_met++;
+    if (edges_met == 1)
+      report_error($sformatf("clk_core and clk_fabric edges at the same time, %0.6f ns", $realtime));
+  endfunction
+
   initial begin
     clk_core = 1'b0;
     wait (clocks_on);
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+      core_toggle_time = $realtime;
+      if (fabric_toggle_time == core_toggle_time) clock_edges_met();
+    end
   end
 
   initial begin
     clk_fabric = 1'b0;
     wait (clocks_on);
-    #3.3;
-    forever #(FABRIC_PERIOD_NS / 2.0) clk_fabric = ~clk_fabric;
+    #(fabric_offset_ns);
+    forever begin
+      #(fabric_period_ns / 2.0);
+      clk_fabric = ~clk_fabric;
+      fabric_toggle_time = $realtime;
+      if (core_toggle_time == fabric_toggle_time) clock_edges_met();
+    end
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -849,9 +875,12 @@ module riser_prx_tb;
       report_error($sformatf("hand-offs in %0d of %0d lanes", lanes_handed, case_lanes));
   endfunction
 
+  // a patched copy of the sources names its own cases with +case_root
   task automatic load_case(string name);
     string directory;
-    directory = {CASE_ROOT, name, "/"};
+    string root;
+    if (!$value$plusargs("case_root=%s", root)) root = CASE_ROOT;
+    directory = {root, name, "/"};
     if (!readable({directory, "samples.hex"}) || !readable({directory, "cmds.hex"}) ||
         !readable({directory, "expect.hex"}))
       fail_now({"cannot read the test data in ", directory});
@@ -1569,7 +1598,7 @@ module riser_prx_tb;
     #(READ_SETTLE_NS);
     accepted_settled = commands_accepted;
     ready_high = 0;
-    repeat (int'(FULL_HOLD_NS / FABRIC_PERIOD_NS)) begin
+    repeat (int'(FULL_HOLD_NS / fabric_period_ns)) begin
       @(negedge clk_fabric);
       if (cmd_ready !== 1'b0) ready_high++;
     end
@@ -1679,7 +1708,7 @@ module riser_prx_tb;
     repeat (100) @(posedge clk_fabric);
     accepted_settled = commands_accepted;
     ready_high = 0;
-    repeat (int'(HELD_READ_NS / FABRIC_PERIOD_NS)) begin
+    repeat (int'(HELD_READ_NS / fabric_period_ns)) begin
       @(negedge clk_fabric);
       if (cmd_ready !== 1'b0) ready_high++;
     end
@@ -1776,7 +1805,7 @@ module riser_prx_tb;
     burst_watch = 1'b0;
     wait_bench_records(40000, what);
 
-    rate = real'(record_words + 4) * core_period_ns / FABRIC_PERIOD_NS;
+    rate = real'(record_words + 4) * core_period_ns / fabric_period_ns;
     late_words = 0;
     for (int i = 1; i < headers; i++) begin
       accept_edges[i] -= accept_edges[0];
@@ -1838,6 +1867,8 @@ module riser_prx_tb;
     case_name = case_list[0];
 
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
+    if (!$value$plusargs("fabric_period_ns=%f", fabric_period_ns)) fabric_period_ns = 20.0;
+    if (!$value$plusargs("fabric_offset_ns=%f", fabric_offset_ns)) fabric_offset_ns = FABRIC_OFFSET_NS;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 80.0;
     if (!$value$plusargs("fabric_hold_us=%f", fabric_hold_us)) fabric_hold_us = 40.0;
@@ -1847,7 +1878,8 @@ module riser_prx_tb;
     watchdog_ns = 1.0e9;
     case_names = case_list[0];
     for (int i = 1; i < case_list.size(); i++) case_names = {case_names, ", ", case_list[i]};
-    $display("run %s on case %s, clk_core %0.3f ns, seed %0d", test_name, case_names, core_period_ns, seed);
+    $display("run %s on case %s, clk_core %0.3f ns, clk_fabric %0.3f ns from %0.4f ns, seed %0d", test_name,
+             case_names, core_period_ns, fabric_period_ns, fabric_offset_ns, seed);
     clocks_on = 1'b1;
   endtask
 
