@@ -187,6 +187,13 @@ module riser_prx_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
+  // the first clk_core edge after the edge that writes a burst's first word
+  always @(posedge clk_core) begin
+    if (burst_watch && accept_edges.size() > 0 && burst_core_time < 0.0 &&
+        $realtime > burst_start_time + fabric_period_ns)
+      burst_core_time = $realtime;
+  end
+
   longint fabric_cycle = 0;
 
   always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
@@ -353,12 +360,15 @@ module riser_prx_tb;
   int     model_words_left = 0;
   bit     burst_watch = 1'b0;
   longint accept_edges [$];
+  realtime burst_start_time = 0;
+  realtime burst_core_time = -1.0;
 
   always @(posedge clk_fabric) begin
     bit taken;
     taken = cmd_valid === 1'b1 && cmd_ready === 1'b1;
     if (taken) begin
       commands_accepted++;
+      if (burst_watch && accept_edges.size() == 0) burst_start_time = $realtime;
       if (burst_watch) accept_edges.push_back(fabric_cycle);
       track_command(cmd_data);
       void'(command_words.pop_front());
@@ -1493,11 +1503,17 @@ module riser_prx_tb;
     modelled_drops++;
   endtask
 
+  // The fabric resets must end before the search's step on a given block, so their holds and
+  // waits, given at 140 MHz, span the same samples at every clk_core period.
+  function automatic real core_paced(real ns_at_140);
+    return ns_at_140 * core_period_ns / 7.142;
+  endfunction
+
   task automatic run_reset_fabric();
     int start_sample;
     int search_block;
     load_case(case_name);
-    set_watchdog(fabric_hold_us * 1000.0 + FILL_NS + READ_VISIT_NS + 1.0e5);
+    set_watchdog(core_paced(fabric_hold_us * 1000.0 + FILL_NS + READ_VISIT_NS) + 1.0e5);
     power_up();
     ready_percent = 70;
     tolerant = 1'b1;
@@ -1516,7 +1532,7 @@ module riser_prx_tb;
     repeat (200) @(posedge clk_fabric);
     wait_results_flowing(2);
     traffic_reset = 1'b1;
-    domain_reset(1'b0, 7.5, fabric_hold_us * 1000.0, 1'b0, 9, 1'b0);
+    domain_reset(1'b0, 7.5, core_paced(fabric_hold_us * 1000.0), 1'b0, 9, 1'b0);
     wait_results_flowing(1);
     domain_reset(1'b0, 16.5, 60.0, 1'b1, 9, 1'b0);
     wait_results_flowing(1);
@@ -1524,9 +1540,9 @@ module riser_prx_tb;
 
     // symbol records fill the result FIFO, so the read-back waits for room when the reset comes
     stalling = 1'b1;
-    #(FILL_NS);
+    #(core_paced(FILL_NS));
     queue_command({8'h08, 8'(UNUSED_CHANNEL), 16'h0}, -1);
-    #(READ_VISIT_NS);
+    #(core_paced(READ_VISIT_NS));
     domain_reset(1'b0, 12.5, 60.0, 1'b0, 9, 1'b1);
     traffic_reset = 1'b0;
     reset_behind_readback(search_block);
@@ -1777,16 +1793,104 @@ module riser_prx_tb;
     wait_bench_records(40000, "the channel reads");
   endtask
 
-  // A burst offered back to back from an idle stream with res_ready at 1. The first
-  // full_rate words are taken at consecutive edges; after that each answered header takes the
-  // decoder record_words + 4 clk_core cycles, and word i is taken within a window around
-  // (i - 3.5) times that many clk_fabric periods.
-  task automatic command_burst(string what, int headers, int record_words, int full_rate);
+  // Accept edges of a burst offered at every edge from an idle stream, from the periods and
+  // the phase of clk_core after the edge that writes the first word (edge 1). The port takes
+  // a word while the eight-word FIFO keeps room for two more, by a registered free count that
+  // learns of the decoder's pops through two synchronizer flops. The decoder pops a word at the
+  // third clk_core edge after the first one that follows its write, and no sooner than
+  // record_words + 4 clk_core cycles after the word before (2 for data words). A record of 16
+  // words needs the whole result FIFO: its grant waits until the core sees the last word of
+  // the record before it leave the FIFO (its load into the port register 18 clk_fabric edges
+  // after the first clk_fabric edge that follows that record's first write, seen at the third
+  // clk_core edge after), and its own first word is written three clk_core cycles after the
+  // grant, which comes two after the pop.
+  longint burst_expected [$];
+
+  function automatic real core_edge_after(real when_ns, real core_first);
+    return core_first + ($floor((when_ns - core_first) / core_period_ns) + 1.0) * core_period_ns;
+  endfunction
+
+  function automatic void expect_burst_edges(int headers, int record_words, real phase_ns);
+    real pop_time [$];
+    real grant_time;
+    real room_time;
+    real spacing;
+    real core_first;
+    real written_at;
+    real available;
+    int accepted;
+    int written;
+    int popped;
+    bit ready;
+    bit push;
+    int free_count;
+    int sync_first;
+    int sync_second;
+    bit next_ready;
+    burst_expected.delete();
+    spacing = real'(record_words == 0 ? 2 : record_words + 4) * core_period_ns;
+    core_first = fabric_period_ns + phase_ns;
+    accepted = 0;
+    written = 0;
+    ready = 1'b1;
+    push = 1'b0;
+    free_count = 8;
+    sync_first = 0;
+    sync_second = 0;
+    for (int edge_index = 0; accepted < headers && edge_index < 100000; edge_index++) begin
+      written_at = real'(edge_index) * fabric_period_ns;
+      popped = 0;
+      foreach (pop_time[j]) if (pop_time[j] < written_at) popped++;
+      if (ready) begin
+        burst_expected.push_back(edge_index);
+        accepted++;
+      end
+      next_ready = free_count >= 2 + int'(push);
+      if (push) begin
+        available = core_edge_after(written_at, core_first) + 3.0 * core_period_ns;
+        if (written == 0) begin
+          pop_time.push_back(available);
+        end else if (record_words < 16) begin
+          pop_time.push_back(pop_time[written - 1] + spacing > available ? pop_time[written - 1] + spacing : available);
+        end else begin
+          room_time = $floor((grant_time + 3.0 * core_period_ns) / fabric_period_ns) + 1.0;
+          room_time = core_edge_after((room_time + 18.0) * fabric_period_ns, core_first) + 3.0 * core_period_ns;
+          pop_time.push_back(grant_time + 18.0 * core_period_ns > available ? grant_time + 18.0 * core_period_ns : available);
+          if (room_time > pop_time[written] + 2.0 * core_period_ns) begin
+            grant_time = room_time;
+          end else begin
+            grant_time = pop_time[written] + 2.0 * core_period_ns;
+          end
+        end
+        if (written == 0) grant_time = pop_time[0] + 2.0 * core_period_ns;
+        written++;
+      end
+      free_count = 8 - written + sync_second;
+      sync_second = sync_first;
+      sync_first = popped;
+      push = ready;
+      ready = next_ready;
+    end
+  endfunction
+
+  // A burst offered back to back from an idle stream with res_ready at 1. Every word must be
+  // taken at the edge that the periods give. The interface specification's figures for 140 MHz
+  // and 50 MHz hold there too: the first full_rate words at consecutive edges, and after that,
+  // as each answered header takes the decoder record_words + 4 clk_core cycles, word i within
+  // a window around (i - 3.5) times that many clk_fabric periods, and 15-register reads in
+  // pairs LONG_READ_PAIR_EDGES apart.
+  task automatic command_burst(string what, int headers, int record_words, int rate_140);
     real rate;
     real expected;
+    real phase_ns;
+    bit specified;
+    int full_rate;
     int late_words;
+    int missed_words;
+    int first_missed;
     wait_commands_done(50);
     accept_edges.delete();
+    burst_core_time = -1.0;
     burst_watch = 1'b1;
     for (int i = 0; i < headers; i++) begin
       case (record_words)
@@ -1805,31 +1909,51 @@ module riser_prx_tb;
     burst_watch = 1'b0;
     wait_bench_records(40000, what);
 
+    if (burst_core_time < 0.0) fail_now($sformatf("%s: no clk_core edge after the first word", what));
+    phase_ns = burst_core_time - burst_start_time - fabric_period_ns;
+    expect_burst_edges(headers, record_words, phase_ns);
+    full_rate = headers;
+    for (int i = 1; i < headers; i++)
+      if (full_rate == headers && burst_expected[i] != i) full_rate = i;
+    specified = core_period_ns == 7.142 && fabric_period_ns == 20.0;
+    if (specified && full_rate != rate_140)
+      report_error($sformatf("%s: cmd_ready first low at word %0d by the periods, specified %0d", what,
+                             full_rate, rate_140));
     rate = real'(record_words + 4) * core_period_ns / fabric_period_ns;
     late_words = 0;
+    missed_words = 0;
+    first_missed = -1;
     for (int i = 1; i < headers; i++) begin
       accept_edges[i] -= accept_edges[0];
+      if (accept_edges[i] != burst_expected[i]) begin
+        if (first_missed < 0) first_missed = i;
+        missed_words++;
+      end
       expected = (real'(i) - BURST_RATE_OFFSET) * rate;
       if (i < full_rate) begin
         if (accept_edges[i] != i) late_words++;
       end else if (i == full_rate && accept_edges[i] == i) begin
         report_error($sformatf("%s: cmd_ready still high at word %0d", what, i));
-      end else if (record_words == 16 && i > full_rate) begin
+      end else if (specified && record_words == 16 && i > full_rate) begin
         // taken in pairs, one pair every LONG_READ_PAIR_EDGES
         if ((i - full_rate) % 2 == 1 && accept_edges[i] != accept_edges[i - 1] + 1 ||
             (i - full_rate) % 2 == 0 && accept_edges[i] != accept_edges[i - 2] + LONG_READ_PAIR_EDGES)
           late_words++;
-      end else if (record_words > 0 && record_words < 16 &&
+      end else if (specified && record_words > 0 && record_words < 16 &&
                    (real'(accept_edges[i]) < expected - BURST_EARLY || real'(accept_edges[i]) > expected + BURST_LATE)) begin
         late_words++;
       end
     end
     accept_edges[0] = 0;
     if (full_rate < headers)
-      $display("%s: %0d words in %0d clk_fabric cycles, cmd_ready first low at word %0d", what, headers,
-               accept_edges[headers - 1] + 1, full_rate);
+      $display("%s: %0d words in %0d clk_fabric cycles, cmd_ready first low at word %0d (clk_core edge %0.3f ns after the first write)",
+               what, headers, accept_edges[headers - 1] + 1, full_rate, phase_ns);
     else
       $display("%s: %0d words in %0d clk_fabric cycles", what, headers, accept_edges[headers - 1] + 1);
+    if (missed_words > 0)
+      report_error($sformatf("%s: %0d words taken at other edges than the periods give, the first word %0d at edge %0d, expected %0d",
+                             what, missed_words, first_missed, accept_edges[first_missed],
+                             burst_expected[first_missed]));
     if (late_words > 0)
       report_error($sformatf("%s: %0d words outside the specified accept window, the last at edge %0d", what,
                              late_words, accept_edges[headers - 1]));
