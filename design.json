@@ -66,7 +66,7 @@
       "+test=regs_errors",
       "+test=agc",
       "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_fabric +fabric_period_ns=20.002",
       "+test=backpressure",
       "+test=reacquire",
       "+test=reuse",

@@ -65,7 +65,7 @@
       "+test=tracking",
       "+test=regs_errors",
       "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_fabric +fabric_period_ns=20.002",
       "+test=backpressure",
       "+test=reuse",
       "+test=replace_adjacent",
