@@ -29,6 +29,8 @@ help:
 	@echo "make cases      regenerate the level's bench cases from the reference model"
 	@echo "make model      model self-test and a check of every committed case of the level"
 	@echo "make bench      sign-off's lock, design and bench checks"
+	@echo "make bench-160  sign-off's design and bench checks at a 6.25 ns clk_core on the cases made for it"
+	@echo "                (make cases-160 regenerates them)"
 	@echo "make mutants    sign-off's mutant check"
 	@echo "make synth | place | cts | route | final | eco | picture"
 	@echo "make functional_eco    the ECO level's stage on the base level's released layout"
@@ -57,11 +59,36 @@ cases: $(LEVEL_SOURCES)
 model: $(LEVEL_SOURCES)
 	python3 $(MODEL_DIR)/selftest.py
 	for name in $(CASES); do python3 $(MODEL_DIR)/riser_model.py --check $(CASE_DIR)/$$name || exit 1; done
+	$(if $(BENCH_160_CASES),for name in $(CASES); do python3 $(MODEL_DIR)/riser_model.py --check $(BENCH_160_CASES)/$$name || exit 1; done)
 	rm -rf $(MODEL_DIR)/__pycache__
 
 # sign-off checks that need only the sources
 bench: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
+
+# The same runs at a 6.25 ns clk_core (160 MHz), each on the level's cases made at that
+# period, through a copy of the design file and configuration that names them. A level
+# sets BENCH_160_CASES, and may add plusargs to every run.
+BENCH_160_NS = 6.25
+BENCH_160_CASES_riser_prx = tests/cases_160
+BENCH_160_CASES_riser_prx32 = tests/cases32_160
+BENCH_160_CASES ?= $(BENCH_160_CASES_$(LEVEL))
+BENCH_160_PLUSARGS ?=
+BENCH_160_COPY = $(SIGNOFF_OUT)/clock_160/$(LEVEL)_160
+
+cases-160: $(LEVEL_SOURCES)
+	@test -n "$(BENCH_160_CASES)" || { echo "no BENCH_160_CASES for $(LEVEL)"; exit 1; }
+	python3 $(MODEL_DIR)/make_cases.py --lanes $(LANES) --core-ns $(BENCH_160_NS) --out $(BENCH_160_CASES)
+	rm -rf $(MODEL_DIR)/__pycache__
+
+bench-160: $(LEVEL_SOURCES)
+	@test -n "$(BENCH_160_CASES)" || { echo "no BENCH_160_CASES for $(LEVEL)"; exit 1; }
+	@test -f $(BENCH_160_CASES)/workload/expect.hex || { echo "no cases in $(BENCH_160_CASES)"; exit 1; }
+	@mkdir -p $(dir $(BENCH_160_COPY))
+	python3 scripts/clock_copy.py --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --core-ns $(BENCH_160_NS) \
+	    --cases $(BENCH_160_CASES) --plusargs '$(BENCH_160_PLUSARGS)' \
+	    --design-out $(BENCH_160_COPY).json --config-out $(BENCH_160_COPY).toml
+	signoff run $(BENCH_160_COPY).toml --only design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench_160
 
 mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
@@ -81,7 +108,7 @@ function-checks: $(LEVEL_SOURCES)
 
 # one level (make DESIGN=riser_prx32 ci-level); ci, signoff and release run both levels
 # side by side, each into its own log
-CI_STEPS ?= model function-checks place check-floorplan equiv early
+CI_STEPS ?= model function-checks bench-160 place check-floorplan equiv early
 ci-level: $(CI_STEPS)
 
 # The folders that the flow exports are dropped, so that each level's make sets its own.
@@ -141,7 +168,7 @@ release-level:
 release:
 	$(call all_levels,release-level,base)
 
-.PHONY: help cases model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
+.PHONY: help cases cases-160 bench-160 model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
     release release-level
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
