@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 140 MHz
+     - core clock, 140 to 160 MHz (see Clock ratios)
    * - rst_core_n
      - in
      - 1
@@ -101,11 +101,10 @@ Command stream rate
 ~~~~~~~~~~~~~~~~~~~
 
 Commands cross into the core through an eight-word FIFO, and ``cmd_ready``
-follows the free space that the fabric side sees in it. The fabric side
-learns that the decoder has taken a word a few ``clk_fabric`` edges later,
-so a burst keeps ``cmd_ready`` high until about ten words are in flight and
-then proceeds at the decoder's rate. With ``res_ready`` held at 1, the
-decoder spends these ``clk_core`` cycles on each word:
+follows the free space that the fabric side sees in it (specification, Clock
+ratios). In a burst offered at every edge from an idle stream, words 0 to 7
+are taken at consecutive edges at every ratio. With ``res_ready`` held at 1,
+the decoder then spends these ``clk_core`` cycles on each word:
 
 .. list-table::
    :header-rows: 1
@@ -119,34 +118,65 @@ decoder spends these ``clk_core`` cycles on each word:
      - L + 4, once ``result_mux`` holds no record and the result FIFO has
        room for L words
 
-Data words therefore arrive more slowly than the decoder takes them, so a
-packet's data words are accepted at consecutive edges and ``cmd_ready``
-stays high. In a burst of answered headers offered at every edge from an
-idle stream, word i (counting from 0, edges counted from the first word's)
-is accepted at an edge within 4 cycles before and 1.5 cycles after
-(i - 3.5) (L + 4) T_core / T_fabric, once ``cmd_ready`` has first fallen.
-A read-back of 16 words needs the whole result FIFO, so 15-register reads
-are paced by the result stream instead: they are accepted in pairs, one
-pair every 42 ``clk_fabric`` cycles. At 140 MHz and 50 MHz:
+Data words arrive more slowly than the decoder takes them at every period from
+6.25 to 7.142 ns, so a packet's data words are accepted at consecutive edges
+and ``cmd_ready`` stays high.
+
+For a burst of answered headers, count words from 0 and ``clk_fabric`` edges
+from the edge that takes word 0, and let ``t1`` be the time from edge 1 to the
+next ``clk_core`` edge (0 < ``t1`` <= ``Tc``). ``cmd_ready`` is first low for
+word ``n``, the least ``n`` of 8 or more with
+
+``t1 + (3 + (n - 8) (L + 4)) Tc >= (n - 5) Tf``
+
+and every word ``n`` from that one on is accepted at an edge ``e`` with
+
+``5 - (L + 1) Tc / Tf < e - (n - 7) (L + 4) Tc / Tf <= 6 + 4 Tc / Tf``.
+
+These hold while the result FIFO has room for each record when the decoder
+asks for it. The port drains L words in ``L Tf`` and the decoder makes them in
+``(L + 4) Tc``, so they hold for a burst of any length when
+``L Tf <= (L + 4) Tc``. That is the case for error events at every period and
+for one-register reads at ``Tc`` of 6.667 ns or more. A faster decoder fills
+the FIFO slowly, and a burst of 40 one-register reads still keeps to the rule
+at 6.25 ns. A longer burst is then paced by the result stream, one header every
+L ``clk_fabric`` cycles on average.
+
+A read-back of 16 words needs the whole result FIFO, so 15-register reads are
+paced by the result stream instead. One such read takes 21 ``clk_fabric``
+cycles from grant to grant when ``Tc`` exceeds 6.667 ns, and 20 or 21 cycles
+by phase below that (specification, Clock ratios). The headers are accepted in
+pairs at consecutive edges, and the first words of successive pairs are 42
+edges apart when ``Tc`` exceeds 6.667 ns and 39 to 43 edges apart below it.
 
 .. list-table::
    :header-rows: 1
 
    * - burst
-     - clk_fabric cycles
-     - ``cmd_ready`` first low for word
+     - ``cmd_ready`` first low for word, ``Tc`` from 6.667 to 7.142 ns
+     - ``Tc`` below 6.667 ns
+     - at 6.25 ns
    * - REG_WRITE header and 32 data words
-     - 33
      - none
-   * - 40 REG_READ headers of 1 register
-     - 75 or 76
-     - word 10
-   * - 40 rejected headers (error events)
-     - 65
-     - word 11
-   * - 14 REG_READ headers of 15 registers
-     - 119 or 120
-     - word 9
+     - none
+     - none
+   * - REG_READ headers of 1 register
+     - 10
+     - 10 or 11 by phase
+     - 11
+   * - rejected headers (error events)
+     - 11
+     - 11 or 12 by phase, 12 below 6.316 ns
+     - 12
+   * - REG_READ headers of 15 registers
+     - 9
+     - 9
+     - 9
+
+The words and edges in this section assume that each synchronizer resolves at
+the first receiving edge after its input changes. In silicon a synchronizer
+that resolves a period late takes a pop one edge longer to reach
+``cmd_ready``, and the first low word can come one word earlier.
 
 Command packets
 ---------------
@@ -565,11 +595,45 @@ accepted at the first edge after ``rst_core_n`` falls lies before that window.
 It is lost with the words in the command FIFO, which are not counted.
 
 When both halves are out of reset, the fabric side raises ``res_valid`` with
-the reset event as the first result, at the latest four ``clk_fabric`` edges
-after the later of the two releases is seen, and raises ``cmd_ready`` in the
-same cycle. The first word accepted after that is decoded as a header. A
-word offered in the first cycle after a reset ends is not accepted, because
-``cmd_ready`` is still low, and is accepted once ``cmd_ready`` rises.
+the reset event as the first result and raises ``cmd_ready`` at the same
+edge. Each half leaves its reset only after the other has acknowledged it, so
+that edge is counted as follows at every period from 6.25 to 7.142 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``cmd_ready`` and ``res_valid`` rise at
+   * - ``rst_core_n`` alone, rising after ``cmd_ready`` has fallen
+     - the fourth or fifth ``clk_fabric`` edge after ``rst_core_n`` rises
+   * - ``rst_core_n`` alone, with two or more ``clk_core`` edges between its
+       rise and the edge at which ``cmd_ready`` falls
+     - the sixth ``clk_fabric`` edge after ``rst_core_n`` falls, or the
+       seventh when ``Tc`` exceeds 6.667 ns
+   * - ``rst_fabric_n`` alone
+     - the sixth ``clk_fabric`` edge after ``rst_fabric_n`` rises, whatever
+       its length
+   * - both, ``rst_fabric_n`` rising with or after ``rst_core_n``
+     - the eighth ``clk_fabric`` edge after ``rst_fabric_n`` rises, or the
+       ninth when ``Tc`` exceeds 6.667 ns
+   * - both, ``rst_core_n`` rising 100 ns or more after ``rst_fabric_n``
+     - the fifth or sixth ``clk_fabric`` edge after ``rst_core_n`` rises
+
+Where a row gives two edges, the phase of ``clk_core`` decides. In general
+``cmd_ready`` rises at the ``clk_fabric`` edge after both halves' reset
+requests have ended as the fabric side sees them. The core side's request
+ends at the later of the fifth ``clk_core`` edge after ``rst_core_n`` rises
+and the third ``clk_core`` edge after the fabric side acknowledges it, and the
+fabric side sees that two ``clk_fabric`` edges later. The fabric side's own
+request ends at the ``clk_fabric`` edge after its synchronizer shows the core
+side's acknowledge, at the fifth edge after ``rst_fabric_n`` rises at the
+earliest. As for every crossing, a synchronizer that resolves a period late
+in silicon adds one edge of its receiving clock. The core side is up by the
+third ``clk_core`` edge after ``cmd_ready`` rises, before the first word taken
+can reach it, so the first word accepted after any reset is decoded as a
+header. A word offered in the first cycle after a reset ends is not
+accepted, because ``cmd_ready`` is still low, and is accepted once
+``cmd_ready`` rises.
 
 A reset overrides the hold rule of the result port. A word offered when a
 reset takes effect is withdrawn without a transfer, a record begun at the
@@ -595,3 +659,85 @@ made while it lasts are dropped and counted, except stamps in
 when the core sees the fabric reset, for example one waiting behind a
 read-back that is being written, is dropped and counted too. Records already
 passed to the result FIFO are lost with it and are not counted.
+
+Clock ratios
+------------
+
+Every port rule above holds for a ``clk_core`` period ``Tc`` from 6.25 ns
+(160 MHz) to 7.142 ns (140 MHz) against a ``clk_fabric`` period ``Tf`` of
+20 ns, at any phase between the clocks. Inside the core every schedule counts
+core cycles and samples, so with the samples strobed at the same core cycles a
+run at any period in the range gives the same dumps, records and register
+values at the same core cycles. The outcomes below meet the crossings. For
+each, the design fixes what the second column gives at every ratio and phase,
+and the third column is what the two periods and the phase decide, so that a
+testbench derives it from the periods of the run or accepts any value in the
+range given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - fixed
+     - depends on timing
+   * - command acceptance
+     - words 0 to 7 of a burst from an idle stream at consecutive edges, data
+       words never held, every word taken decoded once and in order
+     - the first word refused and the edge of every later word, by the rule
+       and table in Command stream rate
+   * - result back-pressure
+     - a word offered is held until taken, read-backs and error events wait
+       for room and are never dropped, records of one channel in dump order,
+       no record dropped in a batch in which every channel of a lane gains
+       lock while ``res_ready`` is 1
+     - the edge at which each word is offered, 60 to 80 ns after its write
+       when the port register is free
+   * - records dropped under back-pressure
+     - with ``res_ready`` held at 0 from a point at which the core has seen the
+       result FIFO empty, the FIFO and the port register hold 17 words. The
+       core sees the first word move to the port register by the third
+       ``clk_core`` edge after the fourth ``clk_fabric`` edge after its write,
+       and from then on each record offered is taken when the words still
+       free hold it (5 for a late stamp) and dropped or refused otherwise
+     - which records are dropped while ``res_ready`` toggles or the FIFO
+       drains during a pass, because the core sees the room two to three
+       ``clk_core`` cycles after each transfer
+   * - drop counts
+     - every record that ``result_mux`` drops is counted once (in
+       ``riser_prx32_eco1`` a stamp when it is lost, never when it is
+       refused), so the count that an event carries equals the records
+       missing at the port since the previous count, less those lost with a
+       FIFO in a reset, which are not counted
+     - the value of the count wherever the dropped records depend on timing
+   * - late stamps (``riser_prx32_eco1``)
+     - with ``res_ready`` at 1 from a point at which the core sees the result
+       FIFO empty and through a lane's pass, every stamp of the pass is taken
+       on time and every owed stamp whose turn falls on a locked dump of the
+       pass is sent there, because the core sees at least 8 of the 16 words
+       free at each dump. A stamp refused at its third turn is lost and
+       counted, and the lateness is 1, 2 or 3 times ``TRACK.length``
+     - under partial ``res_ready`` or a stall that ends inside a pass, the
+       turn at which an owed stamp is sent (its lateness) and whether it is
+       lost, and with that the drop count
+   * - dumps inside a fabric reset
+     - records offered while the core sees the reset are dropped and counted,
+       stamps in ``riser_prx32_eco1`` owed
+     - which dumps fall inside. The core sees the reset from the third
+       ``clk_core`` edge after ``rst_fabric_n`` falls to the fourth
+       ``clk_core`` edge after the fifth ``clk_fabric`` edge after it rises
+   * - first transfer after each reset
+     - ``cmd_ready`` and ``res_valid`` low while either half is in reset,
+       rising at one edge, the reset event the first result with the resets
+       seen, the first word taken decoded as a header
+     - the edge at which they rise, by the table in Resets
+   * - command words lost at a core reset
+     - the words taken at the three ``clk_fabric`` edges up to the fall of
+       ``cmd_ready`` are lost and their number (0 to 3) is reported
+     - how many earlier words were still in the command FIFO and are lost
+       uncounted, which depends on how far the decoder had read
+
+Every edge count in this section assumes that each synchronizer resolves at
+the first receiving edge after its input changes, which is what the
+simulator shows when no edge of one clock falls on an edge of the other. A
+testbench that keeps the edges of the two clocks apart can therefore expect
+the values given, and one that lets them coincide cannot.

@@ -664,6 +664,161 @@ cycle earlier, and the eight compares, adjacency tests and selects drive
 the 320 entry flops through a buffer tree. The butterfly multiplier has two
 pipeline stages.
 
+Clock ratios
+------------
+
+The function is specified for a core clock period ``Tc`` from 6.25 ns
+(160 MHz) to 7.142 ns (140 MHz) against the fabric period ``Tf`` of 20 ns, at
+any phase between the two clocks. The ratio ``Tf / Tc`` therefore lies
+between 2.80 and 3.20. The released levels are laid out and signed off at
+7.142 ns only. A layout closed at a shorter period bounds every crossing by
+its own core period, for the reason given in Clocks and timing.
+
+Every schedule inside the core counts core cycles and samples, and every rule
+at the fabric ports counts ``clk_fabric`` edges. Only the crossings between the
+two depend on the ratio. The front end delivers 2.048 Msample/s, which is one
+sample every 68.36 core cycles at 140 MHz and every 78.13 at 160 MHz. A strobe
+pattern with the same core cycle count for every sample (4,375 cycles for 64
+samples) gives the same core schedule, cycle for cycle, at every period in the
+range, so that only the outcomes listed in the interface specification (Clock
+ratios) can differ between two runs at different periods.
+
+Crossing latency
+~~~~~~~~~~~~~~~~
+
+A ``sync_bit`` takes its input at the first receiving edge after the change
+and shows it after the second. That is what the simulator shows when no edge
+of one clock falls on an edge of the other. In silicon the first stage can
+resolve one receiving period late, which adds one receiving edge to the
+latency of that crossing. A synchronized pointer acts through a registered
+flag, so the FIFO latencies below are one edge longer than the synchronizer's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - acts at
+     - at 7.142 ns
+     - at 6.25 ns
+   * - command word to the decoder
+     - ``clk_fabric`` edge that takes it
+     - the next ``clk_fabric`` edge writes it, and ``cmd_avail`` rises at the
+       third ``clk_core`` edge after that
+     - 34.3 to 41.4 ns
+     - 32.5 to 38.8 ns
+   * - decoder read to ``cmd_ready``
+     - ``clk_core`` edge of the pop
+     - the fabric free count at the third ``clk_fabric`` edge, ``cmd_ready``
+       at the fourth
+     - 60 to 80 ns
+     - 60 to 80 ns
+   * - result word to ``res_valid``
+     - ``clk_core`` edge of the write
+     - the read side's empty flag at the third ``clk_fabric`` edge, the port
+       register at the fourth
+     - 60 to 80 ns
+     - 60 to 80 ns
+   * - result word taken to ``res_free``
+     - ``clk_fabric`` edge of the transfer
+     - the third ``clk_core`` edge
+     - 14.3 to 21.4 ns
+     - 12.5 to 18.8 ns
+   * - core reset to the fabric port
+     - ``rst_core_n`` falling
+     - the request after the second ``clk_fabric`` edge, ``cmd_ready`` and
+       ``res_valid`` low at the third
+     - 40 to 60 ns
+     - 40 to 60 ns
+   * - fabric reset to the core
+     - ``rst_fabric_n`` falling
+     - ``cmd_avail`` off after the second ``clk_core`` edge, ``link_up`` low at
+       the third
+     - 14.3 to 21.4 ns
+     - 12.5 to 18.8 ns
+
+The lower end of each range is excluded and the upper end included, because
+the first receiving edge comes between 0 and one receiving period after the
+change.
+
+Command path
+~~~~~~~~~~~~
+
+At each ``clk_fabric`` edge the fabric side sets ``cmd_ready`` when the words
+taken at earlier edges, less the decoder reads that it has seen, number at
+most six. Because ``cmd_ready`` is a register and each word waits one edge in
+``cmd_data_q``, that keeps room for the two words that can still arrive, and
+the eight-word FIFO never overflows at any ratio. From an idle stream the first eight words of a burst are
+therefore taken at consecutive edges whatever the decoder does, and words 8,
+9 and later only as the decoder's reads come back through the crossing.
+
+The decoder reads one word every ``D`` core cycles while it is busy: 2 for a
+data word of REG_WRITE, SPECTRUM_LOAD or CHANNEL_START, and ``L + 4`` for a
+header answered by a record of ``L`` words while the result FIFO has room for
+it. A data word every 2 core cycles (at most 14.3 ns) is faster than the
+fabric offers words, so data words never meet back-pressure. Headers are
+slower, and the rate at which they are taken, and the word at which
+``cmd_ready`` first falls, depend on ``D Tc / Tf`` as the interface
+specification gives them (Command stream rate).
+
+A REG_READ of 15 registers needs all 16 words of the result FIFO free as the
+core sees them. Its record leaves at one word a ``clk_fabric`` cycle, the last
+read crosses back, and the decoder is granted the next record at the fourth
+``clk_core`` edge after the last word is taken. Its first word is written three
+core cycles after the grant and taken at the fourth ``clk_fabric`` edge after
+that. One 15-register read therefore
+takes 21 ``clk_fabric`` cycles from grant to grant while ``6 Tc`` exceeds two
+fabric periods (``Tc`` above 6.667 ns), and 20 or 21 cycles, by phase, at
+shorter core periods.
+
+Result path
+~~~~~~~~~~~
+
+The result stream takes one word a ``clk_fabric`` cycle while ``res_ready`` is
+1. In a batch in which every channel of a lane gains lock, the lane offers a
+stamp and a symbol (5 words) every 20 core cycles for its 320-cycle pass (see
+Result path load). The port drains more than that at every period in the
+range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 7.142 ns
+     - 6.25 ns
+   * - ``clk_fabric`` period in core cycles
+     - 2.80
+     - 3.20
+   * - words drained every 20 core cycles with ``res_ready`` at 1
+     - 7.14
+     - 6.25
+   * - lane pass of 320 core cycles in ``clk_fabric`` cycles
+     - 114
+     - 100
+   * - ``res_ready`` duty that a pass of stamps and symbols needs, about
+     - 56%
+     - 64%
+   * - the same with symbols only, about
+     - 14%
+     - 16%
+
+With ``res_ready`` at 1 the words of one dump have left the port within eight
+``clk_fabric`` edges of their write, and the core sees at least two of them
+gone before the lane's next dump. The core therefore sees at most 8 of the 16
+words held when the next dump's records arrive, at least 8 words free, and
+every record of such a pass is taken, including a late stamp of
+``riser_prx32_eco1``, which needs 5. Below the duty in the table records are
+dropped or stamps refused, and which ones depends on the phase of the stream
+against the dumps.
+
+A fabric reset is seen by the core two to three core cycles after
+``rst_fabric_n`` falls and ends for the core at the fourth ``clk_core`` edge
+after the fifth ``clk_fabric`` edge after ``rst_fabric_n`` rises. Records
+offered in between are dropped and counted, or owed in ``riser_prx32_eco1``.
+The start is fixed to within one core period and the end to within one
+fabric period and one core period, so a dump that close to either end can
+fall on either side, by phase.
+
 Scan
 ----
 
