@@ -665,10 +665,13 @@ Clock ratios
 
 Every port rule above holds for a ``clk_core`` period ``Tc`` from 6.25 ns
 (160 MHz) to 7.142 ns (140 MHz) against a ``clk_fabric`` period ``Tf`` of
-20 ns, at any phase between the clocks. Inside the core every schedule counts
-core cycles and samples, so with the samples strobed at the same core cycles a
-run at any period in the range gives the same dumps, records and register
-values at the same core cycles. The outcomes below meet the crossings. For
+20 ns, at any phase between the clocks. The formulas take the actual periods,
+and a threshold quoted as 6.667 ns is ``Tf / 3``, so they also hold with a
+fabric period a little off 20 ns. Inside the core every schedule counts core
+cycles and samples, so with the samples strobed at the same core cycles, and
+each command decoded at the same sample count, a run at any period in the
+range gives the same dumps, records and register values at the same core
+cycles. The outcomes below meet the crossings. For
 each, the design fixes what the second column gives at every ratio and phase,
 and the third column is what the two periods and the phase decide, so that a
 testbench derives it from the periods of the run or accepts any value in the
@@ -694,7 +697,8 @@ range given.
        when the port register is free
    * - records dropped under back-pressure
      - with ``res_ready`` held at 0 from a point at which the core has seen the
-       result FIFO empty, the FIFO and the port register hold 17 words. The
+       result FIFO empty, the FIFO and the port register together hold 17
+       words, counting a word already waiting at the port. The
        core sees the first word move to the port register by the third
        ``clk_core`` edge after the fourth ``clk_fabric`` edge after its write,
        and from then on each record offered is taken when the words still

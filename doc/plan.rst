@@ -677,11 +677,13 @@ its own core period, for the reason given in Clocks and timing.
 Every schedule inside the core counts core cycles and samples, and every rule
 at the fabric ports counts ``clk_fabric`` edges. Only the crossings between the
 two depend on the ratio. The front end delivers 2.048 Msample/s, which is one
-sample every 68.36 core cycles at 140 MHz and every 78.13 at 160 MHz. A strobe
-pattern with the same core cycle count for every sample (4,375 cycles for 64
-samples) gives the same core schedule, cycle for cycle, at every period in the
-range, so that only the outcomes listed in the interface specification (Clock
-ratios) can differ between two runs at different periods.
+sample every 68.36 core cycles at 140 MHz and every 78.13 at 160 MHz. Strobes
+placed at the same core cycles at two periods (for example 64 samples every
+4,375 cycles at both) give the same core schedule, cycle for cycle, as long as
+each command is decoded at the same sample count. Only the outcomes listed in
+the interface specification (Clock ratios) can then differ between the two
+runs. Every threshold below that is quoted as 6.667 ns is ``Tf / 3`` and
+moves with a fabric period a little off 20 ns.
 
 Crossing latency
 ~~~~~~~~~~~~~~~~
