@@ -671,11 +671,10 @@ fabric period a little off 20 ns. Inside the core every schedule counts core
 cycles and samples, so with the samples strobed at the same core cycles, and
 each command decoded at the same sample count, a run at any period in the
 range gives the same dumps, records and register values at the same core
-cycles. The outcomes below meet the crossings. For
-each, the design fixes what the second column gives at every ratio and phase,
-and the third column is what the two periods and the phase decide, so that a
-testbench derives it from the periods of the run or accepts any value in the
-range given.
+cycles. The outcomes below meet the crossings. For each, the design fixes
+what the second column gives at every ratio and phase, and the third column
+is what the two periods and the phase decide, so that a testbench derives it
+from the periods of the run or accepts any value in the range given.
 
 .. list-table::
    :header-rows: 1
@@ -694,15 +693,17 @@ range given.
        no record dropped in a batch in which every channel of a lane gains
        lock while ``res_ready`` is 1
      - the edge at which each word is offered, 60 to 80 ns after its write
-       when the port register is free
+       when the FIFO and the port register hold no earlier word
    * - records dropped under back-pressure
      - with ``res_ready`` held at 0 from a point at which the core has seen the
        result FIFO empty, the FIFO and the port register together hold 17
-       words, counting a word already waiting at the port. The
-       core sees the first word move to the port register by the third
-       ``clk_core`` edge after the fourth ``clk_fabric`` edge after its write,
-       and from then on each record offered is taken when the words still
-       free hold it (5 for a late stamp) and dropped or refused otherwise
+       words, counting a word already waiting at the port. An empty port
+       register takes the first word written, and the core sees that room by
+       the third ``clk_core`` edge after the fourth ``clk_fabric`` edge after
+       the write. From then on each record offered is taken when the free
+       words hold it (5 for a late stamp) and is otherwise dropped, refused
+       (a stamp of ``riser_prx32_eco1``) or held back (a read-back or error
+       event)
      - which records are dropped while ``res_ready`` toggles or the FIFO
        drains during a pass, because the core sees the room two to three
        ``clk_core`` cycles after each transfer
@@ -712,7 +713,11 @@ range given.
        refused), so the count that an event carries equals the records
        missing at the port since the previous count, less those lost with a
        FIFO in a reset, which are not counted
-     - the value of the count wherever the dropped records depend on timing
+     - the value of the count wherever the dropped records depend on timing,
+       and whether a record dropped near the decoding of a rejected header
+       or STATUS read is counted in that answer or the next, because the
+       header reaches the decoder one ``clk_fabric`` edge and two to three
+       ``clk_core`` edges after it is taken
    * - late stamps (``riser_prx32_eco1``)
      - with ``res_ready`` at 1 from a point at which the core sees the result
        FIFO empty and through a lane's pass, every stamp of the pass is taken

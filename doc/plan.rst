@@ -750,11 +750,12 @@ At each ``clk_fabric`` edge the fabric side sets ``cmd_ready`` when the words
 taken at earlier edges, less the decoder reads that it has seen, number at
 most six. Because ``cmd_ready`` is a register and each word waits one edge in
 ``cmd_data_q``, that keeps room for the two words that can still arrive, and
-the eight-word FIFO never overflows at any ratio. From an idle stream the first eight words of a burst are
-therefore taken at consecutive edges whatever the decoder does, and words 8,
-9 and later only as the decoder's reads come back through the crossing.
+the eight-word FIFO never overflows at any ratio. From an idle stream the
+first eight words of a burst are therefore taken at consecutive edges
+whatever the decoder does, and words 8, 9 and later only as the decoder's
+reads come back through the crossing.
 
-The decoder reads one word every ``D`` core cycles while it is busy: 2 for a
+The decoder reads a word every ``D`` core cycles while words are waiting: 2 for a
 data word of REG_WRITE, SPECTRUM_LOAD or CHANNEL_START, and ``L + 4`` for a
 header answered by a record of ``L`` words while the result FIFO has room for
 it. A data word every 2 core cycles (at most 14.3 ns) is faster than the
@@ -766,12 +767,11 @@ specification gives them (Command stream rate).
 A REG_READ of 15 registers needs all 16 words of the result FIFO free as the
 core sees them. Its record leaves at one word a ``clk_fabric`` cycle, the last
 read crosses back, and the decoder is granted the next record at the fourth
-``clk_core`` edge after the last word is taken. Its first word is written three
-core cycles after the grant and taken at the fourth ``clk_fabric`` edge after
-that. One 15-register read therefore
-takes 21 ``clk_fabric`` cycles from grant to grant while ``6 Tc`` exceeds two
-fabric periods (``Tc`` above 6.667 ns), and 20 or 21 cycles, by phase, at
-shorter core periods.
+``clk_core`` edge after the last word is taken. Its first word is written
+three core cycles after the grant and taken at the fourth ``clk_fabric`` edge
+after that. One 15-register read therefore takes 21 ``clk_fabric`` cycles from
+grant to grant while ``6 Tc`` exceeds two fabric periods (``Tc`` above
+6.667 ns), and 20 or 21 cycles, by phase, at shorter core periods.
 
 Result path
 ~~~~~~~~~~~
@@ -813,13 +813,12 @@ every record of such a pass is taken, including a late stamp of
 dropped or stamps refused, and which ones depends on the phase of the stream
 against the dumps.
 
-A fabric reset is seen by the core two to three core cycles after
-``rst_fabric_n`` falls and ends for the core at the fourth ``clk_core`` edge
-after the fifth ``clk_fabric`` edge after ``rst_fabric_n`` rises. Records
-offered in between are dropped and counted, or owed in ``riser_prx32_eco1``.
-The start is fixed to within one core period and the end to within one
-fabric period and one core period, so a dump that close to either end can
-fall on either side, by phase.
+Records offered while the core sees a fabric reset are dropped and counted,
+or owed in ``riser_prx32_eco1``. The span that the core sees is given in the
+interface specification (Clock ratios). Its start is fixed to within one core
+period of ``rst_fabric_n`` falling and its end to within one fabric period
+and one core period of ``rst_fabric_n`` rising, so a dump that close to
+either end can fall on either side, by phase.
 
 Scan
 ----
