@@ -103,14 +103,17 @@ $(eval $(call layout_stage,eco,$(call stage_odb,detail_route)))
 FINAL_INPUT ?= $(call stage_odb,eco)
 $(eval $(call layout_stage,final,$(FINAL_INPUT)))
 
-# timing views, one session a corner
+# timing views, one session a mode and corner; the arguments are the mode, the corner
+# and the file's name after the design
 view_settings = $(LAYOUT_SETTINGS) CELL_LIB_TYP MACRO_LIBS_TYP EXTRACTION_SPREAD
-define view_corner
-$(FINAL_DIR)/$(DESIGN)_$(1).lib: $(call stage_odb,final) flow/views.tcl flow/common.tcl $(SDC_FUNC) FORCE
-	$$(call content_gate,$$@,$(call stage_odb,final) flow/views.tcl flow/common.tcl $(SDC_FUNC),$(view_settings),STAGE=views_$(1) VIEW_CORNER=$(1) STAGE_INPUT=$(call stage_odb,final) BUILD_DIR=$(BUILD_DIR) FINAL_DIR=$(FINAL_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl,$(BUILD_DIR)/logs/views_$(1).log)
+define view_model
+$(FINAL_DIR)/$(DESIGN)_$(3).lib: $(call stage_odb,final) flow/views.tcl flow/common.tcl $(SDC_MODE_$(1)) FORCE
+	$$(call content_gate,$$@,$(call stage_odb,final) flow/views.tcl flow/common.tcl $(SDC_MODE_$(1)),$(view_settings),STAGE=views_$(3) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(SDC_MODE_$(1)) STAGE_INPUT=$(call stage_odb,final) BUILD_DIR=$(BUILD_DIR) FINAL_DIR=$(FINAL_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/views.tcl,$(BUILD_DIR)/logs/views_$(3).log)
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,func,$(corner),$(corner))))
+$(foreach corner,$(VIEW_SHIFT_CORNERS),$(eval $(call view_model,scan_shift,$(corner),scan_shift_$(corner))))
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_SHIFT_LIBS = $(foreach corner,$(VIEW_SHIFT_CORNERS),$(FINAL_DIR)/$(DESIGN)_scan_shift_$(corner).lib)
 
 # abstract, with the keep-out's routing obstructions taken out
 FINAL_LEF = $(FINAL_DIR)/$(DESIGN).lef
@@ -192,7 +195,7 @@ check-floorplan: $(CHECK_LAYOUT) scripts/check_floorplan.tcl
 synth: $(NETLIST)
 place: detail_place
 route: detail_route
-final: $(FINAL_GDS) $(VIEW_LIBS) $(FINAL_LEF)
+final: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(FINAL_LEF)
 picture: $(PICTURES)
 
 FORCE:
