@@ -192,7 +192,7 @@ density-broken: $(MERGED_GDS)
 VIEW_DIR = $(BUILD_DIR)/views
 VIEW_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).spef)
-VIEW_FILES = $(FINAL_GDS) $(FINAL_LEF) $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_FILES = $(FINAL_GDS) $(FINAL_LEF) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS) $(VIEW_SDCS)
 VIEW_OUTPUTS = $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_FILES) $(VIEW_NETLIST) $(VIEW_SPEFS)))
 
 # the frozen outline and its keep-out, as the specification gives them
@@ -206,6 +206,37 @@ ABSTRACT_CHECK_OPTIONS = --macro $(DESIGN) --interface doc/interface.rst $(OUTLI
 GDS_CHECK_OPTIONS = --topcell $(DESIGN) --layer-map $(LAYER_MAP) $(OUTLINE_OPTIONS) --empty-layers $(CHIP_LAYERS)
 sdc_check = env $(call settings_env,DESIGN CELL_LIB_SLOW MACRO_LIBS_SLOW) CHECK_SDC=$(1) \
     CHECK_NETLIST=$(VIEW_DIR)/$(DESIGN).v sta -no_splash -threads $(THREADS) -exit scripts/check_sdc.tcl
+
+# A scan_shift model is read against the netlist with every chain's arcs on its clock,
+# and its chain and reset arcs must equal the block's own in that mode. The func
+# model's reset arcs end at the synchronizers, which test_mode bypasses in shift, so
+# it misses there by nanoseconds. The model's delay arcs leave out the block's
+# derates, so these are put back before the comparison.
+SCAN_CHAIN_INDICES = $(shell python3 -c 'print(*range(sum(int(entry.split(":")[1]) for entry in "$(SCAN_CHAINS)".split())))')
+SHIFT_CHECK_ARCS = rst_core_n:setup rst_fabric_n:setup $(foreach chain,$(SCAN_CHAIN_INDICES),scan_in[$(chain)]:setup \
+    scan_in[$(chain)]:hold scan_out[$(chain)]:output_max scan_out[$(chain)]:output_min)
+SHIFT_DERATES = $(shell sed -n 's/^set_timing_derate -early \([0-9.]*\) -cell_delay/\1/p; s/^set_timing_derate -late \([0-9.]*\) -cell_delay/\1/p' $(SDC_SHIFT))
+SHIFT_OUTPUT_LOAD = $(shell sed -n 's/^set_load \([0-9.]*\) .*/\1/p' $(SDC_SHIFT))
+# Setup and hold arcs agree within a picosecond. Clock-to-output arcs, with the derate
+# put back, came within 31 ps.
+SHIFT_ARC_TOLERANCE = 0.01
+SHIFT_DELAY_TOLERANCE = 0.05
+SHIFT_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW CELL_LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_FAST RC_SETTINGS
+# the block's arcs at corner $(1) into $(2), from the shift constraints that the models
+# were written with
+shift_block_arcs = env $(call settings_env,$(SHIFT_SETTINGS)) VIEW_CORNER=$(1) VIEW_DEF=$(FINAL_DEF) \
+    VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef VIEW_SDC=$(BUILD_DIR)/views_scan_shift_$(1).sdc \
+    VIEW_ARCS='$(SHIFT_CHECK_ARCS)' ARCS_OUTPUT=$(2) openroad -no_splash -threads $(THREADS) -exit \
+    scripts/view_arcs.tcl > $(2).log 2>&1 || { tail -5 $(2).log; echo "ARCS FAIL: no block timing at $(1)"; exit 1; }
+# the model $(1) of corner $(2) against the block's arcs $(3)
+shift_model_check = status=0; log=$(BUILD_DIR)/logs/check_$(notdir $(1)); \
+    env $(call settings_env,DESIGN SCAN_CHAINS CELL_LIB_SLOW MACRO_LIBS_SLOW) CHECK_MODEL=$(1) \
+    CHECK_LIBRARY=$(DESIGN)_scan_shift_$(2) CHECK_NETLIST=$(VIEW_DIR)/$(DESIGN).v \
+    sta -no_splash -threads $(THREADS) -exit scripts/check_model.tcl > $$log.log 2>&1 || status=1; \
+    grep '^MODEL' $$log.log || echo "MODEL FAIL: no verdict"; \
+    python3 scripts/compare_arcs.py $(1) $(3) --load $(SHIFT_OUTPUT_LOAD) --derate $(SHIFT_DERATES) \
+    --tolerance $(SHIFT_ARC_TOLERANCE) --delay-tolerance $(SHIFT_DELAY_TOLERANCE) > $$log.arcs 2>&1 || status=1; \
+    grep '^ARCS' $$log.arcs || echo "ARCS FAIL: no verdict"; [ $$status -eq 0 ]
 
 views: $(VIEW_FILES)
 	@mkdir -p $(VIEW_DIR)
@@ -222,6 +253,11 @@ views-check:
 		status=$$?; grep '^SDC' $(BUILD_DIR)/logs/check_sdc_$$mode.log || echo "SDC FAIL: no verdict"; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
+	@for corner in $(VIEW_SHIFT_CORNERS); do \
+		$(call shift_block_arcs,$$corner,$(BUILD_DIR)/logs/shift_arcs_$$corner.txt); \
+		$(call shift_model_check,$(VIEW_DIR)/$(DESIGN)_scan_shift_$$corner.lib,$$corner,$(BUILD_DIR)/logs/shift_arcs_$$corner.txt) \
+			|| exit 1; \
+	done
 
 .PHONY: views views-check
 
@@ -235,7 +271,7 @@ endef
 
 views-check-broken:
 	@mkdir -p $(BROKEN_DIR)
-	@for file in $(DESIGN).lef $(DESIGN).gds $(DESIGN)_func.sdc; do \
+	@for file in $(DESIGN).lef $(DESIGN).gds $(DESIGN)_func.sdc $(DESIGN)_slow.lib $(DESIGN)_scan_shift_slow.lib; do \
 		test -s $(VIEW_DIR)/$$file || { echo "VIEWS FAIL: no $(VIEW_DIR)/$$file to damage, run make views"; exit 1; }; done
 	sed 's/^  SIZE .*/  SIZE $(DIE_WIDTH) BY 1300 ;/' $(VIEW_DIR)/$(DESIGN).lef > $(BROKEN_DIR)/size.lef
 	$(call expect_failure,python3 scripts/check_abstract.py $(BROKEN_DIR)/size.lef $(ABSTRACT_CHECK_OPTIONS),size $(DIE_WIDTH) x 1300.0)
@@ -258,7 +294,15 @@ views-check-broken:
 	sed 's/-reference_pin \[get_pins {\([^}]*\)}\]/-reference_pin [get_pins {\1_gone}]/' \
 		$(VIEW_DIR)/$(DESIGN)_func.sdc > $(BROKEN_DIR)/reference.sdc
 	$(call expect_failure,$(call sdc_check,$(BROKEN_DIR)/reference.sdc),CLK_gone)
-	@echo "VIEWS BROKEN CAUGHT: 5 abstracts, 2 layouts, 2 constraint files"
+	$(call shift_block_arcs,slow,$(BROKEN_DIR)/shift_arcs_slow.txt)
+	awk '/pin\("scan_out\[3\]"\)/ { port = 1 } port && /timing\(\) *\{/ { skip = 1 } \
+		skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+		port && /^ *\} *$$/ { port = 0 } { print }' \
+		$(VIEW_DIR)/$(DESIGN)_scan_shift_slow.lib > $(BROKEN_DIR)/scan_out_arc.lib
+	$(call expect_failure,$(call shift_model_check,$(BROKEN_DIR)/scan_out_arc.lib,slow,$(BROKEN_DIR)/shift_arcs_slow.txt),scan_out[3] has no clock-to-output arc)
+	cp $(VIEW_DIR)/$(DESIGN)_slow.lib $(BROKEN_DIR)/func_as_shift.lib
+	$(call expect_failure,$(call shift_model_check,$(BROKEN_DIR)/func_as_shift.lib,slow,$(BROKEN_DIR)/shift_arcs_slow.txt),ARCS FAIL: rst_core_n setup)
+	@echo "VIEWS BROKEN CAUGHT: 5 abstracts, 2 layouts, 2 constraint files, 2 scan_shift models"
 
 .PHONY: views-check-broken
 

@@ -109,6 +109,8 @@ VIEW_CORNERS = slow typ fast
 # way rounded up
 EXTRACTION_SPREAD = slow:1.12 typ:1.0 fast:0.88
 VIEW_MODES = func scan_shift
+# the scan_shift mode's timing models, at the corners that sign-off times
+VIEW_SHIFT_CORNERS = slow fast
 SDC_MODE_func = $(SDC_FUNC)
 SDC_MODE_scan_shift = $(SDC_SHIFT)
 # The abstract covers every layer that the block draws or fills, and leaves the

@@ -10,12 +10,20 @@ foreach lib $::env(MACRO_LIBS_$suffix) {
 }
 read_db $::env(STAGE_INPUT)
 
-# The functional constraints without the board's driving cell, which would count the
+# The mode's constraints without the board's driving cell, which would count the
 # driver of every input into the model's arcs.
-set file [open $::env(SDC_FUNC)]
+set file [open $::env(VIEW_SDC)]
 set lines [split [read $file] \n]
 close $file
-set sdc $::env(BUILD_DIR)/views_$corner.sdc
+
+# the func models keep the names that they had before the scan_shift models came
+set mode $::env(VIEW_MODE)
+if {$mode eq "func"} {
+    set name $corner
+} else {
+    set name ${mode}_$corner
+}
+set sdc $::env(BUILD_DIR)/views_$name.sdc
 set file [open $sdc w]
 foreach line $lines {
     if {![string match set_driving_cell* [string trim $line]]} {
@@ -29,4 +37,4 @@ source $::env(RC_SETTINGS)
 
 set base $::env(FINAL_DIR)/$::env(DESIGN)
 read_spef [corner_spef $base.spef $corner]
-write_timing_model -library_name $::env(DESIGN)_$corner $base\_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$name $base\_$name.lib

@@ -88,6 +88,12 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("arcs", help="lines of port, kind, clock and value in ns")
     parser.add_argument("--load", type=float, required=True, help="output load in the library's unit")
+    parser.add_argument("--tolerance", type=float,
+                        help="fail where a setup or hold arc differs from the block's by more than this, in ns")
+    parser.add_argument("--delay-tolerance", type=float,
+                        help="the same for clock-to-output arcs, with the derates put back")
+    parser.add_argument("--derate", type=float, nargs=2, default=(1.0, 1.0), metavar=("EARLY", "LATE"),
+                        help="the block's derates, which the model leaves out of its delay arcs")
     args = parser.parse_args()
 
     library = parse_groups(open(args.liberty).read())[3][0]
@@ -103,20 +109,38 @@ def main():
     for line in open(args.arcs):
         port, kind, clock, value = line.split()
         if port not in pins:
-            print(f"compare_arcs: {port} is not a pin of {args.liberty}")
+            print(f"ARCS FAIL: {port} is not a pin of {args.liberty}")
             return 1
         model = model_arc(pins[port], kind, clock, templates, args.load)
         if model is None:
-            print(f"compare_arcs: {args.liberty} has no {kind} arc of {port} to {clock}")
+            print(f"ARCS FAIL: {args.liberty} has no {kind} arc of {port} to {clock}")
             return 1
+        if kind == "output_min":
+            model *= args.derate[0]
+        elif kind == "output_max":
+            model *= args.derate[1]
         rows.append((port, kind, clock, model, float(value)))
     if not rows:
-        print(f"compare_arcs: no arcs in {args.arcs}")
+        print(f"ARCS FAIL: no arcs in {args.arcs}")
         return 1
 
     print(f"{'port':<20} {'arc':<11} {'clock':<11} {'model':>8} {'block':>8} {'diff':>8}")
     for port, kind, clock, model, block in rows:
         print(f"{port:<20} {kind:<11} {clock:<11} {model:8.3f} {block:8.3f} {model - block:+8.3f}")
+    if args.tolerance is None or args.delay_tolerance is None:
+        return 0
+
+    misses = 0
+    for port, kind, clock, model, block in rows:
+        tolerance = args.tolerance if kind in ("setup", "hold") else args.delay_tolerance
+        if abs(model - block) > tolerance:
+            print(f"ARCS FAIL: {port} {kind} to {clock}: model {model:.3f} ns, block {block:.3f} ns, "
+                  f"beyond {tolerance} ns")
+            misses += 1
+    if misses:
+        return 1
+    print(f"ARCS PASS: {args.liberty}, {len(rows)} arcs as the block's, setup and hold within "
+          f"{args.tolerance} ns, clock to output within {args.delay_tolerance} ns")
     return 0
 
 

@@ -28,39 +28,53 @@ proc data_delay {path_end} {
 
 # arcs as the timing model counts them, from the clock port's edge and without the
 # port delays of the constraints
+proc arc_value {kind path_end} {
+    set latency [nanoseconds [$path_end target_clk_delay]]
+    set margin [nanoseconds [$path_end margin]]
+    switch $kind {
+        setup {
+            return [expr {[data_delay $path_end] + $margin - $latency}]
+        }
+        hold {
+            return [expr {$latency + $margin - [data_delay $path_end]}]
+        }
+        default {
+            return [nanoseconds [$path_end data_arrival_time]]
+        }
+    }
+}
+
+# An input's constraint arc is the largest over every endpoint that it reaches. The
+# worst slack marks that endpoint only where all of them share one constraint, which
+# an input under set_max_delay, such as a reset in scan shift, does not.
 set output [open $::env(ARCS_OUTPUT) w]
 foreach arc $::env(VIEW_ARCS) {
     lassign [split $arc :] port kind
     switch $kind {
         setup - hold {
             set side [expr {$kind eq "setup" ? "max" : "min"}]
-            set path_end [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
+            set path_ends [find_timing_paths -from [get_ports $port] -path_delay $side \
+                -group_path_count 100000 -endpoint_path_count 1]
         }
         output_max - output_min {
             set side [expr {$kind eq "output_max" ? "max" : "min"}]
-            set path_end [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
+            set path_ends [lrange [find_timing_paths -to [get_ports $port] -path_delay $side] 0 0]
         }
         default {
             error "view_arcs: unknown arc kind $kind"
         }
     }
-    if {$path_end eq ""} {
+    if {![llength $path_ends]} {
         error "view_arcs: no $kind path at $port"
     }
-    set clock [get_name [$path_end target_clk]]
-    set latency [nanoseconds [$path_end target_clk_delay]]
-    set margin [nanoseconds [$path_end margin]]
-    switch $kind {
-        setup {
-            set value [expr {[data_delay $path_end] + $margin - $latency}]
-        }
-        hold {
-            set value [expr {$latency + $margin - [data_delay $path_end]}]
-        }
-        default {
-            set value [nanoseconds [$path_end data_arrival_time]]
+    set worst ""
+    foreach path_end $path_ends {
+        set value [arc_value $kind $path_end]
+        if {$worst eq "" || $value > $worst} {
+            set worst $value
+            set clock [get_name [$path_end target_clk]]
         }
     }
-    puts $output [format "%s %s %s %.4f" $port $kind $clock $value]
+    puts $output [format "%s %s %s %.4f" $port $kind $clock $worst]
 }
 close $output
