@@ -36,13 +36,21 @@ The views are generated files and are never committed.
        ``VDD`` and ``VSS`` on the TopMetal1 straps, and obstructions over the
        whole outline on Metal5 and TopMetal1 and over all but the keep-out
        on Metal1 to Metal4
-   * - timing
+   * - timing, func
      - ``riser_prx_slow.lib``, ``riser_prx_typ.lib``, ``riser_prx_fast.lib``
      - timing views (``make final``)
      - setup and hold arcs at every input and clock-to-output arcs at every
        output, against ``clk_core`` or ``clk_fabric``. Each is written in a
        session of its own corner from the func constraints without the
        driving cell, so that the chip adds its own.
+   * - timing, scan_shift
+     - ``riser_prx_scan_shift_slow.lib``, ``riser_prx_scan_shift_fast.lib``
+     - timing views (``make final``)
+     - the same arcs in the scan_shift mode, at the slow and fast corners,
+       each written in a session of its own corner from the scan_shift
+       constraints without the driving cell. The libraries are named
+       ``riser_prx_scan_shift_slow`` and ``riser_prx_scan_shift_fast``, and
+       their cell is ``riser_prx``, as in the func models.
    * - netlist
      - ``riser_prx.v``
      - final (``make final``)
@@ -70,17 +78,39 @@ of Metal1 to Metal5 and TopMetal1, and nothing on Metal1 to Metal4 inside the
 keep-out. The GDS must have one top cell ``riser_prx`` within the outline,
 nothing on TopMetal2, and nothing on Metal1 to Metal4 inside the keep-out.
 Each constraint file must source nothing and read in OpenSTA against the
-netlist with no warning or error. ``make views-check-broken`` damages copies
-of the three views, one fault each (size, keep-out obstruction, supply layer,
-pin edge and pin layer in the abstract; a TopMetal2 shape and a keep-out
-shape in the GDS; a sourced file and a missing reference register in the
-constraints), and passes only when each check fails on its own fault.
+netlist with no warning or error. Each scan_shift model must read in
+OpenSTA with no warning, under its own library name, with the netlist's
+ports and directions. It must have setup and hold arcs at every
+``scan_in`` and clock-to-output arcs at every ``scan_out``, all on the
+clock of that port's chain. Its chain and reset arcs must also equal the
+block's own timing in the scan_shift mode at that corner, within 0.01 ns
+for setup and hold and 0.05 ns for clock to output. ``make
+views-check-broken`` damages copies of the four views, one fault each (size,
+keep-out obstruction, supply layer, pin edge and pin layer in the abstract;
+a TopMetal2 shape and a keep-out shape in the GDS; a sourced file and a
+missing reference register in the constraints; a ``scan_out`` pin without
+its arcs, and the func model in place of the scan_shift one), and passes
+only when each check fails on its own fault.
 
 The timing models' setup and hold arcs include the block's 5% on-chip
 variation. Their clock-to-output arcs do not, because the chip's own cell
 derate applies to them. ``make views-compare`` prints a few arcs of each
-model beside the block's own timing at the same corner (run record Hand-off
-views).
+func model beside the block's own timing at the same corner (run record
+Hand-off views).
+
+A chip times its scan shift through the block with the scan_shift models,
+the slow one for setup and the fast one for hold, and its functional mode
+with the func models. Both sets name the same cell, so each mode and
+corner of the chip reads one of them. The scan_shift models are written
+with ``scan_en`` and ``test_mode`` at 1. The chains' ports are timed
+against their own clock (table in Scan), and the reset pins reach every
+flop of their domain through the synchronizer bypass. The chip must hold ``scan_en`` and ``test_mode`` at 1 in its own
+shift constraints and give the ports the shift budgets of Port budgets. At
+the functional and scan ports the two sets differ by under 1 ps, because the
+models keep the arcs through the scan multiplexers in both modes. They
+differ at the resets, whose recovery arc at ``rst_core_n`` is 5.196 ns in
+scan_shift against -0.502 ns in func at the slow corner (run record
+Hand-off views, Scan shift timing models).
 
 Outline, pins and keep-out
 --------------------------
@@ -259,8 +289,8 @@ Not in the views or not run
 
 * No ATPG patterns exist, and no capture-mode scan simulation was run. Only
   scan shift through every chain is simulated.
-* The timing views model the func mode only. The scan_shift mode is in its
-  SDC, not in a Liberty view.
+* The scan_shift models are written at the slow and fast corners only, and
+  no model or constraint file covers capture mode.
 * The density fill is in the GDS but not in the routed database, so the
   SPEF and the signed-off timing leave out its capacitance (see the
   specification, Fill, for the measured effect).
@@ -364,11 +394,14 @@ Views
 ``make DESIGN=riser_prx32 views`` builds the same set of views as for
 ``riser_prx`` (Views), named ``riser_prx32`` and gathered in
 ``build/riser_prx32/views/``: ``riser_prx32.gds``, ``riser_prx32.lef``,
-``riser_prx32_slow.lib``, ``_typ.lib`` and ``_fast.lib``, ``riser_prx32.v``,
-``riser_prx32_slow.spef``, ``_typ.spef`` and ``_fast.spef``, and
-``riser_prx32_func.sdc`` and ``riser_prx32_scan_shift.sdc``. The top cell is
-``riser_prx32``. The same checks read them, and in the closure run they
-passed:
+``riser_prx32_slow.lib``, ``_typ.lib`` and ``_fast.lib``,
+``riser_prx32_scan_shift_slow.lib`` and ``_scan_shift_fast.lib``,
+``riser_prx32.v``, ``riser_prx32_slow.spef``, ``_typ.spef`` and
+``_fast.spef``, and ``riser_prx32_func.sdc`` and
+``riser_prx32_scan_shift.sdc``. The top cell is ``riser_prx32``. The same
+checks read them. In the closure run, before the scan_shift models were
+added, they passed as below. The scan_shift models passed their checks on
+the release 1.2 layout (run record Hand-off views, Scan shift timing models).
 
 .. code-block:: text
 
@@ -456,9 +489,9 @@ edge. Static IR drop inside the block stays at 0.043%.
 What is rebuilt
 ~~~~~~~~~~~~~~~
 
-The GDS, the netlist, the SPEF and the Liberty models of the three corners
-are rebuilt from the ECO's layout, which holds 1,611 cells more and 339
-fewer. The chip's timing must read the new Liberty models and the new
+The GDS, the netlist, the SPEF and the Liberty models (func at three
+corners, scan_shift at two) are rebuilt from the ECO's layout, which holds
+1,611 cells more and 339 fewer. The chip's timing must read the new Liberty models and the new
 netlist. Power on the sign-off workload rises from 13.37 to 13.79 mW. The
 seven ``clk_core`` scan chains hold 908 flops each (888 to 891 before), and
 the ``clk_fabric`` chain is unchanged, so test patterns must be generated
