@@ -65,7 +65,7 @@
       "+test=tracking +case_root=build/riser_prx32_eco1/src/tests/cases32/",
       "+test=regs_errors +case_root=build/riser_prx32_eco1/src/tests/cases32/",
       "+test=reset_core +case_root=build/riser_prx32_eco1/src/tests/cases32/",
-      "+test=reset_fabric +case_root=build/riser_prx32_eco1/src/tests/cases32/",
+      "+test=reset_fabric +fabric_period_ns=20.002 +case_root=build/riser_prx32_eco1/src/tests/cases32/",
       "+test=backpressure +case_root=build/riser_prx32_eco1/src/tests/cases32/",
       "+test=reuse +case_root=build/riser_prx32_eco1/src/tests/cases32/",
       "+test=replace_adjacent +case_root=build/riser_prx32_eco1/src/tests/cases32/",

@@ -15,6 +15,10 @@ ECO_SOURCE_FOLDERS = rtl model tb tests
 DESIGN_JSON = designs/$(LEVEL).json
 CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases32
 MODEL_DIR = $(ECO_SOURCE_DIR)/model
+# the late-stamp cases that the patch adds, checked against the model with the others
+ECO_CASES = lock_burst late_length
+# runs at a 6.25 ns clk_core, on the patched copy's cases made for that period
+BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases32_160
 
 # released layout and netlist of the base level
 ECO_BASE_DIR = build/$(ECO_BASE)
@@ -51,8 +55,9 @@ ECO_CHANGED_CELLS = $(BUILD_DIR)/reports/functional_eco/changed_cells.txt
 PICTURES = $(BUILD_DIR)/pictures/routed.png
 PICTURE_MARKS = $(ECO_CHANGED_CELLS)
 
-# CI takes the patched sources through the model, the function checks and the early
-# check on the synthesized netlist; the layout is made by make signoff.
-CI_STEPS = eco-sources model function-checks early
+# CI takes the patched sources through the model, the function checks, the runs at
+# 6.25 ns and the early check on the synthesized netlist; the layout is made by make
+# signoff.
+CI_STEPS = eco-sources model function-checks bench-160 early
 EARLY_STEP = synth
 EARLY_INPUT = $(NETLIST)
