@@ -245,7 +245,10 @@ The core keeps running: channels go on tracking and the peak list is kept,
 but records produced while the link is down are dropped and counted.
 
 While either reset is in effect ``cmd_ready`` and ``res_valid`` are low,
-both FIFOs are empty, and words in them are lost. When both domains are out
+both FIFOs are empty, and words in them are lost. After ``rst_core_n`` falls
+they go low only at the third ``clk_fabric`` edge, and the command port
+accepts up to three words in that window, a known deviation of the released
+levels (interface specification, Resets). When both domains are out
 of reset, the first result is a reset event that names the resets seen and
 the command words lost in the window.
 

@@ -102,30 +102,54 @@ Command stream rate
 
 Commands cross into the core through an eight-word FIFO, and ``cmd_ready``
 follows the free space that the fabric side sees in it (specification, Clock
-ratios). In a burst offered at every edge from an idle stream, words 0 to 7
-are taken at consecutive edges at every ratio. With ``res_ready`` held at 1,
-the decoder then spends these ``clk_core`` cycles on each word:
+ratios). The stream is idle when the decoder has read every word taken
+before and the fabric side has seen the last read, which is the case from the
+fourth ``clk_fabric`` edge after that read (the free count at the third,
+``cmd_ready`` at the fourth). In a burst offered at every edge from an idle
+stream, words 0 to 7 are taken at consecutive edges at every ratio. A burst
+that starts earlier has fewer, because the fabric side still counts the
+earlier words whose reads it has not seen. With ``res_ready`` held at 1, the
+decoder spends these ``clk_core`` cycles on each word:
 
 .. list-table::
    :header-rows: 1
 
    * - word
      - clk_core cycles
-   * - data word of REG_WRITE, SPECTRUM_LOAD or CHANNEL_START
+   * - data word, including those read and discarded after a rejected
+       header
      - 2
-   * - header answered by a record of L words (REG_READ of n registers has
-       L = n + 1, an error event L = 1)
-     - L + 4, once ``result_mux`` holds no record and the result FIFO has
-       room for L words
+   * - header of REG_WRITE, SPECTRUM_LOAD, SEARCH_START, SEARCH_STOP or
+       CHANNEL_START that is not rejected
+     - 2
+   * - REG_READ header of n registers (answered by a record of
+       ``L = n + 1`` words), or a rejected header (an error event, ``L = 1``)
+     - ``L + 4``, once ``result_mux`` holds no record and the result FIFO
+       has room for L words
+   * - CHANNEL_STOP header, last data word of CHANNEL_START, CHANNEL_READ
+       header
+     - 2, and the next word then waits on the lane
 
-Data words arrive more slowly than the decoder takes them at every period from
-6.25 to 7.142 ns, so a packet's data words are accepted at consecutive edges
-and ``cmd_ready`` stays high.
+A CHANNEL_START or CHANNEL_STOP holds the next word until the lane's host
+entry is written, a few cycles when the entry is free and otherwise after the
+pending entry is applied. A CHANNEL_READ holds it until its record is
+written after the lane's pass over the next batch, which never comes while
+the front end is idle (Shared resources). The rule below does not apply to
+these commands.
 
-For a burst of answered headers, count words from 0 and ``clk_fabric`` edges
-from the edge that takes word 0, and let ``t1`` be the time from edge 1 to the
-next ``clk_core`` edge (0 < ``t1`` <= ``Tc``). ``cmd_ready`` is first low for
-word ``n``, the least ``n`` of 8 or more with
+The decoder reads a data word in 2 core cycles, less than a fabric period at
+every ratio, so a data word never holds the stream by its own decoding. A
+packet offered from an idle stream whose header also takes 2 cycles is taken
+at consecutive edges whatever its length. A data word behind words that are
+still waiting is held like any other word, until the decoder has read the
+words ahead of it. Behind a burst of REG_READ headers, for example, a
+REG_WRITE's data words are taken only as the headers ahead of them are read.
+
+For a burst of answered headers of one length from an idle stream, count
+words from 0 and ``clk_fabric`` edges from the edge that takes word 0, and
+let ``t1`` be the time from edge 1 to the next ``clk_core`` edge
+(0 < ``t1`` < ``Tc``, the edges never coinciding). ``cmd_ready`` is first low
+for word ``n``, the least ``n`` of 8 or more with
 
 ``t1 + (3 + (n - 8) (L + 4)) Tc >= (n - 5) Tf``
 
@@ -137,41 +161,53 @@ These hold while the result FIFO has room for each record when the decoder
 asks for it. The port drains L words in ``L Tf`` and the decoder makes them in
 ``(L + 4) Tc``, so they hold for a burst of any length when
 ``L Tf <= (L + 4) Tc``. That is the case for error events at every period and
-for one-register reads at ``Tc`` of 6.667 ns or more. A faster decoder fills
-the FIFO slowly, and a burst of 40 one-register reads still keeps to the rule
-at 6.25 ns. A longer burst is then paced by the result stream, one header every
-L ``clk_fabric`` cycles on average.
+for one-register reads at ``Tc`` of ``Tf / 3`` or more. A faster decoder
+fills the FIFO slowly, and a burst of 40 one-register reads still keeps to
+the rule at 6.25 ns. A longer burst is then paced by the result stream, one
+header every L ``clk_fabric`` cycles on average.
 
 A read-back of 16 words needs the whole result FIFO, so 15-register reads are
 paced by the result stream instead. One such read takes 21 ``clk_fabric``
-cycles from grant to grant when ``Tc`` exceeds 6.667 ns, and 20 or 21 cycles
-by phase below that (specification, Clock ratios). The headers are accepted in
-pairs at consecutive edges, and the first words of successive pairs are 42
-edges apart when ``Tc`` exceeds 6.667 ns and 39 to 43 edges apart below it.
+cycles from grant to grant when ``Tc`` exceeds ``Tf / 3``, and 20 or 21
+cycles by phase below that (specification, Clock ratios). The headers are
+accepted in pairs at consecutive edges, and the first words of successive
+pairs are 42 edges apart when ``Tc`` exceeds ``Tf / 3`` and 39 to 43 edges
+apart below it.
+
+The first word refused follows from the rule. Its thresholds are fractions of
+``Tf``, and the last column gives their values at ``Tf`` = 20 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - burst
-     - ``cmd_ready`` first low for word, ``Tc`` from 6.667 to 7.142 ns
-     - ``Tc`` below 6.667 ns
-     - at 6.25 ns
+     - ``cmd_ready`` first low for word
+     - at ``Tf`` = 20 ns
    * - REG_WRITE header and 32 data words
      - none
      - none
-     - none
    * - REG_READ headers of 1 register
-     - 10
-     - 10 or 11 by phase
-     - 11
+     - 10 when ``Tc >= Tf / 3``, 10 or 11 by phase when
+       ``5 Tf / 16 < Tc < Tf / 3``, 11 when ``Tc <= 5 Tf / 16``
+     - 10 from 6.667 ns up, 10 or 11 between 6.25 and 6.667 ns, 11 at
+       6.25 ns
    * - rejected headers (error events)
-     - 11
-     - 11 or 12 by phase, 12 below 6.316 ns
-     - 12
+     - 10 or 11 by phase when ``Tc > 5 Tf / 14``, 11 when
+       ``Tf / 3 <= Tc <= 5 Tf / 14``, 11 or 12 by phase when
+       ``6 Tf / 19 < Tc < Tf / 3``, 12 when ``Tc <= 6 Tf / 19``
+     - 11 from 6.667 ns to 100/14 ns, 11 or 12 between 6.316 and 6.667 ns,
+       12 from 6.25 to 6.316 ns
    * - REG_READ headers of 15 registers
      - 9
      - 9
-     - 9
+
+Both ends of the range lie on a threshold at ``Tf`` = 20 ns, because
+``16 Tc = 5 Tf`` at 6.25 ns and ``14 Tc = 5 Tf`` at 100/14 ns. The last
+column therefore holds only for ``Tf`` of exactly 20 ns. With a fabric period
+a little below 20 ns, one-register reads at 6.25 ns give 10 or 11 by phase,
+and with a core period a little above 100/14 ns, or a fabric period a little
+below 20 ns, rejected headers near 140 MHz give 10 or 11. A testbench takes
+the word from the formula with the periods of its run.
 
 The words and edges in this section assume that each synchronizer resolves at
 the first receiving edge after its input changes. In silicon a synchronizer
@@ -582,11 +618,14 @@ Resets
 ------
 
 Either reset empties both FIFOs, returns the decoder to expecting a header
-and ``result_mux`` to a record boundary, and holds ``cmd_ready`` and
-``res_valid`` low until both halves are out of reset. The core reset reaches
-the fabric port registers through a ``clk_fabric`` synchronizer, so
-``cmd_ready`` falls at the third or fourth ``clk_fabric`` edge after
-``rst_core_n`` falls (two synchronizer stages, then the port register).
+and ``result_mux`` to a record boundary, and takes ``cmd_ready`` and
+``res_valid`` low until both halves are out of reset. A fabric reset takes
+them low as ``rst_fabric_n`` falls. The core reset reaches the fabric port
+registers through a ``clk_fabric`` synchronizer, so ``cmd_ready`` and
+``res_valid`` fall at the third or fourth ``clk_fabric`` edge after
+``rst_core_n`` falls (two synchronizer stages, then the port register). Up to
+that edge the fabric side runs on. ``cmd_ready`` follows the free count and
+can rise again, and result words already in the FIFO are offered and taken.
 Words accepted at that edge and at the two edges before it are lost, and
 their number (0 to 3) is reported in the reset event. The host can count the
 same three edges from its own transfers, because it sees the edge at which
@@ -594,10 +633,18 @@ same three edges from its own transfers, because it sees the edge at which
 accepted at the first edge after ``rst_core_n`` falls lies before that window.
 It is lost with the words in the command FIFO, which are not counted.
 
+The command port therefore accepts up to three words while the core is in
+reset, although the requirements allow no port to accept a transfer while the
+logic behind it is in reset. This is a known deviation of the released levels
+(``riser_prx``, ``riser_prx32`` and ``riser_prx32_eco1``), whose RTL is
+frozen. The host learns of every word lost in the window from the reset
+event, and a word accepted before it is lost as at any reset. The faster grade
+is to remove the window (specification, Faster grade riser_prx32_160).
+
 When both halves are out of reset, the fabric side raises ``res_valid`` with
 the reset event as the first result and raises ``cmd_ready`` at the same
 edge. Each half leaves its reset only after the other has acknowledged it, so
-that edge is counted as follows at every period from 6.25 to 7.142 ns:
+that edge is counted as follows at every period in the range (Clock ratios):
 
 .. list-table::
    :header-rows: 1
@@ -609,13 +656,13 @@ that edge is counted as follows at every period from 6.25 to 7.142 ns:
    * - ``rst_core_n`` alone, with two or more ``clk_core`` edges between its
        rise and the edge at which ``cmd_ready`` falls
      - the sixth ``clk_fabric`` edge after ``rst_core_n`` falls, or the
-       seventh when ``Tc`` exceeds 6.667 ns
+       seventh when ``Tc`` exceeds ``Tf / 3``
    * - ``rst_fabric_n`` alone
      - the sixth ``clk_fabric`` edge after ``rst_fabric_n`` rises, whatever
        its length
    * - both, ``rst_fabric_n`` rising with or after ``rst_core_n``
      - the eighth ``clk_fabric`` edge after ``rst_fabric_n`` rises, or the
-       ninth when ``Tc`` exceeds 6.667 ns
+       ninth when ``Tc`` exceeds ``Tf / 3``
    * - both, ``rst_core_n`` rising 100 ns or more after ``rst_fabric_n``
      - the fifth or sixth ``clk_fabric`` edge after ``rst_core_n`` rises
 
@@ -631,9 +678,18 @@ earliest. As for every crossing, a synchronizer that resolves a period late
 in silicon adds one edge of its receiving clock. The core side is up by the
 third ``clk_core`` edge after ``cmd_ready`` rises, before the first word taken
 can reach it, so the first word accepted after any reset is decoded as a
-header. A word offered in the first cycle after a reset ends is not
-accepted, because ``cmd_ready`` is still low, and is accepted once
-``cmd_ready`` rises.
+header.
+
+After a fabric reset, and after a core reset alone that rises after
+``cmd_ready`` has fallen, a word offered in the first cycle after the reset
+ends is not accepted, because ``cmd_ready`` is still low, and is accepted
+once ``cmd_ready`` rises. A core reset alone that rises before the
+``clk_fabric`` edge at which ``cmd_ready`` falls (such as one of a few
+nanoseconds) ends inside the window. Words offered in the first cycles after
+it ends, up to and including that edge, are then accepted and lost, and are
+counted in the reset event. The edge at which ``cmd_ready`` and
+``res_valid`` rise again follows from the general rule above, and from the
+table's second row when its condition holds.
 
 A reset overrides the hold rule of the result port. A word offered when a
 reset takes effect is withdrawn without a transfer, a record begun at the
@@ -664,17 +720,21 @@ Clock ratios
 ------------
 
 Every port rule above holds for a ``clk_core`` period ``Tc`` from 6.25 ns
-(160 MHz) to 7.142 ns (140 MHz) against a ``clk_fabric`` period ``Tf`` of
-20 ns, at any phase between the clocks. The formulas take the actual periods,
-and a threshold quoted as 6.667 ns is ``Tf / 3``, so they also hold with a
-fabric period a little off 20 ns. Inside the core every schedule counts core
-cycles and samples, so with the samples strobed at the same core cycles, and
-each command decoded at the same sample count, a run at any period in the
-range gives the same dumps, records and register values at the same core
-cycles. The outcomes below meet the crossings. For each, the design fixes
-what the second column gives at every ratio and phase, and the third column
-is what the two periods and the phase decide, so that a testbench derives it
-from the periods of the run or accepts any value in the range given.
+(160 MHz) to 100/14 ns (140 MHz, given as 7.142 ns in the constraints)
+against a ``clk_fabric`` period ``Tf`` of 20 ns, at any phase between the
+clocks. Rules given as formulas take the actual periods, and every threshold
+is a fraction of ``Tf`` (6.667 ns is ``Tf / 3``), so the formulas also hold
+with either period a little off its nominal value. Figures in nanoseconds
+are those at ``Tf`` = 20 ns exactly, and where one falls on an end of the
+range the formula decides (Command stream rate). Inside the core every
+schedule counts core cycles and samples, so with the samples strobed at the
+same core cycles, and each command decoded at the same sample count, a run at
+any period in the range gives the same dumps, records and register values at
+the same core cycles. The outcomes below meet the crossings. For each, the
+design fixes what the second column gives at every ratio and phase, and the
+third column is what the two periods and the phase decide, so that a
+testbench derives it from the periods of the run or accepts any value in the
+range given.
 
 .. list-table::
    :header-rows: 1
@@ -683,17 +743,23 @@ from the periods of the run or accepts any value in the range given.
      - fixed
      - depends on timing
    * - command acceptance
-     - words 0 to 7 of a burst from an idle stream at consecutive edges, data
-       words never held, every word taken decoded once and in order
+     - words 0 to 7 of a burst from an idle stream at consecutive edges, a
+       data word never held by its own decoding, every word taken decoded
+       once and in order
      - the first word refused and the edge of every later word, by the rule
-       and table in Command stream rate
+       and table in Command stream rate, and the edges of data words behind
+       waiting words
    * - result back-pressure
      - a word offered is held until taken, read-backs and error events wait
        for room and are never dropped, records of one channel in dump order,
        no record dropped in a batch in which every channel of a lane gains
-       lock while ``res_ready`` is 1
+       lock while ``res_ready`` is 1, provided that the decoder writes no
+       record (read-back or error event) during the lane's pass
      - the edge at which each word is offered, 60 to 80 ns after its write
-       when the FIFO and the port register hold no earlier word
+       when the FIFO and the port register hold no earlier word. A decoder
+       record written during the pass sits between two dumps and takes room
+       from the next ones, so whether records are then dropped depends on
+       its length and on when it is granted
    * - records dropped under back-pressure
      - with ``res_ready`` held at 0 from a point at which the core has seen the
        result FIFO empty, the FIFO and the port register together hold 17
@@ -710,9 +776,12 @@ from the periods of the run or accepts any value in the range given.
    * - drop counts
      - every record that ``result_mux`` drops is counted once (in
        ``riser_prx32_eco1`` a stamp when it is lost, never when it is
-       refused), so the count that an event carries equals the records
-       missing at the port since the previous count, less those lost with a
-       FIFO in a reset, which are not counted
+       refused). Between core resets the count that an event carries
+       therefore equals the records missing at the port since the previous
+       count, less those lost with a FIFO in a reset, which are not counted.
+       A core reset clears the pending count, and the records held in
+       ``result_mux`` when it is asserted are lost uncounted, so the reset
+       event and the first count after it carry none of them
      - the value of the count wherever the dropped records depend on timing,
        and whether a record dropped near the decoding of a rejected header
        or STATUS read is counted in that answer or the next, because the
@@ -720,14 +789,16 @@ from the periods of the run or accepts any value in the range given.
        ``clk_core`` edges after it is taken
    * - late stamps (``riser_prx32_eco1``)
      - with ``res_ready`` at 1 from a point at which the core sees the result
-       FIFO empty and through a lane's pass, every stamp of the pass is taken
-       on time and every owed stamp whose turn falls on a locked dump of the
-       pass is sent there, because the core sees at least 8 of the 16 words
-       free at each dump. A stamp refused at its third turn is lost and
-       counted, and the lateness is 1, 2 or 3 times ``TRACK.length``
-     - under partial ``res_ready`` or a stall that ends inside a pass, the
-       turn at which an owed stamp is sent (its lateness) and whether it is
-       lost, and with that the drop count
+       FIFO empty and through a lane's pass in which the decoder writes no
+       record, every stamp of the pass is taken on time and every owed stamp
+       whose turn falls on a locked dump of the pass is sent there, because
+       the core sees at least 8 of the 16 words free at each dump. A stamp
+       refused at its third turn is lost and counted, and the lateness is 1,
+       2 or 3 times ``TRACK.length``
+     - under partial ``res_ready`` or a stall that ends inside a pass, or
+       with a decoder record written during the pass, which stamps are
+       refused, the turn at which an owed stamp is sent (its lateness) and
+       whether it is lost, and with that the drop count
    * - dumps inside a fabric reset
      - records offered while the core sees the reset are dropped and counted,
        stamps in ``riser_prx32_eco1`` owed
@@ -735,13 +806,19 @@ from the periods of the run or accepts any value in the range given.
        ``clk_core`` edge after ``rst_fabric_n`` falls to the fourth
        ``clk_core`` edge after the fifth ``clk_fabric`` edge after it rises
    * - first transfer after each reset
-     - ``cmd_ready`` and ``res_valid`` low while either half is in reset,
-       rising at one edge, the reset event the first result with the resets
-       seen, the first word taken decoded as a header
-     - the edge at which they rise, by the table in Resets
+     - ``cmd_ready`` and ``res_valid`` low from the fall of ``rst_fabric_n``,
+       or from the third ``clk_fabric`` edge after the fall of ``rst_core_n``,
+       until they rise together at one edge, the reset event the first
+       result with the resets seen, the first word taken decoded as a header
+     - the edge at which they rise, by the table in Resets, and whether
+       ``cmd_ready`` is high at the edges after ``rst_core_n`` falls up to
+       and including the one at which it falls, which follows the free
+       count
    * - command words lost at a core reset
-     - the words taken at the three ``clk_fabric`` edges up to the fall of
-       ``cmd_ready`` are lost and their number (0 to 3) is reported
+     - the words taken at the edge at which ``cmd_ready`` falls and at the
+       two edges before it are lost and their number (0 to 3) is reported.
+       They are accepted while the core is in reset, or after a short core
+       reset has ended, a deviation of the released levels (Resets)
      - how many earlier words were still in the command FIFO and are lost
        uncounted, which depends on how far the decoder had read
 
@@ -749,4 +826,6 @@ Every edge count in this section assumes that each synchronizer resolves at
 the first receiving edge after its input changes, which is what the
 simulator shows when no edge of one clock falls on an edge of the other. A
 testbench that keeps the edges of the two clocks apart can therefore expect
-the values given, and one that lets them coincide cannot.
+the values given, and one that lets them coincide cannot. In silicon a
+synchronizer that resolves a period late adds one edge of its receiving
+clock, so that ``cmd_ready`` falls at the fourth edge after ``rst_core_n``.

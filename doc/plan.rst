@@ -599,9 +599,14 @@ Each domain learns of the other's reset through a ``sync_bit``. While either
 reset is in effect both FIFOs are held empty, ``cmd_decoder`` returns to
 expecting a header, ``result_mux`` drops every record (and counts it, except
 stamps in ``riser_prx32_eco1``, which stay owed), and
-``cmd_ready`` and ``res_valid`` are low. The port registers of the fabric
-side see the core reset only through a ``clk_fabric`` synchronizer, so they
-change only on clock edges. When both halves are out of reset, the first
+``cmd_ready`` and ``res_valid`` are held low. The port registers of the
+fabric side see the core reset only through a ``clk_fabric`` synchronizer, so
+they change only on clock edges, and ``cmd_ready`` and ``res_valid`` fall at
+the third ``clk_fabric`` edge after ``rst_core_n`` falls. The command port can
+therefore accept up to three words while the core is in reset, against the
+requirement that no port accept a transfer while the logic behind it is in
+reset. The released levels keep this deviation (see Faster grade
+riser_prx32_160). When both halves are out of reset, the first
 result is a reset event that names the resets seen and the command words
 lost in the window (see the interface specification).
 
@@ -668,11 +673,12 @@ Clock ratios
 ------------
 
 The function is specified for a core clock period ``Tc`` from 6.25 ns
-(160 MHz) to 7.142 ns (140 MHz) against the fabric period ``Tf`` of 20 ns, at
-any phase between the two clocks. The ratio ``Tf / Tc`` therefore lies
-between 2.80 and 3.20. The released levels are laid out and signed off at
-7.142 ns only. A layout closed at a shorter period bounds every crossing by
-its own core period, for the reason given in Clocks and timing.
+(160 MHz) to 100/14 ns (140 MHz, 7.142 ns in the constraints) against the
+fabric period ``Tf`` of 20 ns, at any phase between the two clocks. The ratio
+``Tf / Tc`` therefore lies between 2.80 and 3.20. The released levels are
+laid out and signed off at 7.142 ns only. A layout closed at a shorter
+period bounds every crossing by its own core period, for the reason given in
+Clocks and timing.
 
 Every schedule inside the core counts core cycles and samples, and every rule
 at the fabric ports counts ``clk_fabric`` edges. Only the crossings between the
@@ -682,8 +688,12 @@ placed at the same core cycles at two periods (for example 64 samples every
 4,375 cycles at both) give the same core schedule, cycle for cycle, as long as
 each command is decoded at the same sample count. Only the outcomes listed in
 the interface specification (Clock ratios) can then differ between the two
-runs. Every threshold below that is quoted as 6.667 ns is ``Tf / 3`` and
-moves with a fabric period a little off 20 ns.
+runs. Every threshold is a fraction of ``Tf`` (6.667 ns is ``Tf / 3``) and
+moves with a fabric period a little off 20 ns. Both ends of the range lie on
+thresholds of the command stream at ``Tf`` = 20 ns (``16 Tc = 5 Tf`` at
+6.25 ns, ``14 Tc = 5 Tf`` at 100/14 ns), so there a period a little off its
+nominal value changes the outcome, and the interface specification's
+formulas, not its figures at 20 ns, decide.
 
 Crossing latency
 ~~~~~~~~~~~~~~~~
@@ -750,18 +760,27 @@ At each ``clk_fabric`` edge the fabric side sets ``cmd_ready`` when the words
 taken at earlier edges, less the decoder reads that it has seen, number at
 most six. Because ``cmd_ready`` is a register and each word waits one edge in
 ``cmd_data_q``, that keeps room for the two words that can still arrive, and
-the eight-word FIFO never overflows at any ratio. From an idle stream the
-first eight words of a burst are therefore taken at consecutive edges
-whatever the decoder does, and words 8, 9 and later only as the decoder's
-reads come back through the crossing.
+the eight-word FIFO never overflows at any ratio. The fabric side sees a read
+in its free count at the third ``clk_fabric`` edge after it, and
+``cmd_ready`` follows at the fourth. A stream is idle once the decoder has
+read every word and that edge has passed. From an idle stream the first
+eight words of a burst are therefore taken at consecutive edges whatever the
+decoder does, and words 8, 9 and later only as the decoder's reads come back
+through the crossing. A burst that starts earlier gets fewer words at
+consecutive edges, because reads not yet seen still count.
 
-The decoder reads a word every ``D`` core cycles while words are waiting: 2 for a
-data word of REG_WRITE, SPECTRUM_LOAD or CHANNEL_START, and ``L + 4`` for a
-header answered by a record of ``L`` words while the result FIFO has room for
-it. A data word every 2 core cycles (at most 14.3 ns) is faster than the
-fabric offers words, so data words never meet back-pressure. Headers are
-slower, and the rate at which they are taken, and the word at which
-``cmd_ready`` first falls, depend on ``D Tc / Tf`` as the interface
+The decoder reads a word every ``D`` core cycles while words are waiting: 2 for
+a data word and for a header that needs no record (REG_WRITE, SPECTRUM_LOAD,
+SEARCH_START, SEARCH_STOP and CHANNEL_START when not rejected), and ``L + 4``
+for a REG_READ or rejected header, answered by a record of ``L`` words, once
+``result_mux`` holds no other record and the result FIFO has room for it.
+CHANNEL_START, CHANNEL_STOP and CHANNEL_READ then wait on the lane (interface
+specification, Shared resources), so no rate applies to them. A data word
+every 2 core cycles (at most 14.3 ns) is faster than the fabric offers words,
+so a data word never meets back-pressure through its own decoding. It is
+held like any word while earlier words fill the command FIFO or the decoder
+waits. Headers are slower, and the rate at which they are taken, and the word
+at which ``cmd_ready`` first falls, depend on ``D Tc / Tf`` as the interface
 specification gives them (Command stream rate).
 
 A REG_READ of 15 registers needs all 16 words of the result FIFO free as the
@@ -771,7 +790,7 @@ read crosses back, and the decoder is granted the next record at the fourth
 three core cycles after the grant and taken at the fourth ``clk_fabric`` edge
 after that. One 15-register read therefore takes 21 ``clk_fabric`` cycles from
 grant to grant while ``6 Tc`` exceeds two fabric periods (``Tc`` above
-6.667 ns), and 20 or 21 cycles, by phase, at shorter core periods.
+``Tf / 3``), and 20 or 21 cycles, by phase, at shorter core periods.
 
 Result path
 ~~~~~~~~~~~
@@ -809,16 +828,51 @@ With ``res_ready`` at 1 the words of one dump have left the port within eight
 gone before the lane's next dump. The core therefore sees at most 8 of the 16
 words held when the next dump's records arrive, at least 8 words free, and
 every record of such a pass is taken, including a late stamp of
-``riser_prx32_eco1``, which needs 5. Below the duty in the table records are
+``riser_prx32_eco1``, which needs 5. This holds while the decoder writes no
+record during the pass. ``result_mux`` grants the decoder in a gap between
+dumps, when it holds and receives no other record, so a read-back or error
+event written there takes room from the next dumps. A read-back of 11
+registers granted after a dump, for example, can leave the next dump room for
+its symbol only, so that its stamp is dropped (refused and owed in
+``riser_prx32_eco1``). Whether and which records are lost then depends on
+the record's length and on timing. Below the duty in the table records are
 dropped or stamps refused, and which ones depends on the phase of the stream
 against the dumps.
 
 Records offered while the core sees a fabric reset are dropped and counted,
 or owed in ``riser_prx32_eco1``. The span that the core sees is given in the
-interface specification (Clock ratios). Its start is fixed to within one core
-period of ``rst_fabric_n`` falling and its end to within one fabric period
-and one core period of ``rst_fabric_n`` rising, so a dump that close to
-either end can fall on either side, by phase.
+interface specification (Clock ratios). Its start is uncertain by one core
+period and its end by one fabric period and one core period, by phase, so a
+dump near either end can fall on either side.
+
+Faster grade riser_prx32_160
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``riser_prx32_160`` is planned and not built. It is to carry the function of
+``riser_prx32_eco1`` at a 6.25 ns core clock, laid out afresh inside the
+outline and pins of ``riser_prx32``. The analysis of this section sets what
+it changes and what it keeps:
+
+- Every crossing is bounded by its own core period of 6.25 ns, for the reason
+  given in Clocks and timing. The released bound of 7.142 ns would let two
+  pointer bits be in flight at once.
+- The fabric side's core-in-reset state is set asynchronously by the core
+  reset and released through its ``clk_fabric`` synchronizer. ``cmd_ready``
+  and ``res_valid`` then fall with ``rst_core_n``, as they do with
+  ``rst_fabric_n``, and no word is accepted while the core is in reset,
+  however short the reset. Words taken before the fall are lost with the
+  command FIFO, and the reset event's count of lost words reads 0. This
+  removes the deviation that the released levels keep (Resets). Because the
+  fabric side then sees a core reset at once, the release edges of the
+  interface specification's table (Resets) are worked again for this
+  grade.
+- The command stream at 6.25 ns lies on a threshold at ``Tf`` = 20 ns
+  (``16 Tc = 5 Tf``), so the testbench takes every ratio-dependent
+  expectation from the periods of its run, and one run takes a fabric period
+  a little off 20 ns.
+- A decoder record written during a lane pass still takes room from the
+  dumps, and a core reset still clears the pending drop count. Both stay as
+  the interface specification gives them (Clock ratios).
 
 Scan
 ----
@@ -1187,7 +1241,8 @@ stream drains 7.1 words in 142.8 ns:
 - Symbols only: 2 words every 20 cycles.
 - A stamp and a symbol on every dump, when all 32 channels gain lock in one
   batch: 5 words every 20 cycles, as at ``riser_prx``. The FIFO drains faster
-  than it fills, so no record is dropped while ``res_ready`` is 1, and lane
+  than it fills, so no record is dropped while ``res_ready`` is 1 and the
+  decoder writes no record during the pass (Clock ratios), and lane
   0's words have left the FIFO before lane 1's pass begins. The testbench's
   ``lock_burst`` run checks this case (32 stamps and 32 symbols in one batch,
   drop count 0).
