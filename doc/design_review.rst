@@ -635,3 +635,164 @@ before the ECO's testbench was run, except ECO-4, which is stated.
      - low
      - STATUS bit 4 reads 1 in the ECO (reset value 0x14).
      - ``regs_errors`` (STATUS after reset)
+
+Clock ratios
+------------
+
+The section Clock ratios of the specification and the interface's text on
+the core clock range (the ``clk_core`` row, Command stream rate, the release
+table in Resets and Clock ratios) were reviewed from the requirements and the
+interface by a reviewer who had no part in them. Cases were worked from the
+RTL and run in small simulations of the host interface, decoder and result
+mux units outside the bench (both reset synchronizers, ``host_if``,
+``cmd_decoder`` with one lane and ``result_mux``, also with the ECO's
+``result_mux``), at periods in whole picoseconds with no clock edges
+meeting. Every finding changed the text only, and the RTL of the released
+levels is unchanged. CLK-2 and CLK-3 are a deviation from the requirements
+that the released levels keep as an open item, and the faster grade's plan
+removes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CLK-1
+     - The command-rate table gave 11 for one-register reads at 6.25 ns and
+       11 for rejected headers up to 7.142 ns, but both ends of the range lie
+       on a threshold at 20 ns (``16 Tc = 5 Tf``, ``14 Tc = 5 Tf``). With
+       ``Tf`` = 19.99 ns, or ``Tc`` = 7.144 ns, word 10 is refused first at
+       some phases. The text said the figures held with ``Tf`` a little off
+       20 ns.
+     - high
+     - Text (interface, Command stream rate): every threshold is written as
+       its fraction of ``Tf`` (``Tf / 3``, ``5 Tf / 16``, ``5 Tf / 14``,
+       ``6 Tf / 19``), the values at 20 ns hold for ``Tf`` of exactly 20 ns,
+       and at the ends or off 20 ns the formula decides. 7.142 ns is named as
+       the constraint value of 100/14 ns.
+     - ``regs_errors`` at 7.142 ns, and at 6.25 ns through
+       ``make bench-160``: every burst word's edge is computed from the two
+       periods and the measured phase, and the figures at 20 ns are checked
+       at 7.142 ns. Bursts with ``Tf`` off 20 ns are not simulated by the
+       bench (its off-period run, ``reset_fabric``, offers no burst).
+   * - CLK-2
+     - A REG_WRITE stream at every edge and ``rst_core_n`` low for 200 ns.
+       Words are taken at the first three ``clk_fabric`` edges with
+       ``rst_core_n`` low, and the reset event reports 3. ``cmd_ready`` can
+       even rise again in that window. The Clock ratios row said
+       ``cmd_ready`` and ``res_valid`` are low while either half is in reset,
+       and nothing recorded the conflict with "no port accepts a transfer
+       while the logic behind it is in reset".
+     - high
+     - Text (interface, Resets and Clock ratios; specification, Resets): the
+       ports fall at the third ``clk_fabric`` edge after ``rst_core_n``, and
+       the window is stated as a deviation of the released levels, whose RTL
+       is frozen. The faster grade asserts the fabric side's core-in-reset
+       state asynchronously from ``rst_core_n`` with the release still
+       synchronized (specification, Faster grade riser_prx32_160).
+     - ``reset_core``: ``cmd_ready`` falls at the third or fourth edge and
+       the words accepted in the window are counted in the reset event, as
+       for DR-9 and R32-15. The deviation is kept at the released levels and
+       listed as an open item.
+   * - CLK-3
+     - ``rst_core_n`` low for 3 ns. Words offered in the first three cycles
+       after it ends are accepted at the first three edges, since
+       ``cmd_ready`` falls only at the third, and are lost. The reset event
+       reports 3. The text said a word offered in the first cycle after a
+       reset ends is not accepted.
+     - high
+     - Text (interface, Resets): that sentence holds for a fabric reset and
+       for a core reset that rises after ``cmd_ready`` has fallen. For a
+       shorter core reset, words offered up to and including the fall edge
+       are accepted, lost and counted in the reset event. Same deviation and
+       fix as CLK-2.
+     - text only; shown by a unit simulation outside the bench, not
+       simulated by the bench (its core resets end after ``cmd_ready`` has
+       fallen). The counted window itself is checked by ``reset_core`` (DR-9,
+       R32-15). The deviation is kept at the released levels and listed as
+       an open item.
+   * - CLK-4
+     - ``res_ready`` at 1 through a lock-burst pass, and a REG_READ of 11
+       registers decoded after the second dump. ``result_mux`` grants it in
+       the gap, and the next dump finds room for its symbol only. The third
+       stamp is dropped, or refused and owed in ``riser_prx32_eco1``. The
+       text said no record is dropped and every stamp is taken on time.
+     - high
+     - Text (interface, Clock ratios, result back-pressure and late stamps;
+       specification, Result path and Result path load): the claims hold
+       while the decoder writes no record during the pass. A read-back or
+       error event written then takes room from the next dumps, and what is
+       dropped or refused depends on timing.
+     - ``lock_burst`` checks the pass without a decoder record (drop count 0
+       with ``res_ready`` at 1). A read during the pass is text only; shown
+       by a unit simulation outside the bench, not simulated by the bench.
+   * - CLK-5
+     - Ten one-register REG_READ headers and a REG_WRITE of four registers at
+       every edge at 7.142 ns. The last two data words are held until edges
+       20 and 21, behind the headers that still fill the FIFO. The text said
+       data words are never held.
+     - high
+     - Text (interface, Command stream rate and Clock ratios; specification,
+       Command path): a data word is never held by its own decoding (2 core
+       cycles against one fabric period), and is held like any word while
+       earlier words fill the command FIFO or the decoder waits.
+     - ``regs_errors`` checks the REG_WRITE burst of 33 words at consecutive
+       edges at both periods. Data words behind waiting words are text only;
+       shown by a unit simulation outside the bench, not simulated by the
+       bench.
+   * - CLK-6
+     - By its wording the ``L + 4`` row covered CHANNEL_READ (``L`` = 3),
+       which instead holds the stream until the lane's pass over the next
+       batch, so a burst rule predicting word 10 is wrong (word 9 is refused
+       until the lane answers). Headers without a record were not listed.
+     - medium
+     - Text (interface, Command stream rate; specification, Command path):
+       ``L + 4`` names REG_READ and rejected headers, other headers take 2
+       cycles, and CHANNEL_START, CHANNEL_STOP and CHANNEL_READ wait on the
+       lane, so the formula does not apply to them.
+     - text only; worked from the RTL, not simulated
+   * - CLK-7
+     - ``res_ready`` at 0 through a pass drops 26 records. A core reset
+       follows, and the next rejected header reports a count of 0. The core
+       reset clears the pending count and the records held in
+       ``result_mux`` without counting them, against "the count equals the
+       records missing since the previous count".
+     - medium
+     - Text (interface, Clock ratios, drop counts): the equation holds
+       between core resets. A core reset clears the pending count, and the
+       records held in ``result_mux`` when it is asserted are lost
+       uncounted.
+     - text only; shown by a unit simulation outside the bench, not
+       simulated by the bench
+   * - CLK-8
+     - A burst of rejected headers at 7.142 ns pauses for three edges after
+       word 11, and the next burst gets six words at consecutive edges, not
+       eight, because reads not yet seen at the fabric side still count.
+       "From an idle stream" was not defined.
+     - medium
+     - Text (interface, Command stream rate; specification, Command path):
+       the stream is idle from the fourth ``clk_fabric`` edge after the
+       decoder's read of the last word (the free count at the third,
+       ``cmd_ready`` at the fourth), and a burst that starts earlier gets
+       fewer words.
+     - text only; shown by a unit simulation outside the bench, not
+       simulated by the bench (every burst of ``regs_errors`` starts from an
+       idle stream)
+   * - CLK-9
+     - The specification put a fabric reset's span as the core sees it
+       within one core period of ``rst_fabric_n`` falling and within
+       ``Tf + Tc`` of its rise. The span starts at the third ``clk_core``
+       edge after the fall and ends 4 ``Tf`` + 3 ``Tc`` to 5 ``Tf`` + 4 ``Tc``
+       after the rise, so only the uncertainty is ``Tf + Tc``.
+     - low
+     - Text (specification, Result path): the start is uncertain by one core
+       period and the end by one fabric period and one core period, as the
+       interface's rule gives them.
+     - text only; shown by a unit simulation outside the bench, not
+       simulated by the bench (``reset_fabric`` runs its resets at every
+       phase with ``clk_fabric`` at 20.002 ns, but accepts a dump near an
+       end on either side)
