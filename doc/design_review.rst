@@ -677,8 +677,11 @@ removes it.
      - ``regs_errors`` at 7.142 ns, and at 6.25 ns through
        ``make bench-160``: every burst word's edge is computed from the two
        periods and the measured phase, and the figures at 20 ns are checked
-       at 7.142 ns. Bursts with ``Tf`` off 20 ns are not simulated by the
-       bench (its off-period run, ``reset_fabric``, offers no burst).
+       at 7.142 ns. No standing run offers a burst with ``Tf`` off 20 ns
+       (the off-period run, ``reset_fabric``, offers none). Single runs of
+       ``regs_errors`` at 7.142 ns with ``Tf`` at 19.99 ns, where word 10 is
+       refused first at some phases, are in the run record Testbench and
+       model at 160 MHz (Command bursts).
    * - CLK-2
      - A REG_WRITE stream at every edge and ``rst_core_n`` low for 200 ns.
        Words are taken at the first three ``clk_fabric`` edges with
