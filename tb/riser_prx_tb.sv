@@ -117,12 +117,12 @@ module riser_prx_tb;
   string case_name;
   string case_list [$];
   real   core_period_ns;
-  real   fabric_period_ns;
-  real   fabric_offset_ns;
   int    seed;
   real   stall_us;
   real   fabric_hold_us;
   bit    clocks_on = 1'b0;
+  real   fabric_period_ns;
+  real   fabric_offset_ns;
 
   // errors and the end of a run
   int error_count = 0;
@@ -1991,18 +1991,18 @@ module riser_prx_tb;
     case_name = case_list[0];
 
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
-    if (!$value$plusargs("fabric_period_ns=%f", fabric_period_ns)) fabric_period_ns = 20.0;
-    if (!$value$plusargs("fabric_offset_ns=%f", fabric_offset_ns)) fabric_offset_ns = FABRIC_OFFSET_NS;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 80.0;
     if (!$value$plusargs("fabric_hold_us=%f", fabric_hold_us)) fabric_hold_us = 40.0;
     noise_state = 32'h9e37_79b9 ^ seed;
     command_state = 32'h7f4a_7c15 ^ (seed << 8);
     ready_state = 32'h94d0_49bb ^ (seed << 16);
+    if (!$value$plusargs("fabric_period_ns=%f", fabric_period_ns)) fabric_period_ns = 20.0;
+    if (!$value$plusargs("fabric_offset_ns=%f", fabric_offset_ns)) fabric_offset_ns = FABRIC_OFFSET_NS;
     watchdog_ns = 1.0e9;
     case_names = case_list[0];
     for (int i = 1; i < case_list.size(); i++) case_names = {case_names, ", ", case_list[i]};
-    $display("run %s on case %s, clk_core %0.3f ns, clk_fabric %0.3f ns from %0.4f ns, seed %0d", test_name,
+    $display("run %s on case %s, clk_core %0.3f ns, clk_fabric %0.3f ns from %0.5f ns, seed %0d", test_name,
              case_names, core_period_ns, fabric_period_ns, fabric_offset_ns, seed);
     clocks_on = 1'b1;
   endtask
