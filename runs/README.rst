@@ -403,3 +403,14 @@ router's count.
      - 0
      - 643,782, 795,210 and 814,907
      - ``eco_riser_prx32_eco1.rst``
+   * - both levels, testbench and model across ``clk_core`` periods of
+       6.25 to 7.142 ns, bench at both periods, coverage and mutants
+     - ``5190976``, ``482e20b``
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_clock_range.rst``
