@@ -151,6 +151,11 @@ every 3,571 cycles (71.4 us). The run lasts 443 us at ``riser_prx`` at
 6.25 ns. Half of 20.002 ns is on the 0.5 ps grid, so the edges stay apart. Every run of both levels passed
 at 7.142 and at 6.25 ns with ``clk_fabric`` at 20.002 ns.
 
+To look for a fault of the design at other phases and fabric periods, every
+run of both levels was also made at 7.142 and 6.25 ns with ``clk_fabric``
+at 20 ns started at 1.70025 and 11.10025 ns, and at 19.99 and 20.01 ns
+started at 3.30025 ns (192 runs on commit ``482e20b``). Every one passed.
+
 Model and cases
 ---------------
 
@@ -258,7 +263,11 @@ Not run
 -------
 
 Gate simulation, the ECO level and a whole sign-off were not run on these
-changes, nor ``make sim-bench`` in the four-state simulator. The RTL,
+changes, nor ``make sim-bench`` in the four-state simulator. Single runs in
+the four-state simulator (``make sim-run``) agree with the others: ``agc``
+passes at 7.142 ns, ``regs_errors`` passes at 6.25 ns with the same accept
+edges, and the edge monitor fails ``agc`` with the start offset at 0
+(6.25 ns, at 50 ns) and at 3.3 ns (7.142 ns, at 8,213.3 ns). The RTL,
 constraints and layout scripts are unchanged, so synthesis and layout were
 not run either. At 6.25 ns the testbench drives samples at 4,375 / 64 core
 cycles as at 7.142 ns, so those runs present 2.34 Msample/s. Runs at the
