@@ -187,13 +187,6 @@ module riser_prx_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
-  // the first clk_core edge after the edge that writes a burst's first word
-  always @(posedge clk_core) begin
-    if (burst_watch && accept_edges.size() > 0 && burst_core_time < 0.0 &&
-        $realtime > burst_start_time + fabric_period_ns)
-      burst_core_time = $realtime;
-  end
-
   longint fabric_cycle = 0;
 
   always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
@@ -362,6 +355,13 @@ module riser_prx_tb;
   longint accept_edges [$];
   realtime burst_start_time = 0;
   realtime burst_core_time = -1.0;
+
+  // the first clk_core edge after the edge that writes a burst's first word
+  always @(posedge clk_core) begin
+    if (burst_watch && accept_edges.size() > 0 && burst_core_time < 0.0 &&
+        $realtime > burst_start_time + fabric_period_ns)
+      burst_core_time = $realtime;
+  end
 
   always @(posedge clk_fabric) begin
     bit taken;
@@ -1794,16 +1794,15 @@ module riser_prx_tb;
   endtask
 
   // Accept edges of a burst offered at every edge from an idle stream, from the periods and
-  // the phase of clk_core after the edge that writes the first word (edge 1). The port takes
-  // a word while the eight-word FIFO keeps room for two more, by a registered free count that
-  // learns of the decoder's pops through two synchronizer flops. The decoder pops a word at the
-  // third clk_core edge after the first one that follows its write, and no sooner than
-  // record_words + 4 clk_core cycles after the word before (2 for data words). A record of 16
-  // words needs the whole result FIFO: its grant waits until the core sees the last word of
-  // the record before it leave the FIFO (its load into the port register 18 clk_fabric edges
-  // after the first clk_fabric edge that follows that record's first write, seen at the third
-  // clk_core edge after), and its own first word is written three clk_core cycles after the
-  // grant, which comes two after the pop.
+  // the phase of clk_core after edge 1, which writes the first word. The port takes a word
+  // while the eight-word FIFO keeps room for two more, by a registered free count that learns
+  // of the decoder's pops through two synchronizer flops. The decoder pops a word at the third
+  // clk_core edge after the first one that follows its write, and record_words + 4 cycles
+  // after the word before at the earliest (2 for data words). A 16-word record needs the whole
+  // result FIFO, so its grant waits for the record before to leave it, until the third
+  // clk_core edge after the first one that follows the edge that takes out its last word.
+  // That is 18 clk_fabric edges after the first one that follows the record's first write,
+  // which comes three cycles after its grant.
   longint burst_expected [$];
 
   function automatic real core_edge_after(real when_ns, real core_first);
@@ -1814,9 +1813,10 @@ module riser_prx_tb;
     real pop_time [$];
     real grant_time;
     real room_time;
+    real first_edge;
     real spacing;
     real core_first;
-    real written_at;
+    real edge_time;
     real available;
     int accepted;
     int written;
@@ -1838,23 +1838,23 @@ module riser_prx_tb;
     sync_first = 0;
     sync_second = 0;
     for (int edge_index = 0; accepted < headers && edge_index < 100000; edge_index++) begin
-      written_at = real'(edge_index) * fabric_period_ns;
+      edge_time = real'(edge_index) * fabric_period_ns;
       popped = 0;
-      foreach (pop_time[j]) if (pop_time[j] < written_at) popped++;
+      foreach (pop_time[j]) if (pop_time[j] < edge_time) popped++;
       if (ready) begin
         burst_expected.push_back(edge_index);
         accepted++;
       end
       next_ready = free_count >= 2 + int'(push);
       if (push) begin
-        available = core_edge_after(written_at, core_first) + 3.0 * core_period_ns;
+        available = core_edge_after(edge_time, core_first) + 3.0 * core_period_ns;
         if (written == 0) begin
           pop_time.push_back(available);
         end else if (record_words < 16) begin
           pop_time.push_back(pop_time[written - 1] + spacing > available ? pop_time[written - 1] + spacing : available);
         end else begin
-          room_time = $floor((grant_time + 3.0 * core_period_ns) / fabric_period_ns) + 1.0;
-          room_time = core_edge_after((room_time + 18.0) * fabric_period_ns, core_first) + 3.0 * core_period_ns;
+          first_edge = $floor((grant_time + 3.0 * core_period_ns) / fabric_period_ns) + 1.0;
+          room_time = core_edge_after((first_edge + 18.0) * fabric_period_ns, core_first) + 3.0 * core_period_ns;
           pop_time.push_back(grant_time + 18.0 * core_period_ns > available ? grant_time + 18.0 * core_period_ns : available);
           if (room_time > pop_time[written] + 2.0 * core_period_ns) begin
             grant_time = room_time;
