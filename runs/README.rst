@@ -405,7 +405,7 @@ router's count.
      - ``eco_riser_prx32_eco1.rst``
    * - both levels, testbench and model across ``clk_core`` periods of
        6.25 to 7.142 ns, bench at both periods, coverage and mutants
-     - ``5190976``, ``482e20b``
+     - ``5190976``, ``482e20b``, ``22e3fa0``
      - bench, coverage, mutants
      - 
      - 

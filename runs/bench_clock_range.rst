@@ -230,7 +230,8 @@ release 1.2's and the same survivors (26, 29, 30 and control 110 at
      - 595,143, 2,916
 
 ``make bench`` (lock, design and bench) and ``make bench-160`` passed at both
-levels on commit ``482e20b``, and so did ``make model``. The bench times
+levels on commits ``482e20b`` and ``22e3fa0``, and ``make model`` on
+``5190976``, whose model and cases are the last ones. The bench times
 below are the sums of the twelve runs' ``walltime`` lines, from sign-off's
 design and bench checks with two jobs, run twice in turn with the same
 checks on a worktree of ``2f81f45``, on a machine shared with other work.
