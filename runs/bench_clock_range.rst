@@ -77,6 +77,14 @@ instead of two, the run fails at both periods:
    6.25 ns   BENCH FAIL one-register reads: 26 words taken at other edges than the periods give, the first word 9 at edge 12, expected 9 (2 errors)
    7.142 ns  BENCH FAIL one-register reads: 27 words taken at other edges than the periods give, the first word 8 at edge 11, expected 8 (2 errors)
 
+A copy of the testbench whose model lets the FIFO take a word while it keeps
+room for one more, not two, fails at 7.142 ns against the specification's
+figure:
+
+.. code-block:: text
+
+   BENCH FAIL one-register reads: cmd_ready first low at word 12 by the periods, specified 10 (3 errors)
+
 The specification's figures are exact at the nominal periods only. Word 10
 of the rejected headers is taken at edge 10 when the third pop comes before
 edge 6, which holds at every phase only while 5 T_fabric >= 14 T_core
