@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module riser_prx_tb;
 
@@ -13,7 +13,9 @@ module riser_prx_tb;
   localparam int EXPECT_CAPACITY = 1 << 15;
   localparam int RECORD_CAPACITY = 1 << 14;
   localparam int KEYS = 1024;
-  localparam real FABRIC_PERIOD_NS = 20.0;
+  // Periods in whole picoseconds put every edge of both clocks on a 0.5 ps grid from time 0,
+  // so clk_fabric starts a quarter picosecond off that grid and its edges never meet clk_core's.
+  localparam real FABRIC_OFFSET_NS = 3.30025;
   localparam longint SAMPLE_OFFSET = 16;
   localparam int DRAIN_CYCLES = 20000;
   localparam int AGC_CAPACITY = 1024;
@@ -119,6 +121,8 @@ module riser_prx_tb;
   real   stall_us;
   real   fabric_hold_us;
   bit    clocks_on = 1'b0;
+  real   fabric_period_ns;
+  real   fabric_offset_ns;
 
   // errors and the end of a run
   int error_count = 0;
@@ -146,17 +150,39 @@ module riser_prx_tb;
   // clocks and cycle counts
   longint core_cycle = 0;
 
+  // Edges of the two clocks at the same time step would be ordered by the simulator, not
+  // by the design's crossings, so a run where they meet is no test of those.
+  realtime core_toggle_time = -1.0;
+  realtime fabric_toggle_time = -1.0;
+  longint  edges_met = 0;
+
+  function automatic void clock_edges_met();
+    edges_met++;
+    if (edges_met == 1)
+      report_error($sformatf("clk_core and clk_fabric edges at the same time, %0.6f ns", $realtime));
+  endfunction
+
   initial begin
     clk_core = 1'b0;
     wait (clocks_on);
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+      core_toggle_time = $realtime;
+      if (fabric_toggle_time == core_toggle_time) clock_edges_met();
+    end
   end
 
   initial begin
     clk_fabric = 1'b0;
     wait (clocks_on);
-    #3.3;
-    forever #(FABRIC_PERIOD_NS / 2.0) clk_fabric = ~clk_fabric;
+    #(fabric_offset_ns);
+    forever begin
+      #(fabric_period_ns / 2.0);
+      clk_fabric = ~clk_fabric;
+      fabric_toggle_time = $realtime;
+      if (core_toggle_time == fabric_toggle_time) clock_edges_met();
+    end
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -327,12 +353,22 @@ module riser_prx_tb;
   int     model_words_left = 0;
   bit     burst_watch = 1'b0;
   longint accept_edges [$];
+  realtime burst_start_time = 0;
+  realtime burst_core_time = -1.0;
+
+  // the first clk_core edge after the edge that writes a burst's first word
+  always @(posedge clk_core) begin
+    if (burst_watch && accept_edges.size() > 0 && burst_core_time < 0.0 &&
+        $realtime > burst_start_time + fabric_period_ns)
+      burst_core_time = $realtime;
+  end
 
   always @(posedge clk_fabric) begin
     bit taken;
     taken = cmd_valid === 1'b1 && cmd_ready === 1'b1;
     if (taken) begin
       commands_accepted++;
+      if (burst_watch && accept_edges.size() == 0) burst_start_time = $realtime;
       if (burst_watch) accept_edges.push_back(fabric_cycle);
       track_command(cmd_data);
       void'(command_words.pop_front());
@@ -849,9 +885,12 @@ module riser_prx_tb;
       report_error($sformatf("hand-offs in %0d of %0d lanes", lanes_handed, case_lanes));
   endfunction
 
+  // a patched copy of the sources names its own cases with +case_root
   task automatic load_case(string name);
     string directory;
-    directory = {CASE_ROOT, name, "/"};
+    string root;
+    if (!$value$plusargs("case_root=%s", root)) root = CASE_ROOT;
+    directory = {root, name, "/"};
     if (!readable({directory, "samples.hex"}) || !readable({directory, "cmds.hex"}) ||
         !readable({directory, "expect.hex"}))
       fail_now({"cannot read the test data in ", directory});
@@ -1464,11 +1503,17 @@ module riser_prx_tb;
     modelled_drops++;
   endtask
 
+  // The fabric resets must end before the search's step on a given block, so their holds and
+  // waits, given at 140 MHz, span the same samples at every clk_core period.
+  function automatic real core_paced(real ns_at_140);
+    return ns_at_140 * core_period_ns / 7.142;
+  endfunction
+
   task automatic run_reset_fabric();
     int start_sample;
     int search_block;
     load_case(case_name);
-    set_watchdog(fabric_hold_us * 1000.0 + FILL_NS + READ_VISIT_NS + 1.0e5);
+    set_watchdog(core_paced(fabric_hold_us * 1000.0 + FILL_NS + READ_VISIT_NS) + 1.0e5);
     power_up();
     ready_percent = 70;
     tolerant = 1'b1;
@@ -1487,7 +1532,7 @@ module riser_prx_tb;
     repeat (200) @(posedge clk_fabric);
     wait_results_flowing(2);
     traffic_reset = 1'b1;
-    domain_reset(1'b0, 7.5, fabric_hold_us * 1000.0, 1'b0, 9, 1'b0);
+    domain_reset(1'b0, 7.5, core_paced(fabric_hold_us * 1000.0), 1'b0, 9, 1'b0);
     wait_results_flowing(1);
     domain_reset(1'b0, 16.5, 60.0, 1'b1, 9, 1'b0);
     wait_results_flowing(1);
@@ -1495,9 +1540,9 @@ module riser_prx_tb;
 
     // symbol records fill the result FIFO, so the read-back waits for room when the reset comes
     stalling = 1'b1;
-    #(FILL_NS);
+    #(core_paced(FILL_NS));
     queue_command({8'h08, 8'(UNUSED_CHANNEL), 16'h0}, -1);
-    #(READ_VISIT_NS);
+    #(core_paced(READ_VISIT_NS));
     domain_reset(1'b0, 12.5, 60.0, 1'b0, 9, 1'b1);
     traffic_reset = 1'b0;
     reset_behind_readback(search_block);
@@ -1569,7 +1614,7 @@ module riser_prx_tb;
     #(READ_SETTLE_NS);
     accepted_settled = commands_accepted;
     ready_high = 0;
-    repeat (int'(FULL_HOLD_NS / FABRIC_PERIOD_NS)) begin
+    repeat (int'(FULL_HOLD_NS / fabric_period_ns)) begin
       @(negedge clk_fabric);
       if (cmd_ready !== 1'b0) ready_high++;
     end
@@ -1679,7 +1724,7 @@ module riser_prx_tb;
     repeat (100) @(posedge clk_fabric);
     accepted_settled = commands_accepted;
     ready_high = 0;
-    repeat (int'(HELD_READ_NS / FABRIC_PERIOD_NS)) begin
+    repeat (int'(HELD_READ_NS / fabric_period_ns)) begin
       @(negedge clk_fabric);
       if (cmd_ready !== 1'b0) ready_high++;
     end
@@ -1748,16 +1793,104 @@ module riser_prx_tb;
     wait_bench_records(40000, "the channel reads");
   endtask
 
-  // A burst offered back to back from an idle stream with res_ready at 1. The first
-  // full_rate words are taken at consecutive edges; after that each answered header takes the
-  // decoder record_words + 4 clk_core cycles, and word i is taken within a window around
-  // (i - 3.5) times that many clk_fabric periods.
-  task automatic command_burst(string what, int headers, int record_words, int full_rate);
+  // Accept edges of a burst offered at every edge from an idle stream, from the periods and
+  // the phase of clk_core after edge 1, which writes the first word. The port takes a word
+  // while the eight-word FIFO keeps room for two more, by a registered free count that learns
+  // of the decoder's pops through two synchronizer flops. The decoder pops a word at the third
+  // clk_core edge after the first one that follows its write, and record_words + 4 cycles
+  // after the word before at the earliest (2 for data words). A 16-word record needs the whole
+  // result FIFO, so its grant waits for the record before to leave it, until the third
+  // clk_core edge after the first one that follows the edge that takes out its last word.
+  // That is 18 clk_fabric edges after the first one that follows the record's first write,
+  // which comes three cycles after its grant.
+  longint burst_expected [$];
+
+  function automatic real core_edge_after(real when_ns, real core_first);
+    return core_first + ($floor((when_ns - core_first) / core_period_ns) + 1.0) * core_period_ns;
+  endfunction
+
+  function automatic void expect_burst_edges(int headers, int record_words, real phase_ns);
+    real pop_time [$];
+    real grant_time;
+    real room_time;
+    real first_edge;
+    real spacing;
+    real core_first;
+    real edge_time;
+    real available;
+    int accepted;
+    int written;
+    int popped;
+    bit ready;
+    bit push;
+    int free_count;
+    int sync_first;
+    int sync_second;
+    bit next_ready;
+    burst_expected.delete();
+    spacing = real'(record_words == 0 ? 2 : record_words + 4) * core_period_ns;
+    core_first = fabric_period_ns + phase_ns;
+    accepted = 0;
+    written = 0;
+    ready = 1'b1;
+    push = 1'b0;
+    free_count = 8;
+    sync_first = 0;
+    sync_second = 0;
+    for (int edge_index = 0; accepted < headers && edge_index < 100000; edge_index++) begin
+      edge_time = real'(edge_index) * fabric_period_ns;
+      popped = 0;
+      foreach (pop_time[j]) if (pop_time[j] < edge_time) popped++;
+      if (ready) begin
+        burst_expected.push_back(edge_index);
+        accepted++;
+      end
+      next_ready = free_count >= 2 + int'(push);
+      if (push) begin
+        available = core_edge_after(edge_time, core_first) + 3.0 * core_period_ns;
+        if (written == 0) begin
+          pop_time.push_back(available);
+        end else if (record_words < 16) begin
+          pop_time.push_back(pop_time[written - 1] + spacing > available ? pop_time[written - 1] + spacing : available);
+        end else begin
+          first_edge = $floor((grant_time + 3.0 * core_period_ns) / fabric_period_ns) + 1.0;
+          room_time = core_edge_after((first_edge + 18.0) * fabric_period_ns, core_first) + 3.0 * core_period_ns;
+          pop_time.push_back(grant_time + 18.0 * core_period_ns > available ? grant_time + 18.0 * core_period_ns : available);
+          if (room_time > pop_time[written] + 2.0 * core_period_ns) begin
+            grant_time = room_time;
+          end else begin
+            grant_time = pop_time[written] + 2.0 * core_period_ns;
+          end
+        end
+        if (written == 0) grant_time = pop_time[0] + 2.0 * core_period_ns;
+        written++;
+      end
+      free_count = 8 - written + sync_second;
+      sync_second = sync_first;
+      sync_first = popped;
+      push = ready;
+      ready = next_ready;
+    end
+  endfunction
+
+  // A burst offered back to back from an idle stream with res_ready at 1. Every word must be
+  // taken at the edge that the periods give. The interface specification's figures for 140 MHz
+  // and 50 MHz hold there too: the first full_rate words at consecutive edges, and after that,
+  // as each answered header takes the decoder record_words + 4 clk_core cycles, word i within
+  // a window around (i - 3.5) times that many clk_fabric periods, and 15-register reads in
+  // pairs LONG_READ_PAIR_EDGES apart.
+  task automatic command_burst(string what, int headers, int record_words, int rate_140);
     real rate;
     real expected;
+    real phase_ns;
+    bit specified;
+    int full_rate;
     int late_words;
+    int missed_words;
+    int first_missed;
     wait_commands_done(50);
     accept_edges.delete();
+    burst_core_time = -1.0;
     burst_watch = 1'b1;
     for (int i = 0; i < headers; i++) begin
       case (record_words)
@@ -1776,31 +1909,51 @@ module riser_prx_tb;
     burst_watch = 1'b0;
     wait_bench_records(40000, what);
 
-    rate = real'(record_words + 4) * core_period_ns / FABRIC_PERIOD_NS;
+    if (burst_core_time < 0.0) fail_now($sformatf("%s: no clk_core edge after the first word", what));
+    phase_ns = burst_core_time - burst_start_time - fabric_period_ns;
+    expect_burst_edges(headers, record_words, phase_ns);
+    full_rate = headers;
+    for (int i = 1; i < headers; i++)
+      if (full_rate == headers && burst_expected[i] != i) full_rate = i;
+    specified = core_period_ns == 7.142 && fabric_period_ns == 20.0;
+    if (specified && full_rate != rate_140)
+      report_error($sformatf("%s: cmd_ready first low at word %0d by the periods, specified %0d", what,
+                             full_rate, rate_140));
+    rate = real'(record_words + 4) * core_period_ns / fabric_period_ns;
     late_words = 0;
+    missed_words = 0;
+    first_missed = -1;
     for (int i = 1; i < headers; i++) begin
       accept_edges[i] -= accept_edges[0];
+      if (accept_edges[i] != burst_expected[i]) begin
+        if (first_missed < 0) first_missed = i;
+        missed_words++;
+      end
       expected = (real'(i) - BURST_RATE_OFFSET) * rate;
       if (i < full_rate) begin
         if (accept_edges[i] != i) late_words++;
       end else if (i == full_rate && accept_edges[i] == i) begin
         report_error($sformatf("%s: cmd_ready still high at word %0d", what, i));
-      end else if (record_words == 16 && i > full_rate) begin
+      end else if (specified && record_words == 16 && i > full_rate) begin
         // taken in pairs, one pair every LONG_READ_PAIR_EDGES
         if ((i - full_rate) % 2 == 1 && accept_edges[i] != accept_edges[i - 1] + 1 ||
             (i - full_rate) % 2 == 0 && accept_edges[i] != accept_edges[i - 2] + LONG_READ_PAIR_EDGES)
           late_words++;
-      end else if (record_words > 0 && record_words < 16 &&
+      end else if (specified && record_words > 0 && record_words < 16 &&
                    (real'(accept_edges[i]) < expected - BURST_EARLY || real'(accept_edges[i]) > expected + BURST_LATE)) begin
         late_words++;
       end
     end
     accept_edges[0] = 0;
     if (full_rate < headers)
-      $display("%s: %0d words in %0d clk_fabric cycles, cmd_ready first low at word %0d", what, headers,
-               accept_edges[headers - 1] + 1, full_rate);
+      $display("%s: %0d words in %0d clk_fabric cycles, cmd_ready first low at word %0d (clk_core edge %0.3f ns after the first write)",
+               what, headers, accept_edges[headers - 1] + 1, full_rate, phase_ns);
     else
       $display("%s: %0d words in %0d clk_fabric cycles", what, headers, accept_edges[headers - 1] + 1);
+    if (missed_words > 0)
+      report_error($sformatf("%s: %0d words taken at other edges than the periods give, the first word %0d at edge %0d, expected %0d",
+                             what, missed_words, first_missed, accept_edges[first_missed],
+                             burst_expected[first_missed]));
     if (late_words > 0)
       report_error($sformatf("%s: %0d words outside the specified accept window, the last at edge %0d", what,
                              late_words, accept_edges[headers - 1]));
@@ -1844,10 +1997,13 @@ module riser_prx_tb;
     noise_state = 32'h9e37_79b9 ^ seed;
     command_state = 32'h7f4a_7c15 ^ (seed << 8);
     ready_state = 32'h94d0_49bb ^ (seed << 16);
+    if (!$value$plusargs("fabric_period_ns=%f", fabric_period_ns)) fabric_period_ns = 20.0;
+    if (!$value$plusargs("fabric_offset_ns=%f", fabric_offset_ns)) fabric_offset_ns = FABRIC_OFFSET_NS;
     watchdog_ns = 1.0e9;
     case_names = case_list[0];
     for (int i = 1; i < case_list.size(); i++) case_names = {case_names, ", ", case_list[i]};
-    $display("run %s on case %s, clk_core %0.3f ns, seed %0d", test_name, case_names, core_period_ns, seed);
+    $display("run %s on case %s, clk_core %0.3f ns, clk_fabric %0.3f ns from %0.5f ns, seed %0d", test_name,
+             case_names, core_period_ns, fabric_period_ns, fabric_offset_ns, seed);
     clocks_on = 1'b1;
   endtask
 
