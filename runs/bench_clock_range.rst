@@ -15,8 +15,14 @@ checkout of ``2f81f45``. Three runs failed:
 
 All three are assumptions of the testbench on the 7.142 / 20 ns ratio. No run at
 either period, with ``clk_fabric`` at 20 or 20.002 ns or at other start
-phases, showed a fault of the design, so no open item follows for the
-released levels. The RTL is unchanged.
+phases, showed a fault of the design. The RTL is unchanged.
+
+The review of the specification's clock ratio sections found one deviation
+that these runs do not show, because it does not depend on the ratio: a core
+reset takes ``cmd_ready`` low only at the third or fourth ``clk_fabric`` edge
+after ``rst_core_n`` falls, so the command port accepts up to three words
+while the core is in reset (design review CLK-2 and CLK-3). It holds at
+140 MHz and at every level, and is listed as an open item of each.
 
 Command bursts
 --------------
