@@ -117,12 +117,12 @@ module riser_prx_tb;
   string case_name;
   string case_list [$];
   real   core_period_ns;
-  real   fabric_period_ns;
-  real   fabric_offset_ns;
   int    seed;
   real   stall_us;
   real   fabric_hold_us;
   bit    clocks_on = 1'b0;
+  real   fabric_period_ns;
+  real   fabric_offset_ns;
 
   // errors and the end of a run
   int error_count = 0;
@@ -186,13 +186,6 @@ module riser_prx_tb;
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
-
-  // the first clk_core edge after the edge that writes a burst's first word
-  always @(posedge clk_core) begin
-    if (burst_watch && accept_edges.size() > 0 && burst_core_time < 0.0 &&
-        $realtime > burst_start_time + fabric_period_ns)
-      burst_core_time = $realtime;
-  end
 
   longint fabric_cycle = 0;
 
@@ -362,6 +355,13 @@ module riser_prx_tb;
   longint accept_edges [$];
   realtime burst_start_time = 0;
   realtime burst_core_time = -1.0;
+
+  // the first clk_core edge after the edge that writes a burst's first word
+  always @(posedge clk_core) begin
+    if (burst_watch && accept_edges.size() > 0 && burst_core_time < 0.0 &&
+        $realtime > burst_start_time + fabric_period_ns)
+      burst_core_time = $realtime;
+  end
 
   always @(posedge clk_fabric) begin
     bit taken;
@@ -1794,16 +1794,15 @@ module riser_prx_tb;
   endtask
 
   // Accept edges of a burst offered at every edge from an idle stream, from the periods and
-  // the phase of clk_core after the edge that writes the first word (edge 1). The port takes
-  // a word while the eight-word FIFO keeps room for two more, by a registered free count that
-  // learns of the decoder's pops through two synchronizer flops. The decoder pops a word at the
-  // third clk_core edge after the first one that follows its write, and no sooner than
-  // record_words + 4 clk_core cycles after the word before (2 for data words). A record of 16
-  // words needs the whole result FIFO: its grant waits until the core sees the last word of
-  // the record before it leave the FIFO (its load into the port register 18 clk_fabric edges
-  // after the first clk_fabric edge that follows that record's first write, seen at the third
-  // clk_core edge after), and its own first word is written three clk_core cycles after the
-  // grant, which comes two after the pop.
+  // the phase of clk_core after edge 1, which writes the first word. The port takes a word
+  // while the eight-word FIFO keeps room for two more, by a registered free count that learns
+  // of the decoder's pops through two synchronizer flops. The decoder pops a word at the third
+  // clk_core edge after the first one that follows its write, and record_words + 4 cycles
+  // after the word before at the earliest (2 for data words). A 16-word record needs the whole
+  // result FIFO, so its grant waits for the record before to leave it, until the third
+  // clk_core edge after the first one that follows the edge that takes out its last word.
+  // That is 18 clk_fabric edges after the first one that follows the record's first write,
+  // which comes three cycles after its grant.
   longint burst_expected [$];
 
   function automatic real core_edge_after(real when_ns, real core_first);
@@ -1814,9 +1813,10 @@ module riser_prx_tb;
     real pop_time [$];
     real grant_time;
     real room_time;
+    real first_edge;
     real spacing;
     real core_first;
-    real written_at;
+    real edge_time;
     real available;
     int accepted;
     int written;
@@ -1838,23 +1838,23 @@ module riser_prx_tb;
     sync_first = 0;
     sync_second = 0;
     for (int edge_index = 0; accepted < headers && edge_index < 100000; edge_index++) begin
-      written_at = real'(edge_index) * fabric_period_ns;
+      edge_time = real'(edge_index) * fabric_period_ns;
       popped = 0;
-      foreach (pop_time[j]) if (pop_time[j] < written_at) popped++;
+      foreach (pop_time[j]) if (pop_time[j] < edge_time) popped++;
       if (ready) begin
         burst_expected.push_back(edge_index);
         accepted++;
       end
       next_ready = free_count >= 2 + int'(push);
       if (push) begin
-        available = core_edge_after(written_at, core_first) + 3.0 * core_period_ns;
+        available = core_edge_after(edge_time, core_first) + 3.0 * core_period_ns;
         if (written == 0) begin
           pop_time.push_back(available);
         end else if (record_words < 16) begin
           pop_time.push_back(pop_time[written - 1] + spacing > available ? pop_time[written - 1] + spacing : available);
         end else begin
-          room_time = $floor((grant_time + 3.0 * core_period_ns) / fabric_period_ns) + 1.0;
-          room_time = core_edge_after((room_time + 18.0) * fabric_period_ns, core_first) + 3.0 * core_period_ns;
+          first_edge = $floor((grant_time + 3.0 * core_period_ns) / fabric_period_ns) + 1.0;
+          room_time = core_edge_after((first_edge + 18.0) * fabric_period_ns, core_first) + 3.0 * core_period_ns;
           pop_time.push_back(grant_time + 18.0 * core_period_ns > available ? grant_time + 18.0 * core_period_ns : available);
           if (room_time > pop_time[written] + 2.0 * core_period_ns) begin
             grant_time = room_time;
@@ -1991,18 +1991,18 @@ module riser_prx_tb;
     case_name = case_list[0];
 
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
-    if (!$value$plusargs("fabric_period_ns=%f", fabric_period_ns)) fabric_period_ns = 20.0;
-    if (!$value$plusargs("fabric_offset_ns=%f", fabric_offset_ns)) fabric_offset_ns = FABRIC_OFFSET_NS;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("stall_us=%f", stall_us)) stall_us = 80.0;
     if (!$value$plusargs("fabric_hold_us=%f", fabric_hold_us)) fabric_hold_us = 40.0;
     noise_state = 32'h9e37_79b9 ^ seed;
     command_state = 32'h7f4a_7c15 ^ (seed << 8);
     ready_state = 32'h94d0_49bb ^ (seed << 16);
+    if (!$value$plusargs("fabric_period_ns=%f", fabric_period_ns)) fabric_period_ns = 20.0;
+    if (!$value$plusargs("fabric_offset_ns=%f", fabric_offset_ns)) fabric_offset_ns = FABRIC_OFFSET_NS;
     watchdog_ns = 1.0e9;
     case_names = case_list[0];
     for (int i = 1; i < case_list.size(); i++) case_names = {case_names, ", ", case_list[i]};
-    $display("run %s on case %s, clk_core %0.3f ns, clk_fabric %0.3f ns from %0.4f ns, seed %0d", test_name,
+    $display("run %s on case %s, clk_core %0.3f ns, clk_fabric %0.3f ns from %0.5f ns, seed %0d", test_name,
              case_names, core_period_ns, fabric_period_ns, fabric_offset_ns, seed);
     clocks_on = 1'b1;
   endtask
