@@ -414,3 +414,15 @@ router's count.
      - 
      - 
      - ``bench_clock_range.rst``
+   * - ``riser_prx32_eco1`` bench at 7.142 and 6.25 ns, the patch rebased
+       onto the testbench and model that take both periods
+     - ``9b2f4dd``
+     - bench at both periods, coverage, mutants; layout not rebuilt (RTL
+       part of the patch unchanged)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_bench_clock_range.rst``
