@@ -873,6 +873,12 @@ it changes and what it keeps:
 - A decoder record written during a lane pass still takes room from the
   dumps, and a core reset still clears the pending drop count. Both stay as
   the interface specification gives them (Clock ratios).
+- ``result_mux`` counts the 2 words of a late stamp's symbol as promised
+  when it takes the stamp. In ``riser_prx32_eco1`` it checks them but does
+  not reserve them, so a hand-off record or sweep-done event taken in the
+  same cycle can leave the symbol too little room, and the symbol is
+  dropped and counted where ``riser_prx32`` delivers it (run record ECO
+  riser_prx32_eco1 bench at 160 MHz).
 
 Scan
 ----

@@ -488,6 +488,12 @@ one channel (`6006646`). The netlist changed by under 0.2% of its area.
 - A host that holds `res_ready` low for longer than three integration
   lengths (12 to 192 batches) still loses the stamps, counted, and symbol
   records are dropped as in `riser_prx32`.
+- A late stamp is taken only with 5 free words, but `result_mux` reserves
+  only its own 3. A hand-off record (5 or 6 words free) or a sweep-done
+  event (5 free) taken in the same `clk_core` cycle leaves the dump's symbol
+  too little room, and it is dropped and counted where `riser_prx32`
+  delivers it, at any clock ratio. Shown on `result_mux` alone, not in a
+  run of the bench (run record ECO riser_prx32_eco1 bench at 160 MHz).
 - The ECO's bench runs carry `+case_root` to read the patched copy's cases,
   so their names in sign-off's reports read `test=NAME,case_root=`.
 - The ECO's survivors are those of `riser_prx32` under new numbers (run
