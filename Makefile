@@ -19,7 +19,7 @@ SIGNOFF_OUT = build/checks/$(LEVEL)
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-CASES = workload peak_spread one_emitter tracking traffic regs_errors agc reacquire reuse replace_adjacent bpsk_sides $(ECO_CASES)
+CASES = workload peak_spread one_emitter tracking traffic regs_errors agc reacquire reuse replace_adjacent bpsk_sides $(LEVEL_CASES)
 
 .DEFAULT_GOAL := help
 

@@ -7,6 +7,8 @@ include flow/config.mk
 
 LANES = 2
 CASE_DIR = tests/cases32
+# cases of this level only, checked against the model with the others
+LEVEL_CASES = lock_burst
 
 # outline frozen at the derivative's RTL freeze: 1,900.22 x 1,357.30 um, derived from its
 # first netlist (commit d7bc74f) at 53%

@@ -16,7 +16,7 @@ DESIGN_JSON = designs/$(LEVEL).json
 CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases32
 MODEL_DIR = $(ECO_SOURCE_DIR)/model
 # the late-stamp cases that the patch adds, checked against the model with the others
-ECO_CASES = lock_burst late_length
+LEVEL_CASES = lock_burst late_length
 # runs at a 6.25 ns clk_core, on the patched copy's cases made for that period
 BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases32_160
 
