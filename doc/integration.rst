@@ -476,7 +476,7 @@ Functional ECO riser_prx32_eco1
 ``riser_prx32_eco1`` is ``riser_prx32`` after a functional ECO on its
 released layout: refused lock stamps are owed and sent late (specification,
 Functional ECO riser_prx32_eco1). The top cell is still ``riser_prx32``.
-Figures come from the ECO's sign-off run named in the README.
+Figures come from the ECO's sign-off run named in the results by level (Riser-PRX results and open items).
 
 What stays
 ~~~~~~~~~~

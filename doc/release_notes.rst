@@ -1,0 +1,273 @@
+Riser-PRX release notes
+=======================
+
+Each release is one commit of this repository, on which ``make release`` from
+a clean checkout built every layout and its views and gave ``SIGNOFF PASS``
+with the release bars at every level that the release holds. The newest
+release comes first. Results and open items by level are in Riser-PRX results
+and open items.
+
+
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``a99195a``, on which all three levels are signed off
+with the release bars. A clean checkout of it, placed where sign-off finds
+the locked limits, ran ``make release``, which built ``riser_prx`` and
+``riser_prx32``'s layouts side by side, then the ECO on ``riser_prx32``'s
+released database, their views, and ``signoff run signoff/LEVEL.toml
+--release`` for each (31 minutes, 8 threads a level):
+
+.. code-block:: text
+
+   riser_prx
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 116 s
+   PASS  drc          3 of 3 items passed, 640 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   riser_prx32
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 141 s
+   PASS  drc          3 of 3 items passed, 961 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   riser_prx32_eco1
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 291 s
+   PASS  frozen       6 of 6 items passed, 336 s
+   PASS  drc          3 of 3 items passed, 848 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 1012 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx32_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Each ``record`` check found every main figure within the recorded tolerance of
+``runs/signoff.csv``. The release DRC left out the kit's extra rules, as
+sign-off does for a release of over 10,000 cells; the sign-off runs of
+``5fdbacd`` (``riser_prx``, ``riser_prx32``) and ``d86984d`` (the ECO) ran them and
+passed on the same layouts (the ECO's final DEF of the release build equals
+that of its sign-off build). The commits after ``a99195a`` change only records
+and documents. CI (``.ci/run`` with an empty HOME on a clean clone of
+``a09128d``, the release record) passed the three levels side by side in 8 min
+26 s: ``ci: 6 steps passed on each of riser_prx and riser_prx32, 4 on
+riser_prx32_eco1 (patched sources, model, function checks, early check), 0
+failed``.
+
+Release 1.2 adds the functional ECO ``riser_prx32_eco1`` beside the two
+released levels, whose layouts are unchanged. It contains:
+
+- The ECO: one patch of the RTL, the reference model, the testbench and the
+  cases (``eco/riser_prx32_eco1/``), applied by ``make`` to a copy under
+  ``build/riser_prx32_eco1/src``; the scripted ECO stage on ``riser_prx32``'s
+  released routed database (``flow/functional_eco.tcl``, with the netlist
+  comparison ``scripts/eco_compare.py``); its sign-off configuration with a
+  ``[frozen]`` table against the released database and goals on the cells
+  added and moved; its level settings (``flow/riser_prx32_eco1.mk``) and design
+  file.
+- The ECO's sections of the specification and the interface (Functional ECO
+  riser_prx32_eco1, Late stamps), reviewed from the requirements and those
+  documents alone, with findings ECO-1 to ECO-11 in the design review. Each
+  changed the specification and the RTL before the ECO's bench ran, except
+  ECO-4, which is stated. The integration notes say what an integrator
+  keeps and what changes.
+- The testbench's random streams move: before ``43d441b`` the simulator kept
+  them at their first value, so ``res_ready`` never followed its duty and
+  command gaps never came (run record Testbench random streams). Both
+  released levels pass with the fix, with the same mutant figures.
+- The ``riser_prx32`` run ``host_wait`` for design review R32-8 and R32-9, and
+  the arguments for its four surviving mutants (run record Two-lane bench
+  and mutant runs).
+- Every SRAM labelled by its function in the layout pictures, and the ECO's
+  picture with its changed cells marked.
+- ``make ci``, ``make signoff`` and ``make release`` run the three levels side by
+  side, building ``riser_prx32``'s layout before the ECO starts from it. CI
+  checks the ECO's patch, model, function checks and early check.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``0b5d2d7``, on which both levels are signed off with
+the release bars. A clean checkout of it, placed where sign-off finds the
+locked limits, ran ``make release``, which built both layouts and their views
+side by side and ran ``signoff run signoff/LEVEL.toml --release`` for each
+(21 minutes on 8 threads a level):
+
+.. code-block:: text
+
+   riser_prx
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 136 s
+   PASS  lvs          12 of 12 items passed, 552 s
+   PASS  drc          3 of 3 items passed, 588 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 767 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   riser_prx32
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 222 s
+   PASS  lvs          12 of 12 items passed, 603 s
+   PASS  drc          3 of 3 items passed, 684 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 844 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both ``record`` checks found every main figure within the recorded tolerance
+of ``runs/signoff.csv``, and the figures equal the closure run's of ``cd1c0fc``
+(riser_prx: setup +0.497 ns, hold +0.093 ns, 9.63 mW; riser_prx32: setup
++0.645 ns, hold +0.076 ns, 13.37 mW). The release DRC left out the kit's
+extra rules, as sign-off does for a release of over 10,000 cells. The
+closure run's DRC ran them and passed: the release build wrote the same DEF
+as the closure build at both levels. The commits after ``0b5d2d7`` change
+only records and documents. CI (``.ci/run`` with an empty HOME on a clean
+clone of ``0b5d2d7``) passed both levels side by side in 7 min 2 s: ``ci: 6
+steps passed on each of riser_prx and riser_prx32, 0 failed``.
+
+Release 1.1 adds the derivative ``riser_prx32`` beside ``riser_prx``. It
+contains:
+
+- The two-lane level ``riser_prx32``, with its design file, bench cases made
+  by the model for two lanes, the ``lock_burst`` run, flow settings with the
+  frozen outline, sign-off configuration and locked limits, and its sections
+  of the specification, the interface, the design review and the integration
+  notes.
+- Lane 1 passes over each batch half a batch after lane 0, so a batch in
+  which all 32 channels gain lock drops no record while ``res_ready`` is 1
+  and the decoder writes no record during the pass (design review R32-3,
+  commit ``7430116``, and CLK-4).
+- STATUS bits 3:2 read ``LANES - 1``, from which software tells the levels
+  apart right after reset (R32-9, commit ``848f433``).
+- ``make ci``, ``make signoff`` and ``make release`` run both levels side by side,
+  each in its own build folder (``cd1c0fc``), and ``make signoff`` runs the
+  kit's density rules for each level.
+
+``riser_prx`` builds as released. In the closure run of ``cd1c0fc`` its
+synthesized netlist was byte for byte that of the release 1.0 build, and its
+final DEF was identical to that build's, so its STATUS bits 3:2 read 0 as
+before. Lane 0's batch count is a plain assignment (``ea074ec``), so the lane
+offset adds no logic at one lane.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``6b11e89``. It holds the RTL, the testbench and
+reference model, the constraints, the flow and the sign-off configuration
+that built the closure layout, with the records of that run. A clean
+checkout of ``6b11e89``, placed where sign-off finds the locked limits, ran
+``make final``, ``make views`` and ``make release`` (``signoff run
+signoff/riser_prx.toml --release``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 112 s
+   PASS  lvs          12 of 12 items passed, 474 s
+   PASS  drc          3 of 3 items passed, 522 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 700 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` check found every main figure within the recorded tolerance of
+``runs/signoff.csv``, and its figures equal the closure run's (setup +0.497
+ns, hold +0.093 ns, 9.63 mW, IR drop 0.050%). The release run's DRC left
+out the kit's extra rules, as sign-off does for a release of over 10,000
+cells. The closure run's DRC ran them and passed on the same layout: both
+builds wrote the same DEF, and their GDS files differ only in the cells'
+time stamps. The views of the release are those that ``make views`` builds
+from this commit (integration notes, Views). CI (``.ci/run`` with an empty
+HOME on a clean clone of ``6b11e89``) passed in 6 min 50 s: ``ci: 6 passed, 0
+failed``.
+
+RTL freeze
+----------
+
+The RTL of ``riser_prx`` is frozen at commit ``4a00679``, after the runs in
+``runs/``, the first sign-off and the review finding that made the drop count
+readable in STATUS. Later RTL changes need a reason from a report, a review or a
+failing test. The frozen outline, derived from the frozen netlist's area at
+53% utilization (see the specification, Floorplan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 1,757.98 x 1,255.70 um (2,207,496 um2), 1.4 : 1
+   * - core
+     - 1,749.60 x 1,243.62 um, inset 4.32 um (x) and 7.56 um (y)
+   * - keep-out
+     - north-east square of 313.93 um
+   * - standard cells after scan swap
+     - 573,523 um2
+   * - SRAMs
+     - six, 528,736 um2
+
+The flow keeps this outline (``FROZEN_DIE_HEIGHT`` in ``flow/config.mk``), and
+the sign-off configuration holds the die width and height as goals.
+
+A second review of the plan changed the RTL after the freeze, inside the
+frozen outline (design review DR-21, DR-24 and DR-17;
+``runs/second_review.rst``). The peak list keeps acquiring once served cells
+fill it (commits ``a14c678``, ``b18301d``), a core reset makes the spectrum
+memory invalid until a whole reload (``a14c678``), and a busy channel serves
+cells within two correlation bins of its origin, so one BPSK emitter takes
+one channel (``6006646``). The netlist changed by under 0.2% of its area.
+
+Lane count
+----------
+
+The plan sizes the correlator by its lane count and asks for about 31,000
+cells. The first full RTL was synthesized at each allowed count (run record
+Trial synthesis and the lane count, ``runs/trial_synthesis.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - cells
+     - cell area (um2)
+     - SRAMs
+     - SRAM area (um2)
+   * - 1
+     - 29,452
+     - 495,806
+     - 6
+     - 528,736
+   * - 2
+     - 36,161
+     - 612,212
+     - 7
+     - 579,225
+   * - 3
+     - 42,880
+     - 729,899
+     - 8
+     - 629,714
+
+One lane comes nearest to 31,000 cells and still meets the Doppler step
+(2,916 cycles against 3,000), so release 1.0 (``riser_prx``) was built with
+``LANES`` at 1, six SRAMs and 16 channels. The payload plans 32 concurrent
+channels, so both levels now exist. ``riser_prx32`` is the same RTL at
+``LANES = 2``, with the seven SRAMs and 32 channels that the plan drew, under
+its own top name, design file (``designs/riser_prx32.json``), flow settings
+(``flow/riser_prx32.mk``), bench cases (``tests/cases32/``) and sign-off
+configuration (``signoff/riser_prx32.toml``). Its locked limits are those of
+``riser_prx`` with room for 72,000 cells. ``make DESIGN=riser_prx32 ...`` selects
+it (see Using the repository), and the specification gives its channel
+numbering, schedule, loads and floorplan (Derivative riser_prx32).
+
+Its outline was derived by the rule of ``riser_prx`` from the derivative's
+first netlist (commit ``d7bc74f``) and frozen at 1,900.22 x 1,357.30 um
+(``FROZEN_DIE_HEIGHT`` in ``flow/riser_prx32.mk``). The sign-off configuration
+holds the die width and height as goals.
+
