@@ -9,6 +9,125 @@ and open items.
 
 
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``2721404``. A clean checkout of it, placed where
+sign-off finds the locked limits, ran ``make release``, which built
+``riser_prx`` and ``riser_prx32`` side by side, then the ECO on
+``riser_prx32``'s released database, the hand-off views of all three with
+their checks, and ``signoff run signoff/LEVEL.toml --release`` for each
+(29 min 32 s, 8 threads a level):
+
+.. code-block:: text
+
+   riser_prx
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 41 s
+   PASS  coverage     3 of 3 items passed, 124 s
+   PASS  slack        39 of 39 items passed, 159 s
+   PASS  drc          3 of 3 items passed, 616 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 855 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   riser_prx32
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 216 s
+   PASS  drc          3 of 3 items passed, 761 s
+   PASS  mutants      2 of 2 items passed, 932 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   riser_prx32_eco1
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 236 s
+   PASS  slack        39 of 39 items passed, 237 s
+   PASS  drc          3 of 3 items passed, 710 s
+   PASS  mutants      2 of 2 items passed, 872 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS riser_prx32_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The layouts are those of release 1.2. ``cmp`` found the synthesized netlist,
+the final netlist and the final DEF of each level in this build equal byte
+for byte to those of the release 1.2 build (``a99195a``), and the timing,
+power and record figures are unchanged (setup +0.497, +0.645 and +0.076 ns;
+hold +0.093, +0.076 and +0.059 ns; 9.71, 13.44 and 13.79 mW). The views
+checks passed at every level, the new scan shift models among them:
+
+.. code-block:: text
+
+   MODEL PASS: build/riser_prx/views/riser_prx_scan_shift_slow.lib (riser_prx_scan_shift_slow) reads against build/riser_prx/views/riser_prx.v, 113 ports, setup and hold at scan_in and clock to output at scan_out of 8 chains on their clocks
+   ARCS PASS: build/riser_prx/views/riser_prx_scan_shift_slow.lib, 34 arcs as the block's, setup and hold within 0.01 ns, clock to output within 0.05 ns
+
+Coverage and mutant figures equal release 1.2's at every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines, branches
+     - mutants, general and control
+     - bench time at 7.142 ns, this run
+   * - ``riser_prx``
+     - 98.46%, 95.69%
+     - 27 of 30, 19 of 20
+     - 29.6 s
+   * - ``riser_prx32``
+     - 98.41%, 95.96%
+     - 26 of 30, 20 of 20
+     - 46.6 s
+   * - ``riser_prx32_eco1``
+     - 98.45%, 96.07%
+     - 27 of 30, 19 of 20
+     - 55.4 s
+
+The bench time is the sum of the twelve runs' ``walltime`` lines in the
+release run, with the three levels' sign-off runs side by side. CI's bench
+checks of ``0b25104`` took 38.4, 49.9 and 48.0 s at 7.142 ns and 34.3, 42.6
+and 55.4 s at 6.25 ns (``make bench-160``), also side by side. The runs of
+``riser_prx32`` and the ECO took 30.4 to 40.9 s on a quieter
+machine (run records Testbench and model at 160 MHz, ECO riser_prx32_eco1
+bench at 160 MHz), about the 40 s that sign-off advises. CI
+(``.ci/run`` with an empty HOME on a clean clone of ``0b25104``, whose
+sources equal this release's) passed in 8 min 12 s: ``ci: 7 steps passed on
+each of riser_prx and riser_prx32, 5 on riser_prx32_eco1 (patched sources,
+model, function checks, bench at 6.25 ns, early check), 0 failed``.
+
+Release 1.3 makes the testbench and the model hold across core clock
+periods from 6.25 to 7.142 ns, ahead of the faster grade, with the three
+layouts unchanged. It contains:
+
+- The testbench takes the ``clk_fabric`` period and the case folder from
+  plusargs, runs at 1 fs resolution with ``clk_fabric`` started a quarter
+  picosecond off the grid of whole-picosecond edges, so that no edge of one
+  clock falls on an edge of the other, and fails a run in which they meet.
+  The released bench's 3.3 ns offset let them meet at 8,213.3 ns at
+  7.142 ns.
+- Each word of the ``regs_errors`` command bursts is expected at the edge
+  that the two periods and the measured phase give, and the ``reset_fabric``
+  holds scale with the core period. The specification's figures at 140 and
+  50 MHz are still checked there. ``reset_fabric`` runs with ``clk_fabric``
+  at 20.002 ns at every level, so that every phase between the clocks is
+  visited (run record Testbench and model at 160 MHz).
+- The model takes both periods. Cases at 6.25 ns for each level
+  (``tests/cases_160``, ``tests/cases32_160`` and the ECO's in its patch),
+  and ``make bench-160``, which CI runs at every level. The ECO's
+  ``lock_burst`` ends its 50% window before its stamps' third late turn,
+  whose outcome under partial duty depends on the phase (run record ECO
+  riser_prx32_eco1 bench at 160 MHz). The ECO's patch is rebased with its
+  RTL part unchanged.
+- The specification's and the interface's Clock ratios sections, reviewed
+  from the requirements and the interface, with findings CLK-1 to CLK-9 in
+  the design review, and the faster grade's plan (Faster grade
+  riser_prx32_160).
+- Timing models of the scan_shift mode at the slow and fast corners in each
+  level's hand-off views, read by the views check (run record Hand-off
+  views).
+- A short README, with the releases, results by level and open items here
+  and in Riser-PRX results and open items.
+
 Release 1.2
 -----------
 

@@ -29,13 +29,14 @@ DESIGN=riser_prx32_eco1 picture`). The other levels' pictures are
 
 ## Status
 
-Every level is signed off. Release 1.2 is commit `a99195a`: `make release`
+Every level is signed off. Release 1.3 is commit `2721404`: `make release`
 on a clean checkout of it gave `SIGNOFF PASS` with the release bars at all
-three levels. The figures below come from the sign-off runs of that release's
-layouts (`riser_prx` and `riser_prx32`: `make signoff` on a clean checkout of
-`5fdbacd`, whose layouts equal release 1.1's; `riser_prx32_eco1`:
-`make DESIGN=riser_prx32_eco1 signoff-level` on a clean checkout of
-`d86984d`), and from the own checks of the closure runs.
+three levels, on layouts equal byte for byte to release 1.2's. The sign-off
+figures below come from that run. The clock, utilization and scan figures
+come from the own checks on the same layouts in the closure runs of
+`511324a` (`riser_prx`) and `cd1c0fc` (`riser_prx32`) and the ECO's sign-off
+run of `d86984d`. The testbench at 6.25 ns passed in CI on `0b25104`, whose
+sources equal the release's.
 
 | target | limit | `riser_prx` | `riser_prx32` | `riser_prx32_eco1` |
 |---|---|---|---|---|
