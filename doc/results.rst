@@ -13,7 +13,8 @@ all three levels side by side and gave ``SIGNOFF PASS riser_prx`` and
 ``SIGNOFF PASS riser_prx32`` again (29 checks each), with the same layouts as
 release 1.1 (netlists and final DEFs byte for byte equal) and the project's
 own checks and the kit's density rules passing. Its figures equal the
-closure run's but where a row names it.
+closure run's but where a row names it. The release 1.3 run of ``2721404`` built the
+same layouts and gave the same sign-off figures at every level.
 
 
 riser_prx

@@ -426,3 +426,15 @@ router's count.
      - 
      - 
      - ``eco_bench_clock_range.rst``
+   * - release 1.3, ``make release`` on a clean checkout, three levels,
+       with the scan_shift timing models
+     - ``2721404``
+     - whole sign-off with the release bars, SIGNOFF PASS at every level;
+       netlists and final DEFs equal release 1.2's (``cmp``)
+     - +0.497, +0.645 and +0.076
+     - 0
+     - +0.093, +0.076 and +0.059
+     - as above
+     - 0
+     - 643,782, 795,210 and 814,907
+     - Riser-PRX release notes, Release 1.3
