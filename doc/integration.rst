@@ -1,13 +1,15 @@
 Riser-PRX integration notes
 ===========================
 
-Riser-PRX is delivered as a hard macro at two levels, ``riser_prx`` with one
-correlator lane and 16 channels and ``riser_prx32`` with two lanes and 32
-channels. The chip carries one instance of one of them, placed with the
-down-converter and ADC front end to its west and the payload processor to its
-south. These notes give what the chip team needs beyond the interface
-specification (Riser-PRX interface). The sections below describe
-``riser_prx``, and the last one gives what differs at ``riser_prx32``.
+Riser-PRX is delivered as a hard macro at three levels, ``riser_prx`` with
+one correlator lane and 16 channels, ``riser_prx32`` with two lanes and 32
+channels, and ``riser_prx32_eco1``, a functional ECO on ``riser_prx32``'s
+layout with the same cell name, outline and pins. The chip carries one
+instance of one of them, placed with the down-converter and ADC front end to
+its west and the payload processor to its south. These notes give what the
+chip team needs beyond the interface specification (Riser-PRX interface).
+The sections below describe ``riser_prx``, and the last two give what
+differs at ``riser_prx32`` and at the ECO.
 
 Views
 -----
