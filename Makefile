@@ -32,6 +32,7 @@ help:
 	@echo "make bench-160  sign-off's design and bench checks at a 6.25 ns clk_core on the cases made for it"
 	@echo "                (make cases-160 regenerates them)"
 	@echo "make mutants    sign-off's mutant check"
+	@echo "make host-check the host unit bench at 7.142 and 6.25 ns (host-check-broken)"
 	@echo "make synth | place | cts | route | final | eco | picture"
 	@echo "make functional_eco    the ECO level's stage on the base level's released layout"
 	@echo "make abstract-compare  the ECO level's abstract against the base level's (abstract-compare-broken)"
@@ -90,6 +91,32 @@ bench-160: $(LEVEL_SOURCES)
 	    --design-out $(BENCH_160_COPY).json --config-out $(BENCH_160_COPY).toml
 	signoff run $(BENCH_160_COPY).toml --only design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench_160
 
+# The host side alone (reset synchronizers, host_if, cmd_decoder, result_mux) at both
+# ends of the clk_core range, for the crossings that the full bench does not reach.
+# It is the same RTL at every level, so CI runs it at riser_prx only.
+HOST_PERIODS = 7.142 6.25
+HOST_BREAKS = clk3 clk3_edge clk7 clk8 clk9
+HOST_LOG_DIR = $(dir $(HOST_BENCH))
+
+host-check: $(HOST_BENCH)
+	@status=0; for period in $(HOST_PERIODS); do \
+	  log=$(HOST_LOG_DIR)host_$$period.log; \
+	  $(HOST_RUN) +period_ns=$$period > $$log 2>&1; code=$$?; \
+	  grep '^CLK-' $$log; last=$$($(HOST_VERDICT) $$log | tail -n 1); \
+	  echo "$$period ns: $$last (exit $$code, $$log)"; \
+	  [ $$code -eq 0 ] && [ "$$last" = "HOST PASS" ] || status=1; \
+	done; exit $$status
+
+# each spoiled run must fail on its own item at both periods
+host-check-broken: $(HOST_BENCH)
+	@status=0; for period in $(HOST_PERIODS); do for name in $(HOST_BREAKS); do \
+	  log=$(HOST_LOG_DIR)broken_$${name}_$$period.log; \
+	  $(HOST_RUN) +period_ns=$$period +break=$$name > $$log 2>&1; \
+	  last=$$($(HOST_VERDICT) $$log | tail -n 1); echo "$$period ns, $$name: $$last"; \
+	  item=$${name%%_*}; \
+	  case "$$last" in "HOST FAIL CLK-$${item#clk}:"*) ;; *) echo "NOT CAUGHT: $$name"; status=1 ;; esac; \
+	done; done; exit $$status
+
 mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
 
@@ -108,7 +135,8 @@ function-checks: $(LEVEL_SOURCES)
 
 # one level (make DESIGN=riser_prx32 ci-level); ci, signoff and release run both levels
 # side by side, each into its own log
-CI_STEPS ?= model function-checks bench-160 place check-floorplan equiv early
+CI_UNIT_STEPS_riser_prx = host-check
+CI_STEPS ?= model function-checks bench-160 $(CI_UNIT_STEPS_$(LEVEL)) place check-floorplan equiv early
 ci-level: $(CI_STEPS)
 
 # The folders that the flow exports are dropped, so that each level's make sets its own.
@@ -168,7 +196,7 @@ release-level:
 release:
 	$(call all_levels,release-level,base)
 
-.PHONY: help cases cases-160 bench-160 model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
+.PHONY: help cases cases-160 bench-160 host-check host-check-broken model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
     release release-level
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
