@@ -713,11 +713,14 @@ removes it.
        shorter core reset, words offered up to and including the fall edge
        are accepted, lost and counted in the reset event. Same deviation and
        fix as CLK-2.
-     - text only; shown by a unit simulation outside the bench, not
-       simulated by the bench (its core resets end after ``cmd_ready`` has
-       fallen). The counted window itself is checked by ``reset_core`` (DR-9,
-       R32-15). The deviation is kept at the released levels and listed as
-       an open item.
+     - ``make host-check`` (host unit bench, 7.142 and 6.25 ns): a 3 ns core
+       reset at three phases, with words taken at every edge after it ends
+       up to the one at which ``cmd_ready`` falls (the third), 3 reported in
+       the reset event and none answered, and the first word after
+       ``cmd_ready`` rises decoded as a header. Not in the full-chip bench,
+       whose core resets end after ``cmd_ready`` has fallen. The counted
+       window itself is checked by ``reset_core`` (DR-9, R32-15). The
+       deviation is kept at the released levels and listed as an open item.
    * - CLK-4
      - ``res_ready`` at 1 through a lock-burst pass, and a REG_READ of 11
        registers decoded after the second dump. ``result_mux`` grants it in
@@ -769,8 +772,10 @@ removes it.
        between core resets. A core reset clears the pending count, and the
        records held in ``result_mux`` when it is asserted are lost
        uncounted.
-     - text only; shown by a unit simulation outside the bench, not
-       simulated by the bench
+     - ``make host-check``: drops pending and one symbol held in
+       ``result_mux`` when a core reset is asserted. The reset event is the
+       only record after it and the next rejected header reports 0, against
+       the symbols missing without the reset. Not in the full-chip bench.
    * - CLK-8
      - A burst of rejected headers at 7.142 ns pauses for three edges after
        word 11, and the next burst gets six words at consecutive edges, not
@@ -782,9 +787,13 @@ removes it.
        decoder's read of the last word (the free count at the third,
        ``cmd_ready`` at the fourth), and a burst that starts earlier gets
        fewer words.
-     - text only; shown by a unit simulation outside the bench, not
-       simulated by the bench (every burst of ``regs_errors`` starts from an
-       idle stream)
+     - ``make host-check``: bursts starting at the fourth to sixth edge
+       after the decoder's last read take words 0 to 7 at consecutive edges,
+       and one starting four edges after a refused word, behind unread words,
+       takes fewer. A burst starting in the three edges after the last read
+       is not checked (it took as many words as from an idle stream). Not in
+       the full-chip bench, where every burst of ``regs_errors`` starts from
+       an idle stream.
    * - CLK-9
      - The specification put a fabric reset's span as the core sees it
        within one core period of ``rst_fabric_n`` falling and within
@@ -795,7 +804,10 @@ removes it.
      - Text (specification, Result path): the start is uncertain by one core
        period and the end by one fabric period and one core period, as the
        interface's rule gives them.
-     - text only; shown by a unit simulation outside the bench, not
-       simulated by the bench (``reset_fabric`` runs its resets at every
-       phase with ``clk_fabric`` at 20.002 ns, but accepts a dump near an
-       end on either side)
+     - ``make host-check``: fabric resets of 3 and 200 ns at four phases,
+       with the core's link state falling at the third ``clk_core`` edge after
+       ``rst_fabric_n`` falls and rising at the fourth ``clk_core`` edge after
+       the fifth ``clk_fabric`` edge after it rises, and two records offered
+       inside dropped and counted. Not in the full-chip bench
+       (``reset_fabric`` runs its resets at every phase with ``clk_fabric``
+       at 20.002 ns, but accepts a dump near an end on either side).

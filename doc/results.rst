@@ -322,7 +322,8 @@ Own checks
 Each check runs on the level that ``DESIGN`` selects. ``make signoff`` runs the
 floorplan, clock, scan, X, density and view checks for every level, with the
 abstract comparison for the ECO, and ``make ci`` the floorplan check and
-equivalence of the two released levels.
+equivalence of the two released levels and the host unit bench at
+``riser_prx``.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +343,11 @@ equivalence of the two released levels.
    * - four-state X check after reset
      - ``make sim-xcheck``
      - an unknown driven on ``cmd_valid`` (``make sim-xcheck-broken``)
+   * - host unit bench at 7.142 and 6.25 ns (design review CLK-3, CLK-7,
+       CLK-8, CLK-9)
+     - ``make host-check``
+     - a spoiled stimulus or expectation for each item (``make
+       host-check-broken``, ``runs/host_unit.rst``)
    * - equivalence of the placed netlist with the RTL
      - ``make equiv``
      - a netlist with one gate changed (``make equiv-broken``)
@@ -372,19 +378,26 @@ Every level
   requirement that no port accepts a transfer while the logic behind it is
   in reset (design review DR-9, R32-15, CLK-2 and CLK-3). The released RTL
   keeps it at all three levels. The specification plans the fix for the
-  faster grade (Faster grade riser_prx32_160). The bench's core resets all
-  end after ``cmd_ready`` has fallen, so the short reset is not simulated.
+  faster grade (Faster grade riser_prx32_160). The short reset is checked
+  by the host unit bench, not in the full-chip bench, whose core resets all
+  end after ``cmd_ready`` has fallen.
 - The layouts are signed off at 7.142 ns only. The testbench and the model
   hold from 6.25 to 7.142 ns (run record Testbench and model at 160 MHz),
   but at 6.25 ns the bench still drives a sample every 4,375/64 core cycles
   (2.34 Msample/s), the schedule of 140 MHz, not the front end's 2.048
   Msample/s.
 - Of the clock ratio review's findings, a read-back decoded during a lock
-  burst (CLK-4), data words held behind waiting words (CLK-5), the decoder
-  cycles of the channel commands (CLK-6), the drop count across a core reset
-  (CLK-7), the idle rule of the command stream (CLK-8) and the fabric reset
-  span (CLK-9) are stated in the specification and shown by unit simulations
-  outside the bench, but not simulated by the bench.
+  burst (CLK-4), data words held behind waiting words (CLK-5) and the
+  decoder cycles of the channel commands (CLK-6) are stated in the
+  specification and shown by unit simulations outside the bench, but not
+  simulated by the bench. The drop count across a core reset (CLK-7), the
+  idle rule of the command stream (CLK-8) and the fabric reset span (CLK-9)
+  are checked by the host unit bench, not in the full-chip bench
+  (``runs/host_unit.rst``). Of the idle rule, bursts from an idle stream and
+  one behind unread words are checked. A burst starting in the three
+  ``clk_fabric`` edges after the decoder's last read is not, and took as
+  many words as from an idle stream, against the interface's sentence that
+  it gets fewer.
 
 riser_prx
 ~~~~~~~~~

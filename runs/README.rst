@@ -438,3 +438,15 @@ router's count.
      - 0
      - 643,782, 795,210 and 814,907
      - Riser-PRX release notes, Release 1.3
+   * - host unit bench (reset synchronizers, ``host_if``, ``cmd_decoder``,
+       ``result_mux``) at 7.142 and 6.25 ns, design review CLK-3, CLK-7,
+       CLK-8 and CLK-9
+     - ``619aa3b``
+     - ``make host-check``, HOST PASS at both periods
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``host_unit.rst``

@@ -95,7 +95,7 @@ patch of `eco/riser_prx32_eco1/` to a copy of the sources in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: the model check, sign-off's function checks, the bench at 6.25 ns, the flow through detailed placement with the floorplan check and equivalence, and sign-off's early check, at every level |
+| `make ci` | the test command that `.ci/run` calls: the model check, sign-off's function checks, the bench at 6.25 ns, the flow through detailed placement with the floorplan check and equivalence, and sign-off's early check, at every level, and the host unit bench (`make host-check`) at `riser_prx` |
 | `make bench`, `make bench-160` | sign-off's bench check of the level at 7.142 ns, and its runs at 6.25 ns against the 6.25 ns cases |
 | `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/LEVEL/` and reruns only when its inputs' content changes |
 | `make views` | the hand-off views (GDS, LEF, Liberty for func and scan shift, netlist, SPEF, SDC) in `build/LEVEL/views/`, checked |
