@@ -785,8 +785,8 @@ removes it.
      - Text (interface, Command stream rate; specification, Command path):
        the stream is idle from the fourth ``clk_fabric`` edge after the
        decoder's read of the last word (the free count at the third,
-       ``cmd_ready`` at the fourth), and a burst that starts earlier gets
-       fewer words.
+       ``cmd_ready`` at the fourth), and a burst that starts earlier can get
+       fewer words (it does behind words not yet read).
      - ``make host-check``: bursts starting at the fourth to sixth edge
        after the decoder's last read take words 0 to 7 at consecutive edges,
        and one starting four edges after a refused word, behind unread words,

@@ -107,8 +107,10 @@ before and the fabric side has seen the last read, which is the case from the
 fourth ``clk_fabric`` edge after that read (the free count at the third,
 ``cmd_ready`` at the fourth). In a burst offered at every edge from an idle
 stream, words 0 to 7 are taken at consecutive edges at every ratio. A burst
-that starts earlier has fewer, because the fabric side still counts the
-earlier words whose reads it has not seen. With ``res_ready`` held at 1, the
+that starts earlier can have fewer, because the fabric side still counts the
+earlier words whose reads it has not seen. Behind the last read alone it
+still gets eight or more, and behind words not yet read it gets fewer (5 to 7
+in a burst four edges after a refused word). With ``res_ready`` held at 1, the
 decoder spends these ``clk_core`` cycles on each word:
 
 .. list-table::

@@ -95,6 +95,12 @@ sources equal this release's) passed in 8 min 12 s: ``ci: 7 steps passed on
 each of riser_prx and riser_prx32, 5 on riser_prx32_eco1 (patched sources,
 model, function checks, bench at 6.25 ns, early check), 0 failed``.
 
+The commits after ``2721404`` change records and documents, and add the
+host unit bench (``make host-check``, run record Host unit bench), an own
+check of the host interface's reset and command stream outcomes that CI runs
+once. The RTL, the sign-off bench, the flow and the layouts are those of the
+release.
+
 Release 1.3 makes the testbench and the model hold across core clock
 periods from 6.25 to 7.142 ns, ahead of the faster grade, with the three
 layouts unchanged. It contains:

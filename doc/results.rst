@@ -395,9 +395,9 @@ Every level
   are checked by the host unit bench, not in the full-chip bench
   (``runs/host_unit.rst``). Of the idle rule, bursts from an idle stream and
   one behind unread words are checked. A burst starting in the three
-  ``clk_fabric`` edges after the decoder's last read is not, and took as
-  many words as from an idle stream, against the interface's sentence that
-  it gets fewer.
+  ``clk_fabric`` edges after the decoder's last read is not checked. It took
+  as many words as from an idle stream, and the interface now says that a
+  burst before the stream is idle can get fewer.
 
 riser_prx
 ~~~~~~~~~

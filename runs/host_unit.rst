@@ -146,13 +146,13 @@ planned edge, and no two clock edges meeting.
 Left out
 --------
 
-- The interface says that a burst starting before the stream is idle gets
+- The interface said that a burst starting before the stream is idle gets
   fewer words. Bursts starting at the first to third edge after the
   decoder's last read, when only that read is still unseen at the fabric
   side, took as many words as from an idle stream (11 at 7.142 ns, 12 at
-  6.25 ns). The bench reports them without a check, and the sentence is
-  left for the text to settle. The check covers the review's case, a burst
-  behind words still unread.
+  6.25 ns), so the interface now says such a burst can have fewer, and
+  gives both cases. The bench reports the early bursts without a check.
+  The check covers the review's case, a burst behind words still unread.
 - One phase between the clocks at each period, with the resets at a few
   offsets from a ``clk_fabric`` edge. The full bench's off-period runs are
   not repeated here, and synchronizers resolve at the first edge only.
