@@ -1,7 +1,8 @@
-# the level: riser_prx (release 1.0, one lane), its derivative riser_prx32 (two lanes)
-# or the functional ECO riser_prx32_eco1 on riser_prx32's layout
+# the level: riser_prx (release 1.0, one lane), its derivative riser_prx32 (two lanes),
+# the functional ECO riser_prx32_eco1 on riser_prx32's layout, or the functional ECOs
+# riser_prx_eco1 on riser_prx's layout and riser_prx32_eco2 on riser_prx32_eco1's
 DESIGN ?= riser_prx
-LEVELS = riser_prx riser_prx32 riser_prx32_eco1
+LEVELS = riser_prx riser_prx32 riser_prx32_eco1 riser_prx_eco1 riser_prx32_eco2
 ifeq ($(filter $(DESIGN),$(LEVELS)),)
 $(error DESIGN must be one of $(LEVELS))
 endif
@@ -24,8 +25,9 @@ CASES = workload peak_spread one_emitter tracking traffic regs_errors agc reacqu
 .DEFAULT_GOAL := help
 
 help:
-	@echo "DESIGN=riser_prx (default, release 1.0), DESIGN=riser_prx32 (two lanes) or DESIGN=riser_prx32_eco1"
-	@echo "(the functional ECO on riser_prx32's layout) picks the level"
+	@echo "DESIGN=riser_prx (default, release 1.0), DESIGN=riser_prx32 (two lanes), DESIGN=riser_prx32_eco1"
+	@echo "(the functional ECO on riser_prx32's layout), DESIGN=riser_prx_eco1 (the core reset ECO on"
+	@echo "riser_prx's layout) or DESIGN=riser_prx32_eco2 (both ECOs on riser_prx32_eco1's layout) picks the level"
 	@echo "make cases      regenerate the level's bench cases from the reference model"
 	@echo "make model      model self-test and a check of every committed case of the level"
 	@echo "make bench      sign-off's lock, design and bench checks"
@@ -142,20 +144,21 @@ ci-level: $(CI_STEPS)
 # The folders that the flow exports are dropped, so that each level's make sets its own.
 LEVEL_MAKE = env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory
 
-# Every level runs in its own make and log, side by side. The ECO starts from
-# riser_prx32's released layout, so a target that builds layouts first builds that one,
-# beside riser_prx, and only then starts riser_prx32 and the ECO.
+# Every level runs in its own make and log, side by side. An ECO level starts from its
+# base level's released layout, so a target that builds layouts first builds the bases
+# (riser_prx in one chain; riser_prx32 and then riser_prx32_eco1 in the other), and only
+# then starts the levels of that chain.
 define all_levels
 	@mkdir -p build/logs
 	@run_level() { $(LEVEL_MAKE) DESIGN=$$1 $(1) > build/logs/$(1)_$$1.log 2>&1; echo $$? > build/logs/$(1)_$$1.status; }; \
+	run_chain() { base=$$1; shift; base_status=0; \
+	    if [ -n "$(2)" ]; then $(LEVEL_MAKE) DESIGN=$$base final > build/logs/$(1)_base_$$base.log 2>&1 || base_status=$$?; fi; \
+	    if [ $$base_status -eq 0 ]; then for level in "$$@"; do run_level $$level & done; wait; \
+	    else echo "$$base's layout failed, log build/logs/$(1)_base_$$base.log"; fi; }; \
 	rm -f build/logs/$(1)_*.status; \
-	run_level riser_prx & first=$$!; \
-	base_status=0; \
-	$(if $(2),$(LEVEL_MAKE) DESIGN=riser_prx32 final > build/logs/$(1)_base.log 2>&1 || base_status=$$?;) \
-	if [ $$base_status -eq 0 ]; then run_level riser_prx32 & second=$$!; run_level riser_prx32_eco1 & third=$$!; \
-	    wait $$second $$third; \
-	else echo "riser_prx32's layout failed, log build/logs/$(1)_base.log"; fi; \
-	wait $$first; \
+	run_chain riser_prx riser_prx riser_prx_eco1 & first=$$!; \
+	run_chain riser_prx32_eco1 riser_prx32 riser_prx32_eco1 riser_prx32_eco2 & second=$$!; \
+	wait $$first $$second; \
 	failed=0; for level in $(LEVELS); do echo "== $$level: $(1), log build/logs/$(1)_$$level.log"; \
 	    tail -n $(LEVEL_LOG_TAIL) build/logs/$(1)_$$level.log 2>/dev/null; \
 	    status=$$(cat build/logs/$(1)_$$level.status 2>/dev/null || echo "not run"); \

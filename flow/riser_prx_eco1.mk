@@ -1,0 +1,16 @@
+# The functional ECO riser_prx_eco1: riser_prx's RTL with the patches of
+# eco/riser_prx_eco1 (the core reset at the command port), synthesized in a copy and
+# brought into riser_prx's released routed database. The top cell stays riser_prx, so
+# DESIGN names the cell and LEVEL the build folder and sign-off configuration. Every
+# other setting is riser_prx's.
+include flow/config.mk
+override DESIGN = riser_prx
+LEVEL = riser_prx_eco1
+BUILD_DIR = build/$(LEVEL)
+
+ECO_BASE = riser_prx
+ECO_PATCHES = $(sort $(wildcard eco/$(LEVEL)/*.patch))
+CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases
+BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases_160
+
+include flow/eco_level.mk
