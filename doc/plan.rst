@@ -605,8 +605,9 @@ they change only on clock edges, and ``cmd_ready`` and ``res_valid`` fall at
 the third ``clk_fabric`` edge after ``rst_core_n`` falls. The command port can
 therefore accept up to three words while the core is in reset, against the
 requirement that no port accept a transfer while the logic behind it is in
-reset. The released levels keep this deviation (see Faster grade
-riser_prx32_160). When both halves are out of reset, the first
+reset. The released levels keep this deviation, and ``riser_prx_eco1`` and
+``riser_prx32_eco2`` remove it (see Functional ECOs riser_prx_eco1 and
+riser_prx32_eco2). When both halves are out of reset, the first
 result is a reset event that names the resets seen and the command words
 lost in the window (see the interface specification).
 
@@ -651,12 +652,16 @@ pointer that covers it, and the reader uses a word at least one receiving
 period after that pointer reached its first synchronizer stage. No other
 exception is used. Port budgets count from the mean clock arrival at the
 port registers: samples in 2.9 ns, gain out 3.2 ns, command and result
-streams 10 ns each way.
+streams 10 ns each way. At ``riser_prx_eco1`` and ``riser_prx32_eco2`` the
+path from ``rst_core_n`` to ``cmd_ready`` has a bound of its own (Functional
+ECOs riser_prx_eco1 and riser_prx32_eco2, Core reset at the command port).
 
 Every input is registered at the port and every output comes from a
 register, except that ``res_ready`` drives the load enable of the result
 output register and the result FIFO read directly, because a registered
-ready would repeat or lose words.
+ready would repeat or lose words. At ``riser_prx_eco1`` and
+``riser_prx32_eco2`` the ``cmd_ready`` register is also gated by the
+``rst_core_n`` pin.
 
 Every SRAM read is captured in a register at the macro's pins with no logic
 before it, a second register carries it to its user, and ``MEN``, ``WEN`` and
@@ -682,8 +687,12 @@ Clocks and timing.
 
 Every schedule inside the core counts core cycles and samples, and every rule
 at the fabric ports counts ``clk_fabric`` edges. Only the crossings between the
-two depend on the ratio. The front end delivers 2.048 Msample/s, which is one
-sample every 68.36 core cycles at 140 MHz and every 78.13 at 160 MHz. Strobes
+two depend on the ratio. At ``riser_prx_eco1`` and ``riser_prx32_eco2`` the
+command port's reopening after a core reset also needs ``4 Tc > Tf``, which
+holds over the whole range (Functional ECOs riser_prx_eco1 and
+riser_prx32_eco2, Core reset at the command port). The front end delivers
+2.048 Msample/s, which is one sample every 68.36 core cycles at 140 MHz and
+every 78.13 at 160 MHz. Strobes
 placed at the same core cycles at two periods (for example 64 samples every
 4,375 cycles at both) give the same core schedule, cycle for cycle, as long as
 each command is decoded at the same sample count. Only the outcomes listed in
@@ -751,7 +760,11 @@ flag, so the FIFO latencies below are one edge longer than the synchronizer's.
 
 The lower end of each range is excluded and the upper end included, because
 the first receiving edge comes between 0 and one receiving period after the
-change.
+change. At ``riser_prx_eco1`` and ``riser_prx32_eco2`` the row on the core
+reset holds for ``res_valid`` alone. There ``cmd_ready`` falls within 4.0 ns
+of ``rst_core_n`` and is low at every ``clk_fabric`` edge 14 ns or more after
+it, as the host sees it (Functional ECOs riser_prx_eco1 and
+riser_prx32_eco2, Core reset at the command port).
 
 Command path
 ~~~~~~~~~~~~
@@ -849,23 +862,19 @@ Faster grade riser_prx32_160
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``riser_prx32_160`` is planned and not built. It is to carry the function of
-``riser_prx32_eco1`` at a 6.25 ns core clock, laid out afresh inside the
+``riser_prx32_eco2`` at a 6.25 ns core clock, laid out afresh inside the
 outline and pins of ``riser_prx32``. The analysis of this section sets what
 it changes and what it keeps:
 
 - Every crossing is bounded by its own core period of 6.25 ns, for the reason
   given in Clocks and timing. The released bound of 7.142 ns would let two
   pointer bits be in flight at once.
-- The fabric side's core-in-reset state is set asynchronously by the core
-  reset and released through its ``clk_fabric`` synchronizer. ``cmd_ready``
-  and ``res_valid`` then fall with ``rst_core_n``, as they do with
-  ``rst_fabric_n``, and no word is accepted while the core is in reset,
-  however short the reset. Words taken before the fall are lost with the
-  command FIFO, and the reset event's count of lost words reads 0. This
-  removes the deviation that the released levels keep (Resets). Because the
-  fabric side then sees a core reset at once, the release edges of the
-  interface specification's table (Resets) are worked again for this
-  grade.
+- The command port closes at a core reset as at ``riser_prx32_eco2``
+  (Functional ECOs riser_prx_eco1 and riser_prx32_eco2, Core reset at the
+  command port), which removes the deviation that the released levels keep
+  (Resets). ``res_valid`` and the release edges of the interface
+  specification's table (Resets) stay as released, and the gating flop's
+  condition ``4 Tc > Tf`` holds at 6.25 ns.
 - The command stream at 6.25 ns lies on a threshold at ``Tf`` = 20 ns
   (``16 Tc = 5 Tf``), so the testbench takes every ratio-dependent
   expectation from the periods of its run, and one run takes a fabric period
@@ -873,12 +882,8 @@ it changes and what it keeps:
 - A decoder record written during a lane pass still takes room from the
   dumps, and a core reset still clears the pending drop count. Both stay as
   the interface specification gives them (Clock ratios).
-- ``result_mux`` counts the 2 words of a late stamp's symbol as promised
-  when it takes the stamp. In ``riser_prx32_eco1`` it checks them but does
-  not reserve them, so a hand-off record or sweep-done event taken in the
-  same cycle can leave the symbol too little room, and the symbol is
-  dropped and counted where ``riser_prx32`` delivers it (run record ECO
-  riser_prx32_eco1 bench at 160 MHz).
+- A late stamp is admitted as at ``riser_prx32_eco2`` (Functional ECOs
+  riser_prx_eco1 and riser_prx32_eco2, Late stamp's symbol room).
 
 Scan
 ----
@@ -1669,11 +1674,15 @@ Load
 ~~~~
 
 A late stamp is offered only at a locked dump, whose symbol it precedes, and
-only when the FIFO has room for both. It therefore never causes a symbol to be
-dropped that ``riser_prx32`` would deliver, and a dump still gives at most
-five words. A host that holds ``res_ready`` low for a while and then drains
-the FIFO receives the owed stamps of a burst spread over the next dumps, as
-room allows.
+only when the FIFO has room for both, and a dump still gives at most five
+words. That keeps the symbol's room only while no other record arrives in the
+stamp's cycle. A hand-off record or sweep-done event in that cycle is taken
+from the same room, and the symbol can then be dropped where ``riser_prx32``
+delivers it (run record ECO riser_prx32_eco1 bench at 160 MHz), a fault that
+``riser_prx32_eco2`` removes (Functional ECOs riser_prx_eco1 and
+riser_prx32_eco2, Late stamp's symbol room). A host that holds
+``res_ready`` low for a while and then drains the FIFO receives the owed
+stamps of a burst spread over the next dumps, as room allows.
 
 ECO method
 ~~~~~~~~~~
@@ -1693,3 +1702,195 @@ fill and the GDS. The sign-off configuration holds ports, pins, pin order,
 outline and placement against the released database and bounds the cells
 added and moved. The floorplan's utilization of 53% is the figure held at the
 freeze; the ECO's cells add to it, and its layout reports the measured figure.
+
+Functional ECOs riser_prx_eco1 and riser_prx32_eco2
+---------------------------------------------------
+
+Two faults of the released function are removed by functional ECO on the
+released layouts, ahead of the faster grade, whose testbench is to check the
+corrected function. At every released level the command port accepts words
+while the core is in reset (Resets), against the requirement that no port
+accepts a transfer while the logic behind it is in reset. At
+``riser_prx32_eco1`` a late stamp can cost a record of its cycle, or its
+dump's symbol, that ``riser_prx32`` delivers (Functional ECO
+riser_prx32_eco1, Load).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base layout
+     - changes
+     - top cell, outline and pins
+   * - ``riser_prx_eco1``
+     - ``riser_prx``'s released routed database
+     - core reset at the command port
+     - ``riser_prx``'s
+   * - ``riser_prx32_eco2``
+     - ``riser_prx32_eco1``'s released routed database, with
+       ``riser_prx32_eco1``'s patch applied ahead of its own
+     - core reset at the command port, late stamp's symbol room
+     - ``riser_prx32``'s
+
+Everything else is as at the base level, and what this specification says
+of ``riser_prx`` and ``riser_prx32_eco1`` holds for ``riser_prx_eco1`` and
+``riser_prx32_eco2`` except where this section differs. ID and STATUS read as
+at the base level, so no register tells a fixed level from its base.
+
+Core reset at the command port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At both fixed levels ``rst_core_n`` also resets the fabric side of the
+command path. A third ``reset_sync``, ``u_reset_core_fabric`` on
+``clk_fabric``, takes the ``rst_core_n`` pin. Its output is asserted as the
+pin falls and released at the second ``clk_fabric`` edge after the pin rises,
+and test mode bypasses it like the other two. The command path's reset is
+the fabric reset or this one. It clears ``push_q``, the ``cmd_ready``
+register and the write side of the command FIFO. The read side is on the
+core reset, so a core reset moves both pointers of the command FIFO to 0 as
+it asserts, and both restart together. The fabric reset, the reset handshake
+and the result path are those of the released levels.
+
+The ``cmd_ready`` port is its register gated by the ``rst_core_n`` pin. The
+register falls through the clear of the synchronizer and of its own flop,
+which timing does not trace to the port. The gate gives the fall a
+combinational path, and the func mode bounds it with a maximum delay of
+14.0 ns from ``rst_core_n`` to ``cmd_ready``. The port's output budget of
+10 ns is the host's part of that bound, so the block drives ``cmd_ready``
+low within 4.0 ns of the fall of ``rst_core_n``. The register stays cleared
+after the pin rises, so the port stays low until the handshake raises it.
+The fabric side's own accept uses the register.
+
+A ``clk_fabric`` edge less than 14 ns after ``rst_core_n`` falls can still
+take a word. This is the race that every asynchronously asserted reset has
+at its outputs. The word is lost with the command FIFO and is not counted,
+and at most one edge falls in the race, because 14 ns is less than the
+20 ns fabric period. No word is taken at any later edge until ``cmd_ready``
+rises with the reset event, however short the core reset. The reset event's
+lost-word field (detail bits 3:2) therefore reads 0 at the fixed levels. It
+keeps its place in the word, and at the released levels it still counts the
+words taken in the window (0 to 3).
+
+The new reset and the core's reset request reach the fabric side over
+different paths. After a short core reset the new reset can therefore be
+released before the synchronized request is seen, and ``cmd_ready`` would
+rise for one cycle without the reset event, take a header and lose it when
+the request arrives. In a zero-delay simulation the release never comes
+before the request, so only a bench that delays the request path can show
+this. A flop on ``clk_fabric``, ``core_req_seen_q``, closes it. It is
+cleared by the new reset alone, not by the fabric reset, and set at an edge
+at which the synchronized request is 1, and the ``cmd_ready`` register is set
+only while it is set. After a core reset the port therefore reopens only
+through the handshake, once the request has been seen and dropped, whatever
+the pulse length and the path delays.
+
+The flop must see the request after its own release. It is released at the
+second ``clk_fabric`` edge after ``rst_core_n`` rises and samples from the
+third. The core drops the request no earlier than its fifth ``clk_core`` edge
+after the rise (two edges of the core reset synchronizer, two of the
+acknowledge's ``sync_bit``, then the drop), more than ``4 Tc`` after the rise,
+and the fabric side still shows the request at the edge after the first one
+that samples it low. The design condition is ``4 Tc > Tf``. The first edge
+that samples the drop is then the second after the rise or later, and the
+flop sees the request by the third. The condition holds with ``4 Tc`` of
+28.57 ns at 7.142 ns and 25.0 ns at 6.25 ns against 20 ns. A synchronizer
+that resolves a period late delays the drop, or releases the flop one edge
+late when ``rst_core_n`` rises just before a ``clk_fabric`` edge, which the
+margin ``4 Tc - Tf`` covers. At a core period below ``Tf / 4`` (5 ns) the
+flop can miss the request, and ``cmd_ready`` would then stay low until the
+next core reset.
+
+The result port keeps the released behaviour. ``res_valid`` falls at the
+``clk_fabric`` edge at which the fabric side first sees the synchronized
+request, the third or fourth after ``rst_core_n`` falls, and the result
+FIFO's read side is cleared at that edge. A word offered before that edge
+and taken is delivered whole. ``res_valid`` rises again with the reset event,
+at the edge at which ``cmd_ready`` rises. The result port accepts no word
+from the host, and the logic behind it, the FIFO's read side and the port
+register, is on ``clk_fabric`` and not in reset, so the requirement does not
+close it.
+
+This reverses the choice of DR-9 (Design review), which took the core reset
+to the fabric port registers only through a ``clk_fabric`` synchronizer, so
+that the port outputs changed only at clock edges, and counted the words
+accepted in the window. The window let the port accept up to three words
+while the core was in reset, and after a short core reset the words offered
+in the first cycles after it (CLK-2 and CLK-3). The requirement that no port
+accepts a transfer while the logic behind it is in reset holds over that
+choice. ``cmd_ready`` now falls as the core reset
+asserts, as any asynchronously reset output does, and the bound on its path
+limits the race in place of the clock edge.
+
+Late stamp's symbol room
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``riser_prx32_eco1`` ``result_mux`` admits a late stamp when the room
+before its cycle (the free words that the core sees, less the words promised
+to held records) holds 5 words, and reserves the stamp's 3. The stamp comes
+first in the admission chain, so a hand-off record or sweep-done event
+arriving in the same cycle is taken from what the stamp leaves. Either that
+record is dropped, or it takes the 2 words that the dump's symbol, one cycle
+behind its stamp, needs, and the symbol is dropped. ``riser_prx32`` delivers
+both.
+
+At ``riser_prx32_eco2`` a late stamp is admitted only when the room before
+its cycle holds ``5 + 2 s + 2 h + e`` words, where ``s``, ``h`` and ``e`` are 1
+when a symbol, hand-off or sweep-done record arrives in the stamp's cycle.
+The room left after every record of that cycle then still holds the stamp
+and its symbol. The loop filter offers a dump's stamp and symbol in
+consecutive cycles and spends four cycles on a dump, so ``s`` is always 0
+with this loop filter, and a late stamp needs at most 8 words. An on-time
+stamp still needs 3.
+
+The stamp still reserves only its own 3 words, and its symbol reserves 2
+when it arrives. ``result_mux`` reserves room only through its pending count,
+which grows by the words of each record taken and falls by one with each
+word written. A stamp that reserved 5 words and wrote 3 would leave 2 in the
+count for ever, and after six such stamps no late stamp could be admitted.
+
+A late stamp refused by the new rule stays owed and uses a turn, as any
+refused late stamp (Functional ECO riser_prx32_eco1, Owed marks), because a
+stamp can be sent later and the other records cannot. A late stamp
+therefore costs no record of its own cycle and never its dump's symbol,
+records that ``riser_prx32`` delivers. Its 3 words take room from records of
+later cycles until they leave the FIFO, as any record's do. Only the value
+that the stamp's admission compares with changes, a sum of the registered
+valid bits of the cycle's records, and no flop is added.
+
+Timing and layout
+~~~~~~~~~~~~~~~~~
+
+The core reset change adds a path from the ``rst_core_n`` pin on the west
+edge to ``u_reset_core_fabric``, the command path's flops and the
+``cmd_ready`` gate by the south edge, across the die. It is buffered as a
+reset net. The synchronizer's own flops take ``rst_core_n`` under the
+one-period bound of every path from it (Clocks and timing), and the recovery
+and removal of the flops that its output clears are checked on
+``clk_fabric``, as for the released synchronizers. The path from
+``rst_core_n`` to ``cmd_ready`` has the 14.0 ns bound in place of the
+one-period bound, in a second constraint file that only the fixed levels
+read in the func mode. The crossing check sees ``u_reset_core_fabric`` as a
+reset synchronizer. The change adds three flops on ``clk_fabric`` (the
+synchronizer's two and ``core_req_seen_q``) and removes the five of the
+window count (``accept_q``, ``accept_prev_q``, ``fabric_up_q`` and the two
+of ``lost_q``), so ``clk_core``'s tree and its skew (0.588 of 0.6 ns at
+``riser_prx32_eco1``) are not touched.
+
+The symbol-room change lies in the admission logic of ``result_mux`` on
+``clk_core``, beside the drop count's paths that are ``riser_prx32_eco1``'s
+worst (+0.076 ns of setup slack at the slow corner).
+
+ECO method
+~~~~~~~~~~
+
+The released RTL and flow scripts are not edited. The RTL, model, testbench
+and case changes of each fixed level are patches in its folder under
+``eco/``, applied in order to a copy of the sources (at ``riser_prx32_eco2``
+after ``riser_prx32_eco1``'s patch) and synthesized with the base level's
+settings. The ECO stage of ``riser_prx32_eco1`` (Functional ECO
+riser_prx32_eco1, ECO method) brings the new netlist into the base level's
+released routed database. New ``clk_fabric`` flops join chain 7, and the
+removed ones leave it. Each fixed level has its own sign-off configuration,
+which includes its locked limits (the base level's) and holds ports, pins,
+pin order, outline and placement against the base level's final DEF, every
+exception with its reason. The released levels build as released.
