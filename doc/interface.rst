@@ -6,6 +6,13 @@ the registers, the result records, and what happens where requests meet on
 one resource or a reset cuts into traffic. The units behind them are
 described in the specification (Riser-PRX specification).
 
+``riser_prx_eco1`` shows the interface of ``riser_prx``, and
+``riser_prx32_eco2`` that of ``riser_prx32_eco1``, except at a core reset
+(Resets, Core reset at riser_prx_eco1 and riser_prx32_eco2) and, at
+``riser_prx32_eco2``, in the admission of a late stamp (Late stamps). What this
+document says of the base level holds for them otherwise. No register tells
+them from their base levels.
+
 Ports
 -----
 
@@ -90,7 +97,8 @@ driven only by the inserted scan chains and is 0 in the RTL.
 
 Both streams use valid/ready: a word is transferred at a rising
 ``clk_fabric`` edge at which valid and ready are both 1. ``cmd_ready`` comes
-from a register. ``res_valid`` and ``res_data`` come from a register that
+from a register, at ``riser_prx_eco1`` and ``riser_prx32_eco2`` gated by
+``rst_core_n``. ``res_valid`` and ``res_data`` come from a register that
 loads at an edge when ``res_ready`` is 1 or ``res_valid`` is 0, so a word
 offered is held until it is taken.
 
@@ -368,9 +376,10 @@ with unused bits 0.
    * - 0x18
      - STATUS
      - 0 search running, 1 spectrum valid, 3:2 lanes - 1 (0 at ``riser_prx``, 1 at
-       ``riser_prx32``), 4 late stamps (1 in ``riser_prx32_eco1`` only), 13:8 bin
-       of the running step, 31:16 drop count
-     - 0 (0x4 at ``riser_prx32``, 0x14 in ``riser_prx32_eco1``)
+       ``riser_prx32``), 4 late stamps (1 in ``riser_prx32_eco1`` and
+       ``riser_prx32_eco2`` only), 13:8 bin of the running step, 31:16 drop count
+     - 0 (0x4 at ``riser_prx32``, 0x14 in ``riser_prx32_eco1`` and
+       ``riser_prx32_eco2``)
      - read only
 
 A write to a read-only or unused address is ignored, and a read of an unused
@@ -440,7 +449,7 @@ before this one since its start, modulo 512. Event codes:
      - detail
    * - 0
      - reset
-     - bit 0 core reset seen, bit 1 fabric reset seen, bits 3:2 command words lost in the window (0 to 3)
+     - bit 0 core reset seen, bit 1 fabric reset seen, bits 3:2 command words lost in the window (0 to 3, always 0 at ``riser_prx_eco1`` and ``riser_prx32_eco2``)
    * - 1
      - sweep done
      - bit 0 the search was stopped; the drop count field holds the sweep's longest step in cycles, and drops are reported by the next other event
@@ -529,6 +538,16 @@ A lock gained after a stop's entry is written and before its visit can leave
 a refused stamp owed on the stopped channel. It is counted at the channel's
 next start or the next change of the length, and never if a core reset comes
 first.
+
+At ``riser_prx32_eco2`` a late stamp is sent only when the room that the core
+sees in the result FIFO, less the words promised to records it holds, also
+covers every record arriving in the stamp's cycle. That is 5 words, 2 more
+with a hand-off record and 1 more with a sweep-done event (specification,
+Functional ECOs riser_prx_eco1 and riser_prx32_eco2, Late stamp's symbol
+room). A late stamp refused by this rule is owed like any refused stamp. It
+then never costs a hand-off record or sweep-done event of its cycle, nor its
+dump's symbol. At ``riser_prx32_eco1`` such a record, or the symbol, can be
+left without room and is dropped and counted.
 
 Records of one channel leave in the order of its dumps. The order between
 records of different channels, and between records of the loop filter, the
@@ -640,8 +659,9 @@ reset, although the requirements allow no port to accept a transfer while the
 logic behind it is in reset. This is a known deviation of the released levels
 (``riser_prx``, ``riser_prx32`` and ``riser_prx32_eco1``), whose RTL is
 frozen. The host learns of every word lost in the window from the reset
-event, and a word accepted before it is lost as at any reset. The faster grade
-is to remove the window (specification, Faster grade riser_prx32_160).
+event, and a word accepted before it is lost as at any reset.
+``riser_prx_eco1`` and ``riser_prx32_eco2`` have no window (Core reset at
+riser_prx_eco1 and riser_prx32_eco2).
 
 When both halves are out of reset, the fabric side raises ``res_valid`` with
 the reset event as the first result and raises ``cmd_ready`` at the same
@@ -718,6 +738,65 @@ when the core sees the fabric reset, for example one waiting behind a
 read-back that is being written, is dropped and counted too. Records already
 passed to the result FIFO are lost with it and are not counted.
 
+Core reset at riser_prx_eco1 and riser_prx32_eco2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At these levels the core reset closes the command port as it asserts
+(specification, Functional ECOs riser_prx_eco1 and riser_prx32_eco2, Core
+reset at the command port). The rest of this section holds for them, with
+these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at a core reset
+     - released levels
+     - ``riser_prx_eco1`` and ``riser_prx32_eco2``
+   * - ``cmd_ready`` falls
+     - at the third or fourth ``clk_fabric`` edge after ``rst_core_n`` falls
+     - within 14 ns of the fall of ``rst_core_n``, the port's 10 ns output
+       budget included
+   * - words accepted after ``rst_core_n`` falls
+     - at the edges up to and including the one at which ``cmd_ready``
+       falls, lost and counted
+     - at most one, at an edge less than 14 ns after the fall, lost and not
+       counted
+   * - words offered after a short core reset ends
+     - accepted up to and including the edge at which ``cmd_ready`` falls,
+       lost and counted
+     - not accepted until ``cmd_ready`` rises, except at an edge less than
+       14 ns after the fall of ``rst_core_n``
+   * - reset event, detail bits 3:2
+     - the words accepted in the window, 0 to 3
+     - 0
+   * - ``res_valid``
+     - falls at the third or fourth ``clk_fabric`` edge after ``rst_core_n``
+       falls
+     - the same
+   * - ``cmd_ready`` and ``res_valid`` rise
+     - together, with the reset event, at the edge that the release table
+       gives
+     - the same, with the edge at which ``res_valid`` falls in place of the
+       one at which ``cmd_ready`` falls in the table's first two rows
+
+No word is accepted at an edge 14 ns or more after ``rst_core_n`` falls until
+``cmd_ready`` rises with the reset event, however short the core reset. An
+edge less than 14 ns after the fall can still take a word, the race of an
+asynchronously asserted reset, and because 14 ns is less than ``Tf`` at most
+one edge does. That word is lost with the command FIFO and not counted, like
+the words taken before the fall. After a core reset shorter than 14 ns, the
+edge in the race can fall in the first cycle after the reset ends. As with ``rst_fabric_n``, the
+fall of ``cmd_ready`` is not aligned with ``clk_fabric``, so the host's
+register that samples it at the race edge can see it change. The system that
+asserts ``rst_core_n`` still tells the host, which restarts its streams as
+above.
+
+The result port runs on as at the released levels up to the edge at which
+``res_valid`` falls, when the fabric side first sees the core's request.
+Result words already in the FIFO are offered until then, and a word taken is
+delivered whole. The result FIFO's read side is cleared at that edge, and a
+record begun at the port is cut there.
+
 Clock ratios
 ------------
 
@@ -769,9 +848,10 @@ range given.
        register takes the first word written, and the core sees that room by
        the third ``clk_core`` edge after the fourth ``clk_fabric`` edge after
        the write. From then on each record offered is taken when the free
-       words hold it (5 for a late stamp) and is otherwise dropped, refused
-       (a stamp of ``riser_prx32_eco1``) or held back (a read-back or error
-       event)
+       words hold it (5 for a late stamp, at ``riser_prx32_eco2`` with the
+       words of the records arriving in its cycle) and is otherwise dropped,
+       refused (a stamp of ``riser_prx32_eco1``) or held back (a read-back or
+       error event)
      - which records are dropped while ``res_ready`` toggles or the FIFO
        drains during a pass, because the core sees the room two to three
        ``clk_core`` cycles after each transfer
@@ -794,9 +874,10 @@ range given.
        FIFO empty and through a lane's pass in which the decoder writes no
        record, every stamp of the pass is taken on time and every owed stamp
        whose turn falls on a locked dump of the pass is sent there, because
-       the core sees at least 8 of the 16 words free at each dump. A stamp
-       refused at its third turn is lost and counted, and the lateness is 1,
-       2 or 3 times ``TRACK.length``
+       the core sees at least 8 of the 16 words free at each dump. At
+       ``riser_prx32_eco2`` a late stamp needs at most 8 (Late stamps), so
+       this holds there as well. A stamp refused at its third turn is lost
+       and counted, and the lateness is 1, 2 or 3 times ``TRACK.length``
      - under partial ``res_ready`` or a stall that ends inside a pass, or
        with a decoder record written during the pass, which stamps are
        refused, the turn at which an owed stamp is sent (its lateness) and
@@ -811,18 +892,26 @@ range given.
      - ``cmd_ready`` and ``res_valid`` low from the fall of ``rst_fabric_n``,
        or from the third ``clk_fabric`` edge after the fall of ``rst_core_n``,
        until they rise together at one edge, the reset event the first
-       result with the resets seen, the first word taken decoded as a header
+       result with the resets seen, the first word taken decoded as a header.
+       At ``riser_prx_eco1`` and ``riser_prx32_eco2`` ``cmd_ready`` is low
+       at every edge 14 ns or more after the fall of ``rst_core_n`` (Resets,
+       Core reset at riser_prx_eco1 and riser_prx32_eco2)
      - the edge at which they rise, by the table in Resets, and whether
        ``cmd_ready`` is high at the edges after ``rst_core_n`` falls up to
        and including the one at which it falls, which follows the free
-       count
+       count. At ``riser_prx_eco1`` and ``riser_prx32_eco2``, only whether
+       an edge less than 14 ns after the fall takes a word
    * - command words lost at a core reset
      - the words taken at the edge at which ``cmd_ready`` falls and at the
        two edges before it are lost and their number (0 to 3) is reported.
        They are accepted while the core is in reset, or after a short core
-       reset has ended, a deviation of the released levels (Resets)
+       reset has ended, a deviation of the released levels (Resets).
+       ``riser_prx_eco1`` and ``riser_prx32_eco2`` take no word at an edge
+       14 ns or more after the fall of ``rst_core_n`` and report 0
      - how many earlier words were still in the command FIFO and are lost
-       uncounted, which depends on how far the decoder had read
+       uncounted, which depends on how far the decoder had read, and at
+       ``riser_prx_eco1`` and ``riser_prx32_eco2`` whether a word is taken
+       at an edge less than 14 ns after the fall, lost uncounted
 
 Every edge count in this section assumes that each synchronizer resolves at
 the first receiving edge after its input changes, which is what the
@@ -830,4 +919,5 @@ simulator shows when no edge of one clock falls on an edge of the other. A
 testbench that keeps the edges of the two clocks apart can therefore expect
 the values given, and one that lets them coincide cannot. In silicon a
 synchronizer that resolves a period late adds one edge of its receiving
-clock, so that ``cmd_ready`` falls at the fourth edge after ``rst_core_n``.
+clock, so that ``cmd_ready`` (at ``riser_prx_eco1`` and ``riser_prx32_eco2``
+``res_valid`` alone) falls at the fourth edge after ``rst_core_n``.
