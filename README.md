@@ -29,7 +29,8 @@ DESIGN=riser_prx32_eco1 picture`). The other levels' pictures are
 
 ## Status
 
-Every level is signed off. Release 1.3 is commit `2721404`: `make release`
+The three released levels are signed off, and the functional ECO levels
+`riser_prx_eco1` and `riser_prx32_eco2` are not yet. Release 1.3 is commit `2721404`: `make release`
 on a clean checkout of it gave `SIGNOFF PASS` with the release bars at all
 three levels, on layouts equal byte for byte to release 1.2's. The sign-off
 figures below come from that run. The clock, utilization and scan figures
@@ -62,9 +63,9 @@ level are in Riser-PRX results and open items (`doc/results.rst`). The
 releases, what each contains and their sign-off excerpts are in Riser-PRX
 release notes (`doc/release_notes.rst`).
 
-Closed at every level: `SIGNOFF PASS` with the release bars, the project's
-own checks (floorplan, clock, scan shift, four-state X check, equivalence,
-density, hand-off views) and CI. Open, in short:
+Closed at every released level: `SIGNOFF PASS` with the release bars, the
+project's own checks (floorplan, clock, scan shift, four-state X check,
+equivalence, density, hand-off views) and CI. Open, in short:
 
 - `riser_prx32_eco1` has thin margins: setup +0.076 ns (+0.009 ns with the
   density fill counted as grounded metal) and 0.588 ns of clock skew
@@ -75,11 +76,13 @@ density, hand-off views) and CI. Open, in short:
   simulation were not run.
 - A core reset reaches the command port through a synchronizer, so the
   port accepts up to three words while the core is in reset (counted in the
-  reset event). This deviates from the requirements at every level. The
-  released RTL keeps it, and the faster grade's plan removes it.
+  reset event). This deviates from the requirements at the three released
+  levels, whose RTL keeps it. `riser_prx_eco1` and `riser_prx32_eco2`
+  remove it.
 - At `riser_prx32_eco1`, a late stamp's symbol room is checked but not
   reserved, so a hand-off record or sweep-done event in the same cycle can
   push the symbol out (shown on the result multiplexer alone).
+  `riser_prx32_eco2` removes it.
 - The layouts are signed off at 140 MHz only. The testbench and the model
   hold from 140 to 160 MHz, with cases for each level at 6.25 ns.
 
