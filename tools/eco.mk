@@ -25,10 +25,13 @@ LEVEL_SOURCES = $(ECO_SOURCES)
 
 # the patch of the released layout, from its netlist and the new synthesized one
 ECO_PLAN = $(BUILD_DIR)/eco_plan.tcl
-ECO_COMPARE_SETTINGS = CELL_LIB_SLOW MACRO_LIBS_SLOW SCAN_CELL_MAP
+# new cells and nets are named with this prefix, which an ECO on an ECO's layout must
+# change so that no name meets one of the earlier round's
+ECO_NAME_PREFIX ?= eco_
+ECO_COMPARE_SETTINGS = CELL_LIB_SLOW MACRO_LIBS_SLOW SCAN_CELL_MAP ECO_NAME_PREFIX
 ECO_COMPARE_INPUTS = $(ECO_BASE_DIR)/final/$(DESIGN).v $(NETLIST) scripts/eco_compare.py
 $(ECO_PLAN): $(ECO_COMPARE_INPUTS) FORCE
-	$(call content_gate,$@,$(ECO_COMPARE_INPUTS),$(ECO_COMPARE_SETTINGS),python3 scripts/eco_compare.py --released $(ECO_BASE_DIR)/final/$(DESIGN).v --new $(NETLIST) $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) --scan-map '$(SCAN_CELL_MAP)' --skip-port 'scan_out' --output $@,$(BUILD_DIR)/logs/eco_compare.log)
+	$(call content_gate,$@,$(ECO_COMPARE_INPUTS),$(ECO_COMPARE_SETTINGS),python3 scripts/eco_compare.py --released $(ECO_BASE_DIR)/final/$(DESIGN).v --new $(NETLIST) $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) --scan-map '$(SCAN_CELL_MAP)' --skip-port 'scan_out' --prefix $(ECO_NAME_PREFIX) --output $@,$(BUILD_DIR)/logs/eco_compare.log)
 	@sed -n '1,3p' $(BUILD_DIR)/logs/eco_compare.log
 
 # The ECO stage on the released routed database. Setup repair leaves released cells
@@ -39,7 +42,7 @@ ECO_OPT_CONFIG = -effort high -area_per_period 20
 # laypnr's own routed repair then closes what the rounds leave
 ECO_REPAIR_HOOK = tools/eco_repair.tcl
 ECO_ROUTED_REPAIR_AIM = 0.4
-functional_eco_SETTINGS = $(ROUTE_SETTINGS) REPAIR_TOOL_OPTIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS \
+functional_eco_SETTINGS = $(ROUTE_SETTINGS) ECO_NAME_PREFIX REPAIR_TOOL_OPTIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS \
     EXTRACTION_RULES EXTRACTION_SPREAD SCAN_CELL_MAP SCAN_ENABLE SCAN_CHAINS ANTENNA_CELL ANTENNA_MARGIN \
     ECO_REPAIR_ROUNDS ECO_PLACE_DENSITY ECO_PLACE_DISPLACEMENT ECO_MAX_FANOUT ECO_CLOCK_BUFFER ECO_REPAIR_TOOL_OPTIONS ECO_OPT_CONFIG ECO_REPAIR_HOOK ECO_ROUTED_REPAIR_AIM THREADS
 FUNCTIONAL_ECO_INPUTS = $(ECO_BASE_ODB) $(ECO_BASE_SPEF:.spef=_slow.spef) $(ECO_BASE_SPEF:.spef=_fast.spef) $(ECO_PLAN) \
