@@ -241,8 +241,8 @@ proc new_leaf {net x y} {
             set master [[$iterm getInst] getMaster]
         }
     }
-    set buffer [odb::dbInst_create $::block $master "eco_clock_leaf_$::leaf_count"]
-    set leaf [new_net "eco_clock_leaf_net_$::leaf_count"]
+    set buffer [odb::dbInst_create $::block $master "$::env(ECO_NAME_PREFIX)clock_leaf_$::leaf_count"]
+    set leaf [new_net "$::env(ECO_NAME_PREFIX)clock_leaf_net_$::leaf_count"]
     incr ::leaf_count
     [input_pin $buffer] connect $best
     [output_pin $buffer] connect $leaf
@@ -433,8 +433,8 @@ dict for {name inst} $new_insts {
 set tie_count 0
 proc tie_net {value inst} {
     set master [$::db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
-    set tie [odb::dbInst_create $::block $master "eco_tie_$::tie_count"]
-    set net [new_net "eco_tie_net_$::tie_count"]
+    set tie [odb::dbInst_create $::block $master "$::env(ECO_NAME_PREFIX)tie_$::tie_count"]
+    set net [new_net "$::env(ECO_NAME_PREFIX)tie_net_$::tie_count"]
     incr ::tie_count
     [output_pin $tie] connect $net
     $tie setLocation {*}[$inst getLocation]
@@ -502,7 +502,8 @@ foreach entry $plan {
             if {$buffer eq "NULL"} {
                 error "functional_eco: output [lindex $entry 1] has no buffer"
             }
-            join_pin $buffer [[[input_pin $buffer] getMTerm] getName] $reference data
+            # an output entry names no pin, so its reference starts one field earlier
+            join_pin $buffer [[[input_pin $buffer] getMTerm] getName] [lrange $entry 2 end] data
             incr endpoints
         }
     }

@@ -15,4 +15,7 @@ CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases32
 LEVEL_CASES = lock_burst late_length
 BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases32_160
 
+# riser_prx32_eco1's new cells and nets are named eco_*, so this round's are eco2_*
+ECO_NAME_PREFIX = eco2_
+
 include flow/eco_level.mk
