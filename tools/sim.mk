@@ -99,18 +99,16 @@ sim-xcheck-broken: $(SIM_DIR)/poppy.f
 
 .PHONY: sim-bench sim-bench-verilator sim-run sim-xcheck sim-xcheck-broken
 
-# the host unit bench in Verilator: both reset synchronizers, host_if, cmd_decoder at one
-# lane and result_mux, as riser_prx wires them
-HOST_TOP = host_tb
-HOST_SOURCES = rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/async_fifo.sv rtl/host_if.sv \
-               rtl/cmd_decoder.sv rtl/result_mux.sv tb/host_tb.sv
-HOST_BENCH = $(SIM_DIR)/host/$(HOST_TOP)
-HOST_RUN = $(HOST_BENCH) $(VERILATOR_RUN_FLAGS)
-# a run's verdict is its last line; Verilator's own closing lines start with "- "
-HOST_VERDICT = grep -v '^- '
-
-$(HOST_BENCH): $(HOST_SOURCES) tb/cell_models.sv tools/sim.mk
-	@mkdir -p $(dir $@)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(HOST_TOP) -Mdir $(dir $@) -o $(HOST_TOP) \
-	  tb/cell_models.sv $(HOST_SOURCES) > $(dir $@)build.log 2>&1 \
-	  || { grep -A4 '%Error' $(dir $@)build.log | head -40; exit 1; }
+# Unit benches in Verilator with the full bench's flags and start values.
+# $(call unit_bench_rule,BINARY,TOP,SOURCES,DEFINES) gives the rule that builds one,
+# for $(eval); a run's verdict is its last line once Verilator's own closing lines,
+# which start with "- ", are left out (UNIT_VERDICT).
+define unit_bench_rule
+$(1): $(3) tb/cell_models.sv tools/sim.mk
+	@mkdir -p $$(dir $$@)
+	$$(VERILATOR) $$(VERILATOR_FLAGS) $(addprefix -D,$(4)) --top-module $(2) -Mdir $$(dir $$@) -o $$(notdir $$@) \
+	  tb/cell_models.sv $(3) > $$(dir $$@)build.log 2>&1 \
+	  || { grep -A4 '%Error' $$(dir $$@)build.log | head -40; exit 1; }
+endef
+UNIT_RUN_FLAGS = $(VERILATOR_RUN_FLAGS)
+UNIT_VERDICT = grep -v '^- '
