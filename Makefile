@@ -95,29 +95,64 @@ bench-160: $(LEVEL_SOURCES)
 
 # The host side alone (reset synchronizers, host_if, cmd_decoder, result_mux) at both
 # ends of the clk_core range, for the crossings that the full bench does not reach.
-# It is the same RTL at every level, so CI runs it at riser_prx only.
-HOST_PERIODS = 7.142 6.25
-HOST_BREAKS = clk3 clk3_edge clk7 clk8 clk9
+# riser_prx runs the released host side. riser_prx_eco1 runs its patched copy with the
+# fixed levels' wiring and outcome (riser_prx32_eco2's host_if is the same file), and
+# the released host side against that outcome, which must fail.
+UNIT_PERIODS = 7.142 6.25
+HOST_UNITS = clock_gate sync_bit reset_sync async_fifo host_if cmd_decoder result_mux
+HOST_LEVELS = riser_prx riser_prx_eco1
+HOST_FIXED = $(filter riser_prx_eco1,$(LEVEL))
+HOST_RTL_DIR = $(if $(HOST_FIXED),$(ECO_SOURCE_DIR)/rtl,rtl)
+HOST_DEFINES = $(if $(HOST_FIXED),CORE_RESET_ECO CORE_RESET_ECO_OUTCOME)
+HOST_SOURCES = $(foreach unit,$(HOST_UNITS),$(HOST_RTL_DIR)/$(unit).sv) tb/host_tb.sv
+HOST_BENCH = $(SIM_DIR)/host/host_tb
 HOST_LOG_DIR = $(dir $(HOST_BENCH))
+HOST_RELEASED_BENCH = $(SIM_DIR)/host_released/host_tb
+HOST_BREAKS_RELEASED = clk3 clk3_edge
+HOST_BREAKS = $(if $(HOST_FIXED),,$(HOST_BREAKS_RELEASED)) clk3_rise clk3_read clk7 clk7_count clk8 clk9 \
+    clk4 clk4_order clk4_count clk5 clk5_data clk6 clk6_word
 
-host-check: $(HOST_BENCH)
-	@status=0; for period in $(HOST_PERIODS); do \
-	  log=$(HOST_LOG_DIR)host_$$period.log; \
-	  $(HOST_RUN) +period_ns=$$period > $$log 2>&1; code=$$?; \
-	  grep '^CLK-' $$log; last=$$($(HOST_VERDICT) $$log | tail -n 1); \
+$(eval $(call unit_bench_rule,$(HOST_BENCH),host_tb,$(HOST_SOURCES),$(HOST_DEFINES)))
+$(eval $(call unit_bench_rule,$(HOST_RELEASED_BENCH),host_tb,$(foreach unit,$(HOST_UNITS),rtl/$(unit).sv) tb/host_tb.sv,CORE_RESET_ECO_OUTCOME))
+
+host-level:
+	@test -n "$(filter $(LEVEL),$(HOST_LEVELS))" || { echo "the host unit bench runs at $(HOST_LEVELS), not $(LEVEL)"; exit 1; }
+
+# a run's summary lines start with its item
+define unit_check
+	@status=0; for period in $(UNIT_PERIODS); do \
+	  log=$(dir $(1))$(2)_$$period.log; \
+	  $(1) $(UNIT_RUN_FLAGS) +period_ns=$$period > $$log 2>&1; code=$$?; \
+	  grep -E '^$(4)' $$log; last=$$($(UNIT_VERDICT) $$log | tail -n 1); \
 	  echo "$$period ns: $$last (exit $$code, $$log)"; \
-	  [ $$code -eq 0 ] && [ "$$last" = "HOST PASS" ] || status=1; \
+	  [ $$code -eq 0 ] && [ "$$last" = "$(3) PASS" ] || status=1; \
 	done; exit $$status
+endef
 
-# each spoiled run must fail on its own item at both periods
-host-check-broken: $(HOST_BENCH)
-	@status=0; for period in $(HOST_PERIODS); do for name in $(HOST_BREAKS); do \
+# a spoiled run must end in a failure that starts as given, at both periods
+define unit_broken
+	@status=0; for period in $(UNIT_PERIODS); do \
+	  log=$(dir $(1))broken_$(2)_$$period.log; \
+	  $(1) $(UNIT_RUN_FLAGS) +period_ns=$$period $(3) > $$log 2>&1; \
+	  last=$$($(UNIT_VERDICT) $$log | tail -n 1); echo "$$period ns, $(2): $$last"; \
+	  case "$$last" in "$(4)"*) ;; *) echo "NOT CAUGHT: $(2) at $$period ns ($$log)"; status=1 ;; esac; \
+	done; exit $$status
+endef
+
+host-check: host-level $(HOST_BENCH)
+	$(call unit_check,$(HOST_BENCH),host,HOST,CLK-)
+
+# each spoiled run must fail on its own item at both periods, and at riser_prx_eco1
+# the released host side must fail the fixed outcome of CLK-3
+host-check-broken: host-level $(HOST_BENCH) $(if $(HOST_FIXED),$(HOST_RELEASED_BENCH))
+	@status=0; for period in $(UNIT_PERIODS); do for name in $(HOST_BREAKS); do \
 	  log=$(HOST_LOG_DIR)broken_$${name}_$$period.log; \
-	  $(HOST_RUN) +period_ns=$$period +break=$$name > $$log 2>&1; \
-	  last=$$($(HOST_VERDICT) $$log | tail -n 1); echo "$$period ns, $$name: $$last"; \
+	  $(HOST_BENCH) $(UNIT_RUN_FLAGS) +period_ns=$$period +break=$$name > $$log 2>&1; \
+	  last=$$($(UNIT_VERDICT) $$log | tail -n 1); echo "$$period ns, $$name: $$last"; \
 	  item=$${name%%_*}; \
 	  case "$$last" in "HOST FAIL CLK-$${item#clk}:"*) ;; *) echo "NOT CAUGHT: $$name"; status=1 ;; esac; \
 	done; done; exit $$status
+	$(if $(HOST_FIXED),$(call unit_broken,$(HOST_RELEASED_BENCH),released,,HOST FAIL CLK-3:))
 
 mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
@@ -199,7 +234,7 @@ release-level:
 release:
 	$(call all_levels,release-level,base)
 
-.PHONY: help cases cases-160 bench-160 host-check host-check-broken model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
+.PHONY: help cases cases-160 bench-160 host-level host-check host-check-broken model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
     release release-level
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
