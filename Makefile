@@ -154,6 +154,36 @@ host-check-broken: host-level $(HOST_BENCH) $(if $(HOST_FIXED),$(HOST_RELEASED_B
 	done; done; exit $$status
 	$(if $(HOST_FIXED),$(call unit_broken,$(HOST_RELEASED_BENCH),released,,HOST FAIL CLK-3:))
 
+# The reset race of the fixed levels (design review ECO2-3) on riser_prx_eco1's host
+# side, with the core side's reset late by 0 to 20 ns against the command path's, after
+# short core resets at several phases. A copy of host_if without its gating flop
+# (cmd_ready's condition without core_req_seen_q) must fail.
+RACE_LEVELS = riser_prx_eco1
+RACE_SOURCES = $(foreach unit,$(HOST_UNITS),$(ECO_SOURCE_DIR)/rtl/$(unit).sv) tb/reset_race_tb.sv
+RACE_BENCH = $(SIM_DIR)/reset_race/reset_race_tb
+RACE_NO_FLOP_DIR = $(SIM_DIR)/reset_race_no_flop
+RACE_NO_FLOP_BENCH = $(RACE_NO_FLOP_DIR)/reset_race_tb
+RACE_NO_FLOP_SOURCES = $(subst $(ECO_SOURCE_DIR)/rtl/host_if.sv,$(RACE_NO_FLOP_DIR)/host_if.sv,$(RACE_SOURCES))
+
+race-level:
+	@test -n "$(filter $(LEVEL),$(RACE_LEVELS))" || { echo "the reset-race bench runs at $(RACE_LEVELS), not $(LEVEL)"; exit 1; }
+
+ifneq ($(filter $(LEVEL),$(RACE_LEVELS)),)
+$(eval $(call unit_bench_rule,$(RACE_BENCH),reset_race_tb,$(RACE_SOURCES)))
+$(eval $(call unit_bench_rule,$(RACE_NO_FLOP_BENCH),reset_race_tb,$(RACE_NO_FLOP_SOURCES)))
+
+$(RACE_NO_FLOP_DIR)/host_if.sv: $(ECO_SOURCE_DIR)/rtl/host_if.sv Makefile
+	@mkdir -p $(dir $@)
+	@sed 's/cmd_ready <= fabric_up_next && core_req_seen_q && cmd_free/cmd_ready <= fabric_up_next \&\& cmd_free/' $< > $@
+	@grep -q 'cmd_ready <= fabric_up_next && cmd_free' $@ || { echo "no gating flop in cmd_ready's condition to take out"; rm -f $@; exit 1; }
+endif
+
+reset-race-check: race-level $(RACE_BENCH)
+	$(call unit_check,$(RACE_BENCH),race,RACE,RACE: [0-9]+ short)
+
+reset-race-check-broken: race-level $(RACE_NO_FLOP_BENCH)
+	$(call unit_broken,$(RACE_NO_FLOP_BENCH),no_flop,,RACE FAIL ECO2-3:)
+
 mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
 
@@ -234,7 +264,7 @@ release-level:
 release:
 	$(call all_levels,release-level,base)
 
-.PHONY: help cases cases-160 bench-160 host-level host-check host-check-broken model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
+.PHONY: help cases cases-160 bench-160 host-level host-check host-check-broken race-level reset-race-check reset-race-check-broken model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
     release release-level
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
