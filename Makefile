@@ -184,6 +184,41 @@ reset-race-check: race-level $(RACE_BENCH)
 reset-race-check-broken: race-level $(RACE_NO_FLOP_BENCH)
 	$(call unit_broken,$(RACE_NO_FLOP_BENCH),no_flop,,RACE FAIL ECO2-3:)
 
+# The late stamp's symbol room (design review ECO2-1 and ECO2-2) on riser_prx32_eco2's
+# result_mux alone. riser_prx32_eco1's result_mux, from that level's patched copy, must
+# fail, and so must a copy of riser_prx32_eco2's whose room chain takes 5 words for a
+# late stamp in place of its 3 (the five-word reservation).
+ROOM_LEVELS = riser_prx32_eco2
+ROOM_ECO1_MUX = build/riser_prx32_eco1/src/rtl/result_mux.sv
+ROOM_BENCH = $(SIM_DIR)/symbol_room/symbol_room_tb
+ROOM_ECO1_BENCH = $(SIM_DIR)/symbol_room_eco1/symbol_room_tb
+ROOM_FIVE_DIR = $(SIM_DIR)/symbol_room_five
+ROOM_FIVE_BENCH = $(ROOM_FIVE_DIR)/symbol_room_tb
+
+room-level:
+	@test -n "$(filter $(LEVEL),$(ROOM_LEVELS))" || { echo "the symbol-room bench runs at $(ROOM_LEVELS), not $(LEVEL)"; exit 1; }
+
+ifneq ($(filter $(LEVEL),$(ROOM_LEVELS)),)
+$(eval $(call unit_bench_rule,$(ROOM_BENCH),symbol_room_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ECO_SOURCE_DIR)/rtl/result_mux.sv tb/symbol_room_tb.sv))
+$(eval $(call unit_bench_rule,$(ROOM_ECO1_BENCH),symbol_room_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ROOM_ECO1_MUX) tb/symbol_room_tb.sv))
+$(eval $(call unit_bench_rule,$(ROOM_FIVE_BENCH),symbol_room_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ROOM_FIVE_DIR)/result_mux.sv tb/symbol_room_tb.sv))
+
+$(ROOM_ECO1_MUX): FORCE
+	@env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory DESIGN=riser_prx32_eco1 eco-sources > /dev/null
+
+$(ROOM_FIVE_DIR)/result_mux.sv: $(ECO_SOURCE_DIR)/rtl/result_mux.sv Makefile
+	@mkdir -p $(dir $@)
+	@sed 's/assign room\[x + 1\] = accept\[x\] ? room\[x\] - {3.d0, slot_length\[x\]} : room\[x\];/assign room[x + 1] = accept[x] ? room[x] - (x == STAMP \&\& rec_stamp_late ? 5'"'"'d5 : {3'"'"'d0, slot_length[x]}) : room[x];/' $< > $@
+	@grep -q "room\[x\] - (x == STAMP && rec_stamp_late ? 5'd5" $@ || { echo "no room chain decrement to change"; rm -f $@; exit 1; }
+endif
+
+symbol-room-check: room-level $(ROOM_BENCH)
+	$(call unit_check,$(ROOM_BENCH),room,ROOM,ROOM: )
+
+symbol-room-check-broken: room-level $(ROOM_ECO1_BENCH) $(ROOM_FIVE_BENCH)
+	$(call unit_broken,$(ROOM_ECO1_BENCH),eco1,,ROOM FAIL ECO2-2)
+	$(call unit_broken,$(ROOM_FIVE_BENCH),five_words,,ROOM FAIL ECO2-)
+
 mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
 
@@ -264,7 +299,7 @@ release-level:
 release:
 	$(call all_levels,release-level,base)
 
-.PHONY: help cases cases-160 bench-160 host-level host-check host-check-broken race-level reset-race-check reset-race-check-broken model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
+.PHONY: help cases cases-160 bench-160 host-level host-check host-check-broken race-level reset-race-check reset-race-check-broken room-level symbol-room-check symbol-room-check-broken model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
     release release-level
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
