@@ -34,7 +34,10 @@ help:
 	@echo "make bench-160  sign-off's design and bench checks at a 6.25 ns clk_core on the cases made for it"
 	@echo "                (make cases-160 regenerates them)"
 	@echo "make mutants    sign-off's mutant check"
-	@echo "make host-check the host unit bench at 7.142 and 6.25 ns (host-check-broken)"
+	@echo "make host-check the host unit bench at 7.142 and 6.25 ns, at riser_prx and riser_prx_eco1 (host-check-broken)"
+	@echo "make reset-race-check   the reset race of the fixed host side, at riser_prx_eco1 (reset-race-check-broken)"
+	@echo "make symbol-room-check  the late stamp's symbol room in result_mux, at riser_prx32_eco2"
+	@echo "                (symbol-room-check-broken)"
 	@echo "make synth | place | cts | route | final | eco | picture"
 	@echo "make functional_eco    the ECO level's stage on the base level's released layout"
 	@echo "make abstract-compare  the ECO level's abstract against the base level's (abstract-compare-broken)"
@@ -237,9 +240,12 @@ function-checks: $(LEVEL_SOURCES)
 
 # one level (make DESIGN=riser_prx32 ci-level); ci, signoff and release run both levels
 # side by side, each into its own log
-CI_UNIT_STEPS_riser_prx = host-check
-CI_STEPS ?= model function-checks bench-160 $(CI_UNIT_STEPS_$(LEVEL)) place check-floorplan equiv early
-ci-level: $(CI_STEPS)
+# The unit benches run at the level whose RTL they test, each with its spoiled runs.
+CI_UNIT_STEPS_riser_prx = host-check host-check-broken
+CI_UNIT_STEPS_riser_prx_eco1 = host-check host-check-broken reset-race-check reset-race-check-broken
+CI_UNIT_STEPS_riser_prx32_eco2 = symbol-room-check symbol-room-check-broken
+CI_STEPS ?= model function-checks bench-160 place check-floorplan equiv early
+ci-level: $(CI_STEPS) $(CI_UNIT_STEPS_$(LEVEL))
 
 # The folders that the flow exports are dropped, so that each level's make sets its own.
 LEVEL_MAKE = env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory
