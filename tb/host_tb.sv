@@ -212,23 +212,31 @@ module host_tb;
   end
 
   // the lane answers each channel read once lane_hold is 0, with the slot in its
-  // first word; a real lane answers after its pass over the next batch
+  // first word, and is reset with the core; a real lane answers after its pass
+  // over the next batch
   bit lane_hold = 1'b0;
   int lane_requests = 0;
   int lane_answers = 0;
   logic [3:0] lane_slots [$];
 
   always @(posedge clk_core) begin
-    if (lane_read_valid) begin
-      lane_requests++;
-      lane_slots.push_back(lane_read_slot);
-    end
-    if (lane_read_data_ack) begin
+    if (!core_rst_n) begin
+      lane_requests = 0;
+      lane_answers = 0;
+      lane_slots.delete();
       lane_read_data_valid <= 1'b0;
-      lane_answers++;
-    end else if (!lane_read_data_valid && !lane_hold && lane_answers < lane_requests) begin
-      lane_read_data_valid <= 1'b1;
-      lane_read_word0 <= {28'h00c4a00, lane_slots[lane_answers]};
+    end else begin
+      if (lane_read_valid) begin
+        lane_requests++;
+        lane_slots.push_back(lane_read_slot);
+      end
+      if (lane_read_data_ack) begin
+        lane_read_data_valid <= 1'b0;
+        lane_answers++;
+      end else if (!lane_read_data_valid && !lane_hold && lane_answers < lane_requests) begin
+        lane_read_data_valid <= 1'b1;
+        lane_read_word0 <= {28'h00c4a00, lane_slots[lane_answers]};
+      end
     end
   end
 
