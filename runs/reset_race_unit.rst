@@ -48,7 +48,8 @@ ECO2-3``, and stops if the edit finds nothing to change. CI runs both at
 Results
 -------
 
-Commit ``ce6b8fa``, from a clean build folder. Each build takes about 15 s
+Commit ``56985aa``, from a clean build folder. Start values from seeds 1 to 4
+and from all zeros and all ones give the same lines. Each build takes about 15 s
 at 2 threads and each run about a second.
 
 .. code-block:: text
