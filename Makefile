@@ -206,8 +206,11 @@ $(eval $(call unit_bench_rule,$(ROOM_BENCH),symbol_room_tb,$(ECO_SOURCE_DIR)/rtl
 $(eval $(call unit_bench_rule,$(ROOM_ECO1_BENCH),symbol_room_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ROOM_ECO1_MUX) tb/symbol_room_tb.sv))
 $(eval $(call unit_bench_rule,$(ROOM_FIVE_BENCH),symbol_room_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ROOM_FIVE_DIR)/result_mux.sv tb/symbol_room_tb.sv))
 
+# the listing alone decides whether that level's copy is made again, so a copy deleted
+# without its listing is reported here
 $(ROOM_ECO1_MUX): FORCE
 	@env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory DESIGN=riser_prx32_eco1 eco-sources > /dev/null
+	@test -f $@ || { echo "no $@: remove build/riser_prx32_eco1/sources.txt and run again"; exit 1; }
 
 $(ROOM_FIVE_DIR)/result_mux.sv: $(ECO_SOURCE_DIR)/rtl/result_mux.sv Makefile
 	@mkdir -p $(dir $@)
