@@ -132,30 +132,55 @@ define unit_check
 	done; exit $$status
 endef
 
-# a spoiled run must end in a failure that starts as given, at both periods
+# $(call unit_fails,CHECKS,LOG,NAME): each check, a part of its error line, with | between
+# checks, must have failed in the log
+unit_fails = printf '%s\n' '$(subst |,' ',$(1))' | while IFS= read -r text; do \
+	  grep '^error' $(2) | grep -qF -- "$$text" || { echo "NOT SEEN: $(3): $$text"; exit 1; }; done || status=1;
+
+# a spoiled run must end in a failure that starts as given, with each of its checks
+# failed, at both periods
 define unit_broken
 	@status=0; for period in $(UNIT_PERIODS); do \
 	  log=$(dir $(1))broken_$(2)_$$period.log; \
 	  $(1) $(UNIT_RUN_FLAGS) +period_ns=$$period $(3) > $$log 2>&1; \
 	  last=$$($(UNIT_VERDICT) $$log | tail -n 1); echo "$$period ns, $(2): $$last"; \
 	  case "$$last" in "$(4)"*) ;; *) echo "NOT CAUGHT: $(2) at $$period ns ($$log)"; status=1 ;; esac; \
+	  $(call unit_fails,$(5),$$log,$(2) at $$period ns) \
 	done; exit $$status
 endef
 
 host-check: host-level $(HOST_BENCH)
 	$(call unit_check,$(HOST_BENCH),host,HOST,CLK-)
 
-# each spoiled run must fail on its own item at both periods, and at riser_prx_eco1
-# the released host side must fail the fixed outcome of CLK-3
+# the checks that each spoiled run must fail
+HOST_FAILS_clk3 = words taken after the reset ended, 3 expected|expected only the reset event 700d0000
+HOST_FAILS_clk3_edge = the third clk_fabric edge after rst_core_n fell is|edges up to the one at which cmd_ready fell
+HOST_FAILS_clk3_rise = and res_valid at
+HOST_FAILS_clk3_read = expected one read-back
+HOST_FAILS_clk7 = expected only the reset event 70010000|the first count after the core reset is
+HOST_FAILS_clk7_count = of 14 symbols received, count
+HOST_FAILS_clk8 = 8 or more expected|fewer than 8 expected
+HOST_FAILS_clk9 = the third clk_core edge after the fall is|the core saw the fabric reset until|expected only the reset event 70020000|for 2 symbols offered inside the span
+HOST_FAILS_clk4 = received without a decoder record|read-back during the pass is missing
+HOST_FAILS_clk4_order = out of dump order
+HOST_FAILS_clk4_count = CLK-4: count
+HOST_FAILS_clk5 = never held|none expected from an idle stream
+HOST_FAILS_clk5_data = register writes not as sent
+HOST_FAILS_clk6 = the decoder read 12 words while the lane held its answer|headers without a record refused
+HOST_FAILS_clk6_word = refused first while the lane held its answer, 9 expected|channel read-backs, 12 in channel order expected
+HOST_FAILS_released = , rst_core_n at|the first word after the reset was taken at|expected the reset event 70010000 (no word lost)
+
+# each spoiled run must fail on its own item and its own checks at both periods, and at
+# riser_prx_eco1 the released host side must fail the fixed outcome of CLK-3
 host-check-broken: host-level $(HOST_BENCH) $(if $(HOST_FIXED),$(HOST_RELEASED_BENCH))
-	@status=0; for period in $(UNIT_PERIODS); do for name in $(HOST_BREAKS); do \
-	  log=$(HOST_LOG_DIR)broken_$${name}_$$period.log; \
-	  $(HOST_BENCH) $(UNIT_RUN_FLAGS) +period_ns=$$period +break=$$name > $$log 2>&1; \
-	  last=$$($(UNIT_VERDICT) $$log | tail -n 1); echo "$$period ns, $$name: $$last"; \
-	  item=$${name%%_*}; \
-	  case "$$last" in "HOST FAIL CLK-$${item#clk}:"*) ;; *) echo "NOT CAUGHT: $$name"; status=1 ;; esac; \
-	done; done; exit $$status
-	$(if $(HOST_FIXED),$(call unit_broken,$(HOST_RELEASED_BENCH),released,,HOST FAIL CLK-3:))
+	@status=0; ${foreach name,$(HOST_BREAKS),for period in $(UNIT_PERIODS); do \
+	  log=$(HOST_LOG_DIR)broken_$(name)_$$period.log; \
+	  $(HOST_BENCH) $(UNIT_RUN_FLAGS) +period_ns=$$period +break=$(name) > $$log 2>&1; \
+	  last=$$($(UNIT_VERDICT) $$log | tail -n 1); echo "$$period ns, $(name): $$last"; \
+	  case "$$last" in "HOST FAIL CLK-$(subst clk,,$(firstword $(subst _, ,$(name)))):"*) ;; *) echo "NOT CAUGHT: $(name)"; status=1 ;; esac; \
+	  $(call unit_fails,$(HOST_FAILS_$(name)),$$log,$(name) at $$period ns) \
+	done;} exit $$status
+	$(if $(HOST_FIXED),$(call unit_broken,$(HOST_RELEASED_BENCH),released,,HOST FAIL CLK-3:,$(HOST_FAILS_released)))
 
 # The reset race of the fixed levels (design review ECO2-3) on riser_prx_eco1's host
 # side, with the core side's reset late by 0 to 20 ns against the command path's, after
@@ -184,8 +209,11 @@ endif
 reset-race-check: race-level $(RACE_BENCH)
 	$(call unit_check,$(RACE_BENCH),race,RACE,RACE: [0-9]+ short)
 
+# the checks that the copy without the gating flop must fail
+RACE_FAILS_no_flop = res_valid at|headers taken, 2 answered
+
 reset-race-check-broken: race-level $(RACE_NO_FLOP_BENCH)
-	$(call unit_broken,$(RACE_NO_FLOP_BENCH),no_flop,,RACE FAIL ECO2-3:)
+	$(call unit_broken,$(RACE_NO_FLOP_BENCH),no_flop,,RACE FAIL ECO2-3:,$(RACE_FAILS_no_flop))
 
 # The late stamp's symbol room (design review ECO2-1 and ECO2-2) on riser_prx32_eco2's
 # result_mux alone. riser_prx32_eco1's result_mux, from that level's patched copy, must
@@ -221,9 +249,13 @@ endif
 symbol-room-check: room-level $(ROOM_BENCH)
 	$(call unit_check,$(ROOM_BENCH),room,ROOM,ROOM: )
 
+# the checks that each spoiled copy must fail
+ROOM_FAILS_eco1 = hand-off at 6 free words taken|records with a hand-off at 6 free words|records dropped with a hand-off|sweep-done at 5 free words taken|records with a sweep-done at 5 free words|records dropped with a sweep-done
+ROOM_FAILS_five_words = hand-off at 7 free words refused|sweep-done at 6 free words refused|six late stamps under back-pressure taken as|records under back-pressure|records dropped under back-pressure|late stamps after back-pressure taken as|in an empty fifo refused|records dropped in all
+
 symbol-room-check-broken: room-level $(ROOM_ECO1_BENCH) $(ROOM_FIVE_BENCH)
-	$(call unit_broken,$(ROOM_ECO1_BENCH),eco1,,ROOM FAIL ECO2-2)
-	$(call unit_broken,$(ROOM_FIVE_BENCH),five_words,,ROOM FAIL ECO2-)
+	$(call unit_broken,$(ROOM_ECO1_BENCH),eco1,,ROOM FAIL ECO2-2,$(ROOM_FAILS_eco1))
+	$(call unit_broken,$(ROOM_FIVE_BENCH),five_words,,ROOM FAIL ECO2-,$(ROOM_FAILS_five_words))
 
 mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants

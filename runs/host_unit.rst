@@ -177,7 +177,8 @@ Seen to fail
 
 ``make host-check-broken`` runs the level's build with each ``+break`` at
 both periods and passes only when every run ends in ``HOST FAIL`` on its own
-item. At ``riser_prx_eco1`` it also runs the released host side built
+item and the error lines include each check that the break is for
+(``HOST_FAILS_name`` in the Makefile, a part of each line). At ``riser_prx_eco1`` it also runs the released host side built
 against the fixed outcome (``host_released``), which must fail CLK-3.
 ``clk3`` and ``clk3_edge`` spoil only the released outcome and run at
 ``riser_prx`` alone.

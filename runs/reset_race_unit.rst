@@ -42,7 +42,8 @@ DESIGN=riser_prx_eco1 reset-race-check-broken`` runs a copy of
 
 so that ``cmd_ready <= fabric_up_next && cmd_free >= 4'd2 + 4'(cmd_push)``,
 as before the fix. It passes only when both periods end in ``RACE FAIL
-ECO2-3``, and stops if the edit finds nothing to change. CI runs both at
+ECO2-3`` with both checks among the error lines, and stops if the edit
+finds nothing to change. CI runs both at
 ``riser_prx_eco1``. ``riser_prx32_eco2``'s ``host_if`` is the same file.
 
 Results

@@ -61,7 +61,7 @@ which a word is written to a full FIFO. Each run ends with ``ROOM PASS`` or
 patched ``result_mux`` at 7.142 and 6.25 ns (the period does not change the
 cycles of a unit on one clock). ``make DESIGN=riser_prx32_eco2
 symbol-room-check-broken`` runs it on two spoiled copies and passes only
-when every run fails:
+when every run fails with the error lines listed below among its own:
 
 - ``riser_prx32_eco1``'s ``result_mux``
   (``build/riser_prx32_eco1/src/rtl/result_mux.sv``, made by ``make
