@@ -452,7 +452,7 @@ router's count.
      - ``host_unit.rst``
    * - host unit bench with CLK-4, CLK-5 and CLK-6, at ``riser_prx`` and
        at ``riser_prx_eco1`` (patched host side, fixed CLK-3 outcome)
-     - ``56985aa``
+     - ``6515a33``
      - ``make host-check``, HOST PASS at both periods and both levels;
        ``host-check-broken``, every spoiled run fails on its item
      - 
@@ -464,7 +464,7 @@ router's count.
      - ``host_unit.rst``
    * - reset-race unit bench, ``riser_prx_eco1``, core side's reset 0 to
        20 ns late (design review ECO2-3)
-     - ``56985aa``
+     - ``6515a33``
      - ``make reset-race-check``, RACE PASS at both periods, 12 of 54 resets
        with the release first; without the gating flop RACE FAIL
      - 
@@ -476,7 +476,7 @@ router's count.
      - ``reset_race_unit.rst``
    * - symbol-room unit bench, ``riser_prx32_eco2``'s ``result_mux``
        (design review ECO2-1, ECO2-2)
-     - ``56985aa``
+     - ``6515a33``
      - ``make symbol-room-check``, ROOM PASS at both periods;
        ``riser_prx32_eco1``'s and a five-word reservation ROOM FAIL
      - 

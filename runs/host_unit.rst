@@ -105,16 +105,17 @@ Checks
 Results
 -------
 
-Both builds pass at both periods on commit ``56985aa``, from a clean build
+Both builds pass at both periods on commit ``6515a33``, from a clean build
 folder, and so do start values from seeds 1 to 4 and from all zeros and all
 ones. The lane model of commit ``a12d0a5`` failed CLK-6 from seeds 2 to 4
 (``0 channel read-backs, 12 in channel order expected``). It had counted a
 read acknowledge seen at the first ``clk_core`` edge, before the core reset
 had acted, and then never answered the real read. It is now reset with the
 core. Building takes about 15 s a build at 2 threads, and each run under
-a second of CPU time. ``make host-check host-check-broken`` took 21 s at
+a second of CPU time. ``make host-check host-check-broken`` took 23 s at
 ``riser_prx``. At ``riser_prx_eco1``, with the patched sources and the
-reset-race bench, the level's unit steps took 64 s.
+reset-race bench, the level's unit steps took 57 s. The three levels' unit
+steps ran side by side.
 
 .. code-block:: text
 

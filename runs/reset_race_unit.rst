@@ -49,7 +49,7 @@ finds nothing to change. CI runs both at
 Results
 -------
 
-Commit ``56985aa``, from a clean build folder. Start values from seeds 1 to 4
+Commit ``6515a33``, from a clean build folder. Start values from seeds 1 to 4
 and from all zeros and all ones give the same lines. Each build takes about 15 s
 at 2 threads and each run about a second.
 

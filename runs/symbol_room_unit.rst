@@ -81,9 +81,9 @@ CI runs both targets at ``riser_prx32_eco2``.
 Results
 -------
 
-Commit ``56985aa``, from a clean build folder, with the same lines from
+Commit ``6515a33``, from a clean build folder, with the same lines from
 seeds 1 to 4 and from all zeros and all ones (the patched sources of both
-levels, three builds and six runs, 39 s in all).
+levels, three builds and six runs, 34 s in all).
 
 .. code-block:: text
 
