@@ -34,7 +34,10 @@ help:
 	@echo "make bench-160  sign-off's design and bench checks at a 6.25 ns clk_core on the cases made for it"
 	@echo "                (make cases-160 regenerates them)"
 	@echo "make mutants    sign-off's mutant check"
-	@echo "make host-check the host unit bench at 7.142 and 6.25 ns (host-check-broken)"
+	@echo "make host-check the host unit bench at 7.142 and 6.25 ns, at riser_prx and riser_prx_eco1 (host-check-broken)"
+	@echo "make reset-race-check   the reset race of the fixed host side, at riser_prx_eco1 (reset-race-check-broken)"
+	@echo "make symbol-room-check  the late stamp's symbol room in result_mux, at riser_prx32_eco2"
+	@echo "                (symbol-room-check-broken)"
 	@echo "make synth | place | cts | route | final | eco | picture"
 	@echo "make functional_eco    the ECO level's stage on the base level's released layout"
 	@echo "make abstract-compare  the ECO level's abstract against the base level's (abstract-compare-broken)"
@@ -95,29 +98,164 @@ bench-160: $(LEVEL_SOURCES)
 
 # The host side alone (reset synchronizers, host_if, cmd_decoder, result_mux) at both
 # ends of the clk_core range, for the crossings that the full bench does not reach.
-# It is the same RTL at every level, so CI runs it at riser_prx only.
-HOST_PERIODS = 7.142 6.25
-HOST_BREAKS = clk3 clk3_edge clk7 clk8 clk9
+# riser_prx runs the released host side. riser_prx_eco1 runs its patched copy with the
+# fixed levels' wiring and outcome (riser_prx32_eco2's host_if is the same file), and
+# the released host side against that outcome, which must fail.
+UNIT_PERIODS = 7.142 6.25
+HOST_UNITS = clock_gate sync_bit reset_sync async_fifo host_if cmd_decoder result_mux
+HOST_LEVELS = riser_prx riser_prx_eco1
+HOST_FIXED = $(filter riser_prx_eco1,$(LEVEL))
+HOST_RTL_DIR = $(if $(HOST_FIXED),$(ECO_SOURCE_DIR)/rtl,rtl)
+HOST_DEFINES = $(if $(HOST_FIXED),CORE_RESET_ECO CORE_RESET_ECO_OUTCOME)
+HOST_SOURCES = $(foreach unit,$(HOST_UNITS),$(HOST_RTL_DIR)/$(unit).sv) tb/host_tb.sv
+HOST_BENCH = $(SIM_DIR)/host/host_tb
 HOST_LOG_DIR = $(dir $(HOST_BENCH))
+HOST_RELEASED_BENCH = $(SIM_DIR)/host_released/host_tb
+HOST_BREAKS_RELEASED = clk3 clk3_edge
+HOST_BREAKS = $(if $(HOST_FIXED),,$(HOST_BREAKS_RELEASED)) clk3_rise clk3_read clk7 clk7_count clk8 clk9 \
+    clk4 clk4_order clk4_count clk5 clk5_data clk6 clk6_word
 
-host-check: $(HOST_BENCH)
-	@status=0; for period in $(HOST_PERIODS); do \
-	  log=$(HOST_LOG_DIR)host_$$period.log; \
-	  $(HOST_RUN) +period_ns=$$period > $$log 2>&1; code=$$?; \
-	  grep '^CLK-' $$log; last=$$($(HOST_VERDICT) $$log | tail -n 1); \
+$(eval $(call unit_bench_rule,$(HOST_BENCH),host_tb,$(HOST_SOURCES),$(HOST_DEFINES)))
+$(eval $(call unit_bench_rule,$(HOST_RELEASED_BENCH),host_tb,$(foreach unit,$(HOST_UNITS),rtl/$(unit).sv) tb/host_tb.sv,CORE_RESET_ECO_OUTCOME))
+
+host-level:
+	@test -n "$(filter $(LEVEL),$(HOST_LEVELS))" || { echo "the host unit bench runs at $(HOST_LEVELS), not $(LEVEL)"; exit 1; }
+
+# a run's summary lines start with its item
+define unit_check
+	@status=0; for period in $(UNIT_PERIODS); do \
+	  log=$(dir $(1))$(2)_$$period.log; \
+	  $(1) $(UNIT_RUN_FLAGS) +period_ns=$$period > $$log 2>&1; code=$$?; \
+	  grep -E '^$(4)' $$log; last=$$($(UNIT_VERDICT) $$log | tail -n 1); \
 	  echo "$$period ns: $$last (exit $$code, $$log)"; \
-	  [ $$code -eq 0 ] && [ "$$last" = "HOST PASS" ] || status=1; \
+	  [ $$code -eq 0 ] && [ "$$last" = "$(3) PASS" ] || status=1; \
 	done; exit $$status
+endef
 
-# each spoiled run must fail on its own item at both periods
-host-check-broken: $(HOST_BENCH)
-	@status=0; for period in $(HOST_PERIODS); do for name in $(HOST_BREAKS); do \
-	  log=$(HOST_LOG_DIR)broken_$${name}_$$period.log; \
-	  $(HOST_RUN) +period_ns=$$period +break=$$name > $$log 2>&1; \
-	  last=$$($(HOST_VERDICT) $$log | tail -n 1); echo "$$period ns, $$name: $$last"; \
-	  item=$${name%%_*}; \
-	  case "$$last" in "HOST FAIL CLK-$${item#clk}:"*) ;; *) echo "NOT CAUGHT: $$name"; status=1 ;; esac; \
-	done; done; exit $$status
+# $(call unit_fails,CHECKS,LOG,NAME): each check, a part of its error line, with | between
+# checks, must have failed in the log
+unit_fails = printf '%s\n' '$(subst |,' ',$(1))' | while IFS= read -r text; do \
+	  grep '^error' $(2) | grep -qF -- "$$text" || { echo "NOT SEEN: $(3): $$text"; exit 1; }; done || status=1;
+
+# a spoiled run must end in a failure that starts as given, with each of its checks
+# failed, at both periods
+define unit_broken
+	@status=0; for period in $(UNIT_PERIODS); do \
+	  log=$(dir $(1))broken_$(2)_$$period.log; \
+	  $(1) $(UNIT_RUN_FLAGS) +period_ns=$$period $(3) > $$log 2>&1; \
+	  last=$$($(UNIT_VERDICT) $$log | tail -n 1); echo "$$period ns, $(2): $$last"; \
+	  case "$$last" in "$(4)"*) ;; *) echo "NOT CAUGHT: $(2) at $$period ns ($$log)"; status=1 ;; esac; \
+	  $(call unit_fails,$(5),$$log,$(2) at $$period ns) \
+	done; exit $$status
+endef
+
+host-check: host-level $(HOST_BENCH)
+	$(call unit_check,$(HOST_BENCH),host,HOST,CLK-)
+
+# the checks that each spoiled run must fail
+HOST_FAILS_clk3 = words taken after the reset ended, 3 expected|expected only the reset event 700d0000
+HOST_FAILS_clk3_edge = the third clk_fabric edge after rst_core_n fell is|edges up to the one at which cmd_ready fell
+HOST_FAILS_clk3_rise = and res_valid at
+HOST_FAILS_clk3_read = expected one read-back
+HOST_FAILS_clk7 = expected only the reset event 70010000|the first count after the core reset is
+HOST_FAILS_clk7_count = of 14 symbols received, count
+HOST_FAILS_clk8 = 8 or more expected|fewer than 8 expected
+HOST_FAILS_clk9 = the third clk_core edge after the fall is|the core saw the fabric reset until|expected only the reset event 70020000|for 2 symbols offered inside the span
+HOST_FAILS_clk4 = received without a decoder record|read-back during the pass is missing
+HOST_FAILS_clk4_order = out of dump order
+HOST_FAILS_clk4_count = CLK-4: count
+HOST_FAILS_clk5 = never held|none expected from an idle stream
+HOST_FAILS_clk5_data = register writes not as sent
+HOST_FAILS_clk6 = the decoder read 12 words while the lane held its answer|headers without a record refused
+HOST_FAILS_clk6_word = refused first while the lane held its answer, 9 expected|channel read-backs, 12 in channel order expected
+HOST_FAILS_released = , rst_core_n at|the first word after the reset was taken at|expected the reset event 70010000 (no word lost)
+
+# each spoiled run must fail on its own item and its own checks at both periods, and at
+# riser_prx_eco1 the released host side must fail the fixed outcome of CLK-3
+host-check-broken: host-level $(HOST_BENCH) $(if $(HOST_FIXED),$(HOST_RELEASED_BENCH))
+	@status=0; ${foreach name,$(HOST_BREAKS),for period in $(UNIT_PERIODS); do \
+	  log=$(HOST_LOG_DIR)broken_$(name)_$$period.log; \
+	  $(HOST_BENCH) $(UNIT_RUN_FLAGS) +period_ns=$$period +break=$(name) > $$log 2>&1; \
+	  last=$$($(UNIT_VERDICT) $$log | tail -n 1); echo "$$period ns, $(name): $$last"; \
+	  case "$$last" in "HOST FAIL CLK-$(subst clk,,$(firstword $(subst _, ,$(name)))):"*) ;; *) echo "NOT CAUGHT: $(name)"; status=1 ;; esac; \
+	  $(call unit_fails,$(HOST_FAILS_$(name)),$$log,$(name) at $$period ns) \
+	done;} exit $$status
+	$(if $(HOST_FIXED),$(call unit_broken,$(HOST_RELEASED_BENCH),released,,HOST FAIL CLK-3:,$(HOST_FAILS_released)))
+
+# The reset race of the fixed levels (design review ECO2-3) on riser_prx_eco1's host
+# side, with the core side's reset late by 0 to 20 ns against the command path's, after
+# short core resets at several phases. A copy of host_if without its gating flop
+# (cmd_ready's condition without core_req_seen_q) must fail.
+RACE_LEVELS = riser_prx_eco1
+RACE_SOURCES = $(foreach unit,$(HOST_UNITS),$(ECO_SOURCE_DIR)/rtl/$(unit).sv) tb/reset_race_tb.sv
+RACE_BENCH = $(SIM_DIR)/reset_race/reset_race_tb
+RACE_NO_FLOP_DIR = $(SIM_DIR)/reset_race_no_flop
+RACE_NO_FLOP_BENCH = $(RACE_NO_FLOP_DIR)/reset_race_tb
+RACE_NO_FLOP_SOURCES = $(subst $(ECO_SOURCE_DIR)/rtl/host_if.sv,$(RACE_NO_FLOP_DIR)/host_if.sv,$(RACE_SOURCES))
+
+race-level:
+	@test -n "$(filter $(LEVEL),$(RACE_LEVELS))" || { echo "the reset-race bench runs at $(RACE_LEVELS), not $(LEVEL)"; exit 1; }
+
+ifneq ($(filter $(LEVEL),$(RACE_LEVELS)),)
+$(eval $(call unit_bench_rule,$(RACE_BENCH),reset_race_tb,$(RACE_SOURCES)))
+$(eval $(call unit_bench_rule,$(RACE_NO_FLOP_BENCH),reset_race_tb,$(RACE_NO_FLOP_SOURCES)))
+
+$(RACE_NO_FLOP_DIR)/host_if.sv: $(ECO_SOURCE_DIR)/rtl/host_if.sv Makefile
+	@mkdir -p $(dir $@)
+	@sed 's/cmd_ready <= fabric_up_next && core_req_seen_q && cmd_free/cmd_ready <= fabric_up_next \&\& cmd_free/' $< > $@
+	@grep -q 'cmd_ready <= fabric_up_next && cmd_free' $@ || { echo "no gating flop in cmd_ready's condition to take out"; rm -f $@; exit 1; }
+endif
+
+reset-race-check: race-level $(RACE_BENCH)
+	$(call unit_check,$(RACE_BENCH),race,RACE,RACE: [0-9]+ short)
+
+# the checks that the copy without the gating flop must fail
+RACE_FAILS_no_flop = res_valid at|headers taken, 2 answered
+
+reset-race-check-broken: race-level $(RACE_NO_FLOP_BENCH)
+	$(call unit_broken,$(RACE_NO_FLOP_BENCH),no_flop,,RACE FAIL ECO2-3:,$(RACE_FAILS_no_flop))
+
+# The late stamp's symbol room (design review ECO2-1 and ECO2-2) on riser_prx32_eco2's
+# result_mux alone. riser_prx32_eco1's result_mux, from that level's patched copy, must
+# fail, and so must a copy of riser_prx32_eco2's whose room chain takes 5 words for a
+# late stamp in place of its 3 (the five-word reservation).
+ROOM_LEVELS = riser_prx32_eco2
+ROOM_ECO1_MUX = build/riser_prx32_eco1/src/rtl/result_mux.sv
+ROOM_BENCH = $(SIM_DIR)/symbol_room/symbol_room_tb
+ROOM_ECO1_BENCH = $(SIM_DIR)/symbol_room_eco1/symbol_room_tb
+ROOM_FIVE_DIR = $(SIM_DIR)/symbol_room_five
+ROOM_FIVE_BENCH = $(ROOM_FIVE_DIR)/symbol_room_tb
+
+room-level:
+	@test -n "$(filter $(LEVEL),$(ROOM_LEVELS))" || { echo "the symbol-room bench runs at $(ROOM_LEVELS), not $(LEVEL)"; exit 1; }
+
+ifneq ($(filter $(LEVEL),$(ROOM_LEVELS)),)
+$(eval $(call unit_bench_rule,$(ROOM_BENCH),symbol_room_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ECO_SOURCE_DIR)/rtl/result_mux.sv tb/symbol_room_tb.sv))
+$(eval $(call unit_bench_rule,$(ROOM_ECO1_BENCH),symbol_room_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ROOM_ECO1_MUX) tb/symbol_room_tb.sv))
+$(eval $(call unit_bench_rule,$(ROOM_FIVE_BENCH),symbol_room_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ROOM_FIVE_DIR)/result_mux.sv tb/symbol_room_tb.sv))
+
+# the listing alone decides whether that level's copy is made again, so a copy deleted
+# without its listing is reported here
+$(ROOM_ECO1_MUX): FORCE
+	@env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory DESIGN=riser_prx32_eco1 eco-sources > /dev/null
+	@test -f $@ || { echo "no $@: remove build/riser_prx32_eco1/sources.txt and run again"; exit 1; }
+
+$(ROOM_FIVE_DIR)/result_mux.sv: $(ECO_SOURCE_DIR)/rtl/result_mux.sv Makefile
+	@mkdir -p $(dir $@)
+	@sed 's/assign room\[x + 1\] = accept\[x\] ? room\[x\] - {3.d0, slot_length\[x\]} : room\[x\];/assign room[x + 1] = accept[x] ? room[x] - (x == STAMP \&\& rec_stamp_late ? 5'"'"'d5 : {3'"'"'d0, slot_length[x]}) : room[x];/' $< > $@
+	@grep -q "room\[x\] - (x == STAMP && rec_stamp_late ? 5'd5" $@ || { echo "no room chain decrement to change"; rm -f $@; exit 1; }
+endif
+
+symbol-room-check: room-level $(ROOM_BENCH)
+	$(call unit_check,$(ROOM_BENCH),room,ROOM,ROOM: )
+
+# the checks that each spoiled copy must fail
+ROOM_FAILS_eco1 = hand-off at 6 free words taken|records with a hand-off at 6 free words|records dropped with a hand-off|sweep-done at 5 free words taken|records with a sweep-done at 5 free words|records dropped with a sweep-done
+ROOM_FAILS_five_words = hand-off at 7 free words refused|sweep-done at 6 free words refused|six late stamps under back-pressure taken as|records under back-pressure|records dropped under back-pressure|late stamps after back-pressure taken as|in an empty fifo refused|records dropped in all
+
+symbol-room-check-broken: room-level $(ROOM_ECO1_BENCH) $(ROOM_FIVE_BENCH)
+	$(call unit_broken,$(ROOM_ECO1_BENCH),eco1,,ROOM FAIL ECO2-2,$(ROOM_FAILS_eco1))
+	$(call unit_broken,$(ROOM_FIVE_BENCH),five_words,,ROOM FAIL ECO2-,$(ROOM_FAILS_five_words))
 
 mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
@@ -137,9 +275,12 @@ function-checks: $(LEVEL_SOURCES)
 
 # one level (make DESIGN=riser_prx32 ci-level); ci, signoff and release run both levels
 # side by side, each into its own log
-CI_UNIT_STEPS_riser_prx = host-check
-CI_STEPS ?= model function-checks bench-160 $(CI_UNIT_STEPS_$(LEVEL)) place check-floorplan equiv early
-ci-level: $(CI_STEPS)
+# The unit benches run at the level whose RTL they test, each with its spoiled runs.
+CI_UNIT_STEPS_riser_prx = host-check host-check-broken
+CI_UNIT_STEPS_riser_prx_eco1 = host-check host-check-broken reset-race-check reset-race-check-broken
+CI_UNIT_STEPS_riser_prx32_eco2 = symbol-room-check symbol-room-check-broken
+CI_STEPS ?= model function-checks bench-160 place check-floorplan equiv early
+ci-level: $(CI_STEPS) $(CI_UNIT_STEPS_$(LEVEL))
 
 # The folders that the flow exports are dropped, so that each level's make sets its own.
 LEVEL_MAKE = env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory
@@ -199,7 +340,7 @@ release-level:
 release:
 	$(call all_levels,release-level,base)
 
-.PHONY: help cases cases-160 bench-160 host-check host-check-broken model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
+.PHONY: help cases cases-160 bench-160 host-level host-check host-check-broken race-level reset-race-check reset-race-check-broken room-level symbol-room-check symbol-room-check-broken model bench mutants coverage function-checks early ci ci-level signoff signoff-level \
     release release-level
 
 # clock targets that sign-off does not judge: clk_core insertion and skew, SRAM pins included
