@@ -69,11 +69,23 @@ foreach arc $::env(VIEW_ARCS) {
     }
     set worst ""
     foreach path_end $path_ends {
+        # A path from an input to an output port is a combinational arc of the model,
+        # not part of the input's setup or hold, as at the ECO levels' rst_core_n to
+        # cmd_ready.
+        if {$kind in {setup hold}} {
+            set end_pin [get_property [lindex [get_property $path_end points] end] pin]
+            if {[llength [get_ports -quiet [get_full_name $end_pin]]]} {
+                continue
+            }
+        }
         set value [arc_value $kind $path_end]
         if {$worst eq "" || $value > $worst} {
             set worst $value
             set clock [get_name [$path_end target_clk]]
         }
+    }
+    if {$worst eq ""} {
+        error "view_arcs: no $kind path from $port to a register"
     }
     puts $output [format "%s %s %s %.4f" $port $kind $clock $worst]
 }
