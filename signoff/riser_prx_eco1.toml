@@ -13,10 +13,23 @@ gds = "build/riser_prx_eco1/final/riser_prx.gds"
 [frozen]
 start = "build/riser_prx/final/riser_prx.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# written by scripts/eco_changes.py --toml from the base and the ECO's final DEF
 except = [
-    # filled from the ECO stage's report
+    # removed by the ECO
+    "_27682_", "_27683_", "_27684_", "_27685_",
+    "_27686_", "_27687_", "_27688_", "_27689_",
+    "_27690_", "_27691_", "_27692_", "_27693_",
+    "_27694_", "_27695_", "_27696_", "_27697_",
+    "_27698_", "_27699_", "_27700_", "_27701_",
+    "_27702_", "_27703_", "_27704_", "_27705_",
+    "_27706_", "_27707_", "_27877_", "_27879_",
+    "_27880_", "_27881_", "_27882_", "_27883_",
+    "_27884_", "_27885_", "_27886_", "_27887_",
+    "_27888_", "_27889_", "_27890_", "_27891_",
+    "_47771_", "_47772_", "_47773_", "rebuffer807",
+    "u_host.accept_prev_q$_DFF_PP0_", "u_host.accept_q$_DFF_PP0_", "u_host.fabric_up_q$_DFF_PP0_", "u_host.lost_q*"
 ]
-reason = "the ECO removes the logic that fed only the changed registers"
+reason = "the ECO removes the registers of the lost-word count and the logic that fed only the changed registers"
 
 # the func mode adds the bound from rst_core_n to cmd_ready
 [[mode]]
