@@ -59,7 +59,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
        push_q <= accept && fabric_up_next;
      end
    end
-@@ -103,6 +101,19 @@
+@@ -103,6 +101,22 @@
      .q(fabric_reset_ack_sync)
    );
  
@@ -67,7 +67,10 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
 +  // at an edge where the synchronized core request is seen. The command path's
 +  // reset and the request reach this side over different paths, so after a short
 +  // core reset either can arrive first: cmd_ready rises only once the request has
-+  // been seen and the handshake has dropped it again.
++  // been seen and the handshake has dropped it again. The request is acknowledged
++  // only once the flop has seen it, so the core holds it until then, whatever the
++  // skew between the two resets' releases, the clock ratio or a fabric reset
++  // that clears the request's synchronizer in between.
 +  always_ff @(posedge clk_fabric or negedge rst_core_fabric_n) begin
 +    if (!rst_core_fabric_n) begin
 +      core_req_seen_q <= 1'b0;
@@ -79,15 +82,16 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
    assign fabric_up_next = !fabric_reset_req_q && !core_reset_req_sync;
    assign fabric_clear = !fabric_up_next;
  
-@@ -110,20 +121,16 @@
+@@ -110,20 +124,16 @@
      if (!rst_fabric_n) begin
        fabric_reset_req_q <= 1'b1;
        core_reset_ack_q <= 1'b0;
 -      fabric_up_q <= 1'b0;
      end else begin
        fabric_reset_req_q <= fabric_reset_req_q && !fabric_reset_ack_sync;
-       core_reset_ack_q <= core_reset_req_sync;
+-      core_reset_ack_q <= core_reset_req_sync;
 -      fabric_up_q <= fabric_up_next;
++      core_reset_ack_q <= core_reset_req_sync && core_req_seen_q;
      end
    end
  
@@ -103,7 +107,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
    assign event_pending = core_seen_q || fabric_seen_q;
    assign event_taken = event_shown_q && res_valid && res_ready;
  
-@@ -131,7 +138,6 @@
+@@ -131,7 +141,6 @@
      if (!rst_fabric_n) begin
        core_seen_q <= 1'b0;
        fabric_seen_q <= 1'b1;
@@ -111,7 +115,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
      end else begin
        if (core_reset_req_sync) begin
          core_seen_q <= 1'b1;
-@@ -142,20 +148,12 @@
+@@ -142,20 +151,12 @@
        if (event_taken) begin
          fabric_seen_q <= 1'b0;
        end
@@ -133,7 +137,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
    assign cmd_push = push_q && !fabric_clear;
  
    async_fifo #(
-@@ -164,7 +162,7 @@
+@@ -164,7 +165,7 @@
    ) u_cmd_fifo (
      .scan_en(scan_en),
      .w_clk(clk_fabric),
@@ -142,7 +146,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
      .w_clear(fabric_clear),
      .w_push(cmd_push),
      .w_data(cmd_data_q),
-@@ -179,11 +177,11 @@
+@@ -179,11 +180,11 @@
  
    // cmd_ready is registered, so the fifo keeps room for the word taken at the
    // next edge and for the one already in the port register
@@ -160,22 +164,106 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
 diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
 --- a/rtl/result_mux.sv
 +++ b/rtl/result_mux.sv
-@@ -160,8 +160,13 @@
+@@ -66,8 +66,12 @@
+   logic [4:0]       pending_q;
+   logic [4:0]       accepted_words;
+   logic [6:0]       dropped;
++  logic [SLOTS-1:0] refused;
++  logic [SLOTS-1:0] flushed;
+   logic [6:0]       dropped_q;
+   logic [4:0]       stamp_need;
++  logic [4:0]       stamp_room_late;
++  logic             stamp_room_ok;
+   logic [5:0]  spare_channel_q;
+   logic [8:0]  spare_count_q;
+   logic [15:0] spare_pi_q;
+@@ -88,6 +92,7 @@
+   logic [4:0]       index;
+   logic [4:0]       length;
+   logic             last;
++  logic             last_busy;
+   logic             grant;
+   logic             event_push;
  
-   assign room[0] = fifo_free - pending_q;
+@@ -147,10 +152,18 @@
+   assign fifo_push = link_up && (start || busy_q && (source_q != SOURCE_DECODER || dec_word_valid));
+   assign last = fifo_push && index == length - 5'd1;
  
--  // a late stamp also leaves room for its dump's symbol, which it must not push out
--  assign stamp_need = rec_stamp_late ? 5'd5 : 5'd3;
++  // The same slots as last && source == x, read without the head's encoding: a
++  // record written from its first word in this cycle ends at once only where it
++  // has one word, which only the sweep-done event has, and the head is one slot
++  // at most, since the order bits of a pair are one bit and its inverse.
++  assign last_busy = busy_q && link_up && (source_q != SOURCE_DECODER || dec_word_valid)
++      && index_q == length_q - 5'd1;
++
+   always_comb begin
+     for (int x = 0; x < SLOTS; x++) begin
+-      freeing[x] = last && source == 3'(x);
++      freeing[x] = last_busy && source_q == 3'(x);
+     end
++    freeing[SWEEP] = freeing[SWEEP] || link_up && start && head[SWEEP];
+   end
+ 
+   // admission: a record is taken whole or dropped
+@@ -163,16 +176,33 @@
+   // a late stamp also leaves room for its dump's symbol, which it must not push out
+   assign stamp_need = rec_stamp_late ? 5'd5 : 5'd3;
+ 
 +  // A late stamp is taken only where the room left after every record arriving
 +  // in its cycle still holds the stamp and its dump's symbol, one cycle behind
 +  // it, so that it pushes out no record that would have been taken without it.
-+  // It reserves only its own three words, as every record does.
-+  assign stamp_need = rec_stamp_late
-+      ? 5'd5 + {3'd0, rec_symbol_valid, 1'b0} + {3'd0, rec_handoff_valid, 1'b0} + {4'd0, evt_sweep_valid}
-+      : 5'd3;
- 
++  // It reserves only its own three words, as every record does. The test is a
++  // term of its own, from registered valid bits and the room before this cycle,
++  // beside riser_prx32_eco1's.
++  assign stamp_room_late = 5'd5 + {3'd0, rec_symbol_valid, 1'b0} + {3'd0, rec_handoff_valid, 1'b0}
++      + {4'd0, evt_sweep_valid};
++  assign stamp_room_ok = !rec_stamp_late || room[0] >= stamp_room_late;
++
    for (genvar x = 0; x < SLOTS; x++) begin : g_admit
      if (x == STAMP) begin : g_stamp
+-      assign accept[x] = link_up && arrive[x] && slot_free[x] && room[x] >= stamp_need;
++      assign accept[x] = link_up && arrive[x] && slot_free[x] && room[x] >= stamp_need && stamp_room_ok;
+     end else begin : g_record
+       assign accept[x] = link_up && arrive[x] && slot_free[x] && room[x] >= {3'd0, slot_length[x]};
+     end
+     assign room[x + 1] = accept[x] ? room[x] - {3'd0, slot_length[x]} : room[x];
+   end
+ 
+-  assign accepted_words = fifo_free - pending_q - room[SLOTS];
++  // The words taken this cycle, summed from the accept bits in parallel rather
++  // than read back from the end of the room chain, which is the same number.
++  always_comb begin
++    accepted_words = 5'd0;
++    for (int x = 0; x < SLOTS; x++) begin
++      accepted_words = accepted_words + (accept[x] ? {3'd0, slot_length[x]} : 5'd0);
++    end
++  end
+ 
+   // decoder records wait until nothing else is held or arriving
+   assign grant = link_up && dec_req && !busy_q && !dec_grant && occupied_q == '0 && arrive == '0 && fifo_free >= dec_len;
+@@ -259,16 +289,15 @@
+   // a refused stamp stays owed in the loop filter, which counts the stamps it loses
+   assign stamp_taken = accept[STAMP];
+ 
++  // the same count as riser_prx32_eco1's, as two counts of bits and the stamps lost
+   always_comb begin
+-    dropped = {1'b0, stamp_lost} + {5'd0, stamp_lost_dump};
++    refused = '0;
++    flushed = '0;
+     for (int x = 0; x < SLOTS; x++) begin
+-      if (arrive[x] && !accept[x] && x != STAMP) begin
+-        dropped = dropped + 7'd1;
+-      end
+-      if (!link_up && occupied_q[x]) begin
+-        dropped = dropped + 7'd1;
+-      end
++      refused[x] = arrive[x] && !accept[x] && x != STAMP;
++      flushed[x] = !link_up && occupied_q[x];
+     end
++    dropped = {1'b0, stamp_lost} + {5'd0, stamp_lost_dump} + 7'($countones(refused)) + 7'($countones(flushed));
+   end
+ 
+   // drops are added a cycle late to keep the admission chain off the counter
 diff -ruN -x __pycache__ a/rtl/riser_prx.sv b/rtl/riser_prx.sv
 --- a/rtl/riser_prx.sv
 +++ b/rtl/riser_prx.sv

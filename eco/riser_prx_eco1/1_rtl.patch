@@ -59,7 +59,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
        push_q <= accept && fabric_up_next;
      end
    end
-@@ -103,6 +101,19 @@
+@@ -103,6 +101,22 @@
      .q(fabric_reset_ack_sync)
    );
  
@@ -67,7 +67,10 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
 +  // at an edge where the synchronized core request is seen. The command path's
 +  // reset and the request reach this side over different paths, so after a short
 +  // core reset either can arrive first: cmd_ready rises only once the request has
-+  // been seen and the handshake has dropped it again.
++  // been seen and the handshake has dropped it again. The request is acknowledged
++  // only once the flop has seen it, so the core holds it until then, whatever the
++  // skew between the two resets' releases, the clock ratio or a fabric reset
++  // that clears the request's synchronizer in between.
 +  always_ff @(posedge clk_fabric or negedge rst_core_fabric_n) begin
 +    if (!rst_core_fabric_n) begin
 +      core_req_seen_q <= 1'b0;
@@ -79,15 +82,16 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
    assign fabric_up_next = !fabric_reset_req_q && !core_reset_req_sync;
    assign fabric_clear = !fabric_up_next;
  
-@@ -110,20 +121,16 @@
+@@ -110,20 +124,16 @@
      if (!rst_fabric_n) begin
        fabric_reset_req_q <= 1'b1;
        core_reset_ack_q <= 1'b0;
 -      fabric_up_q <= 1'b0;
      end else begin
        fabric_reset_req_q <= fabric_reset_req_q && !fabric_reset_ack_sync;
-       core_reset_ack_q <= core_reset_req_sync;
+-      core_reset_ack_q <= core_reset_req_sync;
 -      fabric_up_q <= fabric_up_next;
++      core_reset_ack_q <= core_reset_req_sync && core_req_seen_q;
      end
    end
  
@@ -103,7 +107,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
    assign event_pending = core_seen_q || fabric_seen_q;
    assign event_taken = event_shown_q && res_valid && res_ready;
  
-@@ -131,7 +138,6 @@
+@@ -131,7 +141,6 @@
      if (!rst_fabric_n) begin
        core_seen_q <= 1'b0;
        fabric_seen_q <= 1'b1;
@@ -111,7 +115,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
      end else begin
        if (core_reset_req_sync) begin
          core_seen_q <= 1'b1;
-@@ -142,20 +148,12 @@
+@@ -142,20 +151,12 @@
        if (event_taken) begin
          fabric_seen_q <= 1'b0;
        end
@@ -133,7 +137,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
    assign cmd_push = push_q && !fabric_clear;
  
    async_fifo #(
-@@ -164,7 +162,7 @@
+@@ -164,7 +165,7 @@
    ) u_cmd_fifo (
      .scan_en(scan_en),
      .w_clk(clk_fabric),
@@ -142,7 +146,7 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
      .w_clear(fabric_clear),
      .w_push(cmd_push),
      .w_data(cmd_data_q),
-@@ -179,11 +177,11 @@
+@@ -179,11 +180,11 @@
  
    // cmd_ready is registered, so the fifo keeps room for the word taken at the
    // next edge and for the one already in the port register
