@@ -242,9 +242,10 @@ $(ROOM_ECO1_MUX): FORCE
 
 $(ROOM_FIVE_DIR)/result_mux.sv: $(ECO_SOURCE_DIR)/rtl/result_mux.sv Makefile
 	@mkdir -p $(dir $@)
-	@sed 's/assign room\[x + 1\] = accept\[x\] ? room\[x\] - {3.d0, slot_length\[x\]} : room\[x\];/assign room[x + 1] = accept[x] ? room[x] - (x == STAMP \&\& rec_stamp_late ? 5'"'"'d5 : {3'"'"'d0, slot_length[x]}) : room[x];/' $< > $@
-	@grep -q "room\[x\] - (x == STAMP && rec_stamp_late ? 5'd5" $@ || { echo "no room chain decrement to change"; rm -f $@; exit 1; }
-	@# the words reserved are also summed from the accept bits, which take the five words too
+	@# a late stamp takes five words off the room of the records behind it ...
+	@sed 's/assign fits\[x + 1\] = accept\[x\] ? fits\[x\] >> slot_length\[x\] : fits\[x\];/assign fits[x + 1] = accept[x] ? fits[x] >> (x == STAMP \&\& rec_stamp_late ? 3'"'"'d5 : {1'"'"'b0, slot_length[x]}) : fits[x];/' $< > $@
+	@grep -q "fits\[x\] >> (x == STAMP && rec_stamp_late ? 3'd5" $@ || { echo "no room shift to change"; rm -f $@; exit 1; }
+	@# ... and the words reserved, summed from the accept bits, take the five words too
 	@sed -i 's/accepted_words = accepted_words + (accept\[x\] ? {3.d0, slot_length\[x\]} : 5.d0);/accepted_words = accepted_words + (accept[x] ? (x == STAMP \&\& rec_stamp_late ? 5'"'"'d5 : {3'"'"'d0, slot_length[x]}) : 5'"'"'d0);/' $@
 	@grep -q "accept\[x\] ? (x == STAMP && rec_stamp_late ? 5'd5" $@ || { echo "no sum of the words taken to change"; rm -f $@; exit 1; }
 endif

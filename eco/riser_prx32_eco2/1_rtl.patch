@@ -164,7 +164,13 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
 diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
 --- a/rtl/result_mux.sv
 +++ b/rtl/result_mux.sv
-@@ -66,8 +66,12 @@
+@@ -62,12 +62,17 @@
+   logic [SLOTS-1:0] head;
+   logic [SLOTS-1:0] slot_clk;
+   logic [SLOTS-1:0][1:0] slot_length;
+-  logic [SLOTS:0][4:0]   room;
++  logic [4:0]       room;
++  logic [SLOTS:0][31:0]  fits;
    logic [4:0]       pending_q;
    logic [4:0]       accepted_words;
    logic [6:0]       dropped;
@@ -177,7 +183,7 @@ diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
    logic [5:0]  spare_channel_q;
    logic [8:0]  spare_count_q;
    logic [15:0] spare_pi_q;
-@@ -88,6 +92,7 @@
+@@ -88,6 +93,7 @@
    logic [4:0]       index;
    logic [4:0]       length;
    logic             last;
@@ -185,7 +191,7 @@ diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
    logic             grant;
    logic             event_push;
  
-@@ -147,10 +152,18 @@
+@@ -147,10 +153,18 @@
    assign fifo_push = link_up && (start || busy_q && (source_q != SOURCE_DECODER || dec_word_valid));
    assign last = fifo_push && index == length - 5'd1;
  
@@ -205,7 +211,13 @@ diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
    end
  
    // admission: a record is taken whole or dropped
-@@ -163,16 +176,33 @@
+@@ -158,21 +172,48 @@
+   // always fits when its turn to be written comes
+   assign slot_free = ~occupied_q | freeing;
+ 
+-  assign room[0] = fifo_free - pending_q;
++  assign room = fifo_free - pending_q;
+ 
    // a late stamp also leaves room for its dump's symbol, which it must not push out
    assign stamp_need = rec_stamp_late ? 5'd5 : 5'd3;
  
@@ -217,16 +229,28 @@ diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
 +  // beside riser_prx32_eco1's.
 +  assign stamp_room_late = 5'd5 + {3'd0, rec_symbol_valid, 1'b0} + {3'd0, rec_handoff_valid, 1'b0}
 +      + {4'd0, evt_sweep_valid};
-+  assign stamp_room_ok = !rec_stamp_late || room[0] >= stamp_room_late;
++  assign stamp_room_ok = !rec_stamp_late || room >= stamp_room_late;
++
++  // The room before each slot as a thermometer code, fits[x][k] being
++  // room[x] >= k: a record taken shifts the code down by its length, one
++  // multiplexer a slot where the room chain's subtraction and comparison took
++  // several gates. It holds the same numbers as riser_prx32_eco1's room chain.
++  always_comb begin
++    for (int k = 0; k < 32; k++) begin
++      fits[0][k] = room >= 5'(k);
++    end
++  end
 +
    for (genvar x = 0; x < SLOTS; x++) begin : g_admit
      if (x == STAMP) begin : g_stamp
 -      assign accept[x] = link_up && arrive[x] && slot_free[x] && room[x] >= stamp_need;
-+      assign accept[x] = link_up && arrive[x] && slot_free[x] && room[x] >= stamp_need && stamp_room_ok;
++      assign accept[x] = link_up && arrive[x] && slot_free[x] && fits[x][stamp_need] && stamp_room_ok;
      end else begin : g_record
-       assign accept[x] = link_up && arrive[x] && slot_free[x] && room[x] >= {3'd0, slot_length[x]};
+-      assign accept[x] = link_up && arrive[x] && slot_free[x] && room[x] >= {3'd0, slot_length[x]};
++      assign accept[x] = link_up && arrive[x] && slot_free[x] && fits[x][slot_length[x]];
      end
-     assign room[x + 1] = accept[x] ? room[x] - {3'd0, slot_length[x]} : room[x];
+-    assign room[x + 1] = accept[x] ? room[x] - {3'd0, slot_length[x]} : room[x];
++    assign fits[x + 1] = accept[x] ? fits[x] >> slot_length[x] : fits[x];
    end
  
 -  assign accepted_words = fifo_free - pending_q - room[SLOTS];
@@ -241,7 +265,7 @@ diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
  
    // decoder records wait until nothing else is held or arriving
    assign grant = link_up && dec_req && !busy_q && !dec_grant && occupied_q == '0 && arrive == '0 && fifo_free >= dec_len;
-@@ -259,16 +289,15 @@
+@@ -259,16 +300,15 @@
    // a refused stamp stays owed in the loop filter, which counts the stamps it loses
    assign stamp_taken = accept[STAMP];
  
