@@ -183,15 +183,16 @@ diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
    logic [5:0]  spare_channel_q;
    logic [8:0]  spare_count_q;
    logic [15:0] spare_pi_q;
-@@ -88,6 +93,7 @@
+@@ -88,6 +93,8 @@
    logic [4:0]       index;
    logic [4:0]       length;
    logic             last;
 +  logic             last_busy;
++  logic             final_q;
    logic             grant;
    logic             event_push;
  
-@@ -147,10 +153,18 @@
+@@ -147,10 +154,17 @@
    assign fifo_push = link_up && (start || busy_q && (source_q != SOURCE_DECODER || dec_word_valid));
    assign last = fifo_push && index == length - 5'd1;
  
@@ -199,8 +200,7 @@ diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
 +  // record written from its first word in this cycle ends at once only where it
 +  // has one word, which only the sweep-done event has, and the head is one slot
 +  // at most, since the order bits of a pair are one bit and its inverse.
-+  assign last_busy = busy_q && link_up && (source_q != SOURCE_DECODER || dec_word_valid)
-+      && index_q == length_q - 5'd1;
++  assign last_busy = busy_q && link_up && (source_q != SOURCE_DECODER || dec_word_valid) && final_q;
 +
    always_comb begin
      for (int x = 0; x < SLOTS; x++) begin
@@ -265,7 +265,32 @@ diff -ruN -x __pycache__ a/rtl/result_mux.sv b/rtl/result_mux.sv
  
    // decoder records wait until nothing else is held or arriving
    assign grant = link_up && dec_req && !busy_q && !dec_grant && occupied_q == '0 && arrive == '0 && fifo_free >= dec_len;
-@@ -259,16 +300,15 @@
+@@ -208,19 +249,24 @@
+     .gated_clk(writer_clk)
+   );
+ 
++  // final_q holds index_q == length_q - 1, worked out as the two are loaded, so
++  // that the freed slot is read from a register
+   always_ff @(posedge writer_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       source_q <= 3'd0;
+       index_q <= 5'd0;
+       length_q <= 5'd0;
++      final_q <= 1'b0;
+     end else if (grant) begin
+       source_q <= SOURCE_DECODER;
+       index_q <= 5'd0;
+       length_q <= dec_len;
++      final_q <= dec_len == 5'd1;
+     end else begin
+       source_q <= source;
+       index_q <= index + 5'd1;
+       length_q <= length;
++      final_q <= index + 5'd2 == length;
+     end
+   end
+ 
+@@ -259,16 +305,15 @@
    // a refused stamp stays owed in the loop filter, which counts the stamps it loses
    assign stamp_taken = accept[STAMP];
  
