@@ -261,6 +261,38 @@ symbol-room-check-broken: room-level $(ROOM_ECO1_BENCH) $(ROOM_FIVE_BENCH)
 	$(call unit_broken,$(ROOM_ECO1_BENCH),eco1,,ROOM FAIL ECO2-2,$(ROOM_FAILS_eco1))
 	$(call unit_broken,$(ROOM_FIVE_BENCH),five_words,,ROOM FAIL ECO2-,$(ROOM_FAILS_five_words))
 
+# The admission of riser_prx32_eco2's result_mux, rewritten for timing, against the
+# rule as first written: riser_prx32_eco1's result_mux with the late stamp's need
+# made 5 words plus those of the records arriving in its cycle, renamed by sed into
+# the build folder. mux-cosim-check-broken takes riser_prx32_eco1's unchanged, which
+# must differ.
+COSIM_LEVELS = riser_prx32_eco2
+COSIM_DIR = $(SIM_DIR)/mux_cosim
+COSIM_SEEDS = 1 2 3
+ifneq ($(filter $(LEVEL),$(COSIM_LEVELS)),)
+$(COSIM_DIR)/reference.sv: $(ROOM_ECO1_MUX) Makefile
+	@mkdir -p $(dir $@)
+	@sed -e 's/^module result_mux (/module result_mux_reference (/' \
+	    -e "s/assign stamp_need = rec_stamp_late ? 5'd5 : 5'd3;/assign stamp_need = rec_stamp_late ? 5'd5 + {3'd0, rec_symbol_valid, 1'b0} + {3'd0, rec_handoff_valid, 1'b0} + {4'd0, evt_sweep_valid} : 5'd3;/" $< > $@
+	@grep -q "5'd5 + {3'd0, rec_symbol_valid" $@ || { echo "no stamp need to change in $<"; rm -f $@; exit 1; }
+$(COSIM_DIR)/released.sv: $(ROOM_ECO1_MUX) Makefile
+	@mkdir -p $(dir $@)
+	@sed -e 's/^module result_mux (/module result_mux_reference (/' $< > $@
+$(eval $(call unit_bench_rule,$(COSIM_DIR)/cosim/mux_cosim_tb,mux_cosim_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ECO_SOURCE_DIR)/rtl/result_mux.sv $(COSIM_DIR)/reference.sv tb/mux_cosim_tb.sv))
+$(eval $(call unit_bench_rule,$(COSIM_DIR)/broken/mux_cosim_tb,mux_cosim_tb,$(ECO_SOURCE_DIR)/rtl/clock_gate.sv $(ECO_SOURCE_DIR)/rtl/result_mux.sv $(COSIM_DIR)/released.sv tb/mux_cosim_tb.sv))
+endif
+
+mux-cosim-check: room-level $(COSIM_DIR)/cosim/mux_cosim_tb
+	@status=0; for seed in $(COSIM_SEEDS); do log=$(COSIM_DIR)/cosim_$$seed.log; \
+	  $(COSIM_DIR)/cosim/mux_cosim_tb $(UNIT_RUN_FLAGS) +cosim_seed=$$seed > $$log 2>&1; code=$$?; \
+	  last=$$($(UNIT_VERDICT) $$log | tail -n 1); echo "seed $$seed: $$last (exit $$code)"; \
+	  case "$$last" in "COSIM PASS"*) [ $$code -eq 0 ] || status=1 ;; *) status=1 ;; esac; done; exit $$status
+
+mux-cosim-check-broken: room-level $(COSIM_DIR)/broken/mux_cosim_tb
+	@log=$(COSIM_DIR)/broken.log; $(COSIM_DIR)/broken/mux_cosim_tb $(UNIT_RUN_FLAGS) +cosim_seed=1 > $$log 2>&1; \
+	last=$$($(UNIT_VERDICT) $$log | tail -n 1); echo "riser_prx32_eco1's result_mux: $$last"; \
+	case "$$last" in "COSIM FAIL"*) ;; *) echo "NOT CAUGHT: riser_prx32_eco1's admission"; exit 1 ;; esac
+
 mutants: $(LEVEL_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
 
@@ -282,7 +314,7 @@ function-checks: $(LEVEL_SOURCES)
 # The unit benches run at the level whose RTL they test, each with its spoiled runs.
 CI_UNIT_STEPS_riser_prx = host-check host-check-broken
 CI_UNIT_STEPS_riser_prx_eco1 = host-check host-check-broken reset-race-check reset-race-check-broken
-CI_UNIT_STEPS_riser_prx32_eco2 = symbol-room-check symbol-room-check-broken
+CI_UNIT_STEPS_riser_prx32_eco2 = symbol-room-check symbol-room-check-broken mux-cosim-check mux-cosim-check-broken
 CI_STEPS ?= model function-checks bench-160 place check-floorplan equiv early
 ci-level: $(CI_STEPS) $(CI_UNIT_STEPS_$(LEVEL))
 
