@@ -687,10 +687,10 @@ Clocks and timing.
 
 Every schedule inside the core counts core cycles and samples, and every rule
 at the fabric ports counts ``clk_fabric`` edges. Only the crossings between the
-two depend on the ratio. At ``riser_prx_eco1`` and ``riser_prx32_eco2`` the
-command port's reopening after a core reset also needs ``4 Tc > Tf``, which
-holds over the whole range (Functional ECOs riser_prx_eco1 and
-riser_prx32_eco2, Core reset at the command port). The front end delivers
+two depend on the ratio. The command port's reopening after a core reset at
+``riser_prx_eco1`` and ``riser_prx32_eco2`` sets no condition on the ratio
+(Functional ECOs riser_prx_eco1 and riser_prx32_eco2, Core reset at the
+command port). The front end delivers
 2.048 Msample/s, which is one sample every 68.36 core cycles at 140 MHz and
 every 78.13 at 160 MHz. Strobes
 placed at the same core cycles at two periods (for example 64 samples every
@@ -761,10 +761,10 @@ flag, so the FIFO latencies below are one edge longer than the synchronizer's.
 The lower end of each range is excluded and the upper end included, because
 the first receiving edge comes between 0 and one receiving period after the
 change. At ``riser_prx_eco1`` and ``riser_prx32_eco2`` the row on the core
-reset holds for ``res_valid`` alone. There ``cmd_ready`` falls within 4.0 ns
-of ``rst_core_n`` and is low at every ``clk_fabric`` edge 14 ns or more after
-it, as the host sees it (Functional ECOs riser_prx_eco1 and
-riser_prx32_eco2, Core reset at the command port).
+reset holds for ``res_valid`` alone. There ``cmd_ready`` falls within the
+16.0 ns bound on its path from ``rst_core_n`` and is low, as the host sees
+it, at every ``clk_fabric`` edge 16 ns or more after the fall (Functional
+ECOs riser_prx_eco1 and riser_prx32_eco2, Core reset at the command port).
 
 Command path
 ~~~~~~~~~~~~
@@ -872,9 +872,10 @@ it changes and what it keeps:
 - The command port closes at a core reset as at ``riser_prx32_eco2``
   (Functional ECOs riser_prx_eco1 and riser_prx32_eco2, Core reset at the
   command port), which removes the deviation that the released levels keep
-  (Resets). ``res_valid`` and the release edges of the interface
-  specification's table (Resets) stay as released, and the gating flop's
-  condition ``4 Tc > Tf`` holds at 6.25 ns.
+  (Resets). ``res_valid`` falls as at the released levels, and both ports
+  rise again at the edges that the interface specification gives for the
+  fixed levels (Resets, Core reset at riser_prx_eco1 and riser_prx32_eco2),
+  which hold at every ratio in the range.
 - The command stream at 6.25 ns lies on a threshold at ``Tf`` = 20 ns
   (``16 Tc = 5 Tf``), so the testbench takes every ratio-dependent
   expectation from the periods of its run, and one run takes a fabric period
@@ -1748,28 +1749,42 @@ and test mode bypasses it like the other two. The command path's reset is
 the fabric reset or this one. It clears ``push_q``, the ``cmd_ready``
 register and the write side of the command FIFO. The read side is on the
 core reset, so a core reset moves both pointers of the command FIFO to 0 as
-it asserts, and both restart together. The fabric reset, the reset handshake
-and the result path are those of the released levels.
+it asserts, and both restart together. The fabric reset and the result path
+are those of the released levels, and the reset handshake differs only in
+the fabric side's acknowledge of a core reset (below).
 
 The ``cmd_ready`` port is its register gated by the ``rst_core_n`` pin. The
 register falls through the clear of the synchronizer and of its own flop,
 which timing does not trace to the port. The gate gives the fall a
 combinational path, and the func mode bounds it with a maximum delay of
-14.0 ns from ``rst_core_n`` to ``cmd_ready``. The port's output budget of
-10 ns is the host's part of that bound, so the block drives ``cmd_ready``
-low within 4.0 ns of the fall of ``rst_core_n``. The register stays cleared
-after the pin rises, so the port stays low until the handshake raises it.
-The fabric side's own accept uses the register.
+16.0 ns from ``rst_core_n`` to ``cmd_ready``. The port's output budget of
+10 ns is the host's part of that bound, which leaves the block 6.0 ns. The
+timer takes the fall of ``rst_core_n`` at the mean ``clk_core`` arrival at
+the registers (about 2 ns), as it does every input (Clocks and timing), so
+about 4 ns of the 6.0 ns is the block's own delay. The bound is set by
+``riser_prx32``'s layout, whose reset net reaches the south edge through
+1.8 ns of buffers. The register stays cleared after the pin rises, so the
+port stays low until the handshake raises it. The fabric side's own accept
+uses the register.
 
-A ``clk_fabric`` edge less than 14 ns after ``rst_core_n`` falls can still
+A ``clk_fabric`` edge less than 16 ns after ``rst_core_n`` falls can still
 take a word. This is the race that every asynchronously asserted reset has
 at its outputs. The word is lost with the command FIFO and is not counted,
-and at most one edge falls in the race, because 14 ns is less than the
-20 ns fabric period. No word is taken at any later edge until ``cmd_ready``
-rises with the reset event, however short the core reset. The reset event's
-lost-word field (detail bits 3:2) therefore reads 0 at the fixed levels. It
-keeps its place in the word, and at the released levels it still counts the
-words taken in the window (0 to 3).
+and at most one edge falls in the race, because 16 ns is less than the
+20 ns fabric period. After any core reset at least 2 ns long, no word is
+taken at a later edge until ``cmd_ready`` rises with the reset event. The
+reset event's lost-word field (detail bits 3:2) therefore reads 0 at the
+fixed levels. It keeps its place in the word, and at the released levels it
+still counts the words taken in the window (0 to 3).
+
+At the fixed levels ``rst_core_n`` must stay low for at least 2 ns. The pin
+drives ``u_reset_core``, ``u_reset_core_fabric`` and the port gate over
+separate branches of the reset net, and a shorter pulse can be filtered on
+one branch and not on another. A pulse that resets the core and not the
+command path brings back the released window, in which words are taken
+while the core is in reset, and they are now lost uncounted. A pulse that
+resets only the command path clears the gating flop below without a request
+from the core, and ``cmd_ready`` then stays low until the next core reset.
 
 The new reset and the core's reset request reach the fabric side over
 different paths. After a short core reset the new reset can therefore be
@@ -1780,25 +1795,42 @@ before the request, so only a bench that delays the request path can show
 this. A flop on ``clk_fabric``, ``core_req_seen_q``, closes it. It is
 cleared by the new reset alone, not by the fabric reset, and set at an edge
 at which the synchronized request is 1, and the ``cmd_ready`` register is set
-only while it is set. After a core reset the port therefore reopens only
-through the handshake, once the request has been seen and dropped, whatever
-the pulse length and the path delays.
+only while it is set.
 
-The flop must see the request after its own release. It is released at the
-second ``clk_fabric`` edge after ``rst_core_n`` rises and samples from the
-third. The core drops the request no earlier than its fifth ``clk_core`` edge
-after the rise (two edges of the core reset synchronizer, two of the
-acknowledge's ``sync_bit``, then the drop), more than ``4 Tc`` after the rise,
-and the fabric side still shows the request at the edge after the first one
-that samples it low. The design condition is ``4 Tc > Tf``. The first edge
-that samples the drop is then the second after the rise or later, and the
-flop sees the request by the third. The condition holds with ``4 Tc`` of
-28.57 ns at 7.142 ns and 25.0 ns at 6.25 ns against 20 ns. A synchronizer
-that resolves a period late delays the drop, or releases the flop one edge
-late when ``rst_core_n`` rises just before a ``clk_fabric`` edge, which the
-margin ``4 Tc - Tf`` covers. At a core period below ``Tf / 4`` (5 ns) the
-flop can miss the request, and ``cmd_ready`` would then stay low until the
-next core reset.
+The fabric side acknowledges the core's request only once
+``core_req_seen_q`` is set (``core_reset_ack_q`` takes the synchronized
+request and the flop together), so the core holds its request until the
+flop has seen it. The flop is released at the second ``clk_fabric`` edge
+after ``rst_core_n`` rises and sets at the third. This holds whatever the
+pulse length, the ratio of the clocks and the skew between the rise of
+``rst_core_n`` at ``u_reset_core`` and at ``u_reset_core_fabric``. A fabric
+reset in between clears the request's synchronizer, and the request, still
+held, is seen again once the fabric reset ends. After a core reset the port
+therefore reopens only through the handshake, once the request has been
+seen and dropped, and no timing condition remains.
+
+An acknowledge that follows the synchronized request alone, as at the
+released levels, needed ``4 Tc > Tf``: the core then drops its request as
+early as its fifth ``clk_core`` edge after ``rst_core_n`` rises, and the flop
+samples only from the third ``clk_fabric`` edge. That condition left out the
+skew between the two synchronizers' copies of ``rst_core_n``, and at 6.25 ns
+a skew of 5.5 ns or more left ``cmd_ready`` low for good. A fabric reset
+falling 15 to 55 ns after ``rst_core_n`` rises did the same at any ratio,
+because the core had its acknowledge and dropped the request before the flop
+sampled it (Design review, ECO2-R1 and ECO2-R2). With the acknowledge gated
+by the flop, the ratio and the skew no longer matter, and ``4 Tc > Tf`` is no
+design condition.
+
+The gated acknowledge makes the reopening later. During a core reset the
+flop is cleared, so the acknowledge comes at the fourth ``clk_fabric`` edge
+after ``rst_core_n`` rises at the earliest. The core drops its request at the
+third ``clk_core`` edge after that, and the fabric side sees the drop two
+edges later, so after a core reset alone ``cmd_ready`` and ``res_valid`` rise
+at the seventh ``clk_fabric`` edge after ``rst_core_n`` rises, or the eighth
+when ``Tc`` exceeds ``Tf / 3``, whatever the pulse length. The released levels
+raise them at the fourth or fifth edge after a long core reset. The
+interface specification gives every release edge of the fixed levels
+(Resets, Core reset at riser_prx_eco1 and riser_prx32_eco2).
 
 The result port keeps the released behaviour. ``res_valid`` falls at the
 ``clk_fabric`` edge at which the fabric side first sees the synchronized
@@ -1853,9 +1885,21 @@ refused late stamp (Functional ECO riser_prx32_eco1, Owed marks), because a
 stamp can be sent later and the other records cannot. A late stamp
 therefore costs no record of its own cycle and never its dump's symbol,
 records that ``riser_prx32`` delivers. Its 3 words take room from records of
-later cycles until they leave the FIFO, as any record's do. Only the value
-that the stamp's admission compares with changes, a sum of the registered
-valid bits of the cycle's records, and no flop is added.
+later cycles until they leave the FIFO, as any record's do.
+
+``result_mux`` tests the late stamp's room as a term of its own,
+``room >= 5 + 2 s + 2 h + e`` from the registered valid bits and the room
+before the cycle, beside ``riser_prx32_eco1``'s test (``room >= 5`` for a late
+stamp, 3 for one on time). The admission chain is also rewritten for its
+timing, with the same function. The room before each slot is held as a
+thermometer code (``fits[x][k]`` is 1 when the room before slot ``x`` is at
+least ``k``), which a record taken shifts by its length. The words taken and
+the records dropped are summed from the accept bits. The slot freed in a
+cycle is found without the head's encoding, because a record written from
+its first word ends in the same cycle only when it has one word, and only
+the sweep-done event has one. An induction proof of every register and
+output against a first version, which compared the stamp with the sum in the
+room chain, shows the same function (commit ``4539436``). No flop is added.
 
 Timing and layout
 ~~~~~~~~~~~~~~~~~
@@ -1867,7 +1911,7 @@ reset net. The synchronizer's own flops take ``rst_core_n`` under the
 one-period bound of every path from it (Clocks and timing), and the recovery
 and removal of the flops that its output clears are checked on
 ``clk_fabric``, as for the released synchronizers. The path from
-``rst_core_n`` to ``cmd_ready`` has the 14.0 ns bound in place of the
+``rst_core_n`` to ``cmd_ready`` has the 16.0 ns bound in place of the
 one-period bound, in a second constraint file that only the fixed levels
 read in the func mode. The crossing check sees ``u_reset_core_fabric`` as a
 reset synchronizer. The change adds three flops on ``clk_fabric`` (the
@@ -1878,7 +1922,8 @@ of ``lost_q``), so ``clk_core``'s tree and its skew (0.588 of 0.6 ns at
 
 The symbol-room change lies in the admission logic of ``result_mux`` on
 ``clk_core``, beside the drop count's paths that are ``riser_prx32_eco1``'s
-worst (+0.076 ns of setup slack at the slow corner).
+worst (+0.076 ns of setup slack at the slow corner), and that logic is
+restructured for it (Late stamp's symbol room).
 
 ECO method
 ~~~~~~~~~~
