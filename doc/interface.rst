@@ -754,18 +754,21 @@ these differences:
      - ``riser_prx_eco1`` and ``riser_prx32_eco2``
    * - ``cmd_ready`` falls
      - at the third or fourth ``clk_fabric`` edge after ``rst_core_n`` falls
-     - within 14 ns of the fall of ``rst_core_n``, the port's 10 ns output
+     - within 16 ns of the fall of ``rst_core_n``, the port's 10 ns output
        budget included
    * - words accepted after ``rst_core_n`` falls
      - at the edges up to and including the one at which ``cmd_ready``
        falls, lost and counted
-     - at most one, at an edge less than 14 ns after the fall, lost and not
+     - at most one, at an edge less than 16 ns after the fall, lost and not
        counted
    * - words offered after a short core reset ends
      - accepted up to and including the edge at which ``cmd_ready`` falls,
        lost and counted
      - not accepted until ``cmd_ready`` rises, except at an edge less than
-       14 ns after the fall of ``rst_core_n``
+       16 ns after the fall of ``rst_core_n``
+   * - shortest ``rst_core_n`` low time
+     - not specified
+     - 2 ns
    * - reset event, detail bits 3:2
      - the words accepted in the window, 0 to 3
      - 0
@@ -776,20 +779,59 @@ these differences:
    * - ``cmd_ready`` and ``res_valid`` rise
      - together, with the reset event, at the edge that the release table
        gives
-     - the same, with the edge at which ``res_valid`` falls in place of the
-       one at which ``cmd_ready`` falls in the table's first two rows
+     - together, with the reset event, at the edge that the table below
+       gives
 
-No word is accepted at an edge 14 ns or more after ``rst_core_n`` falls until
-``cmd_ready`` rises with the reset event, however short the core reset. An
-edge less than 14 ns after the fall can still take a word, the race of an
-asynchronously asserted reset, and because 14 ns is less than ``Tf`` at most
-one edge does. That word is lost with the command FIFO and not counted, like
-the words taken before the fall. After a core reset shorter than 14 ns, the
-edge in the race can fall in the first cycle after the reset ends. As with ``rst_fabric_n``, the
-fall of ``cmd_ready`` is not aligned with ``clk_fabric``, so the host's
-register that samples it at the race edge can see it change. The system that
-asserts ``rst_core_n`` still tells the host, which restarts its streams as
-above.
+No word is accepted at an edge 16 ns or more after ``rst_core_n`` falls until
+``cmd_ready`` rises with the reset event, after any core reset at least 2 ns
+long. An edge less than 16 ns after the fall can still take a word, the race
+of an asynchronously asserted reset, and because 16 ns is less than ``Tf`` at
+most one edge does. That word is lost with the command FIFO and not counted,
+like the words taken before the fall. After a core reset shorter than 16 ns,
+the edge in the race can fall in the first cycle after the reset ends. As
+with ``rst_fabric_n``, the fall of ``cmd_ready`` is not aligned with
+``clk_fabric``, so the host's register that samples it at the race edge can
+see it change. The system that asserts ``rst_core_n`` still tells the host,
+which restarts its streams as above.
+
+A core reset shorter than 2 ns can reach the core and not the command path,
+and words are then taken while the core is in reset and lost uncounted, or
+reach only the command path, and ``cmd_ready`` then stays low until the next
+core reset.
+
+The fabric side acknowledges a core reset only after it has seen the core's
+request at a ``clk_fabric`` edge after the command path's reset has ended
+(specification, Functional ECOs riser_prx_eco1 and riser_prx32_eco2, Core
+reset at the command port). It sees the request at the third edge after
+``rst_core_n`` rises at the earliest, and after a fabric reset at the fifth
+after ``rst_fabric_n`` rises at the earliest, and acknowledges at the next
+edge. The released levels acknowledge at the edge after the request is first
+seen. The general rule above then gives these edges, later than the released
+levels':
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``cmd_ready`` and ``res_valid`` rise at
+   * - ``rst_core_n`` alone, of any length from 2 ns
+     - the seventh ``clk_fabric`` edge after ``rst_core_n`` rises, or the
+       eighth when ``Tc`` exceeds ``Tf / 3``
+   * - ``rst_fabric_n`` alone
+     - the sixth ``clk_fabric`` edge after ``rst_fabric_n`` rises, whatever
+       its length, as at the released levels
+   * - both, ``rst_fabric_n`` rising with or after ``rst_core_n``
+     - the ninth ``clk_fabric`` edge after ``rst_fabric_n`` rises, or the
+       tenth when ``Tc`` exceeds ``Tf / 3``
+   * - both, ``rst_core_n`` rising 100 ns or more after ``rst_fabric_n``
+     - the seventh ``clk_fabric`` edge after ``rst_core_n`` rises, or the
+       eighth when ``Tc`` exceeds ``Tf / 3``
+
+Where a row gives two edges, the phase of ``clk_core`` decides. The edges
+hold at every ratio in the range. A skew between the branches of the
+``rst_core_n`` net inside the block acts as a later rise at
+``u_reset_core_fabric`` and can add an edge, but never keeps the port
+closed.
 
 The result port runs on as at the released levels up to the edge at which
 ``res_valid`` falls, when the fabric side first sees the core's request.
@@ -894,24 +936,26 @@ range given.
        until they rise together at one edge, the reset event the first
        result with the resets seen, the first word taken decoded as a header.
        At ``riser_prx_eco1`` and ``riser_prx32_eco2`` ``cmd_ready`` is low
-       at every edge 14 ns or more after the fall of ``rst_core_n`` (Resets,
+       at every edge 16 ns or more after the fall of ``rst_core_n`` (Resets,
        Core reset at riser_prx_eco1 and riser_prx32_eco2)
-     - the edge at which they rise, by the table in Resets, and whether
+     - the edge at which they rise, by the release table in Resets (at
+       ``riser_prx_eco1`` and ``riser_prx32_eco2`` the table in Core reset
+       at riser_prx_eco1 and riser_prx32_eco2), and whether
        ``cmd_ready`` is high at the edges after ``rst_core_n`` falls up to
        and including the one at which it falls, which follows the free
        count. At ``riser_prx_eco1`` and ``riser_prx32_eco2``, only whether
-       an edge less than 14 ns after the fall takes a word
+       an edge less than 16 ns after the fall takes a word
    * - command words lost at a core reset
      - the words taken at the edge at which ``cmd_ready`` falls and at the
        two edges before it are lost and their number (0 to 3) is reported.
        They are accepted while the core is in reset, or after a short core
        reset has ended, a deviation of the released levels (Resets).
        ``riser_prx_eco1`` and ``riser_prx32_eco2`` take no word at an edge
-       14 ns or more after the fall of ``rst_core_n`` and report 0
+       16 ns or more after the fall of ``rst_core_n`` and report 0
      - how many earlier words were still in the command FIFO and are lost
        uncounted, which depends on how far the decoder had read, and at
        ``riser_prx_eco1`` and ``riser_prx32_eco2`` whether a word is taken
-       at an edge less than 14 ns after the fall, lost uncounted
+       at an edge less than 16 ns after the fall, lost uncounted
 
 Every edge count in this section assumes that each synchronizer resolves at
 the first receiving edge after its input changes, which is what the
