@@ -649,8 +649,10 @@ mux units outside the bench (both reset synchronizers, ``host_if``,
 ``result_mux``), at periods in whole picoseconds with no clock edges
 meeting. Every finding changed the text only, and the RTL of the released
 levels is unchanged. CLK-2 and CLK-3 are a deviation from the requirements
-that the released levels keep as an open item, and the faster grade's plan
-removes it.
+that the released levels keep as an open item. ``riser_prx_eco1`` and
+``riser_prx32_eco2`` remove it by functional ECO, and the faster grade is to
+carry their fix (Functional ECOs riser_prx_eco1 and riser_prx32_eco2,
+below).
 
 .. list-table::
    :header-rows: 1
@@ -694,13 +696,15 @@ removes it.
      - Text (interface, Resets and Clock ratios; specification, Resets): the
        ports fall at the third ``clk_fabric`` edge after ``rst_core_n``, and
        the window is stated as a deviation of the released levels, whose RTL
-       is frozen. The faster grade asserts the fabric side's core-in-reset
-       state asynchronously from ``rst_core_n`` with the release still
-       synchronized (specification, Faster grade riser_prx32_160).
+       is frozen. ``riser_prx_eco1`` and ``riser_prx32_eco2`` assert the
+       core reset on the fabric side of the command path asynchronously from
+       ``rst_core_n`` and release it through a ``clk_fabric`` synchronizer,
+       and the faster grade is to carry that (specification, Functional ECOs
+       riser_prx_eco1 and riser_prx32_eco2).
      - ``reset_core``: ``cmd_ready`` falls at the third or fourth edge and
        the words accepted in the window are counted in the reset event, as
        for DR-9 and R32-15. The deviation is kept at the released levels and
-       listed as an open item.
+       listed as an open item. At the fixed levels, as CLK-3 and ECO2-4.
    * - CLK-3
      - ``rst_core_n`` low for 3 ns. Words offered in the first three cycles
        after it ends are accepted at the first three edges, since
@@ -712,7 +716,9 @@ removes it.
        for a core reset that rises after ``cmd_ready`` has fallen. For a
        shorter core reset, words offered up to and including the fall edge
        are accepted, lost and counted in the reset event. Same deviation and
-       fix as CLK-2.
+       fix as CLK-2. Fixed at ``riser_prx_eco1`` and ``riser_prx32_eco2``,
+       where no word is taken after the race edge until ``cmd_ready`` rises
+       with the reset event.
      - ``make host-check`` (host unit bench, 7.142 and 6.25 ns): a 3 ns core
        reset at three phases, with words taken at every edge after it ends
        up to the one at which ``cmd_ready`` falls (the third), 3 reported in
@@ -721,6 +727,13 @@ removes it.
        whose core resets end after ``cmd_ready`` has fallen. The counted
        window itself is checked by ``reset_core`` (DR-9, R32-15). The
        deviation is kept at the released levels and listed as an open item.
+       At ``riser_prx_eco1``, ``make host-check`` runs the fixed host side
+       on the same resets with a REG_READ offered from the first cycle after
+       each ends: ``cmd_ready`` falls with ``rst_core_n``, no word is taken
+       until it rises with the reset event ``0x70010000`` at one edge with
+       ``res_valid``, and the REG_READ is then answered. The released
+       ``host_if`` fails it (``make host-check-broken``). Run record Host
+       unit bench.
    * - CLK-4
      - ``res_ready`` at 1 through a lock-burst pass, and a REG_READ of 11
        registers decoded after the second dump. ``result_mux`` grants it in
@@ -733,9 +746,17 @@ removes it.
        while the decoder writes no record during the pass. A read-back or
        error event written then takes room from the next dumps, and what is
        dropped or refused depends on timing.
-     - ``lock_burst`` checks the pass without a decoder record (drop count 0
-       with ``res_ready`` at 1). A read during the pass is text only; shown
-       by a unit simulation outside the bench, not simulated by the bench.
+     - ``make host-check`` at ``riser_prx`` and ``riser_prx_eco1``, 7.142
+       and 6.25 ns (host unit bench): a lock-burst pass of 16 dumps with
+       ``res_ready`` at 1, once alone (all 32 records, count 0) and once
+       with a REG_READ of 11 registers sent after the second dump (the
+       read-back whole, records in dump order, the count equal to the
+       records missing). Which records are dropped is reported, not
+       checked (the third dump's stamp, and at 6.25 ns its symbol too).
+       The bench has one lane and no late stamp, so the refused and owed
+       stamp of ``riser_prx32_eco1`` is not run. ``lock_burst`` checks the
+       pass without a decoder record in the full-chip bench. Run record
+       Host unit bench.
    * - CLK-5
      - Ten one-register REG_READ headers and a REG_WRITE of four registers at
        every edge at 7.142 ns. The last two data words are held until edges
@@ -746,10 +767,15 @@ removes it.
        Command path): a data word is never held by its own decoding (2 core
        cycles against one fabric period), and is held like any word while
        earlier words fill the command FIFO or the decoder waits.
-     - ``regs_errors`` checks the REG_WRITE burst of 33 words at consecutive
-       edges at both periods. Data words behind waiting words are text only;
-       shown by a unit simulation outside the bench, not simulated by the
-       bench.
+     - ``make host-check`` (host unit bench): ten one-register REG_READ
+       headers and a REG_WRITE of four registers offered at every edge. At
+       least one data word is refused behind the headers, the four
+       registers are written in order and every header is answered. The
+       data words' edges are reported, not checked (14, 15, 20 and 21 at
+       7.142 ns at ``riser_prx``). The same REG_WRITE from an idle stream
+       goes at consecutive edges. ``regs_errors`` checks the REG_WRITE burst
+       of 33 words at consecutive edges at both periods. Run record Host
+       unit bench.
    * - CLK-6
      - By its wording the ``L + 4`` row covered CHANNEL_READ (``L`` = 3),
        which instead holds the stream until the lane's pass over the next
@@ -760,7 +786,14 @@ removes it.
        ``L + 4`` names REG_READ and rejected headers, other headers take 2
        cycles, and CHANNEL_START, CHANNEL_STOP and CHANNEL_READ wait on the
        lane, so the formula does not apply to them.
-     - text only; worked from the RTL, not simulated
+     - ``make host-check`` (host unit bench): twelve CHANNEL_READ headers
+       offered at every edge from an idle stream while the lane model holds
+       its answer for 1000 ns. The decoder reads only word 0 until the lane
+       answers, word 9 is refused first and the twelve read-backs arrive in
+       channel order. Sixteen SEARCH_STOP headers then go at consecutive
+       edges. The lane model answers after a fixed time, not after its pass
+       over the next batch, and CHANNEL_START and CHANNEL_STOP are not
+       offered. Run record Host unit bench.
    * - CLK-7
      - ``res_ready`` at 0 through a pass drops 26 records. A core reset
        follows, and the next rejected header reports a count of 0. The core
@@ -811,3 +844,118 @@ removes it.
        inside dropped and counted. Not in the full-chip bench
        (``reset_fabric`` runs its resets at every phase with ``clk_fabric``
        at 20.002 ns, but accepts a dump near an end on either side).
+
+Functional ECOs riser_prx_eco1 and riser_prx32_eco2
+---------------------------------------------------
+
+The section Functional ECOs riser_prx_eco1 and riser_prx32_eco2 of the
+specification was reviewed from the requirements and the interface, by a
+reviewer who had no part in it, before the RTL patches were written
+(ECO2-1 to ECO2-4). The patched RTL and the sections were reviewed again
+afterwards, with cases run in unit simulations outside the project
+(ECO2-R1 to ECO2-R3). The core reset change reverses the choice of DR-9 at
+the fixed levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO2-1
+     - A late stamp reserves five words for its three. The pending count
+       grows by 5 and falls by the 3 words written, so 2 words stay held for
+       every late stamp taken, and after six late stamps in a row under
+       back-pressure no late stamp is admitted again.
+     - high
+     - The stamp reserves its own 3 words, and only its admission counts the
+       symbol's 2 (specification, Functional ECOs riser_prx_eco1 and
+       riser_prx32_eco2, Late stamp's symbol room).
+     - ``make DESIGN=riser_prx32_eco2 symbol-room-check`` (symbol-room unit
+       bench, 7.142 and 6.25 ns): six late stamps in a row under
+       back-pressure, the three refused then taken at their next dumps, and
+       six more taken one at a time. A copy of ``result_mux`` that
+       reserves five words fails (``symbol-room-check-broken``). Run record
+       Symbol-room unit bench.
+   * - ECO2-2
+     - The stamp, first in the admission chain, is taken on the room before
+       its cycle, and a hand-off record or sweep-done event arriving in the
+       same cycle, which ``riser_prx32`` delivers, is dropped.
+     - medium
+     - A late stamp is admitted only where the room holds every record of
+       its cycle as well (``5 + 2 s + 2 h + e`` words), and otherwise stays
+       owed.
+     - ``make DESIGN=riser_prx32_eco2 symbol-room-check``: a late stamp with
+       a hand-off record at 6 and 7 free words, and with a sweep-done event
+       at 5 and 6. ``riser_prx32_eco1``'s ``result_mux`` fails
+       (``symbol-room-check-broken``). Run record Symbol-room unit bench.
+   * - ECO2-3
+     - A 3 ns core reset whose request reaches the fabric side after the new
+       synchronizer has released. ``cmd_ready`` rises for a cycle without
+       the reset event, and the header taken then is lost. A zero-delay
+       simulation cannot show it.
+     - high
+     - The gating flop ``core_req_seen_q``: the ``cmd_ready`` register is
+       set only once the synchronized request has been seen after the new
+       reset.
+     - ``make DESIGN=riser_prx_eco1 reset-race-check`` (reset-race unit
+       bench, 7.142 and 6.25 ns): the core side's copy of ``rst_core_n``,
+       and with it the request, 0 to 20 ns late against the command path's
+       reset, after 3 and 15 ns core resets at three phases (54 cases, 12 of
+       them with the release first). A copy of ``host_if`` without the
+       gating flop fails (``reset-race-check-broken``). Run record
+       Reset-race unit bench.
+   * - ECO2-4
+     - The word taken at the race edge is lost, but a window count would
+       report it as 0 or 1 by layout and phase.
+     - medium
+     - The lost-word field reads 0 at the fixed levels, and the interface
+       states the race and its width (Resets, Core reset at riser_prx_eco1
+       and riser_prx32_eco2).
+     - The fixed levels' full-chip bench expects the field at 0 in every
+       reset event (run records ``runs/eco_bench_riser_prx_eco1.rst`` and
+       ``runs/eco_bench_riser_prx32_eco2.rst``, whose bench part is still
+       being written). ``make DESIGN=riser_prx_eco1 host-check``'s fixed
+       build expects the event ``0x70010000`` after each short core reset.
+   * - ECO2-R1
+     - ``rst_fabric_n`` falling 15 to 55 ns after ``rst_core_n`` rises. The
+       core had its acknowledge and dropped its request before
+       ``core_req_seen_q`` sampled it, and the fabric reset cleared the
+       request's synchronizer, so ``cmd_ready`` stayed low for good.
+     - high
+     - RTL (commit ``b3aae27``): the fabric side acknowledges a core reset
+       only once the gating flop has seen its request, so the core holds the
+       request until then (specification, Functional ECOs riser_prx_eco1
+       and riser_prx32_eco2, Core reset at the command port).
+     - Not covered by a committed bench. Shown by unit simulations outside
+       the project. The reset-race bench runs no fabric reset, and the host
+       unit bench runs its fabric resets alone (CLK-9).
+   * - ECO2-R2
+     - ``Tc`` = 6.25 ns and ``rst_core_n`` rising at ``u_reset_core_fabric``
+       5.5 ns or more after it rises at ``u_reset_core``. The core dropped
+       its request before the gating flop was released, and ``cmd_ready``
+       stayed low for good. The derivation of ``4 Tc > Tf`` left the skew
+       out.
+     - medium
+     - As ECO2-R1. The request is held until the flop has seen it, so
+       ``4 Tc > Tf`` is no longer a design condition.
+     - Not covered by a committed bench. Shown by unit simulations outside
+       the project. The reset-race bench delays the core side's copy of
+       ``rst_core_n`` against the pin, which the command path's synchronizer
+       and the port gate take, so it makes only the skew of the other sign.
+       It passed on the RTL before the fix (commit ``6515a33``).
+   * - ECO2-R3
+     - No minimum low time of ``rst_core_n`` was given, yet the text said
+       that no word is taken after the race edge however short the core
+       reset. A runt filtered on one branch of the reset net and not on
+       another brings back the released window, or keeps ``cmd_ready`` low.
+     - low
+     - Text (specification, Functional ECOs riser_prx_eco1 and
+       riser_prx32_eco2, Core reset at the command port; interface, Core
+       reset at riser_prx_eco1 and riser_prx32_eco2): ``rst_core_n`` is low
+       for at least 2 ns at the fixed levels, and the rule holds for such
+       pulses.
+     - text
