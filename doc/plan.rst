@@ -1801,11 +1801,12 @@ The fabric side acknowledges the core's request only once
 ``core_req_seen_q`` is set (``core_reset_ack_q`` takes the synchronized
 request and the flop together), so the core holds its request until the
 flop has seen it. The flop is released at the second ``clk_fabric`` edge
-after ``rst_core_n`` rises and sets at the third. This holds whatever the
-pulse length, the ratio of the clocks and the skew between the rise of
-``rst_core_n`` at ``u_reset_core`` and at ``u_reset_core_fabric``. A fabric
-reset in between clears the request's synchronizer, and the request, still
-held, is seen again once the fabric reset ends. After a core reset the port
+after ``rst_core_n`` rises at ``u_reset_core_fabric`` and sets at the third,
+because the request is still held then, whatever the pulse length, the ratio
+of the clocks and the skew between the rise of ``rst_core_n`` at
+``u_reset_core`` and at ``u_reset_core_fabric``. A fabric reset in between
+clears the request's synchronizer, and the flop sets once the request, still
+held, is seen again after the fabric reset. After a core reset the port
 therefore reopens only through the handshake, once the request has been
 seen and dropped, and no timing condition remains.
 
@@ -1825,10 +1826,11 @@ The gated acknowledge makes the reopening later. During a core reset the
 flop is cleared, so the acknowledge comes at the fourth ``clk_fabric`` edge
 after ``rst_core_n`` rises at the earliest. The core drops its request at the
 third ``clk_core`` edge after that, and the fabric side sees the drop two
-edges later, so after a core reset alone ``cmd_ready`` and ``res_valid`` rise
+``clk_fabric`` edges later and raises the ports at the next. After a core
+reset alone of at least 2 ns, ``cmd_ready`` and ``res_valid`` therefore rise
 at the seventh ``clk_fabric`` edge after ``rst_core_n`` rises, or the eighth
-when ``Tc`` exceeds ``Tf / 3``, whatever the pulse length. The released levels
-raise them at the fourth or fifth edge after a long core reset. The
+when ``Tc`` exceeds ``Tf / 3``. The released levels raise them at the fourth
+or fifth edge after a long core reset. The
 interface specification gives every release edge of the fixed levels
 (Resets, Core reset at riser_prx_eco1 and riser_prx32_eco2).
 
