@@ -799,15 +799,16 @@ and words are then taken while the core is in reset and lost uncounted, or
 reach only the command path, and ``cmd_ready`` then stays low until the next
 core reset.
 
-The fabric side acknowledges a core reset only after it has seen the core's
-request at a ``clk_fabric`` edge after the command path's reset has ended
-(specification, Functional ECOs riser_prx_eco1 and riser_prx32_eco2, Core
-reset at the command port). It sees the request at the third edge after
-``rst_core_n`` rises at the earliest, and after a fabric reset at the fifth
-after ``rst_fabric_n`` rises at the earliest, and acknowledges at the next
-edge. The released levels acknowledge at the edge after the request is first
-seen. The general rule above then gives these edges, later than the released
-levels':
+The fabric side acknowledges a core reset at the first ``clk_fabric`` edge at
+which both the synchronized request and the gating flop ``core_req_seen_q``
+are 1 (specification, Functional ECOs riser_prx_eco1 and riser_prx32_eco2,
+Core reset at the command port). The flop is set at the first edge at which
+it sees the request after the command path's reset has ended, the third
+after ``rst_core_n`` rises at the earliest, and a fabric reset does not clear
+it. After a fabric reset the synchronized request is 1 again after the
+fourth edge after ``rst_fabric_n`` rises. The released levels acknowledge at
+the edge after the request is first seen. The general rule above then gives
+these edges, later than the released levels':
 
 .. list-table::
    :header-rows: 1
