@@ -719,8 +719,8 @@ below).
        fix as CLK-2. Fixed at ``riser_prx_eco1`` and ``riser_prx32_eco2``,
        where no word is taken after the race edge until ``cmd_ready`` rises
        with the reset event.
-     - ``make host-check`` (host unit bench, 7.142 and 6.25 ns): a 3 ns core
-       reset at three phases, with words taken at every edge after it ends
+     - ``make host-check`` at ``riser_prx`` (host unit bench, 7.142 and
+       6.25 ns): a 3 ns core reset at three phases, with words taken at every edge after it ends
        up to the one at which ``cmd_ready`` falls (the third), 3 reported in
        the reset event and none answered, and the first word after
        ``cmd_ready`` rises decoded as a header. Not in the full-chip bench,
@@ -909,8 +909,8 @@ the fixed levels.
        gating flop fails (``reset-race-check-broken``). Run record
        Reset-race unit bench.
    * - ECO2-4
-     - The word taken at the race edge is lost, but a window count would
-       report it as 0 or 1 by layout and phase.
+     - The word taken at the race edge is lost, but the window count
+       reports it as 0 or 1 words lost by layout and phase.
      - medium
      - The lost-word field reads 0 at the fixed levels, and the interface
        states the race and its width (Resets, Core reset at riser_prx_eco1
