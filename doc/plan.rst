@@ -1897,11 +1897,17 @@ timing, with the same function. The room before each slot is held as a
 thermometer code (``fits[x][k]`` is 1 when the room before slot ``x`` is at
 least ``k``), which a record taken shifts by its length. The words taken and
 the records dropped are summed from the accept bits. The slot freed in a
-cycle is found without the head's encoding, because a record written from
-its first word ends in the same cycle only when it has one word, and only
-the sweep-done event has one. An induction proof of every register and
-output against a first version, which compared the stamp with the sum in the
-room chain, shows the same function (commit ``4539436``). No flop is added.
+cycle is found without the head's encoding. A record written from its first
+word ends in the same cycle only when it has one word, which only the
+sweep-done event has, and a record already being written ends when the
+writer's flop ``final_q``, loaded with the index and the length, shows that
+its last word is due. ``final_q`` is the one ``clk_core`` flop that the
+change adds. The first version compared the stamp with the sum in the room
+chain. An induction proof of every register and output showed the rewrite
+without ``final_q`` equal to it (commit ``4539436``), and ``make
+DESIGN=riser_prx32_eco2 mux-cosim-check`` compares the rewrite with
+``final_q`` against it by random co-simulation from reset (three seeds of
+400,000 cycles, every output at every cycle).
 
 Timing and layout
 ~~~~~~~~~~~~~~~~~
@@ -1925,7 +1931,9 @@ of ``lost_q``), so ``clk_core``'s tree and its skew (0.588 of 0.6 ns at
 The symbol-room change lies in the admission logic of ``result_mux`` on
 ``clk_core``, beside the drop count's paths that are ``riser_prx32_eco1``'s
 worst (+0.076 ns of setup slack at the slow corner), and that logic is
-restructured for it (Late stamp's symbol room).
+restructured for it (Late stamp's symbol room). Its one new flop,
+``final_q``, is a leaf of ``clk_core``'s tree, so ``riser_prx32_eco2``'s
+``clk_core`` skew and insertion delay are checked again at that level.
 
 ECO method
 ~~~~~~~~~~
@@ -1936,8 +1944,9 @@ and case changes of each fixed level are patches in its folder under
 after ``riser_prx32_eco1``'s patch) and synthesized with the base level's
 settings. The ECO stage of ``riser_prx32_eco1`` (Functional ECO
 riser_prx32_eco1, ECO method) brings the new netlist into the base level's
-released routed database. New ``clk_fabric`` flops join chain 7, and the
-removed ones leave it. Each fixed level has its own sign-off configuration,
+released routed database. New flops join the chains of their clock (the
+``clk_fabric`` flops chain 7, ``final_q`` the nearest ``clk_core`` chain),
+and removed ones leave theirs. Each fixed level has its own sign-off configuration,
 which includes its locked limits (the base level's) and holds ports, pins,
 pin order, outline and placement against the base level's final DEF, every
 exception with its reason. The released levels build as released.
