@@ -892,6 +892,10 @@ the fixed levels.
        a hand-off record at 6 and 7 free words, and with a sweep-done event
        at 5 and 6. ``riser_prx32_eco1``'s ``result_mux`` fails
        (``symbol-room-check-broken``). Run record Symbol-room unit bench.
+       ``make DESIGN=riser_prx32_eco2 mux-cosim-check`` holds the
+       ``result_mux`` rewritten for timing to this rule as first written
+       (random co-simulation, every output at every cycle), and
+       ``riser_prx32_eco1``'s fails it (``mux-cosim-check-broken``).
    * - ECO2-3
      - A 3 ns core reset whose request reaches the fabric side after the new
        synchronizer has released. ``cmd_ready`` rises for a cycle without
