@@ -848,13 +848,12 @@ below).
 Functional ECOs riser_prx_eco1 and riser_prx32_eco2
 ---------------------------------------------------
 
-The section Functional ECOs riser_prx_eco1 and riser_prx32_eco2 of the
-specification was reviewed from the requirements and the interface, by a
-reviewer who had no part in it, before the RTL patches were written
-(ECO2-1 to ECO2-4). The patched RTL and the sections were reviewed again
-afterwards, with cases run in unit simulations outside the project
-(ECO2-R1 to ECO2-R3). The core reset change reverses the choice of DR-9 at
-the fixed levels.
+The plan's section Functional ECOs riser_prx_eco1 and riser_prx32_eco2 was
+reviewed from the requirements and the interface by a reviewer who had no
+part in it (ECO2-1 to ECO2-4). The patched RTL and the written sections
+were reviewed again later, with cases run in unit simulations outside the
+project (ECO2-R1 to ECO2-R3). The core reset change reverses the choice of
+DR-9 at the fixed levels.
 
 .. list-table::
    :header-rows: 1
