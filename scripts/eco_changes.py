@@ -41,8 +41,8 @@ def main():
     eco = components(arguments.eco)
     removed = sorted(name for name in base if name not in eco)
     resized = sorted(name for name in base if name in eco and eco[name][0] != base[name][0])
-    moved = sorted(name for name in base if name in eco and eco[name][0] == base[name][0]
-                   and eco[name][1:] != base[name][1:])
+    # a resized cell that the legalizer shifted has moved as well
+    moved = sorted(name for name in base if name in eco and eco[name][1:] != base[name][1:])
     added = sum(1 for name in eco if name not in base)
     if arguments.toml:
         # [frozen] placement counts removed and moved cells; a resized cell that kept

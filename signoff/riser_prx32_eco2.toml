@@ -85,9 +85,12 @@ except = [
     "rebuffer8927", "rebuffer905", "u_host.accept_prev_q$_DFF_PP0_", "u_host.accept_q$_DFF_PP0_",
     "u_host.fabric_up_q$_DFF_PP0_", "u_host.lost_q*",
     # moved by the ECO
-    "eco__33242_"
+    "_30240_", "_30252_", "_30254_", "_30311_",
+    "_30523_", "eco__31190_", "eco__31205_", "eco__33242_",
+    "eco__33275_", "eco__33714_", "eco__33780_", "eco__36921_",
+    "fanout10807", "load_slew11697", "load_slew8149"
 ]
-reason = "the ECO removes the registers of the lost-word count and the logic that fed only the changed registers, and the legalizer shifted a cell of riser_prx32_eco1's logic that the repair upsized"
+reason = "the ECO removes the registers of the lost-word count and the logic that fed only the changed registers, and the legalizer shifted 15 cells around those that the repair upsized or added"
 
 # the func mode adds the bound from rst_core_n to cmd_ready
 [[mode]]
