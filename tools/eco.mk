@@ -57,10 +57,18 @@ functional_eco: $(call stage_odb,functional_eco)
 $(ECO_CHANGED_CELLS): $(call stage_odb,functional_eco) ;
 
 # The ECO keeps the block's outline, pins and supplies, so its abstract must equal the
-# base level's.
+# base level's but for the pins' antenna figures, which follow the wires that the ECO
+# joins to a pin (a new flop at the head of a scan chain, for one); those are listed.
+ABSTRACT_SHAPES = grep -v 'ANTENNA'
 abstract-compare: $(FINAL_LEF) $(ECO_BASE_LEF)
-	@cmp $(FINAL_LEF) $(ECO_BASE_LEF) && echo "ABSTRACT PASS: $(FINAL_LEF) equals $(ECO_BASE_LEF)" \
-	    || { diff $(ECO_BASE_LEF) $(FINAL_LEF) | head -20; echo "ABSTRACT FAIL: $(FINAL_LEF) differs from $(ECO_BASE_LEF)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports
+	@$(ABSTRACT_SHAPES) $(ECO_BASE_LEF) > $(BUILD_DIR)/reports/abstract_base_shapes.lef
+	@$(ABSTRACT_SHAPES) $(FINAL_LEF) > $(BUILD_DIR)/reports/abstract_shapes.lef
+	@antenna=$$(diff $(ECO_BASE_LEF) $(FINAL_LEF) | grep -c '^[<>] *ANTENNA'); \
+	if cmp -s $(BUILD_DIR)/reports/abstract_base_shapes.lef $(BUILD_DIR)/reports/abstract_shapes.lef; then \
+	    echo "ABSTRACT PASS: $(FINAL_LEF) equals $(ECO_BASE_LEF) but for $$antenna lines of antenna figures"; \
+	else diff $(BUILD_DIR)/reports/abstract_base_shapes.lef $(BUILD_DIR)/reports/abstract_shapes.lef | head -20; \
+	    echo "ABSTRACT FAIL: $(FINAL_LEF) differs from $(ECO_BASE_LEF)"; exit 1; fi
 
 # a copy with one pin moved by a track must fail the comparison
 abstract-compare-broken: $(FINAL_LEF) $(ECO_BASE_LEF)
