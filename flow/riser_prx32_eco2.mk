@@ -17,5 +17,11 @@ BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases32_160
 
 # riser_prx32_eco1's new cells and nets are named eco_*, so this round's are eco2_*
 ECO_NAME_PREFIX = eco2_
+# The owed marks of riser_prx32_eco1's loop filter take the stamp's admission, which
+# changes only where a late stamp meets a narrow band of room with other records in
+# its cycle. The random patterns of the comparison did not reach that band, and
+# sign-off's equivalence check then found 92 of these registers unchanged in the
+# layout, so their inputs are taken as changed.
+ECO_FORCE_ENDPOINTS = u_loop\.g_owed\[[0-9]+\]\.mark_.*
 
 include flow/eco_level.mk

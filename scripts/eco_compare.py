@@ -450,6 +450,9 @@ def main():
     parser.add_argument('--skip-port', action='append', default=[], help='output ports left out, as a pattern')
     parser.add_argument('--output', required=True)
     parser.add_argument('--prefix', default='eco_', help='prefix of new cell and net names')
+    parser.add_argument('--force', action='append', default=[],
+                        help='registers whose inputs count as changed, as a regular expression on the name; '
+                             'for a change that the random patterns may not reach')
     arguments = parser.parse_args()
 
     # The released layout is compared as it stands, since repair in the layout steps
@@ -517,7 +520,14 @@ def main():
         small = new.support(bit, 16) is not None and base.support(base_ends[end], 16) is not None
         return not small or same_function(new, bit, base, base_ends[end])
 
-    changed = sorted(end for end, bit in new_ends.items() if not unchanged(end, bit))
+    def forced(end):
+        name = end[0].replace('\\', '')
+        return any(re.fullmatch(pattern, name) for pattern in arguments.force)
+
+    changed = sorted(end for end, bit in new_ends.items() if forced(end) or not unchanged(end, bit))
+    for pattern in arguments.force:
+        if not any(re.fullmatch(pattern, end[0].replace('\\', '')) for end in new_ends):
+            sys.exit('eco_compare: --force %s matches no register' % pattern)
     clock_changes = sorted(end for end, source in new_clocks.items()
                            if end[0] in base_keys and end in base_clocks and source != base_clocks[end])
 

@@ -28,10 +28,13 @@ ECO_PLAN = $(BUILD_DIR)/eco_plan.tcl
 # new cells and nets are named with this prefix, which an ECO on an ECO's layout must
 # change so that no name meets one of the earlier round's
 ECO_NAME_PREFIX ?= eco_
-ECO_COMPARE_SETTINGS = CELL_LIB_SLOW MACRO_LIBS_SLOW SCAN_CELL_MAP ECO_NAME_PREFIX
+# registers whose inputs count as changed whatever the random patterns show, as regular
+# expressions on their names, for a level whose change the patterns may not reach
+ECO_FORCE_ENDPOINTS ?=
+ECO_COMPARE_SETTINGS = CELL_LIB_SLOW MACRO_LIBS_SLOW SCAN_CELL_MAP ECO_NAME_PREFIX ECO_FORCE_ENDPOINTS
 ECO_COMPARE_INPUTS = $(ECO_BASE_DIR)/final/$(DESIGN).v $(NETLIST) scripts/eco_compare.py
 $(ECO_PLAN): $(ECO_COMPARE_INPUTS) FORCE
-	$(call content_gate,$@,$(ECO_COMPARE_INPUTS),$(ECO_COMPARE_SETTINGS),python3 scripts/eco_compare.py --released $(ECO_BASE_DIR)/final/$(DESIGN).v --new $(NETLIST) $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) --scan-map '$(SCAN_CELL_MAP)' --skip-port 'scan_out' --prefix $(ECO_NAME_PREFIX) --output $@,$(BUILD_DIR)/logs/eco_compare.log)
+	$(call content_gate,$@,$(ECO_COMPARE_INPUTS),$(ECO_COMPARE_SETTINGS),python3 scripts/eco_compare.py --released $(ECO_BASE_DIR)/final/$(DESIGN).v --new $(NETLIST) $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) --scan-map '$(SCAN_CELL_MAP)' --skip-port 'scan_out' --prefix $(ECO_NAME_PREFIX) $(foreach pattern,$(ECO_FORCE_ENDPOINTS),--force '$(pattern)') --output $@,$(BUILD_DIR)/logs/eco_compare.log)
 	@sed -n '1,3p' $(BUILD_DIR)/logs/eco_compare.log
 
 # The ECO stage on the released routed database. Setup repair leaves released cells
