@@ -443,8 +443,38 @@ proc tie_net {value inst} {
     return $net
 }
 
+# Where the settings name a tap buffer, new cells' inputs that join a net of the
+# released layout go behind one buffer of that net, set by its driver, so that the
+# released driver carries one input more however many new loads the net takes.
+set taps [dict create]
+set tap_count 0
+proc tap_net {net} {
+    set name [$net getName]
+    if {[dict exists $::taps $name]} {
+        return [dict get $::taps $name]
+    }
+    set master [$::db findMaster $::env(ECO_TAP_BUFFER)]
+    if {$master eq "NULL"} {
+        error "functional_eco: no cell $::env(ECO_TAP_BUFFER)"
+    }
+    incr ::tap_count
+    set buffer [odb::dbInst_create $::block $master "$::env(ECO_NAME_PREFIX)tap_$::tap_count"]
+    if {$buffer eq "NULL"} {
+        error "functional_eco: the name $::env(ECO_NAME_PREFIX)tap_$::tap_count is taken"
+    }
+    set tap [new_net "$::env(ECO_NAME_PREFIX)tap_net_$::tap_count"]
+    [input_pin $buffer] connect $net
+    [output_pin $buffer] connect $tap
+    lassign [source_location $net] x y
+    $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    dict set ::taps $name $tap
+    dict set ::touched $name 1
+    return $tap
+}
+
 # a pin joins the net of a reference, at the copy of that net nearest to it
-proc join_pin {inst pin reference sink} {
+proc join_pin {inst pin reference sink {tap 0}} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "functional_eco: [$inst getName] has no pin $pin"
@@ -457,6 +487,9 @@ proc join_pin {inst pin reference sink} {
         if {[lindex $reference 0] ne "new"} {
             lassign [inst_location $inst] x y
             set net [nearest_copy $net $x $y $sink]
+            if {$tap && $::env(ECO_TAP_BUFFER) ne ""} {
+                set net [tap_net $net]
+            }
         }
     }
     if {$old ne "NULL"} {
@@ -480,7 +513,7 @@ foreach entry $plan {
     switch -- $kind {
         connect {
             if {[lindex $reference 0] ne "new"} {
-                join_pin [dict get $new_insts [lindex $entry 1]] [lindex $entry 2] $reference data
+                join_pin [dict get $new_insts [lindex $entry 1]] [lindex $entry 2] $reference data 1
             }
         }
         endpoint {

@@ -23,5 +23,10 @@ ECO_NAME_PREFIX = eco2_
 # sign-off's equivalence check then found 92 of these registers unchanged in the
 # layout, so their inputs are taken as changed.
 ECO_FORCE_ENDPOINTS = u_loop\.g_owed\[[0-9]+\]\.mark_.*
+# Forced so, the new cones join nets of riser_prx32_eco1's loop filter and result path
+# whose single-drive gates then carried five to eight loads and 0.07 pF, and the
+# paths through them missed by up to 0.37 ns. New inputs on a released net therefore
+# go behind a buffer of that net.
+ECO_TAP_BUFFER = sg13g2_buf_2
 
 include flow/eco_level.mk
