@@ -1946,7 +1946,14 @@ settings. The ECO stage of ``riser_prx32_eco1`` (Functional ECO
 riser_prx32_eco1, ECO method) brings the new netlist into the base level's
 released routed database. New flops join the chains of their clock (the
 ``clk_fabric`` flops chain 7, ``final_q`` the nearest ``clk_core`` chain),
-and removed ones leave theirs. Each fixed level has its own sign-off configuration,
+and removed ones leave theirs. At ``riser_prx32_eco2`` the stage takes two
+settings of its own. The owed marks of ``riser_prx32_eco1``'s loop filter take
+the stamp's admission, and their change lies in states that the comparison's
+random patterns do not reach, so their inputs are taken as changed by name.
+The cones so copied join nets of ``riser_prx32_eco1``'s logic, so each new input
+on a released net goes behind one buffer of that net, set by its driver, and
+the released driver carries one input more. Both settings are empty at the
+other levels, whose stages run as released. Each fixed level has its own sign-off configuration,
 which includes its locked limits (the base level's) and holds ports, pins,
 pin order, outline and placement against the base level's final DEF, every
 exception with its reason. The released levels build as released.
