@@ -16,33 +16,39 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # written by scripts/eco_changes.py --toml from the base and the ECO's final DEF
 except = [
     # removed by the ECO
-    "_35023_", "_35024_", "_35025_", "_35026_",
-    "_35027_", "_35028_", "_35029_", "_35030_",
-    "_35031_", "_35032_", "_35033_", "_35034_",
-    "_35035_", "_35036_", "_35037_", "_35038_",
-    "_35039_", "_35040_", "_35041_", "_35042_",
-    "_35043_", "_35044_", "_35045_", "_35046_",
-    "_35047_", "_35048_", "_35206_", "_35208_",
-    "_35209_", "_35210_", "_35211_", "_35212_",
-    "_35213_", "_35214_", "_35215_", "_35216_",
-    "_35217_", "_35218_", "_35219_", "_35220_",
-    "_58397_", "_58398_", "_58429_", "_58430_",
-    "_58431_", "_58444_", "_58572_", "_58573_",
-    "eco__31182_", "eco__31183_", "eco__31185_", "eco__31196_",
-    "eco__31197_", "eco__31198_", "eco__31200_", "eco__31217_",
-    "eco__31218_", "eco__31219_", "eco__31220_", "eco__31221_",
-    "eco__31222_", "eco__31224_", "eco__31226_", "eco__31227_",
-    "eco__31228_", "eco__31229_", "eco__31231_", "eco__31232_",
-    "eco__31234_", "eco__31235_", "eco__31236_", "eco__31237_",
-    "eco__31242_", "eco__31249_", "eco__31270_", "eco__31271_",
-    "eco__31272_", "eco__31273_", "eco__31274_", "eco__31275_",
-    "eco__31276_", "eco__31277_", "eco__31278_", "eco__31279_",
-    "eco__31283_", "eco__31284_", "eco__31285_", "eco__31286_",
-    "eco__31287_", "eco__31288_", "eco__31289_", "eco__31290_",
-    "eco__31291_", "eco__31292_", "eco__31293_", "eco__31294_",
-    "eco__31295_", "eco__31296_", "eco__31297_", "eco__31299_",
-    "eco__31300_", "eco__31301_", "eco__31464_", "eco__31465_",
-    "eco__31466_", "eco__31470_", "eco__31471_", "eco__33883_",
+    "_30266_", "_35023_", "_35024_", "_35025_",
+    "_35026_", "_35027_", "_35028_", "_35029_",
+    "_35030_", "_35031_", "_35032_", "_35033_",
+    "_35034_", "_35035_", "_35036_", "_35037_",
+    "_35038_", "_35039_", "_35040_", "_35041_",
+    "_35042_", "_35043_", "_35044_", "_35045_",
+    "_35046_", "_35047_", "_35048_", "_35206_",
+    "_35208_", "_35209_", "_35210_", "_35211_",
+    "_35212_", "_35213_", "_35214_", "_35215_",
+    "_35216_", "_35217_", "_35218_", "_35219_",
+    "_35220_", "_58397_", "_58398_", "_58429_",
+    "_58430_", "_58431_", "_58444_", "_58572_",
+    "_58573_", "eco__31027_", "eco__31029_", "eco__31030_",
+    "eco__31031_", "eco__31032_", "eco__31033_", "eco__31165_",
+    "eco__31166_", "eco__31167_", "eco__31168_", "eco__31170_",
+    "eco__31171_", "eco__31181_", "eco__31182_", "eco__31183_",
+    "eco__31185_", "eco__31196_", "eco__31197_", "eco__31198_",
+    "eco__31200_", "eco__31203_", "eco__31204_", "eco__31207_",
+    "eco__31210_", "eco__31211_", "eco__31214_", "eco__31215_",
+    "eco__31216_", "eco__31217_", "eco__31218_", "eco__31219_",
+    "eco__31220_", "eco__31221_", "eco__31222_", "eco__31224_",
+    "eco__31226_", "eco__31227_", "eco__31228_", "eco__31229_",
+    "eco__31231_", "eco__31232_", "eco__31234_", "eco__31235_",
+    "eco__31236_", "eco__31237_", "eco__31242_", "eco__31249_",
+    "eco__31270_", "eco__31271_", "eco__31272_", "eco__31273_",
+    "eco__31274_", "eco__31275_", "eco__31276_", "eco__31277_",
+    "eco__31278_", "eco__31279_", "eco__31283_", "eco__31284_",
+    "eco__31285_", "eco__31286_", "eco__31287_", "eco__31288_",
+    "eco__31289_", "eco__31290_", "eco__31291_", "eco__31292_",
+    "eco__31293_", "eco__31294_", "eco__31295_", "eco__31296_",
+    "eco__31297_", "eco__31299_", "eco__31300_", "eco__31301_",
+    "eco__31464_", "eco__31465_", "eco__31466_", "eco__31470_",
+    "eco__31471_", "eco__33738_", "eco__33791_", "eco__33883_",
     "eco__33884_", "eco__33885_", "eco__34736_", "eco__34737_",
     "eco__34738_", "eco__34739_", "eco__34740_", "eco__34741_",
     "eco__34742_", "eco__34743_", "eco__34744_", "eco__34745_",
@@ -59,13 +65,15 @@ except = [
     "eco__36078_", "eco__36079_", "eco__36080_", "eco__36081_",
     "eco__36082_", "eco__36083_", "eco__36084_", "eco__36085_",
     "eco__36086_", "eco__36087_", "eco__36088_", "eco__36089_",
-    "eco__36090_", "eco__37054_", "eco__37055_", "eco__37056_",
-    "eco__37057_", "eco__37058_", "eco__37059_", "eco__37060_",
-    "eco__37061_", "eco__37062_", "eco__37063_", "eco__37064_",
-    "eco__37065_", "eco__37066_", "eco__37067_", "eco__37068_",
-    "eco__37069_", "eco__37070_", "eco__37071_", "eco__37073_",
-    "eco__37074_", "eco__37078_", "eco__37079_", "eco__37080_",
-    "eco__37081_", "eco__52671_", "eco__59637_", "eco__59639_",
+    "eco__36090_", "eco__36871_", "eco__37052_", "eco__37053_",
+    "eco__37054_", "eco__37055_", "eco__37056_", "eco__37057_",
+    "eco__37058_", "eco__37059_", "eco__37060_", "eco__37061_",
+    "eco__37062_", "eco__37063_", "eco__37064_", "eco__37065_",
+    "eco__37066_", "eco__37067_", "eco__37068_", "eco__37069_",
+    "eco__37070_", "eco__37071_", "eco__37072_", "eco__37073_",
+    "eco__37074_", "eco__37075_", "eco__37076_", "eco__37077_",
+    "eco__37078_", "eco__37079_", "eco__37080_", "eco__37081_",
+    "eco__37091_", "eco__52671_", "eco__59637_", "eco__59639_",
     "eco__59667_", "eco__59668_", "eco__59669_", "eco__59670_",
     "eco__59671_", "eco__59672_", "eco__59673_", "eco__59674_",
     "eco__59675_", "eco__59676_", "eco__59677_", "eco__59678_",
@@ -75,22 +83,55 @@ except = [
     "eco__59694_", "eco__59695_", "eco__59696_", "eco__59697_",
     "eco__59698_", "eco__59699_", "eco__59700_", "eco__59701_",
     "eco__59702_", "eco__59704_", "eco__59705_", "eco__59706_",
-    "eco__59707_", "eco__59708_", "eco__59709_", "eco__59763_",
-    "eco__59766_", "eco__59771_", "eco__59926_", "eco__59927_",
-    "eco__59928_", "eco__59929_", "eco__59930_", "eco__59931_",
-    "eco__59932_", "eco__59933_", "eco__59934_", "eco__59935_",
-    "eco__59936_", "eco__60262_", "eco__60263_", "eco__60264_",
-    "rebuffer15319", "rebuffer15320", "rebuffer15321", "rebuffer15338",
-    "rebuffer15358", "rebuffer8924", "rebuffer8925", "rebuffer8926",
-    "rebuffer8927", "rebuffer905", "u_host.accept_prev_q$_DFF_PP0_", "u_host.accept_q$_DFF_PP0_",
-    "u_host.fabric_up_q$_DFF_PP0_", "u_host.lost_q*",
+    "eco__59707_", "eco__59708_", "eco__59709_", "eco__59711_",
+    "eco__59712_", "eco__59713_", "eco__59714_", "eco__59715_",
+    "eco__59716_", "eco__59717_", "eco__59718_", "eco__59722_",
+    "eco__59727_", "eco__59729_", "eco__59731_", "eco__59733_",
+    "eco__59734_", "eco__59735_", "eco__59736_", "eco__59737_",
+    "eco__59738_", "eco__59739_", "eco__59740_", "eco__59741_",
+    "eco__59742_", "eco__59743_", "eco__59744_", "eco__59745_",
+    "eco__59746_", "eco__59747_", "eco__59748_", "eco__59749_",
+    "eco__59750_", "eco__59751_", "eco__59752_", "eco__59753_",
+    "eco__59754_", "eco__59755_", "eco__59756_", "eco__59757_",
+    "eco__59758_", "eco__59759_", "eco__59760_", "eco__59761_",
+    "eco__59762_", "eco__59763_", "eco__59764_", "eco__59765_",
+    "eco__59766_", "eco__59767_", "eco__59768_", "eco__59769_",
+    "eco__59770_", "eco__59771_", "eco__59772_", "eco__59773_",
+    "eco__59774_", "eco__59775_", "eco__59776_", "eco__59777_",
+    "eco__59778_", "eco__59779_", "eco__59780_", "eco__59781_",
+    "eco__59782_", "eco__59783_", "eco__59784_", "eco__59785_",
+    "eco__59786_", "eco__59787_", "eco__59788_", "eco__59926_",
+    "eco__59927_", "eco__59928_", "eco__59929_", "eco__59930_",
+    "eco__59931_", "eco__59932_", "eco__59933_", "eco__59934_",
+    "eco__59935_", "eco__59936_", "eco__60197_", "eco__60199_",
+    "eco__60201_", "eco__60202_", "eco__60203_", "eco__60205_",
+    "eco__60206_", "eco__60207_", "eco__60210_", "eco__60211_",
+    "eco__60213_", "eco__60214_", "eco__60215_", "eco__60217_",
+    "eco__60219_", "eco__60221_", "eco__60222_", "eco__60223_",
+    "eco__60224_", "eco__60226_", "eco__60228_", "eco__60230_",
+    "eco__60232_", "eco__60233_", "eco__60234_", "eco__60236_",
+    "eco__60238_", "eco__60239_", "eco__60240_", "eco__60242_",
+    "eco__60243_", "eco__60244_", "eco__60246_", "eco__60247_",
+    "eco__60248_", "eco__60249_", "eco__60250_", "eco__60251_",
+    "eco__60252_", "eco__60253_", "eco__60255_", "eco__60256_",
+    "eco__60257_", "eco__60258_", "eco__60259_", "eco__60260_",
+    "eco__60261_", "eco__60262_", "eco__60263_", "eco__60264_",
+    "fanout11761", "fanout11762", "fanout11763", "fanout11764",
+    "fanout11765", "fanout11766", "fanout11767", "fanout11768",
+    "fanout11769", "fanout11770", "fanout11771", "fanout11772",
+    "load_slew11724", "rebuffer15319", "rebuffer15320", "rebuffer15321",
+    "rebuffer15338", "rebuffer15358", "rebuffer8924", "rebuffer8925",
+    "rebuffer8926", "rebuffer8927", "rebuffer905", "u_host.accept_prev_q$_DFF_PP0_",
+    "u_host.accept_q$_DFF_PP0_", "u_host.fabric_up_q$_DFF_PP0_", "u_host.lost_q*",
     # moved by the ECO
-    "_30240_", "_30252_", "_30254_", "_30311_",
-    "_30523_", "eco__31190_", "eco__31205_", "eco__33242_",
-    "eco__33275_", "eco__33714_", "eco__33780_", "eco__36921_",
-    "fanout10807", "load_slew11697", "load_slew8149"
+    "_30162_", "_30240_", "_30254_", "_33050_",
+    "eco__31205_", "eco__33233_", "eco__33245_", "eco__33270_",
+    "eco__33670_", "eco__33673_", "eco__33709_", "eco__33732_",
+    "eco__33746_", "eco__33767_", "eco__35052_", "eco__36957_",
+    "eco__36959_", "eco__37036_", "fanout11715", "fanout7931",
+    "fanout8011", "load_slew8149", "rebuffer15242", "rebuffer15248"
 ]
-reason = "the ECO removes the registers of the lost-word count and the logic that fed only the changed registers, and the legalizer shifted 15 cells around those that the repair upsized or added"
+reason = "the ECO removes the registers of the lost-word count and the logic that fed only the changed registers, and the legalizer shifted 24 cells around those that the repair upsized or added"
 
 # the func mode adds the bound from rst_core_n to cmd_ready
 [[mode]]
