@@ -27,7 +27,17 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    localparam int UNCOUNTED_PER_RESET = 4;
    // a full result FIFO holds up to eight records, lost uncounted at a reset, and one more
    // is partly in the port register
-@@ -377,6 +391,65 @@
+@@ -75,6 +89,9 @@
+   localparam int WINDOW_STALL = 0;
+   localparam int WINDOW_FABRIC_RESET = 1;
+   localparam int WINDOW_RANDOM = 2;
++  localparam int WINDOW_ROOM = 3;
++  // a late stamp is taken only with room for itself and its dump's symbol
++  localparam int LATE_STAMP_ROOM = 5;
+   localparam logic [31:0] NO_RECORD = 32'hffff_ffff;
+   localparam logic [31:0] STATUS_LATE_STAMPS = 32'h0000_0010;
+   // the first burst is checked this many samples before the first window
+@@ -377,6 +394,65 @@
    longint accept_edges [$];
    realtime burst_start_time = 0;
    realtime burst_core_time = -1.0;
@@ -93,7 +103,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
  
    // the first clk_core edge after the edge that writes a burst's first word
    always @(posedge clk_core) begin
-@@ -407,12 +480,22 @@
+@@ -407,12 +483,22 @@
        model_words_left = 0;
        packet_left = 0;
        flushes_done = flush_requests;
@@ -119,7 +129,47 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        cmd_valid <= 1'b1;
        cmd_data <= command_words[0];
      end else begin
-@@ -924,10 +1007,16 @@
+@@ -683,6 +769,11 @@
+   // the lock time that the host recovers from a stamp, against the model's
+   int stamps_received = 0;
+   int late_received = 0;
++  // the free words that a room window leaves its passes, its samples and its late stamps
++  int room_free = -1;
++  int room_first = -1;
++  int room_last = -1;
++  int room_stamps = 0;
+   int late_by_lateness [0:3];
+   int stamps_skipped = 0;
+ 
+@@ -693,6 +784,11 @@
+     count = {received[0][15:0], received[1]};
+     lateness = int'(received[2][31:24]);
+     stamps_received++;
++    // late stamps sent in a pass inside the room window
++    if (received[0][23] && room_first >= 0 &&
++        count + 1 + LANE_OFFSET * int'(received[0][21:16] / 16) >= room_first &&
++        count + 1 + LANE_OFFSET * int'(received[0][21:16] / 16) < room_last)
++      room_stamps++;
+     if (received[0][23]) begin
+       late_received++;
+       if (lateness > 0 && lateness % track_batches() == 0 && lateness / track_batches() <= 3)
+@@ -877,6 +973,7 @@
+   bit          reset_activity = 1'b0;
+   bit          outputs_held_low = 1'b0;
+   bit          offered_not_taken = 1'b0;
++  longint      result_words = 0;
+   logic [31:0] offered_word = 32'h0;
+ 
+   always @(posedge clk_fabric) begin
+@@ -889,6 +986,7 @@
+     if (res_valid === 1'b1 && res_ready === 1'b1 && !outputs_held_low) begin
+       if (checks_armed && $isunknown(res_data)) report_error("res_data unknown while res_valid is 1");
+       take_word(res_data);
++      result_words++;
+     end
+     if (stalling && single_steps_done != single_steps) begin
+       res_ready <= 1'b1;
+@@ -924,10 +1022,16 @@
    always @(posedge clk_fabric) fabric_edge_time = $realtime;
    always @(posedge clk_core) core_edge_time = $realtime;
  
@@ -139,7 +189,18 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    end
  
    always @(fe_agc_gain) begin
-@@ -1175,14 +1264,152 @@
+@@ -1114,6 +1218,10 @@
+     symbols_after_stall = 0;
+     stamps_received = 0;
+     late_received = 0;
++    room_free = -1;
++    room_first = -1;
++    room_last = -1;
++    room_stamps = 0;
+     stamps_skipped = 0;
+     for (int l = 0; l < 4; l++) late_by_lateness[l] = 0;
+     error_drops = 16'h0;
+@@ -1175,14 +1283,152 @@
      end
    endtask
  
@@ -294,7 +355,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      string traffic;
      string domain;
      domain = core ? "core" : "fabric";
-@@ -1218,69 +1445,38 @@
+@@ -1218,69 +1464,38 @@
          report_error($sformatf("%s reset in traffic with symbols from %0d of %0d lanes", domain,
                                 lanes_sending(), case_lanes));
      end
@@ -380,7 +441,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
  
      edges = 0;
      do begin
-@@ -1289,15 +1485,13 @@
+@@ -1289,15 +1504,13 @@
        @(negedge clk_fabric);
      end while (cmd_ready !== 1'b1 && edges < 40);
      if (edges < 2 || edges > READY_RISE_LIMIT)
@@ -399,15 +460,141 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    endtask
  
    // run steps
-@@ -1678,6 +1872,7 @@
+@@ -1484,15 +1697,24 @@
+     int kind;
+     int first;
+     int last;
+-    kind = int'(window_memory[3 * window + 1]);
++    kind = int'(window_memory[3 * window + 1][7:0]);
+     first = int'(window_memory[3 * window + 2]);
+     last = int'(window_memory[3 * window + 3]);
+     wait_sample(first);
+     $display("window %0d, samples %0d to %0d: %s", window, first, last,
+              kind == WINDOW_STALL ? "result FIFO held full" :
+              kind == WINDOW_FABRIC_RESET ? "fabric reset" :
++             kind == WINDOW_ROOM ? "a few words drained from the full result FIFO, then held" :
+              $sformatf("res_ready at %0d%%", random_ready));
+     case (kind)
++      WINDOW_ROOM: begin
++        if (window == 0 || window_memory[3 * window - 2] != WINDOW_STALL || window_memory[3 * window] != first)
++          fail_now($sformatf("room window %0d does not follow a stall", window));
++        room_first = first;
++        room_last = last;
++        room_window(last, int'(window_memory[3 * window + 1][15:8]), int'(window_memory[3 * window + 1][23:16]),
++                    int'(window_memory[3 * window + 1][31:24]));
++      end
+       WINDOW_STALL: result_stall(last);
+       WINDOW_FABRIC_RESET: domain_reset(1'b0, 7.5, samples_ns(last - first), 1'b1, 9, 1'b0, 1'b0, 1'b1);
+       WINDOW_RANDOM: begin
+@@ -1504,6 +1726,45 @@
+     endcase
    endtask
  
++  // The result FIFO is full from the stall before, with one word free and a read-back waiting
++  // for two. res_ready is raised at one clk_fabric edge in duty_edges from the first falling
++  // edge after the window starts, for drain_samples samples, and then held at 0. The words
++  // drained are derived from the periods, as the passes inside the window find them less one.
++  // The phase of the drain moves the count only where the fraction of its length in duty
++  // periods is at most 1 / duty_edges, which the case avoids.
++
++  task automatic room_window(int last, int duty_edges, int drain_samples, int case_words);
++    real drain_ns;
++    real periods;
++    int derived;
++    longint words_before;
++    realtime start;
++    stalling = 1'b1;
++    drain_ns = samples_ns(drain_samples);
++    periods = drain_ns / (real'(duty_edges) * fabric_period_ns);
++    if (periods - $floor(periods) <= 1.0 / real'(duty_edges))
++      fail_now($sformatf("a drain of %0d samples at one edge in %0d is %0.3f duty periods, so its word count depends on the phase",
++                         drain_samples, duty_edges, periods));
++    derived = int'($floor(periods)) + 1;
++    if (derived != case_words)
++      report_error($sformatf("the case was made for %0d words drained, the periods give %0d", case_words, derived));
++    start = $realtime;
++    words_before = result_words;
++    @(negedge clk_fabric);
++    while ($realtime < start + drain_ns) begin
++      single_steps++;
++      repeat (duty_edges) @(negedge clk_fabric);
++    end
++    repeat (2) @(negedge clk_fabric);
++    room_free = int'(result_words - words_before) - 1;
++    $display("%0d words drained at one edge in %0d over %0.1f ns (%0.3f duty periods), %0d derived: the passes find %0d free, a late stamp is taken with %0d",
++             result_words - words_before, duty_edges, drain_ns, periods, derived, room_free, LATE_STAMP_ROOM);
++    if (result_words - words_before != derived)
++      report_error($sformatf("%0d words drained, the periods give %0d", result_words - words_before, derived));
++    wait_sample(last);
++    stalling = 1'b0;
++  endtask
++
+   // symbol record of the dump that sent a late stamp, or -1
+   function automatic int late_symbol(int record);
+     int base;
+@@ -1579,6 +1840,15 @@
+     check_late_stamps();
+     check_drop_balance();
+ 
++    // Only the first late stamp in the room window's passes can find room for itself and its
++    // symbol, and only where the drain left a late stamp's room.
++    if (room_first >= 0) begin
++      $display("%0d late stamps sent in the passes of samples %0d to %0d with %0d words free, %0d derived",
++               room_stamps, room_first, room_last, room_free, room_free >= LATE_STAMP_ROOM ? 1 : 0);
++      if (room_stamps != (room_free >= LATE_STAMP_ROOM ? 1 : 0))
++        report_error($sformatf("%0d late stamps sent with %0d words free after the drain", room_stamps, room_free));
++    end
++
+     // The owed stamps end uncounted. Two of the owing channels are started again, and their
+     // first dumps must count nothing.
+     domain_reset(1'b1, 2.5, 300.0, 1'b1, 9, 1'b0, 1'b0, 1'b1);
+@@ -1677,7 +1947,45 @@
+     wait_bench_records(int'((step_index + 100 - sample_next) * 25), "the search stopped inside a step");
+   endtask
+ 
++  // A channel read still waiting for its lane's visit when a short fabric reset comes is
++  // answered after the link is back, and that answer is dropped. No record is sent for it, and
++  // the next command is answered.
++  localparam int FLUSH_WAIT_SAMPLES = 48;
++
++  task automatic flushed_channel_read();
++    int cycles;
++    int last_sample;
++    wait_commands_done(20);
++    queue_command({8'h08, 8'(UNUSED_CHANNEL), 16'h0}, -1);
++    wait_commands_done(4);
++    @(negedge clk_fabric);
++    reset_activity = 1'b1;
++    rst_fabric_n = 1'b0;
++    #0.5;
++    outputs_held_low = 1'b1;
++    flush_requests++;
++    discard_requests++;
++    reset_event_header = 32'h7002_0000;
++    resets_made++;
++    wait (flushes_done == flush_requests && discards_done == discard_requests);
++    #60.0;
++    @(negedge clk_fabric);
++    rst_fabric_n = 1'b1;
++    outputs_held_low = 1'b0;
++    wait_reset_event(100);
++    reset_activity = 1'b0;
++    last_sample = sample_next + FLUSH_WAIT_SAMPLES;
++    while (sample_next < last_sample && sample_next < sample_stop) @(posedge clk_core);
++    if (sample_next < last_sample) fail_now("samples ended before the flushed channel read was answered");
++    expect_register_read(8'h10, 8);
++    queue_command(32'h0210_0008, -1);
++    wait_bench_records(4000, "the channel read flushed by a fabric reset");
++    $display("channel read of channel %0d cut by a fabric reset: no record in %0d samples, the next read answered",
++             UNUSED_CHANNEL, FLUSH_WAIT_SAMPLES);
++  endtask
++
    task automatic run_reset_core();
 +    int first_reset;
      load_case(case_name);
      set_watchdog(1.0e5);
      power_up();
-@@ -1697,8 +1892,10 @@
+@@ -1697,8 +2005,10 @@
      check_spectrum_flag(1'b0, "after the core reset");
      rejected_start("after the core reset");
  
@@ -420,7 +607,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        ready_percent = 25;
        stage[0] = 32'h5800_0010;
        for (int a = 0; a < 8; a++) begin
-@@ -1708,7 +1905,7 @@
+@@ -1708,12 +2018,14 @@
        end
        add_expected(9, 1'b1);
        queue_command(32'h0210_0008, -1);
@@ -429,3 +616,235 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        expect_register_read(8'h10, 8);
        queue_command(32'h0210_0008, -1);
        wait_bench_records(4000, "the register read after the reset");
+     end
+ 
++    flushed_channel_read();
++
+     // only a whole load sets the flag again
+     ready_percent = 100;
+     queue_spectrum_load(SHORT_LOAD_WORDS);
+diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
+--- a/model/make_cases.py
++++ b/model/make_cases.py
+@@ -17,6 +17,8 @@
+ STEP = 32768
+ LANES = 1
+ DRAIN_CYCLES = 10000
++# periods of the runs the cases are made for, set from the command line
++CLOCKS = dict(core_ns=rm.CORE_NS, fabric_ns=rm.FABRIC_NS)
+ QUIET_CYCLES = 3000
+ SAMPLE_CYCLES = (4375, 64)
+ JITTER_RUNS = 3
+@@ -568,6 +570,19 @@
+     return dict(samples=samples, schedule=schedule, flags=FLAG_AGC, channels_locked=6)
+ 
+ 
++def room_window(start, end, duty_edges, drain_samples):
++    """A room window: res_ready at one clk_fabric edge in duty_edges, from the first falling
++    edge after sample start for drain_samples samples. With the fraction of the drain's length
++    in duty periods above 1 / duty_edges, the count of words is the same at every phase."""
++    length = drain_samples * SAMPLE_CYCLES[0] / SAMPLE_CYCLES[1] * CLOCKS["core_ns"]
++    periods = length / (duty_edges * CLOCKS["fabric_ns"])
++    if periods - math.floor(periods) <= 1.0 / duty_edges:
++        raise rm.ScheduleError("a drain of %d samples at one edge in %d gives a word count that "
++                               "depends on the phase at these periods" % (drain_samples, duty_edges))
++    words = math.floor(periods) + 1
++    return (rm.WINDOW_ROOM | duty_edges << 8 | drain_samples << 16 | words << 24, start, end)
++
++
+ def case_lock_burst(lanes):
+     if lanes < 2:
+         return None
+@@ -595,9 +610,12 @@
+ 
+     # Result path: held full across the dumps of 81 and 85, then at 50% duty across the
+     # dumps of 89, a fabric reset across the dumps of 105, held full across lane 1's dumps
+-    # of 109 and 113, whose stamps of 105 then meet their third late turn in the last stall,
+-    # across the dumps of 117 before the core reset. Lane 0's stamps of 105 are sent late
+-    # at 109.
++    # of 109 and 113, whose stamps of 105 then meet their third late turn at 117. Lane 0's
++    # stamps of 105 are sent late at 109. The result FIFO is held full across lane 0's dumps
++    # of 117, and between the passes the host drains it at one edge in nine for two samples,
++    # 6 words at 140 MHz and 5 at 160 MHz. Less the read-back waiting behind the stall, the
++    # first owing channel of lane 1 then finds 5 or 4 words, so its third turn is taken at
++    # 140 MHz and lost at 160 MHz. Nothing drains through lane 1's pass before the core reset.
+     # The stamps of 81 meet their third turn at 93 with res_ready at 1, where every owed
+     # stamp is sent at any clock ratio. At partial duty the host drains about 3.6 words a
+     # dump at 140 MHz and 3.1 at 160 MHz, against 5 for a late stamp and its symbol, so
+@@ -607,7 +625,8 @@
+                (rm.WINDOW_FABRIC_RESET, 16 * 105 + 15, 16 * 107 + 2),
+                (rm.WINDOW_STALL, 16 * 110 + 6, 16 * 110 + 15),
+                (rm.WINDOW_STALL, 16 * 114 + 6, 16 * 114 + 15),
+-               (rm.WINDOW_STALL, 16 * 117 + 7, 16 * 119 + 2)]
++               (rm.WINDOW_STALL, 16 * 117 + 7, 16 * 118 + 6),
++               room_window(16 * 118 + 6, 16 * 119 + 2, 9, 2)]
+ 
+     # every channel started during silence, four batches apart in each lane, so all
+     # of them dump together and gain lock at the first dump after the emitters appear
+@@ -666,8 +685,11 @@
+         restarted_locked = [batch for batch, channel, locked, *_ in model.dump_log
+                             if channel == restarted and locked and batch > 109]
+         # the new locks of 89 and 113, the stop, the first dump after the start and the
+-        # third late turns of 117
+-        if model.stamps_lost != 2 * len(relock_channels) + 2 + 11 or late[8] < 24 \
++        # third late turns of 117 less the one that the room window's drain lets through
++        room = (windows[-1][0] >> 24) - 1
++        third_taken = 1 if room >= rm.LATE_STAMP_ROOM else 0
++        if model.stamps_lost != 2 * len(relock_channels) + 2 + 11 - third_taken or late[8] < 24 \
++                or late[12] != third_taken \
+                 or late[4] < 11 or stopped_dumps != [109] or not model.loops[stopped].owed \
+                 or restarted_locked:
+             raise rm.ScheduleError("%s: %d stamps lost, late stamps by lateness %s, channel %d "
+@@ -1353,6 +1375,7 @@
+     parser.add_argument("--fabric-ns", type=float, default=rm.FABRIC_NS,
+                         help="clk_fabric period of the runs the cases are made for")
+     args = parser.parse_args()
++    CLOCKS.update(core_ns=args.core_ns, fabric_ns=args.fabric_ns)
+ 
+     # the command stream must carry a packet's words faster than the schedule sends them
+     words_per_sample = SAMPLE_CYCLES[0] / SAMPLE_CYCLES[1] * args.core_ns / args.fabric_ns
+diff -ruN -x __pycache__ a/model/riser_model.py b/model/riser_model.py
+--- a/model/riser_model.py
++++ b/model/riser_model.py
+@@ -125,6 +125,13 @@
+ WINDOW_STALL = 0
+ WINDOW_FABRIC_RESET = 1
+ WINDOW_RANDOM = 2
++# A room window follows a stall, which leaves the result FIFO full. The host drains a few
++# words and then holds res_ready at 0, so the passes inside it find that room and no more.
++# Its kind also holds the duty of the drain (one clk_fabric edge in bits 15:8), its length
++# in samples (bits 23:16) and the words drained at the periods of the case (bits 31:24).
++WINDOW_ROOM = 3
++# a late stamp is taken only with room for itself and its dump's symbol
++LATE_STAMP_ROOM = 5
+ STAMP_LATE = 1 << 23
+ STATUS_LATE_STAMPS = 1 << 4
+ LATE_OFFERS = 3
+@@ -471,6 +478,7 @@
+         self.drops = 0
+         self.stamp_notes = []
+         self.stamps_lost = 0
++        self.room = {}
+ 
+     # helpers
+ 
+@@ -503,8 +511,18 @@
+         first = BATCH * (batch + 1) + LANE_OFFSET * lane
+         return self.window_at(first, first + PASS_SAMPLES)
+ 
+-    def offer(self, words, kind, counted=True):
++    def offer(self, words, kind, counted=True, need=None):
+         """emit a record unless a window refuses it; a refused stamp is owed, not counted"""
++        if kind is not None and kind & 0xFF == WINDOW_ROOM:
++            # the stall leaves one word free, and the read-back waiting behind it takes two
++            room = self.room.setdefault(kind, (kind >> 24) - 1)
++            if room < (len(words) if need is None else need):
++                if counted:
++                    self.count_drop()
++                return False
++            self.room[kind] = room - len(words)
++            self.emit(words)
++            return True
+         if kind in (WINDOW_STALL, WINDOW_FABRIC_RESET):
+             if counted:
+                 self.count_drop()
+@@ -962,7 +980,7 @@
+             # an unlocked dump makes no offer but uses one up
+             lateness = (loop.offers + 1) * length
+             words = self.stamp_words(channel_index, batch, freq, lateness)
+-            if symbol is not None and self.offer(words, kind, counted=False):
++            if symbol is not None and self.offer(words, kind, counted=False, need=LATE_STAMP_ROOM):
+                 loop.owed = False
+                 self.note_stamp(loop, loop.origin, loop.offers + 1, vary)
+             elif loop.offers == LATE_OFFERS - 1:
+diff -ruN -x __pycache__ a/tests/cases32/lock_burst/expect.hex b/tests/cases32/lock_burst/expect.hex
+--- a/tests/cases32/lock_burst/expect.hex
++++ b/tests/cases32/lock_burst/expect.hex
+@@ -1,4 +1,4 @@
+-227
++22c
+ 70030000
+ 22000000
+ 0000049f
+@@ -548,5 +548,10 @@
+ 01faffc9
+ 110f000b
+ 029effe1
++22900000
++0000075f
++0cffffb5
++1110001b
++01e60024
+ 51000018
+-006e0014
++006c0014
+diff -ruN -x __pycache__ a/tests/cases32/lock_burst/late.hex b/tests/cases32/lock_burst/late.hex
+--- a/tests/cases32/lock_burst/late.hex
++++ b/tests/cases32/lock_burst/late.hex
+@@ -1,4 +1,4 @@
+-18d
++190
+ 00000000
+ 00000000
+ 0000049f
+@@ -396,3 +396,6 @@
+ 00000000
+ 00000000
+ 0000071f
++00000000
++00000000
++0000069f
+diff -ruN -x __pycache__ a/tests/cases32/lock_burst/windows.hex b/tests/cases32/lock_burst/windows.hex
+--- a/tests/cases32/lock_burst/windows.hex
++++ b/tests/cases32/lock_burst/windows.hex
+@@ -1,4 +1,4 @@
+-12
++15
+ 00000000
+ 00000516
+ 00000572
+@@ -16,4 +16,7 @@
+ 0000072f
+ 00000000
+ 00000757
++00000766
++06020903
++00000766
+ 00000772
+diff -ruN -x __pycache__ a/tests/cases32_160/lock_burst/expect.hex b/tests/cases32_160/lock_burst/expect.hex
+--- a/tests/cases32_160/lock_burst/expect.hex
++++ b/tests/cases32_160/lock_burst/expect.hex
+@@ -1,4 +1,4 @@
+-227
++22b
+ 70030000
+ 22000000
+ 0000049f
+@@ -548,5 +548,9 @@
+ 01faffc9
+ 110f000b
+ 029effe1
++1110001b
++01e60024
++1111001a
++015ffffd
+ 51000018
+-006e0014
++006c0014
+diff -ruN -x __pycache__ a/tests/cases32_160/lock_burst/windows.hex b/tests/cases32_160/lock_burst/windows.hex
+--- a/tests/cases32_160/lock_burst/windows.hex
++++ b/tests/cases32_160/lock_burst/windows.hex
+@@ -1,4 +1,4 @@
+-12
++15
+ 00000000
+ 00000516
+ 00000572
+@@ -16,4 +16,7 @@
+ 0000072f
+ 00000000
+ 00000757
++00000766
++05020903
++00000766
+ 00000772

@@ -413,15 +413,53 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    endtask
  
    // run steps
-@@ -1370,6 +1565,7 @@
+@@ -1369,7 +1564,45 @@
+     wait_bench_records(int'((step_index + 100 - sample_next) * 25), "the search stopped inside a step");
    endtask
  
++  // A channel read still waiting for its lane's visit when a short fabric reset comes is
++  // answered after the link is back, and that answer is dropped. No record is sent for it, and
++  // the next command is answered.
++  localparam int FLUSH_WAIT_SAMPLES = 48;
++
++  task automatic flushed_channel_read();
++    int cycles;
++    int last_sample;
++    wait_commands_done(20);
++    queue_command({8'h08, 8'(UNUSED_CHANNEL), 16'h0}, -1);
++    wait_commands_done(4);
++    @(negedge clk_fabric);
++    reset_activity = 1'b1;
++    rst_fabric_n = 1'b0;
++    #0.5;
++    outputs_held_low = 1'b1;
++    flush_requests++;
++    discard_requests++;
++    reset_event_header = 32'h7002_0000;
++    resets_made++;
++    wait (flushes_done == flush_requests && discards_done == discard_requests);
++    #60.0;
++    @(negedge clk_fabric);
++    rst_fabric_n = 1'b1;
++    outputs_held_low = 1'b0;
++    wait_reset_event(100);
++    reset_activity = 1'b0;
++    last_sample = sample_next + FLUSH_WAIT_SAMPLES;
++    while (sample_next < last_sample && sample_next < sample_stop) @(posedge clk_core);
++    if (sample_next < last_sample) fail_now("samples ended before the flushed channel read was answered");
++    expect_register_read(8'h10, 8);
++    queue_command(32'h0210_0008, -1);
++    wait_bench_records(4000, "the channel read flushed by a fabric reset");
++    $display("channel read of channel %0d cut by a fabric reset: no record in %0d samples, the next read answered",
++             UNUSED_CHANNEL, FLUSH_WAIT_SAMPLES);
++  endtask
++
    task automatic run_reset_core();
 +    int first_reset;
      load_case(case_name);
      set_watchdog(1.0e5);
      power_up();
-@@ -1389,8 +1585,10 @@
+@@ -1389,8 +1622,10 @@
      check_spectrum_flag(1'b0, "after the core reset");
      rejected_start("after the core reset");
  
@@ -434,7 +472,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        ready_percent = 25;
        stage[0] = 32'h5800_0010;
        for (int a = 0; a < 8; a++) begin
-@@ -1400,7 +1598,7 @@
+@@ -1400,12 +1635,14 @@
        end
        add_expected(9, 1'b1);
        queue_command(32'h0210_0008, -1);
@@ -443,7 +481,14 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        expect_register_read(8'h10, 8);
        queue_command(32'h0210_0008, -1);
        wait_bench_records(4000, "the register read after the reset");
-@@ -1992,6 +2190,7 @@
+     end
+ 
++    flushed_channel_read();
++
+     // only a whole load sets the flag again
+     ready_percent = 100;
+     queue_spectrum_load(SHORT_LOAD_WORDS);
+@@ -1992,6 +2229,7 @@
  
      if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
