@@ -25,10 +25,16 @@ LEVEL_SOURCES = $(ECO_SOURCES)
 
 # the patch of the released layout, from its netlist and the new synthesized one
 ECO_PLAN = $(BUILD_DIR)/eco_plan.tcl
-ECO_COMPARE_SETTINGS = CELL_LIB_SLOW MACRO_LIBS_SLOW SCAN_CELL_MAP
+# new cells and nets are named with this prefix, which an ECO on an ECO's layout must
+# change so that no name meets one of the earlier round's
+ECO_NAME_PREFIX ?= eco_
+# registers whose inputs count as changed whatever the random patterns show, as regular
+# expressions on their names, for a level whose change the patterns may not reach
+ECO_FORCE_ENDPOINTS ?=
+ECO_COMPARE_SETTINGS = CELL_LIB_SLOW MACRO_LIBS_SLOW SCAN_CELL_MAP ECO_NAME_PREFIX ECO_FORCE_ENDPOINTS
 ECO_COMPARE_INPUTS = $(ECO_BASE_DIR)/final/$(DESIGN).v $(NETLIST) scripts/eco_compare.py
 $(ECO_PLAN): $(ECO_COMPARE_INPUTS) FORCE
-	$(call content_gate,$@,$(ECO_COMPARE_INPUTS),$(ECO_COMPARE_SETTINGS),python3 scripts/eco_compare.py --released $(ECO_BASE_DIR)/final/$(DESIGN).v --new $(NETLIST) $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) --scan-map '$(SCAN_CELL_MAP)' --skip-port 'scan_out' --output $@,$(BUILD_DIR)/logs/eco_compare.log)
+	$(call content_gate,$@,$(ECO_COMPARE_INPUTS),$(ECO_COMPARE_SETTINGS),python3 scripts/eco_compare.py --released $(ECO_BASE_DIR)/final/$(DESIGN).v --new $(NETLIST) $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) --scan-map '$(SCAN_CELL_MAP)' --skip-port 'scan_out' --prefix $(ECO_NAME_PREFIX) $(foreach pattern,$(ECO_FORCE_ENDPOINTS),--force '$(pattern)') --output $@,$(BUILD_DIR)/logs/eco_compare.log)
 	@sed -n '1,3p' $(BUILD_DIR)/logs/eco_compare.log
 
 # The ECO stage on the released routed database. Setup repair leaves released cells
@@ -39,7 +45,7 @@ ECO_OPT_CONFIG = -effort high -area_per_period 20
 # laypnr's own routed repair then closes what the rounds leave
 ECO_REPAIR_HOOK = tools/eco_repair.tcl
 ECO_ROUTED_REPAIR_AIM = 0.4
-functional_eco_SETTINGS = $(ROUTE_SETTINGS) REPAIR_TOOL_OPTIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS \
+functional_eco_SETTINGS = $(ROUTE_SETTINGS) ECO_NAME_PREFIX REPAIR_TOOL_OPTIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS \
     EXTRACTION_RULES EXTRACTION_SPREAD SCAN_CELL_MAP SCAN_ENABLE SCAN_CHAINS ANTENNA_CELL ANTENNA_MARGIN \
     ECO_REPAIR_ROUNDS ECO_PLACE_DENSITY ECO_PLACE_DISPLACEMENT ECO_MAX_FANOUT ECO_CLOCK_BUFFER ECO_REPAIR_TOOL_OPTIONS ECO_OPT_CONFIG ECO_REPAIR_HOOK ECO_ROUTED_REPAIR_AIM THREADS
 FUNCTIONAL_ECO_INPUTS = $(ECO_BASE_ODB) $(ECO_BASE_SPEF:.spef=_slow.spef) $(ECO_BASE_SPEF:.spef=_fast.spef) $(ECO_PLAN) \
@@ -54,10 +60,18 @@ functional_eco: $(call stage_odb,functional_eco)
 $(ECO_CHANGED_CELLS): $(call stage_odb,functional_eco) ;
 
 # The ECO keeps the block's outline, pins and supplies, so its abstract must equal the
-# base level's.
+# base level's but for the pins' antenna figures, which follow the wires that the ECO
+# joins to a pin (a new flop at the head of a scan chain, for one); those are listed.
+ABSTRACT_SHAPES = grep -v 'ANTENNA'
 abstract-compare: $(FINAL_LEF) $(ECO_BASE_LEF)
-	@cmp $(FINAL_LEF) $(ECO_BASE_LEF) && echo "ABSTRACT PASS: $(FINAL_LEF) equals $(ECO_BASE_LEF)" \
-	    || { diff $(ECO_BASE_LEF) $(FINAL_LEF) | head -20; echo "ABSTRACT FAIL: $(FINAL_LEF) differs from $(ECO_BASE_LEF)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports
+	@$(ABSTRACT_SHAPES) $(ECO_BASE_LEF) > $(BUILD_DIR)/reports/abstract_base_shapes.lef
+	@$(ABSTRACT_SHAPES) $(FINAL_LEF) > $(BUILD_DIR)/reports/abstract_shapes.lef
+	@antenna=$$(diff $(ECO_BASE_LEF) $(FINAL_LEF) | grep -c '^[<>] *ANTENNA'); \
+	if cmp -s $(BUILD_DIR)/reports/abstract_base_shapes.lef $(BUILD_DIR)/reports/abstract_shapes.lef; then \
+	    echo "ABSTRACT PASS: $(FINAL_LEF) equals $(ECO_BASE_LEF) but for $$antenna lines of antenna figures"; \
+	else diff $(BUILD_DIR)/reports/abstract_base_shapes.lef $(BUILD_DIR)/reports/abstract_shapes.lef | head -20; \
+	    echo "ABSTRACT FAIL: $(FINAL_LEF) differs from $(ECO_BASE_LEF)"; exit 1; fi
 
 # a copy with one pin moved by a track must fail the comparison
 abstract-compare-broken: $(FINAL_LEF) $(ECO_BASE_LEF)
