@@ -1,18 +1,21 @@
 diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
 --- a/tb/riser_prx_tb.sv
 +++ b/tb/riser_prx_tb.sv
-@@ -29,9 +29,23 @@
+@@ -29,9 +29,26 @@
    localparam int SKIPPED = 2;
    localparam int STEP_CYCLES = 2916;
    localparam int STEP_LIMIT = 3000;
 -  localparam int READY_FALL_FIRST = 3;
 -  localparam int READY_FALL_LAST = 4;
-+  localparam int RESULT_FALL_FIRST = 2;
-+  localparam int RESULT_FALL_LAST = 3;
++  localparam int RESULT_FALL_FIRST = 3;
++  localparam int RESULT_FALL_LAST = 4;
    localparam int READY_RISE_LIMIT = 8;
++  // after a core reset alone, the edge after its release at which cmd_ready rises, one later
++  // when clk_core's period exceeds a third of clk_fabric's
++  localparam int CORE_RISE_EDGE = 7;
 +  // A clk_fabric edge less than this after rst_core_n falls may still take a command word, which
 +  // is lost and not counted. It is the bound of the path from rst_core_n to cmd_ready.
-+  localparam real CORE_RACE_NS = 14.0;
++  localparam real CORE_RACE_NS = 16.0;
 +  // the word offered across a core reset: from before its release, from the first clk_fabric
 +  // edge after the release, or from the edge at which cmd_ready rises
 +  localparam int OFFER_AFTER = 0;
@@ -27,7 +30,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    localparam int UNCOUNTED_PER_RESET = 4;
    // a full result FIFO holds up to eight records, lost uncounted at a reset, and one more
    // is partly in the port register
-@@ -75,6 +89,9 @@
+@@ -75,6 +92,9 @@
    localparam int WINDOW_STALL = 0;
    localparam int WINDOW_FABRIC_RESET = 1;
    localparam int WINDOW_RANDOM = 2;
@@ -37,7 +40,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    localparam logic [31:0] NO_RECORD = 32'hffff_ffff;
    localparam logic [31:0] STATUS_LATE_STAMPS = 32'h0000_0010;
    // the first burst is checked this many samples before the first window
-@@ -377,6 +394,65 @@
+@@ -377,6 +397,64 @@
    longint accept_edges [$];
    realtime burst_start_time = 0;
    realtime burst_core_time = -1.0;
@@ -51,7 +54,6 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
 +  bit          core_released = 1'b0;
 +  bit          closed_low_seen = 1'b0;
 +  realtime     core_fall_time = -1.0;
-+  realtime     core_release_time = -1.0;
 +  logic [31:0] offer_word = 32'h0;
 +  int          race_words = 0;
 +  int          late_words_taken = 0;
@@ -103,7 +105,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
  
    // the first clk_core edge after the edge that writes a burst's first word
    always @(posedge clk_core) begin
-@@ -407,12 +483,22 @@
+@@ -407,12 +485,22 @@
        model_words_left = 0;
        packet_left = 0;
        flushes_done = flush_requests;
@@ -129,7 +131,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        cmd_valid <= 1'b1;
        cmd_data <= command_words[0];
      end else begin
-@@ -683,6 +769,11 @@
+@@ -683,6 +771,11 @@
    // the lock time that the host recovers from a stamp, against the model's
    int stamps_received = 0;
    int late_received = 0;
@@ -141,7 +143,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    int late_by_lateness [0:3];
    int stamps_skipped = 0;
  
-@@ -693,6 +784,11 @@
+@@ -693,6 +786,11 @@
      count = {received[0][15:0], received[1]};
      lateness = int'(received[2][31:24]);
      stamps_received++;
@@ -153,7 +155,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      if (received[0][23]) begin
        late_received++;
        if (lateness > 0 && lateness % track_batches() == 0 && lateness / track_batches() <= 3)
-@@ -877,6 +973,7 @@
+@@ -877,6 +975,7 @@
    bit          reset_activity = 1'b0;
    bit          outputs_held_low = 1'b0;
    bit          offered_not_taken = 1'b0;
@@ -161,7 +163,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    logic [31:0] offered_word = 32'h0;
  
    always @(posedge clk_fabric) begin
-@@ -889,6 +986,7 @@
+@@ -889,6 +988,7 @@
      if (res_valid === 1'b1 && res_ready === 1'b1 && !outputs_held_low) begin
        if (checks_armed && $isunknown(res_data)) report_error("res_data unknown while res_valid is 1");
        take_word(res_data);
@@ -169,7 +171,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      end
      if (stalling && single_steps_done != single_steps) begin
        res_ready <= 1'b1;
-@@ -924,10 +1022,16 @@
+@@ -924,10 +1024,16 @@
    always @(posedge clk_fabric) fabric_edge_time = $realtime;
    always @(posedge clk_core) core_edge_time = $realtime;
  
@@ -189,7 +191,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    end
  
    always @(fe_agc_gain) begin
-@@ -1114,6 +1218,10 @@
+@@ -1114,6 +1220,10 @@
      symbols_after_stall = 0;
      stamps_received = 0;
      late_received = 0;
@@ -200,15 +202,14 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      stamps_skipped = 0;
      for (int l = 0; l < 4; l++) late_by_lateness[l] = 0;
      error_drops = 16'h0;
-@@ -1175,14 +1283,152 @@
+@@ -1175,14 +1285,151 @@
      end
    endtask
  
-+  // the port watch records the first edge at which cmd_ready is high after the release
++  // release, and the read offered from the next clk_fabric edge or as cmd_ready rises
 +  task automatic release_core(int offer);
 +    rst_core_n = 1'b1;
 +    core_released = 1'b1;
-+    core_release_time = $realtime;
 +    release_cycle = fabric_cycle;
 +    outputs_held_low = 1'b0;
 +    case (offer)
@@ -318,7 +319,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
 +    while (port_closed && fabric_cycle - release_cycle < 40) @(negedge clk_fabric);
 +    if (port_closed) fail_now("cmd_ready did not rise after the core reset");
 +    rise_edges = int'(open_cycle - release_cycle);
-+    if (rise_edges < 2 || rise_edges > READY_RISE_LIMIT)
++    if (rise_edges != CORE_RISE_EDGE && !(rise_edges == CORE_RISE_EDGE + 1 && core_period_ns > fabric_period_ns / 3.0))
 +      report_error($sformatf("cmd_ready rose %0d clk_fabric edges after the core reset ended", rise_edges));
 +    if (open_res_valid !== 1'b1 || open_res_data !== reset_event_header)
 +      report_error($sformatf("res_valid %b, res_data %08h when cmd_ready rose", open_res_valid, open_res_data));
@@ -355,7 +356,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      string traffic;
      string domain;
      domain = core ? "core" : "fabric";
-@@ -1218,69 +1464,38 @@
+@@ -1218,69 +1465,38 @@
          report_error($sformatf("%s reset in traffic with symbols from %0d of %0d lanes", domain,
                                 lanes_sending(), case_lanes));
      end
@@ -441,7 +442,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
  
      edges = 0;
      do begin
-@@ -1289,15 +1504,13 @@
+@@ -1289,15 +1505,13 @@
        @(negedge clk_fabric);
      end while (cmd_ready !== 1'b1 && edges < 40);
      if (edges < 2 || edges > READY_RISE_LIMIT)
@@ -460,7 +461,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    endtask
  
    // run steps
-@@ -1484,15 +1697,24 @@
+@@ -1484,15 +1698,24 @@
      int kind;
      int first;
      int last;
@@ -486,7 +487,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        WINDOW_STALL: result_stall(last);
        WINDOW_FABRIC_RESET: domain_reset(1'b0, 7.5, samples_ns(last - first), 1'b1, 9, 1'b0, 1'b0, 1'b1);
        WINDOW_RANDOM: begin
-@@ -1504,6 +1726,45 @@
+@@ -1504,6 +1727,45 @@
      endcase
    endtask
  
@@ -532,7 +533,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    // symbol record of the dump that sent a late stamp, or -1
    function automatic int late_symbol(int record);
      int base;
-@@ -1579,6 +1840,15 @@
+@@ -1579,6 +1841,15 @@
      check_late_stamps();
      check_drop_balance();
  
@@ -548,7 +549,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      // The owed stamps end uncounted. Two of the owing channels are started again, and their
      // first dumps must count nothing.
      domain_reset(1'b1, 2.5, 300.0, 1'b1, 9, 1'b0, 1'b0, 1'b1);
-@@ -1677,7 +1947,45 @@
+@@ -1677,7 +1948,45 @@
      wait_bench_records(int'((step_index + 100 - sample_next) * 25), "the search stopped inside a step");
    endtask
  
@@ -594,7 +595,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      load_case(case_name);
      set_watchdog(1.0e5);
      power_up();
-@@ -1697,8 +2005,10 @@
+@@ -1697,8 +2006,10 @@
      check_spectrum_flag(1'b0, "after the core reset");
      rejected_start("after the core reset");
  
@@ -607,7 +608,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        ready_percent = 25;
        stage[0] = 32'h5800_0010;
        for (int a = 0; a < 8; a++) begin
-@@ -1708,12 +2018,14 @@
+@@ -1708,12 +2019,14 @@
        end
        add_expected(9, 1'b1);
        queue_command(32'h0210_0008, -1);

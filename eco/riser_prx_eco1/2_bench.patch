@@ -1,18 +1,21 @@
 diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
 --- a/tb/riser_prx_tb.sv
 +++ b/tb/riser_prx_tb.sv
-@@ -29,9 +29,23 @@
+@@ -29,9 +29,26 @@
    localparam int SKIPPED = 2;
    localparam int STEP_CYCLES = 2916;
    localparam int STEP_LIMIT = 3000;
 -  localparam int READY_FALL_FIRST = 3;
 -  localparam int READY_FALL_LAST = 4;
-+  localparam int RESULT_FALL_FIRST = 2;
-+  localparam int RESULT_FALL_LAST = 3;
++  localparam int RESULT_FALL_FIRST = 3;
++  localparam int RESULT_FALL_LAST = 4;
    localparam int READY_RISE_LIMIT = 8;
++  // after a core reset alone, the edge after its release at which cmd_ready rises, one later
++  // when clk_core's period exceeds a third of clk_fabric's
++  localparam int CORE_RISE_EDGE = 7;
 +  // A clk_fabric edge less than this after rst_core_n falls may still take a command word, which
 +  // is lost and not counted. It is the bound of the path from rst_core_n to cmd_ready.
-+  localparam real CORE_RACE_NS = 14.0;
++  localparam real CORE_RACE_NS = 16.0;
 +  // the word offered across a core reset: from before its release, from the first clk_fabric
 +  // edge after the release, or from the edge at which cmd_ready rises
 +  localparam int OFFER_AFTER = 0;
@@ -27,7 +30,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    localparam int UNCOUNTED_PER_RESET = 4;
    // a full result FIFO holds up to eight records, lost uncounted at a reset, and one more
    // is partly in the port register
-@@ -118,6 +132,7 @@
+@@ -118,6 +135,7 @@
    string case_list [$];
    real   core_period_ns;
    int    seed;
@@ -35,7 +38,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    real   stall_us;
    real   fabric_hold_us;
    bit    clocks_on = 1'b0;
-@@ -355,6 +370,65 @@
+@@ -355,6 +373,64 @@
    longint accept_edges [$];
    realtime burst_start_time = 0;
    realtime burst_core_time = -1.0;
@@ -49,7 +52,6 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
 +  bit          core_released = 1'b0;
 +  bit          closed_low_seen = 1'b0;
 +  realtime     core_fall_time = -1.0;
-+  realtime     core_release_time = -1.0;
 +  logic [31:0] offer_word = 32'h0;
 +  int          race_words = 0;
 +  int          late_words_taken = 0;
@@ -101,7 +103,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
  
    // the first clk_core edge after the edge that writes a burst's first word
    always @(posedge clk_core) begin
-@@ -385,12 +459,22 @@
+@@ -385,12 +461,22 @@
        model_words_left = 0;
        packet_left = 0;
        flushes_done = flush_requests;
@@ -127,7 +129,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        cmd_valid <= 1'b1;
        cmd_data <= command_words[0];
      end else begin
-@@ -810,10 +894,16 @@
+@@ -810,10 +896,16 @@
    always @(posedge clk_fabric) fabric_edge_time = $realtime;
    always @(posedge clk_core) core_edge_time = $realtime;
  
@@ -147,7 +149,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    end
  
    always @(fe_agc_gain) begin
-@@ -836,7 +926,7 @@
+@@ -836,7 +928,7 @@
    initial begin
      wait (error_count > 0);
      #2000;
@@ -156,16 +158,15 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    end
  
    function automatic void clear_lane_counts();
-@@ -1038,12 +1128,150 @@
+@@ -1038,12 +1130,149 @@
      end
    endtask
  
 -  task automatic domain_reset(bit core, real phase_ns, real hold_ns, bit offer_early, int read_count,
-+  // the port watch records the first edge at which cmd_ready is high after the release
++  // release, and the read offered from the next clk_fabric edge or as cmd_ready rises
 +  task automatic release_core(int offer);
 +    rst_core_n = 1'b1;
 +    core_released = 1'b1;
-+    core_release_time = $realtime;
 +    release_cycle = fabric_cycle;
 +    outputs_held_low = 1'b0;
 +    case (offer)
@@ -275,7 +276,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
 +    while (port_closed && fabric_cycle - release_cycle < 40) @(negedge clk_fabric);
 +    if (port_closed) fail_now("cmd_ready did not rise after the core reset");
 +    rise_edges = int'(open_cycle - release_cycle);
-+    if (rise_edges < 2 || rise_edges > READY_RISE_LIMIT)
++    if (rise_edges != CORE_RISE_EDGE && !(rise_edges == CORE_RISE_EDGE + 1 && core_period_ns > fabric_period_ns / 3.0))
 +      report_error($sformatf("cmd_ready rose %0d clk_fabric edges after the core reset ended", rise_edges));
 +    if (open_res_valid !== 1'b1 || open_res_data !== reset_event_header)
 +      report_error($sformatf("res_valid %b, res_data %08h when cmd_ready rose", open_res_valid, open_res_data));
@@ -309,7 +310,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      string traffic;
      string domain;
      domain = core ? "core" : "fabric";
-@@ -1077,69 +1305,38 @@
+@@ -1077,69 +1306,38 @@
          report_error($sformatf("%s reset in traffic with symbols from %0d of %0d lanes", domain,
                                 lanes_sending(), case_lanes));
      end
@@ -394,7 +395,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
  
      edges = 0;
      do begin
-@@ -1148,15 +1345,13 @@
+@@ -1148,15 +1346,13 @@
        @(negedge clk_fabric);
      end while (cmd_ready !== 1'b1 && edges < 40);
      if (edges < 2 || edges > READY_RISE_LIMIT)
@@ -413,7 +414,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    endtask
  
    // run steps
-@@ -1369,7 +1564,45 @@
+@@ -1369,7 +1565,45 @@
      wait_bench_records(int'((step_index + 100 - sample_next) * 25), "the search stopped inside a step");
    endtask
  
@@ -459,7 +460,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      load_case(case_name);
      set_watchdog(1.0e5);
      power_up();
-@@ -1389,8 +1622,10 @@
+@@ -1389,8 +1623,10 @@
      check_spectrum_flag(1'b0, "after the core reset");
      rejected_start("after the core reset");
  
@@ -472,7 +473,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        ready_percent = 25;
        stage[0] = 32'h5800_0010;
        for (int a = 0; a < 8; a++) begin
-@@ -1400,12 +1635,14 @@
+@@ -1400,12 +1636,14 @@
        end
        add_expected(9, 1'b1);
        queue_command(32'h0210_0008, -1);
@@ -488,7 +489,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      // only a whole load sets the flag again
      ready_percent = 100;
      queue_spectrum_load(SHORT_LOAD_WORDS);
-@@ -1992,6 +2229,7 @@
+@@ -1992,6 +2230,7 @@
  
      if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
