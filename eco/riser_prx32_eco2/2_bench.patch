@@ -533,13 +533,16 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
    // symbol record of the dump that sent a late stamp, or -1
    function automatic int late_symbol(int record);
      int base;
-@@ -1579,6 +1841,15 @@
+@@ -1579,6 +1841,18 @@
      check_late_stamps();
      check_drop_balance();
  
 +    // Only the first late stamp in the room window's passes can find room for itself and its
-+    // symbol, and only where the drain left a late stamp's room.
++    // symbol, and only where the drain left a late stamp's room, while that room is less than
++    // two late stamps'.
 +    if (room_first >= 0) begin
++      if (room_free >= 2 * LATE_STAMP_ROOM)
++        report_error($sformatf("the room window left %0d words, room for two late stamps", room_free));
 +      $display("%0d late stamps sent in the passes of samples %0d to %0d with %0d words free, %0d derived",
 +               room_stamps, room_first, room_last, room_free, room_free >= LATE_STAMP_ROOM ? 1 : 0);
 +      if (room_stamps != (room_free >= LATE_STAMP_ROOM ? 1 : 0))
@@ -549,7 +552,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      // The owed stamps end uncounted. Two of the owing channels are started again, and their
      // first dumps must count nothing.
      domain_reset(1'b1, 2.5, 300.0, 1'b1, 9, 1'b0, 1'b0, 1'b1);
-@@ -1677,7 +1948,45 @@
+@@ -1677,7 +1951,45 @@
      wait_bench_records(int'((step_index + 100 - sample_next) * 25), "the search stopped inside a step");
    endtask
  
@@ -595,7 +598,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
      load_case(case_name);
      set_watchdog(1.0e5);
      power_up();
-@@ -1697,8 +2006,10 @@
+@@ -1697,8 +2009,10 @@
      check_spectrum_flag(1'b0, "after the core reset");
      rejected_start("after the core reset");
  
@@ -608,7 +611,7 @@ diff -ruN -x __pycache__ a/tb/riser_prx_tb.sv b/tb/riser_prx_tb.sv
        ready_percent = 25;
        stage[0] = 32'h5800_0010;
        for (int a = 0; a < 8; a++) begin
-@@ -1708,12 +2019,14 @@
+@@ -1708,12 +2022,14 @@
        end
        add_expected(9, 1'b1);
        queue_command(32'h0210_0008, -1);
@@ -656,7 +659,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
  def case_lock_burst(lanes):
      if lanes < 2:
          return None
-@@ -595,9 +610,12 @@
+@@ -595,9 +610,13 @@
  
      # Result path: held full across the dumps of 81 and 85, then at 50% duty across the
      # dumps of 89, a fabric reset across the dumps of 105, held full across lane 1's dumps
@@ -665,24 +668,25 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
 -    # at 109.
 +    # of 109 and 113, whose stamps of 105 then meet their third late turn at 117. Lane 0's
 +    # stamps of 105 are sent late at 109. The result FIFO is held full across lane 0's dumps
-+    # of 117, and between the passes the host drains it at one edge in nine for two samples,
-+    # 6 words at 140 MHz and 5 at 160 MHz. Less the read-back waiting behind the stall, the
-+    # first owing channel of lane 1 then finds 5 or 4 words, so its third turn is taken at
-+    # 140 MHz and lost at 160 MHz. Nothing drains through lane 1's pass before the core reset.
++    # of 117, and between the passes the host drains it at one edge in five for two samples,
++    # 10 words at 140 MHz and 9 at 160 MHz. Less the read-back waiting behind the stall, lane
++    # 1's pass finds 9 or 8 words. Its first owing channel's third turn is taken with its
++    # symbol, and the second's is lost with 4 or 3 words left, which would hold the stamp
++    # alone. Nothing drains through lane 1's pass before the core reset.
      # The stamps of 81 meet their third turn at 93 with res_ready at 1, where every owed
      # stamp is sent at any clock ratio. At partial duty the host drains about 3.6 words a
      # dump at 140 MHz and 3.1 at 160 MHz, against 5 for a late stamp and its symbol, so
-@@ -607,7 +625,8 @@
+@@ -607,7 +626,8 @@
                 (rm.WINDOW_FABRIC_RESET, 16 * 105 + 15, 16 * 107 + 2),
                 (rm.WINDOW_STALL, 16 * 110 + 6, 16 * 110 + 15),
                 (rm.WINDOW_STALL, 16 * 114 + 6, 16 * 114 + 15),
 -               (rm.WINDOW_STALL, 16 * 117 + 7, 16 * 119 + 2)]
 +               (rm.WINDOW_STALL, 16 * 117 + 7, 16 * 118 + 6),
-+               room_window(16 * 118 + 6, 16 * 119 + 2, 9, 2)]
++               room_window(16 * 118 + 6, 16 * 119 + 2, 5, 2)]
  
      # every channel started during silence, four batches apart in each lane, so all
      # of them dump together and gain lock at the first dump after the emitters appear
-@@ -666,8 +685,11 @@
+@@ -666,8 +686,11 @@
          restarted_locked = [batch for batch, channel, locked, *_ in model.dump_log
                              if channel == restarted and locked and batch > 109]
          # the new locks of 89 and 113, the stop, the first dump after the start and the
@@ -696,7 +700,7 @@ diff -ruN -x __pycache__ a/model/make_cases.py b/model/make_cases.py
                  or late[4] < 11 or stopped_dumps != [109] or not model.loops[stopped].owed \
                  or restarted_locked:
              raise rm.ScheduleError("%s: %d stamps lost, late stamps by lateness %s, channel %d "
-@@ -1353,6 +1375,7 @@
+@@ -1353,6 +1376,7 @@
      parser.add_argument("--fabric-ns", type=float, default=rm.FABRIC_NS,
                          help="clk_fabric period of the runs the cases are made for")
      args = parser.parse_args()
@@ -763,11 +767,11 @@ diff -ruN -x __pycache__ a/tests/cases32/lock_burst/expect.hex b/tests/cases32/l
 +++ b/tests/cases32/lock_burst/expect.hex
 @@ -1,4 +1,4 @@
 -227
-+22c
++230
  70030000
  22000000
  0000049f
-@@ -548,5 +548,10 @@
+@@ -548,5 +548,14 @@
  01faffc9
  110f000b
  029effe1
@@ -776,9 +780,13 @@ diff -ruN -x __pycache__ a/tests/cases32/lock_burst/expect.hex b/tests/cases32/l
 +0cffffb5
 +1110001b
 +01e60024
++1111001a
++015ffffd
++11120019
++01d90086
  51000018
 -006e0014
-+006c0014
++006a0014
 diff -ruN -x __pycache__ a/tests/cases32/lock_burst/late.hex b/tests/cases32/lock_burst/late.hex
 --- a/tests/cases32/lock_burst/late.hex
 +++ b/tests/cases32/lock_burst/late.hex
@@ -809,7 +817,7 @@ diff -ruN -x __pycache__ a/tests/cases32/lock_burst/windows.hex b/tests/cases32/
  00000000
  00000757
 +00000766
-+06020903
++0a020503
 +00000766
  00000772
 diff -ruN -x __pycache__ a/tests/cases32_160/lock_burst/expect.hex b/tests/cases32_160/lock_burst/expect.hex
@@ -817,21 +825,40 @@ diff -ruN -x __pycache__ a/tests/cases32_160/lock_burst/expect.hex b/tests/cases
 +++ b/tests/cases32_160/lock_burst/expect.hex
 @@ -1,4 +1,4 @@
 -227
-+22b
++22e
  70030000
  22000000
  0000049f
-@@ -548,5 +548,9 @@
+@@ -548,5 +548,12 @@
  01faffc9
  110f000b
  029effe1
++22900000
++0000075f
++0cffffb5
 +1110001b
 +01e60024
 +1111001a
 +015ffffd
  51000018
 -006e0014
-+006c0014
++006b0014
+diff -ruN -x __pycache__ a/tests/cases32_160/lock_burst/late.hex b/tests/cases32_160/lock_burst/late.hex
+--- a/tests/cases32_160/lock_burst/late.hex
++++ b/tests/cases32_160/lock_burst/late.hex
+@@ -1,4 +1,4 @@
+-18d
++190
+ 00000000
+ 00000000
+ 0000049f
+@@ -396,3 +396,6 @@
+ 00000000
+ 00000000
+ 0000071f
++00000000
++00000000
++0000069f
 diff -ruN -x __pycache__ a/tests/cases32_160/lock_burst/windows.hex b/tests/cases32_160/lock_burst/windows.hex
 --- a/tests/cases32_160/lock_burst/windows.hex
 +++ b/tests/cases32_160/lock_burst/windows.hex
@@ -846,6 +873,6 @@ diff -ruN -x __pycache__ a/tests/cases32_160/lock_burst/windows.hex b/tests/case
  00000000
  00000757
 +00000766
-+05020903
++09020503
 +00000766
  00000772
