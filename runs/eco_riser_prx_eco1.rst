@@ -80,10 +80,9 @@ The own checks on the final layout, run with ``THREADS=4`` after the ECO of
 ``riser_prx``'s) pass, ``check-clock`` pass, ``scan-check`` pass (chain 7 of
 ``clk_fabric`` with the new flops, 378 flops, 0 mismatches), ``sim-xcheck``
 pass, ``views`` (func and scan_shift models, 34 shift arcs within 0.01 ns of
-the block's) pass. ``fill-timing`` gave a setup loss of 0.230 ns with the fill
-counted and 0.384 ns with it grounded, on paths with 4.8 ns of slack; on paths
-within 1 ns of failing the loss was 0.186 and 0.365 ns against 0.726 ns of
-slack.
+the block's) pass. ``fill-timing`` (flow's extraction) gave a worst setup slack of
++0.374 ns with the fill counted and +0.323 ns with it grounded, against
++0.411 ns bare; hold moved by at most 0.015 ns.
 
 The worst setup paths are ``riser_prx``'s (``make worst-paths``, flow's
 extraction: +0.412 to +0.448 ns in the FFT butterfly); the worst hold paths

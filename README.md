@@ -10,95 +10,102 @@ read-backs to the payload processor over a 32-bit result stream.
 Configuration arrives as packets on a 32-bit command stream in the
 processor's 50 MHz fabric clock domain.
 
-One RTL builds three levels:
+One RTL builds five levels:
 
 | level | what it is | lanes, channels | SRAMs | outline (um) |
 |---|---|---|---|---|
 | `riser_prx` | the first release | 1, 16 | 6 | 1,757.98 x 1,255.70 |
 | `riser_prx32` | the same RTL with the define `RISER_PRX32` | 2, 32 | 7 | 1,900.22 x 1,357.30 |
 | `riser_prx32_eco1` | a functional ECO on `riser_prx32`'s released layout: lock stamps that the host's back-pressure refuses are owed and sent late; top cell, pins and outline are `riser_prx32`'s | 2, 32 | 7 | 1,900.22 x 1,357.30 |
+| `riser_prx_eco1` | a functional ECO on `riser_prx`'s released layout: no command word is taken while the core is in reset | 1, 16 | 6 | 1,757.98 x 1,255.70 |
+| `riser_prx32_eco2` | a functional ECO on `riser_prx32_eco1`'s released layout: the same core reset fix, and a late stamp is taken only with room for its symbol and the records of its cycle | 2, 32 | 7 | 1,900.22 x 1,357.30 |
 
 <p>
-<img src="doc/layout32_eco1.png" width="280" alt="routed layout of riser_prx32_eco1, changed cells marked">
+<img src="doc/layout32_eco2.png" width="280" alt="routed layout of riser_prx32_eco2, changed cells marked">
 </p>
 
-Routed layout of `riser_prx32_eco1`, each SRAM labelled by its function,
-with the cells that the ECO added, resized or moved in magenta (`make
-DESIGN=riser_prx32_eco1 picture`). The other levels' pictures are
-`doc/layout.png` and `doc/layout32.png`.
+Routed layout of `riser_prx32_eco2`, each SRAM labelled by its function, with
+the cells that its ECO added, resized or moved in magenta (`make
+DESIGN=riser_prx32_eco2 picture`): the result path and loop filter in the
+middle, the host interface by the south edge. The other levels' pictures are
+`doc/layout.png`, `doc/layout32.png`, `doc/layout32_eco1.png` and
+`doc/layout_eco1.png`.
 
 ## Status
 
-The three released levels are signed off, and the functional ECO levels
-`riser_prx_eco1` and `riser_prx32_eco2` are not yet. Release 1.3 is commit `2721404`: `make release`
-on a clean checkout of it gave `SIGNOFF PASS` with the release bars at all
-three levels, on layouts equal byte for byte to release 1.2's. The sign-off
-figures below come from that run. The clock, utilization and scan figures
-come from the own checks on the same layouts in the closure runs of
-`511324a` (`riser_prx`) and `cd1c0fc` (`riser_prx32`) and the ECO's sign-off
-run of `d86984d`. The testbench at 6.25 ns passed in CI on `0b25104`, whose
-sources equal the release's.
+Release 1.4 is commit `RELEASE_COMMIT`: `make release` on a clean checkout of
+it gave `SIGNOFF PASS` with the release bars at all five levels, and the three
+released levels' synthesized netlists and final DEFs equal release 1.3's byte
+for byte. The sign-off figures below come from that run; the clock,
+utilization and scan figures from the own checks on the same layouts (closure
+runs of `511324a` and `cd1c0fc`, the ECO's run of `d86984d`, and the records
+of the two new ECO levels).
 
-| target | limit | `riser_prx` | `riser_prx32` | `riser_prx32_eco1` |
-|---|---|---|---|---|
-| setup slack, slow corner, clk_core at 7.142 ns | >= 0 | +0.497 ns | +0.645 ns | +0.076 ns |
-| hold slack, fast corner | >= 0 | +0.093 ns | +0.076 ns | +0.059 ns |
-| fabric clock 50 MHz, scan shift 25 MHz | met in both modes | met | met | met |
-| clk_core skew, SRAM pins included (own check) | <= 0.6 ns | 0.357 ns | 0.374 ns | 0.588 ns |
-| clk_core insertion delay (own check) | <= 2.7 ns | 2.006 ns | 2.143 ns | 2.279 ns |
-| Doppler step | <= 3,000 cycles | 2,916 | 2,916 | 2,916 |
-| cells | about 31,000 (at most 72,000 at two lanes) | 29,400 synthesized | 36,175 synthesized | 37,064 synthesized |
-| utilization at the frozen outline | 53% | 53.11% | 52.96% | 52.96% (53.61% with the ECO's cells) |
-| static IR drop, power on the workload | <= 3% a rail, 0.5% budgeted to the block | 0.050%, 9.71 mW | 0.043%, 13.44 mW | 0.043%, 13.79 mW |
-| DRC, LVS | clean, no waiver | clean | clean | clean |
-| density (kit's rules) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25% | met | met | met |
-| testbench at 7.142 ns, gate simulation | pass | pass | pass | pass |
-| testbench at 6.25 ns (the faster grade's clock) | pass | pass (12 runs) | pass (12 runs) | pass (12 runs) |
-| coverage, lines and branches | 90% | 98.5%, 95.7% | 98.4%, 96.0% | 98.45%, 96.07% |
-| mutants caught | 26 of 30, 14 of 20 | 27, 19 | 26, 20 | 27, 19 |
-| scan | full scan, eight chains | 7 x 708 + 380 flops | 7 x 891 + 380 | 7 x 908 + 380 |
+| target | limit | `riser_prx` | `riser_prx32` | `riser_prx32_eco1` | `riser_prx_eco1` | `riser_prx32_eco2` |
+|---|---|---|---|---|---|---|
+| setup slack, slow corner, clk_core at 7.142 ns | >= 0 | +0.497 ns | +0.645 ns | +0.076 ns | +0.497 ns | +0.202 ns |
+| hold slack, fast corner | >= 0 | +0.093 ns | +0.076 ns | +0.059 ns | +0.093 ns | +0.076 ns |
+| fabric clock 50 MHz, scan shift 25 MHz | met in both modes | met | met | met | met | met |
+| `rst_core_n` to `cmd_ready` (fixed levels) | <= 16.0 ns with the port's 10 ns | | | | met, +2.09 ns | met |
+| clk_core skew, SRAM pins included (own check) | <= 0.6 ns | 0.357 ns | 0.374 ns | 0.588 ns | 0.357 ns | 0.587 ns |
+| clk_core insertion delay (own check) | <= 2.7 ns | 2.006 ns | 2.143 ns | 2.279 ns | 2.006 ns | 2.293 ns |
+| Doppler step | <= 3,000 cycles | 2,916 | 2,916 | 2,916 | 2,916 | 2,916 |
+| cells | about 31,000 (at most 72,000 at two lanes) | 29,400 synthesized | 36,175 synthesized | 37,064 synthesized | 29,558 synthesized | 37,032 synthesized |
+| utilization at the frozen outline | 53% | 53.11% | 52.96% | 52.96% (53.61% with the ECO's cells) | 53.11% (53.17%) | 52.96% (53.57%) |
+| static IR drop, power on the workload | <= 3% a rail, 0.5% budgeted to the block | 0.050%, 9.71 mW | 0.043%, 13.44 mW | 0.043%, 13.79 mW | 0.050%, 9.70 mW | 0.043%, 13.80 mW |
+| DRC, LVS | clean, no waiver | clean | clean | clean | clean | clean |
+| density (kit's rules) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25% | met | met | met | met | met |
+| testbench at 7.142 ns, gate simulation | pass | pass | pass | pass | pass | pass |
+| testbench at 6.25 ns (the faster grade's clock) | pass | pass (12 runs) | pass (12 runs) | pass (12 runs) | pass (12 runs) | pass (12 runs) |
+| coverage, lines and branches | 90% | 98.5%, 95.7% | 98.4%, 96.0% | 98.45%, 96.07% | COVER_PRX_ECO1 | COVER_ECO2 |
+| mutants caught | 26 of 30, 14 of 20 | 27, 19 | 26, 20 | 27, 19 | MUT_PRX_ECO1 | MUT_ECO2 |
+| scan | full scan, eight chains | 7 x 708 + 380 flops | 7 x 891 + 380 | 7 x 908 + 380 | 7 x 708 + 378 | 7 x 908 + 378 |
 
 The detailed tables, with the source of each figure, and every open item by
 level are in Riser-PRX results and open items (`doc/results.rst`). The
 releases, what each contains and their sign-off excerpts are in Riser-PRX
 release notes (`doc/release_notes.rst`).
 
-Closed at every released level: `SIGNOFF PASS` with the release bars, the
-project's own checks (floorplan, clock, scan shift, four-state X check,
-equivalence, density, hand-off views) and CI. Open, in short:
+Closed at every level: `SIGNOFF PASS` with the release bars, the project's own
+checks (floorplan, clock, scan shift, four-state X check, equivalence,
+density, hand-off views) and CI. Open, in short:
 
-- `riser_prx32_eco1` has thin margins: setup +0.076 ns (+0.009 ns with the
-  density fill counted as grounded metal) and 0.588 ns of clock skew
-  against 0.6 ns.
-- Surviving mutants (four at each released level) are argued from the RTL,
-  not proved.
+- Thin margins: `riser_prx32_eco1` has setup +0.076 ns (+0.009 ns with the
+  density fill counted as grounded metal) and 0.588 ns of clock skew against
+  0.6 ns; `riser_prx32_eco2` has 0.587 ns of skew.
+- Surviving mutants are argued from the RTL, not proved.
 - The SPEF leaves out the density fill. ATPG and a capture-mode scan
   simulation were not run.
-- A core reset reaches the command port through a synchronizer, so the
-  port accepts up to three words while the core is in reset (counted in the
-  reset event). This deviates from the requirements at the three released
-  levels, whose RTL keeps it. `riser_prx_eco1` and `riser_prx32_eco2`
-  remove it.
-- At `riser_prx32_eco1`, a late stamp's symbol room is checked but not
-  reserved, so a hand-off record or sweep-done event in the same cycle can
-  push the symbol out (shown on the result multiplexer alone).
-  `riser_prx32_eco2` removes it.
+- Core reset at the command port: at `riser_prx`, `riser_prx32` and
+  `riser_prx32_eco1`, whose RTL is frozen, the port accepts up to three words
+  while the core is in reset (counted in the reset event), against the
+  requirements. `riser_prx_eco1` and `riser_prx32_eco2` remove it: no word is
+  taken at an edge 16 ns or more after `rst_core_n` falls, for pulses of at
+  least 2 ns, and the one edge inside that race may take a word that is lost
+  uncounted.
+- Late stamp's symbol room: at `riser_prx32_eco1` a hand-off record or
+  sweep-done event in a late stamp's cycle can push its symbol out (shown on
+  the result multiplexer alone). `riser_prx32_eco2` removes it.
+- Review findings ECO2-R1 and ECO2-R2 (the port left closed after a fabric
+  reset just after a core reset, or with a skew between the two resets'
+  releases) are fixed in the RTL and covered by no committed bench.
 - The layouts are signed off at 140 MHz only. The testbench and the model
   hold from 140 to 160 MHz, with cases for each level at 6.25 ns.
 
 ## Using the repository
 
-`DESIGN=riser_prx` (the default), `DESIGN=riser_prx32` or
-`DESIGN=riser_prx32_eco1` selects the level of every target but `ci`,
-`signoff` and `release`, which run every level side by side, each into its
-own log under `build/logs/`. A level's files are kept in `build/LEVEL/`. The
-ECO's targets first build `riser_prx32`'s released layout, then apply the
-patch of `eco/riser_prx32_eco1/` to a copy of the sources in
-`build/riser_prx32_eco1/src`.
+`DESIGN=riser_prx` (the default), `DESIGN=riser_prx32`,
+`DESIGN=riser_prx32_eco1`, `DESIGN=riser_prx_eco1` or `DESIGN=riser_prx32_eco2`
+selects the level of every target but `ci`, `signoff` and `release`, which run
+every level side by side, each into its own log under `build/logs/`. A level's
+files are kept in `build/LEVEL/`. An ECO level's targets first build its base
+level's released layout (`riser_prx`, `riser_prx32`, or `riser_prx32_eco1` on
+`riser_prx32`), then apply the patches of `eco/LEVEL/` (at `riser_prx32_eco2`
+after `riser_prx32_eco1`'s) to a copy of the sources in `build/LEVEL/src`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: the model check, sign-off's function checks, the bench at 6.25 ns, the flow through detailed placement with the floorplan check and equivalence, and sign-off's early check, at every level, and the host unit bench (`make host-check`) at `riser_prx` |
+| `make ci` | the test command that `.ci/run` calls: the model check, sign-off's function checks, the bench at 6.25 ns, the flow through detailed placement with the floorplan check and equivalence, and sign-off's early check, at every level, and the unit benches with their spoiled runs: the host unit bench at `riser_prx` and `riser_prx_eco1`, the reset-race bench at `riser_prx_eco1`, the symbol-room bench and the result_mux co-simulation at `riser_prx32_eco2` |
 | `make bench`, `make bench-160` | sign-off's bench check of the level at 7.142 ns, and its runs at 6.25 ns against the 6.25 ns cases |
 | `make place`, `make cts`, `make route`, `make final` | layout stages; each keeps its database in `build/LEVEL/` and reruns only when its inputs' content changes |
 | `make views` | the hand-off views (GDS, LEF, Liberty for func and scan shift, netlist, SPEF, SDC) in `build/LEVEL/views/`, checked |
@@ -131,10 +138,10 @@ GDS merge, Verilator, Python 3 with NumPy, and the IHP SG13G2 PDK under
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/`, `tests/` | self-checking testbench and X check, bit-exact reference model and case generator, bench cases by level and clock |
-| `constraints/` | one SDC for each mode (`func`, `scan_shift`) |
+| `constraints/` | one SDC for each mode (`func`, `scan_shift`), and the fixed levels' bound from `rst_core_n` to `cmd_ready` |
 | `flow/` | layout stages from floorplan to GDS, level settings, the ECO stage |
-| `eco/riser_prx32_eco1/` | the ECO's patch of the RTL, model, testbench and cases |
+| `eco/LEVEL/` | each ECO level's patches of the RTL, model, testbench and cases |
 | `scripts/` | own checks, GDS merge and fill, pictures, worst paths, ECO helpers |
 | `tools/` | everything that names a specific tool: make includes, synthesis script, notes |
 | `signoff/` | sign-off configuration and locked limits of each level, open items |
-| `designs/` | the design files of `riser_prx32` and the ECO (`riser_prx`'s is `design.json`) |
+| `designs/` | the design files of `riser_prx32` and the ECO levels (`riser_prx`'s is `design.json`) |
