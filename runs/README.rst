@@ -486,3 +486,26 @@ router's count.
      - 
      - 
      - ``symbol_room_unit.rst``
+   * - ``riser_prx_eco1`` bench at 7.142 and 6.25 ns on the patched copy,
+       core reset checks at the command port, coverage and mutants
+     - patch of ``e6d9d0c``
+     - bench at both periods, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_bench_riser_prx_eco1.rst``
+   * - ``riser_prx32_eco2`` bench at 7.142 and 6.25 ns on the patched copy,
+       core reset checks and a third late turn at partial duty, coverage
+       and mutants
+     - patch of ``1eb07f0``
+     - bench at both periods, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_bench_riser_prx32_eco2.rst``

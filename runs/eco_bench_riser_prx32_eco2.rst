@@ -1,0 +1,236 @@
+ECO riser_prx32_eco2 bench, coverage and mutant runs
+====================================================
+
+The ECO's copy runs the twelve runs of ``riser_prx32_eco1`` with the same
+plusargs, and the run list is unchanged. Its bench is ``riser_prx32_eco1``'s
+with the bench patch ``eco/riser_prx32_eco2/2_bench.patch`` on top, which
+changes ``tb/riser_prx_tb.sv``, the reference model and the case
+``lock_burst``. The core reset checks are those of ``riser_prx_eco1`` (run
+record ECO riser_prx_eco1 bench, coverage and mutant runs), in
+``reset_core`` and in the core reset at the end of ``lock_burst``. ``make
+DESIGN=riser_prx32_eco2 cases`` and ``cases-160`` with the model of
+``riser_prx32_eco1``'s patch wrote every case equal to the committed one,
+because the model does not model the command words lost at a core reset.
+Only ``lock_burst`` changed, for the run below, and was made again at both
+periods.
+
+The core reset checks follow the interface specification (Resets, Core
+reset at riser_prx_eco1 and riser_prx32_eco2) with the RTL of ``b3aae27``
+and ``riser_prx32_eco2``'s result mux as rewritten for timing. Figures below
+are from the patch of ``1eb07f0``, with ``make DESIGN=riser_prx32_eco2
+model``, ``bench``, ``bench-160`` and ``mutants`` at ``SIGNOFF_JOBS=4``.
+
+A third late turn under partial duty
+------------------------------------
+
+No run fixed the outcome of a late stamp's third late turn with ``res_ready``
+at partial duty. In ``lock_burst`` the stamps of lane 1 that were refused in
+batches 109 and 113 meet their third turn in lane 1's pass over batch 117.
+The stall that held the result FIFO full across both lanes' dumps of 117 now
+ends at sample 1,894, after lane 0's pass and before lane 1's (which starts
+at 1,896). A room window follows it. From the first ``clk_fabric`` falling
+edge after sample 1,894 the testbench raises ``res_ready`` at one edge in
+five for two samples, then holds it at 0 until sample 1,906.
+
+The number of words drained is derived from the periods as the command
+bursts of ``regs_errors`` are. The drain lasts two samples, 2 x 4,375 / 64
+``clk_core`` cycles, which is 976.4 ns at 7.142 ns and 854.5 ns at 6.25 ns,
+or 9.764 and 8.545 periods of five ``clk_fabric`` cycles. The first pulse
+comes 0 to 20 ns after the window opens, so the count is the whole number of
+periods plus one at every phase, as long as the fraction is above 1/5. The
+case is therefore made for 10 words at 140 MHz and 9 at 160 MHz, and the
+testbench checks the count against both the periods and the case. The stall
+leaves one word free with a 2-word read-back waiting for room, so lane 1's
+pass finds 9 free words at 7.142 ns and 8 at 6.25 ns. A late stamp needs 5,
+for itself and its symbol. The first owing channel (16) takes its stamp and
+symbol. The second (17) then finds 4 or 3 words, which hold a stamp's three
+words but not its symbol's too, so its third turn is lost and counted and
+its symbol alone is taken. At 7.142 ns the two words left after that take
+a third channel's symbol as well. The model follows the same room rule in the window
+(kind 3 in ``windows.hex``, whose upper bits give the duty, the length and
+the words), so every record and drop count of the run is checked as before.
+The testbench also checks that exactly one late stamp comes from the
+window's passes, as a room under 10 words allows.
+
+.. code-block:: text
+
+   7.142 ns  10 words drained at one edge in 5 over 976.4 ns (9.764 duty periods), 10 derived: the passes find 9 free, a late stamp is taken with 5
+             1 late stamps sent in the passes of samples 1894 to 1906 with 9 words free, 1 derived
+   6.25 ns   9 words drained at one edge in 5 over 854.5 ns (8.545 duty periods), 9 derived: the passes find 8 free, a late stamp is taken with 5
+             1 late stamps sent in the passes of samples 1894 to 1906 with 8 words free, 1 derived
+
+A first version of the window drained at one edge in nine (6 words at
+140 MHz, 5 at 160 MHz), so that the first owing channel's third turn was
+taken at 7.142 ns and lost at 6.25 ns. Each period's case failed at the
+other period:
+
+.. code-block:: text
+
+   7.142 ns, 160 MHz case  the case was made for 5 words drained, the periods give 6
+                           unexpected record: 22900000 0000075f 0cffffb5
+                           0 late stamps sent with 5 words free after the drain
+   6.25 ns, 140 MHz case   the case was made for 6 words drained, the periods give 5
+                           stamp never arrived: 22900000 0000075f 0cffffb5
+
+Sign-off's mutant check runs at 7.142 ns only, where that version left 5
+words and no late stamp met 3 or 4 free words. Control mutant 91, the late
+stamp's room compare stuck at 1 in ``result_mux``, survived it (commit
+``e6d9d0c``). The drain of one edge in five leaves channel 17 with 3 or 4
+words at both periods, where that mutant takes the stamp.
+
+Symbol room in the full chip
+----------------------------
+
+No full-chip case places a hand-off record or a sweep-done event in the
+``clk_core`` cycle of a late stamp's admission. The model counts records by
+dump and batch, not by cycle, and a hand-off's write cycle within a search
+step, against a lane visit 20 cycles long, is not in it. Such a case would
+need a cycle-accurate model of the peak list's hand-off timing and of the
+loop filter's stamp cycle, which was not written in this work.
+
+Checks of a core reset
+----------------------
+
+As at ``riser_prx_eco1``, ``reset_core`` makes eleven core resets in
+traffic, five of them pulses of 3.0 to 17.6 ns, and a channel read cut by a
+short fabric reset. No word may be taken at an edge 16 ns or more after
+``rst_core_n`` falls until ``cmd_ready`` rises with the reset event, at the
+seventh ``clk_fabric`` edge after the release or the eighth when ``Tc``
+exceeds ``Tf / 3``. The reset event must read ``70010000``. The quiet core
+reset at the end of ``lock_burst`` is checked the same way, with the read
+offered before the release.
+
+.. code-block:: text
+
+   core reset at phase 2.5 ns, hold of 300.0 ns, inside a record, 2 of 2 lanes tracking: res_valid low after edge 3, 0 words in the race window, 0 after it, read offered from edge 2 after the release and refused at 6 edges, taken at edge 8 with the reset event
+   core reset at phase 9.7 ns, pulse of 12.9 ns, inside a record: res_valid low after edge 3, 0 words in the race window, 0 after it, read offered from edge 2 after the release and refused at 7 edges, taken at edge 9 with the reset event
+   core reset at phase 2.5 ns, hold of 300.0 ns: res_valid low, 0 words in the race window, 0 after it, read offered from edge 1 after the release and refused at 7 edges, taken at edge 8 with the reset event
+
+At 7.142 ns ``cmd_ready`` rose at the seventh edge after eight of the twelve
+releases and at the eighth after four, and at 6.25 ns at the seventh after
+all twelve, so the read was taken at the eighth or ninth edge.
+
+On the released host interface
+------------------------------
+
+The ECO's bench was run with ``riser_prx32_eco1``'s ``rtl/host_if.sv``
+(which equals the released levels') and ``rtl/riser_prx.sv`` in place of
+the patched ones, in a copy outside the project, built as sign-off's bench
+is and run with ``+keep_going``. ``reset_core`` and ``lock_burst`` fail,
+and the ten other runs pass:
+
+.. code-block:: text
+
+   reset_core  error at 140531.8 ns in case traffic: cmd_ready 1 16.0 ns after rst_core_n fell
+               error at 140533.3 ns in case traffic: command word 770b261c taken 17.500 ns after rst_core_n fell, before cmd_ready rose with the reset event
+               error at 141043.3 ns in case traffic: cmd_ready rose 5 clk_fabric edges after the core reset ended
+               error at 141043.3 ns in case traffic: res_valid 1, res_data 700d0000 when cmd_ready rose
+               error at 141073.3 ns in case traffic: first record after a reset is 700d0000, expected the reset event 70010000
+   lock_burst  error at 958831.8 ns in case lock_burst: cmd_ready 1 16.0 ns after rst_core_n fell
+               error at 958853.3 ns in case lock_burst: command word 02000009 taken 37.500 ns after rst_core_n fell, before cmd_ready rose with the reset event
+               error at 959333.3 ns in case lock_burst: first record after a reset is 70050000, expected the reset event 70010000
+               error at 959343.3 ns in case lock_burst: first edge with cmd_ready high after the core reset took no word, not the offered read 02000009
+               error at 959343.3 ns in case lock_burst: read 02000009 offered after the core reset was refused at 0 edges, the first at edge 0 after the release
+
+These runs used the bench and cases of ``e6d9d0c``. ``lock_burst`` passed
+its room window (then one edge in nine) on the released interface, which has
+the same result side. The pulses, run after the first reset alone
+(``+first_core_reset=5`` and ``8``), fail as well:
+
+.. code-block:: text
+
+   pulse of 3.0 ns at 1.5 ns   command word 02000009 taken 38.500 ns after rst_core_n fell, before cmd_ready rose with the reset event
+   pulse of 5.3 ns at 14.1 ns  command word 02000009 taken 25.900 ns after rst_core_n fell, before cmd_ready rose with the reset event
+                               first edge with cmd_ready high after the core reset took no word, not the offered read 02000009
+
+The spoiled copies of ``riser_prx_eco1``'s run record (the channel read
+without its fabric reset, ``res_valid`` required low after the second edge,
+a race window of 0 ns) spoil checks that this bench shares.
+
+Bench time
+----------
+
+The runs' ``walltime`` lines add up to 37.3 s at 7.142 ns and 45.0 s at
+6.25 ns on a shared machine, and sign-off notes the second as over the 40 s
+it advises. The two runs that the patch changes took 1.34 s and 1.46 s
+(``reset_core``) and 2.74 s and 2.92 s (``lock_burst``), against 1.30 s
+and 2.80 s for ``riser_prx32_eco1``'s at 7.142 ns in its run record.
+``workload``, which no patch changes, took 8.7 s and 11.4 s, so the spread
+between the two checks is the machine's load.
+
+Coverage and mutants
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``riser_prx32_eco2``, patch of ``1eb07f0``
+     - the same with the drain of one edge in nine (``e6d9d0c``)
+     - ``riser_prx32_eco1`` (release 1.3)
+   * - lines
+     - not run
+     - 98.60% (2,047 of 2,076)
+     - 98.45%
+   * - branches
+     - not run
+     - 96.63% (831 of 860)
+     - 96.07%
+   * - mutants, general
+     - running
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control
+     - running
+     - 18 of 20
+     - 19 of 20
+
+The figures of ``1eb07f0`` were still running when this record was written.
+
+No line or branch of ``host_if`` is left uncovered, and of ``result_mux``
+only what ``riser_prx32_eco1`` left (the drop count's saturation and the
+spare symbol slot). The channel read cut by a short fabric reset reaches the
+decoder's flush with the link back up, as at ``riser_prx_eco1``.
+
+Testbench at 6.25 ns
+--------------------
+
+``make DESIGN=riser_prx32_eco2 bench-160`` builds the testbench at 6.25 ns
+from these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - files
+   * - bench
+     - ``tb/riser_prx_tb.sv``, patched by the three patches below
+   * - cases
+     - ``tests/cases32_160/`` (``README.rst`` and the folders ``agc``,
+       ``bpsk_sides``, ``lock_burst``, ``one_emitter``, ``peak_spread``,
+       ``reacquire``, ``regs_errors``, ``replace_adjacent``, ``reuse``,
+       ``tracking``, ``traffic`` and ``workload``, each with ``samples.hex``,
+       ``cmds.hex``, ``expect.hex``, ``info.hex`` and ``agc.hex``), patched
+       by the three patches below, which add ``late.hex`` to every folder,
+       ``windows.hex`` to ``lock_burst`` and the folder ``late_length``
+       (81 files in the patched copy)
+   * - generator
+     - ``model/make_cases.py``, ``model/riser_model.py`` and
+       ``model/selftest.py``, patched by the three patches below
+   * - patches, in this order
+     - ``eco/riser_prx32_eco1/riser_prx32_eco1.patch``,
+       ``eco/riser_prx32_eco2/1_rtl.patch``,
+       ``eco/riser_prx32_eco2/2_bench.patch``
+   * - run list
+     - ``designs/riser_prx32_eco2.json`` (bench top, file, cases and the
+       twelve plusargs), ``signoff/riser_prx32_eco2.toml``
+   * - make settings and scripts
+     - ``Makefile`` (``bench-160``, ``BENCH_160_NS``),
+       ``flow/riser_prx32_eco2.mk`` (``ECO_PATCHES``, ``BENCH_160_CASES``),
+       ``flow/eco_level.mk`` (the copied folders), ``tools/eco.mk``
+       (``eco-sources``), ``scripts/eco_sources.sh`` (applies the patches)
+       and ``scripts/clock_copy.py`` (the design file and configuration at
+       6.25 ns)
+
+Not run here: the gate-level bench (sign-off's gatesim runs it). The race
+window is exercised only on the released interface.

@@ -1,0 +1,225 @@
+ECO riser_prx_eco1 bench, coverage and mutant runs
+==================================================
+
+The ECO's copy runs the twelve runs of ``riser_prx`` with the same plusargs.
+The run list is unchanged, and the checks of the core reset at the command
+port are part of ``reset_core``. The bench patch
+(``eco/riser_prx_eco1/2_bench.patch``) changes ``tb/riser_prx_tb.sv`` alone.
+The reference model makes only the power-up reset event, and the testbench
+builds the event of every later reset itself, so no case changes. ``make
+DESIGN=riser_prx_eco1 cases`` and ``cases-160``, run with the patched model,
+wrote every case equal to the committed one.
+
+The checks follow the interface specification (Resets, Core reset at
+riser_prx_eco1 and riser_prx32_eco2) with the RTL of ``b3aae27``, whose
+fabric side acknowledges a core reset only once the gating flop has seen
+the request. Figures below are from the patch of ``e6d9d0c`` (the commit
+that follows it leaves this patch as it is), with ``make
+DESIGN=riser_prx_eco1 model``, ``bench``, ``bench-160``, ``coverage`` and
+``mutants`` at ``SIGNOFF_JOBS=4`` (3 for coverage).
+
+Checks of a core reset
+----------------------
+
+``reset_core`` makes eleven core resets. The first comes in mid-traffic with
+every lane tracking and is held 300 ns. Five are held 100 to 248 ns and come
+0.5 to 19.7 ns after a ``clk_fabric`` edge. The last five are pulses shorter
+than a ``clk_fabric`` period. Before each one a packet is cut with 30 words
+still offered, a record is at the port or inside it, samples flow and
+``res_ready`` follows 25% (60% for the first). The rest of the cut packet
+stays offered through the reset, or the read that follows the reset
+replaces it at the first edge, so a word is on the port at every edge while
+the port is closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - released levels
+     - fixed levels
+   * - words taken after ``rst_core_n`` falls
+     - up to three, at the edges up to the one at which ``cmd_ready``
+       falls (the third or fourth)
+     - none at an edge 16 ns or more after the fall, up to the first edge
+       at which ``cmd_ready`` is high again after the release. A word taken
+       at an earlier edge is reported and allowed, because it falls inside
+       the bound of the path from ``rst_core_n`` to ``cmd_ready``
+   * - ``cmd_ready`` falls
+     - at the third or fourth edge
+     - low 16 ns after the fall. It may change between ``clk_fabric``
+       edges only as it falls within 16 ns of ``rst_core_n``
+   * - ``res_valid``
+     - falls with ``cmd_ready``
+     - a word held at the port stays there up to the second edge, and
+       ``res_valid`` is low after the fourth
+   * - ``cmd_ready`` rises
+     - 2 to 8 edges after the release
+     - at the seventh edge after the release, or the eighth when ``Tc``
+       exceeds ``Tf / 3``, with the reset event at the port
+   * - lost-word field of the reset event
+     - the words counted
+     - 0, the event reads ``70010000``
+   * - word after the reset
+     - a read offered before the release or from the first edge after it,
+       accepted once ``cmd_ready`` rises
+     - a read offered before the release, from the first edge after it, or
+       from the edge at which ``cmd_ready`` rises. In the first two cases it
+       must be refused at the first or second edge after the release. In
+       every case it must be taken at the first edge at which ``cmd_ready``
+       is high, and answered with the registers at their reset values
+   * - channel read cut by a short fabric reset
+     - not run
+     - no record for it in 48 samples, and the next read is answered
+
+The pulses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after a ``clk_fabric`` edge (ns)
+     - width (ns)
+     - ``clk_fabric`` edge inside
+     - read offered
+   * - 1.5
+     - 3.0
+     - no
+     - before the release
+   * - 4.3
+     - 11.2
+     - no
+     - as ``cmd_ready`` rises
+   * - 9.7
+     - 12.9
+     - yes, 10.3 ns after the fall
+     - from the first edge after the release
+   * - 14.1
+     - 5.3
+     - no
+     - before the release
+   * - 18.9
+     - 17.6
+     - yes, 1.1 ns after the fall
+     - as ``cmd_ready`` rises
+
+Every run passes at both periods. ``FIGURE doppler_step_cycles 2916``. From
+``reset_core`` at 7.142 ns:
+
+.. code-block:: text
+
+   core reset at phase 2.5 ns, hold of 300.0 ns, inside a record, 1 of 1 lanes tracking: res_valid low after edge 3, 0 words in the race window, 0 after it, read offered from edge 2 after the release and refused at 6 edges, taken at edge 8 with the reset event
+   core reset at phase 1.5 ns, pulse of 3.0 ns, inside a record: res_valid low after edge 3, 0 words in the race window, 0 after it, read offered from edge 2 after the release and refused at 6 edges, taken at edge 8 with the reset event
+   core reset at phase 18.9 ns, pulse of 17.6 ns, inside a record: res_valid low after edge 3, 0 words in the race window, 0 after it, read offered as cmd_ready rose, taken at edge 8 with the reset event
+   channel read of channel 12 cut by a fabric reset: no record in 48 samples, the next read answered
+
+``cmd_ready`` rose at the seventh edge after the release at nine resets
+and at the eighth at two, so the read was taken at the eighth or ninth. At
+6.25 ns it rose at the seventh every time. In the zero-delay simulation
+``cmd_ready`` falls at once with ``rst_core_n``, so no word is ever taken
+inside the race window at the fixed level.
+
+On the released host interface
+------------------------------
+
+The ECO's bench was run with ``rtl/host_if.sv`` and ``rtl/riser_prx.sv`` of
+the released levels put in place of the patched ones, in a copy outside the
+project, built as sign-off's bench is and run with ``+keep_going``. Of the
+twelve runs only ``reset_core`` uses a core reset alone and checks the
+port, and it fails. At the first three resets:
+
+.. code-block:: text
+
+   error at 199111.8 ns in case traffic: cmd_ready 1 16.0 ns after rst_core_n fell
+   error at 199113.3 ns in case traffic: command word 7c596783 taken 17.500 ns after rst_core_n fell, before cmd_ready rose with the reset event
+   error at 199613.3 ns in case traffic: first record after a reset is 700d0000, expected the reset event 70010000
+   error at 199623.3 ns in case traffic: cmd_ready rose 5 clk_fabric edges after the core reset ended
+   error at 199623.3 ns in case traffic: res_valid 1, res_data 700d0000 when cmd_ready rose
+   error at 204763.3 ns in case traffic: first edge with cmd_ready high after the core reset took no word, not the offered read 02000009
+   error at 204763.3 ns in case traffic: read 02000009 offered after the core reset was refused at 0 edges, the first at edge 0 after the release
+
+The run stops at the third reset, whose read was taken and lost during the
+reset (``records missing after the core reset``). Each pulse was then run
+after the first reset alone (``+first_core_reset=N`` starts the list of
+resets at the Nth), and every pulse fails, for example:
+
+.. code-block:: text
+
+   pulse of 3.0 ns at 1.5 ns    command word 02000009 taken 38.500 ns after rst_core_n fell, before cmd_ready rose with the reset event
+   pulse of 5.3 ns at 14.1 ns   command word 02000009 taken 25.900 ns after rst_core_n fell, before cmd_ready rose with the reset event
+                                first edge with cmd_ready high after the core reset took no word, not the offered read 02000009
+   pulse of 17.6 ns at 18.9 ns  res_valid low after edge 3, 1 words in the race window, 1 after it, read offered as cmd_ready rose, ...
+                                command word 9b9b80ee taken 21.100 ns after rst_core_n fell, before cmd_ready rose with the reset event
+
+The last pulse shows a word taken 1.1 ns after the fall, inside the race
+window, which the check allows, and one taken 21.1 ns after it, which
+fails. After the pulse of 11.2 ns at 4.3 ns the only word taken came 15.7 ns
+after the fall, inside the window, and that run fails on the reset event
+and on ``cmd_ready`` rising at the sixth edge after the release.
+
+Spoiled copies
+--------------
+
+Three checks that the released interface does not reach were each spoiled
+once in a copy of the testbench outside the project:
+
+.. code-block:: text
+
+   fabric reset left out before the cut channel read  unexpected record: 620c0000 00000000 00000000
+   res_valid required low after the second edge        res_valid 1 after clk_fabric edge 2 after rst_core_n, last high after edge 2
+   race window of 0 ns                                 cmd_ready 0 changed between clk_fabric edges
+
+Bench time
+----------
+
+The runs' ``walltime`` lines add up to 22.0 s at 7.142 ns and 18.8 s at
+6.25 ns, on a shared machine, within the 40 s that sign-off advises.
+``reset_core`` took 0.77 s and 0.62 s.
+
+Coverage and mutants
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``riser_prx_eco1``, patch of ``e6d9d0c``
+     - the same before the channel read cut by a fabric reset (``687a0a0``)
+     - ``riser_prx`` (release 1.3)
+   * - lines
+     - 98.60% (1,976 of 2,004)
+     - 98.45% (1,973 of 2,004)
+     - 98.46%
+   * - branches
+     - 96.28% (803 of 834)
+     - 95.80% (799 of 834)
+     - 95.69%
+   * - mutants, general
+     - 27 of 30
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control
+     - 19 of 20
+     - 19 of 20
+     - 19 of 20
+
+The ECO's RTL removes the lost-word counter, whose lines were covered, so
+with the same lines left uncovered the line figure fell below
+``riser_prx``'s. The channel read cut by a short fabric reset was added to
+``reset_core`` for that reason. It reaches the decoder's flush of a channel
+read that is still waiting for its lane when the link comes back, three
+lines and four branches of ``cmd_decoder`` that no run reached before. No
+line or branch of ``host_if`` is left uncovered. The mutant draw puts none
+in the new logic of ``host_if`` or in the new synchronizer. The survivors
+are those of ``riser_prx`` (run record Mutant runs): 26 (``mem_carry_q``
+never reset), 29 (``evt_sweep_valid`` never reset), 30 (``step_q[3]`` stuck
+at 0 in a compare) and control 110 (``pass_cycle == 1`` inverted in
+``second_cycle``).
+
+The mutant figures are from a run at ``-j 4``. A first run of the same
+patch at ``-j 3``, beside other jobs, gave 26 of 30: general mutant 17 (a
+hand-off channel bit stuck at 0, which one lane never sets) survived there
+because its analysis did not finish, where the run at ``-j 4`` set it aside
+by rule and drew another.
+
+Not run here: the gate-level bench (sign-off's gatesim runs it). The race
+window is exercised only on the released interface, because the
+simulation has no delay from ``rst_core_n`` to ``cmd_ready``.
