@@ -316,6 +316,172 @@ unless the source column names another run. Its locked limits equal
      - 7 x 908 flops on clk_core, 380 on clk_fabric, shift simulated with the new flops
      - ``make scan-check``
 
+riser_prx_eco1
+~~~~~~~~~~~~~~
+
+The ECO changes no port, pin or supply. A core reset closes the command port
+as it asserts: ``cmd_ready`` is low within 6.0 ns of the fall of ``rst_core_n``
+(16.0 ns with the port's 10 ns output budget), no word is taken at a later edge
+until ``cmd_ready`` rises with the reset event, and the event's lost-word field
+reads 0 (interface, Core reset at riser_prx_eco1 and riser_prx32_eco2).
+
+The figures come from the level's sign-off run of ``b3aae27``'s layout and its
+run record (Functional ECO riser_prx_eco1, ``runs/eco_riser_prx_eco1.rst``),
+and the bench figures from its bench record (``runs/eco_bench_riser_prx_eco1.rst``),
+unless the source column names another run. The release 1.4 run gave the
+same. Its locked limits equal ``riser_prx``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - source
+   * - core clock, setup at the slow corner (1.08 V, 125 C)
+     - 140 MHz, slack >= 0
+     - +0.497 ns at 7.142 ns (``riser_prx``'s butterfly path, unchanged)
+     - sign-off ``slack``
+   * - hold at the fast corner
+     - slack >= 0
+     - +0.093 ns
+     - sign-off ``slack``
+   * - ``rst_core_n`` to ``cmd_ready``
+     - 16.0 ns, the port's 10 ns output budget included
+     - 3.91 ns from the mean ``clk_core`` arrival of 1.93 ns, slack +2.09 ns at the flow's extraction
+     - ``runs/eco_riser_prx_eco1.rst``
+   * - removal at the new synchronizer's reset
+     - slack >= 0
+     - +0.743 ns slow, +0.263 ns fast
+     - sign-off ``slack``
+   * - clk_core skew and insertion, SRAM pins included
+     - <= 0.6 ns, <= 2.7 ns
+     - 0.357 ns, 1.649 to 2.006 ns (the new flops are on ``clk_fabric``)
+     - ``make check-clock``
+   * - outline, pins, pin order, ports
+     - those of ``riser_prx``
+     - unchanged; the abstract equals ``riser_prx``'s byte for byte
+     - sign-off ``frozen``, ``make abstract-compare``
+   * - cells added, removed, moved
+     - at most 1,800 added and 40 moved (own goals)
+     - 104 added, 49 removed (the lost-word count and its logic), 1 resized, none moved; 275 nets rerouted
+     - sign-off ``frozen``, ``goals``
+   * - equivalence
+     - against the resynthesized patched netlist and the patched RTL
+     - proved
+     - sign-off ``equiv``, ``rtl``
+   * - crossings
+     - every crossing synchronized or listed
+     - ``rst_core_n`` is seen as a reset crossing; none unlisted
+     - sign-off ``crossings``
+   * - utilization
+     - 53% at the frozen floorplan
+     - 53.11% at the floorplan, 53.17% with the ECO's own scan-inserted cells
+     - ``make check-floorplan``
+   * - static IR drop
+     - <= 3% a rail
+     - 0.050% at 9.70 mW
+     - sign-off ``ir``, ``power``
+   * - DRC, LVS, antenna
+     - clean, no waiver
+     - clean
+     - sign-off ``drc``, ``lvs``, ``antenna``
+   * - density (kit's rules)
+     - as ``riser_prx``
+     - met with the block's fill (37 rules); TopMetal2 left to the chip
+     - ``make density``
+   * - testbench, gate simulation
+     - pass
+     - pass (12 runs, the core reset checks in ``reset_core``; both netlists)
+     - sign-off ``bench``, ``gatesim``
+   * - coverage, mutants
+     - 90%; 85% of 30, 70% of 20
+     - COVER_PRX_ECO1
+     - sign-off ``coverage``, ``mutants``
+   * - scan
+     - full scan, chains balanced
+     - 7 x 707 or 708 flops on clk_core, 378 on clk_fabric with the new flops, shift simulated
+     - ``make scan-check``
+
+riser_prx32_eco2
+~~~~~~~~~~~~~~~~
+
+The ECO changes no port, pin or supply. It has ``riser_prx_eco1``'s core reset
+and ``riser_prx32_eco1``'s late stamps, of which a late stamp is taken only
+where the room left after every record arriving in its cycle still holds the
+stamp and its symbol (interface, Late stamps).
+
+The figures come from the level's sign-off run of ``2a08c7d`` and its run
+record (Functional ECO riser_prx32_eco2, ``runs/eco_riser_prx32_eco2.rst``),
+and the bench figures from its bench record
+(``runs/eco_bench_riser_prx32_eco2.rst``), unless the source column names
+another run. The release 1.4 run gave the same. Its locked limits equal
+``riser_prx32``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - source
+   * - core clock, setup at the slow corner (1.08 V, 125 C)
+     - 140 MHz, slack >= 0
+     - +0.202 ns at 7.142 ns (+0.076 at ``riser_prx32_eco1``)
+     - sign-off ``slack``
+   * - hold at the fast corner
+     - slack >= 0
+     - +0.076 ns
+     - sign-off ``slack``
+   * - ``rst_core_n`` to ``cmd_ready``
+     - 16.0 ns, the port's 10 ns output budget included
+     - met at the flow's extraction (no miss in the stage's report)
+     - ``runs/eco_riser_prx32_eco2.rst``
+   * - clk_core skew and insertion, SRAM pins included
+     - <= 0.6 ns, <= 2.7 ns
+     - 0.587 ns, 1.706 to 2.293 ns, with ``final_q`` on the tree
+     - ``make check-clock``
+   * - outline, pins, pin order, ports
+     - those of ``riser_prx32``
+     - unchanged; the abstract equals ``riser_prx32_eco1``'s but for 12 lines of antenna figures at ``scan_in[3]``, whose chain starts at a new flop
+     - sign-off ``frozen``, ``make abstract-compare``
+   * - cells added, removed, moved
+     - at most 1,800 added and 40 moved (own goals)
+     - 883 added, 446 removed, 36 resized, 24 moved (shifted by the legalizer), each listed; 2,753 nets rerouted
+     - sign-off ``frozen``, ``goals``
+   * - equivalence
+     - against the resynthesized patched netlist and the patched RTL
+     - proved, with the owed marks forced into the patch (``runs/eco_riser_prx32_eco2.rst``)
+     - sign-off ``equiv``, ``rtl``
+   * - utilization
+     - 53% at the frozen floorplan
+     - 52.96% at the floorplan, 53.57% with the ECO's own scan-inserted cells
+     - ``make check-floorplan``
+   * - static IR drop
+     - <= 3% a rail
+     - 0.043% at 13.80 mW
+     - sign-off ``ir``, ``power``
+   * - DRC, LVS, antenna
+     - clean, no waiver
+     - clean
+     - sign-off ``drc``, ``lvs``, ``antenna``
+   * - density (kit's rules)
+     - as ``riser_prx32``
+     - met with the block's fill (37 rules); TopMetal2 left to the chip
+     - ``make density``
+   * - testbench, gate simulation
+     - pass
+     - pass (12 runs, the core reset checks in ``reset_core``, a third late turn in ``lock_burst``; both netlists)
+     - sign-off ``bench``, ``gatesim``
+   * - coverage, mutants
+     - 90%; 85% of 30, 70% of 20
+     - COVER_ECO2
+     - sign-off ``coverage``, ``mutants``
+   * - scan
+     - full scan, chains balanced
+     - 909 and 6 x 908 flops on clk_core, 378 on clk_fabric, shift simulated with the new flops
+     - ``make scan-check``
+
 Own checks
 ----------
 
@@ -369,18 +535,16 @@ Open items
 Every level
 ~~~~~~~~~~~
 
-- A core reset reaches the fabric port through a synchronizer, so
-  ``cmd_ready`` falls only at the third or fourth ``clk_fabric`` edge after
-  ``rst_core_n`` falls, and the command port accepts up to three words while
-  the core is in reset. They are lost and counted in the reset event. After
-  a core reset shorter than that window, words offered in the first cycles
-  after it ends are taken and lost in the same way. This deviates from the
-  requirement that no port accepts a transfer while the logic behind it is
-  in reset (design review DR-9, R32-15, CLK-2 and CLK-3). The released RTL
-  keeps it at all three levels. The specification plans the fix for the
-  faster grade (Faster grade riser_prx32_160). The short reset is checked
-  by the host unit bench, not in the full-chip bench, whose core resets all
-  end after ``cmd_ready`` has fallen.
+- At ``riser_prx``, ``riser_prx32`` and ``riser_prx32_eco1`` a core reset
+  reaches the fabric port through a synchronizer, so ``cmd_ready`` falls only
+  at the third or fourth ``clk_fabric`` edge after ``rst_core_n`` falls, and
+  the command port accepts up to three words while the core is in reset. They
+  are lost and counted in the reset event. After a core reset shorter than
+  that window, words offered in the first cycles after it ends are taken and
+  lost in the same way. This deviates from the requirement that no port
+  accepts a transfer while the logic behind it is in reset (design review
+  DR-9, R32-15, CLK-2 and CLK-3). The released RTL keeps it at these three
+  levels. ``riser_prx_eco1`` and ``riser_prx32_eco2`` remove it (below).
 - The layouts are signed off at 7.142 ns only. The testbench and the model
   hold from 6.25 to 7.142 ns (run record Testbench and model at 160 MHz),
   but at 6.25 ns the bench still drives a sample every 4,375/64 core cycles
@@ -388,9 +552,8 @@ Every level
   Msample/s.
 - Of the clock ratio review's findings, a read-back decoded during a lock
   burst (CLK-4), data words held behind waiting words (CLK-5) and the
-  decoder cycles of the channel commands (CLK-6) are stated in the
-  specification and shown by unit simulations outside the bench, but not
-  simulated by the bench. The drop count across a core reset (CLK-7), the
+  decoder cycles of the channel commands (CLK-6) are checked by the host
+  unit bench (``make host-check``), not by the full-chip bench. The drop count across a core reset (CLK-7), the
   idle rule of the command stream (CLK-8) and the fabric reset span (CLK-9)
   are checked by the host unit bench, not in the full-chip bench
   (``runs/host_unit.rst``). Of the idle rule, bursts from an idle stream and
@@ -517,3 +680,26 @@ riser_prx32_eco1
   leaves out the fill, and ATPG and capture-mode scan simulation were not
   run. The new scan flops change the chains, so patterns must be made again.
 
+riser_prx_eco1 and riser_prx32_eco2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The race of the asserted core reset: a ``clk_fabric`` edge less than 16 ns
+  after ``rst_core_n`` falls can take a word, which is lost and not counted.
+  The bound is timed from the mean ``clk_core`` arrival, as every input is; a
+  ``rst_core_n`` pulse shorter than 2 ns is outside the interface.
+- Review findings ECO2-R1 (a fabric reset just after a core reset left the
+  port closed) and ECO2-R2 (a skew between the two resets' releases did the
+  same at 6.25 ns) are fixed in the RTL and shown by the reviewer's unit
+  simulations, which are not in the project. No committed bench covers them:
+  the reset-race bench delays the core side's reset only, with no fabric
+  reset.
+- The owed marks of ``riser_prx32_eco1``'s loop filter are put into
+  ``riser_prx32_eco2``'s patch by name, since the comparison's random patterns
+  did not reach the states where they change; sign-off's equivalence check
+  proves the layout against the patched netlist and RTL. A change whose
+  states the patterns miss elsewhere would show there too, not in the
+  comparison.
+- ``riser_prx32_eco2`` keeps 0.587 ns of ``clk_core`` skew against 0.6 ns.
+- Surviving mutants and the bench's limits at each level are in the bench
+  records (``runs/eco_bench_riser_prx_eco1.rst``,
+  ``runs/eco_bench_riser_prx32_eco2.rst``).
