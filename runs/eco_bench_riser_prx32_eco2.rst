@@ -18,7 +18,8 @@ The core reset checks follow the interface specification (Resets, Core
 reset at riser_prx_eco1 and riser_prx32_eco2) with the RTL of ``b3aae27``
 and ``riser_prx32_eco2``'s result mux as rewritten for timing. Figures below
 are from the patch of ``1eb07f0``, with ``make DESIGN=riser_prx32_eco2
-model``, ``bench``, ``bench-160`` and ``mutants`` at ``SIGNOFF_JOBS=4``.
+model``, ``bench``, ``bench-160``, ``coverage`` and ``mutants`` at
+``SIGNOFF_JOBS=4``.
 
 A third late turn under partial duty
 ------------------------------------
@@ -72,11 +73,12 @@ other period:
    6.25 ns, 140 MHz case   the case was made for 6 words drained, the periods give 5
                            stamp never arrived: 22900000 0000075f 0cffffb5
 
-Sign-off's mutant check runs at 7.142 ns only, where that version left 5
-words and no late stamp met 3 or 4 free words. Control mutant 91, the late
-stamp's room compare stuck at 1 in ``result_mux``, survived it (commit
-``e6d9d0c``). The drain of one edge in five leaves channel 17 with 3 or 4
-words at both periods, where that mutant takes the stamp.
+The drain of one edge in five was chosen so that a late stamp also meets 3
+or 4 free words (channel 17), which hold the stamp's own three words but not
+its symbol's, at both periods. A late stamp admitted on three words is then
+taken and fails the run at either period. Sign-off's mutant check runs at
+7.142 ns only, where the first version left no late stamp between 3 and 5
+free words.
 
 Symbol room in the full chip
 ----------------------------
@@ -169,23 +171,39 @@ Coverage and mutants
      - the same with the drain of one edge in nine (``e6d9d0c``)
      - ``riser_prx32_eco1`` (release 1.3)
    * - lines
-     - not run
+     - 98.60% (2,047 of 2,076)
      - 98.60% (2,047 of 2,076)
      - 98.45%
    * - branches
-     - not run
+     - 96.63% (831 of 860)
      - 96.63% (831 of 860)
      - 96.07%
    * - mutants, general
-     - running
+     - 27 of 30
      - 27 of 30
      - 27 of 30
    * - mutants, control
-     - running
+     - 18 of 20
      - 18 of 20
      - 19 of 20
 
-The figures of ``1eb07f0`` were still running when this record was written.
+The control figure is one below ``riser_prx32_eco1``'s. Control mutant 91
+holds the new term of ``result_mux`` at 1 (``room >= stamp_room_late`` in
+``stamp_room_ok``). That term only matters where a symbol, hand-off record
+or sweep-done event arrives in the late stamp's cycle, because the room
+chain still asks a late stamp for 5 words. No full-chip case makes that
+cycle (Symbol room in the full chip), so no run of this bench can catch it,
+and the drain of one edge in five did not change that (``1eb07f0``'s commit
+message says otherwise, wrongly). It is the symbol-room unit bench's case.
+Control mutant 106 (a hand-off's lane compare stuck at 1 in
+``handoff_ready``) is the survivor that ``riser_prx32_eco1`` also keeps,
+harmless in operation because both lanes' readies are 1 whenever a hand-off
+is made. The general survivors are 29 (``mem_carry_q`` never reset), 31
+(``lane_ring_gnt[1]`` stuck at 1 in ``read_now``) and 32
+(``evt_sweep_valid`` never reset), as at ``riser_prx32_eco1``. Mutant 18, a
+hand-off channel bit stuck at 0, was proved to change no output. Mutants 4
+(``result_mux``) and 13 (``host_if``) are caught by ``host_wait`` and 15
+(the core reset synchronizer's first flop never reset) by ``reset_core``.
 
 No line or branch of ``host_if`` is left uncovered, and of ``result_mux``
 only what ``riser_prx32_eco1`` left (the drop count's saturation and the

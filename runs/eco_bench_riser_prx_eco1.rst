@@ -182,7 +182,7 @@ Coverage and mutants
 
    * - figure
      - ``riser_prx_eco1``, patch of ``e6d9d0c``
-     - the same before the channel read cut by a fabric reset (``687a0a0``)
+     - before the channel read cut by a fabric reset (``687a0a0``, RTL before ``b3aae27``)
      - ``riser_prx`` (release 1.3)
    * - lines
      - 98.60% (1,976 of 2,004)
