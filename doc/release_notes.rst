@@ -8,6 +8,159 @@ release comes first. Results and open items by level are in Riser-PRX results
 and open items.
 
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``RELEASE_COMMIT``. ``make release`` on a clean
+checkout of it builds ``riser_prx`` and ``riser_prx32`` as in release 1.3,
+then the ECOs on their released databases (``riser_prx32_eco1`` on
+``riser_prx32``'s, ``riser_prx_eco1`` on ``riser_prx``'s and
+``riser_prx32_eco2`` on ``riser_prx32_eco1``'s), the hand-off views of all
+five with their checks, and ``signoff run signoff/LEVEL.toml --release``
+for each (RELEASE_TIME).
+
+The released levels ``riser_prx``, ``riser_prx32`` and ``riser_prx32_eco1``
+build as released. In the release run, ``cmp`` found their synthesized
+netlists, final netlists and final DEFs CMP_RESULT those of the release 1.3
+build (``2721404``).
+
+The layouts of the two new levels are those of their run records
+(Functional ECO riser_prx_eco1, layout of ``b3aae27``; Functional ECO
+riser_prx32_eco2, layout of ``2a08c7d``). The layouts are deterministic, so
+the release rebuilds them unchanged from the released databases. Their
+sign-off and own-check figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``riser_prx_eco1``
+     - ``riser_prx32_eco2``
+   * - setup slack, slow corner
+     - +0.497 ns
+     - +0.202 ns
+   * - hold slack, fast corner
+     - +0.093 ns
+     - +0.076 ns
+   * - power on the workload, static IR drop
+     - 9.70 mW, 0.050%
+     - 13.80 mW, 0.043%
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 104, 49, 1, 0
+     - 883, 446, 36, 24
+   * - nets rerouted (sign-off ``frozen``)
+     - 275
+     - 2,753
+   * - ``clk_core`` skew, insertion delay (own check)
+     - 0.357 ns, 1.649 to 2.006 ns
+     - 0.587 ns, 1.706 to 2.293 ns (with the new flop ``final_q``)
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+   * - density (kit's rules, TopMetal2 left to the chip)
+     - pass
+     - pass
+   * - hand-off views, func and scan_shift modes
+     - pass
+     - pass
+   * - floorplan and scan checks
+     - pass
+     - pass
+   * - coverage (lines, branches) and mutants (general, control)
+     - COVERAGE_PRX_ECO1
+     - COVERAGE_ECO2
+
+Release 1.4 removes the two faults of the released function that release
+1.3 lists, at two new levels made by functional ECO on released layouts.
+The three released levels keep both faults. It contains:
+
+- The level ``riser_prx_eco1``, on ``riser_prx``'s released layout. A core
+  reset is asserted on the fabric side of the command path as ``rst_core_n``
+  falls, through a third reset synchronizer (``u_reset_core_fabric`` on
+  ``clk_fabric``) that releases it, and ``cmd_ready`` is gated by the pin.
+  The gating flop ``core_req_seen_q`` lets the port reopen only once the
+  synchronized core request has been seen, and the fabric side acknowledges
+  the request only then. No command word is taken while the core is in
+  reset, except at the race edge within the 16.0 ns bound from
+  ``rst_core_n`` to ``cmd_ready`` (``constraints/core_reset.sdc``), and the
+  reset event's lost-word field reads 0.
+- The level ``riser_prx32_eco2``, on ``riser_prx32_eco1``'s released layout
+  and cumulative with its patch. It has the same core reset fix and keeps
+  the late stamp's symbol room. A late stamp is admitted only where the room
+  left after every record arriving in its cycle still holds the stamp and
+  its symbol, and it reserves its own three words. Its ``result_mux`` is
+  rewritten for timing, with one added ``clk_core`` flop, ``final_q``.
+- For each new level, the RTL, model, bench and case patches in
+  ``eco/LEVEL/``, applied by ``make`` to a copy of the sources, its make
+  settings and design file, and its sign-off configuration with its locked
+  limits and a ``[frozen]`` table against the base level's final DEF, whose
+  except list ``scripts/eco_changes.py`` writes. The ECO stage fixes its
+  branch for a changed output port and takes three settings, empty at the
+  released levels: a name prefix, registers whose inputs count as changed,
+  and a tap buffer for new inputs on released nets. ``riser_prx32_eco1``'s
+  ECO database rebuilt byte for byte as released with the port fix
+  (``f958cee``) and again with the tap buffer setting (``2a08c7d``), the
+  last of these changes. The views check leaves a path from an input to an
+  output port out of the input's setup and hold.
+- The specification's and the interface's sections on both fixes
+  (Functional ECOs riser_prx_eco1 and riser_prx32_eco2; Resets, Core reset
+  at riser_prx_eco1 and riser_prx32_eco2), which reverse DR-9's choice at
+  the fixed levels. The design review lists the plan review's findings
+  ECO2-1 to ECO2-4 and the findings of the later review of the RTL, ECO2-R1
+  to ECO2-R3, with what covers each. ECO2-1 and ECO2-2 are covered by the
+  symbol-room unit bench, ECO2-2 also by the ``result_mux`` co-simulation,
+  ECO2-3 by the reset-race unit bench, and ECO2-4 by the fixed levels'
+  bench and the host unit bench's fixed build, which expect the field at 0.
+  ECO2-R1 and ECO2-R2 are fixed in the RTL of ``b3aae27`` but covered by no
+  committed bench. They were shown by unit simulations outside the
+  project. ECO2-R3 is covered by the text.
+- Four unit benches, which CI runs with their spoiled runs at the level
+  whose RTL each tests:
+
+  - The host unit bench (``make host-check``, run record Host unit bench)
+    has a fixed build at ``riser_prx_eco1`` that checks the fixed CLK-3
+    outcome, and checks CLK-4, CLK-5 and CLK-6 at both levels. Every check
+    is seen to fail on a spoiled run (``make host-check-broken``), and at
+    ``riser_prx_eco1`` the released host side fails the fixed outcome.
+  - The reset-race unit bench (``make DESIGN=riser_prx_eco1
+    reset-race-check``, run record Reset-race unit bench) delays the core
+    side's reset, and with it the request, by 0 to 20 ns against the command
+    path's after 3 and 15 ns core resets at three phases. A copy of
+    ``host_if`` without the gating flop fails.
+  - The symbol-room unit bench (``make DESIGN=riser_prx32_eco2
+    symbol-room-check``, run record Symbol-room unit bench) runs a late
+    stamp with a hand-off record and with a sweep-done event in its cycle,
+    and six late stamps in a row under back-pressure. ``riser_prx32_eco1``'s
+    ``result_mux`` and a five-word reservation fail.
+  - The ``result_mux`` co-simulation (``make DESIGN=riser_prx32_eco2
+    mux-cosim-check``) compares the rewritten ``result_mux`` with the
+    admission rule as first written, from reset at three seeds of 400,000
+    cycles. ``riser_prx32_eco1``'s ``result_mux`` fails it.
+
+  The records give the figures of commit ``6515a33``, before the fabric
+  side's acknowledge was gated in ``b3aae27``.
+- The fixed levels' bench (each level's ``2_bench.patch``), run at 7.142
+  and 6.25 ns. ``reset_core`` makes long core resets and five pulses shorter
+  than a ``clk_fabric`` period at several phases, in traffic, and a channel
+  read cut by a short fabric reset. It checks that no word is taken at an
+  edge 16 ns or more after ``rst_core_n`` falls until ``cmd_ready`` rises
+  with the reset event, that the event reads ``0x70010000`` (lost-word field
+  0), and that a read offered before the release, from the first edge after
+  it or as ``cmd_ready`` rises is taken at the first edge with ``cmd_ready``
+  high and answered. At ``riser_prx32_eco2``, ``lock_burst`` drains the
+  result FIFO at one ``clk_fabric`` edge in five in a room window whose word
+  count is derived from the periods, so that a stamp's third late turn under
+  partial duty is taken for lane 1's first owing channel and lost for the
+  second.
+- The run records of both layouts, with their worst paths, the timing of
+  the new reset path and synchronizer, the own checks and what failed on the
+  way (Functional ECO riser_prx_eco1, Functional ECO riser_prx32_eco2), and
+  each level's routed picture with the changed cells marked
+  (``doc/layout_eco1.png``, ``doc/layout32_eco2.png``).
+- ``make ci``, ``make signoff`` and ``make release`` run all five levels,
+  each ECO level after its base. CI runs the new levels as
+  ``riser_prx32_eco1`` (patched sources, model, function checks, bench at
+  6.25 ns, early check) with their unit benches.
 
 Release 1.3
 -----------
