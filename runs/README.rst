@@ -486,3 +486,103 @@ router's count.
      - 
      - 
      - ``symbol_room_unit.rst``
+   * - ``riser_prx_eco1``, functional ECO on ``riser_prx``'s released
+       layout (core reset at the command port)
+     - ``b3aae27`` (RTL patch), ECO stage of ``f958cee``
+     - ECO stage, no misses after the patch, no repair rounds (flow reports,
+       ``build/riser_prx_eco1/reports/functional_eco/timing.rpt``)
+     - +0.411
+     - 0
+     - +0.098
+     - 
+     - 0
+     - 644,105
+     - ``eco_riser_prx_eco1.rst``
+   * - ``riser_prx32_eco2`` ECO, first RTL: a variable room test on the
+       admission chain
+     - ``950a0b2``, ECO stage of ``f958cee``
+     - ECO stage, setup missed (-1.020 after the patch)
+     - -0.571
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_riser_prx32_eco2.rst``
+   * - ``riser_prx32_eco2`` ECO, the room test as a term of its own
+     - RTL between ``950a0b2`` and ``b3aae27``, no commit of its own
+     - ECO stage, setup missed (-1.277 after the patch)
+     - -1.049
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_riser_prx32_eco2.rst``
+   * - ``riser_prx32_eco2`` ECO, words taken and drops summed from the
+       accept bits
+     - RTL between ``950a0b2`` and ``b3aae27``, no commit of its own
+     - ECO stage, setup missed (-1.128 after the patch)
+     - -1.023
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_riser_prx32_eco2.rst``
+   * - ``riser_prx32_eco2`` ECO, freed slot read without the head's
+       encoding
+     - ``b3aae27``
+     - ECO stage, setup missed (-0.835 after the patch)
+     - -0.768
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_riser_prx32_eco2.rst``
+   * - ``riser_prx32_eco2`` ECO, room as a thermometer code
+     - ``4539436``
+     - ECO stage, setup missed (-1.357 after the patch)
+     - -1.394
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_riser_prx32_eco2.rst``
+   * - ``riser_prx32_eco2`` ECO, ``final_q`` holds the end-of-record compare
+     - ``0089b98``
+     - ECO stage (-0.495 after the patch), then sign-off: setup +0.013,
+       equivalence failed (92 owed marks of the loop filter unchanged)
+     - -0.021
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_riser_prx32_eco2.rst``
+   * - ``riser_prx32_eco2`` ECO, owed marks taken as changed
+       (``ECO_FORCE_ENDPOINTS``)
+     - ``56c3e85``
+     - ECO stage, setup missed (-0.591 after the patch)
+     - -0.369
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_riser_prx32_eco2.rst``
+   * - ``riser_prx32_eco2`` ECO, tap buffers on released nets
+       (``ECO_TAP_BUFFER``), the level's layout
+     - ``2a08c7d``
+     - ECO stage, no misses after its three rounds and the routed repair
+       (-0.283 after the patch; flow reports,
+       ``build/riser_prx32_eco2/reports/functional_eco/timing.rpt``)
+     - +0.158
+     - 0
+     - +0.078
+     - 
+     - 0
+     - 819,042
+     - ``eco_riser_prx32_eco2.rst``
