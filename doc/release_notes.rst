@@ -137,8 +137,9 @@ The three released levels keep both faults. It contains:
     admission rule as first written, from reset at three seeds of 400,000
     cycles. ``riser_prx32_eco1``'s ``result_mux`` fails it.
 
-  The records give the figures of commit ``6515a33``, before the fabric
-  side's acknowledge was gated in ``b3aae27``.
+  The run records of the first three give the figures of commit
+  ``6515a33``, before the fabric side's acknowledge was gated in
+  ``b3aae27``.
 - The fixed levels' bench (each level's ``2_bench.patch``), run at 7.142
   and 6.25 ns. ``reset_core`` makes long core resets and five pulses shorter
   than a ``clk_fabric`` period at several phases, in traffic, and a channel
@@ -152,9 +153,10 @@ The three released levels keep both faults. It contains:
   count is derived from the periods, so that a stamp's third late turn under
   partial duty is taken for lane 1's first owing channel and lost for the
   second.
-- The run records of both layouts, with their worst paths, the timing of
-  the new reset path and synchronizer, the own checks and what failed on the
-  way (Functional ECO riser_prx_eco1, Functional ECO riser_prx32_eco2), and
+- The run records of both layouts, with what the patch changed, figures
+  before and after, the own checks, and what failed on the way or the runs
+  that closed the timing (Functional ECO riser_prx_eco1, Functional ECO
+  riser_prx32_eco2), and
   each level's routed picture with the changed cells marked
   (``doc/layout_eco1.png``, ``doc/layout32_eco2.png``).
 - ``make ci``, ``make signoff`` and ``make release`` run all five levels,
