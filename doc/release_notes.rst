@@ -67,7 +67,7 @@ sign-off and own-check figures are these:
      - pass
      - pass
    * - coverage (lines, branches) and mutants (general, control)
-     - COVERAGE_PRX_ECO1
+     - 98.60%, 96.28%; 27 of 30, 19 of 20 (bench patch of ``e6d9d0c``)
      - COVERAGE_ECO2
 
 Release 1.4 removes the two faults of the released function that release
@@ -152,7 +152,13 @@ The three released levels keep both faults. It contains:
   result FIFO at one ``clk_fabric`` edge in five in a room window whose word
   count is derived from the periods, so that a stamp's third late turn under
   partial duty is taken for lane 1's first owing channel and lost for the
-  second.
+  second. The checks of a core reset fail on the released host interface,
+  and those that it does not reach fail in spoiled copies. The model cannot
+  place a hand-off record or sweep-done event in a late stamp's cycle, so
+  the symbol room has no full-chip case. The run records (ECO
+  riser_prx_eco1 bench, coverage and mutant runs; ECO riser_prx32_eco2
+  bench, coverage and mutant runs) give the figures, and the second lists
+  the files of ``riser_prx32_eco2``'s testbench at 6.25 ns.
 - The run records of both layouts, with what the patch changed, figures
   before and after, the own checks, and what failed on the way or the runs
   that closed the timing (Functional ECO riser_prx_eco1, Functional ECO
