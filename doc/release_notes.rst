@@ -68,7 +68,7 @@ sign-off and own-check figures are these:
      - pass
    * - coverage (lines, branches) and mutants (general, control)
      - 98.60%, 96.28%; 27 of 30, 19 of 20 (bench patch of ``e6d9d0c``)
-     - COVERAGE_ECO2
+     - 98.60%, 96.63%; 27 of 30, 18 of 20, one control mutant short of ``riser_prx32_eco1``'s 19 (bench patch of ``1eb07f0``)
 
 Release 1.4 removes the two faults of the released function that release
 1.3 lists, at two new levels made by functional ECO on released layouts.

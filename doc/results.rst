@@ -396,7 +396,7 @@ same. Its locked limits equal ``riser_prx``'s.
      - sign-off ``bench``, ``gatesim``
    * - coverage, mutants
      - 90%; 85% of 30, 70% of 20
-     - COVER_PRX_ECO1
+     - 98.60% lines, 96.28% branches; 90% (27 of 30), 95% (19 of 20)
      - sign-off ``coverage``, ``mutants``
    * - scan
      - full scan, chains balanced
@@ -475,7 +475,7 @@ another run. The release 1.4 run gave the same. Its locked limits equal
      - sign-off ``bench``, ``gatesim``
    * - coverage, mutants
      - 90%; 85% of 30, 70% of 20
-     - COVER_ECO2
+     - 98.60% lines, 96.63% branches; 90% (27 of 30), 90% (18 of 20), one control mutant short of ``riser_prx32_eco1``'s 19
      - sign-off ``coverage``, ``mutants``
    * - scan
      - full scan, chains balanced
@@ -700,6 +700,15 @@ riser_prx_eco1 and riser_prx32_eco2
   states the patterns miss elsewhere would show there too, not in the
   comparison.
 - ``riser_prx32_eco2`` keeps 0.587 ns of ``clk_core`` skew against 0.6 ns.
+- At ``riser_prx32_eco2`` the bench catches 18 of 20 control mutants, one
+  fewer than ``riser_prx32_eco1``'s 19, so the issue's bar of at least the
+  base level's figure is not met there. Mutant 91 holds the new late-stamp
+  room term at 1. It changes the function only where a symbol, hand-off
+  record or sweep-done event arrives in a late stamp's cycle near a full
+  result FIFO, which the full-chip cases never make: the model places records
+  by dump and batch, not by core cycle. The symbol-room unit bench checks that
+  term, outside sign-off's mutant check. Mutant 106 survives at the base
+  level too.
 - Surviving mutants and the bench's limits at each level are in the bench
   records (``runs/eco_bench_riser_prx_eco1.rst``,
   ``runs/eco_bench_riser_prx32_eco2.rst``).

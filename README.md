@@ -57,8 +57,8 @@ of the two new ECO levels).
 | density (kit's rules) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25% | met | met | met | met | met |
 | testbench at 7.142 ns, gate simulation | pass | pass | pass | pass | pass | pass |
 | testbench at 6.25 ns (the faster grade's clock) | pass | pass (12 runs) | pass (12 runs) | pass (12 runs) | pass (12 runs) | pass (12 runs) |
-| coverage, lines and branches | 90% | 98.5%, 95.7% | 98.4%, 96.0% | 98.45%, 96.07% | COVER_PRX_ECO1 | COVER_ECO2 |
-| mutants caught | 26 of 30, 14 of 20 | 27, 19 | 26, 20 | 27, 19 | MUT_PRX_ECO1 | MUT_ECO2 |
+| coverage, lines and branches | 90% | 98.5%, 95.7% | 98.4%, 96.0% | 98.45%, 96.07% | 98.60%, 96.28% | 98.60%, 96.63% |
+| mutants caught | 26 of 30, 14 of 20 | 27, 19 | 26, 20 | 27, 19 | 27, 19 | 27, 18 (below its base: one short) |
 | scan | full scan, eight chains | 7 x 708 + 380 flops | 7 x 891 + 380 | 7 x 908 + 380 | 7 x 708 + 378 | 7 x 908 + 378 |
 
 The detailed tables, with the source of each figure, and every open item by
@@ -73,7 +73,11 @@ density, hand-off views) and CI. Open, in short:
 - Thin margins: `riser_prx32_eco1` has setup +0.076 ns (+0.009 ns with the
   density fill counted as grounded metal) and 0.588 ns of clock skew against
   0.6 ns; `riser_prx32_eco2` has 0.587 ns of skew.
-- Surviving mutants are argued from the RTL, not proved.
+- Surviving mutants are argued from the RTL, not proved. At
+  `riser_prx32_eco2` 18 of 20 control mutants are caught against its base's
+  19: mutant 91, which holds the new late-stamp room term at 1, survives the
+  full-chip bench, whose model cannot place a record in a late stamp's
+  admission cycle; only the symbol-room unit bench checks that term.
 - The SPEF leaves out the density fill. ATPG and a capture-mode scan
   simulation were not run.
 - Core reset at the command port: at `riser_prx`, `riser_prx32` and
