@@ -161,9 +161,13 @@ steps ran side by side.
 
 At ``riser_prx_eco1`` the fixed CLK-3 outcome holds at all three phases and
 both periods. ``cmd_ready`` falls at the instant ``rst_core_n`` falls, rises
-with the reset event at the sixth ``clk_fabric`` edge after the fall (118 ns
-later at the first phase), and the REG_READ offered since the reset ended is
-taken at the next edge and answered. The other items give the figures of
+with the reset event, and the REG_READ offered since the reset ended is taken
+at the next edge and answered. On ``6515a33`` it rose at the sixth
+``clk_fabric`` edge after the fall (118 ns later at the first phase). Since
+``b3aae27``, whose fabric side acknowledges a core reset only once the gating
+flop has seen it, it rises at the seventh (6155.411 ns to 6293.300 ns, 138 ns,
+at the first phase at 7.142 ns; ``make DESIGN=riser_prx_eco1 host-check`` and
+``host-check-broken`` passed again on that commit and after it). The other items give the figures of
 the released host side, except the edges of the data words behind the
 headers at 7.142 ns (14, 15, 19 and 20), which depend on the phase at which
 the burst starts.

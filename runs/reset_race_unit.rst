@@ -49,7 +49,7 @@ finds nothing to change. CI runs both at
 Results
 -------
 
-Commit ``6515a33``, from a clean build folder. Start values from seeds 1 to 4
+Commit ``6515a33``, from a clean build folder (run again on ``b3aae27``, whose fabric side acknowledges a core reset only once the gating flop has seen it: ``reset-race-check`` passes and ``reset-race-check-broken`` fails as before, the spoiled copy's ``cmd_ready`` rising at 44993.300 ns at 7.142 ns). Start values from seeds 1 to 4
 and from all zeros and all ones give the same lines. Each build takes about 15 s
 at 2 threads and each run about a second.
 
