@@ -44,3 +44,18 @@ riser_prx32_eco1,setup_slack_ns,0.075513
 riser_prx32_eco1,synth_cells,37064
 riser_prx32_eco1,timed_endpoints,39714
 riser_prx32_eco1,wire_length_um,2.72858e+06
+riser_prx_eco1,bench_cycles,328271
+riser_prx_eco1,bench_doppler_step_cycles,2916
+riser_prx_eco1,cell_area_um2,644105
+riser_prx_eco1,core_area_um2,1.92453e+06
+riser_prx_eco1,die_area_um2,2.2075e+06
+riser_prx_eco1,excepted_endpoints,8861
+riser_prx_eco1,exceptions,25
+riser_prx_eco1,hold_slack_ns,0.093299
+riser_prx_eco1,max_delays_ns,83.142
+riser_prx_eco1,period_ns,7.142
+riser_prx_eco1,power_mw,9.704
+riser_prx_eco1,setup_slack_ns,0.496537
+riser_prx_eco1,synth_cells,29558
+riser_prx_eco1,timed_endpoints,30967
+riser_prx_eco1,wire_length_um,2.12365e+06
