@@ -20,7 +20,10 @@ signoff/riser_prx_eco1.toml``, out folder ``try2``), unless a row names
 another run. That run's bench, coverage, mutants and gate simulation ran on
 the released bench, which fails at the fixed level by design (``cmd_ready``
 falls between ``clk_fabric`` edges); the bench of the level is in Bench of the
-functional ECO riser_prx_eco1 (this folder).
+functional ECO riser_prx_eco1 (this folder). With that bench's patch
+(``e6d9d0c``), the whole sign-off run on the same layout with ``--record``, on
+``abb6213``, gave ``SIGNOFF PASS riser_prx_eco1: 30 passed`` and wrote the
+level's row of ``runs/signoff.csv``.
 
 What changed
 ------------
