@@ -919,10 +919,11 @@ DR-9 at the fixed levels.
        states the race and its width (Resets, Core reset at riser_prx_eco1
        and riser_prx32_eco2).
      - The fixed levels' full-chip bench expects the field at 0 in every
-       reset event (run records ``runs/eco_bench_riser_prx_eco1.rst`` and
-       ``runs/eco_bench_riser_prx32_eco2.rst``, whose bench part is still
-       being written). ``make DESIGN=riser_prx_eco1 host-check``'s fixed
-       build expects the event ``0x70010000`` after each short core reset.
+       reset event, the event ``0x70010000`` after each core reset of
+       ``reset_core`` (run records ECO riser_prx_eco1 bench, coverage and
+       mutant runs; ECO riser_prx32_eco2 bench, coverage and mutant runs).
+       ``make DESIGN=riser_prx_eco1 host-check``'s fixed build expects the
+       same event after each short core reset.
    * - ECO2-R1
      - ``rst_fabric_n`` falling 15 to 55 ns after ``rst_core_n`` rises. The
        core had its acknowledge and dropped its request before
