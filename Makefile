@@ -38,6 +38,8 @@ help:
 	@echo "make reset-race-check   the reset race of the fixed host side, at riser_prx_eco1 (reset-race-check-broken)"
 	@echo "make symbol-room-check  the late stamp's symbol room in result_mux, at riser_prx32_eco2"
 	@echo "                (symbol-room-check-broken)"
+	@echo "make mux-cosim-check    riser_prx32_eco2's result_mux against the admission rule as first written,"
+	@echo "                by random co-simulation (mux-cosim-check-broken)"
 	@echo "make synth | place | cts | route | final | eco | picture"
 	@echo "make functional_eco    the ECO level's stage on the base level's released layout"
 	@echo "make abstract-compare  the ECO level's abstract against the base level's (abstract-compare-broken)"
