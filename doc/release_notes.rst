@@ -11,23 +11,38 @@ and open items.
 Release 1.4
 -----------
 
-Release 1.4 is commit ``RELEASE_COMMIT``. ``make release`` on a clean
+Release 1.4 is commit ``3eefb1b``. ``make release`` on a clean
 checkout of it builds ``riser_prx`` and ``riser_prx32`` as in release 1.3,
 then the ECOs on their released databases (``riser_prx32_eco1`` on
 ``riser_prx32``'s, ``riser_prx_eco1`` on ``riser_prx``'s and
 ``riser_prx32_eco2`` on ``riser_prx32_eco1``'s), the hand-off views of all
 five with their checks, and ``signoff run signoff/LEVEL.toml --release``
-for each (RELEASE_TIME).
+for each (58 min 38 s, with CI of the same commit running beside it). Every
+level gave ``SIGNOFF PASS`` with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS riser_prx32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS riser_prx32_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS riser_prx_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS riser_prx32_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (``.ci/run``, empty ``HOME``, clean clone) passed on ``3eefb1b`` in 25 min
+19 s, beside the release run: "ci: 9 steps passed on riser_prx (the host unit
+bench and its spoiled runs among them), 7 on riser_prx32, 5 on
+riser_prx32_eco1 (...), 9 on riser_prx_eco1 (...), 9 on riser_prx32_eco2
+(...), 0 failed".
 
 The released levels ``riser_prx``, ``riser_prx32`` and ``riser_prx32_eco1``
 build as released. In the release run, ``cmp`` found their synthesized
-netlists, final netlists and final DEFs CMP_RESULT those of the release 1.3
+netlists, final netlists and final DEFs equal byte for byte to those of the release 1.3
 build (``2721404``).
 
 The layouts of the two new levels are those of their run records
 (Functional ECO riser_prx_eco1, layout of ``b3aae27``; Functional ECO
-riser_prx32_eco2, layout of ``2a08c7d``). The layouts are deterministic, so
-the release rebuilds them unchanged from the released databases. Their
+riser_prx32_eco2, layout of ``2a08c7d``): the release run's final DEFs of both
+equal byte for byte those of the runs that the records name. Their
 sign-off and own-check figures are these:
 
 .. list-table::

@@ -14,7 +14,10 @@ all three levels side by side and gave ``SIGNOFF PASS riser_prx`` and
 release 1.1 (netlists and final DEFs byte for byte equal) and the project's
 own checks and the kit's density rules passing. Its figures equal the
 closure run's but where a row names it. The release 1.3 run of ``2721404`` built the
-same layouts and gave the same sign-off figures at every level.
+same layouts and gave the same sign-off figures at every level. The release
+1.4 run of ``3eefb1b`` built them once more, byte for byte, with the same
+figures, and built and signed off ``riser_prx_eco1`` and ``riser_prx32_eco2``
+on layouts equal to those of their run records.
 
 
 riser_prx

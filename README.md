@@ -33,10 +33,10 @@ middle, the host interface by the south edge. The other levels' pictures are
 
 ## Status
 
-Release 1.4 is commit `RELEASE_COMMIT`: `make release` on a clean checkout of
-it gave `SIGNOFF PASS` with the release bars at all five levels, and the three
-released levels' synthesized netlists and final DEFs equal release 1.3's byte
-for byte. The sign-off figures below come from that run; the clock,
+Release 1.4 is commit `3eefb1b`: `make release` on a clean checkout of it gave
+`SIGNOFF PASS` with the release bars at all five levels in 58 min 38 s, and the
+three released levels' synthesized netlists and final DEFs equal release
+1.3's byte for byte. CI passed on the same commit in 25 min 19 s. The sign-off figures below come from that run; the clock,
 utilization and scan figures from the own checks on the same layouts (closure
 runs of `511324a` and `cd1c0fc`, the ECO's run of `d86984d`, and the records
 of the two new ECO levels).
