@@ -954,12 +954,16 @@ DR-9 at the fixed levels.
    * - ECO2-R3
      - No minimum low time of ``rst_core_n`` was given, yet the text said
        that no word is taken after the race edge however short the core
-       reset. A runt filtered on one branch of the reset net and not on
-       another brings back the released window, or keeps ``cmd_ready`` low.
-     - low
+       reset. A runt that reaches only the command path resets the command
+       FIFO's write side alone, so the core reads up to 15 earlier command
+       words again, or FIFO entries never written, and decodes them as
+       commands with no error event, before ``cmd_ready`` stays low until the
+       next core reset.
+     - high
      - Text (specification, Functional ECOs riser_prx_eco1 and
        riser_prx32_eco2, Core reset at the command port; interface, Core
        reset at riser_prx_eco1 and riser_prx32_eco2): ``rst_core_n`` is low
-       for at least 2 ns at the fixed levels, and the rule holds for such
-       pulses.
+       for at least 2 ns at the fixed levels, the rule holds for such
+       pulses, and a shorter pulse's outcome is not specified, with this
+       worst case named.
      - text

@@ -1,15 +1,19 @@
 Riser-PRX integration notes
 ===========================
 
-Riser-PRX is delivered as a hard macro at three levels, ``riser_prx`` with
-one correlator lane and 16 channels, ``riser_prx32`` with two lanes and 32
-channels, and ``riser_prx32_eco1``, a functional ECO on ``riser_prx32``'s
-layout with the same cell name, outline and pins. The chip carries one
-instance of one of them, placed with the down-converter and ADC front end to
-its west and the payload processor to its south. These notes give what the
-chip team needs beyond the interface specification (Riser-PRX interface).
-The sections below describe ``riser_prx``, and the last two give what
-differs at ``riser_prx32`` and at the ECO.
+Riser-PRX is delivered as a hard macro at five levels. ``riser_prx`` has one
+correlator lane and 16 channels, and ``riser_prx32`` two lanes and 32
+channels. Three levels are functional ECOs on a released layout, each with
+the same cell name, outline and pins as its base: ``riser_prx32_eco1`` on
+``riser_prx32``, ``riser_prx_eco1`` on ``riser_prx``, and ``riser_prx32_eco2``
+on ``riser_prx32_eco1``. ``riser_prx``, ``riser_prx32`` and
+``riser_prx32_eco1`` are the released levels, and ``riser_prx_eco1`` and
+``riser_prx32_eco2`` the fixed levels. The chip carries one instance of one of
+them, placed with the down-converter and ADC front end to its west and the
+payload processor to its south. These notes give what the chip team needs
+beyond the interface specification (Riser-PRX interface). The sections below
+describe ``riser_prx``, and the last three give what differs at
+``riser_prx32``, at ``riser_prx32_eco1`` and at the fixed levels.
 
 Views
 -----
@@ -226,7 +230,9 @@ throughout.
      - 10 ns
 
 ``rst_core_n`` and ``rst_fabric_n`` are asynchronous and have no budget
-against a clock edge.
+against a clock edge. At the fixed levels ``rst_core_n`` also has a
+combinational arc to ``cmd_ready``, bound to 16.0 ns (Fixed levels
+riser_prx_eco1 and riser_prx32_eco2).
 
 Resets
 ------
@@ -247,12 +253,16 @@ The core keeps running: channels go on tracking and the peak list is kept,
 but records produced while the link is down are dropped and counted.
 
 While either reset is in effect ``cmd_ready`` and ``res_valid`` are low,
-both FIFOs are empty, and words in them are lost. After ``rst_core_n`` falls
-they go low only at the third ``clk_fabric`` edge, and the command port
-accepts up to three words in that window, a known deviation of the released
-levels (interface specification, Resets). When both domains are out
-of reset, the first result is a reset event that names the resets seen and
-the command words lost in the window.
+both FIFOs are empty, and words in them are lost. At the released levels,
+after ``rst_core_n`` falls they go low only at the third ``clk_fabric`` edge,
+and the command port accepts up to three words in that window, a known
+deviation (interface specification, Resets). At the fixed levels
+``cmd_ready`` falls within 16 ns of the fall of ``rst_core_n``, and no word is
+taken at an edge 16 ns or more after the fall (Fixed levels riser_prx_eco1
+and riser_prx32_eco2). At
+every level, when both domains are out of reset, the first result is a reset
+event that names the resets seen and, at the released levels, the command
+words lost in the window.
 
 Scan
 ----
@@ -519,3 +529,53 @@ What software must change
 * A host that holds ``res_ready`` low still loses stamps held back for
   longer than three integration lengths (12 to 192 batches), and still loses
   symbols as before.
+
+Fixed levels riser_prx_eco1 and riser_prx32_eco2
+------------------------------------------------
+
+``riser_prx_eco1`` is ``riser_prx`` and ``riser_prx32_eco2`` is
+``riser_prx32_eco1`` after a functional ECO on the base level's released
+layout (specification, Functional ECOs riser_prx_eco1 and riser_prx32_eco2).
+A core reset closes the command port as it asserts, and at
+``riser_prx32_eco2`` a late stamp is taken only with room for its dump's
+symbol. The top cells stay ``riser_prx`` and ``riser_prx32``. Figures come
+from each level's sign-off run named in the results by level (Riser-PRX
+results and open items).
+
+What stays
+~~~~~~~~~~
+
+Each level's abstract (LEF) equals its base level's, except for antenna
+figures at ``scan_in[3]`` at ``riser_prx32_eco2``: the outline, the keep-out,
+every pin's shape, edge and layer, the supplies and the obstructions. The
+ports, clocks, modes, port budgets, scan ports and SRAM test pins are
+unchanged, so a chip that placed the base level takes the fixed level's GDS,
+netlist and views without any change to the floorplan, the power grid or
+the routing at the block's edge.
+
+What is rebuilt
+~~~~~~~~~~~~~~~
+
+The GDS, the netlist, the SPEF and the Liberty models (func at three
+corners, scan_shift at two) are rebuilt from the ECO's layout, and the chip's
+timing must read them. The ``clk_fabric`` chain (chain 7) now holds 378
+flops, with the new flops of the core reset, so test patterns must be
+generated again.
+
+What differs for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The block has a combinational arc from ``rst_core_n`` to ``cmd_ready``. It
+  is bound to 16.0 ns, the port's 10 ns output budget included, counted from
+  the mean ``clk_core`` arrival at the port registers, and the chip must meet
+  that bound from its reset source to the host's register that samples
+  ``cmd_ready``.
+* ``rst_core_n`` must stay low for at least 2 ns. A shorter pulse's outcome is
+  not specified (interface specification, Core reset at riser_prx_eco1 and
+  riser_prx32_eco2).
+* No command word is taken at a ``clk_fabric`` edge 16 ns or more after
+  ``rst_core_n`` falls, until ``cmd_ready`` rises with the reset event, and
+  the event's lost-word field reads 0.
+* ``cmd_ready`` and ``res_valid`` reopen at later ``clk_fabric`` edges after
+  a core reset than at the released levels, as the interface specification's
+  table in Core reset at riser_prx_eco1 and riser_prx32_eco2 gives.

@@ -244,13 +244,15 @@ opcode in bits 31:24, an address in bits 23:16 and a count in bits 15:0.
      - first register
      - n, 1 to 32
      - n
-     - writes registers address to address + n - 1
+     - writes registers address to address + n - 1, register addresses
+       wrap from 0xFF to 0x00
    * - 0x02
      - REG_READ
      - first register
      - n, 1 to 15
      - 0
-     - sends one register read-back record of n words
+     - sends one register read-back record of n words, register addresses
+       wrap from 0xFF to 0x00
    * - 0x03
      - SPECTRUM_LOAD
      - first spectrum word
@@ -259,13 +261,13 @@ opcode in bits 31:24, an address in bits 23:16 and a count in bits 15:0.
      - writes n spectrum words (low word first), addresses wrap at 256
    * - 0x04
      - SEARCH_START
-     - 0
+     - ignored
      - 0
      - 0
      - clears the peak list and starts a search
    * - 0x05
      - SEARCH_STOP
-     - 0
+     - ignored
      - 0
      - 0
      - ends the search at the end of the running step
@@ -290,10 +292,11 @@ opcode in bits 31:24, an address in bits 23:16 and a count in bits 15:0.
 
 A header whose opcode is not listed, whose count is out of range for its
 opcode, or whose channel does not exist is answered with an error event
-(code 3), and the count's data words that follow it are read and discarded.
+(code 3), and as many words as its count field gives, whatever the opcode,
+are read and discarded.
 A SPECTRUM_LOAD while a search runs is answered with an error event (code 2)
 and its data words are discarded. A SEARCH_START while a search runs restarts
-it. A SEARCH_STOP with no search running does nothing.
+it, with no sweep-done event for the abandoned sweep. A SEARCH_STOP with no search running does nothing.
 
 A core reset leaves the contents of the spectrum memory undefined (see the
 specification, Resets). An accepted SPECTRUM_LOAD of 256 words clears the
@@ -377,7 +380,9 @@ with unused bits 0.
      - STATUS
      - 0 search running, 1 spectrum valid, 3:2 lanes - 1 (0 at ``riser_prx``, 1 at
        ``riser_prx32``), 4 late stamps (1 in ``riser_prx32_eco1`` and
-       ``riser_prx32_eco2`` only), 13:8 bin of the running step, 31:16 drop count
+       ``riser_prx32_eco2`` only), 13:8 bin of the running or last step of the
+       search (0 before its first step and while no search runs), 31:16 drop
+       count
      - 0 (0x4 at ``riser_prx32``, 0x14 in ``riser_prx32_eco1`` and
        ``riser_prx32_eco2``)
      - read only
@@ -452,7 +457,7 @@ before this one since its start, modulo 512. Event codes:
      - bit 0 core reset seen, bit 1 fabric reset seen, bits 3:2 command words lost in the window (0 to 3, always 0 at ``riser_prx_eco1`` and ``riser_prx32_eco2``)
    * - 1
      - sweep done
-     - bit 0 the search was stopped; the drop count field holds the sweep's longest step in cycles, and drops are reported by the next other event
+     - bit 0 the search was stopped; the drop count field holds the sweep's longest step in cycles, 0 for a sweep stopped before its first step, and drops are reported by the next other event
    * - 2
      - spectrum busy
      - 0
@@ -618,6 +623,9 @@ busy table keeps the hand-off's cell, or a stopped channel stays busy until
 the host stops it again. A SEARCH_START or CTRL write in the window changes the list or
 ``auto_handoff`` during the attempt. The outcome of a command in the window is
 not specified, and the reference model reports it as a schedule violation.
+The rule also holds from the block boundary at which a single sweep's last
+step starts to sample 56 after it, although STATUS bit 0 falls when that step
+ends.
 
 A CHANNEL_READ reports the channel's state at the start of its visit in batch
 n / 16 + 2, where n is the sample count in the cycle before the lane takes the
@@ -794,10 +802,13 @@ with ``rst_fabric_n``, the fall of ``cmd_ready`` is not aligned with
 see it change. The system that asserts ``rst_core_n`` still tells the host,
 which restarts its streams as above.
 
-A core reset shorter than 2 ns can reach the core and not the command path,
-and words are then taken while the core is in reset and lost uncounted, or
-reach only the command path, and ``cmd_ready`` then stays low until the next
-core reset.
+A core reset shorter than 2 ns is not allowed, and its outcome is not
+specified. In the worst case it reaches only the command path. The command
+FIFO's write side is then reset alone, while its read side and ``cmd_avail``
+stay on the core reset, so the write pointer's jump to 0 makes the core read up
+to 15 earlier command words again, or FIFO entries never written (power-up
+contents), and decode them as commands with no error event. ``cmd_ready`` then
+stays low until the next core reset.
 
 The fabric side acknowledges a core reset at the first ``clk_fabric`` edge at
 which both the synchronized request and the gating flop ``core_req_seen_q``

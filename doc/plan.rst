@@ -152,7 +152,7 @@ Capture and sample ring
 ``capture`` registers ``fe_sample_valid`` and ``fe_sample_data`` at the port.
 Each registered strobe is one sample. Samples are numbered from 0 after the
 core reset, and the 48-bit ``timestamp`` counter holds the number of samples
-captured so far. Sample ``n`` lies in ring word ``(n >> 1) % 256``: an even
+written to the ring, which is always even. Sample ``n`` lies in ring word ``(n >> 1) % 256``: an even
 sample in bits 15:0 and an odd one in bits 31:16, each as ``{I[7:0], Q[7:0]}``.
 The word is written on port A once its odd sample has been registered, so the
 ring holds the last 512 samples.
@@ -176,7 +176,8 @@ is set, the gain word is lowered by one if the count is above
 ``AGC.high_count`` (not below 0), raised by one if it is below
 ``AGC.low_count`` (not above 63), and otherwise kept. While
 ``CTRL.agc_enable`` is clear, the gain equals ``AGC.gain``, which is also
-the value from which the loop starts. ``fe_agc_gain`` comes straight from the
+the value from which the loop starts. A write to AGC while
+``CTRL.agc_enable`` is set leaves the running gain as it is. ``fe_agc_gain`` comes straight from the
 gain register. The count restarts at each block boundary whatever the
 enable, and after reset the gain is 32.
 
@@ -188,7 +189,9 @@ frequency word ``f_d = (DOPPLER_START + d * DOPPLER_STEP) mod 2^24`` (cycles
 per sample times 2^24). Each bin takes ``SEARCH.dwell`` consecutive blocks,
 and each block is one Doppler step. Step ``k`` of a sweep therefore uses
 bin ``k / dwell`` and block ``m0 + k``, where ``m0`` is the first block whose
-first sample is captured after the start command has been decoded. A step
+first sample is written to the ring after the start command has been decoded,
+block ``ceil(n' / 256)`` where ``n'`` is the sample count ``n`` rounded down to
+even. A step
 starts once its block is complete. In continuous mode (``CTRL.continuous``)
 a new sweep follows at once with the next block, without clearing the peak
 list.
@@ -364,7 +367,9 @@ sweep never use up a step's hand-off. Otherwise, if a channel is free, the
 lowest free channel is started from the entry, the entry is marked handed,
 a hand-off record is sent and the attempt ends. With no free channel the
 entry is left as it is and the attempt ends. So at most one channel is
-started a step, and an entry is never handed twice.
+started a step, and an entry is never handed twice. The channel is started
+with ``f_d`` of the entry's bin, and ``W`` is taken, from DOPPLER_START and
+DOPPLER_STEP as they are at the attempt.
 
 An entry of bin ``d`` is final only once bin ``d + 1`` has been searched, so
 auto hand-off is meant to be switched on after the first sweep of a search.
@@ -443,7 +448,7 @@ For each of the batch's 16 samples, in order:
 Dumps
 ~~~~~
 
-After the 16 samples, ``batch_count`` is incremented. When it reaches
+After the 16 samples, ``batch_count`` is incremented. When it is at least
 ``TRACK.length`` (integration length in batches, 4 to 64) the channel dumps:
 its integrators, carrier frequency, ``first`` flag, dump count and batch
 number go to the loop filter, the integrators, ``batch_count`` and ``first``
@@ -1780,11 +1785,14 @@ still counts the words taken in the window (0 to 3).
 At the fixed levels ``rst_core_n`` must stay low for at least 2 ns. The pin
 drives ``u_reset_core``, ``u_reset_core_fabric`` and the port gate over
 separate branches of the reset net, and a shorter pulse can be filtered on
-one branch and not on another. A pulse that resets the core and not the
-command path brings back the released window, in which words are taken
-while the core is in reset, and they are now lost uncounted. A pulse that
-resets only the command path clears the gating flop below without a request
-from the core, and ``cmd_ready`` then stays low until the next core reset.
+one branch and not on another, so its outcome is not specified. In the worst
+case it resets only the command path. The command FIFO's write side is then
+reset alone, while its read side and ``cmd_avail`` stay on the core reset, so
+the write pointer's jump to 0 makes the core read up to 15 earlier command
+words again, or FIFO entries never written (power-up contents), and decode
+them as commands with no error event. The pulse also clears the gating flop
+below without a request from the core, so ``cmd_ready`` then stays low until
+the next core reset.
 
 The new reset and the core's reset request reach the fabric side over
 different paths. After a short core reset the new reset can therefore be
