@@ -296,7 +296,8 @@ opcode, or whose channel does not exist is answered with an error event
 are read and discarded.
 A SPECTRUM_LOAD while a search runs is answered with an error event (code 2)
 and its data words are discarded. A SEARCH_START while a search runs restarts
-it, with no sweep-done event for the abandoned sweep. A SEARCH_STOP with no search running does nothing.
+it, with no sweep-done event for the abandoned sweep. A SEARCH_STOP with no
+search running does nothing.
 
 A core reset leaves the contents of the spectrum memory undefined (see the
 specification, Resets). An accepted SPECTRUM_LOAD of 256 words clears the

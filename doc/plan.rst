@@ -152,8 +152,9 @@ Capture and sample ring
 ``capture`` registers ``fe_sample_valid`` and ``fe_sample_data`` at the port.
 Each registered strobe is one sample. Samples are numbered from 0 after the
 core reset, and the 48-bit ``timestamp`` counter holds the number of samples
-written to the ring, which is always even. Sample ``n`` lies in ring word ``(n >> 1) % 256``: an even
-sample in bits 15:0 and an odd one in bits 31:16, each as ``{I[7:0], Q[7:0]}``.
+written to the ring, which is always even. Sample ``n`` lies in ring word
+``(n >> 1) % 256``: an even sample in bits 15:0 and an odd one in bits 31:16,
+each as ``{I[7:0], Q[7:0]}``.
 The word is written on port A once its odd sample has been registered, so the
 ring holds the last 512 samples.
 
@@ -177,8 +178,8 @@ is set, the gain word is lowered by one if the count is above
 ``AGC.low_count`` (not above 63), and otherwise kept. While
 ``CTRL.agc_enable`` is clear, the gain equals ``AGC.gain``, which is also
 the value from which the loop starts. A write to AGC while
-``CTRL.agc_enable`` is set leaves the running gain as it is. ``fe_agc_gain`` comes straight from the
-gain register. The count restarts at each block boundary whatever the
+``CTRL.agc_enable`` is set leaves the running gain as it is. ``fe_agc_gain``
+comes straight from the gain register. The count restarts at each block boundary whatever the
 enable, and after reset the gain is 32.
 
 Acquisition engine
@@ -190,8 +191,8 @@ per sample times 2^24). Each bin takes ``SEARCH.dwell`` consecutive blocks,
 and each block is one Doppler step. Step ``k`` of a sweep therefore uses
 bin ``k / dwell`` and block ``m0 + k``, where ``m0`` is the first block whose
 first sample is written to the ring after the start command has been decoded,
-block ``ceil(n' / 256)`` where ``n'`` is the sample count ``n`` rounded down to
-even. A step
+block ``ceil(n' / 256)`` for a start decoded at sample count ``n``, where ``n'``
+is ``n`` rounded down to even. A step
 starts once its block is complete. In continuous mode (``CTRL.continuous``)
 a new sweep follows at once with the next block, without clearing the peak
 list.
