@@ -114,43 +114,53 @@ diff -ruN -x __pycache__ a/rtl/host_if.sv b/rtl/host_if.sv
 diff -ruN -x __pycache__ a/rtl/loop_filter.sv b/rtl/loop_filter.sv
 --- a/rtl/loop_filter.sv
 +++ b/rtl/loop_filter.sv
-@@ -157,6 +157,19 @@
+@@ -157,6 +157,28 @@
      end
    endfunction
  
 +  // Every shift of an error rounds half away from zero, so that the loops see no bias.
-+  // The half is added as the error is registered, so the shift after the register
-+  // only truncates. A shift of 0 adds nothing.
-+  function automatic logic signed [25:0] round_half(input logic negative,
-+                                                    input logic [3:0] shift);
-+    logic [25:0] half;
-+    half = (26'd1 << shift) >> 1;
-+    if (negative && shift != 4'd0) begin
-+      half = half - 26'd1;
++  // The truncated result is raised by one when the bits shifted out are above half,
++  // or exactly half of a positive value. This keeps the adder after the shifter.
++  function automatic logic round_up(input logic signed [25:0] value, input logic [3:0] shift);
++    logic [25:0] below_half;
++    below_half = ((26'd1 << shift) - 26'd1) >> 1;
++    round_up = shift != 4'd0 && value[5'(shift) - 5'd1]
++               && (!value[25] || (value & below_half) != 26'd0);
++  endfunction
++
++  function automatic logic [15:0] sat16_round(input logic signed [25:0] value,
++                                              input logic [3:0] shift);
++    logic signed [25:0] truncated;
++    logic [15:0] result;
++    truncated = value >>> shift;
++    result = sat16(truncated);
++    if (round_up(value, shift) && truncated < 26'sd32767 && truncated >= -26'sd32768) begin
++      result = result + 16'd1;
 +    end
-+    round_half = $signed(half);
++    sat16_round = result;
 +  endfunction
 +
    // arrival order: a dump that was waiting goes before one that arrives,
    // and the lower lane first among dumps of one cycle
    assign arrived = dump_valid & ~seen_q;
-@@ -330,15 +343,16 @@
-     end else begin
-       case (step_q)
-         STEP_ERRORS: begin
--          error_a_q <= error_c;
--          error_p_q <= error_p;
-+          error_a_q <= error_c + round_half(error_c[25], cfg_k_code);
-+          error_p_q <= error_p + 25'(round_half(error_p[24], cfg_k_phase));
-           last_sign_i_q <= last_sign_i;
-           last_sign_q_q <= last_sign_q;
-           last_locked_q <= last_locked;
-           locked_q <= locked;
-         end
-         STEP_PHASE: begin
--          error_a_q <= error_f;
-+          error_a_q <= error_f + round_half(error_f[25], cfg_k_fll);
-+          error_p_q <= error_p + 25'(round_half(error_p[24], cfg_k_freq));
-         end
-         default: begin
-           error_a_q <= freq_sum;
+@@ -310,7 +332,8 @@
+   assign error_f = term_i - term_q;
+   assign shifted_p_freq = 26'(error_p_q) >>> cfg_k_freq;
+   assign shifted_f = error_a_q >>> cfg_k_fll;
+-  assign freq_sum = shifted_p_freq + shifted_f;
++  assign freq_sum = shifted_p_freq + shifted_f + 26'(round_up(26'(error_p_q), cfg_k_freq))
++                    + 26'(round_up(error_a_q, cfg_k_fll));
+ 
+   clock_gate u_work_gate (
+     .clk(clk),
+@@ -348,8 +371,8 @@
+   end
+ 
+   // update values returned to the lane
+-  assign update_dphase = sat16(26'(error_p_q) >>> cfg_k_phase);
+-  assign update_dcode = sat16(error_a_q >>> cfg_k_code);
++  assign update_dphase = sat16_round(26'(error_p_q), cfg_k_phase);
++  assign update_dcode = sat16_round(error_a_q, cfg_k_code);
+   assign update_dfreq = sat16(error_a_q);
+ 
+   always_comb begin
