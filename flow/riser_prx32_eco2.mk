@@ -28,5 +28,9 @@ ECO_FORCE_ENDPOINTS = u_loop\.g_owed\[[0-9]+\]\.mark_.*
 # paths through them missed by up to 0.37 ns. New inputs on a released net therefore
 # go behind a buffer of that net.
 ECO_TAP_BUFFER = sg13g2_buf_2
+# The loop arithmetic rebuilds the input cone of the loop filter's error register, and
+# its routed delay came out 0.2 to 0.3 ns above the placed estimate that the first
+# repair works on, so the repair keeps this much setup margin here.
+ECO_SETUP_MARGIN = 0.15
 
 include flow/eco_level.mk
