@@ -35,7 +35,8 @@ help:
 	@echo "                (make cases-160 regenerates them)"
 	@echo "make mutants    sign-off's mutant check"
 	@echo "make host-check the host unit bench at 7.142 and 6.25 ns, at riser_prx and riser_prx_eco1 (host-check-broken)"
-	@echo "make reset-race-check   the reset race of the fixed host side, at riser_prx_eco1 (reset-race-check-broken)"
+	@echo "make reset-race-check   the reset race of the fixed host side, and a fabric reset after a core reset,"
+	@echo "                at riser_prx_eco1 (reset-race-check-broken)"
 	@echo "make symbol-room-check  the late stamp's symbol room in result_mux, at riser_prx32_eco2"
 	@echo "                (symbol-room-check-broken)"
 	@echo "make mux-cosim-check    riser_prx32_eco2's result_mux against the admission rule as first written,"
@@ -186,14 +187,19 @@ host-check-broken: host-level $(HOST_BENCH) $(if $(HOST_FIXED),$(HOST_RELEASED_B
 
 # The reset race of the fixed levels (design review ECO2-3) on riser_prx_eco1's host
 # side, with the core side's reset late by 0 to 20 ns against the command path's, after
-# short core resets at several phases. A copy of host_if without its gating flop
-# (cmd_ready's condition without core_req_seen_q) must fail.
+# short core resets at several phases, and core resets followed by a fabric reset before
+# the port has reopened. A copy of host_if without its gating flop (cmd_ready's
+# condition without core_req_seen_q) must fail, and so must a copy whose core_seen_q
+# the fabric reset clears, as at the released levels.
 RACE_LEVELS = riser_prx_eco1
 RACE_SOURCES = $(foreach unit,$(HOST_UNITS),$(ECO_SOURCE_DIR)/rtl/$(unit).sv) tb/reset_race_tb.sv
 RACE_BENCH = $(SIM_DIR)/reset_race/reset_race_tb
 RACE_NO_FLOP_DIR = $(SIM_DIR)/reset_race_no_flop
 RACE_NO_FLOP_BENCH = $(RACE_NO_FLOP_DIR)/reset_race_tb
 RACE_NO_FLOP_SOURCES = $(subst $(ECO_SOURCE_DIR)/rtl/host_if.sv,$(RACE_NO_FLOP_DIR)/host_if.sv,$(RACE_SOURCES))
+RACE_FABRIC_CLEAR_DIR = $(SIM_DIR)/reset_race_fabric_clear
+RACE_FABRIC_CLEAR_BENCH = $(RACE_FABRIC_CLEAR_DIR)/reset_race_tb
+RACE_FABRIC_CLEAR_SOURCES = $(subst $(ECO_SOURCE_DIR)/rtl/host_if.sv,$(RACE_FABRIC_CLEAR_DIR)/host_if.sv,$(RACE_SOURCES))
 
 race-level:
 	@test -n "$(filter $(LEVEL),$(RACE_LEVELS))" || { echo "the reset-race bench runs at $(RACE_LEVELS), not $(LEVEL)"; exit 1; }
@@ -201,21 +207,29 @@ race-level:
 ifneq ($(filter $(LEVEL),$(RACE_LEVELS)),)
 $(eval $(call unit_bench_rule,$(RACE_BENCH),reset_race_tb,$(RACE_SOURCES)))
 $(eval $(call unit_bench_rule,$(RACE_NO_FLOP_BENCH),reset_race_tb,$(RACE_NO_FLOP_SOURCES)))
+$(eval $(call unit_bench_rule,$(RACE_FABRIC_CLEAR_BENCH),reset_race_tb,$(RACE_FABRIC_CLEAR_SOURCES)))
 
 $(RACE_NO_FLOP_DIR)/host_if.sv: $(ECO_SOURCE_DIR)/rtl/host_if.sv Makefile
 	@mkdir -p $(dir $@)
 	@sed 's/cmd_ready <= fabric_up_next && core_req_seen_q && cmd_free/cmd_ready <= fabric_up_next \&\& cmd_free/' $< > $@
 	@grep -q 'cmd_ready <= fabric_up_next && cmd_free' $@ || { echo "no gating flop in cmd_ready's condition to take out"; rm -f $@; exit 1; }
+
+$(RACE_FABRIC_CLEAR_DIR)/host_if.sv: $(ECO_SOURCE_DIR)/rtl/host_if.sv Makefile
+	@mkdir -p $(dir $@)
+	@sed '/^  always_ff @(posedge clk_fabric or negedge rst_core_fabric_n) begin$$/{N;N;s/negedge rst_core_fabric_n) begin\n    if (!rst_core_fabric_n) begin\n      core_seen_q <= /negedge rst_core_fabric_n or negedge rst_fabric_n) begin\n    if (!rst_core_fabric_n || !rst_fabric_n) begin\n      core_seen_q <= /}' $< > $@
+	@grep -q 'if (!rst_core_fabric_n || !rst_fabric_n) begin' $@ || { echo "no core_seen_q flop on the command path's core reset to change"; rm -f $@; exit 1; }
 endif
 
 reset-race-check: race-level $(RACE_BENCH)
-	$(call unit_check,$(RACE_BENCH),race,RACE,RACE: [0-9]+ short)
+	$(call unit_check,$(RACE_BENCH),race,RACE,RACE: [0-9]+ (short|core))
 
-# the checks that the copy without the gating flop must fail
+# the checks that each spoiled copy must fail
 RACE_FAILS_no_flop = res_valid at|headers taken, 2 answered
+RACE_FAILS_fabric_clear = with 70020000|2 answered, 3 records
 
-reset-race-check-broken: race-level $(RACE_NO_FLOP_BENCH)
+reset-race-check-broken: race-level $(RACE_NO_FLOP_BENCH) $(RACE_FABRIC_CLEAR_BENCH)
 	$(call unit_broken,$(RACE_NO_FLOP_BENCH),no_flop,,RACE FAIL ECO2-3:,$(RACE_FAILS_no_flop))
+	$(call unit_broken,$(RACE_FABRIC_CLEAR_BENCH),fabric_clear,,RACE FAIL FABRIC-AFTER-CORE:,$(RACE_FAILS_fabric_clear))
 
 # The late stamp's symbol room (design review ECO2-1 and ECO2-2) on riser_prx32_eco2's
 # result_mux alone. riser_prx32_eco1's result_mux, from that level's patched copy, must

@@ -8,6 +8,8 @@ module reset_race_tb;
   localparam logic [31:0] READ_HEADER = 32'h0210_0001;
   localparam logic [31:0] READ_ANSWER = 32'h5100_0010;
   localparam logic [31:0] CORE_EVENT = 32'h7001_0000;
+  localparam logic [31:0] FABRIC_EVENT = 32'h7002_0000;
+  localparam logic [31:0] BOTH_EVENT = 32'h7003_0000;
 
   logic clk_core;
   logic clk_fabric;
@@ -328,10 +330,138 @@ module reset_race_tb;
              length, phase, delay, release_time < request_seen_time ? "before" : "after", valid_rise_time, taken, reads);
   endtask
 
+  // A core reset, then a fabric reset that falls 15 to 150 ns after it ends. Until the
+  // event of the core reset is taken, the port must reopen after the fabric reset with the
+  // event that names both resets, and take no word before that. The port reopens from the
+  // core reset at the seventh clk_fabric edge after rst_core_n rises, or the eighth when Tc
+  // exceeds Tf / 3, and a fabric reset that falls once its event has been taken gives the
+  // fabric reset's event. REG_READ headers are offered from the core reset's end until the
+  // fabric reset, and after it until two more are taken.
+  int      fabric_edges = 0;
+  int      ready_rise_edge = -1;
+  realtime fall_time = -1.0;
+  realtime ready_after = -1.0;
+  realtime valid_after = -1.0;
+  logic [31:0] word_after = 32'hx;
+  int      cuts_closed = 0;
+  int      cuts_withdrawn = 0;
+  int      cuts_taken = 0;
+
+  always @(posedge clk_fabric) fabric_edges++;
+
+  // the first rises after the fabric reset falls
+  always @(posedge cmd_ready) begin
+    if (ready_rise_edge < 0) ready_rise_edge = fabric_edges;
+    if (fall_time >= 0.0 && ready_after < 0.0) ready_after = $realtime;
+  end
+
+  always @(posedge res_valid) begin
+    if (fall_time >= 0.0 && valid_after < 0.0) begin
+      valid_after = $realtime;
+      #(0.001);
+      word_after = res_data;
+    end
+  end
+
+  task automatic cut_reset(realtime length, realtime phase, realtime gap, realtime fabric_length);
+    int rise_edge;
+    int reopen_edge;
+    bit port_rose;
+    bit event_taken;
+    int taken_before;
+    int events;
+    logic [31:0] last_event;
+    int reads;
+    int reads_after;
+    realtime start;
+    string text;
+
+    #(1000.0);
+    @(posedge clk_fabric);
+    #(phase);
+    clear_logs();
+    ready_rise_edge = -1;
+    fall_time = -1.0;
+    ready_after = -1.0;
+    valid_after = -1.0;
+    word_after = 32'hx;
+    rst_core_n = 1'b0;
+    rst_core_late_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    rst_core_late_n = 1'b1;
+    rise_edge = fabric_edges;
+    cmd_data = READ_HEADER;
+    cmd_valid = 1'b1;
+    #(gap);
+    port_rose = ready_rise_time >= 0.0;
+    reopen_edge = ready_rise_edge - rise_edge;
+    event_taken = records.size() > 0;
+    taken_before = taken;
+    cmd_valid = 1'b0;
+    rst_fabric_n = 1'b0;
+    fall_time = $realtime;
+    record_remain = 0;
+    #(fabric_length);
+    rst_fabric_n = 1'b1;
+    cmd_valid = 1'b1;
+    start = $realtime;
+    do @(negedge clk_fabric); while (taken < taken_before + 2 && $realtime < start + 3000.0);
+    cmd_valid = 1'b0;
+    #(1000.0);
+
+    events = 0;
+    last_event = 32'h0;
+    reads = 0;
+    reads_after = 0;
+    foreach (records[i]) begin
+      if (records[i][31:28] == 4'h7) begin
+        events++;
+        last_event = records[i];
+      end
+      if (records[i] == READ_ANSWER) reads++;
+      if (records[i] == READ_ANSWER && events == 2) reads_after++;
+    end
+    text = $sformatf("%0.1f ns reset %0.3f ns after an edge, fabric reset %0.1f ns after its end for %0.1f ns",
+                     length, phase, gap, fabric_length);
+    if (port_rose)
+      check((reopen_edge == 7 || reopen_edge == 8 && core_period_ns > FABRIC_PERIOD_NS / 3.0) &&
+            ready_rise_time == valid_rise_time && first_result == CORE_EVENT,
+            $sformatf("%s: the port reopened at clk_fabric edge %0d after rst_core_n rose, with %h", text, reopen_edge,
+                      first_result));
+    if (!event_taken) begin
+      if (port_rose) cuts_withdrawn++;
+      else cuts_closed++;
+      check(ready_after > 0.0 && ready_after == valid_after && word_after == BOTH_EVENT,
+            $sformatf("%s: cmd_ready rose at %0.3f ns, res_valid at %0.3f ns with %h", text, ready_after,
+                      valid_after, word_after));
+      check(first_taken_time > ready_after,
+            $sformatf("%s: a word taken at %0.3f ns, cmd_ready rose at %0.3f ns", text, first_taken_time,
+                      ready_after));
+      check(taken >= 2 && reads == taken && records.size() == taken + 1 && records[0] == BOTH_EVENT,
+            $sformatf("%s: %0d headers taken, %0d answered, %0d records", text, taken, reads, records.size()));
+      $display("RACE: %s: %scmd_ready and event %h at %0.3f ns, %0d taken, %0d answered", text,
+               port_rose ? $sformatf("reopened at edge %0d and cut, ", reopen_edge) : "", word_after,
+               valid_after, taken, reads);
+    end else begin
+      cuts_taken++;
+      check(events == 2 && records[0] == CORE_EVENT && last_event == FABRIC_EVENT &&
+            reads_after == taken - taken_before && reads_after >= 2,
+            $sformatf("%s: %0d events, the first %h and the last %h, %0d headers taken after the fabric reset, %0d answered",
+                      text, events, records[0], last_event, taken - taken_before, reads_after));
+      $display("RACE: %s: reopened at edge %0d with %h, then %h, %0d of %0d answered after it", text, reopen_edge,
+               first_result, last_event, reads_after, taken - taken_before);
+    end
+  endtask
+
   initial begin
     realtime lengths [2] = '{3.0, 15.0};
     realtime phases [3] = '{2.11115, 8.22225, 14.33335};
+    realtime cut_lengths [3] = '{2.0, 29.7, 62.0};
+    realtime cut_gaps [8] = '{15.0, 35.0, 55.0, 75.0, 96.5, 118.0, 134.0, 150.0};
+    realtime cut_fabric_lengths [2] = '{1.0, 41.0};
     int cases = 0;
+    int cuts = 0;
 
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 7.142;
     $display("reset race, clk_core %0.3f ns, clk_fabric %0.3f ns from %0.5f ns", core_period_ns, FABRIC_PERIOD_NS,
@@ -362,13 +492,30 @@ module reset_race_tb;
     // the stimulus must reach the order that the gating flop is there for
     check(races > 0, "the command path's reset was never released before the request was seen");
     $display("RACE: %0d short core resets, %0d with the command path's reset released before the request was seen", cases, races);
+
+    item = "FABRIC-AFTER-CORE";
+    foreach (cut_lengths[l]) begin
+      foreach (phases[p]) begin
+        foreach (cut_gaps[g]) begin
+          foreach (cut_fabric_lengths[f]) begin
+            cut_reset(cut_lengths[l], phases[p], cut_gaps[g], cut_fabric_lengths[f]);
+            cuts++;
+          end
+        end
+      end
+    end
+    // the fabric resets must fall on both sides of the port's reopening
+    check(cuts_closed > 0 && cuts_withdrawn > 0 && cuts_taken > 0,
+          "the fabric resets never fell before the port reopened, as it reopened, or after its event was taken");
+    $display("RACE: %0d core resets followed by a fabric reset, %0d before the port reopened, %0d as it reopened, %0d after its event was taken",
+             cuts, cuts_closed, cuts_withdrawn, cuts_taken);
     if (error_count > 0) $display("RACE FAIL %s (%0d errors)", first_error, error_count);
     else $display("RACE PASS");
     $finish;
   end
 
   initial begin
-    #(1.0e6);
+    #(2.0e6);
     $display("RACE FAIL watchdog");
     $finish;
   end
