@@ -11,8 +11,9 @@ BUILD_DIR = build/$(LEVEL)
 ECO_BASE = riser_prx32_eco1
 ECO_PATCHES = $(sort $(wildcard eco/riser_prx32_eco1/*.patch)) $(sort $(wildcard eco/$(LEVEL)/*.patch))
 CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases32
-# the late-stamp cases of riser_prx32_eco1's patch, checked against the model with the others
-LEVEL_CASES = lock_burst late_length
+# the late-stamp cases of riser_prx32_eco1's patch and the clean emitter of this level's
+# bench patch, checked against the model with the others
+LEVEL_CASES = lock_burst late_length clean_emitter
 BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases32_160
 
 # riser_prx32_eco1's new cells and nets are named eco_*, so this round's are eco2_*

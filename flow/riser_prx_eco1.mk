@@ -11,6 +11,8 @@ BUILD_DIR = build/$(LEVEL)
 ECO_BASE = riser_prx
 ECO_PATCHES = $(sort $(wildcard eco/$(LEVEL)/*.patch))
 CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases
+# the clean emitter of the level's bench patch, checked against the model with the others
+LEVEL_CASES = clean_emitter
 BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases_160
 
 include flow/eco_level.mk
