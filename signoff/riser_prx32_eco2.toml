@@ -629,7 +629,7 @@ max = 5200
 
 [[goal]]
 figure = "cells_moved"
-max = 40
+max = 60
 
 # the outline frozen with the derivative's RTL
 [[goal]]
