@@ -852,8 +852,10 @@ The plan's section Functional ECOs riser_prx_eco1 and riser_prx32_eco2 was
 reviewed from the requirements and the interface by a reviewer who had no
 part in it (ECO2-1 to ECO2-4). The patched RTL and the written sections
 were reviewed again later, with cases run in unit simulations outside the
-project (ECO2-R1 to ECO2-R3). The core reset change reverses the choice of
-DR-9 at the fixed levels.
+project (ECO2-R1 to ECO2-R3). ECO2-5 and ECO2-6 are faults of the released
+function found after release 1.4 by simulation of the fixed levels, and are
+removed there. The core reset change reverses the choice of DR-9 at the fixed
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -934,9 +936,15 @@ DR-9 at the fixed levels.
        only once the gating flop has seen its request, so the core holds the
        request until then (specification, Functional ECOs riser_prx_eco1
        and riser_prx32_eco2, Core reset at the command port).
-     - Not covered by a committed bench. Shown by unit simulations outside
-       the project. The reset-race bench runs no fabric reset, and the host
-       unit bench runs its fabric resets alone (CLK-9).
+     - ``make DESIGN=riser_prx_eco1 reset-race-check``, item
+       FABRIC-AFTER-CORE: core resets of 2.0, 29.7 and 62.0 ns at three
+       phases, each followed by a fabric reset falling 15 to 150 ns after it
+       ends, at 7.142 and 6.25 ns, with the reopening and the event checked.
+       The fixed levels' full-chip ``reset_core`` run ends with eight such
+       sequences, falling 15.3 to 150.0 ns after the core reset (run records
+       ECO riser_prx_eco1 bench, coverage and mutant runs; ECO
+       riser_prx32_eco2 bench, coverage and mutant runs). Neither was run on
+       the RTL before the fix of ``b3aae27``.
    * - ECO2-R2
      - ``Tc`` = 6.25 ns and ``rst_core_n`` rising at ``u_reset_core_fabric``
        5.5 ns or more after it rises at ``u_reset_core``. The core dropped
@@ -967,3 +975,40 @@ DR-9 at the fixed levels.
        pulses, and a shorter pulse's outcome is not specified, with this
        worst case named.
      - text
+   * - ECO2-5
+     - A channel started on a clean emitter (amplitude 30 to 50, noise sigma
+       3) at the reset LOOP and TRACK values loses it within two dumps. The
+       code rate term ``dcode >>> 3``, added at each of the dump's ``16 L``
+       samples, moves the code ``2 L`` times as far as the phase term, the
+       carrier loop's gain at ``k_phase`` 6 is near 2, and both shifts round
+       towards minus infinity, so a weak signal drives the code rate
+       negative.
+     - high
+     - RTL, model and text (specification, Functional ECOs riser_prx_eco1
+       and riser_prx32_eco2, Loop arithmetic; interface, Registers, Loop
+       settings): shifts round half away from zero, the code rate takes
+       ``rnd(dcode, 7 + ceil(log2 L))``, LOOP resets to 0x00008A97, and the
+       interface gives LOOP for every length. The released levels keep the
+       fault.
+     - The fixed levels' full-chip ``tracking`` run also runs the case
+       ``clean_emitter`` (40 dumps at the reset settings, one emitter a
+       lane) and checks, apart from the model, that from dump 8 every dump
+       without a data transition sends a symbol whose sign follows the
+       emitter's data bit, and that ``|PI|`` stays at half the first dumps'
+       level or more. It fails on the released arithmetic at both levels and
+       periods. Lengths other than 16 are not covered by a committed test.
+   * - ECO2-6
+     - ``rst_fabric_n`` falling 75 ns or more after ``rst_core_n`` rises, once
+       the fabric side has acknowledged the core reset and before the port
+       reopens: ``core_seen_q``, cleared by the fabric reset, loses the core
+       reset, and the port reopens with 0x70020000 in place of 0x70030000.
+     - medium
+     - RTL: ``core_seen_q`` is cleared by the command path's core reset and
+       by the event being taken, and set by the synchronized request
+       (specification, Functional ECOs riser_prx_eco1 and riser_prx32_eco2,
+       Core reset seen through a fabric reset). The released levels keep the
+       fault.
+     - ``make DESIGN=riser_prx_eco1 reset-race-check`` (FABRIC-AFTER-CORE, as
+       for ECO2-R1), whose spoiled run clears ``core_seen_q`` by the fabric
+       reset and fails, and the fixed levels' full-chip ``reset_core`` run.
+       Both fail on the released ``host_if``.

@@ -536,9 +536,10 @@ Fixed levels riser_prx_eco1 and riser_prx32_eco2
 ``riser_prx_eco1`` is ``riser_prx`` and ``riser_prx32_eco2`` is
 ``riser_prx32_eco1`` after a functional ECO on the base level's released
 layout (specification, Functional ECOs riser_prx_eco1 and riser_prx32_eco2).
-A core reset closes the command port as it asserts, and at
-``riser_prx32_eco2`` a late stamp is taken only with room for its dump's
-symbol. The top cells stay ``riser_prx`` and ``riser_prx32``. Figures come
+A core reset closes the command port as it asserts, a seen core reset is
+kept through a fabric reset, and the loop filter's arithmetic holds an
+emitter at the reset settings. At ``riser_prx32_eco2`` a late stamp is also
+taken only with room for its dump's symbol. The top cells stay ``riser_prx`` and ``riser_prx32``. Figures come
 from each level's sign-off run named in the results by level (Riser-PRX
 results and open items).
 
@@ -559,8 +560,10 @@ What is rebuilt
 The GDS, the netlist, the SPEF and the Liberty models (func at three
 corners, scan_shift at two) are rebuilt from the ECO's layout, and the chip's
 timing must read them. The ``clk_fabric`` chain (chain 7) now holds 378
-flops, with the new flops of the core reset, so test patterns must be
-generated again.
+flops, with the new flops of the core reset, and the ``clk_core`` chains
+take each lane's new code-rate register, 708 or 709 flops a chain at
+``riser_prx_eco1`` and 910 or 911 at ``riser_prx32_eco2``, so test patterns
+must be generated again.
 
 What differs for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,3 +582,14 @@ What differs for the chip
 * ``cmd_ready`` and ``res_valid`` reopen at later ``clk_fabric`` edges after
   a core reset than at the released levels, as the interface specification's
   table in Core reset at riser_prx_eco1 and riser_prx32_eco2 gives.
+
+What differs for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* LOOP resets to 0x00008A97, which holds an emitter at the reset length of 16.
+  Software that changes ``TRACK.length`` writes LOOP with the value that the
+  interface specification gives for the new length (Registers, Loop
+  settings). The released levels' loop does not hold an emitter at any one
+  LOOP value over the lengths.
+* After a core reset followed by a fabric reset before the port reopens, the
+  reset event is 0x70030000. The released levels report 0x70020000 there.

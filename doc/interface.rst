@@ -365,8 +365,8 @@ with unused bits 0.
    * - 0x07
      - LOOP
      - 3:0 k_phase, 7:4 k_freq, 11:8 k_fll, 15:12 k_code
-     - 0x00008A86
-     - shifts of the loop filter
+     - 0x00008A86 (0x00008A97 at ``riser_prx_eco1`` and ``riser_prx32_eco2``)
+     - shifts of the loop filter (Loop settings)
    * - 0x08
      - TRACK
      - 5:0 length - 1 (3 to 63), 31:8 lock_threshold
@@ -405,6 +405,67 @@ so the write phases are 6 to 15 at ``riser_prx`` and 6, 7, 14 and 15 at
 lane uses one set of values for the whole batch. A write at another phase can
 give a channel a code made of old and new words for one batch. Its outcome is
 not specified, and the reference model reports it as a schedule violation.
+
+Loop settings
+~~~~~~~~~~~~~
+
+At ``riser_prx_eco1`` and ``riser_prx32_eco2`` the loop filter holds an
+emitter of amplitude 30 to 50 at every integration length when LOOP is set
+for that length as below (specification, Functional ECOs riser_prx_eco1 and
+riser_prx32_eco2, Loop arithmetic). The reset value suits lengths 14 to 19,
+which include the reset length of 16. The host writes LOOP with TRACK when
+it changes the length. A larger shift than the table's halves that loop's
+gain, which suits a stronger signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TRACK length
+     - LOOP
+     - k_code, k_fll, k_freq, k_phase
+   * - 4
+     - 0x00006655
+     - 6, 6, 5, 5
+   * - 5
+     - 0x00006765
+     - 6, 7, 6, 5
+   * - 6
+     - 0x00007766
+     - 7, 7, 6, 6
+   * - 7 to 9
+     - 0x00007876
+     - 7, 8, 7, 6
+   * - 10 and 11
+     - 0x00007986
+     - 7, 9, 8, 6
+   * - 12 and 13
+     - 0x00008987
+     - 8, 9, 8, 7
+   * - 14 to 19
+     - 0x00008A97
+     - 8, 10, 9, 7
+   * - 20 to 22
+     - 0x00008BA7
+     - 8, 11, 10, 7
+   * - 23 to 26
+     - 0x00009BA8
+     - 9, 11, 10, 8
+   * - 27 to 38
+     - 0x00009CB8
+     - 9, 12, 11, 8
+   * - 39 to 45
+     - 0x00009DC8
+     - 9, 13, 12, 8
+   * - 46 to 53
+     - 0x0000ADC9
+     - 10, 13, 12, 9
+   * - 54 to 64
+     - 0x0000AED9
+     - 10, 14, 13, 9
+
+At the released levels the code loop loses a clean emitter at the reset LOOP
+and TRACK values, and no LOOP value holds one at every length. This is a
+fault that they keep.
 
 Result records
 --------------
@@ -721,6 +782,16 @@ it ends, up to and including that edge, are then accepted and lost, and are
 counted in the reset event. The edge at which ``cmd_ready`` and
 ``res_valid`` rise again follows from the general rule above, and from the
 table's second row when its condition holds.
+
+The reset event names the resets seen since the last reset event was taken,
+a core reset in detail bit 0 and a fabric reset in bit 1. At the released
+levels a fabric reset that falls after the fabric side has acknowledged a
+core reset, from about the fourth ``clk_fabric`` edge after ``rst_core_n``
+rises, and before the port reopens, clears the record of the core reset. The
+port then reopens once with ``0x70020000``, and no event names the core
+reset. This is a fault that the released levels keep. At ``riser_prx_eco1``
+and ``riser_prx32_eco2`` a seen core reset is kept through a fabric reset
+until the event that names it is taken, and that event is ``0x70030000``.
 
 A reset overrides the hold rule of the result port. A word offered when a
 reset takes effect is withdrawn without a transfer, a record begun at the

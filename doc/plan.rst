@@ -543,7 +543,10 @@ dumped integrators:
 ``dcode = sat16(e_c >>> LOOP.k_code)``
 
 and returns the update to the channel's lane. It keeps for each channel the
-two signs and a lock flag (five flops). The channel is locked on this dump
+two signs and a lock flag (five flops). The released levels keep this
+arithmetic, whose code loop loses a clean emitter at the reset LOOP and
+TRACK values, and the fixed levels replace it (Functional ECOs riser_prx_eco1
+and riser_prx32_eco2, Loop arithmetic). The channel is locked on this dump
 when ``|PI| >= TRACK.lock_threshold``. On a dump that is locked after one that
 was not (or after the first dump), a stamp record goes out, and on every
 locked dump a symbol record. The flag is then updated.
@@ -1713,14 +1716,17 @@ freeze; the ECO's cells add to it, and its layout reports the measured figure.
 Functional ECOs riser_prx_eco1 and riser_prx32_eco2
 ---------------------------------------------------
 
-Two faults of the released function are removed by functional ECO on the
+Four faults of the released function are removed by functional ECO on the
 released layouts, ahead of the faster grade, whose testbench is to check the
 corrected function. At every released level the command port accepts words
 while the core is in reset (Resets), against the requirement that no port
-accepts a transfer while the logic behind it is in reset. At
-``riser_prx32_eco1`` a late stamp can cost a record of its cycle, or its
-dump's symbol, that ``riser_prx32`` delivers (Functional ECO
-riser_prx32_eco1, Load).
+accepts a transfer while the logic behind it is in reset. At every released
+level the code loop loses a clean emitter at the reset LOOP and TRACK values
+(Loop filter), and a fabric reset that falls after the fabric side has
+acknowledged a core reset, but before the port has reopened, hides the core
+reset from the reset event. At ``riser_prx32_eco1`` a late stamp can cost a
+record of its cycle, or its dump's symbol, that ``riser_prx32`` delivers
+(Functional ECO riser_prx32_eco1, Load).
 
 .. list-table::
    :header-rows: 1
@@ -1731,18 +1737,21 @@ riser_prx32_eco1, Load).
      - top cell, outline and pins
    * - ``riser_prx_eco1``
      - ``riser_prx``'s released routed database
-     - core reset at the command port
+     - core reset at the command port, loop arithmetic, core reset seen
+       through a fabric reset
      - ``riser_prx``'s
    * - ``riser_prx32_eco2``
      - ``riser_prx32_eco1``'s released routed database, with
        ``riser_prx32_eco1``'s patch applied ahead of its own
-     - core reset at the command port, late stamp's symbol room
+     - core reset at the command port, late stamp's symbol room, loop
+       arithmetic, core reset seen through a fabric reset
      - ``riser_prx32``'s
 
 Everything else is as at the base level, and what this specification says
 of ``riser_prx`` and ``riser_prx32_eco1`` holds for ``riser_prx_eco1`` and
 ``riser_prx32_eco2`` except where this section differs. ID and STATUS read as
-at the base level, so no register tells a fixed level from its base.
+at the base level, so no register tells a fixed level from its base. LOOP
+reads its own reset value (Loop arithmetic).
 
 Core reset at the command port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1864,6 +1873,87 @@ choice. ``cmd_ready`` now falls as the core reset
 asserts, as any asynchronously reset output does, and the bound on its path
 limits the race in place of the clock edge.
 
+Core reset seen through a fabric reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric-side flop ``core_seen_q`` holds that a core reset was seen until
+the reset event that names it is taken. At the released levels it is cleared
+by ``rst_fabric_n``. The core drops its reset request once it has the
+acknowledge, at about the fourth ``clk_fabric`` edge after ``rst_core_n``
+rises, so a fabric reset that falls after that and before the port reopens
+clears the flop, and nothing sets it again. The port then reopens once with
+the event ``0x70020000``, and no event names the core reset.
+
+At the fixed levels ``core_seen_q`` is cleared by the command path's core
+reset (``u_reset_core_fabric``'s output) and by the event being taken, and
+set by the synchronized request, so a fabric reset does not clear it. The
+event after a core reset followed by a fabric reset before the port reopens
+is ``0x70030000``, wherever the fabric reset falls. Every other reset outcome
+is that of Core reset at the command port.
+
+Loop arithmetic
+~~~~~~~~~~~~~~~
+
+At the fixed levels every shift of the loop filter rounds to nearest, with
+halves away from zero, so that noise adds no drift:
+
+``rnd(x, k) = x`` for ``k = 0``, and ``(x + 2^(k-1) - [x < 0]) >>> k`` otherwise
+
+``dphase = sat16(rnd(e_p, LOOP.k_phase))``
+
+``dfreq = sat16(rnd(e_p, LOOP.k_freq) + rnd(e_f, LOOP.k_fll))``
+
+``dcode = sat16(rnd(e_c, LOOP.k_code))``
+
+The update adds ``rnd(dcode, s)`` to the code rate in place of
+``dcode >>> 3``, sign-extended to 24 bits, where ``s = 7 + ceil(log2 L)`` and
+``L`` is ``TRACK.length`` as the lane uses it at the visit that folds the
+update, the visit in batch ``b + 1`` for a dump of batch ``b`` (Mailbox).
+``s`` is 9 for a length of 4, 10 for 5 to 8, 11 for 9 to 16, 12 for 17 to 32
+and 13 for 33 to 64. The lane computes the step at the first write of that
+visit and holds it in an 8-bit register, ``fold_rate_q``, so the rounding
+stays off the path into the memory's write data. The carrier phase, frequency and code phase take their
+terms as at the released levels. LOOP resets to ``0x00008A97`` (``k_phase``
+7, ``k_freq`` 9, ``k_fll`` 10, ``k_code`` 8), the setting for lengths 14 to
+19, and the interface specification gives the setting for each length
+(Registers, Loop settings).
+
+The gains follow from the dump's ``N = 16 L`` samples. For an emitter of
+amplitude ``A`` the prompt reaches about ``P = 127 A N`` at lock, the code
+discriminator gives ``e_c = 2 P t`` for a code error of ``t`` samples below
+half a sample, and the Costas discriminator ``e_p = P sin(phi)``. Per dump the
+code phase moves by ``2 P t / 2^(k_code + 16)`` samples, 0.16 ``t`` at ``A``
+= 40, length 16 and ``k_code`` 8, and the carrier phase by
+``2 pi P phi / 2^(k_phase + 16)`` radians, 0.97 ``phi`` at ``k_phase`` 7
+(1.2 at ``A`` = 50). The rate term acts at each of the next dump's ``N``
+samples, so it moves the code ``N / 2^s`` times as far as the phase term, a
+ratio between 1/16 and 1/8 at every length, and the frequency term moves the
+carrier ``N 2^(k_phase - k_freq) / 256`` times as far as the phase term, 1/4
+at the reset setting. ``P`` grows with ``N``, so the table raises
+``k_phase`` and ``k_code`` by one for each doubling of the length and
+``k_freq`` and ``k_fll``, whose terms also act over ``N`` samples, by two,
+each rounded to the nearest whole shift. Both loops then keep their gains and
+damping within a factor of about 1.4 at every length from 4 to 64.
+
+The released arithmetic fails on three counts. The rate term ``dcode >>> 3``,
+added at each of ``N`` samples, moves the code ``2 L`` times as far as the
+phase term, 32 times at length 16, so the code loop is unstable at the reset
+``k_code``. The released ``k_phase`` of 6 gives the carrier loop a gain near
+2, the edge of stability, at an amplitude of 40, and beyond it at 50. Both
+shifts round towards minus infinity, so with a weak signal noise alone makes
+``dcode`` -1 about half the time and the code rate runs away negative.
+
+The carrier loop's frequency discriminator ``e_f`` takes the signs of the
+previous dump's ``PI`` and ``PQ``. At lock ``PQ`` is near 0 and its sign
+follows the noise, so ``e_f`` carries a term of about ``PI`` with a random
+sign. The two frequency terms balance near ``PQ = PI / 3``, so the loop settles
+with a phase offset of about 17 degrees and a steady frequency error held
+against the phase term, about 1,800 (``2^-24`` cycles a sample) at length 16
+and 8,000 at length 4. The symbols still follow the data, and the offset
+costs 5% of ``PI``, but the carrier frequency of each stamp record carries the
+error. The fixed levels keep this discriminator, and the error is listed as an
+open item.
+
 Late stamp's symbol room
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1955,14 +2045,18 @@ settings. The ECO stage of ``riser_prx32_eco1`` (Functional ECO
 riser_prx32_eco1, ECO method) brings the new netlist into the base level's
 released routed database. New flops join the chains of their clock (the
 ``clk_fabric`` flops chain 7, ``final_q`` the nearest ``clk_core`` chain),
-and removed ones leave theirs. At ``riser_prx32_eco2`` the stage takes two
-settings of its own. The owed marks of ``riser_prx32_eco1``'s loop filter take
+and removed ones leave theirs. Each lane's code-rate step ``fold_rate_q``
+(Loop arithmetic) joins the ``clk_core`` chains in the same way. At
+``riser_prx32_eco2`` the stage takes three settings of its own. The owed marks of ``riser_prx32_eco1``'s loop filter take
 the stamp's admission, and their change lies in states that the comparison's
 random patterns do not reach, so their inputs are taken as changed by name.
 The cones so copied join nets of ``riser_prx32_eco1``'s logic, so each new input
 on a released net goes behind one buffer of that net, set by its driver, and
 the released driver carries one input more. Both settings are empty at the
-other levels, whose stages run as released. Each fixed level has its own sign-off configuration,
+other levels, whose stages run as released. The third is a setup margin of
+0.15 ns for the stage's repair, because the loop arithmetic rebuilds the input
+cone of the loop filter's error register, whose routed delay came out 0.2 to
+0.3 ns above the placed estimate. Each fixed level has its own sign-off configuration,
 which includes its locked limits (the base level's) and holds ports, pins,
 pin order, outline and placement against the base level's final DEF, every
 exception with its reason. The released levels build as released.
