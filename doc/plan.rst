@@ -1949,7 +1949,8 @@ follows the noise, so ``e_f`` carries a term of about ``PI`` with a random
 sign. The two frequency terms balance near ``PQ = PI / 3``, so the loop settles
 with a phase offset of about 17 degrees and a steady frequency error held
 against the phase term, about 1,800 (``2^-24`` cycles a sample) at length 16
-and 8,000 at length 4. The symbols still follow the data, and the offset
+and 8,000 at length 4 (run record Functional ECO riser_prx_eco1, Loop
+settings at every length). The symbols still follow the data, and the offset
 costs 5% of ``PI``, but the carrier frequency of each stamp record carries the
 error. The fixed levels keep this discriminator, and the error is listed as an
 open item.

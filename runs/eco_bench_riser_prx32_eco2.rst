@@ -112,6 +112,55 @@ At 7.142 ns ``cmd_ready`` rose at the seventh edge after eight of the twelve
 releases and at the eighth after four, and at 6.25 ns at the seventh after
 all twelve, so the read was taken at the eighth or ninth edge.
 
+Clean emitter and a fabric reset after a core reset
+---------------------------------------------------
+
+``eco/riser_prx32_eco2/4_model.patch`` carries the loop arithmetic into the model
+(Functional ECOs riser_prx_eco1 and riser_prx32_eco2, Loop arithmetic), with
+every case regenerated and the LOOP reset value in the bench's register
+shadow. ``5_bench.patch`` adds the case ``clean_emitter``, which the
+``tracking`` run also runs, and extends ``reset_core``.
+
+``clean_emitter`` holds one BPSK emitter (amplitude 32, fraction 0.78, delay 162, carrier word 6236, noise sigma 3, data bits
+of 2,048 samples) on a random code in CODE0 to CODE7, with LOOP and TRACK at
+their reset values, 64 samples every 4,375 core cycles, and a CHANNEL_START
+at sample count 40 with the emitter's carrier word and whole code delay, one
+channel a lane (channels 0 and 16), for 40 dumps. The case generator writes the data sign of
+each dump (0 where a bit edge falls inside) from the emitter it made, not
+from the model. Besides the match with the model's records, the bench
+checks from dump 8 on that every dump without a data transition sends a
+symbol, that the sign of ``PI`` follows the data bit (one polarity, the
+majority's), and that ``|PI|`` stays at least half the prompt's magnitude in
+dumps 0 and 1. The level of one half lies between the released loop's
+highest (0.01) and the fixed loop's lowest (0.71) over 47 emitters run on
+the model outside the project.
+
+``reset_core`` now ends with eight core resets of 2 to 62 ns, each followed by
+a fabric reset of 1 to 41 ns that falls 15.3, 37.9, 55.1, 75.0, 104.3, 118.7,
+134.1 or 150.0 ns after ``rst_core_n`` rises, with the ports idle and
+``res_ready`` at 1. The bench checks that no word is taken before the port
+reopens, that it reopens with 0x70030000 while the core reset's event has not
+been taken, and with 0x70010000 and then 0x70020000 once it has, and that the
+ID and eight registers read back at their reset values. The port reopens
+from a core reset alone 120 to 140 ns after ``rst_core_n`` rises, so the
+last falls can come after that.
+
+On the sources before the mend (patches 1, 2 and 5), at 7.142 and 6.25 ns:
+
+.. code-block:: text
+
+   fail run/test=tracking: BENCH FAIL channel 0: symbol signs follow the data bits in 15 of 28 clean dumps from dump 8, the first miss at dump 9
+   (both channels; |PI| down to 0.00 of the first dumps' level of 2998)
+   fail run/test=reset_core: BENCH FAIL res_valid 1, res_data 70020000 when cmd_ready rose after a core reset and a fabric reset 75.0 ns after it, expected 70030000
+
+The falls of 15.3 to 55.1 ns gave 0x70030000 on the released ``host_if``
+too, and 75.0 and 104.3 ns gave 0x70020000. With only the ``host_if`` change
+added, ``reset_core`` passes and ``clean_emitter`` still fails. With every
+patch, ``clean_emitter`` passes with 28 of 28 clean dumps following the data on both channels and ``|PI|`` at least 0.93 of the first dumps' level, and each reset
+sequence reopens with 0x70030000, except at 6.25 ns after the fall at 150 ns,
+where the core reset's event had been taken and 0x70020000 followed, as
+expected.
+
 On the released host interface
 ------------------------------
 

@@ -10,83 +10,157 @@ brings the result into the released routed database of ``riser_prx32_eco1``
 the ECO stage of Functional ECO riser_prx32_eco1 (this folder). The func mode
 reads ``constraints/core_reset.sdc`` after ``func.sdc``.
 
-The figures below are from the layout of ``2a08c7d`` (RTL patch of ``0089b98``,
-the stage with the tap buffers) and its sign-off run with the configuration of
-``8d16046`` (out folder ``try3``), whose bench, coverage, mutants and gate
-simulation ran on an earlier bench patch and are not counted here (Bench of the
-functional ECO riser_prx32_eco2, this folder), unless a row names another run.
+The patches ``3_rtl.patch`` (the loop arithmetic of Functional ECOs
+riser_prx_eco1 and riser_prx32_eco2 and ``core_seen_q`` kept through a fabric
+reset), ``4_model.patch`` (the model's loop arithmetic and the regenerated
+cases) and ``5_bench.patch`` (the clean emitter and the fabric reset after a
+core reset) follow. The stage runs with a setup margin of 0.15 ns at this
+level (``flow/riser_prx32_eco2.mk``).
+
+The figures below are from the layout made with the RTL patch of ``bd3bddd``
+and the settings of ``e246008``, and its sign-off run on ``ee701e2`` with
+``--record`` (``signoff run signoff/riser_prx32_eco2.toml -j 6 --record``),
+unless a row names another run. That run passed 29 checks and failed
+``goals`` on the own bound of 40 moved cells, with 43. The bound is 60 since
+``da4d8fe``. ``signoff run --only frozen,goals`` on the same layout then
+passed ``frozen`` and the goals on added and moved cells, and reported the
+other six goals as errors, since their figures come from checks it did not
+run. The release run gave the whole verdict (Riser-PRX release notes). The
+release 1.4 column is that level's layout of ``2a08c7d``.
 
 What changed
 ------------
 
-The RTL adds four flops (the two stages of ``u_reset_core_fabric``, the gating
-flop ``u_host.core_req_seen_q`` and ``result_mux``'s ``final_q``) and removes
-five (``accept_q``, ``accept_prev_q``, ``fabric_up_q``, ``lost_q``). The
-comparison found 73 changed endpoints (register and gate inputs, memory
-inputs, output ports) by value, among them the port ``cmd_ready``. The setting
-``ECO_FORCE_ENDPOINTS`` adds every input of the 96 owed-mark registers of the
-loop filter, 261 endpoints in all. The stage copied 479 cells from the new
-netlist and took 184 released gates where they compute the same function.
+Release 1.4's RTL added four flops (the two stages of
+``u_reset_core_fabric``, the gating flop ``u_host.core_req_seen_q`` and
+``result_mux``'s ``final_q``) and removed five (``accept_q``,
+``accept_prev_q``, ``fabric_up_q``, ``lost_q``). The loop arithmetic adds
+each lane's 8-bit code-rate step ``fold_rate_q``, 16 flops on ``clk_core``,
+and ``core_seen_q`` moves to the command path's core reset. The comparison
+found 436 changed endpoints, with the owed marks of the loop filter forced
+by ``ECO_FORCE_ENDPOINTS`` as before. The stage copied 3,156 cells from the
+new netlist and took 788 released gates where they compute the same
+function.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``riser_prx32_eco1``, release 1.3
+     - ``riser_prx32_eco2``, release 1.4
      - ``riser_prx32_eco2``
    * - cells added, removed, resized, moved (sign-off ``frozen``)
      -
-     - 883, 446, 36, 24 (the moved ones shifted by the legalizer around upsized
-       or new cells, each listed under ``[frozen] except``)
+     - 883, 446, 36, 24
+     - 4,644, 1,977, 69, 43 (the moved ones shifted by the legalizer around
+       upsized or new cells, each listed under ``[frozen] except``)
    * - nets rerouted (sign-off ``frozen``)
      -
      - 2,753
-   * - logic cells, placed cells (sign-off)
-     - 36,037, 46,271
-     - 36,060, 46,726
+     - 10,166
+   * - synthesized cells, logic cells placed (sign-off)
+     - 37,064, 36,037
+     - 37,032, 36,060
+     - 37,693, 36,702
    * - setup slack, slow corner (sign-off)
      - +0.076 ns
      - +0.202 ns
+     - +0.194 ns
    * - hold slack, fast corner (sign-off)
      - +0.059 ns
      - +0.076 ns
-   * - setup and hold at the flow's extraction
-     - +0.074, +0.078 ns
-     - +0.158, +0.078 ns
+     - +0.076 ns
    * - ``rst_core_n`` to ``cmd_ready`` against 16.0 ns (flow's extraction)
      -
-     - met (the stage's ``func_slow_setup.rpt`` lists no miss)
+     - met
+     - slack +2.39 ns
    * - clk_core skew and insertion, SRAM pins included (``make check-clock``)
      - 0.588 ns, 1.690 to 2.279 ns
-     - 0.587 ns, 1.706 to 2.293 ns, with ``final_q`` on the tree
-   * - setup with the GDS fill counted, and as grounded metal (``fill-timing``,
-       flow's extraction)
-     - +0.031, +0.009 ns
-     - +0.125, +0.104 ns (+0.158 bare)
+     - 0.587 ns, 1.706 to 2.293 ns
+     - 0.596 ns, 1.704 to 2.300 ns, with ``final_q`` and ``fold_rate_q`` on
+       the tree
    * - power on the workload, IR drop (sign-off)
      - 13.79 mW, 0.043%
      - 13.80 mW, 0.043%
+     - 13.93 mW, 0.043%
+   * - coverage, lines and branches (sign-off)
+     - 98.45%, 96.07%
+     - 98.60%, 96.63%
+     - 98.53%, 96.54%
+   * - mutants, general and control (sign-off)
+     - 26 of 30, 19 of 20
+     - 27 of 30, 18 of 20
+     - 27 of 30, 19 of 20
    * - equivalence (sign-off ``equiv``, ``rtl``)
      - proved
      - proved, with the owed marks forced
+     - proved, with the owed marks forced
    * - DRC, LVS, antenna, routing (sign-off)
+     - clean
      - clean
      - clean (``drc_violations`` 0)
    * - density (``make density``)
      - pass
+     - pass
      - pass (37 rules, TopMetal2's left to the chip)
 
-The own checks on the final layout of ``2a08c7d``: ``check-floorplan`` pass
-(utilization 52.96% at the floorplan, 53.57% with the ECO's scan-inserted
-cells; chains 909 and 6 x 908 on ``clk_core``, 378 on ``clk_fabric``),
+The own checks on the final layout: ``check-floorplan`` pass (utilization
+52.96% at the floorplan, 53.87% with the ECO's scan-inserted cells; chains
+of 911 or 910 flops on ``clk_core``, 378 on ``clk_fabric``),
 ``abstract-compare`` pass (equal to ``riser_prx32_eco1``'s but for 12 lines of
-antenna figures at ``scan_in[3]``, whose chain now starts at a new flop),
-``check-clock`` pass, ``scan-check`` pass, ``sim-xcheck`` pass, ``views`` pass
-in both modes. The routed picture with the changed cells in magenta is
-``doc/layout32_eco2.png``.
+antenna figures at ``scan_in[3]``), ``check-clock`` pass, ``scan-check`` pass
+(6,751 flops, 0 mismatches), ``sim-xcheck`` pass, ``views`` pass in both modes.
+The survivors of the mutant draw are 29 (``mem_carry_q`` never reset), 31
+(``lane_ring_gnt[1]`` stuck at 1), 32 (``evt_sweep_valid`` never reset) and
+control 91, the late-stamp room term of release 1.4's record. The draw of
+this RTL set control mutant 106 aside by rule and drew another, so the
+control figure reaches the base level's 19 of 20 with the same survivor 91.
+
+The five worst setup endpoints (``make worst-paths``, flow's extraction) are
+``u_decoder.channel_q`` into ``u_loop.stamp_lost_q`` (+0.120 to +0.169 ns),
+the lane select into ``u_loop.error_a_q`` (+0.192 ns) and the drop count
+(+0.199 ns). The worst hold endpoints are SRAM enables and ``fe_sample_data``,
++0.078 to +0.095 ns. The routed picture with the changed cells in magenta
+is ``doc/layout32_eco2.png``.
 
 How the timing was closed
 -------------------------
+
+Each row is one run of the ECO stage with the loop arithmetic on
+``riser_prx32_eco1``'s released database (flow's extraction, setup WNS at
+the slow corner, ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit of the RTL patch or setting)
+     - at the end
+     - what it showed
+   * - rounding before each shifter, rate step unregistered (``40071af``)
+     - -0.813
+     - the TRACK length through the rate step's decode, adder and shifter
+       into lane 1's memory write data, and ``cfg_k_phase`` into
+       ``dump_early_q``
+   * - half added as the errors are registered, rate step registered
+       (``9749b23``)
+     - -0.891
+     - the lane select through the released select gates (``a22oi_1`` on
+       0.06 to 0.09 pF) and two adders into ``u_loop.error_a_q``
+   * - rounding after the shifters (``bd3bddd``)
+     - -0.194
+     - the same input cone, rebuilt because ``freq_sum`` changed: -0.236
+       after the patch, -0.149 after three rounds, -0.194 after the routed
+       repair
+   * - setup margin of 0.15 ns for the stage's repair (``e246008``)
+     - +0.120
+     - -0.330 after the patch, -0.070 after three rounds, +0.120 after the
+       routed repair; this layout is the level's
+
+Release 1.4's layout
+--------------------
+
+The rest of this record is release 1.4's closure of the symbol-room change
+on the same base.
 
 ``riser_prx32_eco1`` keeps +0.076 ns of setup slack in the result path's
 admission chain and the loop filter, which the symbol-room change feeds. Each

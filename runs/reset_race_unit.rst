@@ -106,6 +106,34 @@ request is seen, and falls again at the next edge. The header offered there
 is taken, but not written into the command FIFO, because the request is seen
 at that edge. The reset event follows four edges after the rise.
 
+A fabric reset after a core reset
+--------------------------------
+
+The item FABRIC-AFTER-CORE runs a core reset of 2.0, 29.7 or 62.0 ns at three
+phases, each followed by a fabric reset of 1 or 41 ns that falls 15, 35, 55,
+75, 96.5, 118, 134 or 150 ns after ``rst_core_n`` rises, 144 sequences at each
+period, with the ports idle and ``res_ready`` at 1. While the core reset's
+event has not been taken, the port must reopen once, with 0x70030000 and no
+word taken before it. Once it has been taken, 0x70010000 must have come
+first and 0x70020000 follow. The bench also checks that a core reset alone
+reopens the port at the seventh ``clk_fabric`` edge after ``rst_core_n`` rises,
+or the eighth when ``Tc`` exceeds ``Tf / 3``. The falls from 15 to 55 ns are the
+case of design review ECO2-R1, and those from 75 ns the case of ECO2-6.
+
+At 7.142 ns 118 fabric resets fell before the port reopened, 14 as it
+reopened and 12 after the event was taken, and at 6.25 ns 114, 18 and 12.
+Every sequence passes. The spoiled run of ``reset-race-check-broken`` clears
+``core_seen_q`` by the fabric reset as the released ``host_if`` does, in a copy
+made with sed, and fails with 140 errors at 7.142 ns and 144 at 6.25 ns, for
+example:
+
+.. code-block:: text
+
+   RACE FAIL FABRIC-AFTER-CORE ... fabric reset 96.5 ns after its end for 1.0 ns: ... with 70020000
+
+The released ``host_if`` itself gave the same counts. The falls of 15 to 55 ns
+pass on it, because the core still holds its request then.
+
 Left out
 --------
 

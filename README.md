@@ -17,8 +17,8 @@ One RTL builds five levels:
 | `riser_prx` | the first release | 1, 16 | 6 | 1,757.98 x 1,255.70 |
 | `riser_prx32` | the same RTL with the define `RISER_PRX32` | 2, 32 | 7 | 1,900.22 x 1,357.30 |
 | `riser_prx32_eco1` | a functional ECO on `riser_prx32`'s released layout: lock stamps that the host's back-pressure refuses are owed and sent late; top cell, pins and outline are `riser_prx32`'s | 2, 32 | 7 | 1,900.22 x 1,357.30 |
-| `riser_prx_eco1` | a functional ECO on `riser_prx`'s released layout: no command word is taken while the core is in reset | 1, 16 | 6 | 1,757.98 x 1,255.70 |
-| `riser_prx32_eco2` | a functional ECO on `riser_prx32_eco1`'s released layout: the same core reset fix, and a late stamp is taken only with room for its symbol and the records of its cycle | 2, 32 | 7 | 1,900.22 x 1,357.30 |
+| `riser_prx_eco1` | a functional ECO on `riser_prx`'s released layout: no command word is taken while the core is in reset, a core reset cut by a fabric reset is still reported, and the tracking loops hold an emitter at the reset settings and at every integration length | 1, 16 | 6 | 1,757.98 x 1,255.70 |
+| `riser_prx32_eco2` | a functional ECO on `riser_prx32_eco1`'s released layout: the same three fixes, and a late stamp is taken only with room for its symbol and the records of its cycle | 2, 32 | 7 | 1,900.22 x 1,357.30 |
 
 <p>
 <img src="doc/layout32_eco2.png" width="280" alt="routed layout of riser_prx32_eco2, changed cells marked">
@@ -26,8 +26,9 @@ One RTL builds five levels:
 
 Routed layout of `riser_prx32_eco2`, each SRAM labelled by its function, with
 the cells that its ECO added, resized or moved in magenta (`make
-DESIGN=riser_prx32_eco2 picture`): the result path and loop filter in the
-middle, the host interface by the south edge. The other levels' pictures are
+DESIGN=riser_prx32_eco2 picture`): the loop filter and result path in the
+middle, lane 0 beside them, lane 1 and the host interface by the south
+edge. The other levels' pictures are
 `doc/layout.png`, `doc/layout32.png`, `doc/layout32_eco1.png` and
 `doc/layout_eco1.png`.
 
@@ -43,23 +44,23 @@ of the two new ECO levels).
 
 | target | limit | `riser_prx` | `riser_prx32` | `riser_prx32_eco1` | `riser_prx_eco1` | `riser_prx32_eco2` |
 |---|---|---|---|---|---|---|
-| setup slack, slow corner, clk_core at 7.142 ns | >= 0 | +0.497 ns | +0.645 ns | +0.076 ns | +0.497 ns | +0.202 ns |
-| hold slack, fast corner | >= 0 | +0.093 ns | +0.076 ns | +0.059 ns | +0.093 ns | +0.076 ns |
+| setup slack, slow corner, clk_core at 7.142 ns | >= 0 | +0.497 ns | +0.645 ns | +0.076 ns | +0.291 ns | +0.194 ns |
+| hold slack, fast corner | >= 0 | +0.093 ns | +0.076 ns | +0.059 ns | +0.092 ns | +0.076 ns |
 | fabric clock 50 MHz, scan shift 25 MHz | met in both modes | met | met | met | met | met |
-| `rst_core_n` to `cmd_ready` (fixed levels) | <= 16.0 ns with the port's 10 ns | | | | met, +2.09 ns | met |
-| clk_core skew, SRAM pins included (own check) | <= 0.6 ns | 0.357 ns | 0.374 ns | 0.588 ns | 0.357 ns | 0.587 ns |
-| clk_core insertion delay (own check) | <= 2.7 ns | 2.006 ns | 2.143 ns | 2.279 ns | 2.006 ns | 2.293 ns |
+| `rst_core_n` to `cmd_ready` (fixed levels) | <= 16.0 ns with the port's 10 ns | | | | met, +2.08 ns | met, +2.39 ns |
+| clk_core skew, SRAM pins included (own check) | <= 0.6 ns | 0.357 ns | 0.374 ns | 0.588 ns | 0.364 ns | 0.596 ns |
+| clk_core insertion delay (own check) | <= 2.7 ns | 2.006 ns | 2.143 ns | 2.279 ns | 2.013 ns | 2.300 ns |
 | Doppler step | <= 3,000 cycles | 2,916 | 2,916 | 2,916 | 2,916 | 2,916 |
-| cells | about 31,000 (at most 72,000 at two lanes) | 29,400 synthesized | 36,175 synthesized | 37,064 synthesized | 29,558 synthesized | 37,032 synthesized |
-| utilization at the frozen outline | 53% | 53.11% | 52.96% | 52.96% (53.61% with the ECO's cells) | 53.11% (53.17%) | 52.96% (53.57%) |
-| static IR drop, power on the workload | <= 3% a rail, 0.5% budgeted to the block | 0.050%, 9.71 mW | 0.043%, 13.44 mW | 0.043%, 13.79 mW | 0.050%, 9.70 mW | 0.043%, 13.80 mW |
+| cells | about 31,000 (at most 72,000 at two lanes) | 29,400 synthesized | 36,175 synthesized | 37,064 synthesized | 29,897 synthesized | 37,693 synthesized |
+| utilization at the frozen outline | 53% | 53.11% | 52.96% | 52.96% (53.61% with the ECO's cells) | 53.11% (53.33%) | 52.96% (53.87%) |
+| static IR drop, power on the workload | <= 3% a rail, 0.5% budgeted to the block | 0.050%, 9.71 mW | 0.043%, 13.44 mW | 0.043%, 13.79 mW | 0.049%, 9.77 mW | 0.043%, 13.93 mW |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean | clean |
 | density (kit's rules) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25% | met | met | met | met | met |
 | testbench at 7.142 ns, gate simulation | pass | pass | pass | pass | pass | pass |
 | testbench at 6.25 ns (the faster grade's clock) | pass | pass (12 runs) | pass (12 runs) | pass (12 runs) | pass (12 runs) | pass (12 runs) |
-| coverage, lines and branches | 90% | 98.5%, 95.7% | 98.4%, 96.0% | 98.45%, 96.07% | 98.60%, 96.28% | 98.60%, 96.63% |
-| mutants caught | 26 of 30, 14 of 20 | 27, 19 | 26, 20 | 27, 19 | 27, 19 | 27, 18 (below its base: one short) |
-| scan | full scan, eight chains | 7 x 708 + 380 flops | 7 x 891 + 380 | 7 x 908 + 380 | 7 x 708 + 378 | 7 x 908 + 378 |
+| coverage, lines and branches | 90% | 98.5%, 95.7% | 98.4%, 96.0% | 98.45%, 96.07% | 98.52%, 96.20% | 98.53%, 96.54% |
+| mutants caught | 26 of 30, 14 of 20 | 27, 19 | 26, 20 | 27, 19 | 27, 19 | 27, 19 |
+| scan | full scan, eight chains | 7 x 708 + 380 flops | 7 x 891 + 380 | 7 x 908 + 380 | 7 x 709 or 708 + 378 | 7 x 911 or 910 + 378 |
 
 The detailed tables, with the source of each figure, and every open item by
 level are in Riser-PRX results and open items (`doc/results.rst`). The
@@ -72,12 +73,13 @@ density, hand-off views) and CI. Open, in short:
 
 - Thin margins: `riser_prx32_eco1` has setup +0.076 ns (+0.009 ns with the
   density fill counted as grounded metal) and 0.588 ns of clock skew against
-  0.6 ns; `riser_prx32_eco2` has 0.587 ns of skew.
+  0.6 ns; `riser_prx32_eco2` has 0.596 ns of skew.
 - Surviving mutants are argued from the RTL, not proved. At
-  `riser_prx32_eco2` 18 of 20 control mutants are caught against its base's
-  19: mutant 91, which holds the new late-stamp room term at 1, survives the
-  full-chip bench, whose model cannot place a record in a late stamp's
-  admission cycle; only the symbol-room unit bench checks that term.
+  `riser_prx32_eco2` control mutant 91, which holds the late-stamp room term
+  at 1, survives the full-chip bench, whose model cannot place a record in a
+  late stamp's admission cycle; only the symbol-room unit bench checks that
+  term. The level catches 19 of 20 because its draw set another mutant
+  aside.
 - The SPEF leaves out the density fill. ATPG and a capture-mode scan
   simulation were not run.
 - Core reset at the command port: at `riser_prx`, `riser_prx32` and
@@ -90,9 +92,16 @@ density, hand-off views) and CI. Open, in short:
 - Late stamp's symbol room: at `riser_prx32_eco1` a hand-off record or
   sweep-done event in a late stamp's cycle can push its symbol out (shown on
   the result multiplexer alone). `riser_prx32_eco2` removes it.
-- Review findings ECO2-R1 and ECO2-R2 (the port left closed after a fabric
-  reset just after a core reset, or with a skew between the two resets'
-  releases) are fixed in the RTL and covered by no committed bench.
+- Tracking loops: at the three released levels the code loop loses a clean
+  emitter at the reset LOOP and TRACK values, and a fabric reset shortly
+  after a core reset hides the core reset from the reset event.
+  `riser_prx_eco1` and `riser_prx32_eco2` remove both. At every level the
+  sign-based frequency discriminator leaves a phase offset of about 17
+  degrees and a steady error in each stamp's carrier frequency, about 220 Hz
+  at length 16 and 980 Hz at length 4. The LOOP values for lengths other than
+  16 were run outside the project only.
+- Review finding ECO2-R2 (the port left closed with a skew between the two
+  resets' releases) is fixed in the RTL and covered by no committed bench.
 - The layouts are signed off at 140 MHz only. The testbench and the model
   hold from 140 to 160 MHz, with cases for each level at 6.25 ns.
 
