@@ -8,6 +8,115 @@ release comes first. Results and open items by level are in Riser-PRX results
 and open items.
 
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``7df144a``. ``make release`` on a clean checkout of it
+built the five levels as in release 1.4, with the fixed levels' new patches,
+their hand-off views with their checks, and ``signoff run signoff/LEVEL.toml
+--release`` for each (1 h 42 min 17 s, with CI of ``864efac`` running beside
+its last 40 minutes). Every level gave ``SIGNOFF PASS`` with the release
+bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS riser_prx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS riser_prx32: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS riser_prx32_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS riser_prx_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS riser_prx32_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+The released levels ``riser_prx``, ``riser_prx32`` and ``riser_prx32_eco1``
+build as released. In the release run, ``cmp`` found their synthesized
+netlists, final netlists and final DEFs equal byte for byte to those built
+on the same machine from ``dc4c586``, whose sources of those levels are
+release 1.4's. The fixed levels' synthesized netlists and final DEFs equal
+those of the layouts that their run records name (Functional ECO
+riser_prx_eco1; Functional ECO riser_prx32_eco2), made from the RTL patch of
+``bd3bddd``.
+
+CI (``.ci/run``, empty ``HOME``, clean clone) passed on ``ee701e2`` in 43 min
+2 s, beside the fixed levels' whole sign-off runs and density checks, and on
+``864efac``, whose sources and settings are the release's, in 40 min 10 s,
+beside the release run: "ci: 9
+steps passed on riser_prx (...), 7 on riser_prx32, 5 on riser_prx32_eco1
+(...), 9 on riser_prx_eco1 (...), 9 on riser_prx32_eco2 (...), 0 failed".
+The commits from ``ee701e2`` to ``7df144a`` change documents, records, the
+layout pictures and ``riser_prx32_eco2``'s own bound on moved cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``riser_prx_eco1``
+     - ``riser_prx32_eco2``
+   * - setup slack, slow corner
+     - +0.291 ns
+     - +0.194 ns
+   * - hold slack, fast corner
+     - +0.092 ns
+     - +0.076 ns
+   * - power on the workload, static IR drop
+     - 9.77 mW, 0.049%
+     - 13.93 mW, 0.043%
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 2,766, 1,423, 17, 12
+     - 4,644, 1,977, 69, 43
+   * - nets rerouted (sign-off ``frozen``)
+     - 5,690
+     - 10,166
+   * - ``clk_core`` skew, insertion delay (own check)
+     - 0.364 ns, 1.649 to 2.013 ns
+     - 0.596 ns, 1.704 to 2.300 ns
+   * - DRC, LVS, density
+     - 0, clean, pass
+     - 0, clean, pass
+   * - coverage (lines, branches) and mutants (general, control)
+     - 98.52%, 96.20%; 27 of 30, 19 of 20
+     - 98.53%, 96.54%; 27 of 30, 19 of 20
+
+Release 1.5 removes two more faults of the released function at the fixed
+levels, by running each level's ECO stage again on its base level's released
+routed database with the mended sources. The three released levels keep
+both faults. It contains:
+
+- The loop arithmetic at ``riser_prx_eco1`` and ``riser_prx32_eco2``. Every
+  shift of the loop filter rounds half away from zero, the code rate takes
+  ``rnd(dcode, 7 + ceil(log2 L))`` in place of ``dcode >>> 3`` (held in the
+  lane's new 8-bit register ``fold_rate_q``), and LOOP resets to
+  0x00008A97. The interface gives the LOOP value for every TRACK length.
+  The code loop now holds a clean emitter at the reset settings, where the
+  released loop lost it within two dumps.
+- The reset event at both fixed levels: ``core_seen_q`` is cleared by the
+  command path's core reset and by the event being taken, not by the fabric
+  reset, so a core reset followed by a fabric reset before the port reopens
+  is reported as 0x70030000.
+- Patches ``3_rtl.patch``, ``4_model.patch`` and ``5_bench.patch`` for each
+  fixed level, applied after the locked ones. The bench checks a clean
+  emitter's symbols against its data bits apart from the model
+  (``clean_emitter``), and eight fabric resets after core resets in
+  ``reset_core``. The reset-race unit bench adds 144 such sequences a period,
+  with a spoiled run that clears ``core_seen_q`` by the fabric reset. Each new
+  check fails on the sources before the mend (bench records).
+- ``riser_prx32_eco2``'s ECO stage keeps a setup margin of 0.15 ns, and the
+  fixed levels' ``[frozen]`` lists and own bounds on added and moved cells
+  follow the new layouts.
+- Documents: the specification's Loop arithmetic and Core reset seen through
+  a fabric reset, the interface's Loop settings and reset event, the
+  integration notes' section on the fixed levels, design review ECO2-5 and
+  ECO2-6, and the statements and gaps corrected across the interface and the
+  specification: the first block of a search, the runt core reset (ECO2-R3
+  now high), and ten behaviours stated where a reader looks.
+- ``signoff/riser_prx32_160.limits.toml``, the faster grade's locked limits,
+  copied in unchanged, so that the lock check passes.
+
+Open at release 1.5 (Riser-PRX results and open items): the carrier loop's
+sign-based frequency discriminator leaves a phase offset of about 17 degrees
+and a steady frequency error in each stamp record at every level; the LOOP
+values for lengths other than 16 are run outside the project only;
+``riser_prx32_eco2`` keeps 0.596 ns of ``clk_core`` skew against 0.6 ns and
+control mutant 91 survives there; ECO2-R2 is covered by no committed bench.
+
 Release 1.4
 -----------
 

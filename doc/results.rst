@@ -17,7 +17,10 @@ closure run's but where a row names it. The release 1.3 run of ``2721404`` built
 same layouts and gave the same sign-off figures at every level. The release
 1.4 run of ``3eefb1b`` built them once more, byte for byte, with the same
 figures, and built and signed off ``riser_prx_eco1`` and ``riser_prx32_eco2``
-on layouts equal to those of their run records.
+on layouts equal to those of their run records. The release 1.5 run of
+``7df144a`` built the released levels once more, byte for byte, and built and
+signed off the fixed levels' new layouts, equal to those of their run
+records.
 
 
 riser_prx

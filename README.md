@@ -34,13 +34,15 @@ edge. The other levels' pictures are
 
 ## Status
 
-Release 1.4 is commit `3eefb1b`: `make release` on a clean checkout of it gave
-`SIGNOFF PASS` with the release bars at all five levels in 58 min 38 s, and the
-three released levels' synthesized netlists and final DEFs equal release
-1.3's byte for byte. CI passed on the same commit in 25 min 19 s. The sign-off figures below come from that run; the clock,
+Release 1.5 is commit `7df144a`: `make release` on a clean checkout of it gave
+`SIGNOFF PASS` with the release bars at all five levels in 1 h 42 min 17 s, and the
+three released levels' synthesized netlists and final DEFs equal byte for
+byte those built from release 1.4's sources. CI passed on `864efac`, whose sources and settings are the release's, in
+40 min 10 s beside the release run. The sign-off figures below come from the
+release runs and the fixed levels' runs with `--record`; the clock,
 utilization and scan figures from the own checks on the same layouts (closure
 runs of `511324a` and `cd1c0fc`, the ECO's run of `d86984d`, and the records
-of the two new ECO levels).
+of the two fixed levels).
 
 | target | limit | `riser_prx` | `riser_prx32` | `riser_prx32_eco1` | `riser_prx_eco1` | `riser_prx32_eco2` |
 |---|---|---|---|---|---|---|
