@@ -11,9 +11,9 @@ BUILD_DIR = build/$(LEVEL)
 ECO_BASE = riser_prx32_eco1
 ECO_PATCHES = $(sort $(wildcard eco/riser_prx32_eco1/*.patch)) $(sort $(wildcard eco/$(LEVEL)/*.patch))
 CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases32
-# the late-stamp cases of riser_prx32_eco1's patch and the clean emitter of this level's
-# bench patch, checked against the model with the others
-LEVEL_CASES = lock_burst late_length clean_emitter
+# the late-stamp cases of riser_prx32_eco1's patch and the clean-emitter cases of this level's
+# bench patches, checked against the model with the others
+LEVEL_CASES = lock_burst late_length clean_emitter clean_length4 clean_length64
 BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases32_160
 
 # riser_prx32_eco1's new cells and nets are named eco_*, so this round's are eco2_*
@@ -35,3 +35,7 @@ ECO_TAP_BUFFER = sg13g2_buf_2
 ECO_SETUP_MARGIN = 0.15
 
 include flow/eco_level.mk
+
+# With the frequency discriminator's registers the stage's rounds were still gaining at
+# the third (0.19 ns, then 0.02 ns), so it makes five here.
+ECO_REPAIR_ROUNDS = 5

@@ -11,8 +11,8 @@ BUILD_DIR = build/$(LEVEL)
 ECO_BASE = riser_prx
 ECO_PATCHES = $(sort $(wildcard eco/$(LEVEL)/*.patch))
 CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases
-# the clean emitter of the level's bench patch, checked against the model with the others
-LEVEL_CASES = clean_emitter
+# the clean-emitter cases of the level's bench patches, checked against the model with the others
+LEVEL_CASES = clean_emitter clean_length4 clean_length64
 BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases_160
 
 include flow/eco_level.mk
