@@ -332,7 +332,30 @@ CI_UNIT_STEPS_riser_prx = host-check host-check-broken
 CI_UNIT_STEPS_riser_prx_eco1 = host-check host-check-broken reset-race-check reset-race-check-broken
 CI_UNIT_STEPS_riser_prx32_eco2 = symbol-room-check symbol-room-check-broken mux-cosim-check mux-cosim-check-broken
 CI_STEPS ?= model function-checks bench-160 place check-floorplan equiv early
-ci-level: $(CI_STEPS) $(CI_UNIT_STEPS_$(LEVEL))
+
+# A level's CI runs its steps in three chains side by side, each chain in the order of
+# CI_STEPS and each into its own log: the model and the function checks; the runs at
+# 6.25 ns and the unit benches; the layout steps. At an ECO level the patched sources
+# are made first. Every step still runs, and the level fails if any chain fails. The
+# chains' sign-off runs take CI_SIGNOFF_JOBS jobs each.
+CI_SIGNOFF_JOBS ?= 4
+CI_FIRST = $(filter eco-sources,$(CI_STEPS))
+CI_CHAIN_function = $(filter model function-checks,$(CI_STEPS))
+CI_CHAIN_bench = $(filter bench-160,$(CI_STEPS)) $(CI_UNIT_STEPS_$(LEVEL))
+CI_CHAIN_layout = $(filter-out eco-sources model function-checks bench-160,$(CI_STEPS))
+CI_CHAINS = function bench layout
+ci-level:
+	@mkdir -p $(BUILD_DIR)/logs
+	$(if $(CI_FIRST),$(MAKE) --no-print-directory $(CI_FIRST))
+	@for chain in $(CI_CHAINS); do rm -f $(BUILD_DIR)/logs/ci_$$chain.log $(BUILD_DIR)/logs/ci_$$chain.status; done
+	@run_chain() { chain=$$1; shift; log=$(BUILD_DIR)/logs/ci_$$chain.log; start=$$(date +%s); \
+	    if [ $$# -eq 0 ]; then echo 0 > $$log.status; : > $$log; return; fi; \
+	    $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) "$$@" > $$log 2>&1; echo $$? > $$log.status; \
+	    echo "ci chain $$chain ($$*): exit $$(cat $$log.status), $$(( $$(date +%s) - start )) s" >> $$log; }; \
+	run_chain function $(CI_CHAIN_function) & run_chain bench $(CI_CHAIN_bench) & run_chain layout $(CI_CHAIN_layout) & wait; \
+	failed=0; for chain in $(CI_CHAINS); do echo "== $(LEVEL): chain $$chain, $(BUILD_DIR)/logs/ci_$$chain.log"; \
+	    cat $(BUILD_DIR)/logs/ci_$$chain.log; [ "$$(cat $(BUILD_DIR)/logs/ci_$$chain.log.status 2>/dev/null)" = 0 ] || failed=1; done; \
+	[ $$failed -eq 0 ]
 
 # The folders that the flow exports are dropped, so that each level's make sets its own.
 LEVEL_MAKE = env -u BUILD_DIR -u SYNTH_DIR -u FINAL_DIR $(MAKE) --no-print-directory
