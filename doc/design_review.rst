@@ -853,8 +853,8 @@ reviewed from the requirements and the interface by a reviewer who had no
 part in it (ECO2-1 to ECO2-4). The patched RTL and the written sections
 were reviewed again later, with cases run in unit simulations outside the
 project (ECO2-R1 to ECO2-R3). ECO2-5 and ECO2-6 are faults of the released
-function found after release 1.4 by simulation of the fixed levels, and are
-removed there. The core reset change reverses the choice of DR-9 at the fixed
+function found after release 1.4 by simulation of the fixed levels, and
+ECO2-7 one found after release 1.5, and are removed there. The core reset change reverses the choice of DR-9 at the fixed
 levels.
 
 .. list-table::
@@ -996,7 +996,30 @@ levels.
        without a data transition sends a symbol whose sign follows the
        emitter's data bit, and that ``|PI|`` stays at half the first dumps'
        level or more. It fails on the released arithmetic at both levels and
-       periods. Lengths other than 16 are not covered by a committed test.
+       periods. The cases ``clean_length4`` and ``clean_length64``, runs of
+       their own, make the same checks at the ends of the Loop settings
+       table; lengths 5 to 63 other than 16 are covered by no committed
+       test.
+   * - ECO2-7
+     - A channel started on a clean emitter's exact carrier word settles 13
+       to 20 degrees off the emitter's phase, with its frequency word 1,100
+       to 2,600 off the emitter's at lengths 14 to 22 and 4,000 to 10,500 at
+       lengths 4 to 11, held by a steady ``dphase``. The frequency
+       discriminator takes the plain sign of the previous ``PQ``, which at
+       lock follows the phase error, so ``-sgn_q * PI`` pushes the whole
+       ``PI`` against it and balances the phase term near ``PQ = PI / 3``.
+     - medium
+     - RTL, model and text (specification, Functional ECOs riser_prx_eco1
+       and riser_prx32_eco2, Frequency discriminator): an arm's sign is
+       kept for the next dump only where the arm is at least half the
+       other's magnitude. The released levels keep the fault.
+     - The cases ``clean_emitter`` (length 16, reset settings),
+       ``clean_length4`` and ``clean_length64`` (the Loop settings table's
+       ends) read each channel back from dump 10 and check, apart from the
+       model, that the mean ``|atan(PQ / PI)|`` over the clean dumps from
+       dump 10 is at most 10 degrees and the mean read-back frequency word
+       within 1,000 of the emitter's. All three fail on the plain signs at
+       both levels.
    * - ECO2-6
      - ``rst_fabric_n`` falling 75 ns or more after ``rst_core_n`` rises, once
        the fabric side has acknowledged the core reset and before the port

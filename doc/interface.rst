@@ -463,9 +463,17 @@ gain, which suits a stronger signal.
      - 0x0000AED9
      - 10, 14, 13, 9
 
+With these settings a channel started on a clean emitter of amplitude 30 to
+50 settles with the prompt's mean phase within a few degrees of 0, and its
+frequency word, as channel read-backs and stamp records report it, on the
+emitter's carrier within its noise (specification, Functional ECOs
+riser_prx_eco1 and riser_prx32_eco2, Frequency discriminator).
+
 At the released levels the code loop loses a clean emitter at the reset LOOP
-and TRACK values, and no LOOP value holds one at every length. This is a
-fault that they keep.
+and TRACK values, and no LOOP value holds one at every length. Their
+frequency discriminator holds the carrier loop 13 to 20 degrees off the
+emitter's phase, with the frequency word that read-backs and stamp records
+report off the emitter's carrier. These are faults that they keep.
 
 Result records
 --------------

@@ -545,8 +545,9 @@ dumped integrators:
 and returns the update to the channel's lane. It keeps for each channel the
 two signs and a lock flag (five flops). The released levels keep this
 arithmetic, whose code loop loses a clean emitter at the reset LOOP and
-TRACK values, and the fixed levels replace it (Functional ECOs riser_prx_eco1
-and riser_prx32_eco2, Loop arithmetic). The channel is locked on this dump
+TRACK values and whose carrier loop settles off the emitter's phase and
+frequency, and the fixed levels replace it (Functional ECOs riser_prx_eco1
+and riser_prx32_eco2, Loop arithmetic and Frequency discriminator). The channel is locked on this dump
 when ``|PI| >= TRACK.lock_threshold``. On a dump that is locked after one that
 was not (or after the first dump), a stamp record goes out, and on every
 locked dump a symbol record. The flag is then updated.
@@ -1716,13 +1717,14 @@ freeze; the ECO's cells add to it, and its layout reports the measured figure.
 Functional ECOs riser_prx_eco1 and riser_prx32_eco2
 ---------------------------------------------------
 
-Four faults of the released function are removed by functional ECO on the
+Five faults of the released function are removed by functional ECO on the
 released layouts, ahead of the faster grade, whose testbench is to check the
 corrected function. At every released level the command port accepts words
 while the core is in reset (Resets), against the requirement that no port
 accepts a transfer while the logic behind it is in reset. At every released
-level the code loop loses a clean emitter at the reset LOOP and TRACK values
-(Loop filter), and a fabric reset that falls after the fabric side has
+level the code loop loses a clean emitter at the reset LOOP and TRACK values,
+the carrier loop settles off the emitter's phase with its frequency word off
+the emitter's carrier (Loop filter), and a fabric reset that falls after the fabric side has
 acknowledged a core reset, but before the port has reopened, hides the core
 reset from the reset event. At ``riser_prx32_eco1`` a late stamp can cost a
 record of its cycle, or its dump's symbol, that ``riser_prx32`` delivers
@@ -1737,14 +1739,15 @@ record of its cycle, or its dump's symbol, that ``riser_prx32`` delivers
      - top cell, outline and pins
    * - ``riser_prx_eco1``
      - ``riser_prx``'s released routed database
-     - core reset at the command port, loop arithmetic, core reset seen
-       through a fabric reset
+     - core reset at the command port, loop arithmetic, frequency
+       discriminator, core reset seen through a fabric reset
      - ``riser_prx``'s
    * - ``riser_prx32_eco2``
      - ``riser_prx32_eco1``'s released routed database, with
        ``riser_prx32_eco1``'s patch applied ahead of its own
      - core reset at the command port, late stamp's symbol room, loop
-       arithmetic, core reset seen through a fabric reset
+       arithmetic, frequency discriminator, core reset seen through a
+       fabric reset
      - ``riser_prx32``'s
 
 Everything else is as at the base level, and what this specification says
@@ -1912,7 +1915,9 @@ update, the visit in batch ``b + 1`` for a dump of batch ``b`` (Mailbox).
 ``s`` is 9 for a length of 4, 10 for 5 to 8, 11 for 9 to 16, 12 for 17 to 32
 and 13 for 33 to 64. The lane computes the step at the first write of that
 visit and holds it in an 8-bit register, ``fold_rate_q``, so the rounding
-stays off the path into the memory's write data. The carrier phase, frequency and code phase take their
+stays off the path into the memory's write data. At ``riser_prx32_eco2`` the
+lane truncates the quotient for each of the five shifts and adds the rounding
+bit after the length has picked one. The carrier phase, frequency and code phase take their
 terms as at the released levels. LOOP resets to ``0x00008A97`` (``k_phase``
 7, ``k_freq`` 9, ``k_fll`` 10, ``k_code`` 8), the setting for lengths 14 to
 19, and the interface specification gives the setting for each length
@@ -1943,17 +1948,48 @@ phase term, 32 times at length 16, so the code loop is unstable at the reset
 shifts round towards minus infinity, so with a weak signal noise alone makes
 ``dcode`` -1 about half the time and the code rate runs away negative.
 
-The carrier loop's frequency discriminator ``e_f`` takes the signs of the
-previous dump's ``PI`` and ``PQ``. At lock ``PQ`` is near 0 and its sign
-follows the noise, so ``e_f`` carries a term of about ``PI`` with a random
-sign. The two frequency terms balance near ``PQ = PI / 3``, so the loop settles
-with a phase offset of about 17 degrees and a steady frequency error held
-against the phase term, about 1,800 (``2^-24`` cycles a sample) at length 16
-and 8,000 at length 4 (run record Functional ECO riser_prx_eco1, Loop
-settings at every length). The symbols still follow the data, and the offset
-costs 5% of ``PI``, but the carrier frequency of each stamp record carries the
-error. The fixed levels keep this discriminator, and the error is listed as an
-open item.
+Frequency discriminator
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the fixed levels the frequency discriminator takes an arm's sign from the
+previous dump only where that arm is at least half the other's magnitude:
+
+``sgn_i = 2 |PI| >= |PQ| ? sign(PI) : 0``
+
+``sgn_q = 2 |PQ| >= |PI| ? sign(PQ) : 0``
+
+both 0 on a first dump, and ``e_f = sgn_i * PQ - sgn_q * PI`` as before. The
+loop filter registers ``PI`` in its error step (``prompt_i_q``, 24 flops),
+beside ``error_p_q``, which holds ``PQ`` with ``PI``'s sign taken out. The
+phase step takes ``e_f`` from these registers, and decides each limit from
+them without a negation: ``|a| >= |b|`` where ``a - b`` and ``a + b`` are not
+of opposite signs, with ``a`` twice one arm and ``b`` the other. It holds the
+two outcomes in ``keep_sign_i_q`` and ``keep_sign_q_q``, and the frequency
+step writes the signs so limited into the channel's history with the lock
+flag, so the history keeps its five flops a channel. The phase step also
+replaces ``e_p`` in ``error_p_q`` by ``rnd(e_p, k_freq)``, which the frequency
+step adds to ``rnd(e_f, k_fll)`` with one adder, the rounding bit as its carry
+in. No lane select lies on the error paths of these steps.
+
+The released discriminator takes the plain signs, which place the previous
+prompt on one of the four diagonals. At lock ``PQ`` is near 0 and its sign
+follows the phase error's, so ``-sgn_q * PI`` adds a push of the whole ``PI``
+against the phase error to the frequency term. The frequency word then
+settles where that push balances ``rnd(e_p, k_freq)``, near ``PQ = PI / 3``:
+a phase offset of 13 to 20 degrees, held by a steady ``dphase`` at every
+dump, with the frequency word 1,100 to 2,600 (``2^-24`` cycles a sample)
+off the emitter's at lengths 14 to 22 and 4,000 to 10,500 at lengths 4 to 11,
+which each stamp record and read-back carries. The released levels keep this
+fault.
+
+With the limited signs the previous prompt lies on one of eight directions:
+an axis where the prompt is within 26.6 degrees of it, a diagonal between. Near lock
+``sgn_q`` is 0 and ``e_f = sgn_i * PQ``, which is 0 on average at zero
+phase, so the carrier loop settles on the emitter's phase and the frequency
+word on its carrier. While the phase turns by ``d`` a dump, the mean of
+``e_f`` over the turn is about ``1.14 P sin(d)`` against ``1.27 P sin(d)``
+with the plain signs, so the pull-in keeps nine tenths of its gain. The Loop
+settings are unchanged.
 
 Late stamp's symbol room
 ~~~~~~~~~~~~~~~~~~~~~~~~
