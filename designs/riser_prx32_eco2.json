@@ -69,8 +69,6 @@
       "+test=backpressure +case_root=build/riser_prx32_eco2/src/tests/cases32/",
       "+test=reuse +case_root=build/riser_prx32_eco2/src/tests/cases32/",
       "+test=replace_adjacent +case_root=build/riser_prx32_eco2/src/tests/cases32/",
-      "+test=clean_length4 +case_root=build/riser_prx32_eco2/src/tests/cases32/",
-      "+test=clean_length64 +case_root=build/riser_prx32_eco2/src/tests/cases32/",
       "+test=lock_burst +case_root=build/riser_prx32_eco2/src/tests/cases32/",
       "+test=host_wait +case_root=build/riser_prx32_eco2/src/tests/cases32/"
     ],

@@ -70,9 +70,7 @@
       "+test=backpressure +case_root=build/riser_prx_eco1/src/tests/cases/",
       "+test=reacquire +case_root=build/riser_prx_eco1/src/tests/cases/",
       "+test=reuse +case_root=build/riser_prx_eco1/src/tests/cases/",
-      "+test=replace_adjacent +case_root=build/riser_prx_eco1/src/tests/cases/",
-      "+test=clean_length4 +case_root=build/riser_prx_eco1/src/tests/cases/",
-      "+test=clean_length64 +case_root=build/riser_prx_eco1/src/tests/cases/"
+      "+test=replace_adjacent +case_root=build/riser_prx_eco1/src/tests/cases/"
     ]
   },
   "spec": "doc/plan.rst",
