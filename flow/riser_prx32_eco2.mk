@@ -13,7 +13,7 @@ ECO_PATCHES = $(sort $(wildcard eco/riser_prx32_eco1/*.patch)) $(sort $(wildcard
 CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases32
 # the late-stamp cases of riser_prx32_eco1's patch and the clean-emitter cases of this level's
 # bench patches, checked against the model with the others
-LEVEL_CASES = lock_burst late_length clean_emitter clean_length4 clean_length64
+LEVEL_CASES = lock_burst late_length clean_emitter clean_length4 clean_length64 loop_rounding
 BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases32_160
 
 # riser_prx32_eco1's new cells and nets are named eco_*, so this round's are eco2_*

@@ -12,7 +12,7 @@ ECO_BASE = riser_prx
 ECO_PATCHES = $(sort $(wildcard eco/$(LEVEL)/*.patch))
 CASE_DIR = $(ECO_SOURCE_DIR)/tests/cases
 # the clean-emitter cases of the level's bench patches, checked against the model with the others
-LEVEL_CASES = clean_emitter clean_length4 clean_length64
+LEVEL_CASES = clean_emitter clean_length4 clean_length64 loop_rounding
 BENCH_160_CASES = $(ECO_SOURCE_DIR)/tests/cases_160
 
 include flow/eco_level.mk
