@@ -996,9 +996,9 @@ levels.
        without a data transition sends a symbol whose sign follows the
        emitter's data bit, and that ``|PI|`` stays at half the first dumps'
        level or more. It fails on the released arithmetic at both levels and
-       periods. The cases ``clean_length4`` and ``clean_length64``, runs of
-       their own, make the same checks at the ends of the Loop settings
-       table; lengths 5 to 63 other than 16 are covered by no committed
+       periods. The cases ``clean_length4`` and ``clean_length64``, which the
+       ``tracking`` run runs next, make the same checks at the ends of the
+       Loop settings table; lengths 5 to 63 other than 16 are covered by no committed
        test.
    * - ECO2-7
      - A channel started on a clean emitter's exact carrier word settles 13
@@ -1018,8 +1018,13 @@ levels.
        ends) read each channel back from dump 10 and check, apart from the
        model, that the mean ``|atan(PQ / PI)|`` over the clean dumps from
        dump 10 is at most 10 degrees and the mean read-back frequency word
-       within 1,000 of the emitter's. All three fail on the plain signs at
-       both levels.
+       within 1,000 of the emitter's. On the plain signs
+       ``clean_emitter`` and ``clean_length4`` fail at both levels, and
+       ``clean_length64`` at ``riser_prx32_eco2`` only: at
+       ``riser_prx_eco1`` its eight clean dumps from dump 10 read 9.1
+       degrees. ``loop_rounding`` checks the rounding of small loop errors
+       of either sign. The layouts with the fix are signed off at
+       ``riser_prx32_eco2`` only, and not released.
    * - ECO2-6
      - ``rst_fabric_n`` falling 75 ns or more after ``rst_core_n`` rises, once
        the fabric side has acknowledged the core reset and before the port

@@ -1954,22 +1954,25 @@ Frequency discriminator
 At the fixed levels the frequency discriminator takes an arm's sign from the
 previous dump only where that arm is at least half the other's magnitude:
 
-``sgn_i = 2 |PI| >= |PQ| ? sign(PI) : 0``
+``sgn_i = |PI| >= (|PQ| >> 1) ? sign(PI) : 0``
 
-``sgn_q = 2 |PQ| >= |PI| ? sign(PQ) : 0``
+``sgn_q = |PQ| >= (|PI| >> 1) ? sign(PQ) : 0``
 
-both 0 on a first dump, and ``e_f = sgn_i * PQ - sgn_q * PI`` as before. The
-loop filter registers ``PI`` in its error step (``prompt_i_q``, 24 flops),
-beside ``error_p_q``, which holds ``PQ`` with ``PI``'s sign taken out. The
-phase step takes ``e_f`` from these registers, and decides each limit from
-them without a negation: ``|a| >= |b|`` where ``a - b`` and ``a + b`` are not
-of opposite signs, with ``a`` twice one arm and ``b`` the other. It holds the
-two outcomes in ``keep_sign_i_q`` and ``keep_sign_q_q``, and the frequency
-step writes the signs so limited into the channel's history with the lock
-flag, so the history keeps its five flops a channel. The phase step also
-replaces ``e_p`` in ``error_p_q`` by ``rnd(e_p, k_freq)``, which the frequency
-step adds to ``rnd(e_f, k_fll)`` with one adder, the rounding bit as its carry
-in. No lane select lies on the error paths of these steps.
+with the magnitudes as 24-bit unsigned numbers (``|-2^23| = 2^23``), both 0
+on a first dump, and ``e_f = sgn_i * PQ - sgn_q * PI`` as before. The loop
+filter registers ``PI`` in its error step (``prompt_i_q``, 24 flops), beside
+``error_p_q``, which holds ``PQ`` with ``PI``'s sign taken out. The phase step
+takes ``e_f`` from these registers, and replaces ``e_p`` in ``error_p_q`` by
+``rnd(e_p, k_freq)``, which the frequency step adds to ``rnd(e_f, k_fll)``
+with one adder, the rounding bit as its carry in. No lane select lies on the
+error paths of these steps. The two limits are held in ``keep_sign_i_q`` and
+``keep_sign_q_q`` and written with the lock flag into the channel's history,
+which keeps its five flops a channel. At ``riser_prx_eco1`` the phase step
+compares the magnitudes from the registers and the frequency step writes the
+history. At ``riser_prx32_eco2`` the error step compares them from the
+selected lane's dump, and the phase step writes the history, as at the
+released levels, which leaves the history's write enables as they were
+(run record Functional ECO riser_prx32_eco2, How the timing was closed).
 
 The released discriminator takes the plain signs, which place the previous
 prompt on one of the four diagonals. At lock ``PQ`` is near 0 and its sign

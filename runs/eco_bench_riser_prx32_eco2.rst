@@ -198,6 +198,64 @@ The spoiled copies of ``riser_prx_eco1``'s run record (the channel read
 without its fabric reset, ``res_valid`` required low after the second edge,
 a race window of 0 ns) spoil checks that this bench shares.
 
+Carrier and frequency checks
+----------------------------
+
+``6_bench.patch`` adds the cases ``clean_length4`` and ``clean_length64``,
+which the ``tracking`` run runs after ``clean_emitter`` (sign-off's design
+check allows at most twelve bench runs), and makes ``clean_emitter`` read
+each channel back from dump 10 on. The two new cases are ``clean_emitter`` at the ends of the
+interface's Loop settings table: LOOP 0x00006655 with length 4 for 40 dumps,
+and LOOP 0x0000AED9 with length 64 for 20 dumps, written with TRACK before
+the start, each emitter drawn from a seed of its own. ``data.hex`` also names
+each channel's emitter carrier word. Apart from the match with the model,
+whose loops are the design's, the bench checks from dump 10 on that the mean
+of ``|atan(PQ / PI)|`` over the clean dumps with a symbol is at most 10
+degrees, and that the mean of the read-back frequency words less the
+emitter's is within 1,000, over at least four read-backs.
+``7_rtl.patch`` and ``8_model.patch`` then bring the limited signs of the
+frequency discriminator into the RTL and the model (specification, Frequency
+discriminator), with every case regenerated.
+
+The runs before the mend were made on the level's sources with patches 1 to
+6, each case alone (``+case=NAME``, since a run stops at its first failing
+case), the bench built as sign-off's bench check builds it but outside the
+project; the runs after it are sign-off's bench runs of the layout's
+sources. Both periods gave the same lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (channels 0 and 16)
+     - before the mend: mean ``|atan(PQ / PI)|``, mean word offset
+     - with the mend
+   * - ``clean_emitter``, length 16
+     - 17.4 degrees over 27 clean dumps, +1,721 over 30 read-backs each: fail
+     - 1.3 degrees, +4: pass
+   * - ``clean_length4``
+     - 17.3 degrees over 29 clean dumps, -8,148 and -8,181 over 15 read-backs
+       each: fail
+     - 4.3 degrees, +43 and +76: pass
+   * - ``clean_length64``
+     - 16.2 degrees over 7 clean dumps, -472 over 10 read-backs each: fail
+     - 5.3 degrees, -23: pass
+
+The symbols follow the data in every clean dump of all three cases, before
+and after.
+
+Sign-off run of the frequency discriminator's round
+---------------------------------------------------
+
+The whole sign-off run with ``--record`` on the layout of this round
+(sources of ``ce82ad3``) gave, from its bench, coverage and mutant checks:
+16 of 16 bench items passed, the runs taking 121 s in all (sign-off notes
+this as over the 40 s it advises); lines 98.40% (2,087 of 2,121), branches
+96.45% (842 of 873); mutants 28 of 30 (one proved equivalent, one set aside
+and redrawn), control 18 of 20. The survivors are 16
+(``u_timestamp.stamp_q`` never reset) and 30 (``mem_carry_q`` never reset),
+and control 91 and 106, the two that this record explains below. The
+``tracking`` run, with its four cases, is the longest run.
+
 Bench time
 ----------
 

@@ -166,6 +166,54 @@ sequence reopens with 0x70030000, except at 6.25 ns after the fall at 150 ns,
 where the core reset's event had been taken and 0x70020000 followed, as
 expected.
 
+Carrier and frequency checks
+----------------------------
+
+``6_bench.patch`` adds the cases ``clean_length4`` and ``clean_length64``,
+which the ``tracking`` run runs after ``clean_emitter`` (sign-off's design
+check allows at most twelve bench runs), and makes ``clean_emitter`` read
+each channel back from dump 10 on. The two new cases are ``clean_emitter`` at the ends of the
+interface's Loop settings table: LOOP 0x00006655 with length 4 for 40 dumps,
+and LOOP 0x0000AED9 with length 64 for 20 dumps, written with TRACK before
+the start, each emitter drawn from a seed of its own. ``data.hex`` also names
+each channel's emitter carrier word. Apart from the match with the model,
+whose loops are the design's, the bench checks from dump 10 on that the mean
+of ``|atan(PQ / PI)|`` over the clean dumps with a symbol is at most 10
+degrees, and that the mean of the read-back frequency words less the
+emitter's is within 1,000, over at least four read-backs.
+``7_rtl.patch`` and ``8_model.patch`` then bring the limited signs of the
+frequency discriminator into the RTL and the model (specification, Frequency
+discriminator), with every case regenerated.
+
+The runs before the mend were made on the level's sources with patches 1 to
+6, each case alone (``+case=NAME``, since a run stops at its first failing
+case), the bench built as sign-off's bench check builds it but outside the
+project; the runs after it are sign-off's bench runs of the layout's
+sources. Both periods gave the same lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (channel)
+     - before the mend: mean ``|atan(PQ / PI)|``, mean word offset
+     - with the mend
+   * - ``clean_emitter``, length 16 (0)
+     - 16.2 degrees over 27 clean dumps, -1,705 over 60 read-backs: fail
+     - 0.9 degrees, +3: pass
+   * - ``clean_length4`` (0)
+     - 18.3 degrees over 30 clean dumps, +9,560 over 30 read-backs: fail
+     - 2.4 degrees, -2: pass
+   * - ``clean_length64`` (0)
+     - 9.1 degrees over 8 clean dumps, +227 over 20 read-backs: pass
+     - 4.9 degrees, -19: pass
+
+``clean_length64`` passes before the mend at this level: its emitter is the
+weakest of the three (amplitude 33), the loop is still turning towards its
+offset in dumps 10 to 19, and the case's 20 dumps hold only eight clean ones
+from dump 10. The check there does not tell the mend from the fault. The
+symbols follow the data in every clean dump of all three cases, before and
+after.
+
 On the released host interface
 ------------------------------
 
@@ -215,6 +263,23 @@ once in a copy of the testbench outside the project:
    fabric reset left out before the cut channel read  unexpected record: 620c0000 00000000 00000000
    res_valid required low after the second edge        res_valid 1 after clk_fabric edge 2 after rst_core_n, last high after edge 2
    race window of 0 ns                                 cmd_ready 0 changed between clk_fabric edges
+
+Sign-off run of the frequency discriminator's round
+---------------------------------------------------
+
+The whole sign-off run with ``--record`` on the layout of this round
+(sources of ``ce82ad3``) gave, from its bench, coverage and mutant checks:
+16 of 16 bench items passed, the runs taking 79 s in all (sign-off notes
+this as over the 40 s it advises); lines 98.53% (2,011 of 2,041), branches
+96.23% (817 of 849); mutants 26 of 30 (two set aside and redrawn), control
+18 of 20 (one proved equivalent). The survivors are 17 (a hand-off channel
+bit stuck at 0, which cannot change a one-lane block), 26, 29 and 30, and
+control 95 and 110. CI's run on ``3f174e3``, the same draw before the case
+``loop_rounding``, caught 25 of 30: survivor 5 there held bit 14 of the
+rounding mask of ``rnd(e_p, k_freq)`` at 1, which changes every negative
+exact half. ``loop_rounding`` catches it: with that mutant written into a
+copy of the RTL, the ``reuse`` run fails on a read-back frequency word of
+0xfff937 for 0xfff936, and passes without it.
 
 Bench time
 ----------

@@ -17,6 +17,88 @@ cases) and ``5_bench.patch`` (the clean emitter and the fabric reset after a
 core reset) follow. The stage runs with a setup margin of 0.15 ns at this
 level (``flow/riser_prx32_eco2.mk``).
 
+The patches ``6_bench.patch`` (the carrier checks and the loop rounding
+case), ``7_rtl.patch`` (the frequency discriminator's limited signs and the
+loop filter's phase and frequency steps from registers, and the lane's rate
+step truncated before its rounding) and ``8_model.patch`` (the model's
+limited signs and the regenerated cases) follow, and the stage makes five
+rounds at this level (``ECO_REPAIR_ROUNDS``).
+
+Frequency discriminator round
+-----------------------------
+
+The layout of this round was made from ``ce82ad3``'s sources and settings
+(RTL patch of ``ef22406``). Its sign-off run (``signoff run
+signoff/riser_prx32_eco2.toml -j 7 --record``) gave ``SIGNOFF PASS
+riser_prx32_eco2: 30 passed; not applicable: rebuilt, levels, faults,
+record`` and wrote the level's row of ``runs/signoff.csv``. No release was
+made from it (Riser-PRX results and open items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - this round
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 4,644, 1,977, 69, 43
+     - 5,338, 2,239, 40, 19 (own bounds 5,600 and 60)
+   * - nets rerouted (sign-off ``frozen``)
+     - 10,166
+     - 11,106
+   * - synthesized cells, registers (sign-off)
+     - 37,693
+     - 38,007, 6,777
+   * - setup slack, slow corner (sign-off)
+     - +0.194 ns
+     - +0.106 ns
+   * - hold slack, fast corner (sign-off)
+     - +0.076 ns
+     - +0.077 ns
+   * - power on the workload, IR drop (sign-off)
+     - 13.93 mW, 0.043%
+     - 13.94 mW, 0.043%
+   * - clk_core skew (sign-off goal, at most 0.6 ns)
+     - 0.404 ns
+     - 0.491 ns, latency 2.048 ns
+   * - clk_core skew and insertion, SRAM pins included (``make check-clock``,
+       limit 0.6 ns)
+     - 0.596 ns, 1.704 to 2.300 ns
+     - 0.708 ns, 1.712 to 2.420 ns: fails
+   * - coverage, lines and branches (sign-off)
+     - 98.53%, 96.54%
+     - 98.40%, 96.45%
+   * - mutants, general and control (sign-off)
+     - 27 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+   * - equivalence, DRC, LVS, antenna (sign-off)
+     - proved, clean
+     - proved, clean (``drc_violations`` 0)
+
+The own checks on the final layout: ``check-floorplan`` pass (utilization
+52.96% at the floorplan, 54.07% with the ECO's scan-inserted cells),
+``abstract-compare`` pass (12 lines of antenna figures differ, as before),
+``scan-check`` pass (6,777 flops, 0 mismatches), ``sim-xcheck`` pass,
+``views`` pass, ``density`` pass (37 rules), ``check-clock`` fails: the
+latest sinks are the loop filter's work registers (``prompt_i_q``,
+``error_a_q``, ``error_p_q``, 2.33 to 2.42 ns), whose gated clock now also
+drives the 24 flops of ``prompt_i_q`` and the two limits, against the
+earliest at 1.712 ns. The ECO joins new flops to the gated clock net as it
+stands; no buffer was added for them.
+
+The five worst setup endpoints (``make worst-paths``, flow's extraction) are
+the drop count from ``u_results.occupied_q`` (+0.084 to +0.093 ns), the
+loop filter's ``last_sign_i_q`` into ``error_a_q`` (+0.092 ns) and the lane
+select into ``stamp_lost_q`` (+0.099 ns). The worst hold endpoints are SRAM
+read enables and ``fe_sample_data``, +0.079 to +0.096 ns. Mutant survivors:
+16 (``u_timestamp.stamp_q`` never reset) and 30 (``mem_carry_q`` never
+reset); control 91 (the late-stamp room term) and 106 (lane 1's hand-off
+ready stuck at 1). The routed picture with the changed cells in magenta is
+``doc/layout32_eco2.png``.
+
+Loop arithmetic round
+---------------------
+
 The figures below are from the layout made with the RTL patch of ``bd3bddd``
 and the settings of ``e246008``, and its sign-off run on ``ee701e2`` with
 ``--record`` (``signoff run signoff/riser_prx32_eco2.toml -j 6 --record``),
@@ -155,6 +237,61 @@ the slow corner, ns).
      - +0.120
      - -0.330 after the patch, -0.070 after three rounds, +0.120 after the
        routed repair; this layout is the level's
+
+The frequency discriminator's round (``7_rtl.patch``, and the settings of
+``flow/riser_prx32_eco2.mk``) on the same released database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form of the loop filter, or setting
+     - at the end
+     - what it showed
+   * - limits compared in the error step from the lane select, ``e_f``
+       from the lane select
+     - -0.755
+     - ``cfg_k_freq`` through both shifters, both rounding bits and a
+       three-input adder into ``u_loop.error_a_q``; the lane select through
+       two carry chains into ``error_a_q``
+   * - ``PI`` and ``PQ`` from registers in the phase and frequency steps,
+       ``rnd(e_p, k_freq)`` formed in the phase step and added with one
+       adder, limits compared and history written in the phase step
+     - -0.143
+     - the TRACK length through the lane's rate-step decode, adder and
+       shifter into ``fold_rate_q``; the drop count through a released gate
+       that the repair had upsized and the legalizer carried 94 um
+   * - the same with six rounds of the routed repair (a setting tried)
+     - -0.143
+     - rounds 3 to 5 undone for no gain; the setting was dropped
+   * - the lane's rate step truncated for each shift before one rounding
+       adder, and resized released cells carried over 10 um put back (a
+       setting tried)
+     - -0.291
+     - the put-back cells were upsized again each round; the host's
+       ``core_up_q`` into the result path's drop count, and the limits into
+       the 32 histories; the setting was dropped, the lane's form kept
+   * - history written in the frequency step from registered limits
+     - -0.320
+     - the released late-stamp loss count from the lane select
+       (``u_loop.stamp_lost_q``), whose enables the new history gates share
+   * - limits decided by the signs of ``2a - b`` and ``2a + b``
+     - -0.393
+     - as at ``riser_prx_eco1``, dropped
+   * - the frequency-step history form, with synthesis at a clk_core setup
+       uncertainty of 0.7143 ns (a setting tried)
+     - -0.396
+     - 1,400 more synthesized cells and the same late-stamp path; the
+       setting was dropped
+   * - limits compared in the error step from the lane select, history
+       written in the phase step, ``e_f`` and ``rnd(e_p, k_freq)`` from
+       registers, the lane's truncated rate step
+     - -0.027
+     - one endpoint of the drop count; the rounds were still gaining at the
+       third (-0.339, -0.150, -0.131)
+   * - the same with five rounds (``ECO_REPAIR_ROUNDS = 5``)
+     - +0.084
+     - rounds at -0.339, -0.150, -0.131, -0.170 and -0.130, then +0.084
+       after the routed repair; this layout is the level's
 
 Release 1.4's layout
 --------------------

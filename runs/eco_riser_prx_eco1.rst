@@ -20,6 +20,98 @@ riser_prx32_eco2 and ``core_seen_q`` kept through a fabric reset),
 ``4_model.patch`` (the model's loop arithmetic and the regenerated cases) and
 ``5_bench.patch`` (the clean emitter and the fabric reset after a core reset).
 
+The patches ``6_bench.patch`` (the carrier checks and the loop rounding
+case), ``7_rtl.patch`` (the frequency discriminator's limited signs, with
+the loop filter's phase and frequency steps from registers) and
+``8_model.patch`` (the model's limited signs and the regenerated cases)
+follow.
+
+Frequency discriminator round
+-----------------------------
+
+The layout of this round was made from ``ce82ad3``'s sources and settings
+(RTL patch of ``ef22406``). Its sign-off run (``signoff run
+signoff/riser_prx_eco1.toml -j 7 --record``) wrote the level's row of
+``runs/signoff.csv`` and gave ``SIGNOFF FAIL riser_prx_eco1 (not signed
+off): 29 passed; failed: equiv``: 114 of the 5,365 registers' next states
+were undecided, all in ``u_acq.u_butterfly`` (``im_high``, ``re_high`` and
+the products behind them), which the ECO does not touch. The layout keeps
+``riser_prx``'s released butterfly gates, and the resynthesized patched
+netlist, against which the check proves the layout, maps the butterfly's
+multipliers differently (30,654 synthesized cells against 29,897 at release
+1.5), so the proof must equate two multiplier structures and stops at its
+conflict limits. A run with ``patience = 10`` in a copy of the
+configuration was stopped after about 13 minutes, since its prover ran with
+the same conflict limits; a second form of the loop filter (limits in the error step, as at
+``riser_prx32_eco2``) gave 121 undecided registers, all in the butterfly
+(``signoff run --only equiv``). Release 1.5's run proved the same check with
+0 undecided. The layout is therefore not signed off, and no release was made
+from this round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - this round
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 2,766, 1,423, 17, 12
+     - 2,866, 1,503, 38, 20 (own bounds 3,200 and 40)
+   * - nets rerouted (sign-off ``frozen``)
+     - 5,690
+     - 5,923
+   * - synthesized cells, registers (sign-off)
+     - 29,897
+     - 30,654, 5,365
+   * - setup slack, slow corner (sign-off)
+     - +0.291 ns
+     - +0.303 ns
+   * - hold slack, fast corner (sign-off)
+     - +0.092 ns
+     - +0.093 ns
+   * - power on the workload, IR drop (sign-off)
+     - 9.77 mW, 0.049%
+     - 9.74 mW, 0.048%
+   * - clk_core skew (sign-off goal, at most 0.6 ns)
+     -
+     - 0.274 ns, latency 1.880 ns
+   * - clk_core skew and insertion, SRAM pins included (``make check-clock``)
+     - 0.364 ns, 1.649 to 2.013 ns
+     - 0.456 ns, 1.649 to 2.105 ns
+   * - coverage, lines and branches (sign-off)
+     - 98.52%, 96.20%
+     - 98.53%, 96.23%
+   * - mutants, general and control (sign-off)
+     - 27 of 30, 19 of 20
+     - 26 of 30, 18 of 20
+   * - equivalence (sign-off ``equiv``)
+     - proved
+     - undecided at 114 registers of the butterfly: fails
+   * - DRC, LVS, antenna, routing (sign-off)
+     - clean
+     - clean (``drc_violations`` 0)
+
+The own checks on the final layout: ``check-floorplan`` pass (utilization
+53.11% at the floorplan, 53.70% with the ECO's scan-inserted cells; chains
+of 713 or 712 flops on ``clk_core``, 378 on ``clk_fabric``),
+``abstract-compare`` pass (equal to ``riser_prx``'s), ``check-clock`` pass,
+``scan-check`` pass (5,365 flops, 0 mismatches), ``sim-xcheck`` pass,
+``views`` pass, ``density`` pass (37 rules). The five worst setup endpoints
+(``make worst-paths``, flow's extraction) are the loop filter's:
+``error_p_q`` into the lane's ``dump_early_q`` (+0.234 ns), ``error_p_q``
+into ``keep_sign_i_q`` (+0.251 ns), ``prompt_i_q`` into ``error_a_q``
+(+0.253 and +0.269 ns) and ``cfg_k_freq`` into ``error_p_q`` (+0.259 ns).
+The worst hold endpoints are SRAM inputs and ``cmd_data``, +0.098 to
++0.104 ns. Mutant survivors: 17 (a hand-off channel bit stuck at 0, which
+cannot change a one-lane block), 26 (``mem_carry_q`` never reset), 29
+(``evt_sweep_valid`` never reset) and 30, and control 95 and 110. Survivor 5
+of CI's run of the same draw (the rounding mask of ``rnd(e_p, k_freq)``) is
+caught by ``loop_rounding``. The routed picture with the changed cells in
+magenta is ``doc/layout_eco1.png``.
+
+Loop arithmetic round
+---------------------
+
 The figures below are from the layout made with the RTL patch of ``bd3bddd``
 and the ECO stage and settings of ``f958cee``, and its sign-off run on
 ``ee701e2`` with ``--record`` (``signoff run signoff/riser_prx_eco1.toml -j 6
@@ -135,6 +227,35 @@ Each row is one run of the ECO stage on ``riser_prx``'s released database
      - +0.233
      - no misses; this layout is the level's
 
+The frequency discriminator's round (``7_rtl.patch``) was run the same way,
+on the same released database, each row a form of the loop filter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form of the loop filter
+     - at the end
+     - what it showed
+   * - limits compared in the error step from the lane select, ``e_f``
+       from the lane select
+     - +0.203
+     - no misses at this level; ``riser_prx32_eco2`` missed by 0.76 ns with
+       it (run record Functional ECO riser_prx32_eco2)
+   * - ``PI`` and ``PQ`` from registers in the phase and frequency steps,
+       ``rnd(e_p, k_freq)`` formed in the phase step, limits compared there,
+       history written there
+     - +0.119
+     - no misses
+   * - the same with the history written in the frequency step from
+       registered limits
+     - +0.234
+     - no misses after one round; this layout is the level's
+   * - limits decided by the signs of ``2a - b`` and ``2a + b``, with the
+       model's limit made exact
+     - -0.755
+     - the four adders' cone into ``keep_sign_q_q`` and ``error_a_q``;
+       the form was dropped and the model keeps ``|x| >= |y| >> 1``
+
 Loop settings at every length
 -----------------------------
 
@@ -172,6 +293,68 @@ dumps, four seeds) the code rate ended at +1, 0, 0 and +1 with the fixed
 arithmetic, and at -645, +20, -828 and +417 with the released one. The phase
 offset and the frequency error come from the sign-based frequency
 discriminator, which the fixed levels keep (open item).
+
+Frequency discriminator at every length
+---------------------------------------
+
+The limited signs of the frequency discriminator (specification, Functional
+ECOs riser_prx_eco1 and riser_prx32_eco2, Frequency discriminator) were run
+outside the project on a copy of this level's reference model, with a switch
+between the plain and the limited signs. The script drove the model itself
+and is not part of the project. Each channel was started on a clean emitter
+(amplitude 30 to 50, noise sigma 3, code fraction 0.1 to 0.9, carrier word
+within 10,000 of 0, random phase, data bits of 2,048 samples) with the exact
+carrier word and delay, LOOP and TRACK from the interface's Loop settings
+table, for 40 dumps, scored from dump 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, dumps 10 on
+     - plain signs
+     - limited signs
+   * - mean ``|atan(PQ / PI)|``, worst run of six at each length 4 to 64
+     - 17.9 to 21.6 degrees at lengths 4, 8, 16, 32 and 64 (four runs each)
+     - 9.1 degrees (length 26), 3.4 at length 16, 6.5 at 4, 4.2 at 64
+   * - mean frequency word less the emitter's, worst run
+     - 11,779 at length 4, 3,180 at 16, 739 at 64
+     - 271 (length 5), 27 at 16, 227 at 4, 4 at 64
+   * - symbol signs following the data
+     - every clean dump
+     - every clean dump
+
+The worst means near 9 degrees come at the high-gain end of a table row
+with an emitter of amplitude 50 (lengths 19, 24, 26, 53, 60), where the
+carrier loop rings from dump to dump about 0 with the frequency word about
+the emitter's; the same runs with the frequency term shifted out (``k_fll``
+15) give about the same figures (9.5 degrees at length 26), so the ringing is the phase loop's at these
+settings, not the discriminator's.
+
+Pull-in was scored as the last dump at which a symbol's sign still
+disagreed with the run's final polarity, eight runs at each start offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - plain signs, dump at which the symbols follow
+     - limited signs
+   * - length 16, word 8,192 off either way
+     - 0 to 4
+     - 0 to 4
+   * - length 16, 12,288 off
+     - 0 to 8
+     - 0 to 7
+   * - length 16, 16,384 off
+     - 5 to 13
+     - 5 to 13
+   * - length 4 (LOOP 0x00006655), 4,096 to 16,384 off either way, as a
+       hand-off within a Doppler step of 32,768
+     - 0
+     - 0
+
+The limited signs pull in as the plain ones do at every start that was
+run, within a dump at 12,288 and 16,384 off at length 16.
 
 What failed on the way
 ----------------------

@@ -46,31 +46,31 @@ riser_prx32_eco1,timed_endpoints,39714
 riser_prx32_eco1,wire_length_um,2.72858e+06
 riser_prx32_eco2,bench_cycles,595146
 riser_prx32_eco2,bench_doppler_step_cycles,2916
-riser_prx32_eco2,cell_area_um2,840996
+riser_prx32_eco2,cell_area_um2,846937
 riser_prx32_eco2,core_area_um2,2.5456e+06
 riser_prx32_eco2,die_area_um2,2.57917e+06
-riser_prx32_eco2,excepted_endpoints,11719
+riser_prx32_eco2,excepted_endpoints,11771
 riser_prx32_eco2,exceptions,25
-riser_prx32_eco2,hold_slack_ns,0.075559
+riser_prx32_eco2,hold_slack_ns,0.076631
 riser_prx32_eco2,max_delays_ns,83.142
 riser_prx32_eco2,period_ns,7.142
-riser_prx32_eco2,power_mw,13.9252
-riser_prx32_eco2,setup_slack_ns,0.19402
-riser_prx32_eco2,synth_cells,37693
-riser_prx32_eco2,timed_endpoints,39803
-riser_prx32_eco2,wire_length_um,2.84815e+06
+riser_prx32_eco2,power_mw,13.9395
+riser_prx32_eco2,setup_slack_ns,0.105793
+riser_prx32_eco2,synth_cells,38007
+riser_prx32_eco2,timed_endpoints,39959
+riser_prx32_eco2,wire_length_um,2.88512e+06
 riser_prx_eco1,bench_cycles,328271
 riser_prx_eco1,bench_doppler_step_cycles,2916
-riser_prx_eco1,cell_area_um2,656914
+riser_prx_eco1,cell_area_um2,659026
 riser_prx_eco1,core_area_um2,1.92453e+06
 riser_prx_eco1,die_area_um2,2.2075e+06
-riser_prx_eco1,excepted_endpoints,8877
+riser_prx_eco1,excepted_endpoints,8929
 riser_prx_eco1,exceptions,25
-riser_prx_eco1,hold_slack_ns,0.09234
+riser_prx_eco1,hold_slack_ns,0.092528
 riser_prx_eco1,max_delays_ns,83.142
 riser_prx_eco1,period_ns,7.142
-riser_prx_eco1,power_mw,9.76844
-riser_prx_eco1,setup_slack_ns,0.29069
-riser_prx_eco1,synth_cells,29897
-riser_prx_eco1,timed_endpoints,31015
-riser_prx_eco1,wire_length_um,2.19071e+06
+riser_prx_eco1,power_mw,9.73924
+riser_prx_eco1,setup_slack_ns,0.302625
+riser_prx_eco1,synth_cells,30654
+riser_prx_eco1,timed_endpoints,31171
+riser_prx_eco1,wire_length_um,2.20699e+06

@@ -34,6 +34,18 @@ edge. The other levels' pictures are
 
 ## Status
 
+The fixed levels `riser_prx_eco1` and `riser_prx32_eco2` now have a
+frequency discriminator that lets the carrier loop settle on the emitter's
+phase and frequency, laid out by ECO on each base level's released database
+from the sources of `ce82ad3`. That layout is signed off at
+`riser_prx32_eco2` (`SIGNOFF PASS`, 30 checks, with `--record`); at
+`riser_prx_eco1` every check passed but the equivalence check, which left
+114 registers of the FFT butterfly undecided, so it is not signed off. No
+release was made from these sources; the released layouts of both fixed
+levels are still release 1.5's. The table gives the new layouts' figures for
+the fixed levels (sign-off runs with `--record`, own checks of the same
+layouts) and the released figures for the other three.
+
 Release 1.5 is commit `7df144a`: `make release` on a clean checkout of it gave
 `SIGNOFF PASS` with the release bars at all five levels in 1 h 42 min 17 s, and the
 three released levels' synthesized netlists and final DEFs equal byte for
@@ -46,36 +58,41 @@ of the two fixed levels).
 
 | target | limit | `riser_prx` | `riser_prx32` | `riser_prx32_eco1` | `riser_prx_eco1` | `riser_prx32_eco2` |
 |---|---|---|---|---|---|---|
-| setup slack, slow corner, clk_core at 7.142 ns | >= 0 | +0.497 ns | +0.645 ns | +0.076 ns | +0.291 ns | +0.194 ns |
-| hold slack, fast corner | >= 0 | +0.093 ns | +0.076 ns | +0.059 ns | +0.092 ns | +0.076 ns |
+| setup slack, slow corner, clk_core at 7.142 ns | >= 0 | +0.497 ns | +0.645 ns | +0.076 ns | +0.303 ns | +0.106 ns |
+| hold slack, fast corner | >= 0 | +0.093 ns | +0.076 ns | +0.059 ns | +0.093 ns | +0.077 ns |
 | fabric clock 50 MHz, scan shift 25 MHz | met in both modes | met | met | met | met | met |
-| `rst_core_n` to `cmd_ready` (fixed levels) | <= 16.0 ns with the port's 10 ns | | | | met, +2.08 ns | met, +2.39 ns |
-| clk_core skew, SRAM pins included (own check) | <= 0.6 ns | 0.357 ns | 0.374 ns | 0.588 ns | 0.364 ns | 0.596 ns |
-| clk_core insertion delay (own check) | <= 2.7 ns | 2.006 ns | 2.143 ns | 2.279 ns | 2.013 ns | 2.300 ns |
+| `rst_core_n` to `cmd_ready` (fixed levels) | <= 16.0 ns with the port's 10 ns | | | | met, +2.09 ns | met, +2.38 ns |
+| clk_core skew, SRAM pins included (own check) | <= 0.6 ns | 0.357 ns | 0.374 ns | 0.588 ns | 0.456 ns | 0.708 ns (fails; sign-off's goal 0.491 ns) |
+| clk_core insertion delay (own check) | <= 2.7 ns | 2.006 ns | 2.143 ns | 2.279 ns | 2.105 ns | 2.420 ns |
 | Doppler step | <= 3,000 cycles | 2,916 | 2,916 | 2,916 | 2,916 | 2,916 |
-| cells | about 31,000 (at most 72,000 at two lanes) | 29,400 synthesized | 36,175 synthesized | 37,064 synthesized | 29,897 synthesized | 37,693 synthesized |
-| utilization at the frozen outline | 53% | 53.11% | 52.96% | 52.96% (53.61% with the ECO's cells) | 53.11% (53.33%) | 52.96% (53.87%) |
-| static IR drop, power on the workload | <= 3% a rail, 0.5% budgeted to the block | 0.050%, 9.71 mW | 0.043%, 13.44 mW | 0.043%, 13.79 mW | 0.049%, 9.77 mW | 0.043%, 13.93 mW |
+| cells | about 31,000 (at most 72,000 at two lanes) | 29,400 synthesized | 36,175 synthesized | 37,064 synthesized | 30,654 synthesized | 38,007 synthesized |
+| utilization at the frozen outline | 53% | 53.11% | 52.96% | 52.96% (53.61% with the ECO's cells) | 53.11% (53.70%) | 52.96% (54.07%) |
+| static IR drop, power on the workload | <= 3% a rail, 0.5% budgeted to the block | 0.050%, 9.71 mW | 0.043%, 13.44 mW | 0.043%, 13.79 mW | 0.048%, 9.74 mW | 0.043%, 13.94 mW |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean | clean |
 | density (kit's rules) | Activ, Metal1 to Metal5 >= 35%, TopMetal1 >= 25% | met | met | met | met | met |
 | testbench at 7.142 ns, gate simulation | pass | pass | pass | pass | pass | pass |
 | testbench at 6.25 ns (the faster grade's clock) | pass | pass (12 runs) | pass (12 runs) | pass (12 runs) | pass (12 runs) | pass (12 runs) |
-| coverage, lines and branches | 90% | 98.5%, 95.7% | 98.4%, 96.0% | 98.45%, 96.07% | 98.52%, 96.20% | 98.53%, 96.54% |
-| mutants caught | 26 of 30, 14 of 20 | 27, 19 | 26, 20 | 27, 19 | 27, 19 | 27, 19 |
-| scan | full scan, eight chains | 7 x 708 + 380 flops | 7 x 891 + 380 | 7 x 908 + 380 | 7 x 709 or 708 + 378 | 7 x 911 or 910 + 378 |
+| coverage, lines and branches | 90% | 98.5%, 95.7% | 98.4%, 96.0% | 98.45%, 96.07% | 98.53%, 96.23% | 98.40%, 96.45% |
+| mutants caught | 26 of 30, 14 of 20 | 27, 19 | 26, 20 | 27, 19 | 26, 18 | 28, 18 |
+| scan | full scan, eight chains | 7 x 708 + 380 flops | 7 x 891 + 380 | 7 x 908 + 380 | 7 x 713 or 712 + 378 | 7 x 915 or 914 + 378 |
 
 The detailed tables, with the source of each figure, and every open item by
 level are in Riser-PRX results and open items (`doc/results.rst`). The
 releases, what each contains and their sign-off excerpts are in Riser-PRX
 release notes (`doc/release_notes.rst`).
 
-Closed at every level: `SIGNOFF PASS` with the release bars, the project's own
+Closed at every level in release 1.5: `SIGNOFF PASS` with the release bars, the project's own
 checks (floorplan, clock, scan shift, four-state X check, equivalence,
 density, hand-off views) and CI. Open, in short:
 
 - Thin margins: `riser_prx32_eco1` has setup +0.076 ns (+0.009 ns with the
   density fill counted as grounded metal) and 0.588 ns of clock skew against
-  0.6 ns; `riser_prx32_eco2` has 0.596 ns of skew.
+  0.6 ns.
+- `riser_prx_eco1`'s new layout fails sign-off's equivalence check (114
+  registers of the FFT butterfly undecided; the ECO keeps the released
+  butterfly, and the resynthesized netlist maps its multipliers
+  differently), so the fixed levels' frequency discriminator is not
+  released.
 - Surviving mutants are argued from the RTL, not proved. At
   `riser_prx32_eco2` control mutant 91, which holds the late-stamp room term
   at 1, survives the full-chip bench, whose model cannot place a record in a
@@ -95,15 +112,28 @@ density, hand-off views) and CI. Open, in short:
   sweep-done event in a late stamp's cycle can push its symbol out (shown on
   the result multiplexer alone). `riser_prx32_eco2` removes it.
 - Tracking loops: at the three released levels the code loop loses a clean
-  emitter at the reset LOOP and TRACK values, and a fabric reset shortly
-  after a core reset hides the core reset from the reset event.
-  `riser_prx_eco1` and `riser_prx32_eco2` remove both. At every level the
-  sign-based frequency discriminator leaves a phase offset of about 17
-  degrees and a steady error in each stamp's carrier frequency, about 220 Hz
-  at length 16 and 980 Hz at length 4. The LOOP values for lengths other than
-  16 were run outside the project only.
+  emitter at the reset LOOP and TRACK values, the sign-based frequency
+  discriminator holds the carrier loop 13 to 20 degrees off the emitter's
+  phase with the frequency word that stamps and read-backs report 130 to
+  320 Hz off at lengths 14 to 22 (up to 1.3 kHz at length 4), and a fabric
+  reset shortly after a core reset hides the core reset from the reset
+  event. `riser_prx_eco1` and `riser_prx32_eco2` remove all three. Their
+  carrier checks run at lengths 16, 4 and 64; at `riser_prx_eco1` the
+  length-64 case also passes on the sources before the mend. The LOOP values
+  for the other lengths were run outside the project only, where the carrier
+  loop rings by up to 9 degrees at the high-gain end of some table rows with
+  the strongest emitter.
 - Review finding ECO2-R2 (the port left closed with a skew between the two
   resets' releases) is fixed in the RTL and covered by no committed bench.
+- CI misses its aim of about 20 minutes: run alone, the released levels'
+  steps ended within about 20 minutes, but the fixed levels' function
+  checks (sign-off's bench, coverage and mutant checks, each compiling the
+  two-lane bench, with every mutant running the longer `tracking` run) were
+  still running at 41 minutes. Details in Riser-PRX results and open items.
+- `riser_prx32_eco2`'s own clock check reads 0.708 ns of `clk_core` skew
+  (SRAM pins included) against 0.6 ns, since the loop filter's gated work
+  clock now also drives the 26 new flops; sign-off's skew goal reads 0.491
+  ns.
 - The layouts are signed off at 140 MHz only. The testbench and the model
   hold from 140 to 160 MHz, with cases for each level at 6.25 ns.
 
