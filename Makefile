@@ -387,6 +387,8 @@ ci:
 	$(call all_levels,ci-level)
 
 # The whole sign-off of one level, after the project's own checks on the final layout.
+# A level that sets OWN_EQUIV, whose sign-off equivalence check is a pending row, has
+# the equivalence checker of tools/ prove its final netlist against the RTL as well.
 # The kit's density rules run beside it on the filled GDS.
 signoff-level:
 	$(MAKE) final
@@ -397,6 +399,7 @@ signoff-level:
 	$(MAKE) check-clock
 	$(MAKE) scan-check
 	$(MAKE) sim-xcheck
+	$(if $(OWN_EQUIV),$(MAKE) equiv)
 	@$(MAKE) --no-print-directory density > $(BUILD_DIR)/logs/density.log 2>&1 & density=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$density; density_status=$$?; grep '^DENSITY' $(BUILD_DIR)/logs/density.log || echo "DENSITY FAIL: no verdict"; \
