@@ -21,6 +21,12 @@ on layouts equal to those of their run records. The release 1.5 run of
 ``7df144a`` built the released levels once more, byte for byte, and built and
 signed off the fixed levels' new layouts, equal to those of their run
 records.
+The release run of ``a9ff40a`` on a clean checkout (not a release) built
+the three released levels byte for byte as ``3dc2481`` had, with
+``SIGNOFF PASS`` at each, and the fixed levels' layouts of ``ce82ad3``'s
+sources: ``SIGNOFF PASS riser_prx32_eco2: 31 passed`` and ``SIGNOFF FAIL
+riser_prx_eco1 (not signed off): 30 passed; failed: equiv``, with every
+figure's ``record`` item within 2% of ``runs/signoff.csv``.
 
 
 riser_prx
@@ -338,8 +344,9 @@ frequency (Frequency discriminator).
 
 The figures come from the level's sign-off run with ``--record`` on the
 layout of ``ce82ad3``'s sources, which failed its equivalence check (114
-undecided registers in the butterfly, run record) and is not signed off,
-and its run record (Functional ECO riser_prx_eco1,
+undecided registers in the butterfly and the NCO, run record) and is not
+signed off, the release run on a clean checkout of ``a9ff40a``, which gave
+the same figures and the same failure, and its run record (Functional ECO riser_prx_eco1,
 ``runs/eco_riser_prx_eco1.rst``), and the bench figures from its bench record
 (``runs/eco_bench_riser_prx_eco1.rst``), unless the source column names
 another run. Its locked limits equal ``riser_prx``'s.
@@ -377,8 +384,8 @@ another run. Its locked limits equal ``riser_prx``'s.
      - sign-off ``frozen``, ``goals``
    * - equivalence
      - against the resynthesized patched netlist and the patched RTL
-     - the patched RTL proved against the netlist (``rtl``); the layout against the netlist undecided at 114 registers of ``u_acq.u_butterfly``, which the ECO keeps as released: fails
-     - sign-off ``equiv``, ``rtl``
+     - the patched RTL proved against the netlist (``rtl``); the layout against the netlist undecided at 114 registers of ``u_acq.u_butterfly`` and ``u_acq.u_nco``, which the ECO keeps as released: fails, pending as ``tool:``; the final netlist proved equal to the patched RTL by the equivalence checker of ``tools/`` in 7 s, standing in
+     - sign-off ``equiv``, ``rtl``; ``make equiv``
    * - crossings
      - every crossing synchronized or listed
      - ``rst_core_n`` is seen as a reset crossing; none unlisted
@@ -734,8 +741,16 @@ riser_prx_eco1 and riser_prx32_eco2
   layout keeps ``riser_prx``'s butterfly gates, the resynthesized patched
   netlist maps the multipliers differently, and the proof stops at its
   limits (run record Functional ECO riser_prx_eco1, Frequency discriminator
-  round). Every other check of that run passed. No ``make release`` was run
-  on these sources.
+  and Equivalence rounds). The check is a pending row with a ``tool:``
+  reason, and the equivalence checker of ``tools/`` proves the final netlist
+  equal to the patched RTL (``make equiv``, 7 s), standing in; on a planted
+  gate fault it ends inconclusive after 490 s, so it fails but does not show
+  the difference. ``make release`` on a clean checkout of ``a9ff40a`` (50
+  min 58 s) gave ``SIGNOFF PASS`` at the other four levels and ``SIGNOFF
+  FAIL riser_prx_eco1 (not signed off): 30 passed; failed: equiv``, so no
+  release was made. A synthesis that follows ``riser_prx``'s operator record
+  left 113 registers undecided, and an ECO that copies the new cones (8,639
+  cells) did not route; neither is kept.
 - The race of the asserted core reset: a ``clk_fabric`` edge less than 16 ns
   after ``rst_core_n`` falls can take a word, which is lost and not counted.
   The bound is timed from the mean ``clk_core`` arrival, as every input is; a
@@ -777,7 +792,7 @@ riser_prx_eco1 and riser_prx32_eco2
   proves the layout against the patched netlist and RTL. A change whose
   states the patterns miss elsewhere would show there too, not in the
   comparison.
-- ``riser_prx32_eco2``'s own clock check fails: 0.708 ns of ``clk_core`` skew against 0.6 ns, SRAM pins included, since the loop filter's gated work clock also drives the 26 flops that the frequency discriminator adds and the ECO joins new flops to a gated clock net without a buffer (sign-off's goal reads 0.491 ns).
+- ``riser_prx32_eco2``'s own clock check fails: 0.708 ns of ``clk_core`` skew against 0.6 ns, SRAM pins included, since the loop filter's gated work clock also drives the 26 flops that the frequency discriminator adds and the ECO joins new flops to a gated clock net without a buffer (sign-off's goal reads 0.491 ns). An ECO trial with the new leaves hung level with the tree's others read 0.589 ns but missed setup by 0.411 ns at the flow's extraction: the loop filter's update paths are met only through the work clock's late arrival (run record Functional ECO riser_prx32_eco2).
 - At ``riser_prx32_eco2`` control mutant 91, which holds the late-stamp room
   term at 1, survives. The bench catches 19 of 20 control mutants there, as
   many as ``riser_prx32_eco1``, because this RTL's draw set mutant 106 aside

@@ -86,6 +86,20 @@ drives the 24 flops of ``prompt_i_q`` and the two limits, against the
 earliest at 1.712 ns. The ECO joins new flops to the gated clock net as it
 stands; no buffer was added for them.
 
+One trial of the ECO stage on ``3dc2481``'s sources (in a working copy, not
+kept) hung the new flops' leaves from the branches that drive the work
+clock's other leaves, and let a flop join a leaf as it stands only within
+80 um of its buffer, where the stage had put three leaves straight under
+the gate (1.94 to 1.98 ns) and joined flops 228 um away to a leaf that then
+came last (2.42 ns). The own check then read 0.589 ns (1.704 to 2.293 ns),
+but with the gate's load back to one buffer the whole work-clock tree came
+about 0.2 ns earlier (leaves at 2.08 ns), and setup at the flow's
+extraction missed by 0.411 ns (TNS -6.62 ns) after five repair rounds, on
+``select_q`` and ``cfg_k_freq`` into ``error_a_q`` and ``error_p_q``:
+these paths were met only through the late capture clock that the loaded
+gate gave. Skew within 0.6 ns therefore needs the loop filter's update paths
+shortened as well, which is not done; the check stays failing.
+
 The five worst setup endpoints (``make worst-paths``, flow's extraction) are
 the drop count from ``u_results.occupied_q`` (+0.084 to +0.093 ns), the
 loop filter's ``last_sign_i_q`` into ``error_a_q`` (+0.092 ns) and the lane

@@ -109,6 +109,51 @@ of CI's run of the same draw (the rounding mask of ``rnd(e_p, k_freq)``) is
 caught by ``loop_rounding``. The routed picture with the changed cells in
 magenta is ``doc/layout_eco1.png``.
 
+Equivalence round
+-----------------
+
+Sign-off's ``equiv`` check, run alone on the same layout rebuilt from
+``3dc2481`` (``signoff run signoff/riser_prx_eco1.toml --only equiv``, 1,853
+s), again left 114 registers undecided: the 88 bits of the butterfly's
+products ``im_high``, ``im_low``, ``re_high`` and ``re_low`` (22 each) and
+26 bits of the NCO's ``even_word`` (15) and ``odd_word`` (11). Its prover
+stops at a fixed conflict limit, so more patience does not change the
+outcome. The input cones of these registers differ between the two
+netlists: for ``im_high[10]``, 605 cells in ``riser_prx``'s synthesis (kept
+in the layout), 583 in the synthesis of release 1.5's patched RTL, whose
+pair the same check proved, and 597 in this round's. Three ways out were
+tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - result
+   * - synthesis that builds operators as ``riser_prx``'s record of them
+       tells, where the text is the same (91 of 130 operators followed;
+       30,487 cells); ECO and sign-off ``equiv`` on that netlist
+     - 113 registers undecided (1,846 s); the cone of ``im_high[10]`` still
+       594 cells against 605. With release 1.5's record as the guide, 627.
+       Not kept.
+   * - ECO with the inputs of the 114 registers forced as changed
+       (``ECO_FORCE_ENDPOINTS``), so that the stage copies the new cones
+     - 8,639 cells copied (2,517 without), global route overflow of 15,524
+       tracks over the incremental nets, detailed route at 5,000 to 8,500
+       violations after 15 rounds, not falling; stopped. Not kept.
+   * - the equivalence checker of ``tools/`` (``make DESIGN=riser_prx_eco1
+       equiv``) on the final database against the patched RTL
+     - ``EQUIV PASS (7 s)``: equivalent, certificate accepted, with
+       ``scan_en`` and ``test_mode`` held at 0
+
+So the check is a pending row (``signoff/pending``, reason ``tool:``), and
+``make signoff`` at this level runs ``make equiv`` (``OWN_EQUIV``), which
+stands in. On the planted fault (one AND of the final netlist made an OR,
+``make equiv-broken``) the checker ended INCONCLUSIVE after 490 s with exit
+2, so ``make equiv`` fails on it, but it did not find the difference, and
+``equiv-broken``, which asks for that, fails at this level: a weakness of
+the stand-in, listed. The layout, its figures and the row of
+``runs/signoff.csv`` are those of the frequency discriminator round.
+
 Loop arithmetic round
 ---------------------
 

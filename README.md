@@ -37,14 +37,22 @@ edge. The other levels' pictures are
 The fixed levels `riser_prx_eco1` and `riser_prx32_eco2` now have a
 frequency discriminator that lets the carrier loop settle on the emitter's
 phase and frequency, laid out by ECO on each base level's released database
-from the sources of `ce82ad3`. That layout is signed off at
-`riser_prx32_eco2` (`SIGNOFF PASS`, 30 checks, with `--record`); at
-`riser_prx_eco1` every check passed but the equivalence check, which left
-114 registers of the FFT butterfly undecided, so it is not signed off. No
-release was made from these sources; the released layouts of both fixed
-levels are still release 1.5's. The table gives the new layouts' figures for
-the fixed levels (sign-off runs with `--record`, own checks of the same
-layouts) and the released figures for the other three.
+from the sources of `ce82ad3`. `make release` on a clean checkout of
+`a9ff40a` (50 min 58 s) gave `SIGNOFF PASS` with the release bars at
+`riser_prx`, `riser_prx32`, `riser_prx32_eco1` and `riser_prx32_eco2`, and
+`SIGNOFF FAIL` at `riser_prx_eco1`: 30 checks passed, and sign-off's
+equivalence check left 114 registers of the FFT butterfly's products and the
+NCO's words undecided at its prover's limits. That check is a pending row
+with a `tool:` reason (`signoff/pending`); the equivalence checker of
+`tools/` proves the level's final netlist equal to its patched RTL in 7 s
+and stands in (`make signoff` runs it there), but only `SIGNOFF PASS` is
+signed off, so `riser_prx_eco1`'s new layout is not, and no release was
+made. The released layouts of both fixed levels are still release 1.5's.
+The three released levels' synthesized netlists and final DEFs from that
+clean checkout equal byte for byte those built from `3dc2481`. The table
+gives the new layouts' figures for the fixed levels (sign-off runs with
+`--record`, own checks of the same layouts) and the released figures for
+the other three.
 
 Release 1.5 is commit `7df144a`: `make release` on a clean checkout of it gave
 `SIGNOFF PASS` with the release bars at all five levels in 1 h 42 min 17 s, and the
@@ -89,10 +97,16 @@ density, hand-off views) and CI. Open, in short:
   density fill counted as grounded metal) and 0.588 ns of clock skew against
   0.6 ns.
 - `riser_prx_eco1`'s new layout fails sign-off's equivalence check (114
-  registers of the FFT butterfly undecided; the ECO keeps the released
-  butterfly, and the resynthesized netlist maps its multipliers
-  differently), so the fixed levels' frequency discriminator is not
-  released.
+  registers of the FFT butterfly's products and the NCO's words undecided;
+  the ECO keeps those unchanged modules' released gates, and the
+  resynthesized netlist maps them differently). The check is a `tool:`
+  pending row and the equivalence checker of `tools/` stands in, but the
+  level is not signed off and the fixed levels' frequency discriminator is
+  not released. A synthesis guided by the base's operator record and an ECO
+  that copies the new cones were tried and did not mend it (run record
+  Functional ECO riser_prx_eco1, Equivalence round). On a planted gate
+  fault the stand-in check ends inconclusive (it fails, but finds no
+  difference).
 - Surviving mutants are argued from the RTL, not proved. At
   `riser_prx32_eco2` control mutant 91, which holds the late-stamp room term
   at 1, survives the full-chip bench, whose model cannot place a record in a
@@ -133,7 +147,10 @@ density, hand-off views) and CI. Open, in short:
 - `riser_prx32_eco2`'s own clock check reads 0.708 ns of `clk_core` skew
   (SRAM pins included) against 0.6 ns, since the loop filter's gated work
   clock now also drives the 26 new flops; sign-off's skew goal reads 0.491
-  ns.
+  ns. An ECO trial that hung the new flops' leaves level with the tree's
+  others read 0.589 ns but missed setup by 0.411 ns, since the loop
+  filter's update paths are met only through that clock's late arrival
+  (run record Functional ECO riser_prx32_eco2).
 - The layouts are signed off at 140 MHz only. The testbench and the model
   hold from 140 to 160 MHz, with cases for each level at 6.25 ns.
 
