@@ -583,19 +583,15 @@ Every level
   riser_prx_eco1 and riser_prx32_eco2, Frequency discriminator). Symbols
   still follow the data. The released RTL keeps it, and the fixed levels
   remove it.
-- CI misses its aim of about 20 minutes. Run alone on a clean clone of
-  ``3f174e3`` (``.ci/run``, empty ``HOME``), with each level's steps in three
-  chains side by side, the released levels' chains ended within 19 min 20 s,
-  ``riser_prx_eco1``'s function checks failed their mutant check at 32 min
-  (25 of 30 caught, since mended by the case ``loop_rounding``), and
-  ``riser_prx32_eco2``'s were still running when the run was stopped at 41
-  minutes. The cause is sign-off's function checks at the fixed levels: each
-  of the bench, coverage and mutant checks compiles the two-lane bench (13
-  to 21 minutes for one compile in that run), and every mutant runs the
-  ``tracking`` run, now 37 to 59 s with its four cases. The run before the
-  chains, on ``d6ec363`` (release 1.5's sources, steps in series), took 35
-  min 8 s with other work on the machine for part of it. No whole CI run
-  alone of the final sources was made.
+- CI is near, not within, its aim of about 20 minutes. Run alone on a clean
+  clone of ``a9ff40a`` (``.ci/run``, empty ``HOME``), with each level's steps
+  in three chains side by side, it passed in 22 min 49 s. The longest chain
+  is ``riser_prx32_eco2``'s function checks (1,365 s: sign-off's bench,
+  coverage and mutant checks, each compiling the two-lane bench, with every
+  mutant running the ``tracking`` run), then ``riser_prx_eco1``'s (851 s);
+  the released levels' chains ended within 550 s. The earlier run alone on
+  ``3f174e3`` was stopped at 41 minutes on the machine before this one, where
+  one compile of the two-lane bench took 13 to 21 minutes.
 - The layouts are signed off at 7.142 ns only. The testbench and the model
   hold from 6.25 to 7.142 ns (run record Testbench and model at 160 MHz),
   but at 6.25 ns the bench still drives a sample every 4,375/64 core cycles

@@ -139,11 +139,11 @@ density, hand-off views) and CI. Open, in short:
   the strongest emitter.
 - Review finding ECO2-R2 (the port left closed with a skew between the two
   resets' releases) is fixed in the RTL and covered by no committed bench.
-- CI misses its aim of about 20 minutes: run alone, the released levels'
-  steps ended within about 20 minutes, but the fixed levels' function
-  checks (sign-off's bench, coverage and mutant checks, each compiling the
-  two-lane bench, with every mutant running the longer `tracking` run) were
-  still running at 41 minutes. Details in Riser-PRX results and open items.
+- CI near its aim of about 20 minutes: run alone on a clean clone of
+  `a9ff40a` (`.ci/run`, empty `HOME`) it passed in 22 min 49 s, every step
+  at every level. The longest chain is `riser_prx32_eco2`'s function checks
+  (22 min 45 s: sign-off's bench, coverage and mutant checks on the two-lane
+  bench); the released levels' chains ended within 9 min 10 s.
 - `riser_prx32_eco2`'s own clock check reads 0.708 ns of `clk_core` skew
   (SRAM pins included) against 0.6 ns, since the loop filter's gated work
   clock now also drives the 26 new flops; sign-off's skew goal reads 0.491
